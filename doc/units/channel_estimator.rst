@@ -110,6 +110,45 @@ Module                             Content
 ``channel_estimator_llr``          llr gain of one stream from its weights and the noise
 =================================  ==================================================================
 
+Ports
+~~~~~
+
+Every port is in the ``dp`` domain and ``rst`` is synchronous. The record ports carry the names of the pass-1 inputs of ``decision_pass`` with ``rec_`` in place of ``in_`` and connect to them one for one.
+
+================================================  ==================================================================
+Port                                              Meaning
+================================================  ==================================================================
+fd_valid_a, fd_first_a, fd_bin_a, fd_i_a,         used bins of ``symbol_sync`` A, as the data formats chapter gives
+fd_q_a, fd_symbol_a, fd_ok_a, fd_slip_a           them
+fd_*_b                                            the same for ``symbol_sync`` B
+join_enable                                       a returning polarization may rejoin 2×2 operation
+rec_valid, rec_first                              one record bin, the first with u = 0, at most one every three cycles
+rec_symbol, rec_position, rec_order_a,            record header, held from rec_first to the next rec_first
+rec_order_b, rec_state_a, rec_state_b,
+rec_blanked_a, rec_blanked_b, rec_erased_a,
+rec_erased_b, rec_filler, rec_gain_a_i,
+rec_gain_a_q, rec_gain_b_i, rec_gain_b_q
+rec_y_a_i, rec_y_a_q, rec_y_b_i, rec_y_b_q,       per-bin fields of the record
+rec_w_aa_i ... rec_w_bb_q, rec_llr_a, rec_llr_b
+pair_symbol_a, pair_symbol_b                      fd_symbol of the two symbols behind the record, held with the header
+locked_a, locked_b                                pilot-cycle position found for the polarization
+mode_2x2                                          1 while both polarizations are paired
+single_event                                      one cycle for every record made in single-polarization mode
+frame_valid, frame_good                           per polarization, one cycle at the end of a service frame, and
+                                                  whether its sync word and CRC matched
+far_order, far_next, far_count, far_freq,         fields of the last good frame of each polarization
+far_blank
+freq_valid                                        one cycle when a new frequency field is measured
+freq_field                                        field f for polarization A's frame (B's is −f), s14
+tx_freq_difference                                the measured far-end difference 32 f in ``nco_step`` units, s24
+late_a, late_b, overrun_a, overrun_b,             one-cycle events of the pairing (deadline taken, slot overrun,
+broken_a, broken_b, skipped, crowded              symbol with a bin missing, symbol left unpaired, record held
+                                                  for the minimum spacing)
+saturations                                       running count of saturating cycles, held at 65,535
+================================================  ==================================================================
+
+The orders in the record are the orders in force of the received streams. Each is 2 (4-QAM) after reset and follows the service frames of its polarization. A good frame puts in force, from the first symbol of the following pilot cycle, its next order when its count is 1 and its own order otherwise. A lost frame leaves the order in force, and a change that the last good frame announced still takes effect when its count runs out. The blanked flags are the erased flags, because the blanking request of the loss case is not built yet.
+
 Integer arithmetic
 ~~~~~~~~~~~~~~~~~~
 
