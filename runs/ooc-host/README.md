@@ -55,3 +55,17 @@ The placed figure of 1,179 LUTs leaves 21 LUTs of margin.
 ## Not run
 
 Only seed 1 was run. None of the units has been placed in the full image, so the cross-domain delays above are not yet those of the real placement.
+
+## Timed again at commit d5b6f4a
+
+The three units were run again with the same scripts and seed on 20 December 2026, after the order-change gating, the reset values of the demapper's stage temporaries and the overrun counters had been added.
+
+| Unit | LUT | FF | EBR | MULT18X18D | Fmax |
+|---|---|---|---|---|---|
+| host_interface, dp_clk | 1,191 | 846 | 3 | 0 | 116.9 MHz |
+| host_interface, spi_sclk | | | | | 127.4 MHz |
+| host_interface, adc_a_clk, adc_b_clk, dac_clk | | | | | 643.1, 706.7, 698.8 MHz |
+| soft_demapper | 1,831 | 652 | 0 | 3 | 127.4 MHz |
+| payload_bus | 333 | 210 | 4 | 0 | 101.9 MHz |
+
+soft_demapper and payload_bus came out with the same counts and Fmax as before. host_interface grew by 12 LUTs and keeps 9 LUTs of margin in its budget.
