@@ -70,7 +70,6 @@ module decision_correct #(
   localparam int CO_TAPS = 2 * CO_HALF + 1;
   localparam int CROSS_TAPS = 2 * CROSS_HALF + 1;
   localparam int TERMS = PASS == 1 ? 0 : 2 * (CO_TAPS + CROSS_TAPS - 1);
-  localparam int LANES = (TERMS + 2) / 3;
   localparam int GRID = 433;
   localparam int DC = 216;
   localparam int STEPS = GRID + HALF;
@@ -161,29 +160,18 @@ module decision_correct #(
   decision_roles roles (.clk, .u(role_u), .position, .state_a, .state_b, .data(role_data),
                         .pilot_a_i, .pilot_a_q, .pilot_b_i, .pilot_b_q);
 
-  // window of references, the centre's own words kept in a small store until the output needs them
+  // the centre's own words
   localparam int WORD_WIDTH = 1 + 1 + 1 + 64 + 32 + 40 + 40;
   localparam int FIRST = 178;
   localparam int REAL = 177;
   localparam int DATA = 176;
 
-  logic signed [9:0] x_i [2][SPAN], x_q [2][SPAN];
   logic [WORD_WIDTH-1:0] centre_delay [HALF+1];
   logic centre_ready;
 
   always_ff @(posedge clk) begin
     centre_ready <= 1'b0;
     if (fetched) begin
-      for (int v = 0; v < 2; v++) begin
-        for (int k = SPAN - 1; k > 0; k--) begin
-          x_i[v][k] <= x_i[v][k-1];
-          x_q[v][k] <= x_q[v][k-1];
-        end
-      end
-      x_i[0][0] <= fetched_real ? read_x_a_i : '0;
-      x_q[0][0] <= fetched_real ? read_x_a_q : '0;
-      x_i[1][0] <= fetched_real ? read_x_b_i : '0;
-      x_q[1][0] <= fetched_real ? read_x_b_q : '0;
       for (int k = HALF; k > 0; k--) centre_delay[k] <= centre_delay[k-1];
       centre_delay[0] <= {int'(fetched_step) == 0, fetched_real, fetched_real && role_data,
                           read_s_b_q, read_s_b_i, read_s_a_q, read_s_a_i, read_llr_b, read_llr_a,
@@ -191,49 +179,52 @@ module decision_correct #(
                           read_x_b_q, read_x_b_i, read_x_a_q, read_x_a_i};
       centre_ready <= int'(fetched_step) >= HALF;
     end
-    if (start && !running) begin
-      for (int v = 0; v < 2; v++) begin
-        for (int k = 0; k < SPAN; k++) begin
-          x_i[v][k] <= '0;
-          x_q[v][k] <= '0;
-        end
-      end
-    end
   end
 
-  // at[n] marks the n-th cycle after a centre became ready, and number[n-1] is then its place in the store
-  localparam int LUT_LATENCY = 7;
-  localparam int SUMMED = LUT_LATENCY + 6;
+  // at[n] marks the n-th cycle after a centre became ready
+  localparam int PER_STREAM = TERMS > 0 ? TERMS / 2 : 1;
+  localparam int LEVELS = PER_STREAM > 1 ? $clog2(PER_STREAM) : 1;
+  localparam int SUMMED = LEVELS + 5;
   localparam int CORRECTED = SUMMED + 1;
   localparam int EQUALIZED = CORRECTED + 6;
   localparam int SLICED = EQUALIZED + 8;
 
   logic [SLICED:0] at;
   logic [SLICED:1] at_chain;
-  logic [3:0] number [SLICED+1];
-  logic [3:0] centre_count;
-  logic [WORD_WIDTH-1:0] store [16];
-  logic [WORD_WIDTH-1:0] word_equalized, word_sliced;
 
   assign pipeline_busy = at != '0;
 
   always_ff @(posedge clk) begin
     at_chain <= {at_chain[SLICED-1:1], centre_ready};
-    number[0] <= centre_count;
-    for (int stage = 1; stage <= SLICED; stage++) number[stage] <= number[stage-1];
-    if (centre_ready) begin
-      store[centre_count] <= centre_delay[HALF];
-      centre_count <= centre_count + 1'b1;
-    end
-    if (start && !running) centre_count <= '0;
     if (rst) at_chain <= '0;
   end
 
   assign at = {at_chain, centre_ready};
-  assign word_equalized = store[number[EQUALIZED-1]];
-  assign word_sliced = store[number[SLICED-1]];
 
-  // interference sums, LANES products a cycle over the three cycles of a centre
+  // pulses of at in one phase of the three
+  function automatic logic [SLICED:0] phase_mask(input int remainder);
+    logic [SLICED:0] mask;
+    for (int n = 0; n <= SLICED; n++) mask[n] = n % 3 == remainder;
+    return mask;
+  endfunction
+
+  // the centres' words move one place every three cycles, so at at[n] a word is in place (n - 1) / 3
+  localparam int PLACES = (SLICED - 1) / 3 + 1;
+
+  logic [WORD_WIDTH-1:0] words [PLACES];
+  logic [WORD_WIDTH-1:0] word_equalized, word_sliced;
+
+  always_ff @(posedge clk) begin
+    if ((at & phase_mask(0)) != '0) begin
+      words[0] <= centre_delay[HALF];
+      for (int place = 1; place < PLACES; place++) words[place] <= words[place-1];
+    end
+  end
+
+  assign word_equalized = words[(EQUALIZED - 1) / 3];
+  assign word_sliced = words[(SLICED - 1) / 3];
+
+  // interference sums, a multiplier per term
   localparam int SUM_WIDTH = 28;
 
   logic signed [SUM_WIDTH-1:0] sum_a_i, sum_a_q, sum_b_i, sum_b_q;
@@ -247,147 +238,152 @@ module decision_correct #(
 
   end else begin : terms
 
-    // taps as the solve delivers them
-    logic signed [11:0] taps_i [PAIRS], taps_q [PAIRS];
+    // taps of each term, with the sum of both parts
+    logic tap_load;
+    logic [PAIR_WIDTH-1:0] tap_pair;
+    logic signed [11:0] tap_part_i, tap_part_q;
+    logic signed [12:0] tap_part_sum;
+    logic signed [12:0] kappa_sum [TERMS];
+    logic signed [11:0] kappa_i [TERMS], kappa_q [TERMS];
 
     always_ff @(posedge clk) begin
-      if (tap_valid) begin
-        taps_i[tap_index] <= tap_i;
-        taps_q[tap_index] <= tap_q;
+      tap_load <= tap_valid;
+      tap_pair <= tap_index;
+      tap_part_i <= tap_i;
+      tap_part_q <= tap_q;
+      tap_part_sum <= 13'(tap_i) + 13'(tap_q);
+      for (int n = 0; n < TERMS; n++) begin
+        if (tap_load && int'(tap_pair) == term_pair(n)) begin
+          kappa_sum[n] <= tap_part_sum;
+          kappa_i[n] <= tap_part_i;
+          kappa_q[n] <= tap_part_q;
+        end
+      end
+      if (rst) tap_load <= 1'b0;
+    end
+
+    // operands x_i, x_q - x_i and x_i + x_q of each reference bin enter a shift register one a cycle, so
+    // that the operand of the bin m places from the newest sits 3 m stages in and no term needs a mux.
+    // the read word is registered first, because the block RAM's output alone takes half the period.
+    localparam int OPERANDS = 3 * SPAN - 2;
+
+    logic [2:0] push;
+    logic signed [9:0] newest_i [2], newest_q [2];
+    logic signed [10:0] operand_x [2][OPERANDS];
+
+    always_ff @(posedge clk) begin
+      newest_i[0] <= fetched_real ? read_x_a_i : '0;
+      newest_q[0] <= fetched_real ? read_x_a_q : '0;
+      newest_i[1] <= fetched_real ? read_x_b_i : '0;
+      newest_q[1] <= fetched_real ? read_x_b_q : '0;
+    end
+
+    always_ff @(posedge clk) begin
+      push <= {push[1:0], fetched};
+      if (push != '0) begin
+        for (int v = 0; v < 2; v++) begin
+          for (int k = OPERANDS - 1; k > 0; k--) operand_x[v][k] <= operand_x[v][k-1];
+          operand_x[v][0] <= push[0] ? 11'(newest_i[v])
+                           : push[1] ? 11'(newest_q[v]) - 11'(newest_i[v])
+                           : 11'(newest_i[v]) + 11'(newest_q[v]);
+        end
+      end
+      if (start && !running) begin
+        for (int v = 0; v < 2; v++) begin
+          for (int k = 0; k < OPERANDS; k++) operand_x[v][k] <= '0;
+        end
+      end
+      if (rst) push <= '0;
+    end
+
+    // (k_i + k_q) x_i, k_i (x_q - x_i) and k_q (x_i + x_q) in the cycles at[1] to at[3]
+    localparam int PADDED = 1 << LEVELS;
+    localparam int WIDE = 27;
+
+    logic signed [WIDE-1:0] leaves [2][PADDED];
+    logic signed [WIDE-1:0] tree [2][LEVELS][PADDED / 2];
+
+    for (genvar n = 0; n < TERMS; n++) begin : products
+      localparam int PAIR = term_pair(n);
+      localparam int REFERENCE = pair_reference(PAIR);
+      localparam int DEPTH = 3 * (HALF + pair_offset(PAIR));
+
+      logic signed [12:0] operand_kappa;
+      logic signed [23:0] product;
+
+      always_ff @(posedge clk) begin
+        operand_kappa <= push[0] ? kappa_sum[n] : push[1] ? 13'(kappa_i[n]) : 13'(kappa_q[n]);
+        product <= operand_kappa * operand_x[REFERENCE][DEPTH];
+      end
+
+      assign leaves[n / PER_STREAM][n % PER_STREAM] = WIDE'(product);
+    end
+
+    for (genvar t = 0; t < 2; t++) begin : streams
+      for (genvar k = PER_STREAM; k < PADDED; k++) begin : padding
+        assign leaves[t][k] = '0;
       end
     end
 
-    logic [1:0] cycle_in, cycle_out;
-    logic signed [22:0] lane_i [LANES], lane_q [LANES];
-
-    assign cycle_in = at[1] ? 2'd1 : at[2] ? 2'd2 : 2'd0;
-    assign cycle_out = at[LUT_LATENCY+1] ? 2'd1 : at[LUT_LATENCY+2] ? 2'd2 : 2'd0;
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-      logic signed [11:0] kappa_i, kappa_q;
-      logic signed [9:0] reference_i, reference_q;
-
-      always_comb begin
-        kappa_i = '0;
-        kappa_q = '0;
-        reference_i = '0;
-        reference_q = '0;
-        for (int cycle = 0; cycle < 3; cycle++) begin
-          if (cycle_in == 2'(cycle) && cycle * LANES + lane < TERMS) begin
-            kappa_i = taps_i[term_pair(cycle * LANES + lane)];
-            kappa_q = taps_q[term_pair(cycle * LANES + lane)];
-            reference_i = x_i[pair_reference(term_pair(cycle * LANES + lane))]
-                             [HALF + pair_offset(term_pair(cycle * LANES + lane))];
-            reference_q = x_q[pair_reference(term_pair(cycle * LANES + lane))]
-                             [HALF + pair_offset(term_pair(cycle * LANES + lane))];
+    // products of a cycle summed by stream over a registered tree
+    always_ff @(posedge clk) begin
+      for (int t = 0; t < 2; t++) begin
+        for (int k = 0; k < PADDED / 2; k++) tree[t][0][k] <= leaves[t][2*k] + leaves[t][2*k+1];
+        for (int level = 1; level < LEVELS; level++) begin
+          for (int k = 0; k < PADDED / 4; k++) begin
+            if (k < (PADDED >> (level + 1))) tree[t][level][k] <= tree[t][level-1][2*k] + tree[t][level-1][2*k+1];
           end
         end
       end
-
-      decision_lut_mult #(.A_WIDTH(12), .B_WIDTH(10)) product (
-        .clk, .rst, .in_valid(1'b0), .in_a_i(kappa_i), .in_a_q(kappa_q), .in_b_i(reference_i),
-        .in_b_q(reference_q), .out_valid(), .out_i(lane_i[lane]), .out_q(lane_q[lane]));
     end
 
-    // products of one cycle of a centre, split by stream, summed over three registered stages and
-    // then accumulated over the three cycles. a single-cycle sum of the lanes did not meet 93 MHz.
-    localparam int PAIRED = (LANES + 1) / 2;
-
-    logic signed [SUM_WIDTH-1:0] masked_a_i [LANES], masked_a_q [LANES], masked_b_i [LANES], masked_b_q [LANES];
-    logic signed [SUM_WIDTH-1:0] pair_a_i [PAIRED], pair_a_q [PAIRED], pair_b_i [PAIRED], pair_b_q [PAIRED];
-    logic signed [SUM_WIDTH-1:0] part_a_i, part_a_q, part_b_i, part_b_q;
-    logic signed [SUM_WIDTH-1:0] part_a_i_next, part_a_q_next, part_b_i_next, part_b_q_next;
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : split
-      localparam bit A0 = lane < TERMS / 2;
-      localparam bit A1 = LANES + lane < TERMS / 2;
-      localparam bit A2 = 2 * LANES + lane < TERMS / 2;
-      localparam bit B0 = lane >= TERMS / 2 && lane < TERMS;
-      localparam bit B1 = LANES + lane >= TERMS / 2 && LANES + lane < TERMS;
-      localparam bit B2 = 2 * LANES + lane >= TERMS / 2 && 2 * LANES + lane < TERMS;
-
-      logic to_a, to_b;
-
-      assign to_a = cycle_out == 2'd0 ? A0 : cycle_out == 2'd1 ? A1 : A2;
-      assign to_b = cycle_out == 2'd0 ? B0 : cycle_out == 2'd1 ? B1 : B2;
-
-      always_ff @(posedge clk) begin
-        masked_a_i[lane] <= to_a ? SUM_WIDTH'(lane_i[lane]) : '0;
-        masked_a_q[lane] <= to_a ? SUM_WIDTH'(lane_q[lane]) : '0;
-        masked_b_i[lane] <= to_b ? SUM_WIDTH'(lane_i[lane]) : '0;
-        masked_b_q[lane] <= to_b ? SUM_WIDTH'(lane_q[lane]) : '0;
-      end
-    end
+    // imaginary and real parts
+    logic signed [WIDE-1:0] common_a, common_b;
 
     always_ff @(posedge clk) begin
-      for (int pair = 0; pair < PAIRED; pair++) begin
-        if (2 * pair + 1 < LANES) begin
-          pair_a_i[pair] <= masked_a_i[2*pair] + masked_a_i[2*pair+1];
-          pair_a_q[pair] <= masked_a_q[2*pair] + masked_a_q[2*pair+1];
-          pair_b_i[pair] <= masked_b_i[2*pair] + masked_b_i[2*pair+1];
-          pair_b_q[pair] <= masked_b_q[2*pair] + masked_b_q[2*pair+1];
-        end else begin
-          pair_a_i[pair] <= masked_a_i[2*pair];
-          pair_a_q[pair] <= masked_a_q[2*pair];
-          pair_b_i[pair] <= masked_b_i[2*pair];
-          pair_b_q[pair] <= masked_b_q[2*pair];
-        end
+      if (at[LEVELS+2]) begin
+        common_a <= tree[0][LEVELS-1][0];
+        common_b <= tree[1][LEVELS-1][0];
       end
-
-      part_a_i <= part_a_i_next;
-      part_a_q <= part_a_q_next;
-      part_b_i <= part_b_i_next;
-      part_b_q <= part_b_q_next;
-
-      if (at[LUT_LATENCY+3] || at[LUT_LATENCY+4] || at[LUT_LATENCY+5]) begin
-        sum_a_i <= (at[LUT_LATENCY+3] ? '0 : sum_a_i) + part_a_i;
-        sum_a_q <= (at[LUT_LATENCY+3] ? '0 : sum_a_q) + part_a_q;
-        sum_b_i <= (at[LUT_LATENCY+3] ? '0 : sum_b_i) + part_b_i;
-        sum_b_q <= (at[LUT_LATENCY+3] ? '0 : sum_b_q) + part_b_q;
+      if (at[LEVELS+3]) begin
+        sum_a_q <= SUM_WIDTH'(common_a) + SUM_WIDTH'(tree[0][LEVELS-1][0]);
+        sum_b_q <= SUM_WIDTH'(common_b) + SUM_WIDTH'(tree[1][LEVELS-1][0]);
       end
-    end
-
-    always_comb begin
-      part_a_i_next = '0;
-      part_a_q_next = '0;
-      part_b_i_next = '0;
-      part_b_q_next = '0;
-      for (int pair = 0; pair < PAIRED; pair++) begin
-        part_a_i_next = part_a_i_next + pair_a_i[pair];
-        part_a_q_next = part_a_q_next + pair_a_q[pair];
-        part_b_i_next = part_b_i_next + pair_b_i[pair];
-        part_b_q_next = part_b_q_next + pair_b_q[pair];
+      if (at[LEVELS+4]) begin
+        sum_a_i <= SUM_WIDTH'(common_a) - SUM_WIDTH'(tree[0][LEVELS-1][0]);
+        sum_b_i <= SUM_WIDTH'(common_b) - SUM_WIDTH'(tree[1][LEVELS-1][0]);
       end
     end
 
   end
 
-  // removal, d = sat16(s - rnd(sum, 9)), on every grid bin including dc
-  function automatic logic signed [SUM_WIDTH:0] removed(input logic signed [15:0] s,
-                                                        input logic signed [SUM_WIDTH-1:0] sum);
-    return (SUM_WIDTH+1)'(s) - (SUM_WIDTH+1)'((sum + SUM_WIDTH'(256)) >>> 9);
+  // removal, d = sat16(s - rnd(sum, 9)), on every grid bin including dc. s - rnd(sum, 9) is taken as
+  // s + ~(sum >>> 9) + !sum[8], one adder.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic signed [19:0] removed(input logic signed [15:0] s,
+                                                 input logic signed [SUM_WIDTH-1:0] sum);
+    return 20'(s) + ~20'(sum >>> 9) + 20'(!sum[8]);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic over16(input logic [4:0] high);
+    return high != '0 && high != '1;
   endfunction
 
-  function automatic logic [2:0] over16(input logic signed [SUM_WIDTH:0] value);
-    return (value > 32767 || value < -32768) ? 3'd1 : 3'd0;
+  function automatic logic signed [15:0] clip16(input logic signed [19:0] value);
+    return over16(value[19:15]) ? {value[19], {15{!value[19]}}} : value[15:0];
   endfunction
 
-  function automatic logic signed [15:0] clip16(input logic signed [SUM_WIDTH:0] value);
-    if (value > 32767) return 16'sd32767;
-    if (value < -32768) return -16'sd32768;
-    return 16'(value);
-  endfunction
-
-  logic signed [SUM_WIDTH:0] removed_a_i, removed_a_q, removed_b_i, removed_b_q;
+  logic signed [19:0] removed_a_i, removed_a_q, removed_b_i, removed_b_q;
   logic signed [15:0] d_a_i, d_a_q, d_b_i, d_b_q;
   logic [2:0] removal_over;
   logic equalize_valid;
 
-  // the centre's words are taken from the store a cycle early
+  // the centre's words are taken a cycle early
   logic [WORD_WIDTH-1:0] word_early;
   logic [64:0] summed;
 
-  assign word_early = store[number[SUMMED-2]];
+  assign word_early = words[(SUMMED - 2) / 3];
 
   always_ff @(posedge clk) summed <= {word_early[REAL], word_early[175:112]};
 
@@ -401,8 +397,8 @@ module decision_correct #(
     d_a_q <= clip16(removed_a_q);
     d_b_i <= clip16(removed_b_i);
     d_b_q <= clip16(removed_b_q);
-    removal_over <= at[SUMMED] ? over16(removed_a_i) + over16(removed_a_q) + over16(removed_b_i) +
-                                 over16(removed_b_q) : 3'd0;
+    removal_over <= at[SUMMED] ? 3'(over16(removed_a_i[19:15])) + 3'(over16(removed_a_q[19:15])) +
+                                 3'(over16(removed_b_i[19:15])) + 3'(over16(removed_b_q[19:15])) : 3'd0;
     equalize_valid <= at[SUMMED] && summed[64];
   end
 
@@ -417,35 +413,32 @@ module decision_correct #(
     .clk, .rst, .in_valid(equalize_valid), .in_a_i(gain_b_i), .in_a_q(gain_b_q), .in_b_i(d_b_i), .in_b_q(d_b_q),
     .out_valid(), .out_i(product_b_i), .out_q(product_b_q));
 
-  function automatic logic signed [34:0] round15(input logic signed [33:0] value);
-    return (35'(value) + 35'sd16384) >>> 15;
+  function automatic logic signed [19:0] round15(input logic signed [33:0] value);
+    return 20'(value >>> 15) + 20'(value[14]);
   endfunction
 
-  function automatic logic signed [15:0] clip16_wide(input logic signed [34:0] value);
-    if (value > 32767) return 16'sd32767;
-    if (value < -32768) return -16'sd32768;
-    return 16'(value);
-  endfunction
-
-  function automatic logic [2:0] over16_wide(input logic signed [34:0] value);
-    return (value > 32767 || value < -32768) ? 3'd1 : 3'd0;
-  endfunction
-
+  logic signed [19:0] equalized_a_i, equalized_a_q, equalized_b_i, equalized_b_q;
   logic signed [15:0] z_a_i, z_a_q, z_b_i, z_b_q;
   logic [2:0] equalize_over;
-  logic equalized;
-  logic [63:0] z_store [16];
+
+  assign equalized_a_i = round15(product_a_i);
+  assign equalized_a_q = round15(product_a_q);
+  assign equalized_b_i = round15(product_b_i);
+  assign equalized_b_q = round15(product_b_q);
+  logic [63:0] z_places [(SLICED - EQUALIZED - 2) / 3 + 1];
 
   always_ff @(posedge clk) begin
-    equalized <= at[EQUALIZED] && word_equalized[REAL];
-    z_a_i <= clip16_wide(round15(product_a_i));
-    z_a_q <= clip16_wide(round15(product_a_q));
-    z_b_i <= clip16_wide(round15(product_b_i));
-    z_b_q <= clip16_wide(round15(product_b_q));
+    z_a_i <= clip16(equalized_a_i);
+    z_a_q <= clip16(equalized_a_q);
+    z_b_i <= clip16(equalized_b_i);
+    z_b_q <= clip16(equalized_b_q);
     equalize_over <= at[EQUALIZED] && word_equalized[REAL] ?
-                     over16_wide(round15(product_a_i)) + over16_wide(round15(product_a_q)) +
-                     over16_wide(round15(product_b_i)) + over16_wide(round15(product_b_q)) : 3'd0;
-    if (equalized) z_store[number[EQUALIZED]] <= {z_b_q, z_b_i, z_a_q, z_a_i};
+                     3'(over16(equalized_a_i[19:15])) + 3'(over16(equalized_a_q[19:15])) +
+                     3'(over16(equalized_b_i[19:15])) + 3'(over16(equalized_b_q[19:15])) : 3'd0;
+    if ((at & phase_mask((EQUALIZED + 1) % 3)) != '0) begin
+      z_places[0] <= {z_b_q, z_b_i, z_a_q, z_a_i};
+      for (int place = 1; place <= (SLICED - EQUALIZED - 2) / 3; place++) z_places[place] <= z_places[place-1];
+    end
   end
 
   // decisions for the next pass, stream a then stream b through one slicer
@@ -455,11 +448,12 @@ module decision_correct #(
     assign value_i = '0;
     assign value_q = '0;
   end else begin : slicer
-    logic slice_valid, equalized_1;
+    logic equalized, slice_valid, equalized_1;
     logic [3:0] slice_order;
     logic signed [15:0] slice_i, slice_q, held_b_i, held_b_q;
 
     always_ff @(posedge clk) begin
+      equalized <= at[EQUALIZED] && word_equalized[REAL];
       equalized_1 <= equalized;
       slice_valid <= equalized || equalized_1;
       slice_order <= equalized ? order_a : order_b;
@@ -490,7 +484,7 @@ module decision_correct #(
     out_data <= word_sliced[DATA];
     {out_s_b_q, out_s_b_i, out_s_a_q, out_s_a_i} <= word_sliced[175:112];
     {out_llr_b, out_llr_a} <= word_sliced[111:80];
-    {out_z_b_q, out_z_b_i, out_z_a_q, out_z_a_i} <= z_store[number[SLICED-1]];
+    {out_z_b_q, out_z_b_i, out_z_a_q, out_z_a_i} <= z_places[(SLICED - EQUALIZED - 2) / 3];
     if (PASS == 3) begin
       {out_x_b_q, out_x_b_i, out_x_a_q, out_x_a_i} <= word_sliced[39:0];
     end else if (word_sliced[DATA]) begin

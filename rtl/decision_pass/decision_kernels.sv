@@ -3,7 +3,7 @@ module decision_kernels #(
   parameter int CO_HALF = 1,
   parameter int CROSS_HALF = 1,
   parameter int SUM_WIDTH = 24,
-  parameter int SIGN_LANES = 6,
+  parameter int SIGN_LANES = 2 * ((2 * (CO_HALF > 2 ? CO_HALF : 2) + 2 * CROSS_HALF + 4) / 3),
   localparam int PAIRS = 2 * (2 * CO_HALF + 1) + 2 * (2 * CROSS_HALF + 1),
   localparam int PAIR_WIDTH = $clog2(PAIRS)
 ) (
@@ -62,14 +62,13 @@ module decision_kernels #(
     return value == '0 ? 2'b00 : value[9] ? 2'b11 : 2'b01;
   endfunction
 
-  // arriving bins wait in a short queue and enter the grid one every three cycles. the dc bin and
-  // the HALF bins above the band enter as zeros without an arrival, so the queue holds at most two.
-  localparam int QUEUE = 4;
+  // arriving bins wait in a queue of two places and enter the grid one every three cycles. the dc bin
+  // and the HALF bins above the band enter as zeros without an arrival, and bins arrive at least three
+  // cycles apart, so the walk falls one step behind at most and two places suffice.
   localparam int WORD = 1 + 64 + 40;
 
-  logic [WORD-1:0] queue [QUEUE];
-  logic [1:0] queue_read, queue_write;
-  logic [2:0] queue_count;
+  logic [WORD-1:0] arrival, head, tail;
+  logic [1:0] queued;
   logic running, pending_work, take;
   logic [1:0] phase;
   logic [9:0] step, fetched_step;
@@ -79,36 +78,36 @@ module decision_kernels #(
   logic zero_step;
 
   assign busy = running || pending_work;
-  assign zero_step = int'(step) == DC || int'(step) >= GRID;
-  assign take = running && phase == 2'd0 && !zero_step && queue_count != '0;
+  assign take = running && phase == 2'd0 && !zero_step && queued != '0;
+  assign arrival = {in_select, in_x_b_q, in_x_b_i, in_x_a_q, in_x_a_i, in_s_b_q, in_s_b_i, in_s_a_q, in_s_a_i};
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      queue[queue_write] <= {in_select, in_x_b_q, in_x_b_i, in_x_a_q, in_x_a_i, in_s_b_q, in_s_b_i, in_s_a_q,
-                             in_s_a_i};
-      queue_write <= queue_write + 1'b1;
-    end
-    if (take) queue_read <= queue_read + 1'b1;
-    queue_count <= queue_count + 3'(in_valid) - 3'(take);
+    if (in_valid) tail <= arrival;
+    if (queued == 2'd2 && take) head <= tail;
+    else if (in_valid && (queued == 2'd0 || take)) head <= arrival;
+    queued <= queued + 2'(in_valid) - 2'(take);
 
     fetched <= 1'b0;
+    // zero_step flags the dc bin and the bins above the band, a step ahead
     if (in_valid && in_first && !running) begin
       running <= 1'b1;
       phase <= 2'd0;
       step <= '0;
+      zero_step <= 1'b0;
     end else if (running) begin
-      if (phase == 2'd0 && (zero_step || queue_count != '0)) begin
+      if (phase == 2'd0 && (zero_step || queued != '0)) begin
         fetched <= 1'b1;
         fetched_real <= !zero_step;
         fetched_step <= step;
         {fetched_select, fetched_x_b_q, fetched_x_b_i, fetched_x_a_q, fetched_x_a_i, fetched_s_b_q, fetched_s_b_i,
-         fetched_s_a_q, fetched_s_a_i} <= zero_step ? '0 : queue[queue_read];
+         fetched_s_a_q, fetched_s_a_i} <= zero_step ? '0 : head;
         phase <= 2'd1;
       end else if (phase == 2'd1) begin
         phase <= 2'd2;
       end else if (phase == 2'd2) begin
         phase <= 2'd0;
         step <= step + 1'b1;
+        zero_step <= int'(step) == DC - 1 || int'(step) >= GRID - 1;
         if (int'(step) == STEPS - 1) running <= 1'b0;
       end
     end
@@ -116,11 +115,15 @@ module decision_kernels #(
     if (rst) begin
       running <= 1'b0;
       fetched <= 1'b0;
-      queue_read <= '0;
-      queue_write <= '0;
-      queue_count <= '0;
+      queued <= '0;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && in_valid && queued == 2'd2 && !take) $error("ERROR decision_kernels: a bin arrived with two bins waiting");
+  end
+`endif
 
   // window of signs around the bin HALF places back, with that bin's words
   logic [1:0] sign_i [2][SPAN], sign_q [2][SPAN];
@@ -178,8 +181,6 @@ module decision_kernels #(
   localparam int TAG_WIDTH = 1 + 1 + 1 + 32 + 8 * SPAN;
 
   logic multiply_valid;
-  logic signed [16:0] multiply_gain_i, multiply_gain_q;
-  logic signed [9:0] multiply_x_i, multiply_x_q;
   logic [TAG_WIDTH-1:0] multiply_tag;
   logic [8*SPAN-1:0] signs;
   logic product_valid;
@@ -194,10 +195,6 @@ module decision_kernels #(
   always_ff @(posedge clk) begin
     second <= centre_ready;
     multiply_valid <= centre_ready || second;
-    multiply_gain_i <= centre_ready ? gain_a_i : gain_b_i;
-    multiply_gain_q <= centre_ready ? gain_a_q : gain_b_q;
-    multiply_x_i <= centre_ready ? x_i[0][HALF] : x_i[1][HALF];
-    multiply_x_q <= centre_ready ? x_q[0][HALF] : x_q[1][HALF];
     multiply_tag <= {selected[HALF], int'(window_step) == HALF, second,
                      centre_ready ? {s_q[0][HALF], s_i[0][HALF]} : {s_q[1][HALF], s_i[1][HALF]}, signs};
     if (rst) multiply_valid <= 1'b0;
@@ -230,7 +227,16 @@ module decision_kernels #(
       return pilot[9] ? -scaled : scaled;
     endfunction
 
+    logic signed [16:0] multiply_gain_i, multiply_gain_q;
+    logic signed [9:0] multiply_x_i, multiply_x_q;
     logic signed [27:0] delay_i [PRODUCT_LATENCY], delay_q [PRODUCT_LATENCY];
+
+    always_ff @(posedge clk) begin
+      multiply_gain_i <= centre_ready ? gain_a_i : gain_b_i;
+      multiply_gain_q <= centre_ready ? gain_a_q : gain_b_q;
+      multiply_x_i <= centre_ready ? x_i[0][HALF] : x_i[1][HALF];
+      multiply_x_q <= centre_ready ? x_q[0][HALF] : x_q[1][HALF];
+    end
 
     always_ff @(posedge clk) begin
       delay_i[0] <= times_pilot(multiply_gain_i, multiply_x_i) - times_pilot(multiply_gain_q, multiply_x_q);
@@ -246,18 +252,18 @@ module decision_kernels #(
 
   end else begin : hard
 
-    // stream a and stream b each have a multiplier, started a cycle apart
+    // stream a and stream b each have a multiplier, started a cycle apart while the window holds still
     logic valid_b;
     logic signed [27:0] product_a_i, product_a_q, product_b_i, product_b_q;
 
     decision_serial_mult #(.A_WIDTH(17), .B_WIDTH(10)) error_a (
-      .clk, .rst, .in_valid(multiply_valid && !multiply_tag[TAG_WIDTH-3]), .in_a_i(multiply_gain_i),
-      .in_a_q(multiply_gain_q), .in_b_i(multiply_x_i), .in_b_q(multiply_x_q), .out_valid(),
+      .clk, .rst, .in_valid(multiply_valid && !multiply_tag[TAG_WIDTH-3]), .in_a_i(gain_a_i), .in_a_q(gain_a_q),
+      .in_b_i(x_i[0][HALF]), .in_b_q(x_q[0][HALF]), .out_valid(),
       .out_i(product_a_i), .out_q(product_a_q));
 
     decision_serial_mult #(.A_WIDTH(17), .B_WIDTH(10)) error_b (
-      .clk, .rst, .in_valid(multiply_valid && multiply_tag[TAG_WIDTH-3]), .in_a_i(multiply_gain_i),
-      .in_a_q(multiply_gain_q), .in_b_i(multiply_x_i), .in_b_q(multiply_x_q), .out_valid(valid_b),
+      .clk, .rst, .in_valid(multiply_valid && multiply_tag[TAG_WIDTH-3]), .in_a_i(gain_b_i), .in_a_q(gain_b_q),
+      .in_b_i(x_i[1][HALF]), .in_b_q(x_q[1][HALF]), .out_valid(valid_b),
       .out_i(product_b_i), .out_q(product_b_q));
 
     assign product_i = valid_b ? product_b_i : product_a_i;
@@ -275,30 +281,29 @@ module decision_kernels #(
   logic [1:0] error_over;
 
   function automatic logic signed [17:0] round_11(input logic signed [27:0] value);
-    logic signed [27:0] sum;
-    sum = value + 28'sd1024;
-    return 18'(sum >>> 11);
+    return 18'(value >>> 11) + 18'(value[10]);
   endfunction
 
-  function automatic logic error_over_check(input logic signed [17:0] value, input logic keep);
-    logic signed [17:0] rounded;
-    rounded = (value + 18'sd2) >>> 2;
-    return keep && (rounded > 18'sd2047 || rounded < -18'sd2048);
+  function automatic logic signed [16:0] round_2(input logic signed [17:0] value);
+    return 17'(value >>> 2) + 17'(value[1]);
   endfunction
 
-  function automatic logic signed [11:0] error_word(input logic signed [17:0] value, input logic keep);
-    logic signed [17:0] rounded;
-    rounded = (value + 18'sd2) >>> 2;
+  function automatic logic outside_12(input logic [5:0] high);
+    return high != '0 && high != '1;
+  endfunction
+
+  function automatic logic signed [11:0] error_word(input logic signed [16:0] rounded, input logic keep);
     if (!keep) return '0;
-    if (rounded > 18'sd2047) return 12'sd2047;
-    if (rounded < -18'sd2048) return -12'sd2048;
+    if (outside_12(rounded[16:11])) return {rounded[16], {11{!rounded[16]}}};
     return 12'(rounded);
   endfunction
 
+  logic signed [16:0] rounded_i, rounded_q;
+  logic keep;
 
-  function automatic logic error_over_of(input logic signed [17:0] value);
-    return error_over_check(value, difference_tag[TAG_WIDTH-1]);
-  endfunction
+  assign rounded_i = round_2(difference_i);
+  assign rounded_q = round_2(difference_q);
+  assign keep = difference_tag[TAG_WIDTH-1];
 
   always_ff @(posedge clk) begin
     difference_valid <= product_valid;
@@ -308,9 +313,9 @@ module decision_kernels #(
 
     error_valid <= difference_valid;
     error_tag <= difference_tag;
-    error_i <= error_word(difference_i, difference_tag[TAG_WIDTH-1]);
-    error_q <= error_word(difference_q, difference_tag[TAG_WIDTH-1]);
-    error_over <= {error_over_of(difference_q), error_over_of(difference_i)} & {2{difference_valid}};
+    error_i <= error_word(rounded_i, keep);
+    error_q <= error_word(rounded_q, keep);
+    error_over <= {outside_12(rounded_q[16:11]), outside_12(rounded_i[16:11])} & {2{difference_valid && keep}};
 
     if (rst) begin
       difference_valid <= 1'b0;
@@ -319,10 +324,34 @@ module decision_kernels #(
     end
   end
 
-  // sign correlations. both errors of a bin are held for three cycles, and in cycle c lane l adds the
-  // term of pair c * LANES + l in the model's order, so a lane holds at most three sums.
-  localparam int TERMS = COMMON_ONLY ? 2 : PAIRS;
-  localparam int LANE_WIDTH = LANES > 1 ? $clog2(LANES) : 1;
+  // sign correlations. both errors of a bin are held for three cycles. half of the lanes take the
+  // pairs of stream a and half those of stream b, and a lane adds one pair's term a cycle, so it
+  // holds at most three sums. pass 1 has one lane, stream a in the first cycle and stream b in the second.
+  // the three-tap build carries the lanes of the five-tap build, so that the widening adds none.
+  localparam int PER_STREAM = COMMON_ONLY ? 1 : PAIRS / 2;
+  localparam int STREAM_LANES = COMMON_ONLY ? 1 : LANES / 2;
+
+  initial begin
+    if (!COMMON_ONLY && 3 * STREAM_LANES < PER_STREAM) $error("too few sign lanes for the pairs of a stream");
+  end
+
+  // pair that a lane adds in a cycle of the three, or -1
+  function automatic int lane_pair(input int lane, input int cycle);
+    int index;
+    if (COMMON_ONLY) return lane == 0 && cycle < 2 ? cycle : -1;
+    index = cycle * STREAM_LANES + lane % STREAM_LANES;
+    return index < PER_STREAM ? lane / STREAM_LANES * PER_STREAM + index : -1;
+  endfunction
+
+  function automatic int pair_lane(input int pair);
+    if (COMMON_ONLY) return 0;
+    return pair / PER_STREAM * STREAM_LANES + pair % PER_STREAM % STREAM_LANES;
+  endfunction
+
+  function automatic int pair_entry(input int pair);
+    if (COMMON_ONLY) return pair;
+    return pair % PER_STREAM / STREAM_LANES;
+  endfunction
 
   logic error_stream;
   logic signed [11:0] held_i, held_q;
@@ -399,72 +428,69 @@ module decision_kernels #(
     return {value_i, negate_i, value_q, negate_q};
   endfunction
 
-  logic signed [SUM_WIDTH-1:0] lane_i [LANES], lane_q [LANES];
-  logic [LANE_WIDTH-1:0] read_lane;
-  logic [1:0] read_entry;
+  // 432 terms of at most 4,096 fit 22 bits
+  localparam int LANE_SUM = SUM_WIDTH < 22 ? SUM_WIDTH : 22;
+
+  logic signed [LANE_SUM-1:0] lane_i [LANES], lane_q [LANES];
+  logic [1:0] read_entry [LANES];
   logic [1:0] job_cycle;
 
   assign job_cycle = job == 3'b010 ? 2'd1 : job == 3'b100 ? 2'd2 : 2'd0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    localparam int N0 = lane;
-    localparam int N1 = LANES + lane;
-    localparam int N2 = 2 * LANES + lane;
-    localparam int T0 = N0 < TERMS ? term_stream(N0) : 0;
-    localparam int T1 = N1 < TERMS ? term_stream(N1) : 0;
-    localparam int T2 = N2 < TERMS ? term_stream(N2) : 0;
-    localparam int S0 = N0 < TERMS ? 8 * (HALF + term_offset(N0)) + 4 * term_reference(N0) : 0;
-    localparam int S1 = N1 < TERMS ? 8 * (HALF + term_offset(N1)) + 4 * term_reference(N1) : 0;
-    localparam int S2 = N2 < TERMS ? 8 * (HALF + term_offset(N2)) + 4 * term_reference(N2) : 0;
+    localparam int P0 = lane_pair(lane, 0);
+    localparam int P1 = lane_pair(lane, 1);
+    localparam int P2 = lane_pair(lane, 2);
+    localparam int T0 = P0 >= 0 ? term_stream(P0) : 0;
+    localparam int T1 = P1 >= 0 ? term_stream(P1) : T0;
+    localparam int T2 = P2 >= 0 ? term_stream(P2) : T0;
+    localparam int S0 = P0 >= 0 ? 8 * (HALF + term_offset(P0)) + 4 * term_reference(P0) : 0;
+    localparam int S1 = P1 >= 0 ? 8 * (HALF + term_offset(P1)) + 4 * term_reference(P1) : S0;
+    localparam int S2 = P2 >= 0 ? 8 * (HALF + term_offset(P2)) + 4 * term_reference(P2) : S0;
 
     logic active;
+    logic [3:0] lane_signs;
     logic [27:0] term;
-    logic first_cycle, second_cycle, third_cycle;
+    logic stream;
 
-    assign first_cycle = job == 3'b001 && N0 < TERMS;
-    assign second_cycle = job == 3'b010 && N1 < TERMS;
-    assign third_cycle = job == 3'b100 && N2 < TERMS;
-    assign active = first_cycle || second_cycle || third_cycle;
-    assign term = first_cycle ? signed_term(job_e_i[T0], job_e_q[T0], job_sum[T0], job_difference[T0],
-                                            job_signs[S0 +: 2], job_signs[S0 + 2 +: 2])
-                : second_cycle ? signed_term(job_e_i[T1], job_e_q[T1], job_sum[T1], job_difference[T1],
-                                             job_signs[S1 +: 2], job_signs[S1 + 2 +: 2])
-                : signed_term(job_e_i[T2], job_e_q[T2], job_sum[T2], job_difference[T2], job_signs[S2 +: 2],
-                              job_signs[S2 + 2 +: 2]);
+    assign active = (job[0] && P0 >= 0) || (job[1] && P1 >= 0) || (job[2] && P2 >= 0);
+    assign lane_signs = job[1] ? job_signs[S1 +: 4] : job[2] ? job_signs[S2 +: 4] : job_signs[S0 +: 4];
+    assign stream = job[1] ? 1'(T1) : job[2] ? 1'(T2) : 1'(T0);
+    assign term = signed_term(job_e_i[stream], job_e_q[stream], job_sum[stream], job_difference[stream],
+                              lane_signs[1:0], lane_signs[3:2]);
 
-    // the term is registered on its way into the lane
-    logic active_1, first_1;
-    logic [1:0] cycle_1;
-    logic [27:0] term_1;
-
-    always_ff @(posedge clk) begin
-      active_1 <= active && !rst;
-      first_1 <= job_first;
-      cycle_1 <= job_cycle;
-      term_1 <= term;
-    end
-
-    decision_sign_lane #(.VALUE_WIDTH(13), .SUM_WIDTH(SUM_WIDTH), .SUMS(3)) lane_sums (
-      .clk, .in_valid(active_1), .in_clear(first_1), .in_index(cycle_1), .in_value_i(term_1[27:15]),
-      .in_negate_i(term_1[14]), .in_value_q(term_1[13:1]), .in_negate_q(term_1[0]), .read_index(read_entry),
+    decision_sign_lane #(.VALUE_WIDTH(13), .SUM_WIDTH(LANE_SUM), .SUMS(3)) lane_sums (
+      .clk, .in_valid(active), .in_clear(job_first), .in_index(job_cycle), .in_value_i(term[27:15]),
+      .in_negate_i(term[14]), .in_value_q(term[13:1]), .in_negate_q(term[0]), .read_index(read_entry[lane]),
       .read_i(lane_i[lane]), .read_q(lane_q[lane]));
   end
 
-  // pair p of the model's order is the term of the same number, pass 1 having the two centres only.
-  // the lane and entry of a pair are registered, then the lane's word and then the sum, so a sum
-  // appears three cycles after its index.
+  // pair p of the model's order, pass 1 having the two centres only. the entry of a pair is registered
+  // in its lane, and every other lane is given entry 3 and reads zero, so the lanes' words are ored.
+  // a sum therefore appears three cycles after its index.
   logic [PAIR_WIDTH-1:0] read_term;
+  logic signed [LANE_SUM-1:0] any_i, any_q;
 
   assign read_term = !COMMON_ONLY ? sum_index : int'(sum_index) >= PAIRS / 2 ? PAIR_WIDTH'(1) : PAIR_WIDTH'(0);
 
-  logic [LANE_WIDTH-1:0] read_lane_1;
+  always_comb begin
+    any_i = '0;
+    any_q = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      any_i = any_i | lane_i[lane];
+      any_q = any_q | lane_q[lane];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    read_entry <= 2'(int'(read_term) / LANES);
-    read_lane <= LANE_WIDTH'(int'(read_term) % LANES);
-    read_lane_1 <= read_lane;
-    sum_i <= lane_i[read_lane_1];
-    sum_q <= lane_q[read_lane_1];
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_entry[lane] <= 2'd3;
+      for (int pair = 0; pair < (COMMON_ONLY ? 2 : PAIRS); pair++) begin
+        if (int'(read_term) == pair && pair_lane(pair) == lane) read_entry[lane] <= 2'(pair_entry(pair));
+      end
+    end
+    sum_i <= SUM_WIDTH'(any_i);
+    sum_q <= SUM_WIDTH'(any_q);
   end
 
   // end of the sweep once the last error has left the lanes

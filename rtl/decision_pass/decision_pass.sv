@@ -144,22 +144,21 @@ module decision_pass #(
         .in_b_q(received_q[index]), .out_valid(), .out_i(product_i[index]), .out_q(product_q[index]));
     end
 
-    function automatic logic signed [34:0] separated(input logic signed [33:0] first, input logic signed [33:0] second);
-      return (35'(first) + 35'(second) + 35'sd16384) >>> 15;
+    // rnd(total, 15) from bits 34 to 14 of the total
+    function automatic logic signed [19:0] separated(input logic signed [20:0] high);
+      return 20'(high >>> 1) + 20'(high[0]);
     endfunction
 
-    function automatic logic signed [15:0] clip16(input logic signed [34:0] value);
-      if (value > 32767) return 16'sd32767;
-      if (value < -32768) return -16'sd32768;
-      return 16'(value);
+    function automatic logic over16(input logic [4:0] high);
+      return high != '0 && high != '1;
     endfunction
 
-    function automatic logic [2:0] over16(input logic signed [34:0] value);
-      return (value > 32767 || value < -32768) ? 3'd1 : 3'd0;
+    function automatic logic signed [15:0] clip16(input logic signed [19:0] value);
+      return over16(value[19:15]) ? {value[19], {15{!value[19]}}} : value[15:0];
     endfunction
 
-    // the word of the bin follows the products through six stages, its roles through the last three
-    localparam int LATENCY = 6;
+    // the word of the bin follows the products and their sum through seven stages, its roles through the last four
+    localparam int LATENCY = 7;
 
     logic [LATENCY-1:0] valid;
     logic [LATENCY-1:0] first;
@@ -168,7 +167,8 @@ module decision_pass #(
     logic data;
     logic signed [9:0] pilot_a_i, pilot_a_q, pilot_b_i, pilot_b_q;
     logic [40:0] role_delay [LATENCY-3];
-    logic signed [34:0] sum_a_i, sum_a_q, sum_b_i, sum_b_q;
+    logic signed [20:0] total_a_i, total_a_q, total_b_i, total_b_q;
+    logic signed [19:0] sum_a_i, sum_a_q, sum_b_i, sum_b_q;
 
     decision_roles roles (.clk, .u(in_first ? 9'd0 : u), .position(in_first ? in_position : arriving.position),
                           .state_a(in_first ? in_state_a : arriving.state_a),
@@ -190,10 +190,17 @@ module decision_pass #(
       if (rst) valid <= '0;
     end
 
-    assign sum_a_i = separated(product_i[0], product_i[1]);
-    assign sum_a_q = separated(product_q[0], product_q[1]);
-    assign sum_b_i = separated(product_i[2], product_i[3]);
-    assign sum_b_q = separated(product_q[2], product_q[3]);
+    always_ff @(posedge clk) begin
+      total_a_i <= 21'((35'(product_i[0]) + 35'(product_i[1])) >>> 14);
+      total_a_q <= 21'((35'(product_q[0]) + 35'(product_q[1])) >>> 14);
+      total_b_i <= 21'((35'(product_i[2]) + 35'(product_i[3])) >>> 14);
+      total_b_q <= 21'((35'(product_q[2]) + 35'(product_q[3])) >>> 14);
+    end
+
+    assign sum_a_i = separated(total_a_i);
+    assign sum_a_q = separated(total_a_q);
+    assign sum_b_i = separated(total_b_i);
+    assign sum_b_q = separated(total_b_q);
 
     always_ff @(posedge clk) begin
       bin_valid <= valid[LATENCY-1];
@@ -206,8 +213,8 @@ module decision_pass #(
       {bin_x_b_q, bin_x_b_i, bin_x_a_q, bin_x_a_i} <= role_delay[LATENCY-4][39:0];
       bin_select <= !role_delay[LATENCY-4][40];
       {bin_llr_b, bin_llr_a} <= llr_delay[LATENCY-1];
-      separation_over <= valid[LATENCY-1] ? over16(sum_a_i) + over16(sum_a_q) + over16(sum_b_i) +
-                                            over16(sum_b_q) : 3'd0;
+      separation_over <= valid[LATENCY-1] ? 3'(over16(sum_a_i[19:15])) + 3'(over16(sum_a_q[19:15])) +
+                                            3'(over16(sum_b_i[19:15])) + 3'(over16(sum_b_q[19:15])) : 3'd0;
       if (rst) bin_valid <= 1'b0;
     end
 
@@ -362,13 +369,18 @@ module decision_pass #(
     // the first data bin of a symbol starts both streams' symbols on the equalized interface
     assign pending_now = record_valid && record_first ? 1'b1 : pending;
 
+    // the spacing is registered. sweep_2 changes when the solve ends, many cycles before the record's first bin.
+    logic [16:0] spacing_a, spacing_b;
+
     always_ff @(posedge clk) begin
-      scaled_a <= 36'($signed({1'b0, record_llr_a}) * $signed({1'b0, spacing(sweep_2.order_a)}));
-      scaled_b <= 36'($signed({1'b0, record_llr_b}) * $signed({1'b0, spacing(sweep_2.order_b)}));
+      spacing_a <= spacing(sweep_2.order_a);
+      spacing_b <= spacing(sweep_2.order_b);
+      scaled_a <= 36'($signed({1'b0, record_llr_a}) * $signed({1'b0, spacing_a}));
+      scaled_b <= 36'($signed({1'b0, record_llr_b}) * $signed({1'b0, spacing_b}));
     end
 
-    assign rounded_a = 26'((scaled_a + 36'd512) >> 10);
-    assign rounded_b = 26'((scaled_b + 36'd512) >> 10);
+    assign rounded_a = 26'(scaled_a >> 10) + 26'(scaled_a[9]);
+    assign rounded_b = 26'(scaled_b >> 10) + 26'(scaled_b[9]);
 
     always_ff @(posedge clk) begin
       word_a <= record_valid && record_data && !sweep_2.filler;
@@ -384,9 +396,9 @@ module decision_pass #(
       // the clamp is not counted, because it holds on most bins at high sinr where the llrs clip anyway.
       // an erased stream has no defined n0 and gets a scale of zero.
       if (word_a)
-        eq_scale <= sweep_2.erased_a ? 16'd0 : rounded_a > 26'd65535 ? 16'hffff : 16'(rounded_a);
+        eq_scale <= sweep_2.erased_a ? 16'd0 : rounded_a[25:16] != '0 ? 16'hffff : 16'(rounded_a);
       else
-        eq_scale <= sweep_2.erased_b ? 16'd0 : rounded_b_held > 26'd65535 ? 16'hffff : 16'(rounded_b_held);
+        eq_scale <= sweep_2.erased_b ? 16'd0 : rounded_b_held[25:16] != '0 ? 16'hffff : 16'(rounded_b_held);
       eq_order <= word_a ? sweep_2.order_a : sweep_2.order_b;
       eq_erase <= word_a ? sweep_2.erased_a : sweep_2.erased_b;
       eq_symbol <= sweep_2.symbol;

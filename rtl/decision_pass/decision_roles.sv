@@ -23,7 +23,7 @@ module decision_roles (
   logic continual, continual_b;
   logic [1:0] sign;
 
-  channel_estimator_pilot_rom rom (.clk, .u, .comb, .continual, .continual_b, .sign);
+  decision_roles_rom rom (.clk, .u, .comb, .continual, .continual_b, .sign);
 
   logic [5:0] position_1, comb_b;
   logic [1:0] state_a_1, state_b_1;

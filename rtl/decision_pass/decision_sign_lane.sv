@@ -19,42 +19,50 @@ module decision_sign_lane #(
   output logic signed [SUM_WIDTH-1:0]   read_q
 );
 
-  // A negated term is added as its one's complement and the missing ones are counted apart, so the
-  // accumulator needs a plain adder. the count is added back when the sum is read.
-  localparam int COUNT_WIDTH = 10;
-
-  logic [2*SUM_WIDTH+2*COUNT_WIDTH-1:0] sums [SUMS];
+  // the sum is read into a register, cleared there on the first term, and written back a cycle
+  // later. an entry must therefore not be given two terms in consecutive cycles.
+  logic [2*SUM_WIDTH-1:0] sums [SUMS];
   logic [INDEX_WIDTH-1:0] address;
   logic signed [SUM_WIDTH-1:0] total_i, total_q;
-  logic [COUNT_WIDTH-1:0] count_i, count_q;
-  logic signed [SUM_WIDTH-1:0] term_i, term_q;
 
   assign address = in_valid ? in_index : read_index;
-  assign {count_q, count_i, total_q, total_i} = sums[address];
-  assign term_i = SUM_WIDTH'(in_value_i) ^ {SUM_WIDTH{in_negate_i}};
-  assign term_q = SUM_WIDTH'(in_value_q) ^ {SUM_WIDTH{in_negate_q}};
+
+  // a read index beyond the sums reads zero, so that the words of several lanes can be ored
+  always_ff @(posedge clk) begin
+    if (in_valid ? in_clear : int'(read_index) >= SUMS) {total_q, total_i} <= '0;
+    else {total_q, total_i} <= sums[address];
+  end
+
+  // a negated term is added as its one's complement with a carry in
+  logic add;
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic signed [VALUE_WIDTH-1:0] term_i, term_q;
+  logic negate_i, negate_q;
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      sums[address] <= in_clear ? {COUNT_WIDTH'(in_negate_q), COUNT_WIDTH'(in_negate_i), term_q, term_i}
-                                : {count_q + COUNT_WIDTH'(in_negate_q), count_i + COUNT_WIDTH'(in_negate_i),
-                                   total_q + term_q, total_i + term_i};
+    add <= in_valid;
+    write_index <= in_index;
+    term_i <= in_value_i ^ {VALUE_WIDTH{in_negate_i}};
+    term_q <= in_value_q ^ {VALUE_WIDTH{in_negate_q}};
+    negate_i <= in_negate_i;
+    negate_q <= in_negate_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (add) begin
+      sums[write_index] <= {total_q + SUM_WIDTH'(term_q) + SUM_WIDTH'(negate_q),
+                            total_i + SUM_WIDTH'(term_i) + SUM_WIDTH'(negate_i)};
     end
   end
 
-  // the word at read_index is registered before the count is added back, so a sum is read a
-  // cycle after its index
-  logic signed [SUM_WIDTH-1:0] held_i, held_q;
-  logic [COUNT_WIDTH-1:0] held_count_i, held_count_q;
-
-  always_ff @(posedge clk) begin
-    held_i <= total_i;
-    held_q <= total_q;
-    held_count_i <= count_i;
-    held_count_q <= count_q;
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (in_valid && add && in_index == write_index)
+      $error("ERROR decision_sign_lane: entry %0d was given terms in consecutive cycles", in_index);
   end
+`endif
 
-  assign read_i = held_i + SUM_WIDTH'(held_count_i);
-  assign read_q = held_q + SUM_WIDTH'(held_count_q);
+  assign read_i = total_i;
+  assign read_q = total_q;
 
 endmodule

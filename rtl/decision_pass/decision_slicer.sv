@@ -97,29 +97,35 @@ module decision_slicer #(
   assign product_i = sample_i[0] * gain;
   assign product_q = sample_q[0] * gain;
 
+  // the bits of an index above the largest level of the order, for the clip of the next stage
+  logic [8:0] above;
+
   always_ff @(posedge clk) begin
     index_i <= product_i[33:25];
     index_q <= product_q[33:25];
+    above <= 9'h1ff << row[0];
   end
 
-  // stage 3, odd level clipped to the constellation
+  // stage 3, odd level clipped to the constellation. the index i is clipped to -2**row to 2**row - 1
+  // by its high bits, which clips 2 i + 1 to the odd levels of the order.
   logic signed [5:0] level_i, level_q;
 
-  function automatic logic signed [5:0] clip_level(input logic signed [8:0] index, input logic [2:0] row_index);
-    logic signed [9:0] level, limit;
-    level = 10'(2 * index + 1);
-    limit = 10'((1 << (row_index + 1)) - 1);
-    if (level > limit) level = limit;
-    if (level < -limit) level = -limit;
-    return level[5:0];
+  function automatic logic signed [5:0] clip_level(input logic signed [8:0] index, input logic [8:0] high);
+    logic [8:0] low;
+    logic [4:0] clipped;
+    low = ~high;
+    clipped = index[4:0];
+    if (!index[8] && (index & high) != '0) clipped = low[4:0];
+    if (index[8] && (index | low) != '1) clipped = high[4:0];
+    return {clipped, 1'b1};
   endfunction
 
   always_ff @(posedge clk) begin
-    level_i <= clip_level(index_i, row[1]);
-    level_q <= clip_level(index_q, row[1]);
+    level_i <= clip_level(index_i, above);
+    level_q <= clip_level(index_q, above);
   end
 
-  // stage 4, level value by magnitude and order, then the sign
+  // stage 4, level value by order and level
   function automatic logic [5*16*9-1:0] value_table();
     logic [5*16*9-1:0] table_bits;
     for (int order = 0; order < 5; order++) begin
@@ -141,14 +147,21 @@ module decision_slicer #(
     return level[4] ? -$signed({1'b0, value}) : $signed({1'b0, value});
   endfunction
 
+  // the values of every order and level sit in one EBR with a read port per axis
+  logic signed [9:0] values [256];
+
+  initial begin
+    for (int address = 0; address < 256; address++) values[address] = value_of(5'(address), 3'(address >> 5));
+  end
+
   logic signed [5:0] held_i, held_q;
   logic signed [9:0] value_i, value_q;
 
   always_ff @(posedge clk) begin
     held_i <= level_i;
     held_q <= level_q;
-    value_i <= value_of(level_i[5:1], row[2]);
-    value_q <= value_of(level_q[5:1], row[2]);
+    value_i <= values[{row[2], level_i[5:1]}];
+    value_q <= values[{row[2], level_q[5:1]}];
   end
 
   // stage 5, error against the decision

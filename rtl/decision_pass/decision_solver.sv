@@ -69,20 +69,18 @@ module decision_solver #(
     return 1'b1;
   endfunction
 
-  localparam int W = 40;
-
-  function automatic logic outside(input logic signed [W-1:0] value, input int bits);
-    return value > (W'(1) <<< (bits - 1)) - 1 || value < -(W'(1) <<< (bits - 1));
+  // saturation by the bits above the kept width, and rnd(x, s) as (x >>> s) plus bit s - 1
+  function automatic logic outside(input logic signed [23:0] value, input int bits);
+    logic signed [23:0] high;
+    high = value >>> (bits - 1);
+    return high != '0 && high != '1;
   endfunction
 
-  function automatic logic signed [W-1:0] clip(input logic signed [W-1:0] value, input int bits);
-    if (value > (W'(1) <<< (bits - 1)) - 1) return (W'(1) <<< (bits - 1)) - 1;
-    if (value < -(W'(1) <<< (bits - 1))) return -(W'(1) <<< (bits - 1));
-    return value;
-  endfunction
-
-  function automatic logic signed [W-1:0] round_shift(input logic signed [W-1:0] value, input int shift);
-    return (value + (W'(1) <<< (shift - 1))) >>> shift;
+  function automatic logic signed [23:0] clip(input logic signed [23:0] value, input int bits);
+    logic signed [23:0] limit;
+    limit = (24'sd1 <<< (bits - 1)) - 24'sd1;
+    if (!outside(value, bits)) return value;
+    return value[23] ? ~limit : limit;
   endfunction
 
   function automatic logic centre_pair(input logic [PAIR_WIDTH-1:0] pair);
@@ -111,9 +109,9 @@ module decision_solver #(
   logic [PAIR_WIDTH-1:0] pair_index [STAGES];
   logic stage_pilots [STAGES], stage_reference [STAGES], stage_stream [STAGES];
   logic signed [SUM_WIDTH-1:0] fetched_i, fetched_q;
-  logic signed [W-1:0] kept_i, kept_q;
+  logic signed [23:0] kept_i, kept_q;
   logic signed [17:0] dropped_i, dropped_q;
-  logic signed [W-1:0] rounded_i, rounded_q, value_i, value_q;
+  logic signed [23:0] rounded_i, rounded_q, value_i, value_q;
   logic [1:0] drop_over, value_over, gain_over;
   logic signed [16:0] centre_i [2], centre_q [2];
 
@@ -122,18 +120,20 @@ module decision_solver #(
                                  : PAIR_WIDTH'(issue);
 
   // a sum of pilots alone keeps its s18.10, every other sum drops to s18.6
-  assign kept_i = stage_pilots[3] ? W'(fetched_i) : round_shift(W'(fetched_i), DROP);
-  assign kept_q = stage_pilots[3] ? W'(fetched_q) : round_shift(W'(fetched_q), DROP);
+  assign kept_i = stage_pilots[3] ? 24'(fetched_i) : 24'(fetched_i >>> DROP) + 24'(fetched_i[DROP-1]);
+  assign kept_q = stage_pilots[3] ? 24'(fetched_q) : 24'(fetched_q >>> DROP) + 24'(fetched_q[DROP-1]);
 
   // restoring division of 2**45 by the power, 17 quotient bits
   logic [35:0] power;
   logic [36:0] remainder;
   logic [16:0] quotient;
-  logic signed [W-1:0] gain_round_i, gain_round_q;
+  logic [37:0] trial;
+  logic signed [23:0] gain_round_i, gain_round_q;
   logic signed [16:0] stream_centre_i, stream_centre_q;
 
   assign stream_centre_i = centre_i[stream];
   assign stream_centre_q = centre_q[stream];
+  assign trial = {remainder, 1'b0} - 38'(power);
 
   always_ff @(posedge clk) begin
     tap_valid <= 1'b0;
@@ -163,12 +163,17 @@ module decision_solver #(
     operand_b[1] <= stage_pilots[4] ? 18'(RECIP_PILOTS) : 18'(recip_of(stage_reference[4] ? order_b : order_a));
 
     // rounding, the multiplier having taken a stage
-    rounded_i <= round_shift(W'(product[0]), centre_pair(pair_index[6]) ? 15 : 17);
-    rounded_q <= round_shift(W'(product[1]), centre_pair(pair_index[6]) ? 15 : 17);
+    if (centre_pair(pair_index[6])) begin
+      rounded_i <= 24'(product[0] >>> 15) + 24'(product[0][14]);
+      rounded_q <= 24'(product[1] >>> 15) + 24'(product[1][14]);
+    end else begin
+      rounded_i <= 24'(product[0] >>> 17) + 24'(product[0][16]);
+      rounded_q <= 24'(product[1] >>> 17) + 24'(product[1][16]);
+    end
 
     // centre taps add the previous gain
-    value_i <= rounded_i + (centre_pair(pair_index[7]) ? W'(stage_stream[7] ? previous_b_i : previous_a_i) : W'(0));
-    value_q <= rounded_q + (centre_pair(pair_index[7]) ? W'(stage_stream[7] ? previous_b_q : previous_a_q) : W'(0));
+    value_i <= rounded_i + (centre_pair(pair_index[7]) ? 24'(stage_stream[7] ? previous_b_i : previous_a_i) : 24'(0));
+    value_q <= rounded_q + (centre_pair(pair_index[7]) ? 24'(stage_stream[7] ? previous_b_q : previous_a_q) : 24'(0));
 
     // saturation and delivery
     value_over <= '0;
@@ -228,13 +233,13 @@ module decision_solver #(
       // a power of 2**28 or less, zero included, gives a quotient beyond the limit
       DIVIDE: begin
         count <= count + 1'b1;
-        if (power <= (36'(1) << 28)) begin
+        if (power[35:29] == '0 && !(power[28] && power[27:0] != '0)) begin
           quotient <= '1;
           count <= '0;
           state <= GAIN;
         end else begin
-          if ((remainder << 1) >= 37'(power)) begin
-            remainder <= (remainder << 1) - 37'(power);
+          if (!trial[37]) begin
+            remainder <= trial[36:0];
             quotient <= {quotient[15:0], 1'b1};
           end else begin
             remainder <= remainder << 1;
@@ -247,15 +252,16 @@ module decision_solver #(
         end
       end
 
+      // the conjugate is taken on the operand, so both products round alike
       GAIN: begin
         count <= count + 1'b1;
         operand_a[0] <= 18'(stream_centre_i);
         operand_b[0] <= 18'({1'b0, quotient});
-        operand_a[1] <= 18'(stream_centre_q);
+        operand_a[1] <= -18'(stream_centre_q);
         operand_b[1] <= 18'({1'b0, quotient});
         if (count == 6'd2) begin
-          gain_round_i <= round_shift(W'(product[0]), 15);
-          gain_round_q <= round_shift(-W'(product[1]), 15);
+          gain_round_i <= 24'(product[0] >>> 15) + 24'(product[0][14]);
+          gain_round_q <= 24'(product[1] >>> 15) + 24'(product[1][14]);
         end
         if (count == 6'd3) begin
           if (stream) begin

@@ -1,4 +1,4 @@
-../channel_estimator/channel_estimator_pilot_rom.sv
+decision_roles_rom.sv
 decision_roles.sv
 decision_serial_mult.sv
 decision_lut_mult.sv

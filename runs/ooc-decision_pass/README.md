@@ -144,3 +144,95 @@ Info: Max frequency for clock 'clk': 94.03 MHz (PASS at 93.00 MHz)
 ```
 
 The chain meets 93 MHz with 1 % to spare, against 96.2 to 104.7 MHz for the passes placed alone. Both critical paths end in a saturation flag fed from a wide sum, so a register between the sum and its saturation compare is the first cut if the full device takes more. The chain alone fills 37 % of the device's LUTs.
+
+## Passes on hard multipliers
+
+Before any change, pass 2 (three-tap, the RTL of run 12) was synthesized with yosys and each part alone (`synth_ecp5 -nowidelut` of `decision_correct`, `decision_kernels`, `decision_solver` and `decision_slicer`, `stat`). Sweep 2 (`decision_correct`) took 1,591 LUT4, 1,966 CCU2C, 69 DPR16X4 and 7,931 FF, most of it in the four `decision_lut_mult` lanes. Sweep 1 (`decision_kernels`) took 2,164 LUT4, 575 CCU2C and 129 DPR16X4, the solver 621 LUT4 and 297 CCU2C, and the slicer 206 LUT4 and 46 CCU2C. The LUT RAMs cost more in nextpnr's count than in yosys's. A 16 × 16-bit LUT RAM with a registered output, placed alone, took 4 DPR16X4 and 25 TRELLIS_COMB, and run 12 has about 2,400 TRELLIS_COMB beyond its LUT4 and both halves of its CCU2C for 197 DPR16X4.
+
+The changes were made in the order of the table. Each was simulated with `python3 tb/decision_pass_smoke/run.py --simulator verilator --piece passes --quick` before it was placed and matched the model, and all four cases ran after the changes of runs 16, 17, 19 and 20 as well. The solver of run 19 was tested with `--piece solver`, the queue of run 21 with `--simulator icarus --piece kernels` and the slicer of run 24 with `--piece slicer`. Runs 16 to 28 used the commands of `flow/ooc/decision_pass.sh` on the RTL of the time, seed 1, on 20 December 2026.
+
+| Run | Top | Change | LUT4 | FF | EBR | MULT18X18D | Fmax |
+|---|---|---|---|---|---|---|---|
+| 16 | pass 2, three-tap | a MULT18X18D per correction term, three products over the three cycles of a bin | 9,091 | 6,998 | 4 | 18 | 101.24 MHz |
+| 17 | pass 2, three-tap | sign lanes by stream (four), negated terms by carry in, sums cleared in the read register | 6,815 | 6,719 | 4 | 18 | 95.18 MHz |
+| 18 | pass 2, three-tap | pilot role table in an EBR (`decision_roles_rom`) | 6,492 | 6,709 | 5 | 18 | 99.14 MHz |
+| 19 | pass 2, three-tap | saturation by the high bits, rounding as shift plus carry, 24-bit solver datapath, read word registered before the pre-adds | 5,692 | 6,687 | 5 | 18 | 112.28 MHz |
+| 20 | pass 2, three-tap | centre words and equalized words on register delay lines | 5,250 | 7,671 | 5 | 18 | 104.57 MHz |
+| 21 | pass 2, three-tap | bin queue of sweep 1 in two registers | 5,191 | 7,874 | 5 | 18 | 103.11 MHz |
+| 22 | pass 2, five-tap | as run 21 | 5,965 | 8,898 | 5 | 22 | 103.24 MHz |
+| 23 | pass 1 | as run 21 | 4,219 | 6,472 | 5 | 10 | 102.89 MHz |
+| 24 | pass 2, three-tap | 22-bit lane sums, slicer level table in an EBR, error multipliers fed from the window | 4,892 | 7,776 | 6 | 18 | 106.21 MHz |
+| 25 | pass 2, five-tap | as run 24 | 5,640 | 8,792 | 6 | 22 | 104.84 MHz |
+| 26 | pass 2, three-tap | as run 24 with six sign lanes | 5,457 | 7,919 | 6 | 18 | 109.09 MHz |
+| 27 | pass 2, three-tap | six lanes, lane words ored on the solve's read | 5,391 | 7,924 | 6 | 18 | 103.69 MHz |
+| 28 | pass 2, five-tap | as run 27 | 5,578 | 8,796 | 6 | 22 | 97.76 MHz |
+
+In run 16 every correction term got its own MULT18X18D, which forms (κ_i + κ_q) x_i, κ_i (x_q − x_i) and κ_q (x_i + x_q) in the three cycles of a bin. The reference operands enter a shift register one a cycle, so the operand of the bin m places back always sits 3m stages in, and only the tap side is chosen by cycle. The products of a cycle are summed per stream over a registered tree, and the real and imaginary parts are formed from the three cycle sums. The LUT lanes and their sum tree went, and with them 5,000 flip-flops. Runs 16 to 18 met 93 MHz with the record RAM's output, and its 5.05 ns clock-to-output, in front of the operand pre-adds:
+
+```
+Info:   clk-to-q  5.05  5.05 Source ram.0.3.DOB5
+Info:    routing  0.86  5.91 Net ram.0.3_DOB17[23] (60,46) -> (61,45)
+```
+
+Run 19 registers the read word first. In the same run, saturations of a wide sum to n bits became a check that the bits above bit n − 1 are equal, where yosys had built two constant comparisons as carry chains. rnd(x, s) became (x >>> s) plus bit s − 1, so one adder of the result's width, and the removal s − rnd(sum, 9) became s + ~(sum >>> 9) + !sum[8]. Run 20 replaced the three-port LUT RAM stores of sweep 2 by register delay lines that move one place every three cycles. Run 24 gave the slicer's 5 × 32 level values one EBR with a read port per axis.
+
+Run 17 builds as many sign lanes as the three-tap build needs (four). The five-tap build needs six, and runs 24 and 25 show the widening then costs 748 LUT4, 15.3 % of the three-tap pass. Runs 26 and later give the three-tap build the six lanes of the five-tap build, as the unit chapter had planned, at a cost of 565 LUT4 (run 26 against run 24).
+
+The runs below placed the passes and the chain after the slicer's clip was done on its index, by a mask of the high bits registered a stage early, and after the lint clean-up. Runs 30, 32, 36 and 37 showed paths that the following changes took out.
+
+| Run | Top | Change | LUT4 | FF | EBR | MULT18X18D | Fmax | Critical path |
+|---|---|---|---|---|---|---|---|---|
+| 29 | pass 2, three-tap | slicer clip on the index | 5,209 | 7,933 | 6 | 18 | 140.65 MHz | at chain to the enable of the centre-word delay line |
+| 30 | pass 2, five-tap | as run 29 | 5,556 | 8,807 | 6 | 22 | 118.20 MHz | step counter of sweep 1 to the queue head |
+| 31 | pass 1 | as run 29 | 3,957 | 6,448 | 6 | 10 | 111.97 MHz | gain into the pilot product of sweep 1 |
+| 32 | pass 3, three-tap | as run 29 | 5,245 | 8,172 | 5 | 18 | 98.87 MHz | header order into the eq_scale multiplier |
+| 33 | pass 3, three-tap | eq_scale spacing registered | 5,253 | 8,199 | 5 | 18 | 132.03 MHz | reference operand into a correction multiplier |
+| 34 | pass 3, five-tap | as run 33 | 5,620 | 9,101 | 5 | 22 | 121.15 MHz | reference operand into a correction multiplier |
+| 35 | chain, seed 1 | as run 33 | 14,660 | 20,649 | 17 | 46 | 107.41 MHz | pass 1 separation products to the separated word |
+| 36 | chain, seed 2 | as run 33 | 14,660 | 20,649 | 17 | 46 | 99.64 MHz | pass 1 separation products to the separated word |
+| 37 | pass 1 | separation sum registered before its rounding | 3,960 | 6,588 | 6 | 10 | 107.32 MHz | step counter of sweep 1 to the queue head |
+
+Run 32 had the header's order choose the eq_scale spacing in front of its multiplier, and run 33 registers the spacing. Runs 35 and 36 ended in the sum of two 34-bit products, its rounding and its saturation in one cycle, 3.25 ns of logic and 6.33 ns of routing on seed 2. Pass 1 now registers the sum, so the separated word is one cycle later. Runs 30 and 37 ended in the comparison of the sweep 1 step counter with the DC bin and the band edge, which chose the queue head's 105 bits. The flag is now registered a step ahead. The committed RTL has both changes, and runs 38 to 44 placed it with the same flow and seed 1 (and seed 2 for the chain), 20 December 2026.
+
+| Run | Top | LUT4 | FF | EBR | MULT18X18D | Fmax | Critical path |
+|---|---|---|---|---|---|---|---|
+| 38 | pass 1 | 3,957 | 6,589 | 6 | 10 | 114.74 MHz | gain into the pilot product of sweep 1, 3.21 ns logic |
+| 39 | pass 2, three-tap | 5,208 | 7,934 | 6 | 18 | 141.98 MHz | reference operand into a correction multiplier, 3.50 ns in the MULT18X18D |
+| 40 | pass 2, five-tap | 5,586 | 8,808 | 6 | 22 | 140.21 MHz | reference operand into a correction multiplier |
+| 41 | pass 3, three-tap | 5,250 | 8,200 | 5 | 18 | 138.31 MHz | operand into an error multiplier of sweep 1 |
+| 42 | pass 3, five-tap | 5,617 | 9,102 | 5 | 22 | 128.44 MHz | end of sweep 1 into the saturation counter, 5.66 ns routing |
+| 43 | chain, seed 1 | 14,650 | 20,792 | 17 | 46 | 111.73 MHz | pass 1 gain into its pilot product |
+| 44 | chain, seed 2 | 14,650 | 20,792 | 17 | 46 | 111.35 MHz | pass 1 gain into its pilot product |
+
+```
+Info: 	              DP16KD:       6/    208     2%
+Info: 	          MULT18X18D:      18/    156    11%
+Info: 	          TRELLIS_FF:    7934/  83640     9%
+Info: 	        TRELLIS_COMB:    5208/  83640     6%
+Info: Max frequency for clock 'clk': 141.98 MHz (PASS at 93.00 MHz)
+```
+
+| Quantity | Before (runs 12 to 15 and the chain) | Committed RTL (runs 38 to 44) | Change |
+|---|---|---|---|
+| LUT4, pass 1 | 6,527 | 3,957 | −2,570 (−39.4 %) |
+| LUT4, pass 2 three-tap | 12,579 | 5,208 | −7,371 (−58.6 %) |
+| LUT4, pass 2 five-tap | 14,134 | 5,586 | −8,548 (−60.5 %) |
+| LUT4, pass 3 three-tap | 12,258 | 5,250 | −7,008 (−57.2 %) |
+| LUT4, chain | 30,963 | 14,650 | −16,313 (−52.7 %) |
+| FF, chain | 28,895 | 20,792 | −8,103 |
+| EBR, passes 1, 2, 3 | 3, 4, 4 | 6, 6, 5 | +3, +2, +1 |
+| MULT18X18D, passes 1, 2, 3 | 10, 8, 8 | 10, 18, 18 (22, 22 five-tap) | 0, +10, +10 |
+| Fmax, chain seeds 1 and 2 | 94.07 and 94.03 MHz | 111.73 MHz and 111.35 MHz | |
+| five-tap against three-tap, pass 2 | +1,555 (12.4 %) | +378 (7.3 %) | |
+
+The widening to five taps costs 378 LUT4 in pass 2 (7.3 %) and 367 in pass 3 (7.0 %), within the tenth. Runs 27 and 29 differ only by the slicer clip and by rewrites that keep the logic, yet the three-tap build lost 182 LUT4 and the five-tap build 22, so the same widening measured 187 LUT4 in runs 27 and 28. Differences of that size between runs depend on how yosys maps the same logic. The chain of three three-tap passes now fills 17.5 % of the device's LUTs, against 37 % before.
+
+The smoke testbench, run with `python3 tb/decision_pass_smoke/run.py` (Verilator and Icarus, every piece) on the committed RTL, matched the model on every case. The record-RAM margins at the 1,437-cycle spacing are unchanged (51, 41 and 41 cycles in the three-tap build, 51, 34 and 34 in the five-tap build), because neither the solve nor the read walk moved. The solve margins rose by five cycles to 114, 48 and 48 (three-tap) and 114, 41 and 41 (five-tap), because sweep 2 now ends 23 cycles after the last centre is ready instead of 28. With `--quick --period` the three-tap passes still keep the RAM order at 1,397 cycles (1 cycle of margin) and fail it at 1,396. A monitor added to a copy of the testbench, run in Icarus at the 1,439-cycle period of the table above, gave the same events for the previous RTL as that table and, for the committed RTL, sweep 1 ending at 1,321 and 1,324 cycles, the solve at 1,394 and 1,401, the first record bin at 1,427 and 1,437 and the last at 2,723 and 2,733 (three-tap and five-tap).
+
+Two checks were added in simulation only, each seen to fail on a planted fault in a copy of the RTL run with `--rtl`. A bin arriving with two bins waiting in the sweep 1 queue stops the simulation (`ERROR decision_kernels: a bin arrived with two bins waiting`, with the walk made to skip steps 100 and 101), and so does a sign lane given terms for one sum in consecutive cycles, which would lose a term in its read-modify-write (`ERROR decision_sign_lane: entry 0 was given terms in consecutive cycles`, with every term sent to entry 0).
+
+### What failed or was not checked
+
+Passes 2 and 3 use 18 MULT18X18D (three-tap) and 22 (five-tap), against the specification's budget of 10 per pass and the plan's about 14, and the check script reports `OVER MULT18X18D: 18 against a budget of 10` (run 39). Pass 1 uses 10. Each correction term needs its own multiplier at one bin every three cycles. The solver's two multipliers are idle during sweep 2 and could serve two terms, but only with new ports between `decision_solver` and `decision_correct`.
+
+Only seed 1 was run for the single passes, and seeds 1 and 2 for the chain. No netlist simulation was run. `decision_roles_rom.py --check` compares the generated ROM with the estimator's table, but nothing in CI calls it. `decision_lut_mult` is no longer instantiated by the pass and is kept because the smoke testbench still tests it.
