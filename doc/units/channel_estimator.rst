@@ -85,13 +85,18 @@ The integer arithmetic of the estimator (rounding points, the slope fit, the 2×
 RTL
 ---
 
-The integer arithmetic of the unit is defined by ``IntegerEstimator`` in ``model/xpic/estimator_integer.py``. It takes the fd words of both receivers, one symbol pair at a time, and returns the pass-1 record exactly as ``integer_pass`` reads it. The parts in ``rtl/channel_estimator`` match it, or for pairing, position tracking, DQPSK and service frames their own references in the smoke testbench, bit for bit. The assembled unit ``channel_estimator`` does not exist yet, so the unit has no ports, no out-of-context result and no smoke run of its own.
+The integer arithmetic of the unit is defined by ``IntegerEstimator`` in ``model/xpic/estimator_integer.py``. It takes the fd words of both receivers, one symbol pair at a time, and returns the pass-1 record exactly as ``integer_pass`` reads it. The parts in ``rtl/channel_estimator`` match it, or for pairing, position tracking, DQPSK and service frames their own references in the smoke testbench, bit for bit. The unit ``channel_estimator`` assembles them. For the pairs that its pairing forms it gives the record of ``IntegerEstimator.process`` bit for bit, with the estimator's own record count from 0 after reset as the symbol number (see Verification).
 
 =================================  ==================================================================
 Module                             Content
 =================================  ==================================================================
-``channel_estimator_intake``       one polarization's fd words into two symbol slots
+``channel_estimator``              the unit: front of a symbol pair, timing loop, record producer and
+                                   sender, pilot pass, channel and weight stores, refresh, frequency
+                                   field, orders in force
+``channel_estimator_intake``       one polarization's fd words into two or three symbol slots
 ``channel_estimator_pairing``      pairing by position, deadline, single-polarization mode, reader
+                                   (``channel_estimator_pairing_core`` with an external reader and
+                                   three slots in the unit)
 ``channel_estimator_position``     pilot-cycle position of one polarization from the scattered pilots
 ``channel_estimator_pilots``       bin roles and s10.8 pilot values
 ``channel_estimator_pilot_rom``    pilot table (generated)
@@ -149,6 +154,8 @@ saturations                                       running count of saturating cy
 
 The orders in the record are the orders in force of the received streams. Each is 2 (4-QAM) after reset and follows the service frames of its polarization. A good frame puts in force, from the first symbol of the following pilot cycle, its next order when its count is 1 and its own order otherwise. A lost frame leaves the order in force, and a change that the last good frame announced still takes effect when its count runs out. The blanked flags are the erased flags, because the blanking request of the loss case is not built yet.
 
+``mode_2x2`` and ``single_event`` follow the record rather than the close, because a record leaves up to about 1,400 cycles after its close. ``mode_2x2`` holds, from ``rec_first`` on, whether the pairing had joined both polarizations for that record, and ``single_event`` is asserted with ``rec_first`` of every record made in single-polarization mode. ``saturations`` counts the cycles in which any step saturates: a rotation of the predicted continual pilots or of the record, a timing word, the residual, a channel update, the noise or a weight job. It is not the model's count of saturated values, which counts the parts of each word apart. ``skipped`` is also asserted when a close finds the front busy and another close already waiting. That pair is dropped and its slots go back at once.
+
 Integer arithmetic
 ~~~~~~~~~~~~~~~~~~
 
@@ -199,45 +206,71 @@ With one receiver the survivor's stream is separated by its single-polarization 
 Stores
 ~~~~~~
 
-The weights of every bin must be stored, because the weight engine refreshes about 36 bins a symbol. The stores fit the budget of 16 EBR only with the pilot table and the reciprocal seeds of the weight engine in LUTs, where they now are, at a cost of 784 LUTs (pilots part 426 LUTs instead of 60, weight engine 3,189 instead of 2,771).
+Every store is written one bin at a time, and a reset clears the channel and weight stores in the first 432 cycles after it, before any symbol can arrive. Each polarization of the channel has its own block, so that an update entry writes one path without reading the others. The sample count of polarization t is split over the four spare bits of its two paths. The 2×2 weights are stored as soon as they leave the weight engine and their llr gains about 30 cycles later. Both survivors of a single-polarization bin are computed in the same refresh, one after the other, so they are written together.
 
 =====================  ===========================================================  ==============  ========
 Store                  Content                                                      Bits a bin      EBR
 =====================  ===========================================================  ==============  ========
-symbol slots           two slots of 432 words of 32 bits per receiver               —               4
-channel                Ĥ of four paths (8 × 16) and two sample counts (2 × 7)       142 of 144      4
-weights                2×2 weights (8 × 17), llr gains (2 × 16), single weights     248 of 252      7
-                       and llr gains of both survivors (2 × (2 × 12 + 16))
-phasor table           4,096-step quarter wave                                      —               1
-Total                                                                                               16
+symbol slots           three slots of 432 words of 32 bits per receiver             —               6
+channel                Ĥ of one path (2 × 16), half a sample count, four stores     36 of 36        4
+2×2 weights            w_tr of one stream and receiver (2 × 17), four stores        34 of 36        4
+llr gains              both streams (2 × 16)                                        32 of 36        1
+single weights         both survivors (2 × 2 × 12)                                  48 of 72        2
+single llr gains       both survivors (2 × 16)                                      32 of 36        1
+phasor tables          rotator, path-phase part                                     —               2
+Total                                                                                               20
 =====================  ===========================================================  ==============  ========
 
-Each store is 432 entries of 512 × 36-bit blocks.
+The smaller stores are in LUT RAM: the 12 continual bins of the pair in front (raw and turned, 64 bits each), Ĥ at the 24 continual entries in two banks (32 bits), the 32 pilot bins of the pilot pass with their angles (61 bits), the pilot bins of two refreshes (9 bits), and the queue of 32 turned record bins (64 bits).
+
+The 20 EBR exceed the budget of 16. Packing the weights, llr gains and single-polarization words of a bin into seven blocks would save one EBR but needs byte-enable writes, and the path-phase part's own phasor table (one EBR) can go only when that part takes the rotator's phasor through its ports.
 
 Schedule
 ~~~~~~~~
 
-The record leaves at one bin every three cycles, so it takes 1,296 cycles, and records are at least 1,439 cycles apart. The pairing reader starts at the close of a symbol pair, so the steps that must precede the first record bin (predicted ramp and DQPSK on the continual pilots, two timing residuals, corrected ramp, path phases and three angles) would have to fit into 143 cycles. The assembly therefore needs two changes to the parts. The intake must keep the 12 continual bins of each receiver and slot in LUT RAM as they arrive (24 words of 32 bits for both slots), so that DQPSK, the residuals and the path phases read them without the reader. The pairing reader must wait for these steps, with one closed record queued, so that the record leaves a fixed time after the close. The channel update takes its pilot bins from the record as it leaves, after the final rotation, through a FIFO of entries, because the pilot bins of the two polarizations can lie closer together than the 36 cycles that the two entries of a bin take.
+Each symbol pair passes through a front, a record start and a refresh, and the stages of consecutive pairs overlap.
 
-The parts take the following cycles a symbol, counted from their testbenches.
+The front begins at the close of a pair. It reads the 12 continual bins of both receivers from their slots, turns them by the predicted ramp, finds the DQPSK steps, runs the residual of each present receiver on the one slope part, steps the timing loop, turns the continual bins again by the corrected ramp and takes the path phases. The continual bins are turned in order of u, so that each angle follows from the last by 34, 38 or 70 timing words and no multiplier is needed. The DQPSK part takes one bin every 9 cycles. The residuals and path phases read Ĥ at the 24 continual entries from two banks of LUT RAM, so that they see Ĥ from before the update of the previous 2×2 pair while that update writes the other bank.
 
-=============================  ===================================  ============
-Part                           Work a symbol                        Cycles
-=============================  ===================================  ============
-``channel_estimator_slope``    two residuals, 332 cycles each       664
-``channel_estimator_phases``   24 entries, three angles and two     about 330
-                               phasors
-``channel_estimator_update``   64 entries of 18 cycles and the      1,174
-                               noise step
-``channel_estimator_mmse``     36 jobs, 27.9 cycles each (4 banks)  1,004
-``channel_estimator_llr``      68 gains, 20 cycles each             1,360
-=============================  ===================================  ============
+The record starts when the front is done, the update of the previous pair has ended and its refresh has begun. It also waits until the previous record's first bin is 1,197 cycles old, because the update and refresh of a pair are timed from its start and must not overtake its own record. At the start three things begin:
 
-The update, the weight refresh and the llr gains run one after the other on each bin, but they overlap across bins. The update of a symbol needs its transmit phases, so the residuals, the path phases and the update of one symbol take 664 + 330 + 1,174 = 2,168 cycles in sequence, more than the shortest record period of 1,439. Because the residuals and path phases read Ĥ from before the previous update, those of a symbol run while the update of the previous symbol is still in progress, on the continual words kept at intake and on a copy of Ĥ at the 12 continual bins of both receivers (24 words) taken when that update starts. Each record period then holds at most 1,174 cycles of update and 994 of residuals and path phases. The record of a symbol can start once its path phases are known, at least 994 cycles after the close. The refresh of a bin follows its entries through the FIFO, the update and the weight engine (85 cycles from a bin taken to its weights), so it comes after the record of the same symbol has read the bin's weights and about 1,439 cycles, less that delay, before the next record reads them. The update of a symbol takes 1,152 cycles of the 1,296 that its record lasts, so the FIFO stays short as long as the pilot bins are spread over the symbol, which the FIFO depth must cover. The rotations of the continual pilots and the DQPSK step are not counted in these figures.
+* The producer reads every bin from the slots, turns it by the corrected ramp (receiver A also by d) and puts it into a queue of 32 bins.
+* The sender takes one bin every three cycles from the queue and reads its weights and llr gains from the stores in the same cycle. Its first bin leaves 242 cycles after the start (``RECORD_DELAY`` of 240 and two cycles of pipeline), and never less than 1,439 cycles after the previous first bin.
+* The pilot pass walks the bin roles of the pair's position, reads and turns the 32 pilot bins, and hands their 64 entries to the update through a queue of four.
 
-The symbol slots are held until the record has been read. The next symbol but one of the earlier receiver starts to arrive about 2,082 cycles after the close (its symbol arrives up to 793 cycles before the close, and two of the shortest symbol periods of 1,437.5 cycles follow), and the record takes 1,296 cycles, so the record must start within about 786 cycles of the close. With one slope part the residuals and path phases take 994 cycles. The assembly must therefore run the two residuals on two slope parts (332 + 330 = 662 cycles, one more MULT18X18D, 12 in all) or give each receiver a third slot (two more EBR, 18 in all). The assembly testbench must assert on every address that the record of a symbol reads each pilot bin's weights before the refresh of the same symbol overwrites them, and that the refresh ends before the next record reads them.
+The refresh begins when the update has ended, because the model computes the weights and llr gains with the noise after the update. It computes the 32 pilot bins and the four single-polarization jobs in order of u. Feeding the update from the record as it leaves would end the update less than 100 cycles before the next record starts, and the refresh of the first pilot bins takes longer than that. The pilot pass ends the update about 300 cycles sooner.
 
-Each part has its own MULT18X18D: rotator 3, weight engine 3, DQPSK 1, update 1, slope 1, path phases 1 and llr 1, 11 in all against the budget of 8. The path-phase part has its own phasor table in the out-of-context run, and in the assembly it must share the rotator's, because a second table would take a seventeenth EBR.
+The figures below are from the testbench's ``link`` and ``loss`` cases (97 and 67 records) with event lines added to a copy of the unit in the build folder, and the close to first bin from the testbench's own summary.
+
+====================================================  ====================
+Step                                                  Cycles
+====================================================  ====================
+front of a 2×2 pair with two residuals                849 to 1,146
+front with one receiver                               768 to 771
+front of the first pair after reset (no residual)     352
+capture, predicted ramp and DQPSK                     176 to 200
+one residual                                          157 to 303
+corrected ramp and path phases                        176 to 353
+record start to first bin                             242
+record start to the end of the update                 1,195 to 1,271
+refresh, 36 jobs                                      1,391 to 1,396
+close to first bin                                    597 to 1,391
+first bin to first bin                                1,439 or more
+====================================================  ====================
+
+The refresh takes 38.6 cycles a job, set by the weight engine with four banks. The llr part computes two quotient bits a cycle, so the two gains of a 2×2 bin take 28 cycles and keep up with the weight engine. Two results of the weight engine are held in front of the llr part, so that the engine does not wait for it.
+
+With one slope part the front takes up to 1,146 cycles, and the record cannot start before it. Each receiver therefore has a third symbol slot (two more EBR) instead of a second slope part, because LUTs and not EBR are the scarce resource of this device. The slots of a symbol are held until the producer has read its last bin, which is at most about 2,600 cycles after the close, and the next symbol but two of the earlier receiver starts to arrive about 3,520 cycles after the close (2,082 cycles for the next but one and one more symbol period of 1,437.5 cycles).
+
+The unit carries simulation checks outside ``SYNTHESIS`` that report with a line starting "ERROR":
+
+* on every address of the weight stores, the record of a pair reads the bin before the refresh of the same pair writes it, and every bin that a refresh owes is written before the next record reads it.
+* the refresh of a pair reads Ĥ of a bin before the update of the next pair writes it;
+* the slots of a record go back only after its pilot pass has read them.
+
+In the testbench run of 20 December 2026 (every case, Verilator) the closest margins were 192 cycles from a refresh write to the next record's read and 942 cycles from a record's read to the refresh write of the same pair. Each check failed on a copy of the unit with one fault: ``RECORD_DELAY`` set to 0 (record 3 read bin 4 before the refresh of record 2 wrote it, and the slots of records went back before their pilot pass), the refresh begun at the record start (the refresh of record 0 wrote bin 0 before its record read it), and the refresh jobs taken in falling order of u (the refresh of record 0 read Ĥ of bin 75 after the update of record 1).
+
+Each part has its own MULT18X18D: rotator 3, weight engine 3, DQPSK 1, update 1, slope 1, path phases 1 and llr 1, 11 in all against the budget of 8. The path-phase part keeps its own phasor table, so the unit has two.
 
 Verification
 ~~~~~~~~~~~~
@@ -269,3 +302,18 @@ smoke ``link``           174 residuals, 90 path phases and gains, 263 angles, 5,
 =======================  ======================================================================
 
 The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_integer.py`` and the smoke figures from ``tb/channel_estimator_smoke/run.py``, both of 20 December 2026. The MER test was seen to fail with the floor of the channel weight set to 1/4 instead of 1/64 (32.256 dB against 34.553 dB without phase noise). It did not fail with the corrected ramp left out of the output rotation (0.12 dB lower), so errors below 0.2 dB of MER are caught only by the bit-exact comparisons of the parts.
+
+The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``).
+
+===============  =======================================================================
+Case             Result
+===============  =======================================================================
+``link``         97 records, 4 service frames, 3 frequency fields, 6 slips
+``loss``         67 records, 12 of them in single-polarization mode
+``reset``        63 of 64 records, the one left out cut by the reset in traffic
+``spacing``      57 records, 22 slips, records 1,439 cycles apart at the shortest
+``orders``       175 records, 8 service frames, 5 frequency fields, changes of order
+``saturation``   47 records, 1,632 saturated words in the model
+===============  =======================================================================
+
+The saturation count is compared only as zero or not zero, because the unit counts cycles and the model counts words.

@@ -12,51 +12,89 @@ module channel_estimator_cordic (
 );
 
   localparam int STEPS = 20;
-  localparam int BITS = 20;
 
-  // round(atan(2**-i) / (2 pi) * 2**24)
-  function automatic logic [23:0] arctangent(input logic [4:0] i);
+  // round(atan(2**-i) / (2 pi) * 2**24), doubled
+  function automatic logic [23:0] double_arctangent(input logic [4:0] i);
     case (i)
-      5'd0: return 24'd2097152;
-      5'd1: return 24'd1238021;
-      5'd2: return 24'd654136;
-      5'd3: return 24'd332050;
-      5'd4: return 24'd166669;
-      5'd5: return 24'd83416;
-      5'd6: return 24'd41718;
-      5'd7: return 24'd20860;
-      5'd8: return 24'd10430;
-      5'd9: return 24'd5215;
-      5'd10: return 24'd2608;
-      5'd11: return 24'd1304;
-      5'd12: return 24'd652;
-      5'd13: return 24'd326;
-      5'd14: return 24'd163;
-      5'd15: return 24'd81;
-      5'd16: return 24'd41;
-      5'd17: return 24'd20;
-      5'd18: return 24'd10;
-      5'd19: return 24'd5;
+      5'd0: return 24'd4194304;
+      5'd1: return 24'd2476042;
+      5'd2: return 24'd1308272;
+      5'd3: return 24'd664100;
+      5'd4: return 24'd333338;
+      5'd5: return 24'd166832;
+      5'd6: return 24'd83436;
+      5'd7: return 24'd41720;
+      5'd8: return 24'd20860;
+      5'd9: return 24'd10430;
+      5'd10: return 24'd5216;
+      5'd11: return 24'd2608;
+      5'd12: return 24'd1304;
+      5'd13: return 24'd652;
+      5'd14: return 24'd326;
+      5'd15: return 24'd162;
+      5'd16: return 24'd82;
+      5'd17: return 24'd40;
+      5'd18: return 24'd20;
+      5'd19: return 24'd10;
       default: return 24'd0;
     endcase
   endfunction
+
+  // every step adds or subtracts its arctangent, so the angle starts at minus their sum and adds twice the
+  // arctangent of each step that turns clockwise (sum 4,654,877)
+  localparam logic [23:0] START = 24'd12122339;
+  localparam logic [23:0] START_HALF = 24'd3733731;
 
   typedef enum logic [1:0] {IDLE, SCALE, TURN, ROTATE} phase_t;
   phase_t phase;
 
   logic signed [39:0] x_in, y_in;
-  logic [39:0] magnitude;
-  logic zero;
-  logic signed [23:0] x, y, x_shifted, y_shifted;
+  logic sticky_x, sticky_y, down, zero;
+  logic signed [23:0] x, y, shifted, barrel_in, shift_y;
   logic [23:0] angle;
   logic [4:0] step;
-  logic half;
+  logic half, clockwise, turning;
 
-  function automatic logic [39:0] absolute(input logic signed [39:0] value);
-    return value[39] ? 40'(-value) : 40'(value);
-  endfunction
+  // the scaling tests are taken on the shifted words; a negative word floored to exactly -2**20 still needs
+  // another shift only if nothing was shifted out of it, because the original magnitude is what counts
+  logic x_any, x_all, x_low, y_any, y_all, y_low, x_over, y_over, x_under, y_under;
+
+  assign x_any = x_in[38:20] != '0;
+  assign x_all = &x_in[38:20];
+  assign x_low = x_in[18:0] != '0;
+  assign y_any = y_in[38:20] != '0;
+  assign y_all = &y_in[38:20];
+  assign y_low = y_in[18:0] != '0;
+  assign x_over = x_in[39] ? !x_all || (!x_in[19] && !x_low && !sticky_x) : x_any;
+  assign y_over = y_in[39] ? !y_all || (!y_in[19] && !y_low && !sticky_y) : y_any;
+  assign x_under = x_in[39] ? x_all && x_in[19] && x_low : !x_any && !x_in[19];
+  assign y_under = y_in[39] ? y_all && y_in[19] && y_low : !y_any && !y_in[19];
+
+  logic right, left, empty;
+
+  assign right = x_over || y_over;
+  assign empty = !x_in[19] && !x_low && !y_in[19] && !y_low;
+  assign left = !down && x_under && y_under && !empty;
 
   assign in_ready = !rst && phase == IDLE;
+
+  // one shifter, two cycles a step: y shifted into a register in the first, x shifted on the way to the
+  // adder in the second, each inverted where its part is to be subtracted. The half turn of the left
+  // half-plane goes through the same adders from zero.
+  logic turn, negate, invert, carry_x, carry_y;
+  logic signed [23:0] addend, sum_x, sum_y;
+
+  assign turn = phase == TURN || (phase == SCALE && !right && !left);
+  assign negate = x_in[39];
+  assign clockwise = !y[23] && y != '0;
+  assign barrel_in = half ? x ^ {24{turning}} : y;
+  assign shifted = barrel_in >>> step;
+  assign invert = turn ? negate : !clockwise;
+  assign addend = turn ? 24'(y_in) ^ {24{negate}} : shifted;
+  assign carry_x = turn ? negate : !turning;
+  assign carry_y = turn ? negate : turning;
+  assign sum_x = x + shift_y + 24'(carry_x);
+  assign sum_y = y + addend + 24'(carry_y);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,53 +107,51 @@ module channel_estimator_cordic (
           if (in_valid) begin
             x_in <= in_x;
             y_in <= in_y;
-            magnitude <= absolute(in_x) | absolute(in_y);
-            zero <= in_x == '0 && in_y == '0;
+            sticky_x <= 1'b0;
+            sticky_y <= 1'b0;
+            down <= 1'b0;
             phase <= SCALE;
           end
         end
 
-        // one bit a cycle until the larger part is BITS long, rounding towards minus infinity on the way down
+        // one bit a cycle until the larger part is 20 bits long
         SCALE: begin
-          if (magnitude >= 40'd1 << BITS) begin
+          if (right) begin
             x_in <= x_in >>> 1;
             y_in <= y_in >>> 1;
-            magnitude <= magnitude >> 1;
-          end else if (!zero && magnitude < 40'd1 << (BITS - 1)) begin
-            x_in <= x_in <<< 1;
-            y_in <= y_in <<< 1;
-            magnitude <= magnitude << 1;
+            sticky_x <= sticky_x || x_in[0];
+            sticky_y <= sticky_y || y_in[0];
+            down <= 1'b1;
+          end else if (left) begin
+            x_in[20:0] <= {x_in[19:0], 1'b0};
+            y_in[20:0] <= {y_in[19:0], 1'b0};
           end else begin
+            zero <= x_under && y_under && empty;
+            x <= '0;
+            y <= '0;
+            shift_y <= (turn ? 24'(x_in) : shifted) ^ {24{invert}};
             phase <= TURN;
           end
         end
 
-        // half a turn first for the left half-plane
         TURN: begin
-          x <= x_in[39] ? -24'(x_in) : 24'(x_in);
-          y <= x_in[39] ? -24'(y_in) : 24'(y_in);
-          angle <= x_in[39] ? 24'h800000 : 24'h000000;
+          x <= sum_x;
+          y <= sum_y;
+          angle <= zero ? '0 : negate ? START_HALF : START;
           step <= '0;
           half <= 1'b0;
           phase <= ROTATE;
         end
 
-        // two cycles an iteration, the shifts in the first
         default: begin
           half <= !half;
           if (!half) begin
-            x_shifted <= x >>> step;
-            y_shifted <= y >>> step;
+            shift_y <= (turn ? 24'(x_in) : shifted) ^ {24{invert}};
+            turning <= clockwise;
           end else begin
-            if (y > 0) begin
-              x <= x + y_shifted;
-              y <= y - x_shifted;
-              angle <= angle + arctangent(step);
-            end else begin
-              x <= x - y_shifted;
-              y <= y + x_shifted;
-              angle <= angle - arctangent(step);
-            end
+            x <= sum_x;
+            y <= sum_y;
+            if (turning) angle <= angle + double_arctangent(step);
             step <= step + 5'd1;
             if (step == 5'(STEPS - 1)) begin
               phase <= IDLE;
@@ -127,6 +163,6 @@ module channel_estimator_cordic (
     end
   end
 
-  assign out_angle = zero ? '0 : angle;
+  assign out_angle = angle;
 
 endmodule

@@ -65,6 +65,8 @@ module channel_estimator_dqpsk (
   logic signed [15:0] left, right;
   logic signed [31:0] product;
   logic product_valid, product_b, product_im, product_minus;
+  logic operand_valid, operand_b, operand_im, operand_minus;
+  logic signed [15:0] left_operand, right_operand;
   logic signed [ACC_WIDTH-1:0] acc [4];
   logic [1:0] counted;
   logic deciding;
@@ -90,6 +92,7 @@ module channel_estimator_dqpsk (
       busy <= 1'b0;
       step <= '0;
       product_valid <= 1'b0;
+      operand_valid <= 1'b0;
       for (int i = 0; i < 4; i++) acc[i] <= '0;
       counted <= '0;
       deciding <= 1'b0;
@@ -138,11 +141,18 @@ module channel_estimator_dqpsk (
         step <= step + 1'b1;
       end
 
-      product_valid <= busy;
-      product_b <= target_b;
-      product_im <= step[1];
-      product_minus <= step[1] && step[0];
-      product <= left * right;
+      // operands are registered ahead of the multiplier, because the select in front of it is too slow
+      operand_valid <= busy;
+      operand_b <= target_b;
+      operand_im <= step[1];
+      operand_minus <= step[1] && step[0];
+      left_operand <= left;
+      right_operand <= right;
+      product_valid <= operand_valid;
+      product_b <= operand_b;
+      product_im <= operand_im;
+      product_minus <= operand_minus;
+      product <= left_operand * right_operand;
 
       if (product_valid) begin
         acc[{product_b, product_im}] <= product_minus ? acc[{product_b, product_im}] - ACC_WIDTH'(product)
@@ -151,7 +161,7 @@ module channel_estimator_dqpsk (
 
       // decision once the last products are in, A then B through one pair of adders
       if (valid_1 && last_1) deciding <= 1'b1;
-      if (deciding && !busy && !product_valid && !hit) begin
+      if (deciding && !busy && !operand_valid && !product_valid && !hit) begin
         deciding <= 1'b0;
         decide_step <= 2'd1;
       end

@@ -1,4 +1,7 @@
-module channel_estimator_intake (
+module channel_estimator_intake #(
+  parameter int SLOTS = 2,
+  localparam int SLOT_BITS = $clog2(SLOTS)
+) (
   input  logic               clk,
   input  logic               rst,
 
@@ -14,17 +17,17 @@ module channel_estimator_intake (
   input  logic               position_ok,
 
   output logic               done,
-  output logic               done_slot,
+  output logic [SLOT_BITS-1:0] done_slot,
   output logic [15:0]        done_symbol,
   output logic               done_ok,
   output logic signed [1:0]  done_slip,
   output logic [5:0]         done_position,
   output logic               done_locked,
 
-  input  logic [1:0]         release_slots,
+  input  logic [SLOTS-1:0]   release_slots,
 
   input  logic               read_enable,
-  input  logic               read_slot,
+  input  logic [SLOT_BITS-1:0] read_slot,
   input  logic [8:0]         read_bin,
   output logic [31:0]        read_data,
 
@@ -34,20 +37,27 @@ module channel_estimator_intake (
 
   localparam logic [8:0] LAST_BIN = 9'(xpic_pkg::USED_BINS - 1);
 
-  logic [31:0] memory [1024];
-  logic [1:0] busy;
+  logic [31:0] memory [SLOTS * 512];
+  logic [SLOTS-1:0] busy;
   logic writing;
-  logic slot;
+  logic [SLOT_BITS-1:0] slot;
   logic [8:0] expected;
   logic ok;
   logic [15:0] symbol;
   logic signed [1:0] slip;
 
-  logic start, accept, stray, free_slot, finish;
+  logic start, accept, stray, finish, full;
+  logic [SLOT_BITS-1:0] free_slot;
 
+  // lowest free slot
+  always_comb begin
+    free_slot = SLOT_BITS'(SLOTS - 1);
+    for (int s = SLOTS - 1; s >= 0; s--) if (!busy[s]) free_slot = SLOT_BITS'(s);
+  end
+
+  assign full = &busy;
   assign start = fd_valid && fd_first;
-  assign free_slot = busy[0];
-  assign accept = fd_valid && (start ? (fd_bin == '0 && busy != 2'b11) : (writing && fd_bin == expected));
+  assign accept = fd_valid && (start ? (fd_bin == '0 && !full) : (writing && fd_bin == expected));
   assign stray = fd_valid && !start && writing && fd_bin != expected;
   assign finish = accept && fd_bin == LAST_BIN;
 
@@ -62,13 +72,13 @@ module channel_estimator_intake (
     if (rst) begin
       busy <= '0;
       writing <= 1'b0;
-      slot <= 1'b0;
+      slot <= '0;
       expected <= '0;
       ok <= 1'b0;
       symbol <= '0;
       slip <= '0;
       done <= 1'b0;
-      done_slot <= 1'b0;
+      done_slot <= '0;
       done_symbol <= '0;
       done_ok <= 1'b0;
       done_slip <= '0;
@@ -78,7 +88,7 @@ module channel_estimator_intake (
       broken <= 1'b0;
     end else begin
       done <= finish;
-      overrun <= start && busy == 2'b11;
+      overrun <= start && full;
       broken <= stray || (start && writing);
 
       if (start) begin
@@ -105,8 +115,8 @@ module channel_estimator_intake (
         done_locked <= position_ok;
       end
 
-      for (int s = 0; s < 2; s++) begin
-        if (finish && (start ? free_slot : slot) == 1'(s)) busy[s] <= 1'b1;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (finish && (start ? free_slot : slot) == SLOT_BITS'(s)) busy[s] <= 1'b1;
         else if (release_slots[s]) busy[s] <= 1'b0;
       end
     end

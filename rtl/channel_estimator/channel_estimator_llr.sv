@@ -58,6 +58,7 @@ module channel_estimator_llr (
   logic dividing, handoff;
   logic [4:0] quotient_step;
   logic [84:0] shifted;
+  logic [85:0] shifted_both;
   logic [62:0] remainder;
   logic [17:0] quotient;
   logic saturate;
@@ -92,7 +93,23 @@ module channel_estimator_llr (
     endcase
   end
 
-  // quotient of 2**62 by the denominator, one bit a cycle, and the limit for a denominator of 2**44 or less
+  // quotient of 2**62 by the denominator, two bits a cycle, and the limit for a denominator of 2**44 or less
+  // The three trial subtractions run side by side, so no carry chain follows another. The divisor is
+  // the denominator shifted up by 17 at most, so its shifts drop no bits and 1.5 times it is kept exactly.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [85:0] less_one, less_half, less_both;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [62:0] second_remainder;
+  logic first_taken, second_taken;
+
+  assign less_one = 86'(remainder) - 86'(shifted);
+  assign less_half = 86'(remainder) - 86'(shifted >> 1);
+  assign less_both = 86'(remainder) - 86'(shifted_both);
+  assign first_taken = !less_one[85];
+  assign second_taken = first_taken ? !less_both[85] : !less_half[85];
+  assign second_remainder = first_taken ? (second_taken ? less_both[62:0] : less_one[62:0])
+                                        : (second_taken ? less_half[62:0] : remainder);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       dividing <= 1'b0;
@@ -103,6 +120,7 @@ module channel_estimator_llr (
         dividing <= 1'b1;
         quotient_step <= '0;
         shifted <= 85'(denominator) << (QUOTIENT_BITS - 1);
+        shifted_both <= (86'(denominator) << (QUOTIENT_BITS - 1)) + (86'(denominator) << (QUOTIENT_BITS - 2));
         remainder <= 63'd1 << 62;
         quotient <= '0;
         saturate <= denominator <= 67'd1 << 44;
@@ -114,14 +132,11 @@ module channel_estimator_llr (
           out_tag <= divide_tag;
           out_llr <= saturate || quotient >= 18'd131069 ? 16'hFFFF : 16'((quotient + 18'd1) >> 1);
         end else begin
-          if (85'(remainder) >= shifted) begin
-            remainder <= 63'(85'(remainder) - shifted);
-            quotient <= {quotient[16:0], 1'b1};
-          end else begin
-            quotient <= {quotient[16:0], 1'b0};
-          end
-          shifted <= shifted >> 1;
-          quotient_step <= quotient_step + 5'd1;
+          remainder <= second_remainder;
+          quotient <= {quotient[15:0], first_taken, second_taken};
+          shifted <= shifted >> 2;
+          shifted_both <= shifted_both >> 2;
+          quotient_step <= quotient_step + 5'd2;
         end
       end
     end

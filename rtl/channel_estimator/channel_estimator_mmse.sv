@@ -65,6 +65,8 @@ module channel_estimator_mmse #(
   // channel words of BANKS bins, eight a bin (h00, h01, h10, h11, real part first), in four copies for the
   // four read ports
   logic [17:0] words_x [8 * BANKS];
+  // a negated copy, so that no carry chain follows the read on the way to the multiplier
+  logic [17:0] words_negated [8 * BANKS];
   logic [17:0] words_y [8 * BANKS];
   logic [17:0] words_re [8 * BANKS];
   logic [17:0] words_im [8 * BANKS];
@@ -87,6 +89,7 @@ module channel_estimator_mmse #(
   always_ff @(posedge clk) begin
     if (accept) begin
       words_x[{in_bank, in_index}] <= in_clean;
+      words_negated[{in_bank, in_index}] <= -in_clean;
       words_y[{in_bank, in_index}] <= in_clean;
       words_re[{in_bank, in_index}] <= in_clean;
       words_im[{in_bank, in_index}] <= in_clean;
@@ -131,7 +134,7 @@ module channel_estimator_mmse #(
   logic [1:0] gram_mode;
   logic [8:0] gram_u;
   logic [4:0] gram_step;
-  logic signed [17:0] gram_x, gram_y, shared_x, shared_y;
+  logic signed [17:0] gram_x, gram_x_negated, gram_y, shared_x, shared_y;
   logic [1:0] gram_target, gram_target_1, gram_target_2;
   logic gram_negate;
   logic gram_issue, gram_issue_1, gram_issue_2, gram_issue_3;
@@ -178,9 +181,11 @@ module channel_estimator_mmse #(
       gram_target = (gram_step >= 5'd12) ? 2'd3 : 2'd2;
     end
     gram_x = signed'(words_x[{gram_bank, x_index}]);
+    gram_x_negated = signed'(words_negated[{gram_bank, x_index}]);
     gram_y = signed'(words_y[{gram_bank, y_index}]);
     if (gram_state == G_DET) begin
       gram_x = term[2'(gram_step) + ((gram_step == 5'd0) ? 2'd0 : 2'd1)];
+      gram_x_negated = -gram_x;
       gram_y = (gram_step == 5'd0) ? term[1] : gram_x;
       gram_negate = gram_step != 5'd0;
       gram_target = 2'd0;
@@ -239,7 +244,7 @@ module channel_estimator_mmse #(
 
     // multiplier pipeline, shared with the inverse unit, which waits while the gram unit issues
     if (gram_issue) gram_step <= gram_step + 1'b1;
-    shared_x <= gram_issue ? (gram_negate ? -gram_x : gram_x) : inverse_x;
+    shared_x <= gram_issue ? (gram_negate ? gram_x_negated : gram_x) : inverse_x;
     shared_y <= gram_issue ? gram_y : inverse_y;
     shared_product <= shared_x * shared_y;
     gram_target_1 <= gram_target;

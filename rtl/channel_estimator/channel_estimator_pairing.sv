@@ -64,6 +64,107 @@ module channel_estimator_pairing #(
   output logic               crowded
 );
 
+  channel_estimator_pairing_core #(
+    .DEADLINE(DEADLINE), .HOLDOFF(HOLDOFF), .JOIN_SYMBOLS(JOIN_SYMBOLS), .MIN_SPACING(MIN_SPACING),
+    .HOLD_LIMIT(HOLD_LIMIT), .SLOTS(2), .EXTERNAL_READER(1'b0)
+  ) core (
+    .clk, .rst,
+    .fd_valid_a, .fd_first_a, .fd_bin_a, .fd_i_a, .fd_q_a, .fd_symbol_a, .fd_ok_a, .fd_slip_a, .position_a,
+    .position_ok_a,
+    .fd_valid_b, .fd_first_b, .fd_bin_b, .fd_i_b, .fd_q_b, .fd_symbol_b, .fd_ok_b, .fd_slip_b, .position_b,
+    .position_ok_b,
+    .join_enable,
+    .rec_valid, .rec_has_a, .rec_has_b, .rec_joined, .rec_position, .rec_symbol_a, .rec_symbol_b, .rec_slip_a,
+    .rec_slip_b,
+    .bin_valid, .bin_ready, .bin_first, .bin_last, .bin_u, .bin_a_i, .bin_a_q, .bin_b_i, .bin_b_q,
+    .mode_2x2, .single, .late_a, .late_b, .overrun_a, .overrun_b, .broken_a, .broken_b, .skipped, .crowded,
+    .rec_slot_a(), .rec_slot_b(), .external_read(1'b0), .external_slot_a(1'b0), .external_slot_b(1'b0),
+    .external_bin(9'd0), .external_data_a(), .external_data_b(), .external_release_a(2'b00),
+    .external_release_b(2'b00));
+
+endmodule
+
+module channel_estimator_pairing_core #(
+  parameter int DEADLINE = 360,
+  parameter int HOLDOFF = 720,
+  parameter int JOIN_SYMBOLS = 2,
+  parameter int MIN_SPACING = 1439,
+  parameter int HOLD_LIMIT = 540,
+  parameter int SLOTS = 2,
+  parameter bit EXTERNAL_READER = 1'b0,
+  localparam int SLOT_BITS = $clog2(SLOTS)
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               fd_valid_a,
+  input  logic               fd_first_a,
+  input  logic [8:0]         fd_bin_a,
+  input  logic signed [15:0] fd_i_a,
+  input  logic signed [15:0] fd_q_a,
+  input  logic [15:0]        fd_symbol_a,
+  input  logic               fd_ok_a,
+  input  logic signed [1:0]  fd_slip_a,
+  input  logic [5:0]         position_a,
+  input  logic               position_ok_a,
+
+  input  logic               fd_valid_b,
+  input  logic               fd_first_b,
+  input  logic [8:0]         fd_bin_b,
+  input  logic signed [15:0] fd_i_b,
+  input  logic signed [15:0] fd_q_b,
+  input  logic [15:0]        fd_symbol_b,
+  input  logic               fd_ok_b,
+  input  logic signed [1:0]  fd_slip_b,
+  input  logic [5:0]         position_b,
+  input  logic               position_ok_b,
+
+  input  logic               join_enable,
+
+  output logic               rec_valid,
+  output logic               rec_has_a,
+  output logic               rec_has_b,
+  output logic               rec_joined,
+  output logic [5:0]         rec_position,
+  output logic [15:0]        rec_symbol_a,
+  output logic [15:0]        rec_symbol_b,
+  output logic signed [1:0]  rec_slip_a,
+  output logic signed [1:0]  rec_slip_b,
+
+  output logic               bin_valid,
+  input  logic               bin_ready,
+  output logic               bin_first,
+  output logic               bin_last,
+  output logic [8:0]         bin_u,
+  output logic signed [15:0] bin_a_i,
+  output logic signed [15:0] bin_a_q,
+  output logic signed [15:0] bin_b_i,
+  output logic signed [15:0] bin_b_q,
+
+  output logic               mode_2x2,
+  output logic               single,
+  output logic               late_a,
+  output logic               late_b,
+  output logic               overrun_a,
+  output logic               overrun_b,
+  output logic               broken_a,
+  output logic               broken_b,
+  output logic               skipped,
+  output logic               crowded,
+
+  // with EXTERNAL_READER the slots are read and released from outside and a close never waits for a reader
+  output logic [SLOT_BITS-1:0] rec_slot_a,
+  output logic [SLOT_BITS-1:0] rec_slot_b,
+  input  logic               external_read,
+  input  logic [SLOT_BITS-1:0] external_slot_a,
+  input  logic [SLOT_BITS-1:0] external_slot_b,
+  input  logic [8:0]         external_bin,
+  output logic [31:0]        external_data_a,
+  output logic [31:0]        external_data_b,
+  input  logic [SLOTS-1:0]   external_release_a,
+  input  logic [SLOTS-1:0]   external_release_b
+);
+
   localparam int TIMER_WIDTH = $clog2(HOLDOFF + 1);
   localparam int SPACING_WIDTH = $clog2(MIN_SPACING + 1);
   localparam logic [SPACING_WIDTH-1:0] SPACING_COUNT = SPACING_WIDTH'(MIN_SPACING);
@@ -75,7 +176,7 @@ module channel_estimator_pairing #(
   localparam logic [8:0] LAST_BIN = 9'(xpic_pkg::USED_BINS - 1);
 
   typedef struct packed {
-    logic        slot;
+    logic [SLOT_BITS-1:0] slot;
     logic [15:0] symbol;
     logic        ok;
     logic [1:0]  slip;
@@ -85,14 +186,16 @@ module channel_estimator_pairing #(
 
   // intake of both polarizations
   logic done_a, done_b;
-  logic [1:0] release_a, release_b;
+  logic [SLOTS-1:0] release_a, release_b;
   arrival_t arrival_a, arrival_b;
   logic read_enable;
   logic [8:0] read_bin;
-  logic read_slot_a, read_slot_b;
+  logic [SLOT_BITS-1:0] read_slot_a, read_slot_b, port_slot_a, port_slot_b;
+  logic port_enable;
+  logic [8:0] port_bin;
   logic [31:0] data_a, data_b;
 
-  channel_estimator_intake intake_a (
+  channel_estimator_intake #(.SLOTS(SLOTS)) intake_a (
     .clk(clk), .rst(rst),
     .fd_valid(fd_valid_a), .fd_first(fd_first_a), .fd_bin(fd_bin_a), .fd_i(fd_i_a), .fd_q(fd_q_a),
     .fd_symbol(fd_symbol_a), .fd_ok(fd_ok_a), .fd_slip(fd_slip_a), .position(position_a),
@@ -100,10 +203,10 @@ module channel_estimator_pairing #(
     .done(done_a), .done_slot(arrival_a.slot), .done_symbol(arrival_a.symbol), .done_ok(arrival_a.ok),
     .done_slip(arrival_a.slip), .done_position(arrival_a.position), .done_locked(arrival_a.locked),
     .release_slots(release_a),
-    .read_enable(read_enable), .read_slot(read_slot_a), .read_bin(read_bin), .read_data(data_a),
+    .read_enable(port_enable), .read_slot(port_slot_a), .read_bin(port_bin), .read_data(data_a),
     .overrun(overrun_a), .broken(broken_a));
 
-  channel_estimator_intake intake_b (
+  channel_estimator_intake #(.SLOTS(SLOTS)) intake_b (
     .clk(clk), .rst(rst),
     .fd_valid(fd_valid_b), .fd_first(fd_first_b), .fd_bin(fd_bin_b), .fd_i(fd_i_b), .fd_q(fd_q_b),
     .fd_symbol(fd_symbol_b), .fd_ok(fd_ok_b), .fd_slip(fd_slip_b), .position(position_b),
@@ -111,7 +214,7 @@ module channel_estimator_pairing #(
     .done(done_b), .done_slot(arrival_b.slot), .done_symbol(arrival_b.symbol), .done_ok(arrival_b.ok),
     .done_slip(arrival_b.slip), .done_position(arrival_b.position), .done_locked(arrival_b.locked),
     .release_slots(release_b),
-    .read_enable(read_enable), .read_slot(read_slot_b), .read_bin(read_bin), .read_data(data_b),
+    .read_enable(port_enable), .read_slot(port_slot_b), .read_bin(port_bin), .read_data(data_b),
     .overrun(overrun_b), .broken(broken_b));
 
   // pairing window
@@ -159,10 +262,16 @@ module channel_estimator_pairing #(
   assign finished = accepted && bin_last;
   assign read_enable = fire;
   assign read_bin = next_bin;
+  assign port_enable = EXTERNAL_READER ? external_read : read_enable;
+  assign port_bin = EXTERNAL_READER ? external_bin : read_bin;
+  assign port_slot_a = EXTERNAL_READER ? external_slot_a : read_slot_a;
+  assign port_slot_b = EXTERNAL_READER ? external_slot_b : read_slot_b;
+  assign external_data_a = data_a;
+  assign external_data_b = data_b;
 
   // slot releases, late arrivals, unused arrivals at the deadline and both slots at the end of a read
 
-  logic arrival_slot_a, arrival_slot_b, held_slot_a, held_slot_b;
+  logic [SLOT_BITS-1:0] arrival_slot_a, arrival_slot_b, held_slot_a, held_slot_b;
 
   assign arrival_slot_a = arrival_a.slot;
   assign arrival_slot_b = arrival_b.slot;
@@ -178,9 +287,13 @@ module channel_estimator_pairing #(
     if (close_now && pending_b && (!has_b || reader_busy)) release_b[held_slot_b] = 1'b1;
     if (finished && use_a) release_a[read_slot_a] = 1'b1;
     if (finished && use_b) release_b[read_slot_b] = 1'b1;
+    if (EXTERNAL_READER) begin
+      release_a = release_a | external_release_a;
+      release_b = release_b | external_release_b;
+    end
   end
 
-  assign reader_busy = reading || bin_valid;
+  assign reader_busy = !EXTERNAL_READER && (reading || bin_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -211,8 +324,10 @@ module channel_estimator_pairing #(
       rec_slip_b <= '0;
       reading <= 1'b0;
       next_bin <= '0;
-      read_slot_a <= 1'b0;
-      read_slot_b <= 1'b0;
+      read_slot_a <= '0;
+      read_slot_b <= '0;
+      rec_slot_a <= '0;
+      rec_slot_b <= '0;
       use_a <= 1'b0;
       use_b <= 1'b0;
       bin_valid <= 1'b0;
@@ -270,7 +385,9 @@ module channel_estimator_pairing #(
           rec_symbol_b <= held_b.symbol;
           rec_slip_a <= held_a.slip;
           rec_slip_b <= held_b.slip;
-          reading <= 1'b1;
+          reading <= !EXTERNAL_READER;
+          rec_slot_a <= held_a.slot;
+          rec_slot_b <= held_b.slot;
           next_bin <= '0;
           read_slot_a <= held_a.slot;
           read_slot_b <= held_b.slot;

@@ -133,7 +133,7 @@ module channel_estimator_update (
   logic [4:0] noise_step;
   logic [41:0] energy_sum;
   logic [6:0] error_count;
-  logic [16:0] noise_reciprocal;
+  logic [16:0] noise_reciprocal, count_reciprocal;
   logic [58:0] mean_product, multiplicand;
   logic signed [48:0] mean, previous, delta, noise_sum;
 
@@ -313,22 +313,25 @@ module channel_estimator_update (
           noise_step <= '0;
         end
       end
+      // the reciprocal of the count is registered on its own, so the sequence waits a cycle for it
+      count_reciprocal <= reciprocal(error_count);
       if (noise_busy) begin
         noise_step <= noise_step + 5'd1;
         if (noise_step == 5'd0) begin
-          noise_reciprocal <= reciprocal(error_count);
-          multiplicand <= 59'(energy_sum);
           mean_product <= '0;
-        end else if (noise_step <= 5'd17) begin
+        end else if (noise_step == 5'd1) begin
+          noise_reciprocal <= count_reciprocal;
+          multiplicand <= 59'(energy_sum);
+        end else if (noise_step <= 5'd18) begin
           if (noise_reciprocal[0]) mean_product <= mean_product + multiplicand;
           noise_reciprocal <= noise_reciprocal >> 1;
           multiplicand <= multiplicand << 1;
-        end else if (noise_step == 5'd18) begin
+        end else if (noise_step == 5'd19) begin
           mean <= signed'(49'((mean_product + 59'd2048) >> 12));
           previous <= signed'({17'd0, noise});
-        end else if (noise_step == 5'd19) begin
-          delta <= (mean - previous + 49'sd8) >>> 4;
         end else if (noise_step == 5'd20) begin
+          delta <= (mean - previous + 49'sd8) >>> 4;
+        end else if (noise_step == 5'd21) begin
           noise_sum <= previous + delta;
         end else begin
           noise_busy <= 1'b0;

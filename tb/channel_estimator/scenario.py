@@ -1,0 +1,353 @@
+import importlib.util
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+SMOKE = ROOT / "tb" / "channel_estimator_smoke"
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(SMOKE))
+
+import pairing_ref  # noqa: E402
+from xpic import channel as ch  # noqa: E402
+from xpic import estimator_integer as ei  # noqa: E402
+from xpic import link  # noqa: E402
+from xpic import waveform as wf  # noqa: E402
+
+# the position tracker's cycle reference lives beside the part testbenches
+_spec = importlib.util.spec_from_file_location("channel_estimator_smoke_run", SMOKE / "run.py")
+smoke = importlib.util.module_from_spec(_spec)
+_spec.loader.exec_module(smoke)
+
+DEADLINE = smoke.DEADLINE
+HOLDOFF = smoke.HOLDOFF
+JOIN_SYMBOLS = smoke.JOIN_SYMBOLS
+MIN_SPACING = smoke.MIN_SPACING
+HOLD_LIMIT = smoke.HOLD_LIMIT
+
+BURST = wf.USED_BINS + 1
+START = 400
+DRAIN = 4000
+ORDER_AFTER_RESET = 2
+SYMBOL_BASE = (100, 7000)
+
+HEADER = ("symbol", "position", "order_a", "order_b", "state_a", "state_b", "blanked_a", "blanked_b", "erased_a",
+          "erased_b", "filler", "gain_a_i", "gain_a_q", "gain_b_i", "gain_b_q")
+BIN = ("y_a_i", "y_a_q", "y_b_i", "y_b_q", "w_aa_i", "w_aa_q", "w_ab_i", "w_ab_q", "w_ba_i", "w_ba_q", "w_bb_i",
+       "w_bb_q", "llr_a", "llr_b")
+
+
+@dataclass
+class Case:
+    name: str
+    symbols: int
+    seed: int
+    first_position: int = 36
+    offset_b: int = 250
+    adc_ppm: tuple = (60.0, -45.0)
+    bad_b: tuple = ()
+    missing_b: tuple = ()
+    reset_after: int = None
+    frames: dict = field(default_factory=dict)
+    gain: float = 1.0
+
+
+@dataclass
+class Expected:
+    records: list
+    events: dict
+    frames: list
+    far: list
+    frequency: list
+    locked: list
+    single: int
+    saturations: int
+
+
+def default_frame(t):
+    return wf.ServiceMessage(order=2, next_order=2, countdown=0, freq=(137, -137)[t], blank=False)
+
+
+def cases(quick):
+    """Cases by name. The frame of key (t, c) is sent on polarization t in pilot cycle c, counted as
+    (first_position + n) // 42 for symbol n."""
+    orders = {(0, 1): wf.ServiceMessage(order=2, next_order=6, countdown=1, freq=137),
+              (1, 1): wf.ServiceMessage(order=4, next_order=8, countdown=0, freq=-137)}
+    symbols_orders = 54
+    if not quick:
+        # a change announced two cycles ahead whose repeat is lost still takes effect
+        orders.update({(0, 2): wf.ServiceMessage(order=6, next_order=10, countdown=2, freq=137),
+                       (0, 3): "corrupt",
+                       (1, 2): wf.ServiceMessage(order=4, next_order=4, countdown=0, freq=-137),
+                       (1, 3): wf.ServiceMessage(order=8, next_order=8, countdown=0, freq=-137)})
+        symbols_orders = 6 + 4 * wf.PILOT_CYCLE + 4
+    return {
+        "link": Case("link", 54 if quick else 100, 7),
+        "loss": Case("loss", 40 if quick else 70, 8, bad_b=(20, 21), missing_b=(22, 23, 24)),
+        "reset": Case("reset", 40 if quick else 70, 9, reset_after=18),
+        "spacing": Case("spacing", 30 if quick else 60, 10, offset_b=-300, adc_ppm=(300.0, 300.0)),
+        "orders": Case("orders", symbols_orders, 11, frames=orders),
+        "saturation": Case("saturation", 24 if quick else 50, 12, gain=4.0),
+    }
+
+
+def message_bits(case):
+    """Message bit of every polarization and symbol."""
+    bits = np.zeros((2, case.symbols), dtype=int)
+    for n in range(case.symbols):
+        cycle, position = divmod(case.first_position + n, wf.PILOT_CYCLE)
+        for t in range(2):
+            message = case.frames.get((t, cycle), default_frame(t))
+            if message == "corrupt":
+                frame = wf.service_frame(default_frame(t)).copy()
+                frame[20] ^= 1
+            else:
+                frame = wf.service_frame(message)
+            bits[t, n] = frame[position]
+    return bits
+
+
+def channel_words(case):
+    """fd words [n] = (re[r, u], im[r, u]) and slips [r, n] of a model link with all four oscillators."""
+    config = ch.ChannelConfig(snr_db=38.0, xpd_db=20.0, phase_noise=ch.OSCILLATORS, tx_offset_hz=(46.0e3, 47.0e3),
+                              rx_offset_hz=(-31.0e3, 44.0e3), nco_error_hz=(0.8, -0.8), adc_ppm=case.adc_ppm,
+                              seed=case.seed)
+    rng = np.random.default_rng(case.seed + 1000)
+    filler = rng.integers(0, 2, (2, case.symbols))
+    tx, _, _, _ = link.transmit(case.symbols, (4, 4), rng, first_position=case.first_position,
+                                messages=message_bits(case), filler=filler)
+    received, slips, _, _ = ch.propagate(tx, config, rng)
+    words = [ei.fd_words(received[:, n] * case.gain) for n in range(case.symbols)]
+    return words, slips
+
+
+@dataclass
+class Symbol:
+    r: int
+    n: int
+    start: int
+    number: int
+    ok: int
+    slip: int
+
+
+def schedule(case, slips):
+    """Start cycle of every symbol that is sent. The windows are those of the channel model, whose slips
+    move a window by one sample (2.5 cycles), and the datapath clock is locked to the far end, so the
+    symbols come 1,440 cycles apart on average and about 1,437.5 after a -1 slip."""
+    symbols = [[], []]
+    for r in range(2):
+        stretch = 1 + case.adc_ppm[r] * 1e-6
+        index = np.round((2 * wf.SYMBOL_SAMPLES + np.arange(case.symbols) * wf.SYMBOL_SAMPLES + wf.PREFIX
+                          - ch.ChannelConfig.window_backoff) / stretch)
+        assert np.array_equal(np.diff(index) - wf.SYMBOL_SAMPLES, slips[r, 1:])
+        for n in range(case.symbols):
+            if r == 1 and n in case.missing_b:
+                continue
+            start = START + (case.offset_b if r else 0) + int((index[n] - index[0]) * stretch * 2.5)
+            ok = 0 if r == 1 and n in case.bad_b else 1
+            symbols[r].append(Symbol(r, n, start, (SYMBOL_BASE[r] + n) & 0xFFFF, ok, int(slips[r, n])))
+    return symbols
+
+
+def reset_window(case, symbols):
+    """Cycles of rst in traffic, in the idle gap after symbol reset_after of B, while a record is leaving."""
+    if case.reset_after is None:
+        return None
+    end_b = next(s.start for s in symbols[1] if s.n == case.reset_after) + BURST
+    return end_b + 200, end_b + 208
+
+
+def stimulus_lines(case, words, symbols, reset):
+    """Per cycle: fd_* of A, fd_* of B, join_enable, rst. fd_symbol, fd_ok and fd_slip are held from the
+    first bin of a symbol to the first bin of the next."""
+    last = max(s.start for side in symbols for s in side) + BURST + DRAIN
+    lines = np.zeros((last, 18), dtype=np.int64)
+    lines[:, 16] = 1
+    for r, side in enumerate(symbols):
+        column = 8 * r
+        for index, s in enumerate(side):
+            following = side[index + 1].start if index + 1 < len(side) else last
+            lines[s.start:following, column + 5:column + 8] = (s.number, s.ok, s.slip)
+            re, im = words[s.n]
+            cycle = s.start
+            for u in range(wf.USED_BINS):
+                lines[cycle, column:column + 5] = (1, int(u == 0), u, re[s.r, u], im[s.r, u])
+                cycle += 2 if u == wf.HALF_USED - 1 else 1
+    if reset is not None:
+        lines[reset[0]:reset[1], 17] = 1
+    return lines
+
+
+def write_stimulus(path, lines):
+    np.savetxt(path, lines, fmt="%d")
+
+
+class Estimator(ei.IntegerEstimator):
+    """The integer model, noting each new frequency field."""
+
+    def _frequency(self, difference, has, position):
+        old = self.frequency
+        self.frequency = None
+        super()._frequency(difference, has, position)
+        self.measured = self.frequency
+        if self.frequency is None:
+            self.frequency = old
+
+
+class Orders:
+    """Orders in force of the received streams. A good frame of a cycle puts its next order in force from
+    the following cycle when its count is 1 and its own order otherwise, and a count n above 1 puts next in
+    force n cycles after the frame's own, whether or not the frames between arrive."""
+
+    def __init__(self):
+        self.force = [ORDER_AFTER_RESET, ORDER_AFTER_RESET]
+        self.pending = [None, None]
+
+    def cycle_end(self, good):
+        for t in range(2):
+            if good[t] is not None:
+                order, next_order, count = good[t]
+                self.force[t] = next_order if count == 1 else order
+                self.pending[t] = [next_order, count - 1] if count >= 2 else None
+            elif self.pending[t] is not None:
+                self.pending[t][1] -= 1
+                if self.pending[t][1] == 0:
+                    self.force[t] = self.pending[t][0]
+                    self.pending[t] = None
+
+
+def positions(side, words):
+    """Position and lock that the tracker of one polarization gives each of its symbols at the last bin."""
+    if not side:
+        return []
+    events = []
+    for s in side:
+        re, im = words[s.n]
+        events.append((None, s.ok, wf.USED_BINS, list(zip(re[s.r].tolist(), im[s.r].tolist()))))
+    # a repeat of the last symbol gives the lock after the last detection
+    entries = smoke.position_reference(events + events[-1:], side[0].r)
+    lasts = [e for e in entries if e[0] == "last"]
+    return [(p, locked) for _, p, locked in lasts]
+
+
+def collapse(values, start=0):
+    out = [start]
+    for value in values:
+        if value != out[-1]:
+            out.append(value)
+    return out
+
+
+def pairing(symbols, tracked, low, high):
+    """Records that the pairing rules form from the symbols that start in [low, high)."""
+    cycles = high - low
+    streams = []
+    for r in range(2):
+        stream = pairing_ref.Stream(cycles)
+        for s, (position, locked) in zip(symbols[r], tracked[r][:-1]):
+            cycle = s.start - low
+            for u in range(wf.USED_BINS):
+                stream.lines[cycle] = (1, int(u == 0), u, 0, 0, s.number, s.ok, s.slip, position, locked)
+                cycle += 2 if u == wf.HALF_USED - 1 else 1
+        streams.append(stream.lines)
+    ones = np.ones(cycles, dtype=int)
+    records, _, events = pairing_ref.reference(streams[0], streams[1], ones, ones, np.zeros(cycles, dtype=int),
+                                               DEADLINE, HOLDOFF, JOIN_SYMBOLS, MIN_SPACING, HOLD_LIMIT)
+    return records, events
+
+
+def frame_fields(bits):
+    def value(first, end):
+        return int("".join(str(int(x)) for x in bits[first:end]), 2)
+
+    return value(8, 12), value(12, 16), value(16, 19), value(19, 33), int(bits[33])
+
+
+def expected_segment(case, words, symbols, low, high):
+    """Expected outputs for the symbols that start in [low, high), from a fresh estimator."""
+    side = [[s for s in symbols[r] if low <= s.start and s.start + BURST < high] for r in range(2)]
+    tracked = [positions(side[r], words) for r in range(2)]
+    records, events = pairing(side, tracked, low, high)
+    by_number = [{s.number: s for s in side[r]} for r in range(2)]
+
+    estimator = Estimator()
+    orders = Orders()
+    collected = [[], []]
+    good = [None, None]
+    previous_position = None
+    out, frames, far, frequency = [], [], [[], []], []
+    single = 0
+    cycles = high - low
+    for cycle, has_a, has_b, joined, position, number_a, number_b in records:
+        if cycle >= cycles:
+            continue
+        has = (bool(has_a), bool(has_b))
+        if not any(has):
+            continue
+        single += int(not joined)
+        if previous_position is not None and previous_position != wf.PILOT_CYCLE - 1 \
+                and position <= previous_position:
+            orders.cycle_end(good)
+            good = [None, None]
+        paired = [by_number[0].get(number_a) if has[0] else None, by_number[1].get(number_b) if has[1] else None]
+        re = np.zeros((2, wf.USED_BINS), dtype=np.int64)
+        im = np.zeros((2, wf.USED_BINS), dtype=np.int64)
+        slips = [0, 0]
+        for r in range(2):
+            if paired[r] is not None:
+                re[r], im[r] = words[paired[r].n][0][r], words[paired[r].n][1][r]
+                slips[r] = paired[r].slip
+        record = estimator.process((re, im), slips, position, has=has, symbol=len(out),
+                                   orders=tuple(orders.force), blanked=(not has[0], not has[1]))
+        record["pair"] = (number_a if has[0] else None, number_b if has[1] else None)
+        record["joined"] = bool(joined)
+        record["close"] = cycle + low
+        out.append(record)
+
+        # service frames
+        seen, steps = estimator.last["seen"], estimator.last["steps"]
+        for t in range(2):
+            bit = wf.dqpsk_dibit(steps[t])[0]
+            if seen[t] and position == 0:
+                collected[t] = [bit]
+            elif seen[t] and position == len(collected[t]) and position != 0:
+                collected[t].append(bit)
+            else:
+                collected[t] = []
+            if len(collected[t]) == wf.PILOT_CYCLE:
+                ok = wf.parse_service_frame(collected[t]) is not None
+                fields = frame_fields(collected[t])
+                frames.append((t, int(ok), len(out) - 1, fields))
+                if ok:
+                    good[t] = fields[:3]
+                    if not far[t] or far[t][-1] != fields:
+                        far[t].append(fields)
+                collected[t] = []
+        if estimator.measured is not None:
+            f = estimator.measured[0]
+            frequency.append((f, 32 * f, len(out) - 1))
+        if position == wf.PILOT_CYCLE - 1:
+            orders.cycle_end(good)
+            good = [None, None]
+        previous_position = position
+
+    kinds = {kind: sum(1 for e in events if e[0] == kind and e[1] < cycles)
+             for kind in ("late", "overrun", "broken", "skipped", "crowded")}
+    locked = [collapse(v for _, v in tracked[r]) for r in range(2)]
+    return Expected(out, kinds, frames, far, frequency, locked, single, sum(estimator.saturations.values()))
+
+
+def make(case):
+    words, slips = channel_words(case)
+    symbols = schedule(case, slips)
+    reset = reset_window(case, symbols)
+    lines = stimulus_lines(case, words, symbols, reset)
+    if reset is None:
+        segments = [expected_segment(case, words, symbols, 0, len(lines))]
+    else:
+        segments = [expected_segment(case, words, symbols, 0, reset[0]),
+                    expected_segment(case, words, symbols, reset[1], len(lines))]
+    return lines, segments, reset, symbols

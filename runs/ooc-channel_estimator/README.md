@@ -1,6 +1,6 @@
 # Out-of-context runs of the channel_estimator parts
 
-Every run was made on 20 December 2026 with `flow/ooc/channel_estimator.sh <part> <seed> [build folder]`. The script synthesizes the part with yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`) and places and routes it with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 93`). The check at the end is `flow/ooc/host_interface_check.py`, which fails on a missed clock or a missing report entry. The unit itself is not assembled yet, so the budget of 4,500 LUTs, 16 EBR and 8 MULT18X18D was not checked against a placed `channel_estimator`.
+Every run was made on 20 December 2026 with `flow/ooc/channel_estimator.sh <part> <seed> [build folder]`. The script synthesizes the part with yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`) and places and routes it with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 93`). The check at the end is `flow/ooc/host_interface_check.py`, which fails on a missed clock or a missing report entry. The assembled unit `channel_estimator` and its budget of 4,500 LUTs, 16 EBR and 8 MULT18X18D are in the section Assembly.
 
 ## Results
 
@@ -11,17 +11,17 @@ The table gives the last run of each part. LUT is TRELLIS_COMB as nextpnr counts
 | `channel_estimator_pairing` | intake of both streams, pairing, deadline, reader | 392 | 435 | 4 | 0 | 0 | 155.8 MHz |
 | `channel_estimator_pilots` | bin roles and pilot values, table in LUTs | 426 | 62 | 0 | 0 | 0 | 234.1 MHz, 265.5 MHz (seed 2) |
 | `channel_estimator_position` | pilot-cycle position of one stream | 635 | 183 | 0 | 0 | 20 | 117.1 MHz |
-| `channel_estimator_dqpsk` | DQPSK steps of the continual pilots | 690 | 498 | 0 | 1 | 16 | 121.4 MHz |
+| `channel_estimator_dqpsk` | DQPSK steps of the continual pilots, operands registered | 688 | 532 | 0 | 1 | 16 | 143.5 MHz |
 | `channel_estimator_service` | service frames of both polarizations | 88 | 166 | 0 | 0 | 0 | 227.9 MHz |
 | `channel_estimator_rotator` | timing ramp and receive phase | 601 | 687 | 1 | 3 | 0 | 127.8 MHz |
-| `channel_estimator_mmse` | 2x2 and single-polarization weights, seeds in LUTs | 3,189 | 1,547 | 0 | 3 | 31 | 107.2 MHz, 104.8 MHz (seed 2) |
-| `channel_estimator_slope` | timing residual of one receiver | 4,286 | 1,583 | 0 | 1 | 52 | 106.4 MHz, 106.1 MHz (seed 2) |
-| `channel_estimator_phases` | path phases and gains, with its own angle part and phasor table | 4,801 | 1,612 | 1 | 1 | 0 | 105.7 MHz, 115.0 MHz (seed 2) |
-| `channel_estimator_cordic` | angle of a vector | 1,233 | 274 | 0 | 0 | 0 | 162.5 MHz, 145.8 MHz (seed 2) |
-| `channel_estimator_update` | channel update at pilot entries, noise estimate | 2,378 | 1,051 | 0 | 1 | 0 | 120.5 MHz, 126.6 MHz (seed 2) |
-| `channel_estimator_llr` | llr gain of one stream | 840 | 497 | 0 | 1 | 0 | 151.3 MHz, 150.4 MHz (seed 2) |
+| `channel_estimator_mmse` | 2x2 and single-polarization weights, seeds in LUTs, negated copy of the words (two banks) | 3,231 | 1,547 | 0 | 3 | 36 | 107.7 MHz |
+| `channel_estimator_slope` | timing residual of one receiver, one multiply-accumulate | 1,657 | 1,154 | 0 | 1 | 31 | 121.7 MHz, 123.7 MHz (seed 2) |
+| `channel_estimator_phases` | path phases and gains, with its own angle part and phasor table, one multiply-accumulate | 1,404 | 948 | 1 | 1 | 20 | 109.1 MHz, 106.2 MHz (seed 2) |
+| `channel_estimator_cordic` | angle of a vector, one shifter | 568 | 214 | 0 | 0 | 0 | 101.9 MHz, 103.3 MHz (seed 2) |
+| `channel_estimator_update` | channel update at pilot entries, noise estimate | 2,360 | 1,051 | 0 | 1 | 0 | 126.7 MHz |
+| `channel_estimator_llr` | llr gain of one stream, two quotient bits a cycle | 1,345 | 581 | 0 | 1 | 0 | 112.6 MHz |
 
-The position part is needed once per polarization. The first seven parts came to 5,872 LUTs, 7 EBR and 7 MULT18X18D with the pilot table and the weight-engine seeds in EBR. With both tables in LUTs, which the EBR plan of the estimator chapter needs, and with the slope, path-phase, update and llr parts, the parts come to 18,961 LUTs, 6 EBR and 11 MULT18X18D (the angle part is counted once, inside the path-phase part, and the path-phase part's own phasor table is the sixth EBR). The channel and weight stores, the pilot capture at intake, the timing loop, the sequencing of the parts and the record streamer are still to be added, so the unit will exceed its LUT budget by more than a factor of four and its multiplier budget by at least three (see below).
+The position part is needed once per polarization. The first seven parts came to 5,872 LUTs, 7 EBR and 7 MULT18X18D with the pilot table and the weight-engine seeds in EBR. With both tables in LUTs, which the EBR plan of the estimator chapter needs, and with the slope, path-phase, update and llr parts, the parts came to 18,961 LUTs, 6 EBR and 11 MULT18X18D (the angle part is counted once, inside the path-phase part, and the path-phase part's own phasor table is the sixth EBR). After the slope, path-phase and angle parts were rebuilt around one multiply-accumulate each (section below), the same sum is 12,935 LUTs. The assembled unit is in the section Assembly.
 
 From the last `channel_estimator_mmse` log (seed 1, seeds in LUTs):
 
@@ -102,6 +102,79 @@ The pilot table of `channel_estimator_pilots` and the reciprocal seeds of `chann
 
 The first run of `channel_estimator_phases` reached 70.2 MHz (73.5 MHz on seed 2) with 4,840 LUTs and 2 MULT18X18D. The set of each entry was found by dividing the entry count by six, and the test for the first entry of a set multiplied the set back, which yosys put on a second multiplier ahead of the load flag of the product pipeline. Counting the entries of a set beside the entry count gave 105.7 MHz (115.0 MHz on seed 2) with 4,801 LUTs and one multiplier.
 
+## Slope and path-phase parts on one multiply-accumulate
+
+The slope part had thirteen accumulators of up to 68 bits, each with its own adder, a limb shifter in front of them and an 80-bit divider. The path-phase part had eight correlation accumulators, and its angle part had a 40-bit magnitude register and two barrel shifters. Each part now shares its one MULT18X18D with a single accumulator.
+
+The slope part takes an entry every five cycles and keeps c, k and k² in LUT RAM. It forms the sums of each set in four passes over the store, and the scaled parts come from a staged shifter as they are read. Wide products are summed one 17-bit limb column at a time from the top, so the accumulator only shifts by one limb. The A sums are taken with 512 k, which puts rnd(first × mean, 8) on a limb boundary. One 55-bit restoring divider forms floor(2a / b) from the magnitude of the dividend, rounded to rdiv in three registered steps, and the products are issued again, negated, when the dividend is negative. The path-phase part takes an entry every four cycles. Its real and imaginary sums take turns in one 40-bit accumulator and resume from their partial sums in LUT RAM, and it reads the sine table itself and applies the quadrant signs to the products. The angle part scales its 40-bit inputs one bit a cycle and tests the shifted words with a sticky bit, so it needs no magnitude register, and both halves of an iteration share one shifter.
+
+With entries offered back to back, a residual now takes at most 302 cycles (332 before) and a path-phase job 319 in the smoke run (337 before), 351 at most by counting cycles. From the last entry the slope part takes up to 247 cycles (222 before) and the path-phase part 227 (222). The smoke testbench (`tb/channel_estimator_smoke/run.py`, all cases) stayed bit exact after every change.
+
+| Run | Change | LUT | Fmax seed 1, seed 2 |
+|---|---|---|---|
+| 1 | serial slope part | 2,575 (3 MULT18X18D) | 69.5, 69.5 MHz |
+| 2 | limb shift as a case, quotient rounding registered | 2,041 | 78.9, 82.4 MHz |
+| 3 | operand select registered ahead of the negation | 1,993 | 102.6, 99.4 MHz |
+| 4 | limb columns from the top, simpler quotient rounding | 1,815 | 101.4, 99.8 MHz |
+| 5 | S in two more accumulator passes (not kept) | 1,827 | 95.2, 93.3 MHz |
+| 6 | staged shifter, S = 0 tested on S | 1,801 | 94.7, 95.4 MHz |
+| 7 | operand selects registered at issue | 1,691 | 125.2, 125.1 MHz |
+| 8 | first set's numerator carried in the register file | 1,657 | 121.7, 123.7 MHz |
+
+Run 1 failed from the divider remainder through the rounding of the quotient, and yosys had made the limb shift `<<< (17 * position)` into two more multipliers. Runs 1 to 6 were made on copies of the files with a copy of the flow script, because another file of the folder did not elaborate at the time, and runs 7 and 8 with the committed script. The path-phase part went from 1,572 LUTs to 1,475 (sums resumed from LUT RAM), 1,460 and 1,409 (angle part 640, 631, 568), and 1,404 with registered selects. The angle part's Fmax fell from 162.5 to 101.9 MHz.
+
+```
+Info: 	        TRELLIS_COMB:    1657/  83640     1%
+Info: 	        TRELLIS_RAMW:      31/  10455     0%
+Info: Max frequency for clock 'clk': 121.74 MHz (PASS at 93.00 MHz)
+```
+
 ## Not checked
 
-The pairing, position, DQPSK, service and rotator parts were run on seed 1 only, the others on seeds 1 and 2. The assembled unit, its budget and its Fmax are not known. The weight engine alone takes 62% of the LUT budget of the unit, which leaves too little for the rest. Most of its LUTs are now in three shifters (gram rounding, determinant mantissa, weight output), the accumulators and the saturation logic. One datapath that time-shares a single shifter and adder between the gram, inverse and weight steps would remove more, at about twice the cycles a bin, and it has not been built. The update part spends most of its 2,378 LUTs on adders of 37 to 59 bits that exist once per real and imaginary part, the slope part most of its 4,286 on its accumulators of up to 68 bits and an 80-bit divider, the path-phase part most of its 4,801 on eight correlation accumulators with their own adders and the angle part (1,233), and the angle part most of its LUTs on the 40-bit input scaling and two barrel shifters. None of them has been reduced yet.
+The pairing, position, DQPSK, service and rotator parts were run on seed 1 only, the others on seeds 1 and 2, and the DQPSK, weight-engine, update and llr parts only on seed 1 after their changes for the assembly. The weight engine alone takes 62% of the LUT budget of the unit, which leaves too little for the rest. Most of its LUTs are now in three shifters (gram rounding, determinant mantissa, weight output), the accumulators and the saturation logic. One datapath that time-shares a single shifter and adder between the gram, inverse and weight steps would remove more, at about twice the cycles a bin, and it has not been built. The update part spends most of its LUTs on adders of 37 to 59 bits that exist once per real and imaginary part. Of the slope part's 1,657 LUTs, about 430 are in the divider, its rounding and the divisor select, 141 in the accumulator, about 220 in the operand selects and negation, 106 in the shifter for the scaled parts and about 130 in LUT RAM. The path-phase part's worst-case job of 351 cycles comes from counting cycles, and no committed test checks it (the longest seen in the smoke run is 319).
+
+## Assembly
+
+The unit `channel_estimator` was placed with `make ooc UNIT=channel_estimator FREQ=93 OOC_BUILD=build/ce_asm/ooc` (seed 1, the Makefile passes no seed) and with `flow/ooc/channel_estimator.sh channel_estimator 2 build/ce_asm/ooc_seed2` (seed 2) on 20 December 2026, seven times in all. The slope, path-phase, angle and phasor parts were being reduced at the same time, so every run took the versions of those four files that were in the working tree when it started, and its LUT figure moves with them.
+
+| Run | Change | LUT | FF | EBR | MULT18X18D | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|
+| 1 | first assembly | 19,383 | 9,976 | 20 | 12 | 56.0 MHz | not run |
+| 2 | frequency field over several cycles without a multiplier, rate step, record start angles and the first continual angle registered, refresh job chosen a cycle ahead | 19,342 | 10,349 | 20 | 11 | 83.5 MHz | 81.2 MHz |
+| 3 | llr quotient as three trial subtractions side by side, reciprocal of the error count registered in the update part | 19,546 | 10,436 | 20 | 11 | 88.7 MHz | 81.2 MHz |
+| 4 | negated copy of the channel words in the weight engine, first-bin conditions of the record sender registered | 19,686 | 10,437 | 20 | 11 | 84.8 MHz | 93.0 MHz (92.97) |
+| 5 | DQPSK multiplier operands registered | 19,643 | 10,471 | 20 | 11 | 90.6 MHz | 91.9 MHz |
+| 6 | head of the update queue registered | 19,694 | 10,588 | 20 | 11 | 94.2 MHz | 94.0 MHz |
+| 7 | record start one cycle earlier, so that records can be 1,439 cycles apart (the files as left) | 19,647 | 10,588 | 20 | 11 | 94.5 MHz | 94.6 MHz |
+
+LUT is TRELLIS_COMB as nextpnr counts it. Run 1 failed in the frequency field, where the divisor 18,432 M was a multiplication in front of the divider. Run 2 failed in the llr part (two quotient bits a cycle from chained subtractions) and in the update part (the reciprocal table behind the error count). Run 3 failed in the weight engine, where the operand negation followed the LUT RAM read, and in the record sender. Run 4 failed in the DQPSK part, whose operand select fed the multiplier unregistered, and in the path-phase part. Run 5 failed between the update queue's LUT RAM and the update part's count logic on seed 1, and in the angle part of the path-phase part on seed 2. Runs 6 and 7 meet 93 MHz on both seeds with 1% to 2% to spare. In run 7 the critical paths are in the angle part of the path-phase part (seed 1) and from an intake slot's EBR output, which has no output register, into the continual-bin capture in LUT RAM (seed 2).
+
+From the run 7 log (seed 1):
+
+```
+Info: 	              DP16KD:      20/    208     9%
+Info: 	          MULT18X18D:      11/    156     7%
+Info: 	          TRELLIS_FF:   10588/  83640    12%
+Info: 	        TRELLIS_COMB:   19647/  83640    23%
+Info: 	        TRELLIS_RAMW:     370/  10455     3%
+Info: Max frequency for clock 'clk': 94.51 MHz (PASS at 93.00 MHz)
+```
+
+`flow/ooc/host_interface_check.py` passes the clock on both seeds and reports the budget as over:
+
+```
+PASS clk: 94.5 MHz against 93 MHz
+OVER LUT: 19647 against a budget of 4500
+OVER EBR: 20 against a budget of 16
+OVER MULT18X18D: 11 against a budget of 8
+```
+
+| Resource | Unit | Budget | Reason for the excess |
+|---|---|---|---|
+| LUT | 19,647 | 4,500 | Most of it is in the parts, whose own runs are in the table above, above all the slope part, the path-phase part and the weight engine. The weight engine runs with four banks in the unit. With two banks and the first results path the refresh took 1,778 cycles in simulation, longer than a record period, and four banks, a queue of two results in front of the llr part and the faster llr part bring it to about 1,390. The unit's own logic with the pairing and intake, synthesized with yosys with the other parts as black boxes, is 4,136 LUT4, 603 CCU2C and 210 LUT RAM blocks: the record queue, the pilot pass and update queue, the store address and clear logic, the frequency divider and the sequencing of the front and the refresh. |
+| EBR | 20 | 16 | Three symbol slots per receiver (6) instead of two, because the front of a pair takes up to 1,146 cycles with one slope part. The path-phase part keeps its own phasor table (1). The weights, llr gains and single-polarization words are in 8 blocks, one more than a packed layout, because each is written at its own time. |
+| MULT18X18D | 11 | 8 | Each part has its own: rotator 3, weight engine 3, DQPSK, update, slope, path phases and llr 1 each. |
+
+The DQPSK, weight-engine, update and llr parts changed for the assembly and were placed again on seed 1 with `flow/ooc/channel_estimator.sh <part> 1 build/ce_asm/parts`, and their rows in the table above are from those runs. The llr part rose from 840 to 1,345 LUTs for its three trial subtractions. With one quotient bit a cycle the two gains of a 2×2 bin take 40 cycles, more than the 38.6 cycles a bin of the weight engine, and the refresh would then outlast the record period.
+
+Not checked: the unit was placed on seeds 1 and 2 only, and its Fmax margin of 1% to 2% depends on the versions of the slope, path-phase and angle parts. The unit's own logic has not been reduced yet.
