@@ -154,7 +154,7 @@ saturations                                       running count of saturating cy
 
 The orders in the record are the orders in force of the received streams. Each is 2 (4-QAM) after reset and follows the service frames of its polarization. A good frame puts in force, from the first symbol of the following pilot cycle, its next order when its count is 1 and its own order otherwise. A lost frame leaves the order in force, and a change that the last good frame announced still takes effect when its count runs out. The blanked flags are the erased flags, because the blanking request of the loss case is not built yet.
 
-``mode_2x2`` and ``single_event`` follow the record rather than the close, because a record leaves up to about 1,400 cycles after its close. ``mode_2x2`` holds, from ``rec_first`` on, whether the pairing had joined both polarizations for that record, and ``single_event`` is asserted with ``rec_first`` of every record made in single-polarization mode. ``saturations`` counts the cycles in which any step saturates: a rotation of the predicted continual pilots or of the record, a timing word, the residual, a channel update, the noise or a weight job. It is not the model's count of saturated values, which counts the parts of each word apart. ``skipped`` is also asserted when a close finds the front busy and another close already waiting. That pair is dropped and its slots go back at once.
+``mode_2x2`` and ``single_event`` follow the record rather than the close, because a record leaves up to about 1,400 cycles after its close. ``mode_2x2`` holds, from ``rec_first`` on, whether the pairing had joined both polarizations for that record, and ``single_event`` is asserted with ``rec_first`` of every record made in single-polarization mode. ``saturations`` counts the cycles in which any step saturates: a rotation of the predicted continual pilots or of the record, the residual, a channel update, the noise or a weight job. It is not the model's count of saturated values, which counts the parts of each word apart. ``skipped`` is also asserted when a close finds the front busy and another close already waiting. That pair is dropped and its slots go back at once.
 
 Integer arithmetic
 ~~~~~~~~~~~~~~~~~~
@@ -164,8 +164,8 @@ rnd(x, s) is (x + 2\ :sup:`s−1`) >> s, and rdiv(a, b) is the quotient rounded 
 ==================  ====================================================================================  ==========
 Step                Operation                                                                             Result
 ==================  ====================================================================================  ==========
-predicted timing    T_r += ρ_r, plus 2\ :sup:`23` × fd_slip when receiver r has its symbol. The word is   s18 word
-                    θ_r = sat18(rnd(T_r, 8))
+predicted timing    T_r += ρ_r, plus 2\ :sup:`23` × fd_slip when receiver r has its symbol, T_r wrapping  s24 word
+                    at 2\ :sup:`32`. The word is θ_r = rnd(T_r, 8) modulo 2\ :sup:`24` (512 samples)
 rotation            y × exp(j2π(φ − θ_r k) / 2\ :sup:`24`), phasor from the 4,096-step table of           s16.15
                     amplitude 65,535, products rounded at 16, sat16
 DQPSK               Σ_r Σ_c y[c] conj(y'[c]) exact over the receivers present in both symbols, y' the
@@ -188,9 +188,10 @@ channel update      Ĥ = sat16(Ĥ + rnd((s − Ĥ) × round(2\ :sup:`16` / n), 1
                     saturating symmetrically
 noise               σ² += rnd(rnd(Σ\|e\|² × round(2\ :sup:`16` / N), 12) − σ², 4) over the N errors of    u32.34
                     the symbol, from 536,871 after reset, saturating at 2\ :sup:`32` − 1
-weights             weight engine on 4Ĥ (s18.17) and σ², as ``bin_weights``                               s17.12
-llr_gain            min((floor(2\ :sup:`62` / (σ² P)) + 1) >> 1, 65,535) with P the sum of the squared    u16.2
-                    weight words of the stream, 65,535 when σ² P is zero
+weights             weight engine on 4Ĥ (s18.17) and σ², as ``bin_weights``. When a column of Ĥ is all    s17.12
+                    zero, its diagonal Gram term is replaced by the other one before the common shift
+llr_gain            min((floor(2\ :sup:`60` / (σ² P)) + 1) >> 1, 65,535) with P the sum of the squared    u16.2
+                    weight words of the stream, 65,535 when σ² P is 2\ :sup:`42` or less
 frequency field     f = sat14(rdiv(−Σ step, 18,432 M)) for A and −f for B, from the steps of d over the   s14
                     M pairs of 2×2 symbols of a pilot cycle
 ==================  ====================================================================================  ==========
@@ -281,29 +282,38 @@ The model test runs the link of the MER study (20 dB cross-polar discrimination,
 Check                    Result
 =======================  ======================================================================
 MER, no phase noise      float 34.553 dB, float estimator with integer passes 34.554 dB,
-                         integer 34.566 dB
+                         integer 34.570 dB
 MER, four oscillators    float 31.593 dB, float estimator with integer passes 31.589 dB,
-                         integer 31.577 dB, no saturation
+                         integer 31.573 dB, no saturation
 loss of receiver B       12 symbols after symbol 258: 36.27 dB before, 19.16 dB on stream A
-                         alone, 36.31 dB after the rejoin, channel and noise held, timing
+                         alone, 36.32 dB after the rejoin, channel and noise held, timing
                          advanced by its rate
 frequency difference     1 kHz between the far-end transmitters, fields 19 and −19 in three
                          pilot cycles against 18.72 exact
+window of B moved        six slips of receiver B, one every four symbols, on the link without
+                         phase noise: integer 34.57 dB, timing of B 5.69 samples, no saturation
+zero column              40 bins with one column of Ĥ zero and σ² down to 2\ :sup:`−34`: weights
+                         within 0.75 LSB of the exact solution of the quantized channel
+llr_gain                 200 random weight rows and noise words: within 0.055 % of 4g / N\ :sub:`0`
 smoke ``slope``          300 residuals bit exact (31 saturated, 66 zero), reset in traffic
 smoke ``cordic``         411 angles bit exact, largest error 6.1 × 10\ :sup:`−6` rad
 smoke ``phases``         119 jobs bit exact (34 with one receiver, 11 first symbols), reset in
                          traffic
 smoke ``update``         1,278 entries and 19 noise words bit exact, saturating entries, two
                          resets in traffic
-smoke ``llr``            508 gains bit exact (218 at the limit), reset in traffic
+smoke ``llr``            515 gains bit exact (176 at the limit), quotients 131,068 to 262,144
+                         at the limit, reset in traffic
+smoke ``mmse``           1,508 bins bit exact with two and with four banks, two bins with a zero
+                         column within 0.6 LSB of floating point
+smoke ``rotator``        5,184 bins bit exact, timing words over the whole 24-bit range
 smoke ``link``           174 residuals, 90 path phases and gains, 263 angles, 5,504 channel
                          updates with 85 noise words, 5,848 llr gains and 3,096 weight jobs,
                          all bit exact
 =======================  ======================================================================
 
-The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_integer.py`` and the smoke figures from ``tb/channel_estimator_smoke/run.py``, both of 20 December 2026. The MER test was seen to fail with the floor of the channel weight set to 1/4 instead of 1/64 (32.256 dB against 34.553 dB without phase noise). It did not fail with the corrected ramp left out of the output rotation (0.12 dB lower), so errors below 0.2 dB of MER are caught only by the bit-exact comparisons of the parts.
+The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_integer.py`` (with ``model`` on ``PYTHONPATH``) and the smoke figures from ``python3 tb/channel_estimator_smoke/run.py``, both of 20 December 2026. The last three model rows and the ``mmse`` and ``rotator`` rows were seen to fail on the arithmetic before the zero-column rule, the wrapping timing word and the 2\ :sup:`60` numerator. The model gave 1.55 dB with 64 saturated timing words for the moved window, zero weights with the saturation flag for a zero column, and llr gains four times too large. An 18-bit rotator port gave the opposite sign at the second bin of the rotator case. The MER test was seen to fail with the floor of the channel weight set to 1/4 instead of 1/64 (32.256 dB against 34.553 dB without phase noise). It did not fail with the corrected ramp left out of the output rotation (0.12 dB lower), so errors below 0.2 dB of MER are caught only by the bit-exact comparisons of the parts.
 
-The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``).
+The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``). Both were run again on the same day after the zero-column rule, the wrapping timing word and the 2\ :sup:`60` numerator, with the figures below unchanged.
 
 ===============  =======================================================================
 Case             Result
@@ -317,3 +327,5 @@ Case             Result
 ===============  =======================================================================
 
 The saturation count is compared only as zero or not zero, because the unit counts cycles and the model counts words.
+
+No case takes a timing word beyond 1.05 samples, so the wrap of the timing register is not checked by these cases. It was checked once by a run outside the testbench, the quick ``link`` case with receiver B's window moved 8 samples by extra slips (51 records bit exact, timing up to 8.03 samples). The unit with the saturating 18-bit word failed that run at record 29.

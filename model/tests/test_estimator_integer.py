@@ -99,9 +99,65 @@ def test_integer_estimator_mer_follows_float(study):
     assert not estimator.saturations
 
 
+def test_window_of_b_moved_six_samples():
+    # receiver B's window moves one sample every four symbols, six in all, and each move is reported as a slip
+    n_sym = WARMUP + 30
+    received, slips, data = received_symbols(study_config("none"), n_sym)
+    shift = np.clip((np.arange(n_sym) - 20) // 4, 0, 6)
+    k = wf.k_of_u(np.arange(wf.USED_BINS))
+    received = received.copy()
+    received[1] *= np.exp(2j * np.pi * np.outer(shift, k) / wf.FFT_SIZE)
+    slips = slips.copy()
+    slips[1, 1:] += np.diff(shift)
+    estimator = ei.IntegerEstimator()
+    equalized = np.zeros((2, n_sym, wf.USED_BINS), dtype=complex)
+    for n in range(n_sym):
+        record = estimator.process(ei.fd_words(received[:, n]), slips[:, n], n % wf.PILOT_CYCLE, symbol=n,
+                                   orders=ORDERS)
+        equalized[:, n] = three_passes(record)
+    mer = link.mer_db(equalized, data, data_mask(n_sym, WARMUP))
+    print(f"integer {mer:.2f} dB, timing of B {estimator.timing[1] / (ei.SAMPLE << ei.TIMING_EXTRA):.2f} samples")
+    assert mer > 33.0
+    assert not estimator.saturations
+
+
+def test_llr_gain_is_four_g_over_n0():
+    rng = np.random.default_rng(5)
+    worst = 0.0
+    for _ in range(200):
+        w = [int(v) for v in rng.normal(0, 4096, 4)]
+        sigma = 10 ** rng.uniform(-4.5, -2)
+        noise = int(round(sigma * dp.FD_GAIN**2 * 2**ei.NOISE_FRAC))
+        power = sum((x * dp.FD_GAIN / 2**ei.W_FRAC) ** 2 for x in w)
+        exact = 4 * dp.LLR_GAIN / (noise / (dp.FD_GAIN**2 * 2**ei.NOISE_FRAC) * power) * 2**dp.LLR_GAIN_FRAC
+        if exact < 60000:
+            worst = max(worst, abs(ei.llr_gain(w, noise) / exact - 1))
+    assert worst < 0.005
+
+
 def test_rotation_by_a_quarter_turn():
     re, im, over = ei.rotate(np.array([20000, -32768]), np.array([-7, 1000]), 0, 1 << 22, [0, 431])
     assert list(re) == [7, -1000] and list(im) == [20000, -32767] and over == 0
+
+
+def test_weights_with_one_column_never_sampled():
+    # at a continual pilot of one polarization the other column of h stays zero while the noise falls
+    rng = np.random.default_rng(21)
+    worst = 0.0
+    for n in range(40):
+        live = (rng.normal(size=2) + 1j * rng.normal(size=2)) * 0.2
+        column = n % 2
+        c = np.zeros((2, 2), dtype=complex)
+        c[:, column] = live
+        h = [int(round(part * 2**ei.H_FRAC)) for value in c.reshape(-1) for part in (value.real, value.imag)]
+        noise = int(rng.integers(1, 1 << 12))
+        words, saturated = ei.bin_weights(h, noise, ei.MODE_2X2)
+        quantized = (np.array(h[0::2]) + 1j * np.array(h[1::2])).reshape(2, 2) / 2**ei.H_FRAC
+        gram = quantized.conj().T @ quantized + noise / 2**ei.NOISE_FRAC * np.eye(2)
+        exact = np.linalg.solve(gram, quantized.conj().T).reshape(-1) * 2**ei.W_FRAC
+        assert not saturated
+        worst = max(worst, np.max(np.abs(np.array(words[0::2]) + 1j * np.array(words[1::2]) - exact)))
+    assert worst < 2
 
 
 def test_vector_angle_against_float():

@@ -43,7 +43,8 @@ NOISE_SHIFT = 4
 ERROR_BITS = 18
 ERROR_SHIFT = RECIP_FRAC - (NOISE_FRAC - 2 * Y_FRAC)
 NOISE_INIT = int(round(1e-3 * dp.FD_GAIN**2 * 2**NOISE_FRAC))
-LLR_NUMERATOR = 1 << (1 + dp.LLR_GAIN_FRAC + NOISE_FRAC + 2 * W_FRAC + 1)
+# 4g is one half, and the quotient carries one more bit for its rounding
+LLR_NUMERATOR = 1 << (-1 + dp.LLR_GAIN_FRAC + NOISE_FRAC + 2 * W_FRAC + 1)
 
 # half the transmit frequency difference in field units is the sum of the steps of d over 2 * 576 * 16 =
 # 18,432 times their number, because a step of one unit a symbol is 2**-24 turns in 576 / 28e6 s and a field
@@ -203,6 +204,14 @@ def bin_weights(h, noise, mode):
         d = h01r * h01r + h01i * h01i + h11r * h11r + h11i * h11i + noise
         br = h00r * h01r + h00i * h01i + h10r * h11r + h10i * h11i
         bi = h00r * h01i - h00i * h01r + h10r * h11i - h10i * h11r
+
+        # An all-zero column (the other polarization at a continual pilot) leaves its diagonal term at the
+        # noise alone, which the common shift below rounds to a few LSB. The other diagonal term is used in
+        # its place, because the weights do not depend on it then.
+        if not (h01r or h01i or h11r or h11i):
+            d = a
+        if not (h00r or h00i or h10r or h10i):
+            a = d
     else:
         row = n[0:4] if mode == MODE_A else n[4:8]
         a = sum(x * x for x in row) + noise
@@ -409,10 +418,10 @@ class IntegerEstimator:
             self.saturations[name] = self.saturations.get(name, 0) + int(number)
 
     def _timing_word(self, r):
+        # The word wraps at 512 samples, where the ramp of every bin has turned a whole number of times. A
+        # saturating word would let a few window slips run the timing loop away.
         value = rnd(self.timing[r], TIMING_EXTRA)
-        clipped = clip(value, TIMING_BITS)
-        self._count("timing", clipped != value)
-        return clipped
+        return ((value + (1 << (ANGLE_BITS - 1))) & ((1 << ANGLE_BITS) - 1)) - (1 << (ANGLE_BITS - 1))
 
     def _correlations(self, words, r, t, state):
         """c = y conj(p / 1.5) conj(H) on the continual bins of t, exact."""

@@ -121,18 +121,10 @@ module channel_estimator (
     return u < 9'd216 ? signed'(u - 9'd216) : signed'(u - 9'd215);
   endfunction
 
-  function automatic logic signed [17:0] timing_word(input logic signed [39:0] value);
-    logic signed [39:0] rounded;
-    rounded = (value + 40'sd128) >>> 8;
-    if (rounded > 40'sd131071) return 18'sd131071;
-    if (rounded < -40'sd131072) return -18'sd131072;
-    return rounded[17:0];
-  endfunction
-
-  function automatic logic timing_over(input logic signed [39:0] value);
-    logic signed [39:0] rounded;
-    rounded = (value + 40'sd128) >>> 8;
-    return rounded > 40'sd131071 || rounded < -40'sd131072;
+  // The timing word wraps at 512 samples, where every bin's ramp has turned a whole number of times, so
+  // window slips cannot saturate it. The register wraps at 2**32 for the same reason.
+  function automatic logic signed [23:0] timing_word(input logic signed [31:0] value);
+    return 24'((value + 32'sd128) >>> 8);
   endfunction
 
   function automatic logic [3:0] continual_index(input logic [8:0] u);
@@ -261,7 +253,7 @@ module channel_estimator (
   end
 
   channel_estimator_rotator rotator (
-    .clk, .rst, .timing_a(18'sd0), .timing_b(18'sd0), .start_a(rotate_angle_a), .start_b(rotate_angle_b),
+    .clk, .rst, .timing_a(24'sd0), .timing_b(24'sd0), .start_a(rotate_angle_a), .start_b(rotate_angle_b),
     .in_valid(rotator_accept), .in_ready(rotator_ready), .in_first(1'b1), .in_u(9'd0),
     .in_a_i(rotate_word[15:0]), .in_a_q(rotate_word[31:16]), .in_b_i(rotate_word[47:32]),
     .in_b_q(rotate_word[63:48]),
@@ -319,9 +311,9 @@ module channel_estimator (
   } front_t;
   front_t front;
 
-  logic signed [39:0] timing_a, timing_b;
+  logic signed [31:0] timing_a, timing_b;
   logic signed [23:0] rate_a, rate_b;
-  logic signed [17:0] word_a, word_b;
+  logic signed [23:0] word_a, word_b;
   logic [15:0] symbol_count;
   logic first_symbol;
   logic [63:0] raw [12];
@@ -330,7 +322,6 @@ module channel_estimator (
   logic [4:0] feed_index;
   logic [3:0] feed_wait;
   logic record_ready, record_start, handoff_settled;
-  logic timing_saturated;
 
   assign first_symbol = symbol_count == '0;
   assign front_take = front == FRONT_IDLE && (queued_valid || close);
@@ -341,8 +332,8 @@ module channel_estimator (
   logic [3:0] front_order;
   logic signed [23:0] wide_a, wide_b;
 
-  assign wide_a = 24'(word_a);
-  assign wide_b = 24'(word_b);
+  assign wide_a = word_a;
+  assign wide_b = word_b;
   assign front_order = front_index[0] ? 4'd6 + 4'(front_index[3:1]) : 4'(front_index[3:1]);
 
   logic step_even, step_wide;
@@ -484,13 +475,11 @@ module channel_estimator (
       rate_pending <= 1'b0;
       rate_receiver <= 1'b0;
       residual_rate <= '0;
-      timing_saturated <= 1'b0;
       slope_over <= 1'b0;
       kept_state_a <= '0;
       kept_state_b <= '0;
       kept_filler <= 1'b0;
     end else begin
-      timing_saturated <= 1'b0;
       slope_over <= 1'b0;
       rate_pending <= 1'b0;
       if (rate_pending) begin
@@ -514,8 +503,8 @@ module channel_estimator (
           if (front_read_grant) front_index <= front_index + 1'b1;
           if (front_index == 4'd12 && !front_read_done) begin
             // predicted timing, which runs on at its rate while a receiver is lost
-            timing_a <= timing_a + 40'(rate_a) + (current.has_a ? 40'(current.slip_a) <<< 23 : 40'sd0);
-            timing_b <= timing_b + 40'(rate_b) + (current.has_b ? 40'(current.slip_b) <<< 23 : 40'sd0);
+            timing_a <= timing_a + 32'(rate_a) + (current.has_a ? 32'(current.slip_a) <<< 23 : 32'sd0);
+            timing_b <= timing_b + 32'(rate_b) + (current.has_b ? 32'(current.slip_b) <<< 23 : 32'sd0);
             front <= FRONT_LOOP;
             feed_index <= 5'd31;
           end
@@ -524,7 +513,6 @@ module channel_estimator (
         FRONT_LOOP: begin
           word_a <= timing_word(timing_a);
           word_b <= timing_word(timing_b);
-          timing_saturated <= timing_over(timing_a) || timing_over(timing_b);
           if (feed_index == 5'd31) front <= FRONT_PREDICT;
           else front <= FRONT_CORRECT;
           front_index <= '0;
@@ -581,8 +569,8 @@ module channel_estimator (
           if (feed_index == 5'd12) slope_waiting <= 1'b1;
           if (slope_done) begin
             slope_over <= slope_saturated;
-            if (slope_receiver) timing_b <= timing_b + (40'(residual) <<< 6);
-            else timing_a <= timing_a + (40'(residual) <<< 6);
+            if (slope_receiver) timing_b <= timing_b + (32'(residual) <<< 6);
+            else timing_a <= timing_a + (32'(residual) <<< 6);
             // 1,311 times the residual, the rate gain, and the rate itself a cycle later
             residual_rate <= (29'(residual) <<< 10) + (29'(residual) <<< 8) + (29'(residual) <<< 5) - 29'(residual);
             rate_pending <= 1'b1;
@@ -791,7 +779,7 @@ module channel_estimator (
   logic record_producing, record_pilots, refresh_waiting, produce_waiting, header_taken;
   logic [1:0] to_send;
   logic [10:0] since_first;
-  logic signed [17:0] record_word_a, record_word_b;
+  logic signed [23:0] record_word_a, record_word_b;
   logic [5:0] record_position;
   logic [1:0] record_state_a, record_state_b;
   logic job_bank;
@@ -890,7 +878,7 @@ module channel_estimator (
 
   // producer context, waiting while the producer still reads the previous record
   logic produce_has_a, produce_has_b, waiting_has_a, waiting_has_b;
-  logic signed [17:0] produce_word_a, produce_word_b, waiting_word_a, waiting_word_b;
+  logic signed [23:0] produce_word_a, produce_word_b, waiting_word_a, waiting_word_b;
   logic [23:0] waiting_start_a, waiting_start_b;
   logic [1:0] waiting_slot_a, waiting_slot_b;
   logic produce_start;
@@ -1719,7 +1707,7 @@ module channel_estimator (
 
   assign saturated_now = (rotation_over && (rotated_tag[5:4] == TAG_RECORD
                                             || (rotated_tag[5:4] == TAG_FRONT && front == FRONT_PREDICT)))
-                         || timing_saturated || slope_over || (update_done_valid && update_saturated)
+                         || slope_over || (update_done_valid && update_saturated)
                          || noise_saturated || weights_over;
 
   always_ff @(posedge clk) begin

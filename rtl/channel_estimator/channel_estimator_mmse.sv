@@ -132,6 +132,7 @@ module channel_estimator_mmse #(
 
   gram_state_t gram_state;
   logic [1:0] gram_mode;
+  logic [1:0] gram_column;
   logic [8:0] gram_u;
   logic [4:0] gram_step;
   logic signed [17:0] gram_x, gram_x_negated, gram_y, shared_x, shared_y;
@@ -232,6 +233,7 @@ module channel_estimator_mmse #(
   always_ff @(posedge clk) begin
     if (gram_start) begin
       gram_mode <= bank_mode[gram_bank];
+      gram_column <= '0;
       gram_u <= bank_u[gram_bank];
       gram_step <= '0;
 
@@ -241,6 +243,10 @@ module channel_estimator_mmse #(
       gram_acc[2] <= '0;
       gram_acc[3] <= '0;
     end
+
+    // The columns of h with a nonzero word are found from the first eight operands of a 2x2 job, which
+    // are its words in order, so that the input path is left alone.
+    if (gram_state == G_PRODUCTS && gram_step < 5'd8 && gram_x != '0) gram_column[gram_step[1]] <= 1'b1;
 
     // multiplier pipeline, shared with the inverse unit, which waits while the gram unit issues
     if (gram_issue) gram_step <= gram_step + 1'b1;
@@ -254,6 +260,14 @@ module channel_estimator_mmse #(
 
     // one shift that puts the larger of a and d at full scale
     if (gram_state == G_LARGEST) largest <= (gram_acc[0] > gram_acc[1]) ? gram_acc[0] : gram_acc[1];
+
+    // An all-zero column leaves its diagonal term at the noise alone, which the shift rounds to a few LSB.
+    // The other diagonal term takes its place, because the weights do not depend on it then. The larger of
+    // the two is not changed by this.
+    if (gram_state == G_LARGEST && gram_mode == MODE_2X2) begin
+      if (!gram_column[1]) gram_acc[1] <= gram_acc[0];
+      else if (!gram_column[0]) gram_acc[0] <= gram_acc[1];
+    end
     if (gram_state == G_GROUP) begin
       for (int g = 0; g < 7; g++) begin
         largest_any[g] <= |6'(42'(largest) >> (6 * g));

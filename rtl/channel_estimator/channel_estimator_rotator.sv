@@ -2,8 +2,8 @@ module channel_estimator_rotator (
   input  logic               clk,
   input  logic               rst,
 
-  input  logic signed [17:0] timing_a,
-  input  logic signed [17:0] timing_b,
+  input  logic signed [23:0] timing_a,
+  input  logic signed [23:0] timing_b,
   input  logic [23:0]        start_a,
   input  logic [23:0]        start_b,
 
@@ -50,8 +50,8 @@ module channel_estimator_rotator (
         angle_a <= start_a;
         angle_b <= start_b;
       end else begin
-        angle_a <= angle_a - (24'(timing_a) << (in_u == FIRST_POSITIVE));
-        angle_b <= angle_b - (24'(timing_b) << (in_u == FIRST_POSITIVE));
+        angle_a <= angle_a - (timing_a << (in_u == FIRST_POSITIVE));
+        angle_b <= angle_b - (timing_b << (in_u == FIRST_POSITIVE));
       end
       u_0 <= in_u;
       first_0 <= in_first;

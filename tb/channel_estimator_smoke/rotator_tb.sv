@@ -4,7 +4,7 @@ module rotator_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
-  logic signed [17:0] timing_a = '0, timing_b = '0;
+  logic signed [23:0] timing_a = '0, timing_b = '0;
   logic [23:0] start_a = '0, start_b = '0;
   logic in_valid = 1'b0, in_first = 1'b0;
   logic in_ready;
@@ -46,8 +46,8 @@ module rotator_tb;
       in_u <= 9'(u);
       {in_a_i, in_a_q, in_b_i, in_b_q} <= {16'(a_i), 16'(a_q), 16'(b_i), 16'(b_q)};
       if (first) begin
-        timing_a <= 18'(t_a);
-        timing_b <= 18'(t_b);
+        timing_a <= 24'(t_a);
+        timing_b <= 24'(t_b);
         start_a <= 24'(p_a);
         start_b <= 24'(p_b);
       end

@@ -397,7 +397,8 @@ def dqpsk_case(build, quick):
 
 # per-bin mmse weights
 
-MMSE_CORNERS = 6
+MMSE_CORNERS = 8
+ZERO_COLUMN_CORNERS = 2
 
 
 def mmse_jobs(rng, count):
@@ -417,13 +418,15 @@ def mmse_jobs(rng, count):
         noise = int(min(scale**2 * 10 ** (-snr / 10) * 2**34, 2**32 - 1))
         jobs.append((n % 432, int(n % 3 if n % 7 else 0), h, noise))
 
-    # corners: zero channel, full scale, rank one, huge noise
+    # corners: zero channel, full scale, rank one, huge noise, then one column never sampled on a clean link
     jobs.append((1, 0, [0] * 8, 1000))
     jobs.append((2, 0, [limit, -limit - 1, limit, limit, -limit - 1, limit, limit, -limit - 1], 0))
     jobs.append((3, 0, [50000, 20000, 50000, 20000, 50000, 20000, 50000, 20000], 10))
     jobs.append((4, 1, [3, -2, 1, 0, 0, 0, 0, 0], 0))
     jobs.append((5, 2, [0, 0, 0, 0, 7, 1, -5, 2], 2**32 - 1))
     jobs.append((6, 0, [23170, 0, 0, 0, 0, 0, 23170, 0], 2**32 - 1))
+    jobs.append((7, 0, [30000, -12000, 0, 0, 8000, 5000, 0, 0], 40))
+    jobs.append((8, 0, [0, 0, 9000, 3000, 0, 0, -26000, 14000], 40))
     return jobs
 
 
@@ -445,13 +448,16 @@ def mmse_case(build, quick):
     want = []
     errors = []
     corners = []
+    zero_column = []
     for index, (u, mode, h, noise) in enumerate(jobs):
         words, saturated = weights_ref.weights(h, noise, mode)
         want.append((u, mode, *words, int(saturated)))
         if index >= len(jobs) - MMSE_CORNERS:
             exact = weights_ref.float_weights(h, noise, mode).reshape(-1)
-            corners.append(f"{np.max(np.abs(np.array(words[0::2]) + 1j * np.array(words[1::2]) - exact)):.0f}"
-                           + ("s" if saturated else ""))
+            error = np.max(np.abs(np.array(words[0::2]) + 1j * np.array(words[1::2]) - exact))
+            corners.append(f"{error:.0f}" + ("s" if saturated else ""))
+            if index >= len(jobs) - ZERO_COLUMN_CORNERS:
+                zero_column.append(error if not saturated else float("inf"))
         elif not saturated:
             exact = weights_ref.float_weights(h, noise, mode).reshape(-1)
             errors.append(np.max(np.abs(np.array(words[0::2]) + 1j * np.array(words[1::2]) - exact)))
@@ -467,6 +473,9 @@ def mmse_case(build, quick):
                  f"largest error against floating point {worst:.1f} LSB of s17.12, mean {np.mean(errors):.2f} LSB,"
                  f" over {len(errors)} unsaturated bins")
     print(f"INFO {name} corner errors in LSB (s for saturated): {', '.join(corners)}")
+    ok &= result(max(zero_column) < 2, f"{name}/zero_column",
+                 f"largest error {max(zero_column):.1f} LSB of s17.12 on {len(zero_column)} bins with one column zero "
+                 f"and noise 40 (2**-34)")
     # the 32 bins whose channel changes at a symbol's pilots must get new weights within the shortest symbol
     for banks, (log, _) in runs.items():
         timing = re.search(r"jobs, (\d+) cycles to take them, (\d+) cycles to the first result", log)
@@ -501,9 +510,12 @@ def rotator_case(build, quick):
     saturating = 0
     symbols = 4 if quick else 12
     for n in range(symbols):
-        timing = [int(rng.integers(-(1 << 17), 1 << 17)) for _ in range(2)]
+        # timing words of up to 512 samples, beyond the 4 samples of an 18-bit word
+        timing = [int(rng.integers(-(1 << 23), 1 << 23)) for _ in range(2)]
         if n == 0:
-            timing = [(1 << 17) - 1, -(1 << 17)]
+            timing = [(1 << 23) - 1, -(1 << 23)]
+        if n == 1:
+            timing = [5 * ei.SAMPLE + 77, -6 * ei.SAMPLE - 5]
         phase = [int(rng.integers(0, 1 << 24)) for _ in range(2)]
         for u in range(wf.USED_BINS):
             y = rng.integers(-32768, 32768, 4) if n % 3 else (rng.normal(0, 6000, 4).astype(int))
@@ -898,7 +910,10 @@ def llr_jobs(rng, count):
     low = -65536
     for w, noise in (([0, 0, 0, 0], 85000), ([23000, -4000, 300, 12], 0), ([low, low, low, low], 2**32 - 1),
                      ([low, low, low, low], 1), ([1, 0, 0, 0], 2**32 - 1), ([65535, 65535, 65535, 65535], 7),
-                     ([3, 0, 0, 0], 1 << 20), ([4, 0, 0, 0], 1 << 20), ([5, 0, 0, 0], 1 << 20)):
+                     ([3, 0, 0, 0], 1 << 20), ([4, 0, 0, 0], 1 << 20), ([5, 0, 0, 0], 1 << 20),
+                     ([2048, 0, 0, 0], 1 << 20), ([2048, 0, 0, 0], (1 << 20) + 1), ([2048, 0, 0, 0], 2097150),
+                     ([2048, 0, 0, 0], 2097153), ([2048, 0, 0, 0], 2097171), ([2048, 0, 0, 0], 2097186),
+                     ([2048, 0, 0, 0], 2097201)):
         rows.append([0, 0, len(rows) % 1024, *w, noise])
     # the job ahead of the reset has time to leave the divider, so the reset drops exactly one
     rows[count // 2 - 1][0] = 40

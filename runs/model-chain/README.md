@@ -149,6 +149,8 @@ The collapse of the third run comes with 116 saturations of the estimator's timi
 
 The same happens more strongly on longer clean runs. Over 200 symbols without noise, pass 3 reached only 17.50 dB with multipath and 13.07 dB without, against 52.13 and 57.66 dB with the floating-point estimator (first table), with 290 saturations of the estimator's weights and 675 of the pass error word in the multipath run. At 38 dB SNR the integer estimator matches the floating-point one after pass 3 (34.83 against 34.86 dB with phase noise, 36.90 against 36.92 dB without), with pass 1 up to 1 dB lower. The soft-symbol words of `soft.hex` therefore come from an estimator model that does not yet hold up at high SNR.
 
+Later changes to the integer estimator answer both findings (runs/model-causes): its timing word now wraps at 2^24 instead of saturating at ±4 samples, and a channel column that was never sampled no longer spoils the weight engine's gain shift. test_soft_symbols_on_a_clean_link passes since (47.77 dB after pass 1, 48.56 dB after pass 3, no bit error). The runs above were not repeated.
+
 ## Late window pull-in (failed)
 
 `test_windows_sit_in_the_prefix` requires every window of the clean 40-symbol fixture to start within 3.5 samples of the 8-sample backoff, the bound that `test_symbol_sync.py` uses. It passed on the earlier `symbol_sync` model of the same day (windows at −10 and −9) and fails on the later one, whose correlator skips quiet samples:
