@@ -5,7 +5,7 @@ PACKAGE_RTL := rtl/common/xpic_pkg.sv
 RTL := $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(wildcard rtl/*/*.sv)))
 
 # units wired into the top level; a unit joins this list when it is instantiated there
-TOP_UNITS := common clock_reset host_interface rx_front_end symbol_sync soft_demapper payload_bus top
+TOP_UNITS := common clock_reset host_interface rx_front_end symbol_sync channel_estimator decision_pass soft_demapper payload_bus top
 TOP_RTL := $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(foreach unit,$(TOP_UNITS),$(wildcard rtl/$(unit)/*.sv))))
 MODELS := $(sort $(wildcard sim/ecp5/*.v))
 BLACKBOX := flow/ecp5_blackbox.sv
@@ -18,11 +18,11 @@ SEED := $(firstword $(SEEDS))
 
 NETLIST := $(BUILD)/synth/$(TOP).json
 
-.PHONY: ci mutation docs test coverage pins flow-selftest lint synth pack full pincheck ooc placement clean-top
+.PHONY: ci mutation docs test coverage pins generated flow-selftest lint synth pack full pincheck ooc placement clean-top
 
 # what every landing runs, in about twenty minutes; the test runner goes last so that its summary closes the log
 ci:
-	$(MAKE) --no-print-directory pins flow-selftest docs lint
+	$(MAKE) --no-print-directory pins generated flow-selftest docs lint
 	$(MAKE) --no-print-directory -j2 pack mutation
 	python3 tb/run_tests.py --quick -j 6
 
@@ -41,6 +41,12 @@ coverage:
 
 pins:
 	python3 flow/pinplan.py --check
+
+# committed generated sources against their generators
+generated:
+	python3 rtl/channel_estimator/channel_estimator_pilot_rom.py --check
+	python3 rtl/channel_estimator/channel_estimator_sine_rom.py --check
+	python3 rtl/decision_pass/decision_roles_rom.py --check
 
 # the pin, timing and crossing checks against planted faults
 flow-selftest:
@@ -64,11 +70,14 @@ pack: $(NETLIST)
 	$(STAGE) $(BUILD)/pack -i $(NETLIST) $(LPF) -- \
 	  $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --pack-only -l $(BUILD)/pack/nextpnr.log
 
+# a seed that has not routed within SEED_LIMIT seconds is stopped, and the timing report counts it as unreadable
+SEED_LIMIT := 3600
+
 full: $(NETLIST)
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I {} $(STAGE) $(BUILD)/full/seed{} -i $(NETLIST) $(LPF) flow/crossing_nets.py \
 	  -o $(BUILD)/full/seed{}/report.json $(BUILD)/full/seed{}/crossing_nets.json $(BUILD)/full/seed{}/$(TOP).config -- \
 	  env CROSSING_NETS=$(BUILD)/full/seed{}/crossing_nets.json \
-	  $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --placer static --seed {} \
+	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --placer static --seed {} \
 	  --post-route flow/crossing_nets.py --report $(BUILD)/full/seed{}/report.json \
 	  --write $(BUILD)/full/seed{}/routed.json --textcfg $(BUILD)/full/seed{}/$(TOP).config \
 	  -l $(BUILD)/full/seed{}/nextpnr.log || true

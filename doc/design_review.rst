@@ -108,7 +108,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - Both buses forward the datapath clock inverted. The companion device launches ss_ready, cb_data, cb_valid and cb_first on that edge, and they arrive 3.6 ns to 11.5 ns after the falling edge of the datapath clock, 10.7 ns to 18.6 ns after its rising edge. A rising-edge capture 14.3 ns after the launch misses setup and one 28.6 ns after it misses hold, since the next change can arrive at 25.0 ns.
      - medium
      - The inputs are captured on the falling edge of the datapath clock, one period after the falling edge that forwarded the clock, with 1.79 ns of setup and 3.10 ns of hold margin under the assumed figures of the budgets chapter.
-     - none yet. nextpnr does not time the I/O pins, so the margins rest on the budget arithmetic and its assumed figures
+     - Built in rtl/top/xpic_modem_top.sv (ss_ready, cb_data, cb_valid and cb_first on the falling edge), and the top-level testbench drives ss_ready through that capture. nextpnr does not time the I/O pins, so the margins rest on the budget arithmetic and its assumed figures
    * - 17
      - The single-polarization order cap cannot reach the far transmitter
      - ADC B's clock stops and receiver A measures a single-polarization SINR of 15 dB, which supports 16-QAM. The survivor's order is set by the far-end transmitter, but the 42-bit service frame (sync, order, next, count, freq, blank, CRC) has no spare bit, so the cap is never sent and stream A stays at 1024-QAM until the blanking lands.

@@ -70,7 +70,9 @@ def main():
         if not bel:
             continue
         x, y = (int(part[1:]) for part in bel.split("/")[:2])
-        instance = name.split(".", 1)[0]
+        path = name.split(".")
+        # the three passes sit one level down, inside decision_chain
+        instance = path[1] if path[0] == "passes" and len(path) > 2 else path[0]
         index = names.index(instance) if instance in UNITS else len(names)
         counts[y, x, index] += 1
         label = UNITS.get(instance, OTHER)[0]

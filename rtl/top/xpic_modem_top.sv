@@ -202,20 +202,170 @@ module xpic_modem_top (
       .overrun(sync_overrun_b)
   );
 
-  // channel_estimator and decision_pass not built, the equalized stream is idle
+  // channel estimator
+  logic rec_valid, rec_first;
+  logic [15:0] rec_symbol;
+  logic [5:0] rec_position;
+  logic [3:0] rec_order_a, rec_order_b;
+  logic [1:0] rec_state_a, rec_state_b;
+  logic rec_blanked_a, rec_blanked_b, rec_erased_a, rec_erased_b, rec_filler;
+  logic signed [16:0] rec_gain_a_i, rec_gain_a_q, rec_gain_b_i, rec_gain_b_q;
+  logic signed [15:0] rec_y_a_i, rec_y_a_q, rec_y_b_i, rec_y_b_q;
+  logic signed [16:0] rec_w_aa_i, rec_w_aa_q, rec_w_ab_i, rec_w_ab_q;
+  logic signed [16:0] rec_w_ba_i, rec_w_ba_q, rec_w_bb_i, rec_w_bb_q;
+  logic [15:0] rec_llr_a, rec_llr_b;
+  logic [15:0] pair_symbol_a, pair_symbol_b;
+  logic estimator_locked_a, estimator_locked_b, mode_2x2, single_event;
+  logic [1:0] frame_valid, frame_good, far_blank;
+  logic [1:0][3:0] far_order, far_next;
+  logic [1:0][2:0] far_count;
+  logic [1:0][13:0] far_freq;
+  logic freq_valid;
+  logic signed [13:0] freq_field;
+  logic signed [23:0] tx_freq_difference;
+  logic late_a, late_b, pairing_overrun_a, pairing_overrun_b, broken_a, broken_b, skipped, crowded;
+  logic [15:0] estimator_saturations;
+
+  channel_estimator estimator (
+      .clk(dp_clk),
+      .rst(!dp_rst_n),
+      .fd_valid_a(fd_valid_a),
+      .fd_first_a(fd_first_a),
+      .fd_bin_a(fd_bin_a),
+      .fd_i_a(fd_i_a),
+      .fd_q_a(fd_q_a),
+      .fd_symbol_a(fd_symbol_a),
+      .fd_ok_a(fd_ok_a),
+      .fd_slip_a(fd_slip_a),
+      .fd_valid_b(fd_valid_b),
+      .fd_first_b(fd_first_b),
+      .fd_bin_b(fd_bin_b),
+      .fd_i_b(fd_i_b),
+      .fd_q_b(fd_q_b),
+      .fd_symbol_b(fd_symbol_b),
+      .fd_ok_b(fd_ok_b),
+      .fd_slip_b(fd_slip_b),
+      .join_enable(1'b1),
+      .rec_valid(rec_valid),
+      .rec_first(rec_first),
+      .rec_symbol(rec_symbol),
+      .rec_position(rec_position),
+      .rec_order_a(rec_order_a),
+      .rec_order_b(rec_order_b),
+      .rec_state_a(rec_state_a),
+      .rec_state_b(rec_state_b),
+      .rec_blanked_a(rec_blanked_a),
+      .rec_blanked_b(rec_blanked_b),
+      .rec_erased_a(rec_erased_a),
+      .rec_erased_b(rec_erased_b),
+      .rec_filler(rec_filler),
+      .rec_gain_a_i(rec_gain_a_i),
+      .rec_gain_a_q(rec_gain_a_q),
+      .rec_gain_b_i(rec_gain_b_i),
+      .rec_gain_b_q(rec_gain_b_q),
+      .rec_y_a_i(rec_y_a_i),
+      .rec_y_a_q(rec_y_a_q),
+      .rec_y_b_i(rec_y_b_i),
+      .rec_y_b_q(rec_y_b_q),
+      .rec_w_aa_i(rec_w_aa_i),
+      .rec_w_aa_q(rec_w_aa_q),
+      .rec_w_ab_i(rec_w_ab_i),
+      .rec_w_ab_q(rec_w_ab_q),
+      .rec_w_ba_i(rec_w_ba_i),
+      .rec_w_ba_q(rec_w_ba_q),
+      .rec_w_bb_i(rec_w_bb_i),
+      .rec_w_bb_q(rec_w_bb_q),
+      .rec_llr_a(rec_llr_a),
+      .rec_llr_b(rec_llr_b),
+      .pair_symbol_a(pair_symbol_a),
+      .pair_symbol_b(pair_symbol_b),
+      .locked_a(estimator_locked_a),
+      .locked_b(estimator_locked_b),
+      .mode_2x2(mode_2x2),
+      .single_event(single_event),
+      .frame_valid(frame_valid),
+      .frame_good(frame_good),
+      .far_order(far_order),
+      .far_next(far_next),
+      .far_count(far_count),
+      .far_freq(far_freq),
+      .far_blank(far_blank),
+      .freq_valid(freq_valid),
+      .freq_field(freq_field),
+      .tx_freq_difference(tx_freq_difference),
+      .late_a(late_a),
+      .late_b(late_b),
+      .overrun_a(pairing_overrun_a),
+      .overrun_b(pairing_overrun_b),
+      .broken_a(broken_a),
+      .broken_b(broken_b),
+      .skipped(skipped),
+      .crowded(crowded),
+      .saturations(estimator_saturations)
+  );
+
+  // three decision passes
   logic eq_valid, eq_first, eq_stream, eq_erase;
   logic [15:0] eq_i, eq_q, eq_scale, eq_symbol;
   logic [3:0] eq_order;
+  logic [15:0] pass_saturations [3];
 
-  assign eq_valid = 1'b0;
-  assign eq_first = 1'b0;
-  assign eq_stream = 1'b0;
-  assign eq_erase = 1'b0;
-  assign eq_i = '0;
-  assign eq_q = '0;
-  assign eq_scale = '0;
-  assign eq_symbol = '0;
-  assign eq_order = '0;
+  decision_chain passes (
+      .clk(dp_clk),
+      .rst(!dp_rst_n),
+      .record_valid(rec_valid),
+      .record_first(rec_first),
+      .record_symbol(rec_symbol),
+      .record_position(rec_position),
+      .record_order_a(rec_order_a),
+      .record_order_b(rec_order_b),
+      .record_state_a(rec_state_a),
+      .record_state_b(rec_state_b),
+      .record_blanked_a(rec_blanked_a),
+      .record_blanked_b(rec_blanked_b),
+      .record_erased_a(rec_erased_a),
+      .record_erased_b(rec_erased_b),
+      .record_filler(rec_filler),
+      .record_gain_a_i(rec_gain_a_i),
+      .record_gain_a_q(rec_gain_a_q),
+      .record_gain_b_i(rec_gain_b_i),
+      .record_gain_b_q(rec_gain_b_q),
+      .record_y_a_i(rec_y_a_i),
+      .record_y_a_q(rec_y_a_q),
+      .record_y_b_i(rec_y_b_i),
+      .record_y_b_q(rec_y_b_q),
+      .record_w_aa_i(rec_w_aa_i),
+      .record_w_aa_q(rec_w_aa_q),
+      .record_w_ab_i(rec_w_ab_i),
+      .record_w_ab_q(rec_w_ab_q),
+      .record_w_ba_i(rec_w_ba_i),
+      .record_w_ba_q(rec_w_ba_q),
+      .record_w_bb_i(rec_w_bb_i),
+      .record_w_bb_q(rec_w_bb_q),
+      .record_llr_a(rec_llr_a),
+      .record_llr_b(rec_llr_b),
+      .eq_valid(eq_valid),
+      .eq_first(eq_first),
+      .eq_stream(eq_stream),
+      .eq_i(eq_i),
+      .eq_q(eq_q),
+      .eq_scale(eq_scale),
+      .eq_order(eq_order),
+      .eq_erase(eq_erase),
+      .eq_symbol(eq_symbol),
+      .saturations(pass_saturations)
+  );
+
+  // companion inputs, launched on the falling dp edge and captured on the next one
+  logic ss_ready_fall, cb_valid_fall, cb_first_fall;
+  logic [7:0] cb_data_fall;
+
+  always_ff @(negedge dp_clk) begin
+    ss_ready_fall <= ss_ready;
+    cb_valid_fall <= cb_valid;
+    cb_first_fall <= cb_first;
+    cb_data_fall <= cb_data;
+  end
 
   // soft symbols to the companion device
   logic sd_valid, sd_first, sd_stream, sd_clip;
@@ -252,7 +402,7 @@ module xpic_modem_top (
       .ss_data(ss_data),
       .ss_valid(ss_valid),
       .ss_first(ss_first),
-      .ss_ready(ss_ready),
+      .ss_ready(ss_ready_fall),
       .overflow_event(payload_overflow),
       .stall_event(payload_stall),
       .symbol_event(payload_symbols),
@@ -263,6 +413,8 @@ module xpic_modem_top (
   // symbol_sync give saturation counts, so a change of count is one event.
   logic [15:0] front_end_saturations_last_a, front_end_saturations_last_b;
   logic [15:0] sync_saturations_last_a, sync_saturations_last_b;
+  logic [15:0] estimator_saturations_last;
+  logic [15:0] pass_saturations_last [3];
   logic [31:0] count_event;
 
   always_ff @(posedge dp_clk or negedge dp_rst_n) begin
@@ -271,21 +423,30 @@ module xpic_modem_top (
       front_end_saturations_last_b <= '0;
       sync_saturations_last_a <= '0;
       sync_saturations_last_b <= '0;
+      estimator_saturations_last <= '0;
+      for (int pass = 0; pass < 3; pass++) pass_saturations_last[pass] <= '0;
       count_event <= '0;
     end else begin
       front_end_saturations_last_a <= front_end_saturations_a;
       front_end_saturations_last_b <= front_end_saturations_b;
       sync_saturations_last_a <= sync_saturations_a;
       sync_saturations_last_b <= sync_saturations_b;
+      estimator_saturations_last <= estimator_saturations;
+      for (int pass = 0; pass < 3; pass++) pass_saturations_last[pass] <= pass_saturations[pass];
       count_event <= '0;
       count_event[1:0] <= payload_symbols;
       count_event[3:2] <= payload_erased;
+      count_event[4] <= single_event;
       count_event[7] <= payload_overflow;
       count_event[8] <= payload_stall;
       count_event[12] <= front_end_saturations_a != front_end_saturations_last_a;
       count_event[13] <= front_end_saturations_b != front_end_saturations_last_b;
       count_event[14] <= sync_saturations_a != sync_saturations_last_a;
       count_event[15] <= sync_saturations_b != sync_saturations_last_b;
+      count_event[16] <= estimator_saturations != estimator_saturations_last;
+      count_event[17] <= pass_saturations[0] != pass_saturations_last[0];
+      count_event[18] <= pass_saturations[1] != pass_saturations_last[1];
+      count_event[19] <= pass_saturations[2] != pass_saturations_last[2];
       count_event[20] <= sd_valid && sd_clip && !sd_stream;
       count_event[21] <= sd_valid && sd_clip && sd_stream;
       count_event[24] <= fd_valid_a && fd_first_a && fd_slip_a != 2'b00;
@@ -318,10 +479,10 @@ module xpic_modem_top (
       .pll_lock({dac_locked, adc_b_locked, adc_a_locked, dp_locked}),
       .adc_active({adc_b_active, adc_a_active}),
       .sync_lock({sync_state_b == SYNC_LOCKED, sync_state_a == SYNC_LOCKED}),
-      .mode_2x2(1'b0),
+      .mode_2x2(mode_2x2),
       .freq_offset_a(nco_step_a),
       .freq_offset_b(nco_step_b),
-      .tx_freq_difference('0),
+      .tx_freq_difference(tx_freq_difference),
       .tx_freq_shift_a('0),
       .tx_freq_shift_b('0),
       .tx_order_a('0),
@@ -381,10 +542,12 @@ module xpic_modem_top (
   );
 
   logic unused;
-  assign unused = ^{adc_a_down, adc_b_down, dac_active, dac_down, cb_data, cb_valid, cb_first,
+  assign unused = ^{adc_a_down, adc_b_down, dac_active, dac_down, cb_data_fall, cb_valid_fall, cb_first_fall,
                     front_end_reload_a, front_end_reload_b,
-                    fd_bin_a, fd_i_a, fd_q_a, fd_symbol_a, fd_ok_a,
-                    fd_bin_b, fd_i_b, fd_q_b, fd_symbol_b, fd_ok_b,
+                    pair_symbol_a, pair_symbol_b, estimator_locked_a, estimator_locked_b,
+                    frame_valid, frame_good, far_blank, far_order, far_next, far_count, far_freq,
+                    freq_valid, freq_field, late_a, late_b, pairing_overrun_a, pairing_overrun_b,
+                    broken_a, broken_b, skipped, crowded,
                     order_request_a, order_request_b, tx_enable, mon_request, mon_write, mon_address, mon_wdata,
                     rx_spectral_invert_a, rx_spectral_invert_b, dac_output_enable, dac_spectral_invert};
 
