@@ -145,7 +145,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - Three taps need 12 correlations and 10 corrections a bin, 4 sign lanes and 4 product lanes at three cycles a bin. The pass is built with 6 and 5 lanes in both builds, about 730 LUTs that the three-tap pass does not use. Against a three-tap pass without them (about 4,000 LUTs) the co-polar widening adds about 880 LUTs, 22 % of the pass.
      - high
      - Open. Build the three-tap pass with only the lanes it uses and cut the product lanes (tap times the level index instead of the s10.8 value, the constellation scale applied once per sum). If the widening still exceeds a tenth, it is listed as missed.
-     - out-of-context runs of the three-tap and five-tap passes in one record (runs/ooc-decision_pass), +1,555 LUTs or 12.4 % with the lanes as built, missed. The run without the idle lanes is planned
+     - out-of-context runs of the three-tap and five-tap passes in one record (runs/ooc-decision_pass). With the corrections on MULT18X18D the widening costs +378 LUTs (7.3 %) with the six sign lanes in both builds, and 15.3 % against a three-tap pass with only its four, so the row stays open
    * - 23
      - The s17.12 weight word clips in a channel notch
      - A weight saturates at 16 in the fd scale, that is for a channel below 0.354 of full scale. With a two-ray notch of −20 dB, 81 of 432 bins clip and pass 3 gives 17.5 dB where the float pass gives 28.7 dB, and the clipped bins' wrong decisions spoil the tap estimates of the whole symbol. The study's multipath never falls below −4.8 dB, so it cannot show this.
@@ -168,8 +168,8 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - Records into pass 1 can come closer than the pass schedule allows
      - The pass needs records at least 1,364 cycles apart, or the solve of symbol n + 1 overlaps sweep 2 of symbol n, and below 1,358 cycles the record RAM is overwritten before it is read. When ADC B stops, the symbol that waited for B leaves at the deadline D and the next one on time, so the spacing is 1,440 − D, which corrupts the survivor's symbols for D of 77 cycles or more.
      - medium
-     - Open. The estimator issues records on the survivor's cadence and never less than 1,437 cycles apart, and both chapters state the deadline and this minimum. The estimator's pairing holds records at least 1,439 cycles apart (its MIN_SPACING), which the assembled unit must keep.
-     - read-before-overwrite asserted on every address of the record RAM in tb/decision_pass_smoke (ram_order, seen to fail at a spacing of 1,300 cycles). The record-spacing assertion at the estimator output and top/adc_b_clock_stop at several stop points are planned
+     - Fixed. The assembled estimator issues records on the survivor's cadence and never less than 1,439 cycles apart (its record start waits for the spacing), and both chapters state the deadline and this minimum.
+     - read-before-overwrite asserted on every address of the record RAM in tb/decision_pass_smoke (ram_order, seen to fail at a spacing of 1,300 cycles). tb/channel_estimator checks the spacing of every record at the estimator's output in all six cases, the loss case included (shortest 1,439 cycles). top/adc_b_clock_stop at several stop points is not built
    * - 27
      - The survivor takes a hit while blanking is requested
      - Until the far end blanks the lost polarization, up to about two pilot cycles (1.73 ms), the survivor runs at 1024-QAM with 14 dB SINR at 15 dB discrimination, and every code block in that time fails. The cap then lowers it to 16-QAM and 4-QAM although its SINR returns to 35 dB once blanking is in force.

@@ -169,7 +169,7 @@ correlations (sweep 1)           12          16          6 sign lanes
 corrections (sweep 2)            10          14          5 product lanes
 ===============================  ==========  ==========  ==============================
 
-The lanes are built at the five-tap count in both builds, so the widening adds storage and control only.
+The lanes are built at the five-tap count in both builds, so the widening adds storage and control only. The RTL keeps the sign lanes in LUTs but gives every correction term a MULT18X18D of its own instead of the product lanes, so passes 2 and 3 take 18 multipliers in the three-tap build and 22 in the five-tap build (RTL section).
 
 RAM
 ---
@@ -187,7 +187,7 @@ Each RAM is 432 entries of 512 × 36-bit blocks. The taps, correlations and leve
 Resources
 ---------
 
-The LUT figures below are estimates from the datapath widths (a LUT4 per bit of each adder, about 120 LUTs per 12 × 10 product), to be replaced by the out-of-context results.
+The LUT figures below are the estimates from the datapath widths (a LUT4 per bit of each adder, about 120 LUTs per 12 × 10 product) that the design started from. The out-of-context results of the RTL are in the RTL section.
 
 ==================================  ============  ============  ============
 Block                               Pass 1        Pass 2        Pass 3
@@ -205,7 +205,7 @@ EBR                                 3             4             4
 MULT18X18D                          8             6             5
 ==================================  ============  ============  ============
 
-Every pass stays within the specification's budget of 6,000 LUTs, 12 EBR and 10 multipliers. The plan expected about 14 multipliers in passes 2 and 3. Fewer are needed because the separation is done once, in pass 1, and the interference products have a decision or a sign as one operand and go to the LUT tap engine.
+The estimate kept every pass within the specification's budget of 6,000 LUTs, 12 EBR and 10 multipliers, with the interference products in the LUT tap engine. The first RTL with product lanes took 12,579 LUT4 in pass 2, so the RTL moved the corrections onto MULT18X18D. It is within the LUT and EBR budgets and takes 18 multipliers in passes 2 and 3, over the budget of 10 and the plan's 14.
 
 Five-tap change
 ---------------
@@ -222,7 +222,7 @@ lane schedule               new term order per 3-cycle slot     about +80 LUTs
 solve                       +8 real products                    +2 cycles inside the margin
 ==========================  ==================================  ================================
 
-The widening adds about 150 LUTs (3 % of the pass), no EBR and no multiplier, and the pass keeps its 1,356 cycles per symbol. Widening the cross kernels too would need 20 correlations and 18 corrections per bin, so 7 sign lanes and 6 product lanes, about 620 LUTs more in both builds. Estimating the taps from every second bin, the fallback of the specification, loses 0.22 dB against all 432 bins in the model and is not used. The three-tap build carries two sign lanes and one product lane (about 730 LUTs) that only the five-tap build needs, and the three-tap figures above include them.
+The estimate gave the widening about 150 LUTs (3 % of the pass), no EBR and no multiplier, and the pass keeps its 1,356 cycles per symbol. As built, with a multiplier per correction term, it adds 378 LUT4 (7.3 %) and four MULT18X18D to pass 2 (RTL section). Widening the cross kernels too would need 20 correlations and 18 corrections per bin, so 7 sign lanes and 6 product lanes, about 620 LUTs more in both builds. Estimating the taps from every second bin, the fallback of the specification, loses 0.22 dB against all 432 bins in the model and is not used. The three-tap build carries two sign lanes and one product lane (about 730 LUTs) that only the five-tap build needs, and the three-tap figures above include them.
 
 Verification
 ------------
