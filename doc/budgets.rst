@@ -38,14 +38,17 @@ The units built so far were placed out of context on 20 December 2026. Their fig
 ==============================  ===================  =====================  =================================================
 Unit                            Budget               Placed                 Run record
 ==============================  ===================  =====================  =================================================
-rx_front_end, one copy          1,800, 2, 6          2,208, 1, 4            runs/ooc-rx_front_end/README.md, run 3
-symbol_sync, one copy           4,200, 10, 12        5,293, 10, 12          runs/ooc-symbol_sync/README.md, run 5
+rx_front_end, one copy          1,800, 2, 6          2,284, 1, 4            runs/ooc-rx_front_end/README.md, run 4
+symbol_sync, one copy           4,200, 10, 12        5,396, 10, 12          runs/ooc-symbol_sync/README.md, run 18
+channel_estimator               4,500, 16, 8         19,647, 20, 11         runs/ooc-channel_estimator/README.md, run 7
+decision_pass 1                 6,000, 12, 10        3,957, 6, 10           runs/ooc-decision_pass/README.md, run 38
+decision_pass 2, three-tap      6,000, 12, 10        5,208, 6, 18           runs/ooc-decision_pass/README.md, run 39
+decision_pass 3, three-tap      6,000, 12, 10        5,250, 5, 18           runs/ooc-decision_pass/README.md, run 41
 soft_demapper and payload_bus   2,800, 6, 4          2,164, 4, 3            runs/ooc-host/README.md
-host_interface                  1,200, 8, 0          1,179, 3, 0            runs/ooc-host/README.md
-channel_estimator, parts        4,500, 16, 8         6,368, 9, 8            runs/ooc-channel_estimator/README.md
+host_interface                  1,200, 8, 0          1,191, 3, 0            runs/ooc-host/README.md
 ==============================  ===================  =====================  =================================================
 
-rx_front_end is 408 LUTs over its estimate per copy, because both decimators are built from adders with one adder per signed digit of the coefficients. symbol_sync is 1,093 LUTs over, most of it in the single-path delay feedback transform, which is idle for most of each symbol. Each chapter gives its breakdown and the options not taken. Together the two excesses add 3,002 LUTs to the image, which would bring the upgrade image to 67.0 % of the LUTs. One soft_demapper serves both streams, because the equalized bus carries at most one bin per cycle, so the pair is compared with the budget of two copies. The channel_estimator figure is the sum of its parts placed alone, before the channel update, the estimates and the stores are added, so the unit will exceed its LUT estimate. The decision passes and the transmit chain have no placed figures yet.
+The receive path and the host port add up to 52,777 LUTs, 66 EBR and 92 multipliers, against 38,500 LUTs, 90 EBR and 78 multipliers for the same copies in the budget. The estimator is the largest excess, 15,147 LUTs, most of it in its weight engine, update and llr parts and in the stores and sequencing that the assembly adds (its chapter gives the breakdown). rx_front_end is 484 LUTs over its estimate per copy, because both decimators are built from adders with one adder per signed digit of the coefficients, and symbol_sync is 1,196 LUTs over, most of it in the single-path delay feedback transform, which is idle for most of each symbol. The decision passes are within their LUT and EBR budgets, but passes 2 and 3 take 18 multipliers each, because every correction term has its own MULT18X18D. One soft_demapper serves both streams, because the equalized bus carries at most one bin per cycle, so the pair is compared with the budget of two copies. With the transmit chain's estimate of about 4,100 LUTs and 8 multipliers per copy, the shipping image would need about 61,000 LUTs (73 %) and 108 multipliers (69 %), against the requirements' 46,500 LUTs, and the upgrade image about 63,800 LUTs (76 %) with the monitor's estimate.
 
 Multipliers sit in three tile rows (10, 34 and 58) and EBR in four (22, 46, 70 and 82). The lower third of the die has no multipliers, so multiplier-heavy units cannot be placed next to bank 6 without long routes.
 

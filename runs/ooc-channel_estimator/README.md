@@ -175,6 +175,20 @@ OVER MULT18X18D: 11 against a budget of 8
 | EBR | 20 | 16 | Three symbol slots per receiver (6) instead of two, because the front of a pair takes up to 1,146 cycles with one slope part. The path-phase part keeps its own phasor table (1). The weights, llr gains and single-polarization words are in 8 blocks, one more than a packed layout, because each is written at its own time. |
 | MULT18X18D | 11 | 8 | Each part has its own: rotator 3, weight engine 3, DQPSK, update, slope, path phases and llr 1 each. |
 
+### After the arithmetic fixes
+
+The zero-column rule of the weight engine, the 24-bit wrapping timing word and the llr numerator of 2^60 (estimator chapter, Integer arithmetic) were placed again with `flow/ooc/channel_estimator.sh <part> <seed> <folder>` on 20 December 2026.
+
+| Top | Before | After |
+|---|---|---|
+| `channel_estimator_mmse`, seed 1 | 3,231 LUT, 107.7 MHz | 3,364 LUT, 109.0 MHz |
+| `channel_estimator_llr`, seed 1 | 1,345 LUT, 112.6 MHz | 1,346 LUT, 116.4 MHz |
+| `channel_estimator_rotator`, seed 1 | 601 LUT, 127.8 MHz | 613 LUT, 127.1 MHz |
+| `channel_estimator`, seed 1 | 19,647 LUT, 90.85 MHz | 19,599 LUT, 90.27 MHz, fail |
+| `channel_estimator`, seed 2 | 94.6 MHz | 94.8 MHz |
+
+The unit's seed 1 run failed at 90.85 MHz already before the fixes, with the files of the tree at that time (run 7 above had reached 94.5 MHz), and after them at 90.27 MHz. Its critical path then runs through the scan of `position_of_b`, a magnitude compare on a carry chain followed by the best-value select, which reached 117.1 MHz when the part was placed alone. The unit therefore misses the 93 MHz out-of-context target on seed 1 by 3 %, and no fix has been run. A first version of the zero-column rule took its flags from the input word and put them on the critical path (85.9 MHz), and the committed one takes them from the gram operands.
+
 The DQPSK, weight-engine, update and llr parts changed for the assembly and were placed again on seed 1 with `flow/ooc/channel_estimator.sh <part> 1 build/ce_asm/parts`, and their rows in the table above are from those runs. The llr part rose from 840 to 1,345 LUTs for its three trial subtractions. With one quotient bit a cycle the two gains of a 2×2 bin take 40 cycles, more than the 38.6 cycles a bin of the weight engine, and the refresh would then outlast the record period.
 
 Not checked: the unit was placed on seeds 1 and 2 only, and its Fmax margin of 1% to 2% depends on the versions of the slope, path-phase and angle parts. The unit's own logic has not been reduced yet.
