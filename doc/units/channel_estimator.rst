@@ -107,7 +107,6 @@ Module                             Content
 ``channel_estimator_service``      service frames of both polarizations
 ``channel_estimator_slope``        timing residual of one receiver from its 12 continual pilots
 ``channel_estimator_phases``       path phases and transmit gains from the 24 continual pilots
-``channel_estimator_phasor``       cosine and sine of an angle from the phasor table
 ``channel_estimator_cordic``       angle of a vector, for the receive-phase difference and the
                                    transmit phases
 ``channel_estimator_update``       channel update at one pilot entry and the noise estimate

@@ -1034,7 +1034,7 @@ def slope_case(build, quick):
 
 # path phases and the transmit gains
 
-PHASES_SOURCES = ["channel_estimator_phases", "channel_estimator_phasor", "channel_estimator_cordic",
+PHASES_SOURCES = ["channel_estimator_phases", "channel_estimator_cordic",
                   "channel_estimator_sine_rom"]
 
 
