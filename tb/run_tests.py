@@ -22,8 +22,6 @@ TESTED_UNITS = ("rx_front_end", "symbol_sync", "soft_demapper", "payload_bus", "
 # Every entry names a test that is known to fail or is not built yet, and why.
 # Such a test still runs, and a failure is counted as skipped, never as passed.
 KNOWN_MISSES = {
-    "top/rx_soft_symbols": "receive path not built, soft-symbol bus not compared with the model",
-    "top/adc_reset_soft_symbols": "receive path not built, soft symbols of the other polarization not checked across an ADC reset",
     "top/dac_capture": "transmit chain not built, DAC lanes not compared",
     "top/coded_bits": "transmit chain not built, coded-bit source held idle",
     "model/test_receive_chain/test_windows_sit_in_the_prefix": "on a link without noise the search metric is flat over the last five samples of the symbol and the first of them is kept, as specified, so polarization B locks with its window 4 samples early and the timing loop takes about 25 symbols to pull it in",

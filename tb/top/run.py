@@ -9,31 +9,41 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "common"))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 import sim
+import soft_check
 
 HARNESS = ["tb_clock.sv", "adc_lane_driver.sv", "spi_host.sv", "ss_sink.sv", "cb_source.sv", "dac_lane_capture.sv"]
-TOP = ["adc_lead_probe.sv", "fd_capture.sv", "xpic_modem_top_tb.sv"]
+TOP = ["adc_lead_probe.sv", "fd_capture.sv", "soft_capture.sv", "record_capture.sv", "pass_capture.sv",
+       "xpic_modem_top_tb.sv"]
+SOFT_CHECKS = ["rx_soft_symbols", "adc_reset_soft_symbols"]
 CHECKS = ["reset_ports_idle", "spi_identity", "spi_registers", "spi_back_to_back", "spi_miso_idle", "dac_idle",
           "adc_a_reset_alone", "adc_b_reset_alone", "dac_reset_alone",
           "dp_reset_early_read_dropped", "dp_reset_late_read_taken", "dp_reset_early_write_dropped",
-          "dp_reset_late_write_taken", "dp_reset_first_cycle_read"]
+          "dp_reset_late_write_taken", "dp_reset_first_cycle_read", "spi_minimum_timing"]
 RX_CHECKS = ["rx_configured", "rx_lead_words", "rx_sync_lock", "rx_freq_offset_registers",
              "rx_a_kept_during_b_loss", "rx_b_rejoin"]
 POLARIZATIONS = ("a", "b")
 USED_BINS = 432
 
-# idle words ahead of the first file word, long enough for the host port set-up after the reset
-LEAD_WORDS = 8192
+# chance in percent that the companion model starts a ss_ready stall of up to seven cycles at an edge
+SS_STALL_PERCENT = 5
 
-# model symbols in the ADC files and fd symbols compared per polarization
-QUICK = {"symbols": 100, "fd_symbols": 30, "drifts": ("up",)}
-LONG = {"symbols": 220, "fd_symbols": 150, "drifts": ("up", "down")}
+# Idle words ahead of the first file word, long enough for the host port set-up after the reset. B's lead is
+# longer by the far-end time between the first words of the two files (ADC_START, 1203.5 and 517.25), because
+# otherwise B's symbols reach the pairing 6.1 us ahead of A's, beyond its deadline.
+LEAD_WORDS = (8192, 8878)
+
+# model symbols in the ADC files, fd symbols compared per polarization, soft-symbol records wanted before the
+# ADC B stop and the time given to the rejoin
+QUICK = {"symbols": 100, "fd_symbols": 30, "records": 25, "rejoin_us": 0, "drifts": ("up",)}
+LONG = {"symbols": 260, "fd_symbols": 150, "records": 140, "rejoin_us": 600, "drifts": ("up", "down")}
 
 
-def vectors(folder, symbols, lead_words):
+def vectors(folder, symbols, leads, extra=()):
     folder.mkdir(parents=True, exist_ok=True)
-    argv = [sys.executable, "-m", "model.xpic.vectors", "--out", str(folder), "--symbols", str(symbols),
-            "--lead-words", str(lead_words)]
+    argv = [sys.executable, str(Path(__file__).parent / "link_vectors.py"), "--out", str(folder), "--symbols",
+            str(symbols), "--lead-words", str(leads[0]), str(leads[1]), *extra]
     if sim.command(argv, sim.ROOT, folder / "vectors.log", 600) != 0:
         raise sim.SimError(f"vectors failed: {sim.log_tail(folder / 'vectors.log')}")
     return json.loads((folder / "params.json").read_text())
@@ -148,11 +158,30 @@ def compare_records(report, rtl_path, model_folder, polarization, wanted):
                   detail)
 
 
+def estimator_wired():
+    top = (sim.ROOT / "rtl" / "top" / "xpic_modem_top.sv").read_text()
+    return re.search(r"^\s*channel_estimator\s+estimator\s*\(", top, re.M) is not None and \
+        re.search(r"^\s*decision_chain\s+passes\s*\(", top, re.M) is not None
+
+
+def soft_plusargs(folder):
+    return [f"soft_file={folder / 'soft.txt'}", f"record_file={folder / 'records.txt'}"] + \
+        [f"pass_{number}_file={folder / f'pass_{number}.txt'}" for number in (1, 2, 3)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--quick", action="store_true")
+    parser.add_argument("--mer", action="store_true", help="the full-size MER run instead of the checks")
+    parser.add_argument("--symbols", type=int, default=2400, help="symbols of the MER run")
+    parser.add_argument("--warmup", type=int, default=2000, help="records of the MER run left out of the MER")
+    parser.add_argument("--no-phase-noise", action="store_true")
+    parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
+    if args.mer:
+        import mer_run
+        mer_run.main(args, sys.modules[__name__])
 
     report = sim.Report()
     build = Path(args.build).resolve()
@@ -160,6 +189,8 @@ def main():
     plan = QUICK if args.quick else LONG
     fd_checks = [f"{kind}_{polarization}" for kind in ("rx_fd", "rx_nco_steps") for polarization in POLARIZATIONS]
     drift_prefix = {"up": "", "down": "drift_down/"}
+    probes = estimator_wired()
+    defines = ["SOFT_PROBES"] if probes else []
 
     try:
         sources = sim.ecp5_models() + sim.rtl_files(*sim.rtl_units())
@@ -167,7 +198,7 @@ def main():
         for check in CHECKS + ["four_state/no_unknown_outputs"]:
             report.fail(check, error)
         for drift in plan["drifts"]:
-            for check in RX_CHECKS + fd_checks:
+            for check in RX_CHECKS + fd_checks + SOFT_CHECKS:
                 report.fail(drift_prefix[drift] + check, error)
         report.exit()
     sources += [sim.COMMON / name for name in HARNESS] + [Path(__file__).parent / name for name in TOP]
@@ -179,7 +210,7 @@ def main():
     except (sim.SimError, OSError, ValueError, KeyError) as error:
         params = None
         for drift in plan["drifts"]:
-            for check in RX_CHECKS + fd_checks:
+            for check in RX_CHECKS + fd_checks + SOFT_CHECKS:
                 report.fail(drift_prefix[drift] + check, f"no vectors: {error}")
 
     runs = [("verilator", drift) for drift in plan["drifts"]] + [("icarus", None)]
@@ -187,6 +218,7 @@ def main():
     for simulator, drift in runs:
         folder = build / (simulator if drift in (None, "up") else f"{simulator}_drift_{drift}")
         prefix = "four_state/" if simulator == "icarus" else drift_prefix[drift]
+        receive = simulator == "verilator" and params is not None
         if simulator == "icarus":
             expected = CHECKS + ["no_unknown_outputs"]
         elif params is None:
@@ -200,10 +232,13 @@ def main():
             plusargs.append("four_state")
         elif params is not None:
             plusargs += [f"adc_a_file={build / 'vectors' / 'adc_a.hex'}", f"adc_b_file={build / 'vectors' / 'adc_b.hex'}",
-                         "rx_vectors", f"lead_words={LEAD_WORDS}", f"fd_symbols={plan['fd_symbols']}",
+                         "rx_vectors", f"lead_a={LEAD_WORDS[0]}", f"lead_b={LEAD_WORDS[1]}",
+                         f"fd_symbols={plan['fd_symbols']}",
                          f"freq_a={steps[0] & 0xFFFFFF:06x}", f"freq_b={steps[1] & 0xFFFFFF:06x}",
                          f"fd_a_file={folder / 'fd_a.txt'}", f"fd_b_file={folder / 'fd_b.txt'}",
-                         f"limit_us={2500 + 25 * plan['symbols']}"]
+                         f"fd_b_after_file={folder / 'fd_b_after.txt'}", f"rejoin_us={plan['rejoin_us']}",
+                         f"limit_us={2500 + 25 * plan['symbols']}", f"ss_stall_percent={SS_STALL_PERCENT}"]
+            plusargs += soft_plusargs(folder)
             if drift == "down":
                 plusargs.append("drift_down")
         try:
@@ -211,14 +246,14 @@ def main():
                 build_folder = build / simulator
                 if simulator == "verilator":
                     images[simulator] = sim.build_verilator("xpic_modem_top_tb", sources, build_folder,
-                                                            includes=[sim.ROOT / "rtl" / "common"])
+                                                            includes=[sim.ROOT / "rtl" / "common"], defines=defines)
                 else:
                     images[simulator] = sim.build_icarus("xpic_modem_top_tb", sources, build_folder,
-                                                         includes=[sim.ROOT / "rtl" / "common"])
+                                                         includes=[sim.ROOT / "rtl" / "common"], defines=defines)
             folder.mkdir(parents=True, exist_ok=True)
             results, text = sim.simulate(images[simulator], folder, plusargs, timeout=900)
         except sim.SimError as error:
-            for check in expected + (fd_checks if simulator == "verilator" and params is not None else []):
+            for check in expected + (fd_checks + SOFT_CHECKS if receive else []):
                 report.fail(prefix + check, error)
             continue
         # the four-state run and the second drift repeat the skips of the first run
@@ -227,25 +262,34 @@ def main():
         sim.forward(report, results, expected, prefix=prefix)
         if "DONE" not in text:
             report.fail(prefix + "finished", "simulation ended without its DONE line")
-        if simulator != "verilator" or params is None:
+        if not receive:
             continue
 
         # A lead the testbench missed is still given to the model, so that the records can be compared.
         measured = re.search(r"^INFO lead_words a (-?\d+) b (-?\d+)", text, re.M)
-        leads = [int(value) for value in measured.groups()] if measured else [LEAD_WORDS, LEAD_WORDS]
-        for index, polarization in enumerate(POLARIZATIONS):
-            model_folder = build / "vectors"
-            if leads[index] != LEAD_WORDS and leads[index] >= 0:
-                model_folder = build / f"vectors_lead_{leads[index]}"
-                try:
-                    vectors(model_folder, plan["symbols"], leads[index])
-                except (sim.SimError, OSError, ValueError) as error:
-                    report.fail(prefix + f"rx_fd_{polarization}", error)
-                    report.fail(prefix + f"rx_nco_steps_{polarization}", error)
-                    continue
-            prefixed = PrefixedReport(report, prefix)
+        leads = tuple(int(value) for value in measured.groups()) if measured else LEAD_WORDS
+        model_folder = build / "vectors"
+        if leads != LEAD_WORDS and min(leads) >= 0:
+            model_folder = build / f"vectors_lead_{leads[0]}_{leads[1]}"
+            try:
+                vectors(model_folder, plan["symbols"], leads)
+            except (sim.SimError, OSError, ValueError) as error:
+                for check in fd_checks + SOFT_CHECKS:
+                    report.fail(prefix + check, error)
+                continue
+        prefixed = PrefixedReport(report, prefix)
+        for polarization in POLARIZATIONS:
             compare_records(prefixed, folder / f"fd_{polarization}.txt", model_folder, polarization,
                             plan["fd_symbols"])
+
+        # soft symbols, with the model on the vectors of the measured leads
+        if not probes:
+            for check in SOFT_CHECKS:
+                report.fail(prefix + check, "xpic_modem_top has no channel_estimator estimator and decision_chain "
+                                            "passes, so the record and pass probes are not built")
+        else:
+            for name, ok, detail in soft_check.compare(folder, model_folder, text, plan["records"]):
+                report.result(prefix + name, ok, detail)
     report.exit()
 
 

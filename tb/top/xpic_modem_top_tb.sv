@@ -52,6 +52,22 @@ module xpic_modem_top_tb;
       adc_b.bit_clock.drift_ppm_per_us = -adc_b.bit_clock.drift_ppm_per_us;
     end
 
+  bit spi_exact = 1'b0;
+
+  // The MER run holds each ADC clock at the model's offset against the far end, without drift, so
+  // that the two files keep their far-end alignment over thousands of symbols.
+  initial begin
+    int ppm;
+    if ($value$plusargs("adc_ppm_a=%d", ppm)) begin
+      adc_a.bit_clock.ppm = ppm;
+      adc_a.bit_clock.drift_ppm_per_us = 0.0;
+    end
+    if ($value$plusargs("adc_ppm_b=%d", ppm)) begin
+      adc_b.bit_clock.ppm = ppm;
+      adc_b.bit_clock.drift_ppm_per_us = 0.0;
+    end
+  end
+
   always begin
     #(10_000_000);
     spi_ppm += spi_drift_ppm;
@@ -59,7 +75,8 @@ module xpic_modem_top_tb;
       spi_drift_ppm = -spi_drift_ppm;
       spi_ppm += 2.0 * spi_drift_ppm;
     end
-    spi.sclk_period_ps = 1.0e6 / (20.0 * (1.0 + 1.0e-6 * spi_ppm));
+    if (!spi_exact)
+      spi.sclk_period_ps = 1.0e6 / (20.0 * (1.0 + 1.0e-6 * spi_ppm));
   end
 
   // device
@@ -93,7 +110,7 @@ module xpic_modem_top_tb;
                                            .cb_valid(cb_valid), .cb_first(cb_first));
   dac_lane_capture #(.PLUSARG("dac_file")) dac (.dclk(dac_dclk), .lane(dac_lane), .frame(dac_frame));
 
-  // receive path probes, the only hierarchical references into the device
+  // receive path probes, by hierarchical reference into the device
   logic capture_rx = 1'b0;
 
   adc_lead_probe lead_a (.clk(dut.front_end_a.core.decimator.clk), .rst_n(dut.front_end_a.core.decimator.rst_n),
@@ -110,6 +127,66 @@ module xpic_modem_top_tb;
     .fd_symbol(dut.fd_symbol_a), .fd_ok(dut.fd_ok_a), .fd_slip(dut.fd_slip_a));
   fd_capture #(.PLUSARG("fd_b_file")) fd_b (
     .clk(dut.dp_clk), .rst_n(dut.dp_rst_n), .capture(capture_rx), .bb_valid(dut.bb_valid_b),
+    .nco_step(dut.nco_step_b), .sync_state(dut.sync_state_b), .fd_valid(dut.fd_valid_b),
+    .fd_first(dut.fd_first_b), .fd_bin(dut.fd_bin_b), .fd_i(dut.fd_i_b), .fd_q(dut.fd_q_b),
+    .fd_symbol(dut.fd_symbol_b), .fd_ok(dut.fd_ok_b), .fd_slip(dut.fd_slip_b));
+
+  soft_capture #(.PLUSARG("soft_file")) soft_pins (.ss_clk(ss_clk), .ss_data(ss_data), .ss_valid(ss_valid),
+                                                   .ss_first(ss_first), .ss_ready(ss_ready));
+
+`ifdef SOFT_PROBES
+  record_capture #(.PLUSARG("record_file")) records (
+    .clk(dut.dp_clk), .rst(!dut.dp_rst_n), .rec_valid(dut.estimator.rec_valid), .rec_first(dut.estimator.rec_first),
+    .rec_symbol(dut.estimator.rec_symbol), .rec_position(dut.estimator.rec_position),
+    .rec_order_a(dut.estimator.rec_order_a), .rec_order_b(dut.estimator.rec_order_b),
+    .rec_state_a(dut.estimator.rec_state_a), .rec_state_b(dut.estimator.rec_state_b),
+    .rec_blanked_a(dut.estimator.rec_blanked_a), .rec_blanked_b(dut.estimator.rec_blanked_b),
+    .rec_erased_a(dut.estimator.rec_erased_a), .rec_erased_b(dut.estimator.rec_erased_b),
+    .rec_filler(dut.estimator.rec_filler),
+    .rec_gain_a_i(dut.estimator.rec_gain_a_i), .rec_gain_a_q(dut.estimator.rec_gain_a_q),
+    .rec_gain_b_i(dut.estimator.rec_gain_b_i), .rec_gain_b_q(dut.estimator.rec_gain_b_q),
+    .pair_symbol_a(dut.estimator.pair_symbol_a), .pair_symbol_b(dut.estimator.pair_symbol_b),
+    .rec_y_a_i(dut.estimator.rec_y_a_i), .rec_y_a_q(dut.estimator.rec_y_a_q),
+    .rec_y_b_i(dut.estimator.rec_y_b_i), .rec_y_b_q(dut.estimator.rec_y_b_q),
+    .rec_w_aa_i(dut.estimator.rec_w_aa_i), .rec_w_aa_q(dut.estimator.rec_w_aa_q),
+    .rec_w_ab_i(dut.estimator.rec_w_ab_i), .rec_w_ab_q(dut.estimator.rec_w_ab_q),
+    .rec_w_ba_i(dut.estimator.rec_w_ba_i), .rec_w_ba_q(dut.estimator.rec_w_ba_q),
+    .rec_w_bb_i(dut.estimator.rec_w_bb_i), .rec_w_bb_q(dut.estimator.rec_w_bb_q),
+    .rec_llr_a(dut.estimator.rec_llr_a), .rec_llr_b(dut.estimator.rec_llr_b),
+    .fd_valid_a(dut.fd_valid_a), .fd_first_a(dut.fd_first_a), .fd_bin_a(dut.fd_bin_a),
+    .fd_symbol_a(dut.fd_symbol_a), .fd_ok_a(dut.fd_ok_a),
+    .fd_valid_b(dut.fd_valid_b), .fd_first_b(dut.fd_first_b), .fd_bin_b(dut.fd_bin_b),
+    .fd_symbol_b(dut.fd_symbol_b), .fd_ok_b(dut.fd_ok_b),
+    .late_a(dut.estimator.late_a), .late_b(dut.estimator.late_b));
+
+  pass_capture #(.PLUSARG("pass_1_file")) pass_1 (
+    .clk(dut.dp_clk), .rst(!dut.dp_rst_n), .out_valid(dut.passes.pass_1.out_valid),
+    .out_first(dut.passes.pass_1.out_first), .out_symbol(dut.passes.pass_1.out_symbol),
+    .out_s_a_i(dut.passes.pass_1.out_s_a_i), .out_s_a_q(dut.passes.pass_1.out_s_a_q),
+    .out_s_b_i(dut.passes.pass_1.out_s_b_i), .out_s_b_q(dut.passes.pass_1.out_s_b_q),
+    .out_z_a_i(dut.passes.pass_1.out_z_a_i), .out_z_a_q(dut.passes.pass_1.out_z_a_q),
+    .out_z_b_i(dut.passes.pass_1.out_z_b_i), .out_z_b_q(dut.passes.pass_1.out_z_b_q));
+  pass_capture #(.PLUSARG("pass_2_file")) pass_2 (
+    .clk(dut.dp_clk), .rst(!dut.dp_rst_n), .out_valid(dut.passes.pass_2.out_valid),
+    .out_first(dut.passes.pass_2.out_first), .out_symbol(dut.passes.pass_2.out_symbol),
+    .out_s_a_i(dut.passes.pass_2.out_s_a_i), .out_s_a_q(dut.passes.pass_2.out_s_a_q),
+    .out_s_b_i(dut.passes.pass_2.out_s_b_i), .out_s_b_q(dut.passes.pass_2.out_s_b_q),
+    .out_z_a_i(dut.passes.pass_2.out_z_a_i), .out_z_a_q(dut.passes.pass_2.out_z_a_q),
+    .out_z_b_i(dut.passes.pass_2.out_z_b_i), .out_z_b_q(dut.passes.pass_2.out_z_b_q));
+  pass_capture #(.PLUSARG("pass_3_file")) pass_3 (
+    .clk(dut.dp_clk), .rst(!dut.dp_rst_n), .out_valid(dut.passes.pass_3.out_valid),
+    .out_first(dut.passes.pass_3.out_first), .out_symbol(dut.passes.pass_3.out_symbol),
+    .out_s_a_i(dut.passes.pass_3.out_s_a_i), .out_s_a_q(dut.passes.pass_3.out_s_a_q),
+    .out_s_b_i(dut.passes.pass_3.out_s_b_i), .out_s_b_q(dut.passes.pass_3.out_s_b_q),
+    .out_z_a_i(dut.passes.pass_3.out_z_a_i), .out_z_a_q(dut.passes.pass_3.out_z_a_q),
+    .out_z_b_i(dut.passes.pass_3.out_z_b_i), .out_z_b_q(dut.passes.pass_3.out_z_b_q));
+`endif
+
+  // B's records from its stop to the rejoin, which the soft-symbol model takes as they are
+  logic capture_b_after = 1'b0;
+
+  fd_capture #(.PLUSARG("fd_b_after_file")) fd_b_after (
+    .clk(dut.dp_clk), .rst_n(dut.dp_rst_n), .capture(capture_b_after), .bb_valid(dut.bb_valid_b),
     .nco_step(dut.nco_step_b), .sync_state(dut.sync_state_b), .fd_valid(dut.fd_valid_b),
     .fd_first(dut.fd_first_b), .fd_bin(dut.fd_bin_b), .fd_i(dut.fd_i_b), .fd_q(dut.fd_q_b),
     .fd_symbol(dut.fd_symbol_b), .fd_ok(dut.fd_ok_b), .fd_slip(dut.fd_slip_b));
@@ -258,6 +335,42 @@ module xpic_modem_top_tb;
     check("dp_reset_first_cycle_read", value === IDENTITY_VALUE, detail);
   endtask
 
+  // SCLK exactly at 20 MHz with every chip-select figure at its minimum, the read flag in the first
+  // SCLK cycle of each frame and a counter read, which is the slowest read, at the 8-cycle turnaround
+  task automatic spi_minimum_timing();
+    logic [31:0] losses, pattern;
+    int errors;
+    int frames;
+    string detail;
+    real setup_ps, idle_ps;
+    errors = 0;
+    detail = "";
+    setup_ps = spi.cs_setup_ps;
+    idle_ps = spi.cs_idle_ps;
+    spi.read(COUNTER + 28, losses);
+    frames = spi.transfers;
+
+    spi_exact = 1'b1;
+    spi.sclk_period_ps = 50000.0;
+    spi.cs_idle_ps = 25000.0;
+    spi.cs_hold_ps = 10000.0;
+    for (int n = 0; n < 8; n++) begin
+      pattern = n % 2 ? 32'h80000000 | (32'h01234567 << n) : 32'h7fffffff ^ (32'h89abcdef >> n);
+      spi.write(SCRATCH, pattern);
+      read_expect(SCRATCH, pattern, errors, detail);
+      read_expect(COUNTER + 28, losses, errors, detail);
+      read_expect(IDENTITY, IDENTITY_VALUE, errors, detail);
+    end
+    frames = spi.transfers - frames;
+    spi_exact = 1'b0;
+    spi.sclk_period_ps = 1.0e6 / (20.0 * (1.0 + 1.0e-6 * spi_ppm));
+    spi.cs_idle_ps = idle_ps;
+    if (detail == "")
+      $sformat(detail, "%0d frames at 20.000 MHz, first rising edge %.0f ns after chip select falls, 10 ns hold, 25 ns between frames, SCRATCH, COUNTER[28] and IDENTITY read at a %0d-cycle turnaround",
+               frames, setup_ps / 1000.0, spi.turnaround);
+    check("spi_minimum_timing", errors == 0, detail);
+  endtask
+
   // one converter domain at a time: stop its clock, keep the host port busy, restart
   task automatic converter_reset(input string name, input int which);
     logic [31:0] value;
@@ -362,15 +475,16 @@ module xpic_modem_top_tb;
   endtask
 
   // Receive path on the model's ADC words. The device is reset, the front ends are set up over
-  // the host port, and each converter is then released so that its decimator sees exactly
-  // lead_words idle words ahead of the first file word, as the model does.
+  // the host port, and each converter is then released so that its decimator sees exactly its
+  // lead of idle words ahead of the first file word, as the model does. B's lead is longer by the
+  // far-end time between the two files' first words, so that both play the same far-end time.
   // decimator cycles from a release to the first file word, two of them for the preamble
   localparam int RELEASE_LATENCY = 7;
 
   task automatic rx_vectors();
     logic [31:0] status, control_a, control_b, offset_a, offset_b, losses_a, losses_b, after_a, after_b;
     logic [23:0] expected_a, expected_b;
-    int lead_target;
+    int lead_target_a, lead_target_b;
     int symbols_wanted;
     int tolerance;
     int a_dropped;
@@ -380,9 +494,11 @@ module xpic_modem_top_tb;
     string detail;
     bit ok;
 
-    lead_target = 8192;
+    lead_target_a = 8192;
+    void'($value$plusargs("lead_a=%d", lead_target_a));
+    lead_target_b = lead_target_a;
+    void'($value$plusargs("lead_b=%d", lead_target_b));
     symbols_wanted = 30;
-    void'($value$plusargs("lead_words=%d", lead_target));
     void'($value$plusargs("fd_symbols=%d", symbols_wanted));
 
     // fresh device with both converters held
@@ -405,16 +521,16 @@ module xpic_modem_top_tb;
           detail);
 
     // a release point already passed gives a longer lead, which the lead check reports
-    lead_a.release_at = lead_target - RELEASE_LATENCY;
-    lead_b.release_at = lead_target - RELEASE_LATENCY;
+    lead_a.release_at = lead_target_a - RELEASE_LATENCY;
+    lead_b.release_at = lead_target_b - RELEASE_LATENCY;
     start = $realtime;
     while ((lead_a.lead < 0 || lead_b.lead < 0) && $realtime - start < 400.0e6)
       #(1_000_000);
     $display("INFO lead_words a %0d b %0d", lead_a.lead, lead_b.lead);
-    $sformat(detail, "decimator A saw %0d idle words and B %0d before the first file word, %0d wanted, first words %04h %04h against %04h %04h",
-             lead_a.lead, lead_b.lead, lead_target, lead_a.first_word, lead_b.first_word, adc_a.first_file_word,
-             adc_b.first_file_word);
-    check("rx_lead_words", lead_a.lead == lead_target && lead_b.lead == lead_target &&
+    $sformat(detail, "decimator A saw %0d idle words and B %0d before the first file word, %0d and %0d wanted, first words %04h %04h against %04h %04h",
+             lead_a.lead, lead_b.lead, lead_target_a, lead_target_b, lead_a.first_word, lead_b.first_word,
+             adc_a.first_file_word, adc_b.first_file_word);
+    check("rx_lead_words", lead_a.lead == lead_target_a && lead_b.lead == lead_target_b &&
           lead_a.first_word === adc_a.first_file_word && lead_b.first_word === adc_b.first_file_word, detail);
 
     wait_status(32'h0c0, 1.2e9, status, waited);
@@ -451,10 +567,25 @@ module xpic_modem_top_tb;
     $display("INFO fd_captured a %0d b %0d symbols, %0d and %0d bins, file words a %0d b %0d", fd_a.symbols,
              fd_b.symbols, fd_a.bin_count, fd_b.bin_count, adc_a.file_words, adc_b.file_words);
 
+    // the MER run plays the files to their end and has no outage
+    if ($test$plusargs("rx_mer")) begin
+      while (!adc_a_done && !adc_b_done)
+        #(10_000_000);
+      #(150_000_000);
+      $display("INFO rx_mer file words a %0d b %0d, %0d soft words", adc_a.file_words, adc_b.file_words,
+               soft_pins.words);
+      return;
+    end
+
     // ADC B stops for 30 us in traffic, and A must stay locked while B rejoins
     spi.read(COUNTER + 26, losses_a);
     spi.read(COUNTER + 27, losses_b);
     a_dropped = 0;
+    $display("INFO adc_b_stop %0d ns", $time / 1000);
+`ifdef SOFT_PROBES
+    records.mark("adc_b_stop");
+`endif
+    capture_b_after = 1'b1;
     adc_b_enable = 1'b0;
     repeat (10) begin
       spi.read(STATUS, status);
@@ -479,22 +610,31 @@ module xpic_modem_top_tb;
     $sformat(detail, "B locked again %.0f us after its clock returned, sync_loss_b %0d to %0d, file words a %0d b %0d",
              waited / 1.0e6, losses_b, after_b, adc_a.file_words, adc_b.file_words);
     check("rx_b_rejoin", status[7] === 1'b1 && after_b - losses_b == 32'd1 && !adc_a_done && !adc_b_done, detail);
+    $display("INFO adc_b_rejoin %0d ns", $time / 1000);
+`ifdef SOFT_PROBES
+    records.mark("adc_b_rejoin");
+`endif
+    capture_b_after = 1'b0;
+
+    // soft symbols after the rejoin, for the run script
+    begin
+      int rejoin_us;
+      rejoin_us = 0;
+      void'($value$plusargs("rejoin_us=%d", rejoin_us));
+      start = $realtime;
+      while (!adc_a_done && !adc_b_done && $realtime - start < rejoin_us * 1.0e6)
+        #(10_000_000);
+      $display("INFO rx_end %0d ns, %0d soft words, file words a %0d b %0d", $time / 1000, soft_pins.words,
+               adc_a.file_words, adc_b.file_words);
+      fd_b_after.close();
+    end
   endtask
 
-  initial begin
+  task automatic port_checks();
     logic [31:0] value;
     int errors;
     string detail;
     bit ok;
-    int turnaround;
-    real setup_ns;
-
-    turnaround = 8;
-    void'($value$plusargs("spi_turnaround=%d", turnaround));
-    setup_ns = 25.0;
-    spi.set_timing(20.0, setup_ns * 1000.0, 10000.0, turnaround);
-    spi.cs_idle_ps = 25000.0;
-    sink.output_delay_ps = 3000.0;
 
     // host reset
     #(1000);
@@ -505,7 +645,11 @@ module xpic_modem_top_tb;
     host_reset_n = 1'b1;
 
     wait_identity(40, ok);
-    check("spi_identity", ok, ok ? "IDENTITY read at 20 MHz, 25 ns chip-select setup" : "IDENTITY never read back");
+    if (ok)
+      $sformat(detail, "IDENTITY read at 20 MHz, %.0f ns chip-select setup", spi.cs_setup_ps / 1000.0);
+    else
+      detail = "IDENTITY never read back";
+    check("spi_identity", ok, detail);
     #(2_000_000);
     watch_unknown = 1'b1;
 
@@ -557,7 +701,29 @@ module xpic_modem_top_tb;
     converter_reset("adc_a", 0);
     converter_reset("adc_b", 1);
     converter_reset("dac", 2);
+    spi_minimum_timing();
     dp_reset_release();
+  endtask
+
+  initial begin
+    string detail;
+    int turnaround;
+    int setup_ns;
+
+    turnaround = 8;
+    void'($value$plusargs("spi_turnaround=%d", turnaround));
+    setup_ns = 25;
+    void'($value$plusargs("spi_setup_ns=%d", setup_ns));
+    spi.set_timing(20.0, setup_ns * 1000.0, 10000.0, turnaround);
+    spi.cs_idle_ps = 25000.0;
+    sink.output_delay_ps = 3000.0;
+    void'($value$plusargs("ss_stall_percent=%d", sink.stall_percent));
+
+    if ($test$plusargs("rx_only")) begin
+      #(1000);
+      watch_unknown = 1'b1;
+    end else
+      port_checks();
 
     if ($test$plusargs("rx_vectors"))
       rx_vectors();
@@ -568,8 +734,6 @@ module xpic_modem_top_tb;
       check("no_unknown_outputs", unknown_outputs == 0, detail);
     end
 
-    $display("SKIP rx_soft_symbols receive path not built");
-    $display("SKIP adc_reset_soft_symbols receive path not built");
     $display("SKIP dac_capture transmit chain not built");
     $display("SKIP coded_bits transmit chain not built");
     $display("DONE %0d failures", failures);
