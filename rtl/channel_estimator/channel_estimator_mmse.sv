@@ -147,7 +147,7 @@ module channel_estimator_mmse #(
   logic [3:0] gain;
   logic [2:0] round_step;
   logic signed [37:0] round_in;
-  logic signed [37:0] round_sum;
+  logic signed [18:0] round_sum;
   logic signed [17:0] term [4];
   logic signed [35:0] det;
   logic gram_saturated;
@@ -283,14 +283,16 @@ module channel_estimator_mmse #(
     end
 
     // the four gram terms in turn through one shifter, rounded to 18 bits
+    // The rounding sum is formed in 39 bits, because the gain can put the larger diagonal term just under
+    // 2**37, and the half LSB would then carry into the sign of a 38-bit sum.
     if (gram_state == G_ROUND) begin
       round_step <= round_step + 1'b1;
       round_in <= gram_acc[round_step[1:0]] <<< gain;
-      round_sum <= (round_in + 38'sd524288) >>> 20;
+      round_sum <= 19'((39'(round_in) + 39'sd524288) >>> 20);
       if (round_step >= 3'd2) begin
-        term[round_step[1:0] - 2'd2] <= (round_sum > 38'(MAX18)) ? MAX18 : (round_sum < -38'(MAX18)) ? -MAX18
+        term[round_step[1:0] - 2'd2] <= (round_sum > 19'(MAX18)) ? MAX18 : (round_sum < -19'(MAX18)) ? -MAX18
                                       : round_sum[17:0];
-        if (round_sum > 38'(MAX18) || round_sum < -38'(MAX18)) gram_saturated <= 1'b1;
+        if (round_sum > 19'(MAX18) || round_sum < -19'(MAX18)) gram_saturated <= 1'b1;
       end
       if (round_step == 3'd5) gram_step <= '0;
     end

@@ -486,6 +486,87 @@ def mmse_case(build, quick):
     return ok
 
 
+# weight jobs whose larger diagonal gram term rounds up to 2**17
+
+MMSE_EDGE_RUN = [(129, 0, [3612, 21988, 2044, -1616, 2860, -340, 17640, -14792], 107061),
+                 (46, 0, [-16044, -5020, 2540, 636, 1256, 1788, 20740, 9988], 106070)]
+
+
+def diagonal_terms(h, noise, mode):
+    if mode == ei.MODE_2X2:
+        a = sum(h[i] * h[i] for i in (0, 1, 4, 5)) + noise
+        d = sum(h[i] * h[i] for i in (2, 3, 6, 7)) + noise
+    else:
+        a = sum(x * x for x in (h[0:4] if mode == ei.MODE_A else h[4:8])) + noise
+        d = 0
+    gain = min(max(0, ei.GRAM_WIDTH - 1 - max(a, d).bit_length()), ei.GAIN_LIMIT)
+    return [ei.rnd(x << gain, ei.GRAM_SHIFT) for x in (a, d)]
+
+
+def mmse_edge_job(rng, u, mode, column, length, below):
+    # The larger diagonal term is set to within one rounding step of 2**length by the noise. Below the step it
+    # rounds to 2**17 - 1, at or above it to 2**17.
+    gain = min(ei.GRAM_WIDTH - 1 - length, ei.GAIN_LIMIT)
+    step = 1 << (ei.GRAM_SHIFT - 1 - gain)
+    top = (1 << length) - step - int(rng.integers(1, step)) if below else (1 << length) - int(rng.integers(1, step + 1))
+    limit = (1 << 17) - 1
+    while True:
+        power = top * rng.uniform(0.3, 0.95) if length <= 32 else top - rng.uniform(0.2, 0.9) * 2**32
+        strong = rng.normal(size=4)
+        strong *= np.sqrt(power / np.sum(strong**2))
+        weak = rng.normal(size=4) * np.sqrt(power / 4) * rng.choice([0.0, 0.1, 0.5, 0.9])
+        h = [0] * 8
+        near = (0, 1, 4, 5) if column == 0 else (2, 3, 6, 7)
+        far = (2, 3, 6, 7) if column == 0 else (0, 1, 4, 5)
+        if mode != ei.MODE_2X2:
+            near = (0, 1, 2, 3) if mode == ei.MODE_A else (4, 5, 6, 7)
+            far = (4, 5, 6, 7) if mode == ei.MODE_A else (0, 1, 2, 3)
+        for i, value in zip(near, strong):
+            h[i] = int(np.clip(round(value), -limit, limit))
+        for i, value in zip(far, weak):
+            h[i] = int(np.clip(round(value), -limit, limit))
+        noise = top - sum(h[i] * h[i] for i in near)
+        if 0 <= noise < 1 << 32 and max(diagonal_terms(h, noise, mode)) == limit + (0 if below else 1):
+            return u, mode, h, noise
+
+
+def mmse_edge_jobs(rng, count):
+    jobs = [(u, mode, list(h), noise) for u, mode, h, noise in MMSE_EDGE_RUN]
+    for n in range(count):
+        mode = [ei.MODE_2X2, ei.MODE_2X2, ei.MODE_A, ei.MODE_B][n % 4]
+        jobs.append(mmse_edge_job(rng, 100 + n, mode, (n // 4) % 2, int(rng.integers(22, 36)), n % 5 == 4))
+    return jobs
+
+
+def mmse_edge_case(build, quick):
+    name = "channel_estimator_smoke/mmse_edge"
+    rng = np.random.default_rng(15)
+    jobs = mmse_edge_jobs(rng, 40)
+    stimulus = build / "mmse_edge_stimulus.txt"
+    outputs = build / "mmse_edge_outputs.txt"
+    stimulus.write_text("".join(f"{u} {mode} {' '.join(str(x) for x in h)} {noise}\n" for u, mode, h, noise in jobs))
+    want = []
+    for u, mode, h, noise in jobs:
+        words, saturated = weights_ref.weights(h, noise, mode)
+        want.append((u, mode, *words, int(saturated)))
+    rounded_up = sum(max(diagonal_terms(h, noise, mode)) == 1 << 17 for _, mode, h, noise in jobs)
+    ok = True
+    for banks in (2, 4):
+        try:
+            simulate(build, "mmse_tb", [PACKAGE, RTL / "channel_estimator_mmse.sv", HERE / "mmse_tb.sv"],
+                     [f"+stimulus={stimulus}", f"+outputs={outputs}", "+ready=70"], {"BANKS": banks})
+            got = [tuple(int(x) for x in line.split()) for line in outputs.read_text().splitlines()]
+        except (RuntimeError, OSError, ValueError, subprocess.TimeoutExpired) as error:
+            ok &= result(False, f"{name}/simulation_{banks}_banks", str(error))
+            continue
+        difference = first_difference(got, want)
+        ok &= result(difference is None and rounded_up >= 30, f"{name}/bit_exact_{banks}_banks",
+                     f"{len(want)} bins bit exact, {rounded_up} with a diagonal gram term rounded up to 2**17 (30 needed)"
+                     if difference is None
+                     else f"job {difference[0]}: rtl {difference[1]} model {difference[2]}")
+    return ok
+
+
 # per-bin rotation
 
 def rotate_reference(y, timing, phase, u):
@@ -1319,7 +1400,8 @@ def chain_case(build, quick):
 
 
 CASES = {"pairing": pairing_case, "pilots": pilots_case, "position": position_case, "dqpsk": dqpsk_case,
-         "service": service_case, "rotator": rotator_case, "mmse": mmse_case, "update": update_case,
+         "service": service_case, "rotator": rotator_case, "mmse": mmse_case, "mmse_edge": mmse_edge_case,
+         "update": update_case,
          "cordic": cordic_case, "llr": llr_case, "slope": slope_case,
          "phases": phases_case,
          "link": link_case,
