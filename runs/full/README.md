@@ -185,9 +185,52 @@ The timing, crossing and clock-site checks passed on all four seeds, and ecppack
 
 The longest crossing path of seed 1 is 3.36 ns (dp_clk to adc_b_sclk, bound 8.93 ns).
 
+## 9. Whole receive path, working-tree snapshot
+
+`make full` on a copy of the working tree taken at 21:04, on commit 4370940 (passes on MULT18X18D) with the estimator assembly and the reduced slope and path-phase parts not yet committed, and the top level wired as in commit 1f55f83. It was run to learn the run time and the timing of the whole receive path before the estimator was final, and it is not reproducible from a commit. Synthesis took about 4 minutes, seeds 1 to 3 routed in 19 to 28 minutes and seed 4 in about 71, after its router had stood at more than 140,000 overused wires for half an hour.
+
+| Seed | dp_clk | adc_a_sclk | adc_b_sclk | dac_sclk | spi_sclk |
+|---|---|---|---|---|---|
+| 1 (committed) | 73.5 | 139.8 | 161.2 | 340.8 | 129.4 |
+| 2 | 75.7 | 145.9 | 153.9 | 266.1 | 151.5 |
+| 3 | 72.6 | 145.3 | 143.9 | 501.0 | 128.5 |
+| 4 | 75.2 | 146.3 | 138.2 | 246.2 | 115.0 |
+
+Every clock met on all four seeds. Seed 1 used 52,970 TRELLIS_COMB, 47,336 TRELLIS_FF, 66 DP16KD and 92 MULT18X18D. Because of this run `make full` stops a seed after an hour (`SEED_LIMIT`), and the timing report counts a stopped seed as unreadable.
+
+## 10. Whole receive path
+
+`make full` and `make placement` on commit 1f55f83 in a fresh worktree, 41 minutes: synthesis 5 minutes, seeds 1 and 2 routed in about 20 minutes, seed 4 in 30 and seed 3 in 36. The top level carries both front ends, both symbol_sync copies, the assembled channel_estimator, the three decision passes, the demapper, the payload bus and the host port. The transmit chain and the monitor are not built, and the DAC lanes send the idle word.
+
+| Seed | dp_clk | adc_a_sclk | adc_b_sclk | dac_sclk | spi_sclk |
+|---|---|---|---|---|---|
+| 1 (committed) | 73.25 | 163.6 | 141.0 | 233.4 | 121.2 |
+| 2 | 74.01 | 139.5 | 148.3 | 244.0 | 112.1 |
+| 3 | 76.85 | 159.1 | 153.9 | 565.3 | 122.6 |
+| 4 | 61.15, fail | 153.5 | 159.0 | 317.2 | 129.5 |
+
+```
+committed seed PASS, 2 of 3 other seeds passed, 0 unreadable: PASS
+crossings: 4 runs passed, 0 failed
+clock_sites: PASS
+```
+
+The committed seed and seeds 2 and 3 meet every clock with hold, and seed 4 misses the 70 MHz datapath clock by 12.6 %. The clock-site check found the same sites as run 8 (ADC B's edge clock through the left ECLKBRIDGECS onto CLKDIV1), and ecppack packed the seed 1 bitstream (1,314,381 bytes). Seed 1 used 52,949 TRELLIS_COMB (63 %), 47,486 TRELLIS_FF, 601 TRELLIS_RAMW, 66 DP16KD (31 %) and 92 MULT18X18D (58 %). `runs/full/placement-run10.png` shows seed 1: the estimator (purple) fills the lower right around multiplier rows 34 and 58, the passes the middle, and the front ends and symbol_sync copies the left next to banks 6 and 7.
+
+| Seed | Worst dp path | Logic | Routing |
+|---|---|---|---|
+| 1 | the synchronized dp reset to the step register of the estimator's angle part | 2.27 ns | 11.38 ns |
+| 2 | sync_b.fd_bin to the comb sums of the estimator's position part for B | 2.33 ns | 11.18 ns |
+| 3 | a payload FIFO EBR output without its output register into a flip-flop (5.05 ns clock to output) | 6.71 ns | 6.30 ns |
+| 4 | the synchronized dp reset to sync_a.pending_step | 1.50 ns | 14.85 ns |
+
+Two of the four worst paths start at the one register that drives the synchronous reset of every dp unit, which the units take into their logic as a LUT input. A copy of that register per unit, kept apart from the others with a keep attribute, would shorten these routes, and it has not been tried. The longest crossing path of seed 1 is 4.95 ns (dp_clk to adc_b_sclk, bound 8.93 ns).
+
+The weight engine's rounding fix of commit ffe926c came after this run. It widens one adder of `channel_estimator_mmse` by a bit, and that part was placed alone at 104.1 MHz after it (runs/ooc-channel_estimator). The whole device was not placed again.
+
 ## Not checked
 
-* `channel_estimator`, `decision_pass`, `transmit_chain` and `spectrum_monitor` are not built, so the runs carry about a sixth of the image's logic and none of its hardest timing.
+* `transmit_chain` and `spectrum_monitor` are not built, so run 10 carries the receive path only, and no floorplan reserves the monitor region.
 * nextpnr reports no timing for the 224 MHz edge clocks inside the I/O cells and does not analyze the lane setup and hold at the pins. The lane timing budget is not checked by these runs.
 * The crossing check bounds routed net delay and the worst timed path of each clock pair. It does not prove that a crossing has a synchronizer, and a crossing through more than one look-up table is not found.
 * nextpnr prints hold violations only as a count in its log, so hold is judged from the log and the exit code, not from the report JSON.
