@@ -18,7 +18,7 @@ SEED := $(firstword $(SEEDS))
 
 NETLIST := $(BUILD)/synth/$(TOP).json
 
-.PHONY: ci mutation docs test coverage pins generated flow-selftest lint synth pack full pincheck ooc placement clean-top
+.PHONY: ci mutation docs test coverage pins generated flow-selftest lint synth pack full pincheck ooc placement results clean-top
 
 # what every landing runs, in about twenty minutes; the test runner goes last so that its summary closes the log
 ci:
@@ -86,6 +86,35 @@ full: $(NETLIST)
 	python3 flow/clock_sites.py $(BUILD)/full/seed$(SEED)/routed.json
 	$(STAGE) $(BUILD)/bitstream -i $(BUILD)/full/seed$(SEED)/$(TOP).config -o $(BUILD)/$(TOP).bit -- \
 	  ecppack --compress $(BUILD)/full/seed$(SEED)/$(TOP).config $(BUILD)/$(TOP).bit
+
+# every figure of the run records from committed files, in several hours. The out-of-context checks fail
+# on the units that are over budget and window_pull_in.py fails while the specified search rule stands,
+# which are the findings they record, so their status is ignored here and read from their output.
+results: full placement coverage
+	$(MAKE) --no-print-directory pincheck
+	-flow/ooc/rx_front_end.sh build/results/ooc/rx_front_end 1
+	-flow/ooc/symbol_sync.sh symbol_sync 1 build/results/ooc
+	-flow/ooc/symbol_sync.sh symbol_sync 2 build/results/ooc
+	-flow/ooc/channel_estimator.sh channel_estimator 1 build/results/ooc/channel_estimator
+	-flow/ooc/channel_estimator.sh channel_estimator 2 build/results/ooc/channel_estimator
+	-for part in pairing pilots position dqpsk service rotator mmse slope phases cordic update llr; do \
+	  flow/ooc/channel_estimator.sh channel_estimator_$$part 1 build/results/ooc/channel_estimator; done
+	-flow/ooc/decision_pass.sh decision_pass 1 "-G PASS=1"
+	-flow/ooc/decision_pass.sh decision_pass 1 "-G PASS=2"
+	-flow/ooc/decision_pass.sh decision_pass 1 "-G PASS=2 -G CO_HALF=2"
+	-flow/ooc/decision_pass.sh decision_pass 1 "-G PASS=3"
+	-flow/ooc/decision_pass.sh decision_pass 1 "-G PASS=3 -G CO_HALF=2"
+	-flow/ooc/decision_pass.sh decision_chain 1
+	-flow/ooc/host_interface.sh
+	-flow/ooc/soft_demapper.sh soft_demapper
+	-flow/ooc/soft_demapper.sh payload_bus
+	python3 tb/run_tests.py
+	python3 tb/top/run.py --build build/results/top_mer --mer
+	python3 model/scripts/mer_study.py --taps 3 5 7 --integer --jobs 3
+	python3 model/scripts/frequency_loop.py --cycles 10
+	python3 model/scripts/polarization_loss.py
+	python3 model/scripts/clean_link_cause.py --study --pull-in 4 6
+	-python3 model/scripts/window_pull_in.py
 
 # the pin plan with DDR cells on every converter lane, independent of the state of the units
 PINCHECK_RTL := $(PACKAGE_RTL) rtl/common/sync_bits.sv rtl/common/reset_sync.sv $(sort $(wildcard rtl/clock_reset/*.sv)) \
