@@ -217,6 +217,18 @@ clock_sites: PASS
 
 The committed seed and seeds 2 and 3 meet every clock with hold, and seed 4 misses the 70 MHz datapath clock by 12.6 %. The clock-site check found the same sites as run 8 (ADC B's edge clock through the left ECLKBRIDGECS onto CLKDIV1), and ecppack packed the seed 1 bitstream (1,314,381 bytes). Seed 1 used 52,949 TRELLIS_COMB (63 %), 47,486 TRELLIS_FF, 601 TRELLIS_RAMW, 66 DP16KD (31 %) and 92 MULT18X18D (58 %). `runs/full/placement-run10.png` shows seed 1: the estimator (purple) fills the lower right around multiplier rows 34 and 58, the passes the middle, and the front ends and symbol_sync copies the left next to banks 6 and 7.
 
+nextpnr counts resources for the whole device only, so the table below takes each unit's figures from its out-of-context run (doc/budgets.rst) and sets them beside the budget. Their sum, 52,777 LUTs, 66 EBR and 92 multipliers, is within 0.3 % of the LUTs of seed 1 and equal in EBR and multipliers, the rest being clock_reset, the counter events and the DAC lanes.
+
+| Unit | LUT4 / EBR / MULT18X18D, placed alone | Budget for the copies |
+|---|---|---|
+| rx_front_end ×2 | 4,568 / 2 / 8 | 3,600 / 4 / 12 |
+| symbol_sync ×2 | 10,792 / 20 / 24 | 8,400 / 20 / 24 |
+| channel_estimator | 19,647 / 20 / 11 | 4,500 / 16 / 8 |
+| decision_pass 1, 2, 3 | 14,415 / 17 / 46 | 18,000 / 36 / 30 |
+| soft_demapper and payload_bus | 2,164 / 4 / 3 | 2,800 / 6 / 4 |
+| host_interface | 1,191 / 3 / 0 | 1,200 / 8 / 0 |
+| total | 52,777 / 66 / 92 | 38,500 / 90 / 78 |
+
 | Seed | Worst dp path | Logic | Routing |
 |---|---|---|---|
 | 1 | the synchronized dp reset to the step register of the estimator's angle part | 2.27 ns | 11.38 ns |
