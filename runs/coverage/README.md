@@ -10,6 +10,30 @@ The figures below come from
 
 run on 20 December 2026 (3 min 32 s). All 325 checks of the two groups passed with the variable set, and the 6 listed known misses were skipped as usual. 33 Verilator simulations wrote coverage data. The run failed, because 17 files have no coverage data. The same two groups run with the variable unset, through the same runner functions into a separate build folder, passed the same 325 checks.
 
+## Run on the whole receive path
+
+`make coverage` (`python3 flow/coverage.py --threshold 90`) on commit ffe926c, 20 December 2026, passed. The estimator is now assembled and simulated in Verilator by `tb/channel_estimator` and the top-level testbench, and the unused phasor module is gone, so every file with procedural code has data. The quick set passed 350 checks with 4 listed known misses skipped, and 41 Verilator simulations were merged.
+
+```
+PASS coverage/total 97.2% of 8806 lines, threshold 90%
+```
+
+| Unit | Files measured | Files without data | Lines | Reached | Coverage |
+|---|---|---|---|---|---|
+| channel_estimator | 17 | 0 | 4,127 | 3,990 | 96.7% |
+| clock_reset | 3 | 0 | 54 | 54 | 100.0% |
+| common | 4 | 0 | 61 | 61 | 100.0% |
+| decision_pass | 10 | 0 | 1,284 | 1,204 | 93.8% |
+| host_interface | 4 | 0 | 289 | 289 | 100.0% |
+| payload_bus | 1 | 0 | 55 | 55 | 100.0% |
+| rx_front_end | 6 | 0 | 1,310 | 1,309 | 99.9% |
+| soft_demapper | 1 | 0 | 160 | 149 | 93.1% |
+| symbol_sync | 9 | 0 | 1,422 | 1,405 | 98.8% |
+| top | 1 | 0 | 44 | 44 | 100.0% |
+| Total | 56 | 0 | 8,806 | 8,560 | 97.2% |
+
+The unreached lines of this run were not sorted into function bodies and real gaps as below, and the sections that follow describe the earlier run on commit f0ea556.
+
 ## What is counted
 
 Verilator places line points only in procedural code (`always`, `initial` and function bodies, with their branches and case items). A continuous `assign` or an instance has no line point. Files of instances and assigns only are therefore listed but not counted, and so is the package `xpic_pkg.sv`.
