@@ -327,4 +327,4 @@ Case             Result
 
 The saturation count is compared only as zero or not zero, because the unit counts cycles and the model counts words.
 
-No case takes a timing word beyond 1.05 samples, so the wrap of the timing register is not checked by these cases. It was checked once by a run outside the testbench, the quick ``link`` case with receiver B's window moved 8 samples by extra slips (51 records bit exact, timing up to 8.03 samples). The unit with the saturating 18-bit word failed that run at record 29.
+The ``pull_in`` case moves receiver B's window 8 samples early by one slip a symbol and back, and in the long run also 8 samples late and back, with the ramp of the moved window on B's words. B's timing word reaches −7.71 samples in the quick run and −7.71 to 8.43 samples in the long run, and every record is bit exact (51 and 97). A copy of the unit with the saturating 18-bit word failed the case at record 22, the first record past 4 samples. The other cases keep the timing within 1.05 samples.

@@ -293,6 +293,8 @@ def covered(case, expected, symbols, quick):
     orders = {record["orders"] for record in records}
     hurried = sum(1 for side in symbols for s in side if s.slip < 0)
     framed = any(frame[1] and frame[2] + 1 < len(want.records) for want in expected for frame in want.frames)
+    largest_b = max(abs(value) for want in expected for value in want.timing_range[1])
+    final_b = abs(records[-1]["timing"][1]) if records else 0
     needs = {
         "link": (len(records) >= (40 if quick else 84) and framed,
                  "enough records and a good frame before a cycle boundary"),
@@ -301,10 +303,22 @@ def covered(case, expected, symbols, quick):
         "spacing": (hurried >= 3, "three symbols after a -1 slip"),
         "orders": (len(orders) > 1, "a change of the orders in force"),
         "saturation": (any(want.saturations for want in expected), "saturation in the model"),
+        "pull_in": (largest_b > 4 * sc.ei.SAMPLE and final_b < 4 * sc.ei.SAMPLE,
+                    "a timing word of B beyond 4 samples that comes back within 4"),
     }
     ok, reason = needs[case.name]
     if not ok:
         raise Mismatch(f"the stimulus does not give {reason}")
+
+
+def spans(indices):
+    runs = []
+    for index in indices:
+        if runs and index == runs[-1][1] + 1:
+            runs[-1][1] = index
+        else:
+            runs.append([index, index])
+    return ", ".join(f"{first} to {last}" if last > first else f"{first}" for first, last in runs)
 
 
 def summary(case, expected, symbols, segments, gaps, latency, cycles, seconds):
@@ -316,11 +330,17 @@ def summary(case, expected, symbols, segments, gaps, latency, cycles, seconds):
     short = sum(1 for gap in gaps if gap < wf.CYCLES_PER_SYMBOL)
     slips = sum(1 for side in symbols for s in side if s.slip)
     saturations = sum(want.saturations for want in expected)
+    timing = [(min(want.timing_range[r][0] for want in expected) / sc.ei.SAMPLE,
+               max(want.timing_range[r][1] for want in expected) / sc.ei.SAMPLE) for r in range(2)]
+    beyond = [index for index, record in enumerate(record for want in expected for record in want.records)
+              if abs(record["timing"][1]) > 4 * sc.ei.SAMPLE]
+    excursion = f"B beyond 4 samples in records {spans(beyond)}" if beyond else "B within 4 samples"
     return (f"{compared} records of {total} expected bit exact ({single} single-polarization), {frames} frames, "
             f"{fields} frequency fields, record spacing {min(gaps, default=None)} cycles at the shortest with "
             f"{short} below 1,440, {min(latency, default=0)} to {max(latency, default=0)} cycles from the pairing's "
-            f"close to bin 0, {slips} slips, {saturations} saturated words in the model, {cycles} cycles, "
-            f"{seconds:.0f} s")
+            f"close to bin 0, {slips} slips, {saturations} saturated words in the model, timing words from "
+            f"{timing[0][0]:.2f} to {timing[0][1]:.2f} samples on A and {timing[1][0]:.2f} to {timing[1][1]:.2f} "
+            f"on B, {excursion}, {cycles} cycles, {seconds:.0f} s")
 
 
 def main():

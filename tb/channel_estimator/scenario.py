@@ -52,6 +52,7 @@ class Case:
     reset_after: int = None
     frames: dict = field(default_factory=dict)
     gain: float = 1.0
+    moves_b: tuple = ()
 
 
 @dataclass
@@ -64,6 +65,7 @@ class Expected:
     locked: list
     single: int
     saturations: int
+    timing_range: list
 
 
 def default_frame(t):
@@ -83,6 +85,11 @@ def cases(quick):
                        (1, 2): wf.ServiceMessage(order=4, next_order=4, countdown=0, freq=-137),
                        (1, 3): wf.ServiceMessage(order=8, next_order=8, countdown=0, freq=-137)})
         symbols_orders = 6 + 4 * wf.PILOT_CYCLE + 4
+
+    # B's window goes 8 samples early and comes back one slip a symbol, and in the full run late as well
+    excursion = [(n, -1) for n in range(21, 29)] + [(n, 1) for n in range(35, 43)]
+    if not quick:
+        excursion += [(n, 1) for n in range(60, 68)] + [(n, -1) for n in range(74, 82)]
     return {
         "link": Case("link", 54 if quick else 100, 7),
         "loss": Case("loss", 40 if quick else 70, 8, bad_b=(20, 21), missing_b=(22, 23, 24)),
@@ -90,6 +97,7 @@ def cases(quick):
         "spacing": Case("spacing", 30 if quick else 60, 10, offset_b=-300, adc_ppm=(300.0, 300.0)),
         "orders": Case("orders", symbols_orders, 11, frames=orders),
         "saturation": Case("saturation", 24 if quick else 50, 12, gain=4.0),
+        "pull_in": Case("pull_in", 54 if quick else 100, 13, moves_b=tuple(excursion)),
     }
 
 
@@ -109,8 +117,22 @@ def message_bits(case):
     return bits
 
 
+def window_moves(case, slips):
+    """Extra slips [r, n] that move B's window away from where the link puts it."""
+    moves = np.zeros_like(slips)
+    for n, slip in case.moves_b:
+        moves[1, n] = slip
+
+    # symbol_sync slips once a symbol at most, so a move must not fall on a slip of the link
+    clash = [n for n, _ in case.moves_b if slips[1, n]]
+    if clash:
+        raise ValueError(f"moves of B's window at symbols {clash} fall on slips of the link")
+    return moves
+
+
 def channel_words(case):
-    """fd words [n] = (re[r, u], im[r, u]) and slips [r, n] of a model link with all four oscillators."""
+    """fd words [n] = (re[r, u], im[r, u]), slips [r, n] of a model link with all four oscillators and the
+    extra slips [r, n] of the moved window."""
     config = ch.ChannelConfig(snr_db=38.0, xpd_db=20.0, phase_noise=ch.OSCILLATORS, tx_offset_hz=(46.0e3, 47.0e3),
                               rx_offset_hz=(-31.0e3, 44.0e3), nco_error_hz=(0.8, -0.8), adc_ppm=case.adc_ppm,
                               seed=case.seed)
@@ -119,8 +141,14 @@ def channel_words(case):
     tx, _, _, _ = link.transmit(case.symbols, (4, 4), rng, first_position=case.first_position,
                                 messages=message_bits(case), filler=filler)
     received, slips, _, _ = ch.propagate(tx, config, rng)
+
+    # a window moved d samples within the prefix turns bin k by exp(j 2 pi k d / 512)
+    moves = window_moves(case, slips)
+    k = wf.k_of_u(np.arange(wf.USED_BINS))
+    received[1] *= np.exp(2j * np.pi * np.outer(np.cumsum(moves[1]), k) / wf.FFT_SIZE)
+
     words = [ei.fd_words(received[:, n] * case.gain) for n in range(case.symbols)]
-    return words, slips
+    return words, slips, moves
 
 
 @dataclass
@@ -133,22 +161,25 @@ class Symbol:
     slip: int
 
 
-def schedule(case, slips):
-    """Start cycle of every symbol that is sent. The windows are those of the channel model, whose slips
-    move a window by one sample (2.5 cycles), and the datapath clock is locked to the far end, so the
-    symbols come 1,440 cycles apart on average and about 1,437.5 after a -1 slip."""
+def schedule(case, slips, moves):
+    """Start cycle of every symbol that is sent. The windows are those of the channel model, moved by the
+    extra slips, and a slip moves a window by one sample (2.5 cycles). The datapath clock is locked to the
+    far end, so the symbols come 1,440 cycles apart on average, about 1,437.5 after a -1 slip and 1,442.5
+    after a +1 slip."""
     symbols = [[], []]
     for r in range(2):
         stretch = 1 + case.adc_ppm[r] * 1e-6
         index = np.round((2 * wf.SYMBOL_SAMPLES + np.arange(case.symbols) * wf.SYMBOL_SAMPLES + wf.PREFIX
                           - ch.ChannelConfig.window_backoff) / stretch)
         assert np.array_equal(np.diff(index) - wf.SYMBOL_SAMPLES, slips[r, 1:])
+        index = index + np.cumsum(moves[r])
         for n in range(case.symbols):
             if r == 1 and n in case.missing_b:
                 continue
             start = START + (case.offset_b if r else 0) + int((index[n] - index[0]) * stretch * 2.5)
             ok = 0 if r == 1 and n in case.bad_b else 1
-            symbols[r].append(Symbol(r, n, start, (SYMBOL_BASE[r] + n) & 0xFFFF, ok, int(slips[r, n])))
+            slip = int(slips[r, n] + moves[r, n])
+            symbols[r].append(Symbol(r, n, start, (SYMBOL_BASE[r] + n) & 0xFFFF, ok, slip))
     return symbols
 
 
@@ -186,7 +217,16 @@ def write_stimulus(path, lines):
 
 
 class Estimator(ei.IntegerEstimator):
-    """The integer model, noting each new frequency field."""
+    """The integer model, noting each new frequency field and the range of each receiver's timing word."""
+
+    def reset(self):
+        super().reset()
+        self.timing_range = [[0, 0], [0, 0]]
+
+    def _timing_word(self, r):
+        word = super()._timing_word(r)
+        self.timing_range[r] = [min(self.timing_range[r][0], word), max(self.timing_range[r][1], word)]
+        return word
 
     def _frequency(self, difference, has, position):
         old = self.frequency
@@ -305,6 +345,7 @@ def expected_segment(case, words, symbols, low, high):
         record["pair"] = (number_a if has[0] else None, number_b if has[1] else None)
         record["joined"] = bool(joined)
         record["close"] = cycle + low
+        record["timing"] = list(estimator.last["timing"])
         out.append(record)
 
         # service frames
@@ -337,12 +378,13 @@ def expected_segment(case, words, symbols, low, high):
     kinds = {kind: sum(1 for e in events if e[0] == kind and e[1] < cycles)
              for kind in ("late", "overrun", "broken", "skipped", "crowded")}
     locked = [collapse(v for _, v in tracked[r]) for r in range(2)]
-    return Expected(out, kinds, frames, far, frequency, locked, single, sum(estimator.saturations.values()))
+    return Expected(out, kinds, frames, far, frequency, locked, single, sum(estimator.saturations.values()),
+                    estimator.timing_range)
 
 
 def make(case):
-    words, slips = channel_words(case)
-    symbols = schedule(case, slips)
+    words, slips, moves = channel_words(case)
+    symbols = schedule(case, slips, moves)
     reset = reset_window(case, symbols)
     lines = stimulus_lines(case, words, symbols, reset)
     if reset is None:

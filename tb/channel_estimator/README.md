@@ -8,6 +8,8 @@ The link is the channel model of `model/xpic/channel.py` with the four oscillato
 
 The words are delivered with the output timing of `symbol_sync`: 216 bins on consecutive cycles, one idle cycle and 216 more. The windows are those of the channel model, whose ADC clock offsets (60 and −45 ppm, or 300 ppm on both in `spacing`) produce window slips. The datapath clock is taken as locked to the far end, so symbols come 1,440 cycles apart on average, 1,437 or 1,438 after a −1 slip and 1,442 or 1,443 after a +1 slip. Polarization B is 250 cycles behind A, and 300 cycles ahead of it in `spacing`. fd_symbol counts from 100 on A and from 7,000 on B, and fd_symbol, fd_ok and fd_slip are held from the first bin of a symbol to the first bin of the next. join_enable is high throughout.
 
+In `pull_in` the window of B is moved away from the place that the link gives it by extra slips of −1 or +1, one a symbol, as `symbol_sync` sends them. Extra slips are placed only on symbols where the link has no slip of its own, because `symbol_sync` slips once a symbol at most. The fd words of B carry the ramp exp(j2πkd/512) of a window moved d samples, and each sample of the move shifts B's symbols by 2.5 cycles.
+
 ## Expected outputs
 
 The expected outputs are made in three steps, each by an existing reference.
@@ -53,6 +55,7 @@ Under Verilator the run goes on past the unit's own checks (`+verilator+error+li
 | spacing | 300 ppm on both ADCs, a −1 slip on both every six symbols, B ahead of A | 30 symbols | 60 symbols |
 | orders | in the first whole pilot cycle A announces order 6 with count 1 and B sends order 4 with next 8 and count 0, so the orders in force become 6 and 4. The full run then has A announce 10 with count 2, corrupts the CRC of the repeat, and has B send order 8, so the orders become 10 and 8 two cycles later | 54 symbols | 178 symbols |
 | saturation | the link with every fd word 12 dB hotter and clipped, so the rotations saturate | 24 symbols | 50 symbols |
+| pull_in | B's window is moved 8 samples early by −1 slips on symbols 21 to 28 and pulled back by +1 slips on symbols 35 to 42. The full run then moves it 8 samples late by +1 slips on symbols 60 to 67 and back by −1 slips on symbols 74 to 81. The timing word of B in the model must pass 4 samples and end within 4 | 54 symbols | 100 symbols |
 
 ## Running
 
@@ -60,28 +63,32 @@ Under Verilator the run goes on past the unit's own checks (`+verilator+error+li
 python3 tb/channel_estimator/run.py [--quick] [--simulator verilator|icarus] [--case NAME] [--build DIR] [--rtl DIR]
 ```
 
-The default build folder is `build/ce_tb`, and `--rtl` takes a folder in place of `rtl/channel_estimator`. Each case prints one PASS or FAIL line, and the run ends with `N passed, N failed` and exits with 1 if any case failed. The quick run of all cases took 52 s on one core, including the Verilator build (`taskset -c 3 python3 tb/channel_estimator/run.py --quick`, 20 December 2026).
+The default build folder is `build/ce_tb`, and `--rtl` takes a folder in place of `rtl/channel_estimator`. Each case prints one PASS or FAIL line, and the run ends with `N passed, N failed` and exits with 1 if any case failed. The quick run of all seven cases took 78 s on one core, including the Verilator build of about 50 s (`taskset -c 3 python3 tb/channel_estimator/run.py --quick`, 20 December 2026).
 
 ## Results
 
-Runs of 20 December 2026 (about 20:15) on the unit as it stood in `rtl/channel_estimator` at that time. Every case passed under both simulators. The latency is counted from the close of the pairing reference to bin 0 of the record.
+Runs of 20 December 2026 (about 23:20) on the unit as it stood in `rtl/channel_estimator` at that time. Every case passed under both simulators. The latency is counted from the close of the pairing reference to bin 0 of the record, and the timing of B is the range of B's timing word in the model.
 
-| Case | Run | Records bit exact | Frames | Frequency fields | Shortest spacing (below 1,440) | Latency | Slips |
-|---|---|---|---|---|---|---|---|
-| link | quick | 51 of 51 | 2 | 2 | 1,439 (20) | 593 to 1,377 | 3 |
-| loss | quick | 37 of 37, 12 single | 0 | 1 | 1,439 (15) | 593 to 1,367 | 2 |
-| reset | quick | 33 of 34 | 0 | 1 | 1,439 (5) | 593 to 1,367 | 2 |
-| spacing | quick | 27 of 27 | 0 | 1 | 1,439 (16) | 593 to 1,367 | 10 |
-| orders | quick | 51 of 51 | 2 | 2 | 1,439 (33) | 593 to 1,379 | 3 |
-| saturation | quick | 21 of 21 | 0 | 1 | 1,439 (15) | 593 to 1,376 | 2 |
-| link | full | 97 of 97 | 4 | 3 | 1,439 (72) | 593 to 1,390 | 6 |
-| loss | full | 67 of 67, 12 single | 2 | 2 | 1,439 (31) | 593 to 1,377 | 4 |
-| reset | full | 63 of 64 | 0 | 2 | 1,439 (7) | 593 to 1,367 | 4 |
-| spacing | full | 57 of 57 | 2 | 2 | 1,439 (35) | 593 to 1,367 | 22 |
-| orders | full | 175 of 175 | 8 | 5 | 1,439 (123) | 593 to 1,389 | 11 |
-| saturation | full | 47 of 47 | 2 | 2 | 1,439 (25) | 593 to 1,379 | 3 |
+| Case | Run | Records bit exact | Frames | Frequency fields | Shortest spacing (below 1,440) | Latency | Slips | Timing of B (samples) |
+|---|---|---|---|---|---|---|---|---|
+| link | quick | 51 of 51 | 2 | 2 | 1,439 (35) | 597 to 1,378 | 3 | −0.26 to 0.73 |
+| loss | quick | 37 of 37, 12 single | 0 | 1 | 1,439 (20) | 597 to 1,368 | 2 | −0.26 to 0.73 |
+| reset | quick | 33 of 34 | 0 | 1 | 1,439 (12) | 597 to 1,368 | 2 | −0.34 to 0.73 |
+| spacing | quick | 27 of 27 | 0 | 1 | 1,439 (17) | 597 to 1,367 | 10 | −1.05 to 0.19 |
+| orders | quick | 51 of 51 | 2 | 2 | 1,439 (29) | 597 to 1,382 | 3 | −0.26 to 0.73 |
+| saturation | quick | 21 of 21 | 0 | 1 | 1,439 (14) | 597 to 1,379 | 2 | −0.26 to 0.73 |
+| pull_in | quick | 51 of 51 | 2 | 2 | 1,439 (12) | 597 to 1,380 | 19 | −7.71 to 0.72 |
+| link | full | 97 of 97 | 4 | 3 | 1,439 (56) | 597 to 1,391 | 6 | −0.27 to 0.73 |
+| loss | full | 67 of 67, 12 single | 2 | 2 | 1,439 (42) | 597 to 1,376 | 4 | −0.26 to 0.72 |
+| reset | full | 63 of 64 | 0 | 2 | 1,439 (31) | 597 to 1,368 | 4 | −0.76 to 0.73 |
+| spacing | full | 57 of 57 | 2 | 2 | 1,439 (36) | 597 to 1,370 | 22 | −1.01 to 0.22 |
+| orders | full | 175 of 175 | 8 | 5 | 1,439 (137) | 597 to 1,390 | 11 | −0.27 to 0.73 |
+| saturation | full | 47 of 47 | 2 | 2 | 1,439 (21) | 597 to 1,378 | 3 | −0.25 to 0.74 |
+| pull_in | full | 97 of 97 | 4 | 3 | 1,439 (76) | 597 to 1,382 | 38 | −7.71 to 8.43 |
 
-The quick rows are from `python3 tb/channel_estimator/run.py --quick` under Verilator and again with `--simulator icarus` (2.6 minutes), the full rows from `python3 tb/channel_estimator/run.py` under Verilator (57 s). In `reset` the record that was leaving when rst rose is compared as far as it went and the record queued behind it is lost, which is why one record is missing. The saturation case made 867 saturated words in the model and a count of 863 in the unit (quick), and 1,632 against 1,596 (full).
+The quick rows are from `python3 tb/channel_estimator/run.py --quick` under Verilator and again with `--simulator icarus` (240 s, with the same summary lines), the full rows from `python3 tb/channel_estimator/run.py` under Verilator (90 s). In `reset` the record that was leaving when rst rose is compared as far as it went and the record queued behind it is lost, which is why one record is missing. The saturation case made 867 saturated words in the model and a count of 863 in the unit (quick), and 1,632 against 1,596 (full). The timing word of A stays between −1.05 and 0.52 samples in every case.
+
+The summary line of each case gives the records whose timing word of B is beyond 4 samples. In `pull_in` these are records 22 to 34 of the quick run, and records 22 to 34 and 60 to 74 of the full run.
 
 ## Failure checks
 
@@ -117,6 +124,14 @@ Each check was seen to fail once on a bad input (runs of 20 December 2026). The 
 | `--rtl` on an empty folder | `not built: no channel_estimator.sv in .../empty` |
 | locked_a left unreset, under Icarus | `6315 cycles with an unknown control output` |
 | `orders` without its frames, in a copy of `scenario.py` | `the stimulus does not give a change of the orders in force` |
+| timing word saturated at ±4 samples again (the 18-bit word), in a copy of the unit given by `--rtl`, on `pull_in` | `record 22 (segment 0, cycle 38562) header field gain_a_i: expected -30017, got -29643` |
+| the same copy, on the full `pull_in` | `record 22 (segment 0, cycle 38565) header field gain_a_i: expected -31834, got -31761` |
+| the same copy, on `pull_in` with the window moved 8 samples late and back | `record 21 (segment 0, cycle 37122) header field gain_a_i: expected -28560, got -29062` |
+| `pull_in` with the window moved 3 samples and back | `the stimulus does not give a timing word of B beyond 4 samples that comes back within 4` |
+| `pull_in` with the window moved 8 samples and left there | `the stimulus does not give a timing word of B beyond 4 samples that comes back within 4` |
+| `pull_in` with the first move on symbol 14, so that a move falls on B's slip at symbol 18 | `ValueError: moves of B's window at symbols [18] fall on slips of the link` |
+
+The other six quick cases passed on the copy with the saturating timing word, because none of them takes the timing beyond 1.05 samples. The same stimulus with the window moved late passed on the unit. The changed moves of `pull_in` were given by a driver in the build folder that replaces the case list and then runs `run.py`.
 
 An earlier state of the unit gave `record 0 (segment 0, cycle 5843) bin 0 field w_aa_i: expected 0, got x` under Icarus, which showed the path for unknown record values.
 
@@ -128,3 +143,5 @@ An earlier state of the unit gave `record 0 (segment 0, cycle 5843) bin 0 field 
 - Verilator starts memories at zero, which is what the device does after configuration, and Icarus starts them unknown. A unit that relies on the power-up contents of a store can therefore pass under Verilator only, so both simulators should be run.
 - The pairing rules are taken from the part's cycle reference with the reader always ready. A unit whose reader waits differently could form other pairs near the deadline, which these cases do not approach.
 - A record that reaches the unit's store-order checks is seen only through their `ERROR` lines, because the testbench has no view of the stores.
+- The moved window of `pull_in` is made by turning B's words with the ramp alone. The noise, phase noise and offsets of the samples that a moved window would take in are not in the words, and the window moved 8 samples late in the full run would take in 4 samples of the next symbol on a real link. This matters for the MER of a moved window, which the case does not measure, and not for the bit-exact comparison.
+- `pull_in` moves the window of B only. The timing word of A stays within 1.05 samples in every case.
