@@ -31,35 +31,37 @@ runs/model-mer warms up for 2,000 symbols and measures 400. This run measures fr
 
 ## Results
 
-`python3 tb/top/run.py --build build/top_soft/mer_final3 --mer` (2,400 symbols and a warm-up of 2,000 records are the defaults), 20 December 2026, commit 96f8efd.
+`python3 tb/top/run.py --build build/mer --mer` (2,400 symbols and a warm-up of 2,000 records are the defaults), 20 December 2026, commit ffe926c in a fresh worktree, 1,696 s.
 
-MER in dB over both streams. The aligned model is given where it differs from the RTL.
+MER in dB over both streams. The RTL and the aligned model agree in every figure, because every record is bit exact.
 
 | Phase noise | Records bit-exact | Continual | Pass 1 | Pass 2 | Pass 3 | Second model: continual, pass 1, 2, 3 |
 |---|---|---|---|---|---|---|
 | four oscillators | 2,386 of 2,386 | 33.09 | 33.12 | 34.59 | 34.82 | 33.08, 33.12, 34.71, 34.96 |
-| none | 2,344 of 2,386 | 26.02 | 26.00 | 26.10 | 26.11 | 36.43, 36.44, 36.89, 36.89 |
-| none, aligned model | | 36.42 | 36.45 | 36.88 | 36.88 | |
+| none | 2,386 of 2,386 | 36.42 | 36.45 | 36.88 | 36.88 | 36.43, 36.44, 36.89, 36.89 |
 
-The run took 1,588 s: 260 s for the two vector sets and the Verilator build, 481 s for the two simulations side by side (104.7 and 103.1 µs of simulated time per second) and 847 s for the comparison and the MER. Both polarizations locked, and every fd record and nco_step change of both files matched the model (2,373 and 2,381 records with phase noise, 2,374 and 2,381 without). 56 service frames were good on each polarization, and 1024-QAM was in force from record 71 on.
+Both polarizations locked, and every fd record and nco_step change of both files matched the model (2,373 and 2,381 records with phase noise, 2,374 and 2,381 without). 56 service frames were good on each polarization, and 1024-QAM was in force from record 71 on. In each case 1,908,800 soft-symbol words left the pins bit exact. The four oscillators cost 2.06 dB after pass 3 against the same link without phase noise (36.88 dB), close to the 2.07 dB of runs/model-chain and twice the 1 dB of the specification.
 
-With phase noise the RTL is bit-exact in every record, so its figures are those of the aligned model. The four oscillators cost 2.06 dB after pass 3 against the aligned model without phase noise (36.88 dB), close to the 2.07 dB of runs/model-chain and twice the 1 dB of the specification.
+```
+PASS four_oscillators/mer RTL continual 33.09, pass1 33.12, pass2 34.59, pass3 34.82 dB over 386 records from record 2000 (transmitted symbols 2013 to 2398, orders [(10, 10)]); aligned model continual 33.09, pass1 33.12, pass2 34.59, pass3 34.82; model from its first pair with 1024-QAM from the start continual 33.08, pass1 33.12, pass2 34.71, pass3 34.96 over 386
+PASS no_phase_noise/mer RTL continual 36.42, pass1 36.45, pass2 36.88, pass3 36.88 dB over 386 records from record 2000 (transmitted symbols 2013 to 2398, orders [(10, 10)]); aligned model continual 36.42, pass1 36.45, pass2 36.88, pass3 36.88; model from its first pair with 1024-QAM from the start continual 36.43, pass1 36.44, pass2 36.89, pass3 36.89 over 386
+```
 
-Without phase noise 42 records differ from the model, in one weight word each. In records 365 to 385 w_aa_i of bin 129 is −65,536 against 3,561, and in records 2,006 to 2,026 w_aa_i of bin 46 is 65,535 against −30,006. Both come from the weight refresh of the bin after the record before, where the model's `bin_weights` also reports a saturation but keeps the word in range:
+## Weight-engine fault found by this run
+
+The run on commit 96f8efd (1,588 s) failed the case without phase noise. 42 records differed from the model, first in w_aa_i: in records 365 to 385 of bin 129 (−65,536 against 3,561) and in records 2,006 to 2,026 of bin 46 (65,535 against −30,006). Both came from the weight refresh of the bin after the record before.
 
 | Bin | Refresh after record | Channel words (4Ĥ, s18.17, AA, AB, BA, BB, i and q) | σ² | Model weights (s17.12) |
 |---|---|---|---|---|
 | 129 | 364 | 3612, 21988, 2044, −1616, 2860, −340, 17640, −14792 | 107,061 | 3561, −23847, −480, 2686, −2006, 2252, 18100, 14733 |
 | 46 | 2,005 | −16044, −5020, 2540, 636, 1256, 1788, 20740, 9988 | 106,070 | −30006, 9599, 3122, −1759, 2931, 594, 20668, −10116 |
 
-The wrong weight stays until the bin is refreshed again 21 records later. A wrong weight in one bin corrupts the correlations of passes 2 and 3 over the whole record, so the 21 bad records inside the measured range take the RTL from 36.88 to 26.11 dB after pass 3. The case without phase noise therefore fails until `channel_estimator_mmse` matches `bin_weights` on these operands.
+In both jobs the diagonal Gram term ends just under 2^37 after the gain shift, and the half LSB added for rounding carried it over the sign bit of the 38-bit adder in `channel_estimator_mmse`. The model rounds the term to 2^17 and clamps it to 131,071, and the RTL got −131,072, a negative determinant and eight saturated weights. A wrong weight in one bin corrupts the correlations of passes 2 and 3 over the whole record, so the 21 bad records inside the measured range took the RTL from 36.88 to 26.11 dB after pass 3. Commit ffe926c forms the rounding sum in 39 bits, and the smoke case `mmse_edge` of `tb/channel_estimator_smoke` holds both jobs and 40 more at the same rounding step.
 
-```
-PASS four_oscillators/mer RTL continual 33.09, pass1 33.12, pass2 34.59, pass3 34.82 dB over 386 records from record 2000 (transmitted symbols 2013 to 2398, orders [(10, 10)]); aligned model continual 33.09, pass1 33.12, pass2 34.59, pass3 34.82; model from its first pair with 1024-QAM from the start continual 33.08, pass1 33.12, pass2 34.71, pass3 34.96 over 386
-FAIL no_phase_noise/mer RTL continual 26.02, pass1 26.00, pass2 26.10, pass3 26.11 dB over 386 records from record 2000 (transmitted symbols 2013 to 2398, orders [(10, 10)]); aligned model continual 36.42, pass1 36.45, pass2 36.88, pass3 36.88; model from its first pair with 1024-QAM from the start continual 36.43, pass1 36.44, pass2 36.89, pass3 36.89 over 386
-```
-
-The channel words and weights of the table are from `IntegerEstimator(trace=True)` on the same pairs (`build/top_soft/mmse_trace.py`, not kept).
+| Phase noise, commit 96f8efd | Records bit-exact | Continual | Pass 1 | Pass 2 | Pass 3 |
+|---|---|---|---|---|---|
+| four oscillators | 2,386 of 2,386 | 33.09 | 33.12 | 34.59 | 34.82 |
+| none | 2,344 of 2,386 | 26.02 | 26.00 | 26.10 | 26.11 |
 
 ## Earlier runs
 
@@ -82,7 +84,7 @@ The second model gives 0.12 to 0.14 dB more after pass 3 with phase noise than t
 
 ## Check seen to fail
 
-`mer` passes when the RTL's four figures equal the aligned model's within 0.005 dB and 1024-QAM is in force in every measured record. With pass 2's equalized bins put in place of pass 1's in a copy of `rtl_stages`, on the captures of a 200-symbol run without phase noise, it failed (pass 1 35.80 dB against 35.11 dB). It failed on the bad weights above without any change.
+`mer` passes when the RTL's four figures equal the aligned model's within 0.005 dB and 1024-QAM is in force in every measured record. With pass 2's equalized bins put in place of pass 1's in a copy of `rtl_stages`, on the captures of a 200-symbol run without phase noise, it failed (pass 1 35.80 dB against 35.11 dB). It also failed on the weight-engine fault above without any change.
 
 ## Not checked
 
