@@ -779,6 +779,7 @@ module channel_estimator (
   logic record_producing, record_pilots, refresh_waiting, produce_waiting, header_taken;
   logic [1:0] to_send;
   logic [10:0] since_first;
+  logic spacing_ready;
   logic signed [23:0] record_word_a, record_word_b;
   logic [5:0] record_position;
   logic [1:0] record_state_a, record_state_b;
@@ -804,8 +805,7 @@ module channel_estimator (
   // A new record needs the pilot pass, the waiting producer context and the header of the last one free. It
   // also waits until its first bin can leave RECORD_DELAY later, because its update and refresh are timed
   // from here and must not overtake its own record.
-  assign record_ready = !produce_waiting && header_taken && !record_pilots && !refresh_waiting
-                        && since_first >= 11'(MIN_SPACING - RECORD_DELAY - 2);
+  assign record_ready = !produce_waiting && header_taken && !record_pilots && !refresh_waiting && spacing_ready;
 
   // header, held from rec_first to the next
   typedef struct packed {
@@ -1078,6 +1078,7 @@ module channel_estimator (
       send_u <= '0;
       send_wait <= '0;
       since_first <= 11'(MIN_SPACING);
+      spacing_ready <= 1'b1;
       hold <= '0;
       sent_valid <= 1'b0;
       sent_first <= 1'b0;
@@ -1088,6 +1089,9 @@ module channel_estimator (
       sent_first <= weights_fetch && send_u == '0;
       single_event <= weights_fetch && send_u == '0 && !header.joined;
       if (since_first != 11'(MIN_SPACING)) since_first <= since_first + 1'b1;
+
+      // since_first >= MIN_SPACING - RECORD_DELAY - 2 one cycle ahead, to keep its compare off the record start
+      spacing_ready <= !(weights_fetch && send_u == '0) && since_first >= 11'(MIN_SPACING - RECORD_DELAY - 3);
       if (hold != '0) hold <= hold - 1'b1;
       // the first bin waits so that the refresh of the previous symbol keeps ahead of this record
       if (record_start) hold <= 8'(RECORD_DELAY);
@@ -1106,6 +1110,12 @@ module channel_estimator (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && spacing_ready != (since_first >= 11'(MIN_SPACING - RECORD_DELAY - 2)))
+      $error("ERROR channel_estimator: spacing_ready disagrees with since_first %0d", since_first);
+`endif
 
   // record outputs
   logic signed [16:0] single_a_re, single_a_im, single_b_re, single_b_im;

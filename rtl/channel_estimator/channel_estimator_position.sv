@@ -64,14 +64,12 @@ module channel_estimator_position #(
   end
 
   // scan for the largest difference between the own comb and the other polarization's comb
-  logic signed [SUM_WIDTH:0] difference, candidate, best;
+  logic signed [SUM_WIDTH:0] difference, magnitude, best;
   logic [5:0] best_position;
   logic [SUM_WIDTH-1:0] low_scan, high_scan;
-  logic [4:0] index_1, index_2;
-  logic scan_1, scan_2, last_1, last_2;
+  logic [4:0] index_1, index_2, index_3;
+  logic scan_1, scan_2, scan_3, last_1, last_2, last_3, negative;
   logic finish;
-
-  assign candidate = difference[SUM_WIDTH] ? -difference : difference;
 
   always_ff @(posedge clk) begin
     scan_1 <= scanning && !rst;
@@ -84,6 +82,13 @@ module channel_estimator_position #(
     index_2 <= index_1;
     difference <= POL == 0 ? signed'((SUM_WIDTH + 1)'(low_scan)) - signed'((SUM_WIDTH + 1)'(high_scan))
                            : signed'((SUM_WIDTH + 1)'(high_scan)) - signed'((SUM_WIDTH + 1)'(low_scan));
+
+    // magnitude registered apart from the compare, which keeps two carry chains out of one cycle
+    scan_3 <= scan_2 && !rst;
+    last_3 <= last_2;
+    index_3 <= index_2;
+    negative <= difference[SUM_WIDTH];
+    magnitude <= difference[SUM_WIDTH] ? -difference : difference;
   end
 
   // tracking
@@ -148,12 +153,12 @@ module channel_estimator_position #(
         scan <= scan + 1'b1;
         if (scan == 5'(HALF - 1)) scanning <= 1'b0;
       end
-      if (scan_2) begin
-        if (candidate > best) begin
-          best <= candidate;
-          best_position <= difference[SUM_WIDTH] ? 6'(index_2) + 6'(HALF) : 6'(index_2);
+      if (scan_3) begin
+        if (magnitude > best) begin
+          best <= magnitude;
+          best_position <= negative ? 6'(index_3) + 6'(HALF) : 6'(index_3);
         end
-        if (last_2) finish <= 1'b1;
+        if (last_3) finish <= 1'b1;
       end
 
       // a symbol that never completed still takes its place in the cycle

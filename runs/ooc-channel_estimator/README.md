@@ -189,6 +189,17 @@ The zero-column rule of the weight engine, the 24-bit wrapping timing word and t
 
 The unit's seed 1 run failed at 90.85 MHz already before the fixes, with the files of the tree at that time (run 7 above had reached 94.5 MHz), and after them at 90.27 MHz. Its critical path then runs through the scan of `position_of_b`, a magnitude compare on a carry chain followed by the best-value select, which reached 117.1 MHz when the part was placed alone. The unit therefore misses the 93 MHz out-of-context target on seed 1 by 3 %, and no fix has been run. A first version of the zero-column rule took its flags from the input word and put them on the critical path (85.9 MHz), and the committed one takes them from the gram operands.
 
+### Position scan and record start
+
+Two paths of the runs above were then cut by a register each. The position part's scan compared the magnitude of a difference with the best value in the cycle in which it formed the magnitude, two carry chains in series, and the magnitude is now registered first, one cycle before the compare. The record start compared the 11-bit spacing counter with its limit on the way into every user of `record_start`, and the comparison is now registered a cycle ahead as `spacing_ready`. The unit checks in simulation that `spacing_ready` always equals the comparison it replaces, and that check fired on a copy whose limit was off by one (`ERROR channel_estimator: spacing_ready disagrees with since_first 1197`, testbench case link). The part smoke tests and all seven cases of `tb/channel_estimator` stayed bit exact.
+
+| Run | Change | LUT | FF | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|
+| 8 | magnitude of the position scan registered | 19,668 | 10,674 | 93.8 MHz | 90.2 MHz, fail |
+| 9 | and `spacing_ready` registered | 19,647 | 10,675 | 96.2 MHz | 91.5 MHz, fail |
+
+The position part alone reached 116.6 MHz with 658 LUTs after the change. In run 9 the seed 2 path runs from the word counter of the refresh through the 8-to-1 word select and the weight engine's input clamp and negation into its LUT RAM (2.75 ns logic, 8.18 ns routing). The unit therefore meets 93 MHz on one of two seeds, as before, with the committed seed 1 now passing. The full-device run 10 was made before these two changes.
+
 The DQPSK, weight-engine, update and llr parts changed for the assembly and were placed again on seed 1 with `flow/ooc/channel_estimator.sh <part> 1 build/ce_asm/parts`, and their rows in the table above are from those runs. The llr part rose from 840 to 1,345 LUTs for its three trial subtractions. With one quotient bit a cycle the two gains of a 2×2 bin take 40 cycles, more than the 38.6 cycles a bin of the weight engine, and the refresh would then outlast the record period.
 
 Not checked: the unit was placed on seeds 1 and 2 only, and its Fmax margin of 1% to 2% depends on the versions of the slope, path-phase and angle parts. The unit's own logic has not been reduced yet.
