@@ -1,6 +1,6 @@
 # cosenza-xpic modem image
 
-SystemVerilog modem image of a split-mount dual-polarization microwave radio on an ECP5 LFE5U-85F, speed grade 7, CABGA554. Two 112 Msps IF receive chains feed a 512-point OFDM receiver whose three decision passes remove the common phase error and inter-carrier interference of four free-running oscillators at 70 MHz, and soft symbols leave for a companion FEC device. A host SPI port reaches every register. The transmit chain and the spectrum-monitor upgrade are specified but not built yet.
+SystemVerilog modem image of a split-mount dual-polarization microwave radio on an ECP5 LFE5U-85F, speed grade 7, CABGA554. Two 112 Msps IF receive chains feed a 512-point OFDM receiver whose three decision passes remove the common phase error and inter-carrier interference of four free-running oscillators at 70 MHz, and soft symbols leave for a companion FEC device. A host SPI port reaches every register. The receive path is built end to end. The transmit chain and the spectrum-monitor upgrade are specified but not built yet.
 
 The reference manual is doc/specification.rst, which includes every chapter: waveform, data formats, interface and registers, pins, clocks and crossings, one chapter per unit, link behaviour and budgets. doc/design_review.rst holds the review table.
 
@@ -19,6 +19,9 @@ Full-size runs are outside CI:
 | `make full` | place and route the whole top level on the committed seed and three others, timing and crossing checks, clock-site check, bitstream |
 | `make placement` | PNG of the placement of the committed seed |
 | `make ooc UNIT=name FREQ=93` | out-of-context timing of one unit |
+| `make coverage` | line coverage of the RTL by the quick Verilator testbenches, 90 % required |
+| `python3 tb/top/run.py --build build/top/mer --mer` | full-size Verilator run of the receive path from the ADC pins, MER after each pass from the RTL beside the model (about 27 minutes) |
+| `make results` | every figure of the run records from committed files, in several hours |
 | `python3 model/scripts/mer_study.py --taps 3 5 7 --integer --jobs 3` | MER study of the model (about 16 minutes) |
 | `python3 tb/run_tests.py` | every test, with the long variants |
 
@@ -40,68 +43,69 @@ Stages of the flow are redone when the content of their inputs changes (flow/sta
 
 ## Status
 
-Figures below come from the run records named in each row, all made on 20 December 2026. The full-device run 8 was made at commit f32cb7f, and the RTL it measured is unchanged since. The three chained passes were timed at c354235, before pass 3 stopped counting the eq_scale clamp (pass 3 alone was timed again after that change, 100.8 MHz). The out-of-context figures of rx_front_end are those of commit 5e7e245 and those of symbol_sync of f32cb7f. host_interface, soft_demapper and payload_bus were timed at commit f585ff3, before the order-change gating, the reset values of the demapper's stage temporaries and the overrun counters were added, and have not been timed again since. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic.
+Figures below come from the run records named in each row, all made on 20 and 21 December 2026. The RTL is that of commit 15186b1. The full-device run 10 was made at commit 1f55f83, which differs from it in three places of the estimator only: one adder of the weight engine widened by a bit (ffe926c) and two registers that cut the position scan and the record-start compare (15186b1). The RTL MER run was made at ffe926c. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic. The out-of-context figures of rx_front_end are those of commit 5e7e245, of symbol_sync of f32cb7f, of the decision passes of 4370940, of the estimator's assembly of 15186b1 and of host_interface, soft_demapper and payload_bus of d5b6f4a.
 
 | Unit | Built | OOC Fmax | LUT4 / EBR / MULT18X18D | Budget per copy | Record |
 |---|---|---|---|---|---|
 | rx_front_end (×2) | yes, bit-exact with the model | adc 180.9 MHz, dp 107.1 MHz | 2,284 / 1 / 4 | 1,800 / 2 / 6 | runs/ooc-rx_front_end, run 4 |
 | symbol_sync (×2) | yes, bit-exact with the model | 113.8 MHz (seed 1), 126.1 MHz (seed 2) | 5,396 / 10 / 12 | 4,200 / 10 / 12 | runs/ooc-symbol_sync, run 18 |
-| channel_estimator | parts only, not assembled | every part at or above 104.8 MHz | parts total 18,961 / 6 / 11 | 4,500 / 16 / 8 | runs/ooc-channel_estimator |
-| decision_pass (×3) | yes, bit-exact with the integer model in all three passes | 96.2, 99.1 and 104.7 MHz (passes 1, 2, 3), 94.07 MHz for the three chained | 6,527 / 3 / 10, 12,579 / 4 / 8, 12,258 / 4 / 8 | 6,000 / 12 / 10 | runs/ooc-decision_pass |
+| channel_estimator | yes, bit-exact with the integer model | 96.2 MHz (seed 1), 91.5 MHz (seed 2, fails 93 MHz) | 19,647 / 20 / 11 | 4,500 / 16 / 8 | runs/ooc-channel_estimator, Assembly, run 9 |
+| decision_pass (×3) | yes, bit-exact with the integer model | 114.7, 142.0 and 138.3 MHz (passes 1, 2, 3), 111.7 MHz for the three chained | 3,957 / 6 / 10, 5,208 / 6 / 18, 5,250 / 5 / 18 | 6,000 / 12 / 10 | runs/ooc-decision_pass, runs 38 to 44 |
 | soft_demapper (one for both streams) | yes, bit-exact | 127.4 MHz | 1,831 / 0 / 3 | with payload_bus, 1,400 / 3 / 2 | runs/ooc-host |
 | payload_bus | yes, cycle-exact with the model | 101.9 MHz | 333 / 4 / 0 | see above | runs/ooc-host |
-| host_interface | yes | dp 114.8 MHz, SPI 122.9 MHz | 1,179 / 3 / 0 | 1,200 / 8 / 0 | runs/ooc-host |
+| host_interface | yes | dp 116.9 MHz, SPI 127.4 MHz | 1,191 / 3 / 0 | 1,200 / 8 / 0 | runs/ooc-host |
 | clock_reset and top level | yes, on the real pins | see the full run | | | runs/full |
 | transmit_chain (×2) | specified with a bit-exact model, no RTL | | estimate about 4,100 / 8 / 8 | 4,000 / 10 / 12 | doc/units/transmit_chain.rst |
 | spectrum_monitor | specified with a bit-exact model, no RTL | | estimate about 2,800 / 14 / 11 | 6,500 / 19 / 14 | doc/units/spectrum_monitor.rst |
 
-Full device (runs/full, run 8, commit f32cb7f): the top level with both front ends, both symbol_sync copies, the host port, the demapper and the payload bus meets every clock, hold included, on the committed seed and the three others. The datapath clock reaches 93.1 MHz on seed 1 (92.7 to 101.3 MHz over four seeds) against 70 MHz, the ADC domains 153.0 MHz at worst against 112 MHz. Seed 1 uses 16,294 LUT4, 23 EBR and 32 multipliers. Every port has its pin and I/O standard, the four PLLs take their clocks on their dedicated inputs, and the bitstream packs. The estimator, the decision passes, the transmit chain and the monitor are not in this run, so it carries about a third of the image's logic and none of its hardest timing.
+Full device (runs/full, run 10, commit 1f55f83): the whole receive path with the host port meets every clock, hold included, on the committed seed and on seeds 2 and 3, and seed 4 misses the datapath clock. The datapath clock reaches 73.25 MHz on seed 1 (74.01, 76.85 and 61.15 MHz on seeds 2 to 4) against 70 MHz, the ADC domains 139.5 MHz at worst against 112 MHz. Seed 1 uses 52,949 LUT4 (63 %), 66 EBR and 92 multipliers. Every port has its pin and I/O standard, the four PLLs take their clocks on their dedicated inputs, the edge-clock and CLKDIVF rules hold, and the bitstream packs. The receive path and host port come to 52,777 LUTs in their out-of-context runs against 38,500 in the budget (doc/budgets.rst).
+
+Top level (runs/top-rx): both ADCs are driven at their pins from the model's IF words with every clock offset and drifting within ±100 ppm, the path is configured over SPI, and the fd records, the estimator's records, the output of every pass and every soft-symbol word at the pins match the model chain bit for bit: 35 records and 28,000 words before an ADC B stop and 14 records after it in the quick run, 155 records and 124,000 words before the stop in each long run, with 1024-QAM in force from the first good service frame. The companion device stalls ss_ready, which the top level captures on the falling edge.
+
+RTL MER (runs/rtl-mer, commit ffe926c): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols, measured over 386 records after 2,000, is bit exact with the model in every record and word. After pass 3 it gives 34.82 dB with all four oscillators and 36.88 dB without phase noise (33.09, 33.12 and 34.59 dB and 36.42, 36.45 and 36.88 dB after separation, pass 1 and pass 2). This run found a rounding overflow in the estimator's weight engine, now fixed.
 
 Model (runs/model-mer): at 38 dB SNR with all four oscillators carrying the assumed outdoor-unit profile (2.24° rms each), MER after pass 3 falls 1.66 to 1.79 dB short of the same channel without phase noise with three taps, 1.22 to 1.29 dB with five, against a 1 dB target. The transmit frequency loop settles from 92 kHz to within the 1 kHz residual in four pilot cycles.
 
-Top level (runs/top-rx): both ADCs are driven at their pins from the model's IF words, with every clock offset and drifting within ±100 ppm, and the frequency-domain records at both symbol_sync outputs match the closed-loop model bit for bit (30 and 36 records in the quick run, 150 and 159 in each long run), window slips included. Soft symbols are not compared yet, because the estimator and the passes are not in the top level.
+Coverage (runs/coverage): `make coverage` on commit ffe926c passed, with the quick Verilator testbenches reaching 97.2 % of the measured RTL lines (8,560 of 8,806) and every file with procedural code measured.
 
-Coverage (runs/coverage): the quick Verilator testbenches reach 97.9 % of the measured RTL lines (4,564 of 4,664), but the estimator's parts are simulated in Icarus only and have no coverage data, so `make coverage` fails.
-
-Tests: `bash .ci/run` on a clean clone of commit f32cb7f with an empty HOME took 6 minutes and ended on `537 passed, 0 failed, 11 skipped`, the skips being the known misses listed below, with 4 of 4 planted faults caught.
+Tests: `bash .ci/run` on a clean clone of commit 15186b1 with an empty HOME took 9 minutes 41 seconds and ended on `558 passed, 0 failed, 5 skipped`, the skips being the known misses listed below, with 4 of 4 planted faults caught.
 
 ## Known issues
 
 Missed targets, failing tests, parts not built and weaknesses found, in one list. The review table in doc/design_review.rst gives the failing case of each design fault.
 
 Missed targets
-1. MER after the last pass is not within 1 dB of the channel without phase noise. Three taps lose 1.66 to 1.79 dB and five taps 1.22 to 1.29 dB at 15, 20 and 25 dB discrimination (runs/model-mer). The phase noise beyond the kernel span alone costs 1.43 to 1.66 dB with three taps. Three versions of the algorithm were tried, and seven taps still lose 1.02 to 1.07 dB. The profile is assumed and was not eased.
+1. MER after the last pass is not within 1 dB of the channel without phase noise. In the model three taps lose 1.66 to 1.79 dB and five taps 1.22 to 1.29 dB at 15, 20 and 25 dB discrimination (runs/model-mer), and the RTL loses 2.06 dB on the link of runs/rtl-mer. The phase noise beyond the kernel span alone costs 1.43 to 1.66 dB with three taps. Three versions of the algorithm were tried, and seven taps still lose 1.02 to 1.07 dB. The profile is assumed and was not eased.
 2. A sampling offset of 100 ppm between an ADC and the far-end DAC costs 5.9 dB of MER (31.04 dB against 36.98 dB at 0 ppm). The converter clocks must hold about 20 ppm between the ends, or a resampler is needed ahead of the FFT (review row 18).
-3. LUTs over budget: rx_front_end 2,284 against 1,800, symbol_sync 5,396 against 4,200, the estimator parts 18,961 against 4,500, the decision passes 6,527, 12,579 and 12,258 against 6,000, and the transmit-chain estimate about 4,100 against 4,000. Added up with the transmit-chain estimate, the shipping image would need about 77,000 LUTs (92 % of the device's 83,640) and the upgrade about 80,000 (96 %), against the requirements' 46,500 and 53,000, so the estimator and the passes must be made smaller before the whole image can be placed.
-4. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data, and the order cap cannot be sent because the service frame has no field for it (review rows 17, 24, 25 and 27).
-5. The five-tap widening fits a tenth of the pass only if the three-tap pass carries lanes it does not use (review row 22).
+3. Resources over budget: channel_estimator 19,647 LUTs, 20 EBR and 11 multipliers against 4,500, 16 and 8, rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,396 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit-chain estimate about 4,100 LUTs against 4,000. The receive path and host port take 52,777 LUTs against their 38,500, so the shipping image would need about 61,000 LUTs (73 % of the device) and the upgrade about 63,800 (76 %), against the requirements' 46,500 and 53,000 (doc/budgets.rst).
+4. channel_estimator misses the 93 MHz out-of-context target on seed 2 (91.5 MHz, from the refresh's word counter through the weight engine's input clamp and negation into its LUT RAM) and meets it on seed 1 (96.2 MHz). Each of the last three fixes moved the critical path to another part, so the unit sits at about 93 MHz with little margin. In the full device it met 70 MHz on three of four seeds (run 10, before the last two registers).
+5. Full run 10 misses the datapath clock on seed 4 (61.15 MHz against 70 MHz), and two of the four seeds' worst paths start at the single register that drives the synchronous reset of every dp unit. A copy of that register per unit has not been tried.
+6. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data, and the order cap cannot be sent because the service frame has no field for it (review rows 17, 24, 25 and 27). The estimator sets a stream's blanked flag only when the stream is erased, because the blanking request is not built.
+7. The five-tap widening costs 7.3 % of pass 2 only because the three-tap build carries two sign lanes it does not use. Against a three-tap pass with its own four lanes it costs 15.3 % (review row 22).
 
 Parts not built
-6. channel_estimator is not assembled. Its parts and the integer model exist; the stores, the record streamer and the service-channel order logic do not, and the parts alone are four times the LUT budget and three multipliers over (doc/units/channel_estimator.rst, RTL section).
-7. decision_pass is built and bit-exact but over its LUT budget in every pass, passes 2 and 3 by about a factor of two (12,579 and 12,258 against 6,000), and the five-tap widening costs 12.4 % of the three-tap pass against the tenth allowed. Its record-RAM margin is 41 cycles (34 with five taps) at the shortest spacing of 1,437 cycles, against the 81 planned, and it is not wired into the top level because the estimator is not assembled.
-8. The receive path is not wired end to end in the top level, so soft symbols are never compared with the model at the pins (known misses top/rx_soft_symbols and top/adc_reset_soft_symbols).
-9. transmit_chain and spectrum_monitor have specifications and bit-exact models but no RTL. The DAC lanes send the idle word through the real ODDRX2F cells and cb_ready is held low (known misses top/dac_capture and top/coded_bits).
-10. Release checks not met or not run: `make coverage` fails because the estimator's parts have no coverage data, and the smoke test on the synthesized netlist, full-length Verilator runs at the stated rates and a floorplan with the monitor region reserved have not been run.
+8. transmit_chain and spectrum_monitor have specifications and bit-exact models but no RTL. The DAC lanes send the idle word through the real ODDRX2F cells and cb_ready is held low (known misses top/dac_capture and top/coded_bits).
+9. Release checks not run: the smoke test on the synthesized netlist, full-length Verilator runs at the stated rates beyond the receive path's MER run, and a floorplan with the monitor region reserved.
 
 Known misses in tb/run_tests.py (they run and are counted as skipped with their reason)
-11. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device, and tb/clock_reset shows it on the DAC lanes, but the IDDRX2F model cannot show the fault on the ADC side.
-12. model/test_receive_chain/test_windows_sit_in_the_prefix: polarization B locks with its window 4 samples early and takes about 25 symbols to pull in.
-13. model/test_receive_chain/test_soft_symbols_on_a_clean_link: on a clean link the integer estimator's record takes pass 1 from 47.8 dB to 30.6 dB, and pass 3 ends at 35.4 dB. The cause is not found yet.
-14. lint/channel_estimator (three tools): no assembled unit to lint.
+10. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device, and tb/clock_reset shows it on the DAC lanes, but the IDDRX2F model cannot show the fault on the ADC side.
+11. model/test_receive_chain/test_windows_sit_in_the_prefix: on a link without noise the search metric is flat over the last five samples of the symbol, the first is kept as specified, and polarization B locks 4 samples early and takes about 25 symbols to pull in (runs/model-causes). Taking the centre of that run fixes it in the model, and it has not been made in the model and the RTL together.
 
 Design faults still open (doc/design_review.rst)
-15. The s17.12 weight word clips in a channel notch of −20 dB and below, which costs 11 dB of MER in the integer pass (row 23).
-16. Records into pass 1 can come closer than the pass schedule allows when the pairing deadline is taken (row 26). The passes take records 1,437 cycles apart, the shortest symbol after a window slip (row 28), and the estimator's pairing must keep that minimum once it is assembled.
-17. Inputs from the companion device must be captured on the falling edge of the datapath clock (row 16); the top level still captures on the rising edge.
-18. A held channel estimate makes the rejoin slower than 100 ms unless the returning receiver's averages restart (row 19). No run yet changes the channel during an outage, so the rejoin time against the 100 ms limit is derived in doc/link.rst and not shown.
+12. The s17.12 weight word clips in a channel notch of −20 dB and below, which costs 11 dB of MER in the integer pass (row 23). The weight engine also loses precision when a channel column is weak but not zero.
+13. A held channel estimate makes the rejoin slower than 100 ms unless the returning receiver's averages restart (row 19). No run changes the channel during an outage, and the top-level testbench cannot rejoin ADC B in 2×2 mode, because its lane driver resumes its file where it stopped and every later B symbol reaches the pairing too late. The rejoin time against the 100 ms limit is derived in doc/link.rst and not shown.
 
 Weaknesses
-19. nextpnr does not time the 224 MHz edge clocks in the I/O cells or the pins, so the lane and bus budgets of doc/budgets.rst rest on assumed figures. ADC B's edge clock goes through the left ECLKBRIDGECS, which its lane budget must carry.
-20. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F and PLL models are written from the Lattice documents as read; their latencies are assumptions that no device simulation library confirmed.
-21. The crossing check bounds routed delay per clock pair and traces one look-up table between registers. It does not prove that every crossing has a synchronizer.
-22. The MER study runs one seed and 2,000 symbols of warm-up, while the estimator's averaging floor is reached after about 2,700, and three figures in the decision-pass chapter come from exploratory runs whose scripts are not in the repository.
-23. symbol_sync loses correlation below about −50 dBFS and has not been tried on a large constant or a tone on a bin frequency. Its late flag is internal only.
-24. host_interface has 21 LUTs of margin in its budget, the snapshot reads undefined data before the first capture, and MISO is always driven.
-25. The monitor's registers leave several rules open (average codes 11 to 15, block-complete status), and rx_front_end does not yet bring out the aligned ADC word the monitor needs.
-26. RX_CONTROL's spectral_invert bit is stored and read back but not connected to rx_front_end, which does not implement it.
-27. Line coverage counts the entry of a function but not the branches inside it (Verilator 5.046), and expression, toggle and branch coverage are not measured.
+14. nextpnr does not time the 224 MHz edge clocks in the I/O cells or the pins, so the lane and bus budgets of doc/budgets.rst rest on assumed figures, the falling-edge capture of the companion inputs included. ADC B's edge clock goes through the left ECLKBRIDGECS, which its lane budget must carry.
+15. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F and PLL models are written from the Lattice documents as read; their latencies are assumptions that no device simulation library confirmed.
+16. The crossing check bounds routed delay per clock pair and traces one look-up table between registers. It does not prove that every crossing has a synchronizer.
+17. The MER study runs one seed and 2,000 symbols of warm-up, while the estimator's averaging floor is reached after about 2,700, and three figures in the decision-pass chapter come from exploratory runs whose scripts are not in the repository. The RTL MER run uses one seed and counts no LLR bit errors.
+18. The estimator testbench takes the arrival cycles of the symbols from its own stimulus, and the top-level soft-symbol model takes them from the RTL, together with ADC B's records between its stop and the rejoin. The order-in-force rule is not exercised with a lost frame or a count above 1, and the pairing's late, skipped, broken and crowded events are never raised in the estimator testbench. The pull_in case of tb/channel_estimator moves only B's window, and its words carry the ramp of the moved window but not the samples it would take in.
+19. A start on one polarization (the RTL's first 9 records carry B alone) still costs 0.13 dB after pass 3 some 1,200 records later, in the RTL and the model alike. The cause is not found.
+20. tb/common/ss_sink.sv records a word only while its own ss_ready is high, which no longer matches the falling-edge capture, where the device may send up to three edges after ss_ready falls. The soft-symbol check of tb/top takes every word at the pins instead.
+21. symbol_sync loses correlation below about −50 dBFS and has not been tried on a large constant or a tone on a bin frequency. Its late flag is internal only.
+22. host_interface has 9 LUTs of margin in its budget, the snapshot reads undefined data before the first capture, and MISO is always driven.
+23. The monitor's registers leave several rules open (average codes 11 to 15, block-complete status), and rx_front_end does not yet bring out the aligned ADC word the monitor needs.
+24. RX_CONTROL's spectral_invert bit is stored and read back but not connected to rx_front_end, which does not implement it.
+25. Line coverage counts the entry of a function but not the branches inside it (Verilator 5.046), and expression, toggle and branch coverage are not measured.
+26. The estimator's weight engine, update and llr parts work in strict order on each bin and leave about 45 cycles of a 1,439-cycle record period, so a slower weight engine would hold up the records. The path-phase part's worst job of 351 cycles comes from counting cycles and no committed test checks it.
