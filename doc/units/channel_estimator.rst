@@ -60,7 +60,7 @@ The record to pass 1 (header and per-bin fields) is defined in the decision-pass
 Resources
 ---------
 
-The figures are estimates from the steps above and are to be replaced by the unit's out-of-context run.
+The figures below are the estimates from the steps above that the design started from. The assembled unit takes 19,647 LUTs, 20 EBR and 11 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 9), and the RTL section gives the reasons for the excess.
 
 ===================================  ===================================  ==========
 Item                                 Content                              Estimate
@@ -80,7 +80,7 @@ LUTs                                 phase ramp and quarter-wave table,   about 
 Not yet defined
 ---------------
 
-The integer arithmetic of the estimator (rounding points, the slope fit, the 2×2 inversion and the reciprocal of its determinant, the noise average) has no bit-exact model yet. Until it has, the model quantizes the float estimator's output to the record formats (``quantize_record`` in ``model/xpic/decision_pass.py``), and the decision-pass figures rest on that. The pairing deadline, the single-polarization switch and the coarse frequency search are described here but not modelled.
+The integer arithmetic is defined by the RTL section below and its model ``IntegerEstimator``. The figures of the decision-pass chapter and of the MER study were made earlier with the float estimator, whose output the model quantizes to the record formats (``quantize_record`` in ``model/xpic/decision_pass.py``). The coarse frequency search, the blanking request and the order cap of the loss case are described here but neither modelled nor built.
 
 RTL
 ---
