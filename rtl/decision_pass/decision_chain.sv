@@ -101,10 +101,15 @@ module decision_chain #(
   logic [15:0] third_llr_a;
   logic [15:0] third_llr_b;
 
+  // one reset stage per pass, chained so that yosys keeps them apart
+  logic [2:0] pass_reset;
+
+  always_ff @(posedge clk) pass_reset <= {pass_reset[1:0], rst};
+
   // pass 1 separates and corrects the common phases
   decision_pass #(.PASS(1), .CO_HALF(CO_HALF)) pass_1 (
     .clk(clk),
-    .rst(rst),
+    .rst(pass_reset[0]),
     .in_valid(record_valid),
     .in_first(record_first),
     .in_symbol(record_symbol),
@@ -190,7 +195,7 @@ module decision_chain #(
   // passes 2 and 3 remove the four kernels
   decision_pass #(.PASS(2), .CO_HALF(CO_HALF)) pass_2 (
     .clk(clk),
-    .rst(rst),
+    .rst(pass_reset[1]),
     .in_valid(second_valid),
     .in_first(second_first),
     .in_symbol(second_symbol),
@@ -275,7 +280,7 @@ module decision_chain #(
 
   decision_pass #(.PASS(3), .CO_HALF(CO_HALF)) pass_3 (
     .clk(clk),
-    .rst(rst),
+    .rst(pass_reset[2]),
     .in_valid(third_valid),
     .in_first(third_first),
     .in_symbol(third_symbol),

@@ -156,9 +156,19 @@ module xpic_modem_top (
   logic [15:0] sync_saturations_a, sync_saturations_b;
   logic sync_overrun_a, sync_overrun_b;
 
+  // reset pipeline, one stage per unit
+  // A chain, because yosys merges parallel copies of one register. Later units leave reset a few
+  // cycles after earlier ones, before any data can reach them.
+  logic [3:0] unit_reset;
+
+  always_ff @(posedge dp_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) unit_reset <= '1;
+    else unit_reset <= {unit_reset[2:0], 1'b0};
+  end
+
   symbol_sync #(.POL(0)) sync_a (
       .clk(dp_clk),
-      .rst(!dp_rst_n),
+      .rst(unit_reset[0]),
       .bb_valid(bb_valid_a),
       .bb_i(bb_i_a),
       .bb_q(bb_q_a),
@@ -181,7 +191,7 @@ module xpic_modem_top (
 
   symbol_sync #(.POL(1)) sync_b (
       .clk(dp_clk),
-      .rst(!dp_rst_n),
+      .rst(unit_reset[1]),
       .bb_valid(bb_valid_b),
       .bb_i(bb_i_b),
       .bb_q(bb_q_b),
@@ -228,7 +238,7 @@ module xpic_modem_top (
 
   channel_estimator estimator (
       .clk(dp_clk),
-      .rst(!dp_rst_n),
+      .rst(unit_reset[2]),
       .fd_valid_a(fd_valid_a),
       .fd_first_a(fd_first_a),
       .fd_bin_a(fd_bin_a),
@@ -312,7 +322,7 @@ module xpic_modem_top (
 
   decision_chain passes (
       .clk(dp_clk),
-      .rst(!dp_rst_n),
+      .rst(unit_reset[3]),
       .record_valid(rec_valid),
       .record_first(rec_first),
       .record_symbol(rec_symbol),
