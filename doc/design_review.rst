@@ -144,8 +144,8 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - The five-tap widening fits a tenth of the pass only because the three-tap build carries idle lanes
      - Three taps need 12 correlations and 10 corrections a bin, 4 sign lanes and 4 product lanes at three cycles a bin. The pass is built with 6 and 5 lanes in both builds, about 730 LUTs that the three-tap pass does not use. Against a three-tap pass without them (about 4,000 LUTs) the co-polar widening adds about 880 LUTs, 22 % of the pass.
      - high
-     - Open. Build the three-tap pass with only the lanes it uses and cut the product lanes (tap times the level index instead of the s10.8 value, the constellation scale applied once per sum). If the widening still exceeds a tenth, it is listed as missed.
-     - out-of-context runs of the three-tap and five-tap passes in one record (runs/ooc-decision_pass). With the corrections on MULT18X18D the widening costs +378 LUTs (7.3 %) with the six sign lanes in both builds, and 15.3 % against a three-tap pass with only its four, so the row stays open
+     - The three-tap pass is built with only the four sign lanes it uses, and the corrections are on MULT18X18D, so there are no product lanes. Against that pass the widening costs 744 LUT4 in pass 2 (15.4 %) and 735 in pass 3 (15.1 %), and the tenth of the requirements is missed.
+     - out-of-context runs 45 to 48 of the three-tap and five-tap passes in one record (runs/ooc-decision_pass). Missed, listed in the README
    * - 23
      - The s17.12 weight word clips in a channel notch
      - A weight saturates at 16 in the fd scale, that is for a channel below 0.354 of full scale. With a two-ray notch of −20 dB, 81 of 432 bins clip and pass 3 gives 17.5 dB where the float pass gives 28.7 dB, and the clipped bins' wrong decisions spoil the tap estimates of the whole symbol. The study's multipath never falls below −4.8 dB, so it cannot show this.

@@ -169,7 +169,7 @@ correlations (sweep 1)           12          16          6 sign lanes
 corrections (sweep 2)            10          14          5 product lanes
 ===============================  ==========  ==========  ==============================
 
-The lanes are built at the five-tap count in both builds, so the widening adds storage and control only. The RTL keeps the sign lanes in LUTs but gives every correction term a MULT18X18D of its own instead of the product lanes, so passes 2 and 3 take 18 multipliers in the three-tap build and 22 in the five-tap build (RTL section).
+Each build has the lanes that its own kernels fill, four sign lanes in the three-tap build and six in the five-tap build. The RTL keeps the sign lanes in LUTs but gives every correction term a MULT18X18D of its own instead of the product lanes, so passes 2 and 3 take 18 multipliers in the three-tap build and 22 in the five-tap build (RTL section).
 
 RAM
 ---
@@ -210,7 +210,7 @@ The estimate kept every pass within the specification's budget of 6,000 LUTs, 12
 Five-tap change
 ---------------
 
-The five-tap build widens the co-polar kernels of passes 2 and 3 to m = −2 to +2. Per bin the correlations rise from 12 to 16 and the corrections from 10 to 14. At one bin every three cycles this needs ceil(16/3) = 6 sign lanes and ceil(14/3) = 5 product lanes, which the three-tap build already has, so the schedule and the products per cycle do not change.
+The five-tap build widens the co-polar kernels of passes 2 and 3 to m = −2 to +2. Per bin the correlations rise from 12 to 16 and the corrections from 10 to 14. At one bin every three cycles this needs ceil(16/3) = 6 sign lanes and ceil(14/3) = 5 product lanes against 4 and 4, so the schedule stays at three cycles a bin and the widening adds two sign lanes.
 
 ==========================  ==================================  ================================
 Item                        Change                              Cost
@@ -222,7 +222,7 @@ lane schedule               new term order per 3-cycle slot     about +80 LUTs
 solve                       +8 real products                    +2 cycles inside the margin
 ==========================  ==================================  ================================
 
-The estimate gave the widening about 150 LUTs (3 % of the pass), no EBR and no multiplier, and the pass keeps its 1,356 cycles per symbol. As built, with a multiplier per correction term, it adds 378 LUT4 (7.3 %) and four MULT18X18D to pass 2 (RTL section). Widening the cross kernels too would need 20 correlations and 18 corrections per bin, so 7 sign lanes and 6 product lanes, about 620 LUTs more in both builds. Estimating the taps from every second bin, the fallback of the specification, loses 0.22 dB against all 432 bins in the model and is not used. The three-tap build carries two sign lanes and one product lane (about 730 LUTs) that only the five-tap build needs, and the three-tap figures above include them.
+The estimate gave the widening about 150 LUTs (3 % of the pass), no EBR and no multiplier, because it counted on the three-tap build carrying the five-tap lanes, and the pass keeps its 1,356 cycles per symbol. As built, with a multiplier per correction term and the three-tap build on its own four lanes, it adds 744 LUT4 (15.4 %) and four MULT18X18D to pass 2 (RTL section), which misses the tenth of the requirements. Widening the cross kernels too would need 20 correlations and 18 corrections per bin, so 7 sign lanes and 6 product lanes, about 620 LUTs more in both builds. Estimating the taps from every second bin, the fallback of the specification, loses 0.22 dB against all 432 bins in the model and is not used.
 
 Verification
 ------------
@@ -247,7 +247,7 @@ eq_*                                                        pass 3 only, stream 
 saturations                                                 running count of the pass's saturations, held at 65,535
 ==========================================================  ====================================================================
 
-Sweep 1 forms the two errors of a bin and holds them for three cycles. In passes 2 and 3, six sign lanes (``decision_sign_lane``) accumulate the correlations in both builds, three for the pairs of stream A and three for those of stream B. Pass 1 has one lane for its two centres. A lane adds one pair's term a cycle into one of its three sums, which are kept in LUT RAM, and a negated term is added as its one's complement with a carry in. The three-tap build fills two of the three cycles of each lane, so the five-tap widening adds no lane. The solve reads a sum three cycles after its index, through an OR of the lanes' words, because every lane that does not hold the pair reads zero. Arriving bins wait in a queue of two registers, which suffices because bins arrive at least three cycles apart and the walk falls one step behind only at the DC bin.
+Sweep 1 forms the two errors of a bin and holds them for three cycles. In passes 2 and 3, six sign lanes (``decision_sign_lane``) accumulate the correlations in both builds, three for the pairs of stream A and three for those of stream B. Pass 1 has one lane for its two centres. A lane adds one pair's term a cycle into one of its three sums, which are kept in LUT RAM, and a negated term is added as its one's complement with a carry in. The three-tap build has four lanes, which take the twelve pairs in three cycles, and the five-tap build has six. The solve reads a sum three cycles after its index, through an OR of the lanes' words, because every lane that does not hold the pair reads zero. Arriving bins wait in a queue of two registers, which suffices because bins arrive at least three cycles apart and the walk falls one step behind only at the DC bin.
 
 Sweep 2 gives every correction term a MULT18X18D of its own, 10 in the three-tap build and 14 in the five-tap build. In the three cycles of a bin a term's multiplier forms (κ\ :sub:`i` + κ\ :sub:`q`) x\ :sub:`i`, κ\ :sub:`i` (x\ :sub:`q` − x\ :sub:`i`) and κ\ :sub:`q` (x\ :sub:`i` + x\ :sub:`q`). The reference operands enter a shift register one a cycle, so the operand of the bin m places back sits 3m stages in and only the tap side is chosen by cycle. The products of a cycle are summed per stream over a registered tree, and the imaginary and real parts of the sum are the first cycle's total plus the second's and minus the third's. The words of a centre travel on register delay lines that move one place every three cycles. The pilot role table and the slicer's level table are placed in EBRs.
 
@@ -288,16 +288,16 @@ Pass     MULT18X18D                                                             
 3        error 2, correction 10 or 14, solve 2, equalize 2, eq_scale 2 (18 or 22)  record 4, roles 1
 =======  ========================================================================  ===========================
 
-Out-of-context results at 93 MHz, seed 1 (runs 38 to 42 of ``runs/ooc-decision_pass/README.md``, 20 December 2026):
+Out-of-context results at 93 MHz, seed 1 (runs 38 and 45 to 48 of ``runs/ooc-decision_pass/README.md``, 20 and 21 December 2026):
 
 =====================  ========  ========  =====  ==========  ==========
 Pass                   LUT4      FF        EBR    MULT18X18D  Fmax
 =====================  ========  ========  =====  ==========  ==========
 1                      3,957     6,589     6      10          114.7 MHz
-2, three-tap           5,208     7,934     6      18          142.0 MHz
+2, three-tap           4,842     7,788     6      18          143.4 MHz
 2, five-tap            5,586     8,808     6      22          140.2 MHz
-3, three-tap           5,250     8,200     5      18          138.3 MHz
+3, three-tap           4,882     8,054     5      18          137.6 MHz
 3, five-tap            5,617     9,102     5      22          128.4 MHz
 =====================  ========  ========  =====  ==========  ==========
 
-The three three-tap passes joined in ``decision_chain`` took 14,650 LUT4, 20,792 FF, 17 EBR and 46 MULT18X18D and reached 111.7 MHz on seed 1 and 111.4 MHz on seed 2 (runs 43 and 44). Every pass is within the specification's 6,000 LUTs and 12 EBR. The five-tap build adds 378 LUT4 to pass 2 (7.3 %) and 367 to pass 3 (7.0 %), within the tenth allowed, and four MULT18X18D. Passes 2 and 3 exceed the specification's 10 multipliers per pass with 18 (three-tap) and 22 (five-tap), and the plan's estimate of about 14, because every correction term has a multiplier of its own. Built with only the four sign lanes that it needs, the three-tap pass 2 took 565 LUT4 less (run 26 against run 24), but the widening then cost 15.3 % (runs 24 and 25).
+The three three-tap passes joined in ``decision_chain`` took 14,650 LUT4, 20,792 FF, 17 EBR and 46 MULT18X18D and reached 111.7 MHz on seed 1 and 111.4 MHz on seed 2 (runs 43 and 44), with the six sign lanes that passes 2 and 3 carried then. On their own four lanes the three-tap passes 2 and 3 take 366 and 368 LUT4 less (runs 45 and 47), and the chain was not placed again. Every pass is within the specification's 6,000 LUTs and 12 EBR. The five-tap build adds 744 LUT4 to pass 2 (15.4 %) and 735 to pass 3 (15.1 %) and four MULT18X18D each, which misses the tenth allowed. Passes 2 and 3 exceed the specification's 10 multipliers per pass with 18 (three-tap) and 22 (five-tap), and the plan's estimate of about 14, because every correction term has a multiplier of its own.

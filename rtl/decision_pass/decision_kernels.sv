@@ -3,7 +3,7 @@ module decision_kernels #(
   parameter int CO_HALF = 1,
   parameter int CROSS_HALF = 1,
   parameter int SUM_WIDTH = 24,
-  parameter int SIGN_LANES = 2 * ((2 * (CO_HALF > 2 ? CO_HALF : 2) + 2 * CROSS_HALF + 4) / 3),
+  parameter int SIGN_LANES = 2 * ((2 * CO_HALF + 2 * CROSS_HALF + 4) / 3),
   localparam int PAIRS = 2 * (2 * CO_HALF + 1) + 2 * (2 * CROSS_HALF + 1),
   localparam int PAIR_WIDTH = $clog2(PAIRS)
 ) (
@@ -327,7 +327,6 @@ module decision_kernels #(
   // sign correlations. both errors of a bin are held for three cycles. half of the lanes take the
   // pairs of stream a and half those of stream b, and a lane adds one pair's term a cycle, so it
   // holds at most three sums. pass 1 has one lane, stream a in the first cycle and stream b in the second.
-  // the three-tap build carries the lanes of the five-tap build, so that the widening adds none.
   localparam int PER_STREAM = COMMON_ONLY ? 1 : PAIRS / 2;
   localparam int STREAM_LANES = COMMON_ONLY ? 1 : LANES / 2;
 

@@ -51,13 +51,16 @@ def main():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--rtl", type=int, default=2)
     parser.add_argument("--constraints", type=int, default=1)
+    parser.add_argument("--under", help="draw the RTL rows from files below this path only")
     args = parser.parse_args()
 
     checks = load_checks()
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
     rtl_files = sorted(p for p in tracked if p.endswith(".sv") and check_for(p, checks) and p.startswith("rtl/"))
+    if args.under:
+        rtl_files = [p for p in rtl_files if p.startswith(args.under)]
     constraint_files = sorted(p for p in tracked if p.endswith(".lpf") and check_for(p, checks))
-    if not rtl_files or not constraint_files:
+    if (args.rtl and not rtl_files) or (args.constraints and not constraint_files):
         sys.exit("draw: no tracked design or constraint file has a check in checks.tsv")
 
     rows = []

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import csv
 import shutil
 import subprocess
@@ -38,10 +39,38 @@ def plant(row, work):
     return mutated.strip()
 
 
+def run_check(command, work, timeout):
+    try:
+        return subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True, timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        return None
+
+
+def control(index, command, timeout):
+    work = ROOT / "build" / "mutation" / f"control{index}"
+    plant(None, work)
+    return run_check(command, work, timeout)
+
+
+def try_row(row, timeout):
+    work = ROOT / "build" / "mutation" / row["id"]
+    try:
+        mutated = plant(row, work)
+    except (RuntimeError, KeyError) as error:
+        return "FAIL", str(error)
+    code = run_check(row["check"], work, timeout)
+    if code is None:
+        return "FAIL", f"check timed out after {timeout} s"
+    if code == 0:
+        return "FAIL", f"not caught by '{row['check']}' ({row['file']}:{row['line']} {row['operator']}: {mutated})"
+    return "PASS", f"caught ({row['file']}:{row['line']} {row['operator']})"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
 
     with open(TABLE) as handle:
@@ -54,14 +83,11 @@ def main():
         return 1
 
     # every check must pass on the tree as it is, or a catch means nothing
-    caught = missed = 0
-    for index, command in enumerate(sorted({row["check"] for row in active})):
-        work = ROOT / "build" / "mutation" / f"control{index}"
-        plant(None, work)
-        try:
-            code = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True, timeout=args.timeout).returncode
-        except subprocess.TimeoutExpired:
-            code = None
+    commands = sorted({row["check"] for row in active})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        controls = list(pool.map(lambda item: control(item[0], item[1], args.timeout), enumerate(commands)))
+    missed = 0
+    for command, code in zip(commands, controls):
         if code != 0:
             print(f"FAIL control: '{command}' does not pass without a planted fault (exit {code})")
             missed += 1
@@ -69,28 +95,15 @@ def main():
         print(f"mutation: {missed} checks fail on the unchanged tree")
         return 1
 
-    for row in active:
-        work = ROOT / "build" / "mutation" / row["id"]
-        try:
-            mutated = plant(row, work)
-        except (RuntimeError, KeyError) as error:
-            print(f"FAIL {row['id']}: {error}")
-            missed += 1
-            continue
-        try:
-            result = subprocess.run(row["check"], shell=True, cwd=work, capture_output=True, text=True, timeout=args.timeout)
-            code = result.returncode
-        except subprocess.TimeoutExpired:
-            code = None
-        if code is None:
-            print(f"FAIL {row['id']}: check timed out after {args.timeout} s")
-            missed += 1
-        elif code == 0:
-            print(f"FAIL {row['id']}: not caught by '{row['check']}' ({row['file']}:{row['line']} {row['operator']}: {mutated})")
-            missed += 1
-        else:
-            print(f"PASS {row['id']}: caught ({row['file']}:{row['line']} {row['operator']})")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda row: try_row(row, args.timeout), active))
+    caught = 0
+    for row, (status, text) in zip(active, outcomes):
+        print(f"{status} {row['id']}: {text}")
+        if status == "PASS":
             caught += 1
+        else:
+            missed += 1
     for row in listed:
         print(f"note {row['id']}: {row['status']} ({row['file']}:{row['line']} {row['operator']})")
     print(f"mutation: {caught} caught, {missed} missed")

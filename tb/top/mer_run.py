@@ -10,6 +10,7 @@ import numpy as np
 import sim
 import soft_chain as sc
 import soft_check
+from xpic import waveform as wf
 
 # tb/top/run.py, which calls main with itself
 run = None
@@ -94,6 +95,7 @@ def evaluate(report, build, name, fd_symbols, warmup):
         report.fail(f"{name}/mer", error)
         return None
     measured = [entry["sent"] for entry in entries[warmup:] if entry["header"]["erased"] == (0, 0)]
+    bit_errors, bits = pin_bit_errors(entries[warmup:], data)
     orders = sorted(set(entry["header"]["orders"] for entry in entries[warmup:]))
 
     # the model run as receive_chain.soft_symbols runs it, from the first symbol both polarizations
@@ -115,7 +117,8 @@ def evaluate(report, build, name, fd_symbols, warmup):
     model_mer, model_counted = sc.stage_mer(model_entries, data, model_warmup)
 
     detail = (f"RTL {stage_table(rtl_mer)} dB over {counted} records from record {warmup} (transmitted symbols "
-              f"{measured[0]} to {measured[-1]}, orders {orders}); aligned model {stage_table(aligned_mer)}; model "
+              f"{measured[0]} to {measured[-1]}, orders {orders}), {bit_errors} bit errors in {bits} bits from the "
+              f"soft-symbol signs at the pins; aligned model {stage_table(aligned_mer)}; model "
               f"from its first pair with 1024-QAM from the start {stage_table(model_mer)} over {model_counted}")
     same = all(abs(rtl_mer[stage] - aligned_mer[stage]) < 0.005 for stage in sc.STAGES)
     report.result(f"{name}/mer", counted > 0 and orders == [MODEL_ORDERS] and same, detail)
@@ -123,7 +126,30 @@ def evaluate(report, build, name, fd_symbols, warmup):
             "warmup_records": warmup, "sent_first": measured[0], "sent_last": measured[-1],
             "model_warmup_records": model_warmup, "model_first_sent": model_entries[0]["sent"],
             "rtl_first_sent": entries[0]["sent"], "records_captured": len(rtl), "bit_exact": ok,
-            "soft_detail": detail, "orders": [list(o) for o in orders]}
+            "soft_detail": detail, "orders": [list(o) for o in orders], "bit_errors": bit_errors, "bits": bits}
+
+
+def pin_bit_errors(entries, data):
+    """Pre-FEC bit errors of the 2x2 records from the signs of the soft-symbol words captured at the pins. An LLR of
+    zero counts as an error."""
+    errors = bits = 0
+    for entry in entries:
+        header = entry["header"]
+        if header["erased"] != (0, 0):
+            continue
+        words = entry.get("pin_words", [])
+        if len(words) < 2 * wf.DATA_BINS:
+            raise ValueError(f"record of transmitted symbol {entry['sent']} has {len(words)} words at the pins")
+        for t in range(2):
+            order = header["orders"][t]
+            sent = data[t, entry["sent"], wf.data_bins(t, header["position"])]
+            sent_bits = wf.labels_to_bits(wf.qam_demap_hard(sent, order), order)
+            stream = np.array(words[t * wf.DATA_BINS:(t + 1) * wf.DATA_BINS], dtype=np.int64)
+            llr = (stream[:, None] >> (3 * np.arange(order))) & 7
+            llr = np.where(llr > 3, llr - 8, llr)
+            errors += int(np.count_nonzero((llr <= 0) != (sent_bits == 1)))
+            bits += sent_bits.size
+    return errors, bits
 
 
 class Lines:

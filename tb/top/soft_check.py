@@ -200,6 +200,7 @@ def match(entries, rtl, passes, pins):
         expected = entry["words"]
         got_words = pins[word_index:word_index + len(expected)]
         word_index += len(expected)
+        entry["pin_words"] = [word[1] for word in got_words]
         firsts = [n % WORDS == 0 for n in range(len(expected))]
         same = [w[1] == e and bool(w[0]) == f for w, e, f in zip(got_words, expected, firsts)]
         if len(got_words) < len(expected):

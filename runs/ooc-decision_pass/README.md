@@ -236,3 +236,24 @@ Two checks were added in simulation only, each seen to fail on a planted fault i
 Passes 2 and 3 use 18 MULT18X18D (three-tap) and 22 (five-tap), against the specification's budget of 10 per pass and the plan's about 14, and the check script reports `OVER MULT18X18D: 18 against a budget of 10` (run 39). Pass 1 uses 10. Each correction term needs its own multiplier at one bin every three cycles. The solver's two multipliers are idle during sweep 2 and could serve two terms, but only with new ports between `decision_solver` and `decision_correct`.
 
 Only seed 1 was run for the single passes, and seeds 1 and 2 for the chain. No netlist simulation was run. `decision_roles_rom.py --check` compares the generated ROM with the estimator's table, but nothing in CI calls it. `decision_lut_mult` is no longer instantiated by the pass and is kept because the smoke testbench still tests it.
+
+## Three-tap build with its own lanes
+
+The three-tap build carried the six sign lanes of the five-tap build, two of them idle. SIGN_LANES now follows the pass's own kernels, so the three-tap build has the four lanes it fills and the five-tap build keeps six. Runs 45 to 48 used `flow/ooc/decision_pass.sh` with seed 1 on 21 December 2026, on the RTL of this change. Before them, `python3 tb/decision_pass_smoke/run.py --simulator verilator --piece passes` matched the model in every case, the five-tap stress case included.
+
+| Run | Top | LUT4 | FF | EBR | MULT18X18D | Fmax | Critical path |
+|---|---|---|---|---|---|---|---|
+| 45 | pass 2, three-tap | 4,842 | 7,788 | 6 | 18 | 143.4 MHz | role position into the pilot flag of B, 4.45 ns routing |
+| 46 | pass 2, five-tap | 5,586 | 8,808 | 6 | 22 | 140.2 MHz | reference operand into a correction multiplier |
+| 47 | pass 3, three-tap | 4,882 | 8,054 | 5 | 18 | 137.6 MHz | record RAM into the centre-word delay line, 5.25 ns logic |
+| 48 | pass 3, five-tap | 5,617 | 9,102 | 5 | 22 | 128.4 MHz | end of sweep 1 into the saturation counter, 5.66 ns routing |
+
+| Quantity | Six lanes (runs 39 to 42) | Own lanes (runs 45 to 48) |
+|---|---|---|
+| LUT4, pass 2 three-tap | 5,208 | 4,842 |
+| LUT4, pass 3 three-tap | 5,250 | 4,882 |
+| five-tap against three-tap, pass 2 | +378 (7.3 %) | +744 (15.4 %) |
+| five-tap against three-tap, pass 3 | +367 (7.0 %) | +735 (15.1 %) |
+
+The three-tap passes save 734 LUT4 between them. Measured against a pass that has only the lanes it uses, the widening to five taps costs 15.4 % of pass 2 and 15.1 % of pass 3, so the tenth that the requirements allow is missed. The two extra sign lanes (about 370 LUT4 each) are the larger part of the cost, and the rest is the wider windows, taps and correlation registers. The chain was not placed again.
+
