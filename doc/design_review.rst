@@ -113,8 +113,8 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - The single-polarization order cap cannot reach the far transmitter
      - ADC B's clock stops and receiver A measures a single-polarization SINR of 15 dB, which supports 16-QAM. The survivor's order is set by the far-end transmitter, but the 42-bit service frame (sync, order, next, count, freq, blank, CRC) has no spare bit, so the cap is never sent and stream A stays at 1024-QAM until the blanking lands.
      - medium
-     - Open. Blanking from the next pilot-cycle boundary restores the survivor's SINR, so the cap only matters for the cycle or two before it and for a survivor that stays below its threshold after blanking. Carrying the cap needs a field in the service frame, which changes the waveform and its model.
-     - loss-of-polarization run of the model (runs/model-mer/README.md), in which the cap applied at the survivor fell to 4-QAM at 14.0 dB before the blanking landed
+     - Fixed in the waveform and ``tx_service``. Orders travel as 3-bit codes (order / 2), which frees two bits, and the blank bit became a 3-bit request (0 none, 1 to 5 cap at twice the code, 6 reserved, 7 blank). ``tx_service`` sends the request from the loss state and obeys the far end's, the cap through a change with the minimum count. The cap takes effect two boundaries after the blanking, so it serves only a survivor whose SINR stays low after the blanking. Nothing drives the cap yet, because the estimator has no single-polarization SINR of a pilot cycle (link chapter).
+     - model/tests/test_waveform.py and test_service_link.py, tb/channel_estimator_smoke service (request and order codes, a bad code under a good CRC), tb/channel_estimator orders (far_blank and far_cap), tb/tx_service_smoke against ``TxService`` with caps and blanking from the far end. The SINR source is not built
    * - 18
      - A sampling offset within the clock limits destroys the MER
      - An ADC clock at +50 ppm and the far-end DAC at −50 ppm give a relative offset of 100 ppm. The per-bin rotation removes the phase ramp but not the interference, which reaches (π × 216 × 10\ :sup:`−4`)² / 3, or −28 dB, at the band edge against the −44 dB that 38 dB SNR and the 1 dB margin allow. The model loses 6 dB of MER at 100 ppm and 0.5 dB at 20 ppm.
@@ -156,13 +156,13 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - A blanked stream is sent as confident LLRs, and its start is not announced
      - During the two pilot cycles of a rejoin the header has blanked_b set and erased_b clear. Pass 3 then sends 400 words a symbol from zero data, with 74.8 % of the LLRs at ±3. The service frame carries blanking only as a request, so the receiver cannot know the symbol at which the far end starts or stops blanking, and a wrong flag costs stream B 18 dB of MER.
      - medium
-     - Open. Announce blanking with the transmitting end's own countdown (for example an order code that means blanked) and send blanked data bins erased.
+     - Open. The far end starts and ends the blanking at its first pilot-cycle boundary after it decoded the request, which the receiver cannot place. Announcing it with the far end's own countdown needs an order code that means blanked, and code 0, which the receiver now refuses, is free for it. The estimator's blanked flags are still its erased flags.
      - top-level rejoin run checking that B's words are erased exactly up to the announced boundary (planned)
    * - 25
      - The survivor's LLRs are overconfident before blanking
      - In single-polarization mode N\ :sub:`0` leaves out the lost stream's data, the dominant interference. At 15 dB discrimination with the survivor at 16-QAM the measured MER is 14.0 dB and the LLR gain implies 34.1 dB.
      - medium
-     - Open. Add the lost stream's leak to N\ :sub:`0` until blanking is in force, or take the LLR gain from the measured single-polarization SINR.
+     - Open. The smallest fix is specified in the link chapter (Marking the survivor's soft symbols): the survivor's N\ :sub:`0` takes the term \|Ĥ\ :sub:`rv`\|² \|w\|² that its single-polarization weight already carries, in every single-polarization record, which needs no header bit and no change of the record format. It is not made in the estimator or ``IntegerEstimator``.
      - model check of the SINR implied by eq_scale against the measured MER in every loss state (planned)
    * - 26
      - Records into pass 1 can come closer than the pass schedule allows
@@ -174,8 +174,8 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - The survivor takes a hit while blanking is requested
      - Until the far end blanks the lost polarization, up to about two pilot cycles (1.73 ms), the survivor runs at 1024-QAM with 14 dB SINR at 15 dB discrimination, and every code block in that time fails. The cap then lowers it to 16-QAM and 4-QAM although its SINR returns to 35 dB once blanking is in force.
      - medium
-     - Open. The requirement of no hit is not met for orders above what the discrimination alone supports. The cap should follow the SINR measured after blanking.
-     - top/adc_b_clock_stop with the survivor's symbol errors counted over time (planned)
+     - Open, the requirement of no hit is not met above the orders that the discrimination alone supports. The link chapter derives the window as 18.4 + 2p to 104.9 + 2p symbols (0.51 to 2.29 ms on a 20 km hop), with the request composed until bit 31 of the frame is sent so that a loss counted before then is sent in the same frame. The two waits for a pilot cycle dominate. In the model the survivor keeps 16-QAM through the window at 15 and 20 dB of discrimination, 64-QAM at 25 dB, 256-QAM at 30 and 35 dB and 1024-QAM only at 40 dB. No cap is sent unless a survivor SINR asks for one, so the order is no longer lowered after the blanking.
+     - tb/tx_service_smoke late_request (a loss seen at the three starts before bit 31 goes in the same frame, one a start later in the next, two erased starts in none), top/adc_b_clock_stop with the survivor's symbol errors counted over time (planned)
    * - 28
      - The shortest symbol is 1,437 cycles after a window slip
      - A −1 sample slip gives a 575-sample symbol, 1,437.5 cycles, or 1,437.2 cycles with both clocks at their limits. The record RAM margin is then 81 cycles, not 83, and the binding margin is the solve against the previous sweep 2, 74 cycles.

@@ -105,7 +105,7 @@ Bits   Field               Meaning
 
 A current bit is 1 when the domain holds the value last written, with no send pending and no reload outstanding. It is 0 from a write until the domain has taken the value, and while the domain is in reset.
 
-ORDER_REQUEST holds the QAM order that the host wants for each transmit polarization, as bits per symbol. It is passed to the service channel, which announces it to the far end and schedules the switch at a pilot-cycle boundary. The order in force is never written by the host. A field written with a value other than 2, 4, 6, 8 or 10 keeps its previous value, and the other field of the same write is still taken.
+ORDER_REQUEST holds the QAM order that the host wants for each transmit polarization, as bits per symbol. It is passed to ``tx_service``, which announces it to the far end and schedules the switch at a pilot-cycle boundary. A lower order is announced while the polarization's transmit frequency loop has not settled (4-QAM) and while the far end caps it (link chapter). The order in force is never written by the host. A field written with a value other than 2, 4, 6, 8 or 10 keeps its previous value, and the other field of the same write is still taken.
 
 =====  ===============  ======  ===========================================
 Bits   Field            Reset   Meaning
@@ -121,11 +121,21 @@ Bits   Field            Meaning
 =====  ===============  ===================================================
 3:0    rx_a             eq_order of the last symbol of stream A
 7:4    rx_b             eq_order of the last symbol of stream B
-11:8   tx_a             transmit order in force for A, not built
-15:12  tx_b             transmit order in force for B, not built
+11:8   tx_a             transmit order in force for A (order_a of ``tx_service``), not built
+15:12  tx_b             transmit order in force for B (order_b of ``tx_service``), not built
 =====  ===============  ===================================================
 
-ORDER_SCHEDULE is a copy of the service channel's schedule input (``order_schedule``). It holds the next transmit order of each polarization in bits 3:0 and 7:4, the pilot-cycle count (modulo 256) at which they take effect in bits 15:8, and bit 16 is 1 while a switch is scheduled. The host passes it to the companion device.
+ORDER_SCHEDULE is a copy of ``order_schedule`` of ``tx_service``, which is not in the image yet, so the register reads zero. Both polarizations share one pending switch. The host passes the register to the companion device.
+
+=====  ===============  ====================================================================
+Bits   Field            Meaning
+=====  ===============  ====================================================================
+3:0    next_a           order of A from the switch, the order in force when none is pending
+7:4    next_b           order of B from the switch, the order in force when none is pending
+15:8   cycle            pilot cycle of the switch, counted from the ``dp`` reset modulo 256,
+                        zero when none is pending
+16     pending          a switch is scheduled
+=====  ===============  ====================================================================
 
 Frequencies
 -----------

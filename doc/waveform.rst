@@ -59,26 +59,41 @@ Message bit          Filler bit              Step
 
 The filler bit is set on a filler symbol, a symbol sent because a full symbol of coded bytes was not waiting. The far end processes it as usual but discards its soft symbols. The message bits form one 42-bit frame per pilot cycle, sent most significant bit first, with bit i of the frame in the symbol at cycle position i.
 
-==========  =======  ==================================================================
-Bits        Field    Meaning
-==========  =======  ==================================================================
-0 to 7      sync     0xE4
-8 to 11     order    bits per symbol of this polarization's data in this pilot cycle
-12 to 15    next     order that takes effect after the countdown
-16 to 18    count    pilot cycles until next takes effect, 0 when no change is pending
-19 to 32    freq     s14, frequency to add to the far end's fine transmit shift
-33          blank    request that the far end blank this polarization's data bins
-34 to 41    crc      CRC-8 over bits 8 to 33
-==========  =======  ==================================================================
+==========  ========  ==================================================================
+Bits        Field     Meaning
+==========  ========  ==================================================================
+0 to 7      sync      0xE4
+8 to 10     order     code of this polarization's order in this pilot cycle
+11 to 13    next      code of the order that takes effect after the countdown
+14 to 16    count     pilot cycles until next takes effect, 0 when no change is pending
+17 to 30    freq      s14, frequency to add to the far end's fine transmit shift
+31 to 33    request   request to the far end about the polarization received on this side
+34 to 41    crc       CRC-8 over bits 8 to 33
+==========  ========  ==================================================================
 
-The CRC uses the polynomial x^8 + x^2 + x + 1 (0x07) with a zero initial value and no final inversion, shifted in message order. A frame whose sync word or CRC does not match is ignored, and the receiver keeps what the last good frame announced.
+An order code is the order in bits per symbol divided by two, so codes 1 to 5 stand for 4-QAM to 1024-QAM. The request codes are given below.
 
-The fields order, next and count describe the transmitting end's own data on this polarization. A count of n in the frame sent during cycle c means that next is in force from the first symbol of cycle c + n. A change is announced with n of at least 2 and repeated with n decremented in every following frame, so one lost frame never loses a change. The fields freq and blank are requests to the far end about the polarization received on this side. The unit of freq is 16 NCO steps of 28 MHz / 2^24 (26.70 Hz), which covers ±218.7 kHz. The field sent for polarization t carries the correction that the far-end transmitter t must add, and the receiver splits the measured difference between the far-end transmitters evenly, so the two fields are the negatives of each other.
+=======  ======================================================================
+Code     Request
+=======  ======================================================================
+0        none
+1 to 5   cap the far end's order on this polarization at twice the code
+6        reserved, taken as none
+7        blank the far end's data bins on this polarization
+=======  ======================================================================
+
+The CRC uses the polynomial x^8 + x^2 + x + 1 (0x07) with a zero initial value and no final inversion, shifted in message order. A frame whose sync word or CRC does not match, or whose order or next code lies outside 1 to 5, is ignored, and the receiver keeps what the last good frame announced.
+
+The fields order, next and count describe the transmitting end's own data on this polarization. A count of n in the frame sent during cycle c means that next is in force from the first symbol of cycle c + n. A change is announced with n of at least 2 and repeated with n decremented in every following frame, so one lost frame never loses a change. The fields freq and request concern the polarization received on this side. The unit of freq is 16 NCO steps of 28 MHz / 2^24 (26.70 Hz), which covers ±218.7 kHz with −8,192 excluded. The value −8,192 means that the frame carries no measurement, and the far end then adds nothing. The field sent for polarization t carries the correction that the far-end transmitter t must add, and the receiver splits the measured difference between the far-end transmitters evenly, so the two fields are the negatives of each other.
+
+The CRC covers bits 8 to 33 only, so a transmitter can choose the freq field until bit 17 is sent and the request field until bit 31 is sent, and compute the CRC after that. The request is the field that carries a loss of one polarization, and it is placed as late in the frame as the CRC allows.
 
 Loss of one polarization
 ------------------------
 
-When one receive polarization is lost, the order in force on the surviving polarization is capped by its single-polarization SINR, measured by the channel estimator over a pilot cycle. The cap is the highest order whose threshold below the SINR clears, and the order may rise only when the SINR clears the next threshold by 1 dB, to avoid toggling. The thresholds are assumed, for the companion device's code at its highest rate, and must be confirmed against it.
+When one receive polarization is lost, the receiver sends request 7 in the frame of that polarization. The far end then sends zero on that polarization's data bins from its next pilot-cycle boundary while its pilots and service channel continue, so the surviving receiver sees only the lost polarization's pilots on its null bins, and its SINR recovers. The receiver clears the request when the lost polarization has rejoined, and the far end restores the data bins at its next boundary.
+
+In the frame of the surviving polarization the receiver may send a cap (request 1 to 5). The far end then announces and makes a change to the lower of its own requested order and the cap, with the minimum count, and lifts it in the same way when the cap is cleared. The cap is meant for a survivor whose single-polarization SINR stays below its order's threshold after the blanking. It is the highest order whose threshold below is cleared by the SINR measured over a pilot cycle, and the order may rise only when the SINR clears the next threshold by 1 dB, to avoid toggling. The thresholds are assumed, for the companion device's code at its highest rate, and must be confirmed against it.
 
 =======  ====================
 Order    SINR threshold
@@ -90,4 +105,4 @@ Order    SINR threshold
 10       32 dB
 =======  ====================
 
-In the same frame the receiver sets blank for the lost polarization. The far end then sends zero on that polarization's data bins from the next pilot-cycle boundary while its pilots and service channel continue, so the surviving receiver sees only the lost polarization's pilots on its null bins, and its SINR recovers. The receiver clears blank when the lost polarization has rejoined, and the far end restores the data bins at the next boundary. The figures of this case are given in the MER run record.
+The time from the loss to the first blanked symbol at the survivor and the orders that the survivor keeps through it are derived in the link chapter.

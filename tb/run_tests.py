@@ -167,25 +167,35 @@ def lint_jobs(args):
             jobs.append(missing_job(f"lint/{folder.name}", "lint", f"no source in rtl/{folder.name}"))
             continue
         if folder.name == "top":
-            top = "xpic_modem_top"
+            tops = ["xpic_modem_top"]
             files = sources if (folder / "files.f").is_file() else every_source
+        elif (folder / f"{folder.name}.sv").is_file():
+            tops = [folder.name]
+            files = common + sources
         else:
-            top = folder.name
+            # a unit whose own module is not written yet has each of its parts linted alone
+            tops = [Path(path).stem for path in sources]
             files = common + sources
         files = list(dict.fromkeys(files))
-
-        jobs.append(Job(f"lint/{folder.name}/verilator", "lint",
-                        ["verilator", "--lint-only", "--timing", "-Wall", "-Wno-DECLFILENAME", "-Wno-PINCONNECTEMPTY",
-                         "-Wno-UNUSEDPARAM", "--top-module", top, "-I" + str(rtl / "common"),
-                         str(waiver)] + cells + files,
-                        timeout, parser="tool", check_stderr=r"^%(Warning|Error)"))
-        jobs.append(Job(f"lint/{folder.name}/iverilog", "lint",
-                        ["iverilog", "-g2012", "-o", os.devnull, "-s", top, "-I", str(rtl / "common")] + cells + files,
-                        timeout, parser="tool", check_stderr=r"(?i):\s*(error|warning|sorry)\b"))
-        script = (f"read_slang -v {library} --top {top} " + " ".join(files) + f"; hierarchy -check -top {top}")
-        jobs.append(Job(f"lint/{folder.name}/yosys", "lint", ["yosys", "-p", script],
-                        timeout, parser="tool", check_stderr=r"(?i)(^ERROR:|^Warning:|: (error|warning):)"))
+        for top in tops:
+            name = folder.name if top in (folder.name, "xpic_modem_top") else f"{folder.name}/{top}"
+            jobs += lint_tool_jobs(name, top, files, cells, waiver, library, rtl, timeout)
     return jobs
+
+
+def lint_tool_jobs(name, top, files, cells, waiver, library, rtl, timeout):
+    script = (f"read_slang -v {library} --top {top} " + " ".join(files) + f"; hierarchy -check -top {top}")
+    return [
+        Job(f"lint/{name}/verilator", "lint",
+            ["verilator", "--lint-only", "--timing", "-Wall", "-Wno-DECLFILENAME", "-Wno-PINCONNECTEMPTY",
+             "-Wno-UNUSEDPARAM", "--top-module", top, "-I" + str(rtl / "common"), str(waiver)] + cells + files,
+            timeout, parser="tool", check_stderr=r"^%(Warning|Error)"),
+        Job(f"lint/{name}/iverilog", "lint",
+            ["iverilog", "-g2012", "-o", os.devnull, "-s", top, "-I", str(rtl / "common")] + cells + files,
+            timeout, parser="tool", check_stderr=r"(?i):\s*(error|warning|sorry)\b"),
+        Job(f"lint/{name}/yosys", "lint", ["yosys", "-p", script],
+            timeout, parser="tool", check_stderr=r"(?i)(^ERROR:|^Warning:|: (error|warning):)"),
+    ]
 
 
 def cell_models():

@@ -18,7 +18,7 @@ The per-bin rotation removes the phase ramp but not the interference that a samp
 Service channel
 ---------------
 
-For each transmit polarization t the step from the previous symbol is the nearest quarter turn of Σ_r Σ_c y_r[c] y'_r*[c] over t's continual bins c, with y' the previous symbol after its own ramp correction. The state of t advances by the step, and the step gives the message and filler bits of the waveform chapter. The message bit of cycle position p is bit p of the frame of the current pilot cycle, and a complete frame is accepted when its sync word and CRC match. The receiver's state may differ from the sender's by a constant quarter turn, which the channel estimate absorbs.
+For each transmit polarization t the step from the previous symbol is the nearest quarter turn of Σ_r Σ_c y_r[c] y'_r*[c] over t's continual bins c, with y' the previous symbol after its own ramp correction. The state of t advances by the step, and the step gives the message and filler bits of the waveform chapter. The message bit of cycle position p is bit p of the frame of the current pilot cycle, and a complete frame is accepted when its sync word and CRC match and its order and next codes lie in 1 to 5. The receiver's state may differ from the sender's by a constant quarter turn, which the channel estimate absorbs.
 
 Path phases
 -----------
@@ -43,7 +43,7 @@ The MMSE weights of a bin are W = (Ĥ\ :sup:`H` Ĥ + σ² I)\ :sup:`−1` Ĥ\ :s
 Transmit frequency difference
 -----------------------------
 
-After both receive NCOs have aligned their co-polar paths, the cross paths keep the difference Δ between the far-end transmitters, and d turns at −2πΔ per second. Over a pilot cycle the receiver averages the per-symbol change of d, wrapped to ±π, and takes Δ = −(mean change) / (2π × 20.571 µs). The measurement is unambiguous for \|Δ\| below 24.3 kHz. It is returned as +Δ/2 in the frequency field of polarization A's frame and −Δ/2 in B's, so that the far end moves both transmitters towards each other. A new measurement is sent only when the previous correction has been in force for a whole pilot cycle.
+After both receive NCOs have aligned their co-polar paths, the cross paths keep the difference Δ between the far-end transmitters, and d turns at −2πΔ per second. Over a pilot cycle the receiver averages the per-symbol change of d, wrapped to ±π, and takes Δ = −(mean change) / (2π × 20.571 µs). The measurement is unambiguous for \|Δ\| below 24.3 kHz. It is returned as +Δ/2 in the frequency field of polarization A's frame and −Δ/2 in B's, so that the far end moves both transmitters towards each other. The estimator makes a measurement in every pilot cycle with 2×2 pairs, and ``tx_service`` decides which of them are sent (link chapter).
 
 Differences above 24.3 kHz are first reduced by a coarse search for the positions of the cross-path pilots, to a quarter of a bin. This search is not modelled. The two-end run of runs/model-mer replaces it with an exact quarter-bin step and then closes the loop on the measured difference.
 
@@ -80,7 +80,7 @@ LUTs                                 phase ramp and quarter-wave table,   about 
 Not yet defined
 ---------------
 
-The integer arithmetic is defined by the RTL section below and its model ``IntegerEstimator``. The figures of the decision-pass chapter and of the MER study were made earlier with the float estimator, whose output the model quantizes to the record formats (``quantize_record`` in ``model/xpic/decision_pass.py``). The coarse frequency search, the blanking request and the order cap of the loss case are described here but neither modelled nor built.
+The integer arithmetic is defined by the RTL section below and its model ``IntegerEstimator``. The figures of the decision-pass chapter and of the MER study were made earlier with the float estimator, whose output the model quantizes to the record formats (``quantize_record`` in ``model/xpic/decision_pass.py``). The coarse frequency search and the single-polarization SINR that the order cap of the loss case needs are described here but neither modelled nor built. The blanking request and the cap are sent and obeyed by ``tx_service`` (link chapter).
 
 RTL
 ---
@@ -139,9 +139,13 @@ locked_a, locked_b                                pilot-cycle position found for
 mode_2x2                                          1 while both polarizations are paired
 single_event                                      one cycle for every record made in single-polarization mode
 frame_valid, frame_good                           per polarization, one cycle at the end of a service frame, and
-                                                  whether its sync word and CRC matched
-far_order, far_next, far_count, far_freq,         fields of the last good frame of each polarization
-far_blank
+                                                  whether its sync word and CRC matched and its order codes were
+                                                  valid
+far_order, far_next, far_count, far_freq          fields of the last good frame of each polarization, orders in
+                                                  bits per symbol, updated the cycle after frame_valid
+far_blank, far_cap                                request field of the last good frame, far_blank for request 7
+                                                  and far_cap the cap in bits per symbol for requests 1 to 5,
+                                                  otherwise 0
 freq_valid                                        one cycle when a new frequency field is measured
 freq_field                                        field f for polarization A's frame (B's is −f), s14
 tx_freq_difference                                the measured far-end difference 32 f in ``nco_step`` units, s24
@@ -151,7 +155,7 @@ broken_a, broken_b, skipped, crowded              symbol with a bin missing, sym
 saturations                                       running count of saturating cycles, held at 65,535
 ================================================  ==================================================================
 
-The orders in the record are the orders in force of the received streams. Each is 2 (4-QAM) after reset and follows the service frames of its polarization. A good frame puts in force, from the first symbol of the following pilot cycle, its next order when its count is 1 and its own order otherwise. A lost frame leaves the order in force, and a change that the last good frame announced still takes effect when its count runs out. The blanked flags are the erased flags, because the blanking request of the loss case is not built yet.
+The orders in the record are the orders in force of the received streams. Each is 2 (4-QAM) after reset and follows the service frames of its polarization. A good frame puts in force, from the first symbol of the following pilot cycle, its next order when its count is 1 and its own order otherwise. A lost frame leaves the order in force, and a change that the last good frame announced still takes effect when its count runs out. The blanked flags are the erased flags. The far end blanks a polarization on request from its next pilot-cycle boundary, which the receiver cannot place (design review, row 24).
 
 ``mode_2x2`` and ``single_event`` follow the record rather than the close, because a record leaves up to about 1,400 cycles after its close. ``mode_2x2`` holds, from ``rec_first`` on, whether the pairing had joined both polarizations for that record, and ``single_event`` is asserted with ``rec_first`` of every record made in single-polarization mode. ``saturations`` counts the cycles in which any step saturates: a rotation of the predicted continual pilots or of the record, the residual, a channel update, the noise or a weight job. It is not the model's count of saturated values, which counts the parts of each word apart. ``skipped`` is also asserted when a close finds the front busy and another close already waiting. That pair is dropped and its slots go back at once.
 
@@ -312,7 +316,7 @@ smoke ``link``           174 residuals, 90 path phases and gains, 263 angles, 5,
 
 The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_integer.py`` (with ``model`` on ``PYTHONPATH``) and the smoke figures from ``python3 tb/channel_estimator_smoke/run.py``, both of 20 December 2026. The last three model rows and the ``mmse`` and ``rotator`` rows were seen to fail on the arithmetic before the zero-column rule, the wrapping timing word and the 2\ :sup:`60` numerator. The model gave 1.55 dB with 64 saturated timing words for the moved window, zero weights with the saturation flag for a zero column, and llr gains four times too large. An 18-bit rotator port gave the opposite sign at the second bin of the rotator case. The MER test was seen to fail with the floor of the channel weight set to 1/4 instead of 1/64 (32.256 dB against 34.553 dB without phase noise). It did not fail with the corrected ramp left out of the output rotation (0.12 dB lower), so errors below 0.2 dB of MER are caught only by the bit-exact comparisons of the parts.
 
-The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``). Both were run again on the same day after the zero-column rule, the wrapping timing word and the 2\ :sup:`60` numerator, with the figures below unchanged.
+The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``). Both were run again on the same day after the zero-column rule, the wrapping timing word and the 2\ :sup:`60` numerator, with the figures below unchanged. After the frame layout gained its request field, every quick case and the full ``orders`` case were run again with Verilator on 21 December 2026, with the figures unchanged. The ``orders`` case now sends requests 4 and 7 (and 6 and 1 in the full run), and far_blank and far_cap are compared with them. A copy of the unit that gave a cap for request 7 failed the case.
 
 ===============  =======================================================================
 Case             Result

@@ -56,7 +56,7 @@ def test_separation_without_phase_noise(ppm):
 
 
 def test_service_frame_through_the_link():
-    message = wf.ServiceMessage(order=8, next_order=10, countdown=3, freq=-321, blank=False)
+    message = wf.ServiceMessage(order=8, next_order=10, countdown=3, freq=-321, request=5)
     bits = wf.service_frame(message)
     n_sym = 2 * wf.PILOT_CYCLE
     messages = np.zeros((2, n_sym), dtype=int)

@@ -69,7 +69,7 @@ def test_qam_first_bits_are_signs():
 
 
 def test_service_round_trip():
-    message = wf.ServiceMessage(order=10, next_order=6, countdown=3, freq=-4321, blank=True)
+    message = wf.ServiceMessage(order=10, next_order=6, countdown=3, freq=-4321, request=wf.REQUEST_BLANK)
     frame = wf.service_frame(message)
     assert len(frame) == wf.PILOT_CYCLE
     assert wf.parse_service_frame(frame) == message
@@ -85,7 +85,7 @@ def test_service_crc_catches_every_single_error():
 
 def test_dqpsk_round_trip_through_symbols():
     rng = np.random.default_rng(1)
-    message = wf.ServiceMessage(order=4, next_order=10, countdown=2, freq=777, blank=False)
+    message = wf.ServiceMessage(order=4, next_order=10, countdown=2, freq=777, request=3)
     bits = wf.service_frame(message)
     filler = rng.integers(0, 2, len(bits))
     steps = wf.dqpsk_steps(bits, filler)
@@ -115,3 +115,20 @@ def test_dqpsk_steps_are_gray():
         here = wf.dqpsk_dibit(step)
         there = wf.dqpsk_dibit((step + 1) % 4)
         assert (here[0] != there[0]) + (here[1] != there[1]) == 1
+
+
+def test_request_codes():
+    assert [wf.request_cap(code) for code in range(8)] == [None, 2, 4, 6, 8, 10, None, None]
+    assert [wf.request_blank(code) for code in range(8)] == [False] * 7 + [True]
+    assert [wf.cap_request(order) for order in wf.ORDERS] == [1, 2, 3, 4, 5]
+
+
+def test_order_codes_outside_one_to_five_are_refused():
+    frame = wf.service_frame(wf.ServiceMessage(order=6, next_order=8, request=2))
+    for place in (8, 11):
+        for code in (0, 6, 7):
+            damaged = frame.copy()
+            damaged[place:place + 3] = [(code >> 2) & 1, (code >> 1) & 1, code & 1]
+            payload = damaged[8:wf.CRC_FIRST]
+            damaged[wf.CRC_FIRST:] = [(wf.crc8(payload) >> (7 - n)) & 1 for n in range(8)]
+            assert wf.parse_service_frame(damaged) is None

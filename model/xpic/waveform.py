@@ -271,25 +271,47 @@ CRC_POLY = 0x07
 
 SERVICE_FIELDS = (
     ("sync", 8),
-    ("order", 4),
-    ("next_order", 4),
+    ("order", 3),
+    ("next_order", 3),
     ("countdown", 3),
     ("freq", FREQ_FIELD_BITS),
-    ("blank", 1),
+    ("request", 3),
     ("crc", 8),
 )
 assert sum(width for _, width in SERVICE_FIELDS) == SERVICE_FRAME_BITS
 
+# first bit of the request field and of the crc
+REQUEST_FIRST = 31
+CRC_FIRST = 34
 
-# freq is the correction the far end adds to the fine shift of this
-# polarization, in units of FREQ_LSB_HZ
+# request codes, 1 to 5 cap the far end's order at 2 * code bits per symbol
+REQUEST_NONE = 0
+REQUEST_RESERVED = 6
+REQUEST_BLANK = 7
+
+
+# Orders travel as codes of order / 2. freq is the correction the far end adds
+# to the fine shift of this polarization, in units of FREQ_LSB_HZ.
 @dataclass
 class ServiceMessage:
     order: int = 2
     next_order: int = 2
     countdown: int = 0
     freq: int = 0
-    blank: bool = False
+    request: int = REQUEST_NONE
+
+
+def request_blank(request):
+    return request == REQUEST_BLANK
+
+
+def request_cap(request):
+    """Order cap in bits per symbol, or None."""
+    return 2 * request if 1 <= request <= 5 else None
+
+
+def cap_request(order):
+    return order // 2
 
 
 def crc8(bits):
@@ -320,35 +342,44 @@ def service_frame(message):
         raise ValueError("frequency field out of range")
     if not 0 <= message.countdown <= 7:
         raise ValueError("countdown out of range")
+    if message.order not in ORDERS or message.next_order not in ORDERS:
+        raise ValueError("order out of range")
+    if not 0 <= message.request <= 7:
+        raise ValueError("request out of range")
     payload = (
-        _to_bits(message.order, 4)
-        + _to_bits(message.next_order, 4)
+        _to_bits(message.order // 2, 3)
+        + _to_bits(message.next_order // 2, 3)
         + _to_bits(message.countdown, 3)
         + _to_bits(message.freq & ((1 << FREQ_FIELD_BITS) - 1), FREQ_FIELD_BITS)
-        + [int(bool(message.blank))]
+        + _to_bits(message.request, 3)
     )
     bits = _to_bits(SERVICE_SYNC, 8) + payload + _to_bits(crc8(payload), 8)
     return np.array(bits, dtype=np.int8)
 
 
+def frame_fields(bits):
+    """Raw fields (order and next in bits per symbol, count, freq as 14 bits, request) of 42 bits,
+    whether or not they check."""
+    bits = [int(b) for b in bits]
+    return (2 * _from_bits(bits[8:11]), 2 * _from_bits(bits[11:14]), _from_bits(bits[14:17]),
+            _from_bits(bits[17:31]), _from_bits(bits[31:34]))
+
+
 def parse_service_frame(bits):
-    """Message, or None when the sync word or the CRC does not match."""
+    """Message, or None when the sync word or the CRC does not match or an
+    order code is not 1 to 5."""
     bits = [int(b) for b in bits]
     if len(bits) != SERVICE_FRAME_BITS or _from_bits(bits[:8]) != SERVICE_SYNC:
         return None
-    payload = bits[8:34]
-    if crc8(payload) != _from_bits(bits[34:42]):
+    payload = bits[8:CRC_FIRST]
+    if crc8(payload) != _from_bits(bits[CRC_FIRST:]):
         return None
-    freq = _from_bits(payload[11:25])
+    order, next_order, countdown, freq, request = frame_fields(bits)
+    if order not in ORDERS or next_order not in ORDERS:
+        return None
     if freq >= 1 << (FREQ_FIELD_BITS - 1):
         freq -= 1 << FREQ_FIELD_BITS
-    return ServiceMessage(
-        order=_from_bits(payload[0:4]),
-        next_order=_from_bits(payload[4:8]),
-        countdown=_from_bits(payload[8:11]),
-        freq=freq,
-        blank=bool(payload[25]),
-    )
+    return ServiceMessage(order=order, next_order=next_order, countdown=countdown, freq=freq, request=request)
 
 
 def freq_to_field(hertz):

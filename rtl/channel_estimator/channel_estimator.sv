@@ -67,6 +67,7 @@ module channel_estimator (
   output logic [1:0][2:0]    far_count,
   output logic [1:0][13:0]   far_freq,
   output logic [1:0]         far_blank,
+  output logic [1:0][3:0]    far_cap,
   output logic               freq_valid,
   output logic signed [13:0] freq_field,
   output logic signed [23:0] tx_freq_difference,
@@ -94,6 +95,8 @@ module channel_estimator (
   localparam logic [9:0] SINGLE_PAIRS = 10'(2 * xpic_pkg::USED_BINS);
   localparam logic [5:0] LAST_POSITION = 6'd41;
   localparam logic [3:0] FIRST_ORDER = xpic_pkg::ORDER_QAM4;
+  localparam logic [2:0] REQUEST_BLANK = 3'd7;
+  localparam logic [2:0] CAP_LAST = 3'd5;
 
   // continual bins of A then B, with the sign of their pilot
   localparam logic [11:0] CONTINUAL_NEGATIVE = 12'b1001_1011_0001;
@@ -629,13 +632,13 @@ module channel_estimator (
   logic [1:0][3:0] far_order_next, far_next_next;
   logic [1:0][2:0] far_count_next;
   logic [1:0][13:0] far_freq_next;
-  logic [1:0] far_blank_next;
+  logic [1:0][2:0] far_request_next;
 
   channel_estimator_service service (
     .clk, .rst, .step_valid(step_valid), .seen, .message, .position(current.position),
     .position_ok(current.has_a || current.has_b),
     .frame_valid(frame_valid_next), .frame_good, .order(far_order_next), .next_order(far_next_next),
-    .countdown(far_count_next), .freq(far_freq_next), .blank(far_blank_next));
+    .countdown(far_count_next), .freq(far_freq_next), .request(far_request_next));
 
   logic [1:0][3:0] in_force, staged, pending;
   logic [1:0][2:0] pending_left;
@@ -653,6 +656,7 @@ module channel_estimator (
       far_count <= '0;
       far_freq <= '0;
       far_blank <= '0;
+      far_cap <= '0;
       in_force <= {FIRST_ORDER, FIRST_ORDER};
       staged <= '0;
       staged_valid <= '0;
@@ -676,7 +680,8 @@ module channel_estimator (
           far_next[t] <= far_next_next[t];
           far_count[t] <= far_count_next[t];
           far_freq[t] <= far_freq_next[t];
-          far_blank[t] <= far_blank_next[t];
+          far_blank[t] <= far_request_next[t] == REQUEST_BLANK;
+          far_cap[t] <= far_request_next[t] <= CAP_LAST ? {far_request_next[t], 1'b0} : 4'd0;
           staged_valid[t] <= 1'b1;
           staged[t] <= far_count_next[t] == 3'd1 ? far_next_next[t] : far_order_next[t];
           pending[t] <= far_next_next[t];

@@ -14,7 +14,7 @@ module channel_estimator_service (
   output logic [1:0][3:0]   next_order,
   output logic [1:0][2:0]   countdown,
   output logic [1:0][13:0]  freq,
-  output logic [1:0]        blank
+  output logic [1:0][2:0]   request
 );
 
   localparam logic [7:0] SYNC = 8'hE4;
@@ -22,6 +22,8 @@ module channel_estimator_service (
   localparam logic [5:0] LAST = 6'd41;
   localparam logic [5:0] CRC_FIRST = 6'd8;
   localparam logic [5:0] CRC_LAST = 6'd33;
+  localparam logic [2:0] CODE_FIRST = 3'd1;
+  localparam logic [2:0] CODE_LAST = 3'd5;
 
   // one frame a pilot cycle, bit j on the symbol at position j
   logic [41:0] bits [2];
@@ -32,12 +34,17 @@ module channel_estimator_service (
     logic take, start, next;
     logic [41:0] word;
     logic [7:0] crc_next;
+    logic codes_ok;
 
     assign take = step_valid && seen[t] && position_ok;
     assign start = take && position == 6'd0;
     assign next = take && position != 6'd0 && count[t] == position;
     assign word = {bits[t][40:0], message[t]};
     assign crc_next = {crc[t][6:0], 1'b0} ^ ((crc[t][7] ^ message[t]) ? POLY : 8'h00);
+
+    // order codes of 0, 6 and 7 make the frame bad
+    assign codes_ok = word[33:31] >= CODE_FIRST && word[33:31] <= CODE_LAST
+                      && word[30:28] >= CODE_FIRST && word[30:28] <= CODE_LAST;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -49,7 +56,7 @@ module channel_estimator_service (
         next_order[t] <= '0;
         countdown[t] <= '0;
         freq[t] <= '0;
-        blank[t] <= 1'b0;
+        request[t] <= '0;
       end else begin
         frame_valid[t] <= 1'b0;
         if (step_valid) begin
@@ -63,12 +70,12 @@ module channel_estimator_service (
           end
           if (next && position == LAST) begin
             frame_valid[t] <= 1'b1;
-            frame_good[t] <= word[41:34] == SYNC && word[7:0] == crc[t];
-            order[t] <= word[33:30];
-            next_order[t] <= word[29:26];
-            countdown[t] <= word[25:23];
-            freq[t] <= word[22:9];
-            blank[t] <= word[8];
+            frame_good[t] <= word[41:34] == SYNC && word[7:0] == crc[t] && codes_ok;
+            order[t] <= {word[33:31], 1'b0};
+            next_order[t] <= {word[30:28], 1'b0};
+            countdown[t] <= word[27:25];
+            freq[t] <= word[24:11];
+            request[t] <= word[10:8];
           end
         end
       end

@@ -220,6 +220,7 @@ module xpic_modem_top (
   logic [1:0][3:0] far_order, far_next;
   logic [1:0][2:0] far_count;
   logic [1:0][13:0] far_freq;
+  logic [1:0][3:0] far_cap;
   logic freq_valid;
   logic signed [13:0] freq_field;
   logic signed [23:0] tx_freq_difference;
@@ -290,6 +291,7 @@ module xpic_modem_top (
       .far_count(far_count),
       .far_freq(far_freq),
       .far_blank(far_blank),
+      .far_cap(far_cap),
       .freq_valid(freq_valid),
       .freq_field(freq_field),
       .tx_freq_difference(tx_freq_difference),
@@ -545,7 +547,7 @@ module xpic_modem_top (
   assign unused = ^{adc_a_down, adc_b_down, dac_active, dac_down, cb_data_fall, cb_valid_fall, cb_first_fall,
                     front_end_reload_a, front_end_reload_b,
                     pair_symbol_a, pair_symbol_b, estimator_locked_a, estimator_locked_b,
-                    frame_valid, frame_good, far_blank, far_order, far_next, far_count, far_freq,
+                    frame_valid, frame_good, far_blank, far_cap, far_order, far_next, far_count, far_freq,
                     freq_valid, freq_field, late_a, late_b, pairing_overrun_a, pairing_overrun_b,
                     broken_a, broken_b, skipped, crowded,
                     order_request_a, order_request_b, tx_enable, mon_request, mon_write, mon_address, mon_wdata,

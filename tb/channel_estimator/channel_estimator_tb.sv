@@ -32,6 +32,7 @@ module channel_estimator_tb;
   logic [1:0][3:0] far_order, far_next;
   logic [1:0][2:0] far_count;
   logic [1:0][13:0] far_freq;
+  logic [1:0][3:0] far_cap;
   logic freq_valid;
   logic signed [13:0] freq_field;
   logic signed [23:0] tx_freq_difference;
@@ -57,7 +58,7 @@ module channel_estimator_tb;
     .pair_symbol_a(pair_symbol_a), .pair_symbol_b(pair_symbol_b),
     .locked_a(locked_a), .locked_b(locked_b), .mode_2x2(mode_2x2), .single_event(single_event),
     .frame_valid(frame_valid), .frame_good(frame_good), .far_order(far_order), .far_next(far_next),
-    .far_count(far_count), .far_freq(far_freq), .far_blank(far_blank),
+    .far_count(far_count), .far_freq(far_freq), .far_blank(far_blank), .far_cap(far_cap),
     .freq_valid(freq_valid), .freq_field(freq_field), .tx_freq_difference(tx_freq_difference),
     .late_a(late_a), .late_b(late_b), .overrun_a(overrun_a), .overrun_b(overrun_b), .broken_a(broken_a),
     .broken_b(broken_b), .skipped(skipped), .crowded(crowded), .saturations(saturations));
@@ -124,7 +125,7 @@ module channel_estimator_tb;
 
   logic locked_was_a = 1'b0, locked_was_b = 1'b0, mode_was = 1'b0;
   logic [15:0] saturations_was = '0;
-  logic [1:0][24:0] far_was = '0;
+  logic [1:0][29:0] far_was = '0;
 
   always @(posedge clk) begin
     if (started && !finished) begin
@@ -139,9 +140,9 @@ module channel_estimator_tb;
                   rec_w_ba_i, rec_w_ba_q, rec_w_bb_i, rec_w_bb_q, rec_llr_a, rec_llr_b);
       for (int t = 0; t < 2; t++) begin
         if (frame_valid[t]) $fdisplay(outputs, "frame %0d %0d %0d", now, t, frame_good[t]);
-        if ({far_order[t], far_next[t], far_count[t], far_freq[t], far_blank[t]} !== far_was[t])
-          $fdisplay(outputs, "far %0d %0d %0d %0d %0d %0d %0d", now, t, far_order[t], far_next[t], far_count[t],
-                    far_freq[t], far_blank[t]);
+        if ({far_order[t], far_next[t], far_count[t], far_freq[t], far_blank[t], far_cap[t]} !== far_was[t])
+          $fdisplay(outputs, "far %0d %0d %0d %0d %0d %0d %0d %0d", now, t, far_order[t], far_next[t], far_count[t],
+                    far_freq[t], far_blank[t], far_cap[t]);
       end
       if (freq_valid) $fdisplay(outputs, "freq %0d %0d %0d", now, freq_field, tx_freq_difference);
       if (single_event) $fdisplay(outputs, "single %0d", now);
@@ -153,7 +154,7 @@ module channel_estimator_tb;
       if (mode_2x2 !== mode_was) $fdisplay(outputs, "mode %0d %0d", now, mode_2x2);
       if (saturations !== saturations_was) $fdisplay(outputs, "sat %0d %0d", now, saturations);
     end
-    for (int t = 0; t < 2; t++) far_was[t] <= {far_order[t], far_next[t], far_count[t], far_freq[t], far_blank[t]};
+    for (int t = 0; t < 2; t++) far_was[t] <= {far_order[t], far_next[t], far_count[t], far_freq[t], far_blank[t], far_cap[t]};
     locked_was_a <= locked_a;
     locked_was_b <= locked_b;
     mode_was <= mode_2x2;

@@ -23,7 +23,7 @@ SHORTEST_RECORD = 1437
 BIN_SPACING = 3
 SETTLE = 3
 
-FIELDS = {"hdr": 19, "bin": 16, "frame": 3, "far": 7, "freq": 3, "single": 1, "event": 9, "locked": 3, "mode": 2,
+FIELDS = {"hdr": 19, "bin": 16, "frame": 3, "far": 8, "freq": 3, "single": 1, "event": 9, "locked": 3, "mode": 2,
           "sat": 2}
 
 

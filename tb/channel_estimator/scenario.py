@@ -69,21 +69,23 @@ class Expected:
 
 
 def default_frame(t):
-    return wf.ServiceMessage(order=2, next_order=2, countdown=0, freq=(137, -137)[t], blank=False)
+    return wf.ServiceMessage(order=2, next_order=2, countdown=0, freq=(137, -137)[t], request=wf.REQUEST_NONE)
 
 
 def cases(quick):
     """Cases by name. The frame of key (t, c) is sent on polarization t in pilot cycle c, counted as
     (first_position + n) // 42 for symbol n."""
-    orders = {(0, 1): wf.ServiceMessage(order=2, next_order=6, countdown=1, freq=137),
-              (1, 1): wf.ServiceMessage(order=4, next_order=8, countdown=0, freq=-137)}
+    orders = {(0, 1): wf.ServiceMessage(order=2, next_order=6, countdown=1, freq=137, request=4),
+              (1, 1): wf.ServiceMessage(order=4, next_order=8, countdown=0, freq=-137,
+                                        request=wf.REQUEST_BLANK)}
     symbols_orders = 54
     if not quick:
         # a change announced two cycles ahead whose repeat is lost still takes effect
-        orders.update({(0, 2): wf.ServiceMessage(order=6, next_order=10, countdown=2, freq=137),
+        orders.update({(0, 2): wf.ServiceMessage(order=6, next_order=10, countdown=2, freq=137,
+                                                 request=wf.REQUEST_RESERVED),
                        (0, 3): "corrupt",
                        (1, 2): wf.ServiceMessage(order=4, next_order=4, countdown=0, freq=-137),
-                       (1, 3): wf.ServiceMessage(order=8, next_order=8, countdown=0, freq=-137)})
+                       (1, 3): wf.ServiceMessage(order=8, next_order=8, countdown=0, freq=-137, request=1)})
         symbols_orders = 6 + 4 * wf.PILOT_CYCLE + 4
 
     # B's window goes 8 samples early and comes back one slip a symbol, and in the full run late as well
@@ -300,10 +302,9 @@ def pairing(symbols, tracked, low, high):
 
 
 def frame_fields(bits):
-    def value(first, end):
-        return int("".join(str(int(x)) for x in bits[first:end]), 2)
-
-    return value(8, 12), value(12, 16), value(16, 19), value(19, 33), int(bits[33])
+    """far_* fields of a frame: order, next, count, freq, blank and cap."""
+    order, next_order, count, freq, request = wf.frame_fields(bits)
+    return order, next_order, count, freq, int(wf.request_blank(request)), wf.request_cap(request) or 0
 
 
 def expected_segment(case, words, symbols, low, high):

@@ -74,7 +74,8 @@ module chain_tb;
     .step_valid(step_valid), .seen(seen), .step_a(step_a), .step_b(step_b), .message(message), .filler(filler),
     .state_a(state_a), .state_b(state_b));
 
-  logic [1:0] frame_valid, frame_good, blank;
+  logic [1:0] frame_valid, frame_good;
+  logic [1:0][2:0] request;
   logic [1:0][3:0] order, next_order;
   logic [1:0][2:0] countdown;
   logic [1:0][13:0] freq;
@@ -83,7 +84,7 @@ module chain_tb;
     .clk(clk), .rst(rst), .step_valid(step_valid), .seen(seen), .message(message), .position(rec_position),
     .position_ok(rec_has_a || rec_has_b),
     .frame_valid(frame_valid), .frame_good(frame_good), .order(order), .next_order(next_order),
-    .countdown(countdown), .freq(freq), .blank(blank));
+    .countdown(countdown), .freq(freq), .request(request));
 
   // control outputs must be known in every cycle after reset
   int unknown = 0;
@@ -131,7 +132,7 @@ module chain_tb;
     for (int t = 0; t < 2; t++)
       if (frame_valid[t])
         $fdisplay(outputs, "frame %0d %0d %0d %0d %0d %0d %0d", t, frame_good[t], order[t], next_order[t],
-                  countdown[t], freq[t], blank[t]);
+                  countdown[t], freq[t], request[t]);
   end
 
 endmodule

@@ -750,10 +750,16 @@ def service_symbols(rng, cycles):
                                         next_order=int(rng.choice(wf.ORDERS)),
                                         countdown=int(rng.integers(0, 8)),
                                         freq=int(rng.integers(-8192, 8192)),
-                                        blank=bool(rng.integers(0, 2)))
+                                        request=int(rng.integers(0, 8)))
             frame = wf.service_frame(message)
             if cycle % 5 == 3:
                 frame[int(rng.integers(0, 42))] ^= 1
+
+            # an order code outside 1 to 5 under a matching crc
+            if cycle % 4 == 2:
+                place = 8 + 3 * int(rng.integers(0, 2))
+                frame[place:place + 3] = (0, 0, 0) if rng.integers(0, 2) else (1, 1, int(rng.integers(0, 2)))
+                frame[wf.CRC_FIRST:] = [int(b) for b in format(wf.crc8(frame[8:wf.CRC_FIRST]), "08b")]
             frames.append(frame)
         return frames
 
@@ -790,13 +796,10 @@ def service_reference(rows):
                 collected[t] = []
             if len(collected[t]) == wf.PILOT_CYCLE:
                 parsed = wf.parse_service_frame(collected[t])
-                raw = collected[t]
-                field = lambda a, b: int("".join(str(x) for x in raw[a:b]), 2)
-                out.append((t, int(parsed is not None), field(8, 12), field(12, 16), field(16, 19), field(19, 33),
-                            raw[33]))
+                out.append((t, int(parsed is not None), *wf.frame_fields(collected[t])))
                 if parsed is not None:
                     assert (parsed.order, parsed.next_order, parsed.countdown, parsed.freq & 0x3FFF,
-                            int(parsed.blank)) == out[-1][2:]
+                            parsed.request) == out[-1][2:]
     return out
 
 
@@ -1332,7 +1335,7 @@ def chain_case(build, quick):
                 messages[t, frame_index] = wf.ServiceMessage(
                     order=int(rng.choice(wf.ORDERS)), next_order=int(rng.choice(wf.ORDERS)),
                     countdown=int(rng.integers(0, 8)), freq=int(rng.integers(-8192, 8192)),
-                    blank=bool(rng.integers(0, 2)))
+                    request=int(rng.integers(0, 8)))
             bit = int(wf.service_frame(messages[t, frame_index])[position])
             step = wf.dqpsk_step(bit, int(rng.integers(0, 2)))
             steps[t, n] = step
@@ -1389,7 +1392,7 @@ def chain_case(build, quick):
 
     frames = [[int(x) for x in entry[1:]] for entry in log if entry[0] == "frame"]
     good = [f for f in frames if f[1]]
-    sent = {(t, m.order, m.next_order, m.countdown, m.freq & 0x3FFF, int(m.blank)) for (t, _), m in messages.items()}
+    sent = {(t, m.order, m.next_order, m.countdown, m.freq & 0x3FFF, m.request) for (t, _), m in messages.items()}
     unknown = [f for f in good if (f[0], *f[2:]) not in sent]
     # the frame that the reset cuts is lost
     expected = 2 * ((first_position + count) // wf.PILOT_CYCLE - 2)

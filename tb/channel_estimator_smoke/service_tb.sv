@@ -7,7 +7,8 @@ module service_tb;
   logic step_valid = 1'b0, position_ok = 1'b0;
   logic [1:0] seen = '0, message = '0;
   logic [5:0] position = '0;
-  logic [1:0] frame_valid, frame_good, blank;
+  logic [1:0] frame_valid, frame_good;
+  logic [1:0][2:0] request;
   logic [1:0][3:0] order, next_order;
   logic [1:0][2:0] countdown;
   logic [1:0][13:0] freq;
@@ -55,6 +56,6 @@ module service_tb;
     for (int t = 0; t < 2; t++)
       if (frame_valid[t])
         $fdisplay(outputs, "%0d %0d %0d %0d %0d %0d %0d", t, frame_good[t], order[t], next_order[t], countdown[t],
-                  freq[t], blank[t]);
+                  freq[t], request[t]);
 
 endmodule

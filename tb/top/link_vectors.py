@@ -17,7 +17,7 @@ from xpic import waveform as wf  # noqa: E402
 
 
 def frame_bits(order):
-    message = wf.ServiceMessage(order=order, next_order=order, countdown=0, freq=0, blank=False)
+    message = wf.ServiceMessage(order=order, next_order=order, countdown=0, freq=0, request=wf.REQUEST_NONE)
     return [int(bit) for bit in wf.service_frame(message)]
 
 

@@ -35,7 +35,7 @@ A case fails on the first check that fails, and the line names it.
 | mode_2x2 | at rec_first, 1 exactly when the pair has joined |
 | single_event | one pulse for every record that has not joined |
 | frames | the good flag of every frame_valid pulse, per polarization |
-| far fields | the sequence of values of far_order, far_next, far_count, far_freq and far_blank, per polarization |
+| far fields | the sequence of values of far_order, far_next, far_count, far_freq, far_blank and far_cap, per polarization |
 | frequency | freq_field and tx_freq_difference at every freq_valid pulse |
 | pairing events | counts of late, overrun, broken, skipped and crowded against the pairing reference |
 | lock | the sequence of values of locked_a and locked_b |
@@ -53,7 +53,7 @@ Under Verilator the run goes on past the unit's own checks (`+verilator+error+li
 | loss | B sends symbols 20 and 21 with fd_ok low and no symbols 22 to 24, then rejoins | 40 symbols | 70 symbols |
 | reset | rst for 8 cycles in the idle gap after B's symbol 18 while a record leaves, then a fresh start against a fresh model | 40 symbols | 70 symbols |
 | spacing | 300 ppm on both ADCs, a −1 slip on both every six symbols, B ahead of A | 30 symbols | 60 symbols |
-| orders | in the first whole pilot cycle A announces order 6 with count 1 and B sends order 4 with next 8 and count 0, so the orders in force become 6 and 4. The full run then has A announce 10 with count 2, corrupts the CRC of the repeat, and has B send order 8, so the orders become 10 and 8 two cycles later | 54 symbols | 178 symbols |
+| orders | in the first whole pilot cycle A announces order 6 with count 1 and a cap of 8 (request 4) and B sends order 4 with next 8, count 0 and request 7, so the orders in force become 6 and 4. The full run then has A announce 10 with count 2 and the reserved request 6, corrupts the CRC of the repeat, and has B send order 8 with a cap of 2 (request 1), so the orders become 10 and 8 two cycles later | 54 symbols | 178 symbols |
 | saturation | the link with every fd word 12 dB hotter and clipped, so the rotations saturate | 24 symbols | 50 symbols |
 | pull_in | B's window is moved 8 samples early by −1 slips on symbols 21 to 28 and pulled back by +1 slips on symbols 35 to 42. The full run then moves it 8 samples late by +1 slips on symbols 60 to 67 and back by −1 slips on symbols 74 to 81. The timing word of B in the model must pass 4 samples and end within 4 | 54 symbols | 100 symbols |
 
@@ -114,6 +114,7 @@ Each check was seen to fail once on a bad input (runs of 20 December 2026). The 
 | saturation count 0 in `saturation` | `saturations: the model saturates 867 times, the count reaches 0` |
 | frame_good of B low | `segment 0 frames of b: expected good flags [1], got [0]` |
 | far_freq of A off by one | `segment 0 far_* of a: expected [(2, 2, 0, 137, 0)], got [(2, 2, 0, 138, 0)]` |
+| far_cap given for every request but 0 | `segment 0 far_* of b: expected [(4, 8, 0, 16247, 1, 0)], got [(4, 8, 0, 16247, 1, 14)]` |
 | tx_freq_difference off by one | `segment 0 freq_field, tx_freq_difference: expected [(52, 1664), (19, 608)], got [(52, 1665), (19, 609)]` |
 | last change of locked_a left out | `locked_a: expected the values [0, 1], got [0]` |
 | output file opened under another name, in a copy of the testbench | `no output file outputs.txt` |
