@@ -125,7 +125,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - A held channel estimate makes the rejoin slower than 100 ms
      - ADC B's clock is lost while the channel changes. The estimator holds B's channel and, on rejoin, updates each bin once per pilot cycle with a weight of at least 1/64. Bringing the stale part of the estimate 44 dB below the signal takes about 320 pilot cycles (0.28 s), so the rejoined stream is not usable within 100 ms of the clock's return.
      - medium
-     - On rejoin the sample counts of the returning receiver's bins restart, so each bin averages afresh with weight 1/n. Eight pilot cycles (6.9 ms) bring the estimate 9 dB below the noise of one pilot sample, which keeps the rejoin at 25.9 ms in the link chapter.
+     - On rejoin the sample counts of the returning receiver's bins restart, so each bin averages afresh with weight 1/n. Eight pilot cycles (6.9 ms) bring the estimate 9 dB below the noise of one pilot sample, which keeps the rejoin at 26.3 ms in the link chapter.
      - top/adc_b_clock_stop with a channel change during the outage (planned), model rejoin run (planned)
    * - 20
      - Three-tap kernels cannot meet the MER target with the assumed phase-noise profile

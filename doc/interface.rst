@@ -97,7 +97,7 @@ The registers chapter gives the outcome wherever a host request meets the activi
    * - Requests
      - Outcome
    * - Host order request against the single-polarization cap
-     - The order in force on the surviving stream is the lower of the far-end host request and the cap. When the lost polarization has rejoined the cap is lifted at a pilot-cycle boundary and the host request applies again. The service frame has no field for the cap yet (design review, row 17).
+     - The order in force on the surviving stream is the lower of the far-end host request and the cap. The cap arrives in the request field of the service frame and takes effect through an announced change with the minimum count. When it is cleared the host request applies again in the same way.
    * - Far-end blanking request against a scheduled order switch of the same transmit polarization
      - Blanking takes effect at the next pilot-cycle boundary. A switch scheduled earlier still changes the order in force at its announced boundary, and that order applies when the blanking ends. The blanked polarization takes no coded bytes meanwhile.
    * - cb_first on a byte that is not the expected start of an A block
