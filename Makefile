@@ -5,7 +5,8 @@ PACKAGE_RTL := rtl/common/xpic_pkg.sv
 RTL := $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(wildcard rtl/*/*.sv)))
 
 # units wired into the top level; a unit joins this list when it is instantiated there
-TOP_UNITS := common clock_reset host_interface rx_front_end symbol_sync channel_estimator decision_pass soft_demapper payload_bus top
+TOP_UNITS := common clock_reset host_interface rx_front_end symbol_sync channel_estimator decision_pass soft_demapper payload_bus \
+  spectrum_monitor top
 TOP_RTL := $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(foreach unit,$(TOP_UNITS),$(wildcard rtl/$(unit)/*.sv))))
 MODELS := $(sort $(wildcard sim/ecp5/*.v))
 BLACKBOX := flow/ecp5_blackbox.sv
@@ -18,12 +19,14 @@ SEED := $(firstword $(SEEDS))
 
 NETLIST := $(BUILD)/synth/$(TOP).json
 
-.PHONY: ci mutation docs test coverage pins generated flow-selftest lint synth pack full pincheck ooc placement results clean-top
+.PHONY: ci mutation docs test coverage pins generated flow-selftest lint synth pack full pincheck ooc placement results clean-top \
+  synth-upgrade pack-upgrade full-upgrade placement-upgrade image-check
 
 # what every landing runs, in about twenty minutes; the test runner goes last so that its summary closes the log
 ci:
 	$(MAKE) --no-print-directory pins generated flow-selftest docs lint
-	$(MAKE) --no-print-directory -j2 pack mutation
+	$(MAKE) --no-print-directory -j2 pack pack-upgrade mutation
+	$(MAKE) --no-print-directory image-check
 	python3 tb/run_tests.py --quick -j 6
 
 mutation:
@@ -47,6 +50,7 @@ generated:
 	python3 rtl/channel_estimator/channel_estimator_pilot_rom.py --check
 	python3 rtl/channel_estimator/channel_estimator_sine_rom.py --check
 	python3 rtl/decision_pass/decision_roles_rom.py --check
+	python3 rtl/spectrum_monitor/spectrum_monitor_rom.py --check
 
 # the pin, timing and crossing checks against planted faults
 flow-selftest:
@@ -57,6 +61,9 @@ lint:
 	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module $(TOP) flow/lint.vlt $(MODELS) $(RTL)
 	yosys -q -l $(BUILD)/lint/yosys.log -p "read_slang $(BLACKBOX) $(RTL) --top $(TOP); hierarchy -check -top $(TOP)"
 	iverilog -g2012 -o $(BUILD)/lint/$(TOP).vvp -s $(TOP) $(MODELS) $(RTL)
+	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module $(TOP) -GIMAGE=2 flow/lint.vlt $(MODELS) $(RTL)
+	yosys -q -l $(BUILD)/lint/yosys_upgrade.log -p "read_slang $(BLACKBOX) $(RTL) --top $(TOP) -G IMAGE=2; hierarchy -check -top $(TOP)"
+	iverilog -g2012 -P$(TOP).IMAGE=2 -o $(BUILD)/lint/$(TOP)_upgrade.vvp -s $(TOP) $(MODELS) $(RTL)
 
 synth: $(NETLIST)
 
@@ -67,8 +74,8 @@ $(NETLIST): FORCE
 # packing only checks the netlist against the device and the pins; ecppack needs a routed design, so the
 # bitstream is made by make full
 pack: $(NETLIST)
-	$(STAGE) $(BUILD)/pack -i $(NETLIST) $(LPF) -- \
-	  $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --pack-only -l $(BUILD)/pack/nextpnr.log
+	$(STAGE) $(BUILD)/pack -i $(NETLIST) $(LPF) -o $(BUILD)/pack/packed.json -- \
+	  $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --pack-only --write $(BUILD)/pack/packed.json -l $(BUILD)/pack/nextpnr.log
 
 # a seed that has not routed within SEED_LIMIT seconds is stopped, and the timing report counts it as unreadable
 SEED_LIMIT := 3600
@@ -115,6 +122,45 @@ results: full placement coverage
 	python3 model/scripts/polarization_loss.py
 	python3 model/scripts/clean_link_cause.py --study --pull-in 4 6
 	-python3 model/scripts/window_pull_in.py
+
+# the upgrade image: the same tree, LPF and clocks with IMAGE=2, and the monitor held in its region
+UPGRADE_BUILD := build/top_upgrade
+UPGRADE_NETLIST := $(UPGRADE_BUILD)/synth/$(TOP).json
+FLOORPLAN := flow/monitor_region.py
+
+synth-upgrade: $(UPGRADE_NETLIST)
+
+$(UPGRADE_NETLIST): FORCE
+	$(STAGE) $(UPGRADE_BUILD)/synth -i $(BLACKBOX) $(TOP_RTL) -o $(UPGRADE_NETLIST) -- \
+	  yosys -q -l $(UPGRADE_BUILD)/synth/yosys.log -p "read_slang $(BLACKBOX) $(TOP_RTL) --top $(TOP) -G IMAGE=2; synth_ecp5 -nowidelut -top $(TOP) -json $(UPGRADE_NETLIST)"
+
+pack-upgrade: $(UPGRADE_NETLIST)
+	$(STAGE) $(UPGRADE_BUILD)/pack -i $(UPGRADE_NETLIST) $(LPF) -o $(UPGRADE_BUILD)/pack/packed.json -- \
+	  $(NEXTPNR) -q --json $(UPGRADE_NETLIST) --lpf $(LPF) --pack-only --write $(UPGRADE_BUILD)/pack/packed.json \
+	  -l $(UPGRADE_BUILD)/pack/nextpnr.log
+
+full-upgrade: $(UPGRADE_NETLIST)
+	printf '%s\n' $(SEEDS) | xargs -P 4 -I {} $(STAGE) $(UPGRADE_BUILD)/full/seed{} -i $(UPGRADE_NETLIST) $(LPF) $(FLOORPLAN) \
+	  flow/crossing_nets.py -o $(UPGRADE_BUILD)/full/seed{}/report.json $(UPGRADE_BUILD)/full/seed{}/crossing_nets.json \
+	  $(UPGRADE_BUILD)/full/seed{}/$(TOP).config -- \
+	  env CROSSING_NETS=$(UPGRADE_BUILD)/full/seed{}/crossing_nets.json \
+	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(UPGRADE_NETLIST) --lpf $(LPF) --placer static --seed {} \
+	  --pre-place $(FLOORPLAN) --post-route flow/crossing_nets.py --report $(UPGRADE_BUILD)/full/seed{}/report.json \
+	  --write $(UPGRADE_BUILD)/full/seed{}/routed.json --textcfg $(UPGRADE_BUILD)/full/seed{}/$(TOP).config \
+	  -l $(UPGRADE_BUILD)/full/seed{}/nextpnr.log || true
+	python3 flow/timing_report.py $(foreach seed,$(SEEDS),$(UPGRADE_BUILD)/full/seed$(seed))
+	python3 flow/crossing_report.py $(foreach seed,$(SEEDS),$(UPGRADE_BUILD)/full/seed$(seed))
+	python3 flow/clock_sites.py $(UPGRADE_BUILD)/full/seed$(SEED)/routed.json
+	python3 flow/image_check.py $(BUILD)/full/seed$(SEED)/routed.json $(UPGRADE_BUILD)/full/seed$(SEED)/routed.json
+	$(STAGE) $(UPGRADE_BUILD)/bitstream -i $(UPGRADE_BUILD)/full/seed$(SEED)/$(TOP).config -o $(UPGRADE_BUILD)/$(TOP).bit -- \
+	  ecppack --compress $(UPGRADE_BUILD)/full/seed$(SEED)/$(TOP).config $(UPGRADE_BUILD)/$(TOP).bit
+
+placement-upgrade:
+	python3 flow/placement_png.py $(UPGRADE_BUILD)/full/seed$(SEED)/routed.json $(UPGRADE_BUILD)/placement.png
+
+# pins, banks, I/O settings and clock cells of the two images must match
+image-check:
+	python3 flow/image_check.py $(BUILD)/pack/packed.json $(UPGRADE_BUILD)/pack/packed.json
 
 # the pin plan with DDR cells on every converter lane, independent of the state of the units
 PINCHECK_RTL := $(PACKAGE_RTL) rtl/common/sync_bits.sv rtl/common/reset_sync.sv $(sort $(wildcard rtl/clock_reset/*.sv)) \

@@ -77,7 +77,7 @@ Bit    Field              Set by
 6      snapshot_done      a constellation capture completed
 7      overflow           a word was dropped by the A or B receive FIFO or the payload FIFO
 8      order_change       the receive order in force of either stream changed
-9      monitor            the spectrum monitor raised its interrupt, not built
+9      monitor            the spectrum monitor swapped its buffers (upgrade image only)
 =====  =================  ============================================================
 
 Status and QAM order
@@ -234,11 +234,14 @@ Address      Register            Access  Bits   Reset        Meaning
 ===========  ==================  ======  =====  ===========  ====================================================
 0x0200       MONITOR_CONTROL     RW      0      0            enable spectra
 0x0200       MONITOR_CONTROL     RW      1      0            hold, defers every buffer swap while 1
-0x0200       MONITOR_CONTROL     RW      11:8   0            log2 of the spectra per average, 0 to 10
+0x0200       MONITOR_CONTROL     RW      11:8   0            log2 of the spectra per average, 11 to 15 act as 10
 0x0201       MONITOR_RANGE       RW      9:0    0            first bin kept
 0x0201       MONITOR_RANGE       RW      25:16  512          last bin kept
 0x0202       MONITOR_STATUS      RO      0      0            buffer the host reads (front buffer)
+0x0202       MONITOR_STATUS      RO      1      0            a block is complete and its swap waits for hold
+0x0202       MONITOR_STATUS      RO      3:2    0            the front buffer is full for A (bit 2) or B (bit 3)
 0x0202       MONITOR_STATUS      RO      15:8   0            swaps since reset, modulo 256
+0x0202       MONITOR_STATUS      RO      19:16  0            m of the block in the front buffer
 ===========  ==================  ======  =====  ===========  ====================================================
 
 MONITOR_DATA holds the front buffers. Bin k (0 to 512) of polarization p (0 for A) is at 0x4000 + 0x800·p + k for the average and at 0x4400 + 0x800·p + k for the peak hold. Bins outside MONITOR_RANGE read zero.

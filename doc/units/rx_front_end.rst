@@ -40,7 +40,11 @@ bb_i[15:0], bb_q[15:0]   out    dp      s16.15 sample after mix, decimation and 
 bb_ok                    out    dp      every ADC word that fed this sample was valid
 saturation_count[15:0]   out    dp      samples delivered with a saturation, stops at 65,535
 reload_request           out    dp      one-cycle pulse after the adc domain leaves reset
+adc_word[15:0]           out    adc     aligned ADC word, s16.15, one per ``adc_clk`` cycle, before the mix
+adc_word_ok              out    adc     the word is valid (frame pattern confirmed at the held offset)
 =======================  =====  ======  ==================================================================
+
+adc_word and adc_word_ok come from a second word aligner on the same lane groups, clock and reset as the one inside rx_front_end_core, because the core keeps its aligner's word inside. Synthesis removes the second aligner when the two ports are left open, as they are in the shipping image.
 
 The IDDRX2F D inputs must be driven directly by the lane input buffers. ALIGNWD is tied low, because alignment is done in the fabric.
 

@@ -4,11 +4,11 @@ spectrum_monitor
 Design
 ------
 
-``spectrum_monitor`` is the interference monitor of the upgrade image. It is specified here and has a bit-exact model, but it is not built in RTL, and the shipping image does not contain it.
+``spectrum_monitor`` is the interference monitor of the upgrade image (``IMAGE`` = 2 on ``xpic_modem_top``). The shipping image does not contain it.
 
 The monitor takes 1,024 consecutive ADC words of one polarization at a time, before the quarter-rate mix, so each spectrum covers the full real IF band from 0 to 56 MHz. The words are captured in the ADC domain into a dual-clock EBR and read at 70 MHz. A Chebyshev window is applied, a 1,024-point real FFT gives bins 0 to 512, and the power of each bin is added to a running block average and compared with a peak hold. The averages and peak holds of both polarizations are kept in double buffers. The host reads the front buffer over a chosen bin range while the next block is accumulated in the back buffer. The polarizations take turns (A, then B) on one shared datapath, and traffic is not disturbed, because the monitor only reads the ADC words.
 
-The bit-exact model is ``model/xpic/spectrum_monitor.py``. It defines every rounding point and generates the window and cosine ROM images (``python3 model/xpic/spectrum_monitor.py DIRECTORY`` writes ``monitor_window.mem`` and ``monitor_cosine.mem``). Its class ``SpectrumMonitor`` models the registers, the buffers and the swap rule at the level of whole spectra and host accesses. The model and the rules below also follow the accumulator structure of Real-Time Spectrum Analyzer for Radar Pulses on RFSoC (section 2-3-2, hardware structure), in which one of two block memories is read out while the other accumulates.
+The bit-exact model is ``model/xpic/spectrum_monitor.py``. It defines every rounding point and generates the window and cosine ROM images (``python3 model/xpic/spectrum_monitor.py DIRECTORY`` writes ``monitor_window.mem`` and ``monitor_cosine.mem``). ``rtl/spectrum_monitor/spectrum_monitor_rom.py`` writes the ROM of the RTL from the same tables, and ``make generated`` runs it with ``--check``. Its class ``SpectrumMonitor`` models the registers, the buffers and the swap rule at the level of whole spectra and host accesses. The model and the rules below also follow the accumulator structure of Real-Time Spectrum Analyzer for Radar Pulses on RFSoC (section 2-3-2, hardware structure), in which one of two block memories is read out while the other accumulates.
 
 Ports
 -----
@@ -41,19 +41,26 @@ Registers
 
 The registers are those of the registers chapter (MONITOR_CONTROL, MONITOR_RANGE, MONITOR_STATUS and MONITOR_DATA). Their use by the monitor is as follows.
 
-=================  =======  ==================================================================
-Field              Bits     Use
-=================  =======  ==================================================================
-enable             0        spectra are taken while 1. Clearing it abandons the block in
-                            progress, and the front buffer stays readable.
-hold               1        a swap that falls due waits while 1
-average            11:8     m, the block holds 2^m spectra of each polarization. Values above
-                            10 are taken as 10. m is taken when a block starts.
-first, last        9:0,     bins first to last are returned. Other bins read zero. The range
-                   25:16    is applied only to reads and never changes what is computed.
-front              0        buffer the host reads
-swaps              15:8     swaps since reset, modulo 256
-=================  =======  ==================================================================
+=================  ========  =================================================================
+Field              Bits      Use
+=================  ========  =================================================================
+enable             0         spectra are taken while 1. Clearing it abandons the block in
+                             progress, and the front buffer stays readable.
+hold               1         a swap that falls due waits while 1
+average            11:8      m, the block holds 2^m spectra of each polarization. Codes 11 to
+                             15 read back as written and act as 10. m is taken when a block
+                             starts.
+first, last        9:0,      bins first to last are returned. Other bins read zero. The range
+                   25:16     is applied only to reads and never changes what is computed.
+front              0         buffer the host reads
+waiting            1         a block is complete and its swap waits for hold to clear
+full_a, full_b     2, 3      the front buffer holds 2^m spectra of A (bit 2) or B (bit 3), so
+                             its readings of that polarization are valid
+swaps              15:8      swaps since reset, modulo 256
+front_average      19:16     m of the block in the front buffer
+=================  ========  =================================================================
+
+MONITOR_CONTROL and MONITOR_RANGE read back the bits listed, and the other bits read zero. MONITOR_STATUS ignores writes, and so does MONITOR_DATA. The other addresses of 0x0200 to 0x02FF read zero. The bits of MONITOR_STATUS other than front and swaps are additions to the registers chapter.
 
 Bin k of polarization p is read at 0x4000 + 0x800·p + k (average) and 0x4400 + 0x800·p + k (peak hold). Offsets 513 to 1,023 in each half read zero.
 
@@ -62,9 +69,18 @@ Capture and its crossing
 
 The capture uses the request and done toggles of the crossings chapter. The ``dp`` side flips the request toggle of a polarization. The ADC domain then writes the next 1,024 words into that polarization's capture EBR, together with their ok flags, and flips the done toggle. Each polarization has its own 1,024 × 18 EBR, because the write port of an EBR runs on one clock. The ``dp`` side reads the EBR only after it has seen the done toggle, and the ADC domain writes only between a request and its done, so the ports never meet on one address.
 
+Both toggles and both synchronizers of the ADC end are reset by the domain reset. The ``dp`` end of a polarization is disarmed by ``dp_rst_n`` and for as long as its ``adc_down`` bit is high. A disarmed end holds its request toggle and its copy of the done toggle at zero, which matches the ADC end in reset, and drops any capture it had requested or received. It is armed again by the next ``reload_request`` of that polarization, which comes after the domain has left reset, and only then requests a capture. Note that a polarization is never taken after a ``dp`` reset until its first ``reload_request``.
+
+A capture is requested whenever an armed polarization has none requested or ready, the window step is not reading its last one, the monitor is enabled and no swap waits. A ready capture is dropped while enable is 0 or a swap waits, so every spectrum is made from words taken after the last swap or the last time the monitor was enabled. The request of the next spectrum of a polarization is made as soon as the window step has read its capture, so a capture (640 dp cycles for 1,024 words at 112 MHz) is ready long before the datapath returns to that polarization.
+
 A capture that contains a word without ok is not used. That polarization skips its turn and its capture is requested again.
 
-The request of the next spectrum of a polarization is made as soon as the window step has read its capture, so a capture (640 dp cycles for 1,024 words at 112 MHz) is ready long before the datapath returns to that polarization.
+Sequencer
+---------
+
+The datapath takes turns A, then B, and a pair of turns ends with the block check. A turn is skipped when the polarization is disarmed at its start. Otherwise the sequencer waits for that polarization's capture, and skips the turn if the polarization is disarmed while it waits or if the capture holds a word without ok. A turn that is not skipped adds one spectrum to the back buffer. An ADC reset after the capture has been received does not stop the spectrum, because the ADC end never writes the EBR before a new request.
+
+The block check makes the swap when either polarization has taken 2^m spectra. While enable is 0 the sequencer is idle at turn A. Setting enable starts a block at turn A with the m of that write. Clearing enable abandons the spectrum in progress, the block and a waiting swap, and the back buffer is then overwritten by the first spectrum of the next block.
 
 Window
 ------
@@ -95,19 +111,23 @@ The split takes Z[k] and Z[(512 − k) mod 512] for k = 0 to 512:
 
 with W1024^k = exp(−j2πk/1024) and one rounding per rail. P[k] is the 1,024-point DFT of y divided by 1,024, and its magnitude never exceeds 65,535. The model's ``real_fft`` defines the exact order of the terms.
 
-The working memory holds 512 complex words of 36 bits in two EBR. Word a goes to the EBR given by the parity of the bits of a, so the two words of every butterfly are in different EBR and one butterfly can be read and written per cycle.
+The working memory holds 512 complex words of 36 bits in two EBR (256 words each). Word a goes to the EBR given by the parity of the bits of a, at address a >> 1, so the two words of every butterfly are in different EBR and one butterfly is read and written per cycle. The output of the last stage sits at the bit-reversed address of its bin.
+
+Z[k] and Z[512 − k] can sit in the same EBR, so the split reads Z[k] in one cycle and Z[512 − k] in the next, and each bin takes two cycles. Bins leave the split in natural order, and bin 512 comes last. The butterflies and the split share one complex multiplier of four MULT18X18D. A butterfly difference a − b needs 19 bits, so the multiplier takes its upper 18 bits and adds the product of its lowest bit in LUTs, which keeps every product inside one MULT18X18D.
+
+Every stage waits until the writes of the previous one have landed, because it reads the words that stage wrote.
 
 =====================  ===========  ==============  ==================================================
 Step                   Multipliers  Cycles          Note
 =====================  ===========  ==============  ==================================================
-window and packing     1            1,024           one capture word per cycle
-butterflies            4            2,304 + 72      256 per stage, 8 cycles to drain each stage
-split                  4            514             two reads per bin pair
-power                  2            513             runs beside the split
-accumulate             0            513             read, add, compare and write, beside the split
+window and packing     1            1,024 + 8       one capture word per cycle, one write per two
+butterflies            4            9 × (256 + 12)  12 cycles to drain each stage
+split                  4 (shared)   1,026 + 21      two reads per bin
+power                  2            0               beside the split
+accumulate             0            0               read, add, compare and write, beside the split
 =====================  ===========  ==============  ==================================================
 
-A spectrum takes about 3,930 dp cycles (56 µs), and one spectrum of each polarization about 112 µs. The drain of 8 cycles per stage is an estimate for the future RTL. The butterfly and split multipliers are never busy at once and may be shared, which would save four. The monitor does not analyse the band without gaps. It takes 1,024 words (9.1 µs) out of every 112 µs of each polarization, which is enough for an interference monitor of a continuous band.
+A spectrum takes about 4,480 dp cycles (64 µs), and a turn of both polarizations about 128 µs. The monitor does not analyse the band without gaps. It takes 1,024 words (9.1 µs) out of every 128 µs of each polarization, which is enough for an interference monitor of a continuous band.
 
 Power and averaging
 -------------------
@@ -125,7 +145,7 @@ Buffer swap
 
 A block is complete when either polarization has taken 2^m spectra. The swap then exchanges the front and back buffers, increments the swap count, flips the front bit of MONITOR_STATUS and pulses ``monitor_irq``. The old front buffer becomes the back buffer and is overwritten by the first spectrum of the next block, so no clearing pass is needed.
 
-When hold is 1 at the moment the block completes, the swap waits and no spectrum is taken. The swap is made in the first cycle in which hold is 0, and the next block starts after it. The outcome of a swap against a host read is given in the registers chapter.
+When hold is 1 at the moment the block completes, the swap waits, waiting reads 1 and no spectrum is taken. The swap is made in the first cycle in which hold is 0, and the next block starts after it with the m in MONITOR_CONTROL at that cycle. The outcome of a swap against a host read is given in the registers chapter. A read is served from the buffer that was the front buffer in the cycle of its request, with that buffer's m and full bits.
 
 A polarization that took fewer than 2^m spectra in a block reads zero for that block (average and peak), so a reading is always the average of exactly 2^m spectra. This happens when one ADC domain was in reset during the block. The front buffer reads zero from a reset until the first swap.
 
@@ -164,27 +184,47 @@ A host access in the first ``dp`` cycle after a ``dp`` reset is governed by host
 Resources and placement
 -----------------------
 
-The EBR and multiplier counts below follow from the structure above. The LUT figures were counted from the datapath widths and have not been synthesized.
+The totals below are those of the out-of-context runs in ``runs/ooc-spectrum_monitor`` (nextpnr's TRELLIS_COMB count, carry cells included). The split by module comes from a synthesis that keeps the hierarchy (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``), in which a carry cell counts as two LUTs, so its sum (3,436) differs a little from the placed total. spectrum_monitor itself holds the registers, the sequencer, the dp ends of the handshakes and the host readout, and the engine holds the window, FFT, split and power.
 
-=======================================  ========  ======  ===========
-Part                                     LUTs      EBR     MULT18X18D
-=======================================  ========  ======  ===========
-capture, toggles, sequencer              300       2       0
-window and packing                       100       1       1
-FFT address generation and butterflies   900       3       4
-split                                    500       0       4
-power, accumulate, bin 512 registers     500       8       2
-registers and host readout               500       0       0
-total                                    2,800     14      11
-budget                                   6,500     19      14
-=======================================  ========  ======  ===========
+==============================================  ========  ======  ===========
+Module                                          LUTs      EBR     MULT18X18D
+==============================================  ========  ======  ===========
+spectrum_monitor_capture, two copies            58        2       0
+spectrum_monitor                                694       0       0
+spectrum_monitor_engine with the ROM            1,513     3       7
+spectrum_monitor_buffers                        1,171     8       0
+total, placed                                   3,508     13      7
+budget                                          6,500     19      14
+==============================================  ========  ======  ===========
+
+The window and the cosine share one ROM, the window at addresses 0 to 511 and the cosine from 512, because the window step never runs beside the butterflies or the split. Both front ends carry a second word aligner for the monitor's ADC words (rx_front_end chapter), which adds about 50 LUTs and 20 flip-flops to each front end in the upgrade image only.
 
 The monitor is placed in the region reserved at the upper left of the die, with the multipliers of row 10 and the EBR of row 22. Its capture EBR of polarization B must also sit in row 22, so the adc_b capture port is routed from the lower left, and that crossing is bounded like every other. The monitor must not disturb the placement of the decision passes. The upgrade image is therefore built with the decision-pass and estimator constraints of the shipping image unchanged, and the monitor is confined to its region. The monitor uses no new clock, pin or bank.
+
+The region is tiles x 0 to 34 and y 0 to 23. It holds the multipliers of row 10 in columns 4 to 32 (14 MULT18X18D), the EBR of row 22 in columns 4 to 33 (14 DP16KD) and about 5,300 LUTs in the logic rows between them. ``flow/monitor_region.py`` is a pre-place script for nextpnr-ecp5. It constrains every LUT, flip-flop, EBR and multiplier of the monitor to the region, and every other one to the rest of the die, so the modem's cells stay out of the region. A cell belongs to the monitor when its name starts with ``g_monitor.monitor.`` or its source attribute names ``rtl/spectrum_monitor/``. The cells of both front ends are left free, because their lane capture is fixed at the bank 6 and bank 7 pins, and front end A sits beside the region. Cells with a placement of their own (I/O, PLL and clock cells) are never constrained. The script stops when no cell of the monitor is found, unless ``MONITOR_IMAGE=shipping`` is set, which keeps the shipping image's cells out of the region in the same way.
+
+Upgrade image
+-------------
+
+Both images are built from the same tree with the same LPF and clock settings. The parameter ``IMAGE`` of ``xpic_modem_top`` is 1 for the shipping image and 2 for the upgrade. It is passed to host_interface, which reports it in the IMAGE register and forwards the monitor addresses only in the upgrade image. In the shipping image the monitor is not generated, so its addresses read zero and ignore writes, and ``monitor_irq`` is tied low.
+
+==========================  ============================================================================
+Make target                 Result
+==========================  ============================================================================
+``synth-upgrade``           ``build/top_upgrade/synth/xpic_modem_top.json``, synthesized with IMAGE = 2
+``pack-upgrade``            ``build/top_upgrade/pack/packed.json``, packed against the LPF
+``full-upgrade``            seeds 1 to 4 with the monitor region, timing, crossing and clock-site reports,
+                            the image check on the routed seed 1 of both images and the bitstream
+``placement-upgrade``       ``build/top_upgrade/placement.png`` from the routed seed 1
+``image-check``             the image check on the packed netlists of both images, part of ``make ci``
+==========================  ============================================================================
+
+``flow/image_check.py`` compares the two netlists. It fails when a port, I/O logic or delay cell is in one image only, or differs in type, site, bank or any attribute or parameter (IO_TYPE and DIFFRESISTOR among them), and when a PLL, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS or edge-clock buffer differs in any parameter or placement. It also fails when a netlist cannot be read or holds no I/O or clock cell. Global clock buffers are not compared, because nextpnr chooses them from the fan-out of each image.
 
 Verification
 ------------
 
-``model/tests/test_spectrum_monitor.py`` checks the model. It runs in about 7 seconds.
+``model/tests/test_spectrum_monitor.py`` checks the model. It runs in about 15 seconds.
 
 ==========================================  ====================================================================
 Test                                        What it checks
@@ -208,11 +248,13 @@ polarizations                               the same words give equal readings, 
 average and peak hold                       rounded average of four spectra, the peak and a new block
 swap rule                                   no data before the first swap, a swap deferred by hold, no
                                             spectrum taken while a swap waits, swap count wrap, a skipped
-                                            polarization reads zero, m taken at block start, enable cleared
+                                            polarization reads zero, m taken at block start, enable cleared,
+                                            the fields of MONITOR_STATUS along the way
+average codes above 10                      code 15 reads back as written and averages 2^10 spectra
 determinism                                 two runs of eight random capture pairs give the same reads
 ROM images                                  the written images match the tables
 ==========================================  ====================================================================
 
-The run of 20 December 2026 passed every test. In it the largest deviation from linearity was 0.28 dB, the weak tone beside the full-scale tone read within 0.45 dB, and the two polarizations at different sampling phases agreed within 0.05 dB.
+The run of 20 December 2026 passed every test, and so did the run of 21 December 2026 with the status fields and the average codes above 10 added (24 tests). In it the largest deviation from linearity was 0.28 dB, the weak tone beside the full-scale tone read within 0.45 dB, and the two polarizations at different sampling phases agreed within 0.05 dB.
 
-Not checked: the model compares the two polarizations through identical digital paths only, so the match of the two receive paths ahead of the ADCs is outside it. No RTL exists, so the crossing, the cycle counts, the resources and the placement are not checked. Traffic (the OFDM signal) is not part of the tests, only tones.
+Not checked: the model compares the two polarizations through identical digital paths only, so the match of the two receive paths ahead of the ADCs is outside it. Traffic (the OFDM signal) is not part of the model tests, only tones. The upgrade image has been synthesized and packed, but not placed and routed, so the timing of the monitor inside the image, its region among the modem's cells and the bound of the capture crossing on the placed image are not checked.

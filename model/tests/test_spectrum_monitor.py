@@ -16,6 +16,9 @@ LAST_BIN = 509
 
 ENABLE = 1
 HOLD = 2
+WAITING = 2
+FULL_A = 4
+FULL_B = 8
 
 
 def monitor(average_log2=0, first=0, last=512):
@@ -193,7 +196,7 @@ def test_swap_rule():
     unit.offer(words, words)
     assert unit.read(sm.DATA_BASE + k) == 0
     assert unit.offer(words, words)
-    assert unit.read(sm.MONITOR_STATUS) == 1 | (1 << 8)
+    assert unit.read(sm.MONITOR_STATUS) == 1 | FULL_A | FULL_B | (1 << 8) | (1 << 16)
     first_reading = unit.read(sm.DATA_BASE + k)
     assert first_reading > 0
 
@@ -202,24 +205,25 @@ def test_swap_rule():
     louder = sm.tone(20.0e6, -1.0)
     run_block(unit, louder)
     assert unit.pending_swap
-    assert unit.read(sm.MONITOR_STATUS) == 1 | (1 << 8)
+    assert unit.read(sm.MONITOR_STATUS) == 1 | WAITING | FULL_A | FULL_B | (1 << 8) | (1 << 16)
     assert unit.read(sm.DATA_BASE + k) == first_reading
     assert not unit.offer(words, words)
     unit.write(sm.MONITOR_CONTROL, ENABLE | (1 << 8))
-    assert unit.read(sm.MONITOR_STATUS) == 0 | (2 << 8)
+    assert unit.read(sm.MONITOR_STATUS) == FULL_A | FULL_B | (2 << 8) | (1 << 16)
     assert unit.read(sm.DATA_BASE + k) == int(sm.spectrum(louder)[k])
 
     # the swap count wraps at 256, after the block of two spectra in progress
     unit.write(sm.MONITOR_CONTROL, ENABLE)
     for _ in range(255):
         unit.offer(words, words)
-    assert unit.read(sm.MONITOR_STATUS) == 0
+    assert unit.read(sm.MONITOR_STATUS) == FULL_A | FULL_B
     assert unit.irq_count == 256
 
     # a polarization that skipped turns reads zero for that block
     unit.offer(words, None)
     assert unit.read(sm.DATA_BASE + k) > 0
     assert unit.read(sm.DATA_BASE + sm.POLARIZATION_STRIDE + k) == 0
+    assert unit.read(sm.MONITOR_STATUS) & (FULL_A | FULL_B) == FULL_A
 
     # the average setting is taken when a block starts
     unit.write(sm.MONITOR_CONTROL, ENABLE | (2 << 8))
@@ -255,3 +259,16 @@ def test_rom_images(tmp_path, monkeypatch):
     cosine = [int(line, 16) for line in (tmp_path / "monitor_cosine.mem").read_text().split()]
     assert window == list(sm.WINDOW[:sm.HALF])
     assert cosine == list(sm.COSINE)
+
+
+def test_average_codes_above_ten():
+    unit = sm.SpectrumMonitor()
+    unit.write(sm.MONITOR_CONTROL, ENABLE | (15 << 8) | 0xF0F0F0F0)
+    assert unit.read(sm.MONITOR_CONTROL) == ENABLE | (15 << 8)
+    assert unit.average_log2 == sm.MAX_AVERAGE_LOG2
+    words = sm.tone(20.0e6, -6.0)
+    for _ in range((1 << sm.MAX_AVERAGE_LOG2) - 1):
+        assert not unit.offer(words, words)
+    assert unit.offer(words, words)
+    assert unit.read(sm.MONITOR_STATUS) == 1 | FULL_A | FULL_B | (1 << 8) | (sm.MAX_AVERAGE_LOG2 << 16)
+    assert unit.read(sm.DATA_BASE + int(sm.tone_bin(20.0e6))) == int(sm.spectrum(words)[int(sm.tone_bin(20.0e6))])

@@ -292,13 +292,23 @@ class SpectrumMonitor:
         elif address == MONITOR_RANGE:
             self.range_register = value & 0x03FF03FF
 
+    def full(self, polarization):
+        """The front buffer holds 2^m spectra of this polarization."""
+        buffer = self.buffers[self.front]
+        return self.front_valid and buffer.counts[polarization] == 1 << buffer.average_log2
+
+    def status(self):
+        front_average = self.buffers[self.front].average_log2 if self.front_valid else 0
+        return (self.front | (self.pending_swap << 1) | (self.full(0) << 2) | (self.full(1) << 3) |
+                (self.swaps << 8) | (front_average << 16))
+
     def read(self, address):
         if address == MONITOR_CONTROL:
             return self.control
         if address == MONITOR_RANGE:
             return self.range_register
         if address == MONITOR_STATUS:
-            return self.front | (self.swaps << 8)
+            return self.status()
         if not DATA_BASE <= address <= DATA_END:
             return 0
 
@@ -308,12 +318,10 @@ class SpectrumMonitor:
         k = offset & (PEAK_OFFSET - 1)
         first = self.range_register & 0x3FF
         last = (self.range_register >> 16) & 0x3FF
-        if k >= BINS or k < first or k > last or not self.front_valid:
+        if k >= BINS or k < first or k > last or not self.full(polarization):
             return 0
 
         buffer = self.buffers[self.front]
-        if buffer.counts[polarization] != 1 << buffer.average_log2:
-            return 0
         if peak:
             return int(buffer.peaks[polarization, k])
         return int(round_shift(int(buffer.sums[polarization, k]), buffer.average_log2))

@@ -16,7 +16,10 @@ module rx_front_end (
   output logic [15:0] bb_q,
   output logic        bb_ok,
   output logic [15:0] saturation_count,
-  output logic        reload_request
+  output logic        reload_request,
+
+  output logic [15:0] adc_word,
+  output logic        adc_word_ok
 );
 
   // lane capture, Q0 is the first bit received and goes to bit 3
@@ -48,6 +51,17 @@ module rx_front_end (
       .Q3      (lane_groups[12 - 4 * lane])
     );
   end
+
+  // aligned word for the spectrum monitor. The core keeps its aligner's word inside, so a second aligner
+  // on the same groups, clock and reset gives the same word. It is removed when the ports are left open.
+  rx_lane_align monitor_align (
+    .clk         (adc_clk),
+    .rst_n       (adc_rst_n),
+    .frame_group (frame_group),
+    .lane_groups (lane_groups),
+    .word        (adc_word),
+    .word_valid  (adc_word_ok)
+  );
 
   rx_front_end_core core (
     .adc_clk          (adc_clk),

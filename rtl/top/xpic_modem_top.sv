@@ -1,4 +1,6 @@
-module xpic_modem_top (
+module xpic_modem_top #(
+    parameter int IMAGE = 1
+) (
     input  logic        ref_clk,
     input  logic        host_reset_n,
 
@@ -105,6 +107,8 @@ module xpic_modem_top (
   logic [15:0] bb_i_a, bb_q_a, bb_i_b, bb_q_b;
   logic [15:0] front_end_saturations_a, front_end_saturations_b;
   logic front_end_reload_a, front_end_reload_b;
+  logic [15:0] adc_word_a, adc_word_b;
+  logic adc_word_ok_a, adc_word_ok_b;
 
   rx_front_end front_end_a (
       .adc_eclk(adc_a_eclk),
@@ -123,7 +127,9 @@ module xpic_modem_top (
       .bb_q(bb_q_a),
       .bb_ok(bb_ok_a),
       .saturation_count(front_end_saturations_a),
-      .reload_request(front_end_reload_a)
+      .reload_request(front_end_reload_a),
+      .adc_word(adc_word_a),
+      .adc_word_ok(adc_word_ok_a)
   );
 
   rx_front_end front_end_b (
@@ -143,7 +149,9 @@ module xpic_modem_top (
       .bb_q(bb_q_b),
       .bb_ok(bb_ok_b),
       .saturation_count(front_end_saturations_b),
-      .reload_request(front_end_reload_b)
+      .reload_request(front_end_reload_b),
+      .adc_word(adc_word_b),
+      .adc_word_ok(adc_word_ok_b)
   );
 
   // symbol timing and FFT
@@ -468,7 +476,10 @@ module xpic_modem_top (
   logic rx_spectral_invert_a, rx_spectral_invert_b;
   logic dac_output_enable, dac_spectral_invert;
 
-  host_interface host (
+  logic [31:0] mon_rdata;
+  logic monitor_irq;
+
+  host_interface #(.IMAGE(8'(IMAGE))) host (
       .spi_sclk(spi_sclk),
       .spi_cs_n(spi_cs_n),
       .spi_mosi(spi_mosi),
@@ -489,7 +500,7 @@ module xpic_modem_top (
       .tx_order_b('0),
       .order_schedule('0),
       .count_event(count_event),
-      .monitor_irq(1'b0),
+      .monitor_irq(monitor_irq),
       .eq_valid(eq_valid),
       .eq_first(eq_first),
       .eq_stream(eq_stream),
@@ -504,7 +515,7 @@ module xpic_modem_top (
       .mon_write(mon_write),
       .mon_address(mon_address),
       .mon_wdata(mon_wdata),
-      .mon_rdata('0),
+      .mon_rdata(mon_rdata),
       .adc_a_clk(adc_a_sclk),
       .adc_a_rst_n(adc_a_rst_n),
       .rx_spectral_invert_a(rx_spectral_invert_a),
@@ -516,6 +527,35 @@ module xpic_modem_top (
       .dac_output_enable(dac_output_enable),
       .dac_spectral_invert(dac_spectral_invert)
   );
+
+  // spectrum monitor, upgrade image only
+  if (IMAGE == 2) begin : g_monitor
+    spectrum_monitor monitor (
+        .adc_a_clk(adc_a_sclk),
+        .adc_a_rst_n(adc_a_rst_n),
+        .adc_a_word(adc_word_a),
+        .adc_a_word_ok(adc_word_ok_a),
+        .adc_b_clk(adc_b_sclk),
+        .adc_b_rst_n(adc_b_rst_n),
+        .adc_b_word(adc_word_b),
+        .adc_b_word_ok(adc_word_ok_b),
+        .dp_clk(dp_clk),
+        .dp_rst_n(dp_rst_n),
+        .adc_down({adc_b_down, adc_a_down}),
+        .reload_request({front_end_reload_b, front_end_reload_a}),
+        .mon_request(mon_request),
+        .mon_write(mon_write),
+        .mon_address(mon_address),
+        .mon_wdata(mon_wdata),
+        .mon_rdata(mon_rdata),
+        .monitor_irq(monitor_irq)
+    );
+  end else begin : g_shipping
+    logic unused_words;
+    assign unused_words = ^{adc_word_a, adc_word_ok_a, adc_word_b, adc_word_ok_b};
+    assign mon_rdata = '0;
+    assign monitor_irq = 1'b0;
+  end
 
   // transmit chain not built, the DAC lanes send the idle word
   logic [3:0] idle_lane_bits [8];

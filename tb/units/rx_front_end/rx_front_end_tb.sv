@@ -29,6 +29,8 @@ module rx_front_end_tb;
   logic [7:0] nco_sample = 8'd0;
   logic bb_valid, bb_ok, reload_request;
   logic [15:0] bb_i, bb_q, saturation_count;
+  logic [15:0] adc_word;
+  logic adc_word_ok;
 
   rx_front_end dut (.*);
 

@@ -1,0 +1,46 @@
+# nextpnr-ecp5 --pre-place script: the monitor region at the upper left of the die
+import os
+
+# tiles x 0 to 34 and y 0 to 23 hold the multipliers of row 10 from column 4 to 32 and the
+# EBR of row 22 from column 4 to 33
+REGION = (0, 0, 34, 23)
+PREFIX = os.environ.get("MONITOR_PREFIX", "g_monitor.monitor.")
+PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE", "DP16KD", "MULT18X18D", "ALU54B"}
+
+# the front ends stay free, because their lane capture is fixed at the bank 6 and 7 pins
+FREE = ("front_end_a.", "front_end_b.")
+
+x0, y0, x1, y1 = REGION
+ctx.createRectangularRegion("monitor", x0, y0, x1, y1)
+
+width = height = 0
+outside = []
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    width = max(width, location.x)
+    height = max(height, location.y)
+    if location.x <= x1 and location.y > y1:
+        outside.append(bel)
+
+ctx.createRectangularRegion("modem", x1 + 1, 0, width, height)
+for bel in outside:
+    ctx.addBelToRegion("modem", bel)
+
+counts = {"monitor": 0, "modem": 0}
+for name, cell in ctx.cells:
+    if cell.type not in PLACEABLE or "BEL" in cell.attrs:
+        continue
+    source = str(cell.attrs["src"]) if "src" in cell.attrs else ""
+    if name.startswith(PREFIX) or "rtl/spectrum_monitor/" in source:
+        region = "monitor"
+    elif PREFIX and not name.startswith(FREE) and not name.startswith("$"):
+        region = "modem"
+    else:
+        continue
+    ctx.constrainCellToRegion(name, region)
+    counts[region] += 1
+
+print(f"monitor_region: {counts['monitor']} cells in x {x0}-{x1}, y {y0}-{y1}, {counts['modem']} cells kept out")
+# the shipping image is placed with MONITOR_IMAGE=shipping, which only keeps its cells out
+if counts["monitor"] == 0 and os.environ.get("MONITOR_IMAGE", "upgrade") != "shipping":
+    raise SystemExit("monitor_region: no cell matches the monitor prefix " + repr(PREFIX))
