@@ -25,7 +25,7 @@ NETLIST := $(BUILD)/synth/$(TOP).json
 # what every landing runs, in about twenty minutes; the test runner goes last so that its summary closes the log
 ci:
 	$(MAKE) --no-print-directory pins generated flow-selftest docs lint
-	$(MAKE) --no-print-directory -j2 pack pack-upgrade mutation
+	$(MAKE) --no-print-directory -j3 pack pack-upgrade mutation
 	$(MAKE) --no-print-directory image-check
 	python3 tb/run_tests.py --quick -j 6
 

@@ -61,6 +61,21 @@ The kernels remove the interference of the phase noise only on the bins they spa
 
 With this profile no three-tap correction can meet the target, and the five-tap build misses it by 0.2 to 0.3 dB. Seven taps reach 1.02 to 1.07 dB.
 
+## Receive chain as built
+
+The study above uses the float estimator on used bins, with ideal timing. `python3 model/scripts/estimator_mer.py --jobs 3` (`estimator_mer.txt`, 21 December 2026, 57 minutes on three cores) runs the chain as built instead: IF words from `if_channel.py` at +10 and −8 ppm, the front-end and symbol_sync models, then the integer estimator of the design and, on the same fd words, the float estimator, each followed by the three integer passes and soft_demapper. The discrimination is 20 dB, three seeds per case, 3,000 symbols of warm-up (past the estimator's averaging floor of about 2,700) and 400 measured. Bit errors are counted from the signs of the soft-symbol words, an LLR of zero counting as an error.
+
+| Seed | Estimator | Pass 3, four oscillators | Pass 3, no phase noise | Loss | Bit error ratio, four oscillators | Bit error ratio, no phase noise |
+|---|---|---|---|---|---|---|
+| 1 | integer | 34.98 | 36.94 | 1.96 | 8.6e-3 | 6.9e-4 |
+| 1 | float | 34.99 | 36.98 | 1.98 | 8.3e-3 | 6.5e-4 |
+| 2 | integer | 34.99 | 36.79 | 1.80 | 9.0e-3 | 9.5e-4 |
+| 2 | float | 35.02 | 36.81 | 1.79 | 8.7e-3 | 9.1e-4 |
+| 3 | integer | 35.13 | 36.86 | 1.73 | 8.3e-3 | 7.4e-4 |
+| 3 | float | 35.14 | 36.94 | 1.79 | 8.1e-3 | 6.7e-4 |
+
+The integer estimator is within 0.08 dB of the float estimator after pass 3 in every case, so it is not the cause of the RTL run's larger loss. The chain as built loses 1.73 to 1.96 dB against 1.75 dB for the same discrimination on used bins, and the spread from one phase-noise draw to another (0.23 dB over three seeds) is as large as the difference. The RTL run's 2.06 dB was measured on one seed after 2,000 records, before the averaging floor, and on a shorter window. The bound of the Cause section, 1.43 to 1.66 dB from the tails beyond three taps, still limits every figure, so the 1 dB target stays missed.
+
 ## Changes made on the way
 
 The figures above are the third version of the algorithm. The earlier versions are no longer in the code, so their figures are quoted from the runs made at the time and cannot be reproduced from this checkout.
@@ -121,9 +136,9 @@ The survivor's SINR sits at the discrimination while B's data are sent, and retu
 ## Not run or not checked
 
 * The 1 dB target is missed in every case with all four oscillators, with three, five and seven taps.
-* The channel estimator is float. Its integer arithmetic is not defined, and the integer passes start from the float estimator's output quantized to the record formats.
+* In the first table the channel estimator is float and the integer passes start from its output quantized to the record formats. The integer estimator of the design is run only in the section on the chain as built.
 * Symbol timing is ideal (the window is placed from the known timing, 4 samples into the prefix). Acquisition, the pairing deadline, the coarse frequency search and the switch to single-polarization mode are not modelled.
 * The transmit oscillators' phase noise is applied at the receive instant, so the delayed paths see the same phase as the direct path.
 * The channel is static. No fading, no change of the multipath during a run.
-* Each configuration was run with one seed. Repeats with other seeds were not made, so the spread of the losses from one phase-noise draw to another is not known.
-* No LLR or bit-error figures. eq_scale uses an assumed gain g = 1/8 and a noise that leaves out the residual phase-noise interference.
+* The study of the first table was run with one seed. The chain as built was run with three seeds at 20 dB discrimination only.
+* The first table has no LLR or bit-error figures. eq_scale uses an assumed gain g = 1/8 and a noise that leaves out the residual phase-noise interference.
