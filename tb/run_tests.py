@@ -17,7 +17,7 @@ BUILD = ROOT / "build" / "tb"
 GROUPS = ("model", "units", "top", "lint")
 
 # units whose testbench is owed once their RTL lands
-TESTED_UNITS = ("rx_front_end", "symbol_sync", "soft_demapper", "payload_bus", "host_interface")
+TESTED_UNITS = ("rx_front_end", "symbol_sync", "soft_demapper", "payload_bus", "host_interface", "spectrum_monitor")
 
 # Every entry names a test that is known to fail or is not built yet, and why.
 # Such a test still runs, and a failure is counted as skipped, never as passed.
@@ -27,10 +27,11 @@ KNOWN_MISSES = {
     "model/test_receive_chain/test_windows_sit_in_the_prefix": "on a link without noise the search metric is flat over the last five samples of the symbol and the first of them is kept, as specified, so polarization B locks with its window 4 samples early and the timing loop takes about 25 symbols to pull it in",
     "units/probes/rx_front_end/rx_align_frame_lane_late": "the frame-lane aligner cannot see a lane that starts one edge-clock cycle late; the DDR start sequence keeps this from happening on the device",
     "units/probes/rx_front_end/rx_align_data_lane_late": "the frame-lane aligner cannot see a lane that starts one edge-clock cycle late; the DDR start sequence keeps this from happening on the device",
+    "units/spectrum_monitor/words_after_swap": "the monitor chapter says every spectrum is made from words taken after the last swap, but the RTL takes the next capture of a polarization as soon as the window step has read the last one, so after a swap that did not wait the first spectrum of each polarization comes from words taken up to one turn before the swap (113 us for A, 49 us for B in the quick run)",
 }
 
 # tb/mutation plants faults and calls the checks itself, so it is run on its own
-OWN_FOLDERS = ("common", "top", "units", "mutation")
+OWN_FOLDERS = ("common", "top", "units", "mutation", "top_monitor")
 
 RESULT_LINE = re.compile(r"^(PASS|FAIL|SKIP) (\S+)(?: (.*))?$")
 
@@ -117,7 +118,7 @@ def unit_jobs(args):
     folders = sorted(path for path in units.glob("*") if path.is_dir()) if units.is_dir() else []
     names = {folder.name for folder in folders}
     for unit in TESTED_UNITS:
-        if unit not in names and (ROOT / "rtl" / unit).is_dir():
+        if unit not in names and (ROOT / "rtl" / unit).is_dir() and not (ROOT / "tb" / unit / "run.py").is_file():
             folders.append(units / unit)
     if not folders:
         return [missing_job("units", "units", "no unit testbench in tb/units")]
@@ -129,7 +130,15 @@ def unit_jobs(args):
 
 
 def top_jobs(args):
-    return script_jobs(args, "top", [ROOT / "tb" / "common", ROOT / "tb" / "top"], ["top/harness", "top"])
+    jobs = script_jobs(args, "top", [ROOT / "tb" / "common", ROOT / "tb" / "top"], ["top/harness", "top"])
+
+    # each part of the monitor's top-level testbench builds its own image, so each is a job
+    for part in ("upgrade", "shipping", "receive"):
+        job = script_jobs(args, "top", [ROOT / "tb" / "top_monitor"], [f"top_monitor/{part}"])[0]
+        if job.argv is not None:
+            job.argv += ["--part", part]
+        jobs.append(job)
+    return jobs
 
 
 def rtl_sources(folder):

@@ -258,3 +258,29 @@ ROM images                                  the written images match the tables
 The run of 20 December 2026 passed every test, and so did the run of 21 December 2026 with the status fields and the average codes above 10 added (24 tests). In it the largest deviation from linearity was 0.28 dB, the weak tone beside the full-scale tone read within 0.45 dB, and the two polarizations at different sampling phases agreed within 0.05 dB.
 
 Not checked: the model compares the two polarizations through identical digital paths only, so the match of the two receive paths ahead of the ADCs is outside it. Traffic (the OFDM signal) is not part of the model tests, only tones. The upgrade image has been synthesized and packed, but not placed and routed, so the timing of the monitor inside the image, its region among the modem's cells and the bound of the capture crossing on the placed image are not checked.
+
+RTL testbenches
+~~~~~~~~~~~~~~~
+
+``tb/spectrum_monitor`` drives the unit at its ports, with ADC clocks of their own phase at 112 MHz + 40 ppm and − 60 ppm, and compares every reading with the model bit for bit. Which captures a block holds is not visible at the ports, so the testbench takes each capture from the write port of its EBR, and the readings of a polarization must equal the model's average and peak of exactly one run of 2^m consecutive complete captures. The scenarios are m = 0, 1 and 2, m changed while a block runs, hold over a due swap, enable cleared during a block and while a swap waits, 12 range settings on a held block, a word without ok in a capture, an ADC B reset in traffic, a dp reset in traffic and host accesses in the first cycle after each dp reset. The full run adds an ADC A reset, 270 swaps for the wrap of the swap count and a block of average code 11. Its README gives the rule behind each check.
+
+``tb/top_monitor`` builds ``xpic_modem_top`` with IMAGE = 2, drives both ADCs at their pins and reads the monitor over SPI at 20 MHz. Its readings are checked against the targets, not bit for bit. Both ADCs carry the same eleven tones with their own phases and 3 LSB rms of noise.
+
+================  ============  ====================================================================
+Tone (bin)        Level (dBFS)  Use
+================  ============  ====================================================================
+40.25 to 460.25   −6 to −56     six tones 10 dB apart (bins 40.25, 120.25, 200.25, 290.25, 380.25
+                                and 460.25) for the bin rule, linearity over 50 dB and the match of
+                                the polarizations, all at one offset from their bin centres
+2.55 to 509.45    −30           five tones (bins 2.55, 17.3, 255.55, 340.45 and 509.45) for the bin
+                                rule at its first and last bins and at offsets up to 0.45 bin
+256.3             −1 to −51     single tone in 1 dB steps, full run only
+================  ============  ====================================================================
+
+The read-out decides each bin with two comparisons, k ≥ first and k ≤ last, and the limit k ≤ 512. The range settings run for a tone in bin k are the nine with first and last each one of k − 1, k and k + 1, which give every outcome of both comparisons, first greater than last among them, and (0, 1023), (513, 1023), (1023, 0) and (0, 512). The comparisons do not depend on k, so these 13 classes stand for every range setting. The quick run uses bin 256 on polarization A, and the full run bins 3, 256 and 509 on both polarizations.
+
+The same testbench checks the hold protocol and the swap-count protocol of the registers chapter, with one read timed to meet a swap, and IMAGE and the monitor addresses of the shipping image. The receive check of ``tb/top`` is run on the upgrade image with the monitor enabled throughout, and its fd records and soft symbols stay bit exact with the model.
+
+On the RTL of commit 672b64f every check passed in the quick and full runs of both testbenches (``tb/spectrum_monitor/run.py`` and ``tb/top_monitor/run.py``, with and without ``--quick``) except ``words_after_swap``, a known miss. The statement of the capture section that every spectrum is made from words taken after the last swap holds only for a swap that waited. After a swap that did not wait, the first spectrum of each polarization is made from the capture taken during the previous block, which was written 113 µs (A) and 49 µs (B) before the swap in the quick run. The quick run of ``tb/top_monitor`` gave a largest deviation from linearity of 0.47 dB (A) and 0.21 dB (B) over the six tones and 0.26 dB between the polarizations. The full run gave 0.49 and 0.09 dB over the six tones with 0.59 dB between the polarizations, and 0.17 dB on both polarizations with 0.15 dB between them over the single-tone sweep. With the monitor running, the receive check matched 36 soft-symbol records in its quick run (50 symbols played to the end of the files), and 35 records before an ADC B stop and 14 after it in its full run (100 symbols), as ``tb/top`` does on the shipping image.
+
+Not checked by the RTL testbenches: the ADC B stop with the monitor on in the quick run, average codes 12 to 15 beyond their read-back, a four-state simulation of the unit, and host requests closer than five cycles apart, which host_interface never makes.
