@@ -79,13 +79,15 @@ pack: $(NETLIST)
 
 # a seed that has not routed within SEED_LIMIT seconds is stopped, and the timing report counts it as unreadable
 SEED_LIMIT := 3600
+FLOORPLAN := flow/monitor_region.py
 
+# the shipping image keeps its cells out of the monitor region, so the upgrade finds it free
 full: $(NETLIST)
-	printf '%s\n' $(SEEDS) | xargs -P 4 -I {} $(STAGE) $(BUILD)/full/seed{} -i $(NETLIST) $(LPF) flow/crossing_nets.py \
+	printf '%s\n' $(SEEDS) | xargs -P 4 -I {} $(STAGE) $(BUILD)/full/seed{} -i $(NETLIST) $(LPF) $(FLOORPLAN) flow/crossing_nets.py \
 	  -o $(BUILD)/full/seed{}/report.json $(BUILD)/full/seed{}/crossing_nets.json $(BUILD)/full/seed{}/$(TOP).config -- \
-	  env CROSSING_NETS=$(BUILD)/full/seed{}/crossing_nets.json \
+	  env CROSSING_NETS=$(BUILD)/full/seed{}/crossing_nets.json MONITOR_IMAGE=shipping \
 	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --placer static --seed {} \
-	  --post-route flow/crossing_nets.py --report $(BUILD)/full/seed{}/report.json \
+	  --pre-place $(FLOORPLAN) --post-route flow/crossing_nets.py --report $(BUILD)/full/seed{}/report.json \
 	  --write $(BUILD)/full/seed{}/routed.json --textcfg $(BUILD)/full/seed{}/$(TOP).config \
 	  -l $(BUILD)/full/seed{}/nextpnr.log || true
 	python3 flow/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/full/seed$(seed))
@@ -126,7 +128,6 @@ results: full placement coverage
 # the upgrade image: the same tree, LPF and clocks with IMAGE=2, and the monitor held in its region
 UPGRADE_BUILD := build/top_upgrade
 UPGRADE_NETLIST := $(UPGRADE_BUILD)/synth/$(TOP).json
-FLOORPLAN := flow/monitor_region.py
 
 synth-upgrade: $(UPGRADE_NETLIST)
 
