@@ -240,6 +240,23 @@ Two of the four worst paths start at the one register that drives the synchronou
 
 The weight engine's rounding fix of commit ffe926c came after this run. It widens one adder of `channel_estimator_mmse` by a bit, and that part was placed alone at 104.1 MHz after it (runs/ooc-channel_estimator). The whole device was not placed again.
 
+## 11. Reset copies per unit (two seeds timed out)
+
+`make full` on commit 3f7f1dd in a fresh worktree, which gives symbol_sync A and B, the estimator and each decision pass a reset register of its own (a chain, because yosys merges parallel copies). The machine carried about 40 runnable jobs on 15 cores during the run, so placement took about 50 minutes on seeds 1 and 2 and both were stopped by the 3,600-second limit while routing, with no report.
+
+| Seed | dp_clk | adc_a_sclk | adc_b_sclk | dac_sclk | spi_sclk |
+|---|---|---|---|---|---|
+| 1 (committed) | stopped while routing | | | | |
+| 2 | stopped while routing | | | | |
+| 3 | 79.16 | 139.98 | 122.07 | 297.44 | 123.40 |
+| 4 | 67.15, fail | 156.03 | 137.70 | 307.50 | 107.57 |
+
+```
+committed seed UNREADABLE, 1 of 3 other seeds passed, 2 unreadable: FAIL
+```
+
+No worst path starts at a reset register any more. Seed 4 rose from 61.15 to 67.15 MHz and seed 3 from 76.85 to 79.16 MHz. Seed 4 now ends in symbol_sync A: bb_valid of front end A's rotator through accept, hold and retime into the enable of pending_slip, 1.50 ns of logic and 13.39 ns of routing over four hops of about 3 ns. Seed 3 ends in the OR of the saturation flags of every stage of symbol_sync A's FFT into its counter, 3.08 ns of logic and 9.55 ns of routing over 47 cells. Both call for a register, on the sample input of symbol_sync and on each stage's saturation flag. The next run sets a longer limit per seed and runs with the machine otherwise idle.
+
 ## Not checked
 
 * `transmit_chain` and `spectrum_monitor` are not built, so run 10 carries the receive path only, and no floorplan reserves the monitor region.
