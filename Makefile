@@ -78,7 +78,7 @@ pack: $(NETLIST)
 	  $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --pack-only --write $(BUILD)/pack/packed.json -l $(BUILD)/pack/nextpnr.log
 
 # a seed that has not routed within SEED_LIMIT seconds is stopped, and the timing report counts it as unreadable
-SEED_LIMIT := 3600
+SEED_LIMIT := 5400
 FLOORPLAN := flow/monitor_region.py
 
 # the shipping image keeps its cells out of the monitor region, so the upgrade finds it free
