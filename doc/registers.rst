@@ -39,7 +39,7 @@ Address            Name                    Access  Reset         Contents
 0x0041             SNAPSHOT_STATUS         RO      0x00000000    constellation snapshot state
 0x0100 to 0x011F   COUNTER[0] to [31]      RO      0x00000000    event counters
 0x0200 to 0x0202   MONITOR registers       RW, RO  see below     spectrum monitor, upgrade image only
-0x2000 to 0x23FF   SNAPSHOT_DATA           RO      undefined     captured equalized symbols
+0x2000 to 0x23FF   SNAPSHOT_DATA           RO      0x00000000    captured equalized symbols
 0x4000 to 0x4FFF   MONITOR_DATA            RO      see below     spectrum monitor buffers, upgrade image only
 =================  ======================  ======  ============  ================================================
 
@@ -155,6 +155,8 @@ DAC_CONTROL       0      output_enable      0       1 sends samples, 0 sends the
 DAC_CONTROL       1      spectral_invert    0       negate the quadrature rail before the up-mix, not built
 ================  =====  =================  ======  ======================================================
 
+spectral_invert is applied by rx_front_end at the quarter-rate mix, so the quadrature rail of every word is negated and the spectrum is mirrored about the IF centre. It is set when the spectrum arrives inverted at the ADC, for example when the far end sets DAC_CONTROL spectral_invert and the radio path does not invert it again. A change disturbs the samples formed while it passes through the half-band filters (under 1 µs), and should be made while the polarization carries no traffic.
+
 A write to a quasi-static register is taken by the ``dp`` side at once and read back at once. The crossing delivers it to the 112 MHz domain within about 10 cycles of that domain's clock and clears the domain's current bit in STATUS until then. When a 112 MHz domain leaves reset, its end of the crossing raises a reload request, and the ``dp`` side sends the current value again. The domain therefore always ends up with the value read back from the register, whatever the order of writes, resets and reloads.
 
 Constellation snapshot
@@ -178,7 +180,7 @@ Bits   Field        Meaning
 15:8   sequence     number of captures armed since reset, modulo 256
 =====  ===========  ===================================================================
 
-Each SNAPSHOT_DATA word holds eq_i in bits 31:16 and eq_q in bits 15:0, both s16.12. Addresses beyond the captured length keep what an earlier capture left there. The buffer is not cleared by a reset, and its contents before the first capture are undefined.
+Each SNAPSHOT_DATA word holds eq_i in bits 31:16 and eq_q in bits 15:0, both s16.12. A read returns zero from every address that no capture has written since the last ``dp`` reset, so every address reads zero until the first capture. An address that the latest capture did not reach keeps what an earlier capture since the reset wrote there. Captures write upward from address 0, so host_interface keeps only the count of addresses written since the reset, and the buffer itself is not cleared.
 
 Counters
 --------
@@ -259,7 +261,7 @@ The SPI port serves one request at a time, so two host requests never meet. The 
    * - Interrupt clear against a new event on the same bit
      - The event wins, the bit stays set and host_irq stays asserted.
    * - Capture start against a host read of the snapshot buffer
-     - A read of SNAPSHOT_DATA returns the word the latest capture has written at that address if the capture has reached it when the read is sampled, and the word of the earlier capture otherwise. A read that falls in the cycle in which the capture writes the same address is delayed one cycle and returns the new word. The host checks that SNAPSHOT_STATUS shows done, with the sequence it expects, before and after reading the buffer.
+     - A read of SNAPSHOT_DATA returns the word the latest capture has written at that address if the capture has reached it when the read is sampled, and otherwise the word of an earlier capture since the ``dp`` reset, or zero if there is none. A read that falls in the cycle in which the capture writes the same address is delayed one cycle and returns the new word. The host checks that SNAPSHOT_STATUS shows done, with the sequence it expects, before and after reading the buffer.
    * - Capture start against a running capture
      - The running capture is abandoned, done stays clear, the sequence is incremented and the new capture begins at the next eq_first of its stream.
    * - Monitor buffer swap against a host read of MONITOR_DATA

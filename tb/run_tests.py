@@ -24,7 +24,6 @@ TESTED_UNITS = ("rx_front_end", "symbol_sync", "soft_demapper", "payload_bus", "
 KNOWN_MISSES = {
     "top/dac_capture": "transmit chain not built, DAC lanes not compared",
     "top/coded_bits": "transmit chain not built, coded-bit source held idle",
-    "model/test_receive_chain/test_windows_sit_in_the_prefix": "on a link without noise the search metric is flat over the last five samples of the symbol and the first of them is kept, as specified, so polarization B locks with its window 4 samples early and the timing loop takes about 25 symbols to pull it in",
     "units/probes/rx_front_end/rx_align_frame_lane_late": "the frame-lane aligner cannot see a lane that starts one edge-clock cycle late; the DDR start sequence keeps this from happening on the device",
     "units/probes/rx_front_end/rx_align_data_lane_late": "the frame-lane aligner cannot see a lane that starts one edge-clock cycle late; the DDR start sequence keeps this from happening on the device",
 }

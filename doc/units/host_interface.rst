@@ -18,7 +18,9 @@ Rising edges       Write frame           Read frame
 49 to 56           ignored               data bits 7 to 0 on MISO
 =================  ====================  ================================================
 
-A write frame is 48 SCLK cycles and a read frame 56. A write is requested at rising edge 48 and a read at rising edge 16. A frame that ends before that edge makes no request. Edges after 56 are ignored, MOSI is ignored after the request edge, and MISO is low everywhere outside the 32 read data bits. The read data of edge 25 (bit 31) is driven after the falling edge that follows rising edge 24.
+A write frame is 48 SCLK cycles and a read frame 56. A write is requested at rising edge 48 and a read at rising edge 16. A frame that ends before that edge makes no request. Edges after 56 are ignored, MOSI is ignored after the request edge, and while chip select is low MISO is low everywhere outside the 32 read data bits. The read data of edge 25 (bit 31) is driven after the falling edge that follows rising edge 24.
+
+While chip select is high the MISO pin is released to high impedance, so other devices can share the line. The unit's own ``spi_miso`` output is driven at all times, and ``xpic_modem_top`` makes the release with a tristate output enabled by ``spi_cs_n``. yosys leaves it as a tristate buffer on the port, and nextpnr places it in the I/O cell, where the packed netlist of ``make pack`` drives the T input of the TRELLIS_IO through two LUTs from the chip-select pin. MISO is therefore driven from the falling edge of chip select, ahead of the first rising SCLK edge, and released when it rises. The line floats while no device drives it. The four-state run of tb/top samples MISO on every reference clock and requires high impedance in each sample with chip select high and 0 or 1 in each sample with it low (``spi_miso_released``).
 
 ==========  ======================================================  ===========
 Symbol      Parameter                                               Value
@@ -85,6 +87,8 @@ Constellation snapshot
 
 The snapshot buffer is a 1,024 × 32 RAM in two EBR. The capture writes one word per data bin of the chosen stream, with a one-cycle register stage before the RAM. A host read that would read the address written in the same cycle is held one cycle so that it returns the new word. Start, abandon, done and sequence follow the registers chapter.
 
+A capture writes upward from address 0, so the addresses written since the ``dp`` reset are those below an 11-bit count, which rises by one when a write reaches the address equal to it. A read at or above the count returns zero through the synchronous reset of the EBR's output register, which costs no logic in the read path. The buffer is not cleared. The unit testbench reads ten words of an earlier capture after a ``dp`` reset and expects zero, then makes a three-word capture and expects its words and zero beyond them (``snapshot_zero_until_written``).
+
 Quasi-static crossing
 ---------------------
 
@@ -137,7 +141,7 @@ Port                    Dir    Domain  Function
 spi_sclk                in     spi     host SCLK
 spi_cs_n                in     spi     chip select, active low, resets the frame state while high
 spi_mosi                in     spi     data from the host
-spi_miso                out    spi     data to the host, driven at all times
+spi_miso                out    spi     data to the host, driven at all times, released at the pin
 spi_rst_n               in     async   resets the held request, connect to the image reset
 dp_clk                  in     dp      datapath clock
 dp_rst_n                in     dp      datapath reset, asserted asynchronously, released synchronously
@@ -187,4 +191,6 @@ In the shipping image (IMAGE = 0x01) mon_request is never asserted and the monit
 Resources
 ---------
 
-The budget is 1,200 LUTs, 8 EBR and no multipliers. Out of context the unit places in 1,179 LUTs (TRELLIS_COMB, carry cells included), 834 flip-flops, 3 EBR and no multiplier, and the datapath side reaches 114.8 MHz (runs/ooc-host/README.md). The counters take about 520 LUTs of that, mostly the 32 pre-count incrementers and the multiplexer that selects the visited pre-count, so the LUT margin is small.
+The budget is 1,200 LUTs, 8 EBR and no multipliers. Out of context the unit places in 1,126 LUTs (TRELLIS_COMB, carry cells included), 856 flip-flops, 3 EBR and no multiplier, and the datapath side reaches 114.9 MHz on seed 1 and 116.9 MHz on seed 2 (runs/ooc-host/README.md). Most of the LUTs are in the counters, in the 32 pre-count incrementers and the multiplexer that selects the visited pre-count. The pre-counts increment through gates written out in the RTL, because yosys would otherwise build each as a 6-bit carry chain, and 32 short chains placed in 126 more LUTs.
+
+The counter and snapshot read registers are zero outside the cycle in which their data is valid, and the register word of a counter, snapshot or monitor address is zero, so the response register takes the OR of its sources.

@@ -30,6 +30,7 @@ adc_rst_n                in     adc     domain reset, asserted asynchronously, r
 adc_ddr_rst              in     adc     reset of the IDDRX2F cells from the DDR start sequence
 adc_frame                in     adc     frame lane, 448 Mb/s
 adc_lane[3:0]            in     adc     data lanes, 448 Mb/s
+spectral_invert          in     adc     RX_CONTROL bit 0 from ``qs_reg_cdc``, negates the quadrature rail
 dp_clk                   in     dp      70 MHz datapath clock
 dp_rst_n                 in     dp      datapath reset
 nco_step[23:0]           in     dp      phase step per sample, format in the data formats chapter
@@ -68,6 +69,8 @@ n mod 4    in-phase rail      quadrature rail
 =========  =================  =================
 
 Rails are 17 bits wide, so the negation of −32768 is exact. Words before word 0 are zero.
+
+With ``spectral_invert`` high the quadrature rail is negated, so word n is multiplied by exp(+jπn/2) and the spectrum is mirrored about the IF centre. The bit is sampled by the mix register on every word. It is quasi-static, and a change mixes both spectra in the samples whose filter span holds words from either side of it (about 23 samples, under 1 µs), which can cost symbol_sync a window. The in-phase rail is not affected.
 
 The first half-band runs at 112 Msps with a gain of 2. Its centre tap is 1 and its taps at offsets ±(2j − 1) are 2c\ :sub:`j`. Because the in-phase rail is zero at odd n and the quadrature rail zero at even n, the output z[m] at 56 Msps, centred on word 2m, reduces to
 
@@ -244,6 +247,14 @@ Test                                         What it checks
                                              reset in traffic, the reload pulse, the saturation counter,
                                              and the valid words against the lane stream
 ``tb/rx_front_end_smoke/async_fifo_tb.sv``   ordering, full, and each reset alone in traffic
+``tb/units/rx_front_end/run.py``             bit-exact comparison with the model over two adc segments, a
+                                             dp reset in traffic and a third adc segment with
+                                             ``spectral_invert`` high on the IF words of a transmitter that
+                                             inverts its spectrum (``dac_words`` of the transmit model). That
+                                             segment must match the model with the inversion and differ from
+                                             it without, and its power must lie in the band that was sent
+``model/tests/test_front_end.py``, test      the inverted transmitter received within −50 dBc of the sent
+``test_inverted_spectrum_is_received``       samples with the bit set, and as their mirror image without it
 ``tb/symbol_sync_smoke/closed_loop_tb.sv``   the unit and ``symbol_sync`` in closed loop against the
                                              model, see the symbol_sync chapter
 ===========================================  ===========================================================

@@ -79,13 +79,15 @@ FREQ      1             grid found, windows are transformed for the integer sear
 LOCK      2             windows are transformed and delivered
 ========  ============  ==================================================================================
 
-In SEARCH the grid counts freely. Over every period from phase 288 to phase 287 the first sample with the largest metric is kept. At the end of a period with a largest metric of at least 36, its offset from phase 575 (wrapped to −288 to 287) becomes the candidate. Three consecutive periods whose offsets lie within ±2 samples of the previous one confirm it. At the next sample with phase 303 the grid is moved by the candidate, so that sample's successor takes phase (304 − candidate) mod 576, and the state becomes FREQ with the timing loop cleared.
+In SEARCH the grid counts freely. Over every period from phase 288 to phase 287 the unit keeps the first sample with the largest metric and the number of samples that follow it with the same metric without a break (the run). A sample with a larger metric starts a new run, and a later sample that only equals the largest metric after a break is not counted. At the end of a period with a largest metric of at least 36, the centre of the run is taken, which for a run of n samples is its first phase plus ⌊(n − 1)/2⌋ (mod 576), and its offset from phase 575 (wrapped to −288 to 287) becomes the candidate. Three consecutive periods whose offsets lie within ±2 samples of the previous one confirm it. At the next sample with phase 303 the grid is moved by the candidate, so that sample's successor takes phase (304 − candidate) mod 576, and the state becomes FREQ with the timing loop cleared.
 
 In FREQ and LOCK the metric is read at phases 574, 575 and 0 (M−, M0 and M+). A peak is found when M0 is at least 24. Eight consecutive symbols without a peak lose the grid and return to SEARCH, which abandons any pending slip, frequency step and integer result.
 
 Every window captured in FREQ or LOCK is transformed. When a window and the one before it come from consecutive symbols with no integer correction between them, the integer search runs over their outputs. Its result is used at the update sample two symbols after the window. A result with a score of at least 4 and the same offset as the previous result adds one to an agreement count, a result with a different offset restarts the count at one, and a result with a lower score clears it. On the third agreement the count is cleared and the offset is acted on: zero moves the state to LOCK, and any other offset is added to ``nco_step`` and moves the state to FREQ. Windows captured in LOCK are delivered, so delivery starts with the window of the update sample at which LOCK is entered.
 
 Acquisition takes 4 to 6 symbols for the grid and 14 to 19 symbols to LOCK in the four closed-loop cases of ``test_acquires_and_locks`` (offsets of 0.45 to 12.2 bins, ±200 ppm, 20 to 30 dB SNR, model run of 20 December 2026). This is about 0.5 ms, well inside the 100 ms rejoin of the specification.
+
+The centre is taken because the sign metric can be flat near its peak. On a link without noise it holds its largest value over the last five samples of the symbol, so the first of them would place the grid 4 samples early, and the timing loop needs about 25 symbols to pull it in. ``test_windows_sit_in_the_prefix`` runs that link on both polarizations. With the centre, the first delivered window of that link lies between 2 samples early and 1 sample late, with and without 38 dB SNR, over six seeds and both polarizations, and no window leaves ±3.5 samples (``python3 model/scripts/window_pull_in.py``, 21 December 2026). With noise, runs of equal maxima are rare, and the four cases of ``test_acquires_and_locks`` acquire at the same symbols with the first sample as with the centre (model run of 21 December 2026).
 
 Timing loop
 -----------
@@ -185,13 +187,13 @@ Resources
 ============  ========  ======  =================================================
 Resource      Budget    Used    Run
 ============  ========  ======  =================================================
-LUT4          4,200     5,396   ooc-symbol_sync, run 18
-EBR           10        10      ooc-symbol_sync, run 18
-MULT18X18D    12        12      ooc-symbol_sync, run 18
-Fmax (MHz)    93        113.8   ooc-symbol_sync, run 18, seed 1 (126.1 with seed 2)
+LUT4          4,200     5,456   ooc-symbol_sync, run 19
+EBR           10        10      ooc-symbol_sync, run 19
+MULT18X18D    12        12      ooc-symbol_sync, run 19
+Fmax (MHz)    93        118.0   ooc-symbol_sync, run 19, seed 1 (117.1 with seed 2)
 ============  ========  ======  =================================================
 
-The LUT count is 28% over the budget (5,396 against 4,200), and about two thirds of it is the transform (3,511 LUT4 when the transform alone is placed, ooc-symbol_sync run 14). The single-path delay feedback pipeline processes one sample per cycle, but a window arrives only every 1,440 cycles, so its nine butterflies and four twiddle adders (each 17 to 37 bits wide) are idle for most of the symbol. Carry chains alone take 1,660 of the transform's LUT4 (830 CCU2C in the yosys count of run 14).
+The LUT count is 30% over the budget (5,456 against 4,200), and about two thirds of it is the transform (3,511 LUT4 when the transform alone is placed, ooc-symbol_sync run 14). The single-path delay feedback pipeline processes one sample per cycle, but a window arrives only every 1,440 cycles, so its nine butterflies and four twiddle adders (each 17 to 37 bits wide) are idle for most of the symbol. Carry chains alone take 1,660 of the transform's LUT4 (830 CCU2C in the yosys count of run 14).
 
 A memory-based transform would reuse one set of arithmetic. With four radix-4 passes and one radix-2 pass over 512 words, one radix-4 butterfly reading four words a cycle needs 5 × 128 = 640 cycles per window, well inside the 1,440 available. It needs one radix-4 butterfly (eight complex adders instead of the eighteen of the nine radix-2 stages), three twiddle products instead of four, and no feedback lines, whose stages 0 to 5 now take registers and LUT RAM. The working store needs four banks of 128 words of 34 bits, one EBR each, in place of the three EBR of the feedback lines, so the unit would need one EBR more than its budget of 10 unless the twiddle tables are merged. The multipliers fall from twelve to nine. Bank addressing and the operand multiplexers cost back part of the saving. The net saving is estimated at about 2,000 LUT4, which would bring the unit to roughly 3,300 LUT4, within its budget. Neither figure has been checked by synthesis, because the transform has not been rewritten. Narrowing the words to 16 bits is estimated to save about 200 LUT4 for 6 dB more transform noise.
 
@@ -212,7 +214,7 @@ odd_offset      3.0-bin offset, which each confirmed integer result adds to ``nc
 fast            two samples in three cycles, only ``late`` and memory collisions are checked
 ==============  ==================================================================================
 
-The zeros stream must not leave SEARCH in the leading zeros, must reach LOCK on the traffic and must return to SEARCH within ten symbols of the trailing zeros. The fast stream must set ``late``. On that stream the model locks and the RTL does not, which is the divergence that ``late`` reports. The model tests ``test_no_lock_on_zeros`` and ``test_zeros_in_lock_lose_the_grid`` check the same on the model, together with a small constant and traffic with ``bb_ok`` low throughout. Every ``nco_load`` is compared as well, with its update sample, sample number and word. The smoke run of 20 December 2026 (``python3 tb/symbol_sync_smoke/run.py``) passed all 64 open-loop checks and the 10 closed-loop checks in Verilator and all 21 checks in Icarus. The odd_offset stream fails its ``nco_step`` and ``nco_load`` checks, and so does integer_offset, when the RTL search is given the unturned signs for every candidate.
+The zeros stream must not leave SEARCH in the leading zeros, must reach LOCK on the traffic and must return to SEARCH within ten symbols of the trailing zeros. The fast stream must set ``late``. On that stream the model locks and the RTL does not, which is the divergence that ``late`` reports. The model tests ``test_no_lock_on_zeros`` and ``test_zeros_in_lock_lose_the_grid`` check the same on the model, together with a small constant and traffic with ``bb_ok`` low throughout. Every ``nco_load`` is compared as well, with its update sample, sample number and word. The smoke run of 21 December 2026 (``python3 tb/symbol_sync_smoke/run.py``, with the centre search) passed all 64 open-loop checks and the 10 closed-loop checks in Verilator and all 21 checks in Icarus. The odd_offset stream fails its ``nco_step`` and ``nco_load`` checks, and so does integer_offset, when the RTL search is given the unturned signs for every candidate.
 
 The closed-loop behaviour (acquisition, lock, slips, loss and reacquisition, an integer change in lock) is shown on the model in ``model/tests/test_symbol_sync.py``, with an NCO applied to the input as ``rx_front_end`` does. ``test_integer_search_finds_every_offset`` gives the search two windows with a random channel phase at every pilot and checks that every offset from −15 to +15 is found with a score of 6. ``test_odd_offsets_lock_in_multipath`` runs polarization A of ``receive_chain`` on the multipath IF channel of ``if_channel`` (40 symbols, phase noise on) at four odd offsets and three seeds and requires LOCK with at least 10 records.
 
@@ -229,10 +231,10 @@ The table is a model sweep of 20 December 2026 with the channel of ``test_odd_of
 ``closed_loop_tb.sv`` in the same folder runs the RTL of ``rx_front_end`` (with the IDDRX2F and CLKDIVF models) and of ``symbol_sync`` in closed loop on IF words of ``model/xpic/if_channel.py`` (4-QAM, 30 dB SNR, multipath, receive offsets of 0.42 and −0.31 bins, no phase noise). The run takes 40 symbols of words, stops the ADC clock and resets the ADC domain, takes 14 symbols more, resets the dp domain for 6 cycles and takes 34 symbols more. The testbench logs the lane groups of each ADC segment and the samples taken by the rotator. The script rebuilds the decimated input from the groups with the model, checks it against the logged samples, and runs ``symbol_sync.closed_loop()`` on it with the phase restarted at the ADC release and a new loop after the dp reset. Every delivered bb sample with its ok and saturation flags, every fd bin and every load with its sample number and word must equal the model, and the overrun pulses, unknown outputs and both ``late`` registers must stay zero.
 
 ======================  ============  =====  =====  ===================================================
-Run                     Polarization  ADC    dp     Result (run of 20 December 2026)
+Run                     Polarization  ADC    dp     Result (run of 21 December 2026)
 ======================  ============  =====  =====  ===================================================
-closed_loop_fast_adc    A             +100   −50    50,645 samples, 27,648 bins, 79 loads equal
-closed_loop_slow_adc    B             −100   +50    50,645 samples, 26,352 bins, 74 loads equal
+closed_loop_fast_adc    A             +100   −50    50,645 samples, 28,944 bins, 79 loads equal
+closed_loop_slow_adc    B             −100   +50    50,645 samples, 27,648 bins, 77 loads equal
 ======================  ============  =====  =====  ===================================================
 
 The clock offsets are in ppm against 112 MHz and 70 MHz, so the two runs read the FIFO in different patterns. The quick set runs the first case with fewer symbols.

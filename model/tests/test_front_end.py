@@ -4,6 +4,7 @@ import numpy as np
 import pytest
 
 from xpic import front_end as fe
+from xpic import transmit_chain as tc
 
 ROOT = Path(__file__).resolve().parents[2]
 
@@ -71,6 +72,29 @@ def test_front_end_error_within_budget():
     error_db = 10 * np.log10(np.mean(np.abs(error)**2) / np.mean(np.abs(gain * want)**2))
     assert error_db <= FRONT_END_ERROR_DB
     assert abs(abs(gain) - 1) < 0.01
+
+
+def relative_error_db(got, want):
+    gain = np.vdot(want, got) / np.vdot(want, want)
+    error = got - gain * want
+    return 10 * np.log10(np.mean(np.abs(error)**2) / np.mean(np.abs(gain * want)**2)), gain
+
+
+def test_inverted_spectrum_is_received():
+    # the IF words of a transmitter that inverts its spectrum, sample m of the baseband on word 4m
+    baseband, _ = band_limited_signal(4096, seed=5)
+    x = baseband * 0.25 * 32768 / np.sqrt(np.mean(np.abs(baseband)**2))
+    words, saturated = tc.dac_words(np.round(x.real).astype(np.int64), np.round(x.imag).astype(np.int64),
+                                    spectral_invert=True)
+    assert saturated == 0
+    valid = np.ones(len(words), dtype=bool)
+
+    for spectral_invert, sent in ((True, x), (False, np.conj(x))):
+        i, q, _, clipped = fe.decimate(words & 0xFFFF, valid, spectral_invert)
+        assert not clipped.any()
+        error_db, gain = relative_error_db((i + 1j * q)[100:-100], sent[100:len(i) - 100])
+        assert error_db <= FRONT_END_ERROR_DB, spectral_invert
+        assert abs(gain - 1) < 0.01
 
 
 def test_ok_covers_the_filter_span():

@@ -184,13 +184,16 @@ def to_signed16(words):
     return np.where(words >= 0x8000, words - 0x10000, words)
 
 
-def mix(words):
+def mix(words, spectral_invert=False):
     """Quarter-rate mix by exp(-j pi n / 2), as sign changes. Word n sits at
-    phase n mod 4 from the first word after reset."""
+    phase n mod 4 from the first word after reset. spectral_invert negates the
+    quadrature rail, which mirrors the spectrum about the IF centre."""
     x = to_signed16(words)
     n = np.arange(len(x))
     in_phase = np.select([n % 4 == 0, n % 4 == 2], [x, -x], 0)
     quadrature = np.select([n % 4 == 1, n % 4 == 3], [-x, x], 0)
+    if spectral_invert:
+        quadrature = -quadrature
     return in_phase, quadrature
 
 
@@ -250,10 +253,10 @@ def window_ok(valid, p):
     return (start >= 0) & (bad[stop] - bad[before] == 0)
 
 
-def decimate(words, valid):
+def decimate(words, valid, spectral_invert=False):
     """ADC words and valid flags, one per ADC cycle from the first cycle after
     reset, to 28 Msps samples before frequency correction."""
-    in_phase, quadrature = mix(words)
+    in_phase, quadrature = mix(words, spectral_invert)
     m, i1, q1 = first_halfband(in_phase, quadrature)
     p, i2, q2, saturated = second_halfband(m, i1, q1)
     return i2, q2, window_ok(valid, p), saturated
@@ -333,10 +336,10 @@ class Nco:
         return phase
 
 
-def front_end(words, valid, nco_step=0):
+def front_end(words, valid, nco_step=0, spectral_invert=False):
     """bb_i, bb_q, bb_ok and the saturation flag of every 28 Msps sample, in the
     order rx_front_end delivers them."""
-    i, q, ok, saturated = decimate(words, valid)
+    i, q, ok, saturated = decimate(words, valid, spectral_invert)
     phases = nco_phases(nco_step, len(i))
     bb_i, bb_q, rotated = rotate(i, q, phases)
     return bb_i, bb_q, ok, saturated | rotated

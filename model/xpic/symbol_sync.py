@@ -301,6 +301,7 @@ class SymbolSync:
 
         # search
         self.period_open, self.best_metric, self.best_phase = False, 0, 0
+        self.best_width, self.in_best = 0, False
         self.candidate, self.candidate_valid, self.agree, self.retime = 0, False, 0, False
 
         # tracking
@@ -381,13 +382,22 @@ class SymbolSync:
         return slip
 
     def search(self, ph, metric):
+        # the run of samples that share the largest metric, from its first sample
         if ph == PERIOD_END + 1:
             self.period_open, self.best_metric, self.best_phase = True, metric, ph
-        elif self.period_open and metric > self.best_metric:
-            self.best_metric, self.best_phase = metric, ph
+            self.best_width, self.in_best = 0, True
+        elif self.period_open:
+            if metric > self.best_metric:
+                self.best_metric, self.best_phase = metric, ph
+                self.best_width, self.in_best = 0, True
+            elif metric == self.best_metric and self.in_best:
+                self.best_width += 1
+            else:
+                self.in_best = False
         if ph == PERIOD_END and self.period_open:
             if self.best_metric >= ACQ_THRESHOLD:
-                offset = int(wrap_offset(self.best_phase - PEAK_PHASE))
+                centre = (self.best_phase + (self.best_width >> 1)) % SYMBOL
+                offset = int(wrap_offset(centre - PEAK_PHASE))
                 if self.candidate_valid and abs(int(wrap_offset(offset - self.candidate))) <= ACQ_TOLERANCE:
                     self.agree += 1
                 else:

@@ -31,7 +31,7 @@ module host_counters #(
 
   logic issue_valid, issue_forced, issue_first;
   logic [4:0] issue_index;
-  logic fetch_valid, fetch_forced, fetch_first;
+  logic fetch_valid, fetch_forced;
   logic [4:0] fetch_index;
   logic [31:0] fetch_total;
   logic [PRE_WIDTH:0] fetch_pre;
@@ -77,6 +77,17 @@ module host_counters #(
   end
 
   // pre-counts
+  // The increment is written as a ripple of gates, because a 6-bit carry
+  // chain takes more slices once packed than the same logic in LUTs.
+  function automatic logic [PRE_WIDTH-1:0] count_up(input logic [PRE_WIDTH-1:0] value, input logic up);
+    logic carry;
+    carry = up;
+    for (int b = 0; b < PRE_WIDTH; b++) begin
+      count_up[b] = value[b] ^ carry;
+      carry = carry & value[b];
+    end
+  endfunction
+
   // The clear is synchronous, so that it uses the flop's own reset input
   // instead of a multiplexer on every bit. rst_n is released synchronously.
   /* verilator lint_off SYNCASYNCNET */
@@ -85,14 +96,19 @@ module host_counters #(
       if (!rst_n || (issue_valid && issue_index == 5'(n)))
         pre[n] <= '0;
       else
-        pre[n] <= pre[n] + PRE_WIDTH'(event_in[n]);
+        pre[n] <= count_up(pre[n], event_in[n]);
     end
   end
   /* verilator lint_on SYNCASYNCNET */
 
   // fetch, add and write back
+  // The first round after reset clears the EBR instead of adding to it. The
+  // zero comes from the read register's own reset, which costs no logic.
   always_ff @(posedge clk) begin
-    fetch_total <= total[issue_index];
+    if (issue_first)
+      fetch_total <= '0;
+    else
+      fetch_total <= total[issue_index];
     if (sum_valid)
       total[sum_index] <= sum;
   end
@@ -101,7 +117,6 @@ module host_counters #(
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_forced <= 1'b0;
-      fetch_first <= 1'b0;
       fetch_index <= '0;
       fetch_pre <= '0;
       sum_valid <= 1'b0;
@@ -109,26 +124,32 @@ module host_counters #(
       sum_index <= '0;
       sum <= '0;
       read_valid <= 1'b0;
-      read_data <= '0;
     end else begin
       fetch_valid <= issue_valid;
       fetch_forced <= issue_forced;
-      fetch_first <= issue_first;
       fetch_index <= issue_index;
       // the event of the fetch cycle goes with the fetch, as the pre-count restarts at zero
       fetch_pre <= (PRE_WIDTH+1)'(pre[issue_index]) + (PRE_WIDTH+1)'(event_in[issue_index]);
 
-      // the first round after reset clears the EBR instead of adding to it
       sum_valid <= fetch_valid;
       sum_forced <= fetch_forced;
       sum_index <= fetch_index;
-      sum <= (fetch_first ? 32'd0 : fetch_total) + 32'(fetch_pre);
+      sum <= fetch_total + 32'(fetch_pre);
 
       read_valid <= sum_forced;
-      if (sum_forced)
-        read_data <= sum;
     end
   end
+
+  // read_data is zero outside the cycle of read_valid, so that the response
+  // can take the OR of its sources
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    if (!rst_n || !sum_forced)
+      read_data <= '0;
+    else
+      read_data <= sum;
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
   assign ready = !first_round;
 

@@ -424,17 +424,14 @@ module host_interface #(
   end
 
   // response, held until the next read is served
+  // Only the valid source is nonzero, because the register word of a counter,
+  // snapshot or monitor address is zero and the counter and snapshot data are
+  // zero outside their valid cycle.
   always_ff @(posedge dp_clk or negedge dp_rst_n) begin
     if (!dp_rst_n)
       response_data <= '0;
-    else if (register_valid)
-      response_data <= register_word;
-    else if (counter_valid)
-      response_data <= counter_data;
-    else if (snapshot_valid)
-      response_data <= snapshot_data;
-    else if (monitor_valid)
-      response_data <= mon_rdata;
+    else if (register_valid || counter_valid || snapshot_valid || monitor_valid)
+      response_data <= register_word | counter_data | snapshot_data | (monitor_valid ? mon_rdata : '0);
   end
 
   logic unused;

@@ -33,6 +33,11 @@ module host_snapshot (
   logic [9:0] write_address;
   logic [31:0] write_data;
 
+  // captures write upward from address 0, so the words written since reset
+  // are those below written
+  logic [10:0] written;
+  logic unwritten;
+
   logic read_pending;
   logic [9:0] pending_address;
   logic [9:0] address;
@@ -57,9 +62,12 @@ module host_snapshot (
       write_enable <= 1'b0;
       write_address <= '0;
       write_data <= '0;
+      written <= '0;
     end else begin
       done_event <= 1'b0;
       write_enable <= 1'b0;
+      if (write_enable && write_address == written[9:0] && !written[10])
+        written <= written + 11'd1;
       if (start) begin
         armed <= 1'b1;
         capturing <= 1'b0;
@@ -90,11 +98,16 @@ module host_snapshot (
   assign address = read_request ? read_address : pending_address;
   assign read_go = (read_request || read_pending)
                 && !(write_enable && write_address == address);
+  assign unwritten = {1'b0, address} >= written;
 
+  // The read register is zero outside the cycle of read_valid and for an
+  // unwritten address. The zero goes through the register's own reset.
   always_ff @(posedge clk) begin
     if (write_enable)
       buffer[write_address] <= write_data;
-    if (read_go)
+    if (!read_go || unwritten)
+      read_data <= '0;
+    else
       read_data <= buffer[address];
   end
 

@@ -3,6 +3,7 @@ module rx_decimator (
   input  logic        rst_n,
   input  logic [15:0] word,
   input  logic        word_valid,
+  input  logic        spectral_invert,
 
   output logic        sample_write,
   output logic [15:0] sample_i,
@@ -56,7 +57,7 @@ module rx_decimator (
     end else begin
       phase <= phase + 2'd1;
       mix_phase <= phase;
-      mix_value <= (phase == 2'd0 || phase == 2'd3) ? word_value : -word_value;
+      mix_value <= ((phase == 2'd0 || phase == 2'd3) != (spectral_invert && phase[0])) ? word_value : -word_value;
       run <= run_next;
       mix_ok <= run_next >= 7'(OK_SPAN);
       word_count <= (&word_count) ? word_count : word_count + 6'd1;

@@ -5,6 +5,7 @@ module rx_front_end (
   input  logic        adc_ddr_rst,
   input  logic        adc_frame,
   input  logic [3:0]  adc_lane,
+  input  logic        spectral_invert,
 
   input  logic        dp_clk,
   input  logic        dp_rst_n,
@@ -54,6 +55,7 @@ module rx_front_end (
     .adc_rst_n        (adc_rst_n),
     .frame_group      (frame_group),
     .lane_groups      (lane_groups),
+    .spectral_invert  (spectral_invert),
     .dp_clk           (dp_clk),
     .dp_rst_n         (dp_rst_n),
     .nco_step         (nco_step),

@@ -3,6 +3,7 @@ module rx_front_end_core (
   input  logic        adc_rst_n,
   input  logic [3:0]  frame_group,
   input  logic [15:0] lane_groups,
+  input  logic        spectral_invert,
 
   input  logic        dp_clk,
   input  logic        dp_rst_n,
@@ -45,6 +46,7 @@ module rx_front_end_core (
     .rst_n            (adc_rst_n),
     .word             (word),
     .word_valid       (word_valid),
+    .spectral_invert  (spectral_invert),
     .sample_write     (sample_write),
     .sample_i         (sample_i),
     .sample_q         (sample_q),

@@ -94,26 +94,44 @@ module symbol_sync
   logic period_open;
   logic [7:0] best_metric, period_metric;
   logic [9:0] best_phase, period_phase;
-  logic [3:0] search_step;
+  logic [9:0] best_width, period_width;
+  logic in_best, period_in_best;
+  logic [4:0] search_step;
   logic [7:0] end_metric;
   logic [9:0] end_phase;
+  logic [8:0] end_half;
+  logic [10:0] centre_sum;
+  logic [9:0] centre;
   logic signed [9:0] candidate, offset;
   logic signed [10:0] distance, wrapped, retime_phase;
   logic candidate_valid, retime, peak_seen, near;
   logic [1:0] agree;
 
+  // The candidate is the centre of the run of samples that share the largest
+  // metric. On a clean link the metric is flat over the last samples of the
+  // symbol, and the first of them would place the grid several samples early.
   always_comb begin
     period_metric = best_metric;
     period_phase = best_phase;
+    period_width = best_width;
+    period_in_best = in_best;
     if (metric > best_metric) begin
       period_metric = metric;
       period_phase = corr_phase;
+      period_width = '0;
+      period_in_best = 1'b1;
+    end else if (metric == best_metric && in_best) begin
+      period_width = best_width + 10'd1;
+    end else begin
+      period_in_best = 1'b0;
     end
     wrapped = distance;
     if (distance > 11'sd287) wrapped = distance - 11'sd576;
     else if (distance < -11'sd288) wrapped = distance + 11'sd576;
     retime_phase = 11'sd304 - 11'(candidate);
   end
+
+  assign centre_sum = 11'(end_phase) + 11'(end_half);
 
   // tracking
   logic [7:0] early;
@@ -242,6 +260,8 @@ module symbol_sync
       period_open <= 1'b0;
       best_metric <= '0;
       best_phase <= '0;
+      best_width <= '0;
+      in_best <= 1'b0;
       candidate <= '0;
       candidate_valid <= 1'b0;
       agree <= '0;
@@ -352,30 +372,36 @@ module symbol_sync
         end
       end
 
-      // correlator side: search, evaluated over four cycles after the period end
-      search_step <= {search_step[2:0], 1'b0};
+      // correlator side: search, evaluated over five cycles after the period end
+      search_step <= {search_step[3:0], 1'b0};
       if (corr_valid && state == SEARCH) begin
         if (at_period_start) begin
           period_open <= 1'b1;
           best_metric <= metric;
           best_phase <= corr_phase;
+          best_width <= '0;
+          in_best <= 1'b1;
         end else if (period_open) begin
           best_metric <= period_metric;
           best_phase <= period_phase;
+          best_width <= period_width;
+          in_best <= period_in_best;
         end
         if (at_period_end && period_open) begin
           search_step[0] <= 1'b1;
           end_metric <= period_metric;
           end_phase <= period_phase;
+          end_half <= period_width[9:1];
         end
       end
       if (search_step[0]) begin
         peak_seen <= end_metric >= ACQ_THRESHOLD;
-        offset <= (end_phase < PERIOD_END) ? $signed(end_phase + 10'd1) : $signed(end_phase - PEAK_PHASE);
+        centre <= (centre_sum >= 11'(SYMBOL)) ? 10'(centre_sum - 11'(SYMBOL)) : 10'(centre_sum);
       end
-      if (search_step[1]) distance <= 11'(offset) - 11'(candidate);
-      if (search_step[2]) near <= wrapped <= 11'sd2 && wrapped >= -11'sd2;
-      if (search_step[3] && state == SEARCH) begin
+      if (search_step[1]) offset <= (centre < PERIOD_END) ? $signed(centre + 10'd1) : $signed(centre - PEAK_PHASE);
+      if (search_step[2]) distance <= 11'(offset) - 11'(candidate);
+      if (search_step[3]) near <= wrapped <= 11'sd2 && wrapped >= -11'sd2;
+      if (search_step[4] && state == SEARCH) begin
         if (peak_seen) begin
           if (candidate_valid && near) begin
             if (agree != 2'd3) agree <= agree + 2'd1;

@@ -105,6 +105,7 @@ module xpic_modem_top (
   logic [15:0] bb_i_a, bb_q_a, bb_i_b, bb_q_b;
   logic [15:0] front_end_saturations_a, front_end_saturations_b;
   logic front_end_reload_a, front_end_reload_b;
+  logic rx_spectral_invert_a, rx_spectral_invert_b;
 
   rx_front_end front_end_a (
       .adc_eclk(adc_a_eclk),
@@ -113,6 +114,7 @@ module xpic_modem_top (
       .adc_ddr_rst(adc_a_ddr_rst),
       .adc_frame(adc_a_frame),
       .adc_lane(adc_a_lane),
+      .spectral_invert(rx_spectral_invert_a),
       .dp_clk(dp_clk),
       .dp_rst_n(dp_rst_n),
       .nco_step(nco_step_a),
@@ -133,6 +135,7 @@ module xpic_modem_top (
       .adc_ddr_rst(adc_b_ddr_rst),
       .adc_frame(adc_b_frame),
       .adc_lane(adc_b_lane),
+      .spectral_invert(rx_spectral_invert_b),
       .dp_clk(dp_clk),
       .dp_rst_n(dp_rst_n),
       .nco_step(nco_step_b),
@@ -465,14 +468,14 @@ module xpic_modem_top (
   logic mon_request, mon_write;
   logic [14:0] mon_address;
   logic [31:0] mon_wdata;
-  logic rx_spectral_invert_a, rx_spectral_invert_b;
   logic dac_output_enable, dac_spectral_invert;
+  logic host_miso;
 
   host_interface host (
       .spi_sclk(spi_sclk),
       .spi_cs_n(spi_cs_n),
       .spi_mosi(spi_mosi),
-      .spi_miso(spi_miso),
+      .spi_miso(host_miso),
       .spi_rst_n(host_reset_n),
       .dp_clk(dp_clk),
       .dp_rst_n(dp_rst_n),
@@ -517,6 +520,9 @@ module xpic_modem_top (
       .dac_spectral_invert(dac_spectral_invert)
   );
 
+  // MISO is released while chip select is high, so the host can share the line
+  assign spi_miso = spi_cs_n ? 1'bz : host_miso;
+
   // transmit chain not built, the DAC lanes send the idle word
   logic [3:0] idle_lane_bits [8];
   logic [3:0] frame_bits;
@@ -549,6 +555,6 @@ module xpic_modem_top (
                     freq_valid, freq_field, late_a, late_b, pairing_overrun_a, pairing_overrun_b,
                     broken_a, broken_b, skipped, crowded,
                     order_request_a, order_request_b, tx_enable, mon_request, mon_write, mon_address, mon_wdata,
-                    rx_spectral_invert_a, rx_spectral_invert_b, dac_output_enable, dac_spectral_invert};
+                    dac_output_enable, dac_spectral_invert};
 
 endmodule

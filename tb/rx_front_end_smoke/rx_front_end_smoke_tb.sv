@@ -49,6 +49,7 @@ module rx_front_end_smoke_tb;
     .adc_ddr_rst      (adc_ddr_rst),
     .adc_frame        (adc_frame),
     .adc_lane         (adc_lane),
+    .spectral_invert  (1'b0),
     .dp_clk           (dp_clk),
     .dp_rst_n         (dp_rst_n),
     .nco_step         (nco_step),

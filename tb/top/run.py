@@ -220,7 +220,7 @@ def main():
         prefix = "four_state/" if simulator == "icarus" else drift_prefix[drift]
         receive = simulator == "verilator" and params is not None
         if simulator == "icarus":
-            expected = CHECKS + ["no_unknown_outputs"]
+            expected = CHECKS + ["no_unknown_outputs", "spi_miso_released"]
         elif params is None:
             if drift != "up":
                 continue

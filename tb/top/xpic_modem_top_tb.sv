@@ -230,6 +230,27 @@ module xpic_modem_top_tb;
       end
     end
 
+  // MISO is high impedance exactly while chip select is high. It is sampled 1 ns after the
+  // reference edge and after the active events of that time, so that a chip-select edge in the
+  // same time step does not race the tristate.
+  int miso_released_samples = 0;
+  int miso_selected_samples = 0;
+  int miso_wrong_samples = 0;
+
+  always @(posedge ref_clk) begin
+    #(1000);
+    #0;
+    if (spi_cs_n === 1'b1) begin
+      miso_released_samples++;
+      if (spi_miso !== 1'bz)
+        miso_wrong_samples++;
+    end else if (spi_cs_n === 1'b0) begin
+      miso_selected_samples++;
+      if (spi_miso !== 1'b0 && spi_miso !== 1'b1)
+        miso_wrong_samples++;
+    end
+  end
+
   // miso outside the 32 read data bits, counted on rising edges
   int rising_edges = 0;
   bit read_frame = 1'b0;
@@ -732,6 +753,10 @@ module xpic_modem_top_tb;
     if ($test$plusargs("four_state")) begin
       $sformat(detail, "%0d samples with an unknown control output %s", unknown_outputs, first_unknown);
       check("no_unknown_outputs", unknown_outputs == 0, detail);
+      $sformat(detail, "%0d wrong of %0d samples with chip select high (MISO z) and %0d low (MISO 0 or 1)",
+               miso_wrong_samples, miso_released_samples, miso_selected_samples);
+      check("spi_miso_released", miso_released_samples > 0 && miso_selected_samples > 0 && miso_wrong_samples == 0,
+            detail);
     end
 
     $display("SKIP dac_capture transmit chain not built");

@@ -30,6 +30,7 @@ module rx_front_end_probe_tb;
 
   rx_front_end_core dut (
     .adc_clk(adc_clk), .adc_rst_n(adc_rst_n), .frame_group(frame_group), .lane_groups(lane_groups),
+    .spectral_invert(1'b0),
     .dp_clk(dp_clk), .dp_rst_n(dp_rst_n), .nco_step(nco_step),
     .nco_load(nco_load), .nco_sample(nco_sample),
     .bb_valid(bb_valid), .bb_i(bb_i), .bb_q(bb_q), .bb_ok(bb_ok),

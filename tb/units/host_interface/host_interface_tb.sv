@@ -510,6 +510,49 @@ module host_interface_tb;
     check("snapshot_capture", errors == 0, detail);
   endtask
 
+  // after a dp reset the words of earlier captures read zero until a capture writes them again
+  task automatic snapshot_after_reset();
+    logic [31:0] value;
+    int errors = 0;
+    string detail = "";
+    for (int n = 0; n < 10; n++) begin
+      spi.read(SNAPSHOT_DATA + n, value);
+      if (value !== 32'h0) begin
+        errors++;
+        if (detail == "")
+          $sformat(detail, "word %0d read %08h before any capture since the reset;", n, value);
+      end
+    end
+
+    spi.write(SNAPSHOT_CONTROL, 32'h00020001);
+    for (int bin = 0; bin < 8; bin++) begin
+      @(negedge dp_clk);
+      eq_valid <= 1'b1;
+      eq_first <= bin == 0;
+      eq_stream <= 1'b0;
+      eq_i <= 16'ha000 + 16'(bin);
+      eq_q <= 16'h5000 + 16'(bin);
+      @(negedge dp_clk);
+      eq_valid <= 1'b0;
+      eq_first <= 1'b0;
+    end
+    dp_cycles(10);
+    for (int n = 0; n < 12; n++) begin
+      logic [31:0] expected;
+      expected = n < 3 ? {16'ha000 + 16'(n), 16'h5000 + 16'(n)} : 32'h0;
+      spi.read(SNAPSHOT_DATA + (n < 11 ? n : 1023), value);
+      if (value !== expected) begin
+        errors++;
+        if (detail == "")
+          $sformat(detail, "word %0d read %08h after a three-word capture, expected %08h;", n < 11 ? n : 1023,
+                   value, expected);
+      end
+    end
+    if (detail == "")
+      detail = "ten words of an earlier capture read zero after the dp reset, then three captured words and zero beyond them";
+    check("snapshot_zero_until_written", errors == 0, detail);
+  endtask
+
   // monitor port requests as the monitor sees them
   logic [47:0] monitor_log [$];
 
@@ -566,6 +609,7 @@ module host_interface_tb;
       domain_reset(1);
       counter_after_reset();
       dp_reset();
+      snapshot_after_reset();
       monitor_port();
     end
     $display("DONE");

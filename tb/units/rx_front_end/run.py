@@ -10,11 +10,14 @@ import sim
 
 sim.sys_path_model()
 from xpic import front_end as model
+from xpic import transmit_chain
 
 HARNESS = ["tb_clock.sv", "adc_lane_driver.sv"]
-CHECKS = ["segment_1", "segment_2", "after_dp_reset", "first_sample_not_ok", "saturation_count",
-          "saturation_after_dp_reset", "reload_request", "no_unknown_output"]
+CHECKS = ["segment_1", "segment_2", "after_dp_reset", "first_sample_not_ok", "segment_inverted",
+          "inverted_spectrum", "saturation_count", "saturation_after_dp_reset", "reload_request", "no_unknown_output"]
 STEP = 0x012345
+INVERTED_FROM = 12000
+WORDS = 20000
 
 
 def adc_words(rng, count):
@@ -27,10 +30,38 @@ def adc_words(rng, count):
     burst = slice(3000, 3400)
     signal[burst] = np.sign(np.cos(2 * np.pi * 27.5 / 112 * np.arange(400))) * 1.2
     words = np.clip(np.round(signal * 32768), -32768, 32767).astype(np.int64) & 0xFFFF
+    words[INVERTED_FROM:] = inverted_words(rng, count - INVERTED_FROM)
     errors = np.zeros(count, dtype=bool)
     for start, length in ((1800, 1), (2600, 2), (4400, 3), (9100, 1), (11000, 2)):
         errors[start:start + length] = True
     return words, errors
+
+
+def upper_band(rng, count):
+    """Complex noise at 28 Msps from +0.5 to +10 MHz only, about -13 dBFS rms."""
+    frequency = np.fft.fftfreq(count, 1 / 28.0)
+    band = (frequency > 0.5) & (frequency < 10.0)
+    spectrum = np.where(band, rng.standard_normal(count) + 1j * rng.standard_normal(count), 0)
+    x = np.fft.ifft(spectrum)
+    return 0.22 * 32768 * x / np.sqrt(np.mean(np.abs(x) ** 2))
+
+
+def inverted_words(rng, count):
+    """IF words of a transmitter that inverts its spectrum, carrying the upper band only."""
+    x = upper_band(rng, count // 4)
+    words, _ = transmit_chain.dac_words(np.round(x.real).astype(np.int64), np.round(x.imag).astype(np.int64),
+                                        spectral_invert=True)
+    return words & 0xFFFF
+
+
+def band_ratio_db(samples):
+    """Power from +0.5 to +10 MHz over power from -10 to -0.5 MHz, Hann window over 512 samples."""
+    x = np.array([complex(sample[0], sample[1]) for sample in samples[:512]])
+    power = np.abs(np.fft.fft(x * np.hanning(len(x)))) ** 2
+    frequency = np.fft.fftfreq(len(x), 1 / 28.0)
+    upper = power[(frequency > 0.5) & (frequency < 10.0)].sum()
+    lower = power[(frequency < -0.5) & (frequency > -10.0)].sum()
+    return 10 * np.log10(upper / lower)
 
 
 def read_log(path):
@@ -41,7 +72,7 @@ def read_log(path):
     return events
 
 
-def expected_segment(frame_bits, lane_bits, start_bit, groups, zeros=0):
+def expected_segment(frame_bits, lane_bits, start_bit, groups, zeros=0, spectral_invert=False):
     """Samples before rotation for groups that start at lane bit start_bit, after a number
     of zero groups that the capture cells give while they come out of reset."""
     stop = min(start_bit + 4 * groups, len(frame_bits) // 4 * 4)
@@ -52,7 +83,7 @@ def expected_segment(frame_bits, lane_bits, start_bit, groups, zeros=0):
     words, valid = model.align_groups(frame_groups, lane_groups)
     words = np.concatenate([[0], words])
     valid = np.concatenate([[False], valid])
-    return model.decimate(words, valid)
+    return model.decimate(words, valid, spectral_invert)
 
 
 def rotated(unrotated, first, steps):
@@ -88,7 +119,7 @@ def main():
     here = Path(__file__).resolve().parent
 
     rng = np.random.default_rng(21)
-    words, errors = adc_words(rng, 16000)
+    words, errors = adc_words(rng, WORDS)
     with open(build / "adc_words.hex", "w") as handle:
         for word, error in zip(words, errors):
             handle.write(f"{int(word) | (int(error) << 16):05x}\n")
@@ -116,7 +147,7 @@ def main():
     reload_after = []
     for kind, values in events:
         if kind == "adc_release":
-            current = dict(bit=4 * (values[0] - 1) + values[1], samples=[], kind="adc")
+            current = dict(bit=4 * (values[0] - 1) + values[1], samples=[], kind="adc", invert=values[2])
             segments.append(current)
         elif kind == "dp_release":
             current = dict(samples=[], kind="dp", parent=segments[-1])
@@ -140,15 +171,17 @@ def main():
     # few bits before the bit in flight at the first adc edge, because of the capture latency.
     saturated_total = 0
     names = iter(["segment_1", "segment_2"])
+    sat_inverted = None
     for segment in segments:
         if segment["kind"] != "adc":
             continue
-        name = next(names, "segment_extra")
+        invert = bool(segment["invert"])
+        name = "segment_inverted" if invert else next(names, "segment_extra")
         count = len(segment["samples"])
         found = None
         for zeros in range(4):
             for start in range(max(0, segment["bit"] - 64), segment["bit"] + 16):
-                unrotated = expected_segment(frame_bits, lane_bits, start, 4 * 60, zeros)
+                unrotated = expected_segment(frame_bits, lane_bits, start, 4 * 60, zeros, invert)
                 ok, saturated = match(segment["samples"][:40], unrotated, 0)
                 if ok:
                     found = start
@@ -158,9 +191,24 @@ def main():
         if found is None:
             report.fail(name, f"no lane bit near {segment['bit']} gives the first 40 of {count} samples")
             continue
-        unrotated = expected_segment(frame_bits, lane_bits, found, 4 * (count + 3000), zeros)
+        unrotated = expected_segment(frame_bits, lane_bits, found, 4 * (count + 3000), zeros, invert)
         segment["unrotated"] = unrotated
         ok, saturated = match(segment["samples"], unrotated, 0)
+        if invert:
+            sat_inverted = saturated
+            plain, _ = match(segment["samples"], expected_segment(frame_bits, lane_bits, found, 4 * (count + 3000),
+                                                                  zeros), 0)
+            inside = found >= 4 * (INVERTED_FROM + model.SECOND_REACH)
+            report.result(name, ok and not plain and inside and count > 500,
+                          f"{count} samples bit exact with the inverting model from lane bit {found}, "
+                          f"the model without inversion {'also matches' if plain else 'differs'}"
+                          + ("" if inside else f", but the segment starts before word {INVERTED_FROM}") if ok else
+                          f"{count} samples, first 40 match from lane bit {found}, later ones differ")
+            ratio = band_ratio_db(segment["samples"]) if count >= 512 else None
+            report.result("inverted_spectrum", ratio is not None and ratio > 20.0,
+                          f"upper band {ratio:.1f} dB above the lower band, the band that was sent" if ratio is not None
+                          else f"{count} samples, 512 needed")
+            continue
         saturated_total += saturated
         report.result(name, ok and count > 100,
                       f"{count} samples bit exact from lane bit {found} after {zeros} zero groups, {saturated} saturated" if ok
@@ -168,6 +216,10 @@ def main():
         if name == "segment_2":
             report.result("first_sample_not_ok", all(sample[2] == 0 for sample in segment["samples"][:12]),
                           "the first 12 samples after the release are not ok")
+
+    for check in ("segment_inverted", "inverted_spectrum"):
+        if check not in report.names:
+            report.fail(check, "no segment with spectral_invert high was compared")
 
     # after the dp reset the adc side runs on, so the samples continue at an unknown index
     after = [segment for segment in segments if segment["kind"] == "dp"]
@@ -200,10 +252,11 @@ def main():
         report.exit()
     report.result("saturation_count", sat_before_dp == saturated_total and saturated_total > 0,
                   f"counter {sat_before_dp} before the dp reset, model {saturated_total}")
-    report.result("saturation_after_dp_reset", sat_after is not None and end[0] == sat_after,
-                  f"counter {end[0]} at the end, model {sat_after} since the dp reset")
+    since_dp = None if sat_after is None or sat_inverted is None else sat_after + sat_inverted
+    report.result("saturation_after_dp_reset", since_dp is not None and end[0] == since_dp,
+                  f"counter {end[0]} at the end, model {since_dp} since the dp reset")
     # a pulse after the dp release is allowed, the chapter does not say either way
-    report.result("reload_request", reload_after.count("adc") == 2,
+    report.result("reload_request", reload_after.count("adc") == 3,
                   f"pulses after each release: {', '.join(reload_after)}")
     report.result("no_unknown_output", end[2] == 0, f"{end[2]} dp cycles with an unknown output")
     report.exit()

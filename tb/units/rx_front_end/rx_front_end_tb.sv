@@ -24,6 +24,7 @@ module rx_front_end_tb;
   tb_clock #(.PERIOD_PS(1.0e6 / 70.0), .PPM(-45.0)) dp_clock (.enable(1'b1), .clk(dp_clk));
 
   logic adc_rst_n = 1'b1, dp_rst_n = 1'b1;
+  logic spectral_invert = 1'b0;
   logic [23:0] nco_step = 24'd0;
   logic nco_load = 1'b0;
   logic [7:0] nco_sample = 8'd0;
@@ -81,7 +82,7 @@ module rx_front_end_tb;
     @(negedge adc_clk);
     adc_rst_n = 1'b1;
     @(posedge adc_clk);
-    $fwrite(log_file, "adc_release %0d %0d\n", adc.words_sent, adc.launched);
+    $fwrite(log_file, "adc_release %0d %0d %0d\n", adc.words_sent, adc.launched, spectral_invert);
   endtask
 
   task automatic dp_cycles(input int count);
@@ -133,6 +134,15 @@ module rx_front_end_tb;
     $fwrite(log_file, "dp_release\n");
     load_step(nco_step);
     #(30_000_000);
+
+    // the word file carries an inverted spectrum from here on
+    @(negedge adc_clk);
+    adc_rst_n = 1'b0;
+    $fwrite(log_file, "adc_reset\n");
+    #(1_000_000);
+    spectral_invert = 1'b1;
+    release_adc();
+    #(25_000_000);
 
     $fwrite(log_file, "end %0d %0d %0d\n", saturation_count, reloads, unknown);
     $fclose(log_file);

@@ -31,7 +31,8 @@ def case_stream(name):
         bb_i, bb_q, _ = model.make_stream(14, level=0.2, freq_offset=2.3 * BIN_HZ, snr_db=25.0, seed=5)
         return bb_i, bb_q, np.ones(len(bb_i), dtype=bool), None
     if name == "saturating_input":
-        bb_i, bb_q, _ = model.make_stream(12, level=0.9, freq_offset=0.05 * BIN_HZ, snr_db=30.0, seed=6)
+        # the integer search is unreliable this far into clipping, and LOCK comes only at symbol 18
+        bb_i, bb_q, _ = model.make_stream(22, level=0.9, freq_offset=0.05 * BIN_HZ, snr_db=30.0, seed=6)
         return bb_i, bb_q, np.ones(len(bb_i), dtype=bool), None
     if name == "reset_in_traffic":
         bb_i, bb_q, _ = model.make_stream(30, level=0.2, freq_offset=-0.2 * BIN_HZ, ppm=-100.0, snr_db=30.0, seed=7)

@@ -69,3 +69,31 @@ The three units were run again with the same scripts and seed on 20 December 202
 | payload_bus | 333 | 210 | 4 | 0 | 101.9 MHz |
 
 soft_demapper and payload_bus came out with the same counts and Fmax as before. host_interface grew by 12 LUTs and keeps 9 LUTs of margin in its budget.
+
+## Snapshot read before a capture, at the working tree over commit 45e0414
+
+SNAPSHOT_DATA read whatever the EBR held before the first capture. host_snapshot now keeps an 11-bit count of the addresses written since the dp reset, which is enough because every capture writes upward from address 0, and a read at or above the count returns zero. The zero comes from the synchronous reset of the EBR's output register (yosys sets `RESETMODE` to `SYNC` on both snapshot DP16KD), so the read path gains no multiplexer. The MISO tristate sits in xpic_modem_top and is not part of these runs.
+
+The count alone took the unit to 1,272 LUTs, 72 over the budget. Three changes, each cycle for cycle equal, brought it back:
+
+* The counters' first round after reset, which clears the totals, uses the same output reset on the counter EBR in place of a gate on `fetch_total`.
+* The counter and snapshot read registers are zero outside their valid cycle, so the response register takes the OR of its sources instead of a priority multiplexer.
+* The 32 pre-counts increment through a ripple of gates written out in the RTL instead of `+`, so yosys no longer builds each of them as a 6-bit carry chain of three CCU2C. yosys then reports 1,000 LUT4 and 46 CCU2C in place of 806 and 142, and nextpnr packs them into 1,126 TRELLIS_COMB in place of 1,252.
+
+The runs were made on 21 December 2026 with the commands of `flow/ooc/host_interface.sh`, writing to build/rx/ooc instead of build/host/ooc, with the same tools as above. Seed 1 of the last step ends on
+
+    PASS LUT: 1126 against a budget of 1200
+
+| host_interface, seed 1 | LUT | FF | EBR | dp_clk | spi_sclk | adc_a, adc_b, dac |
+|---|---|---|---|---|---|---|
+| commit 45e0414 (same command) | 1,191 | 846 | 3 | 116.9 MHz | 127.4 MHz | 643.1, 706.7, 698.8 MHz |
+| snapshot count | 1,272 | 857 | 3 | 115.0 MHz | 122.2 MHz | 684.9, 634.1, 525.5 MHz |
+| and the counter clear in the EBR | 1,264 | 856 | 3 | 115.2 MHz | 133.2 MHz | 643.9, 575.7, 561.2 MHz |
+| and the OR of the response sources | 1,252 | 856 | 3 | 113.7 MHz | 118.6 MHz | 698.8, 602.0, 617.7 MHz |
+| and the pre-counts in LUTs | 1,126 | 856 | 3 | 114.9 MHz | 152.6 MHz | 636.5, 575.7, 597.4 MHz |
+
+Seed 2 of the last step gives the same 1,126 LUTs, 116.9 MHz on dp_clk and 129.4 MHz on spi_sclk. The unit keeps 74 LUTs of margin.
+
+Two other codings of the count (10 bits and a full flag, or a count advanced from the capture index) gave 1,272 and 1,273 LUTs with the counter change, against 1,264 for the one kept. The yosys count also moves by tens of LUT4 on edits that add no logic. Declaring an unused 11-bit signal in host_snapshot at commit 45e0414 took the unit from 775 to 817 LUT4 with the same flip-flops and carry cells, so the steps of the table are not exact costs of each change.
+
+Not run: the upgrade image (IMAGE = 0x02) and the cross-domain path figures of the new placement. The ripple was not tried on the other units, which have many short counters too.

@@ -122,3 +122,23 @@ Info: Max frequency for clock 'clk': 113.84 MHz (PASS at 93.00 MHz)
 ```
 
 The seed 1 critical path is the stage saturation flags through the `sat_count` adder (8.78 ns), as in run 16. The seed 2 path runs from `search.distance` into the reset of `search.scan_step` (7.93 ns) and does not pass through the new sums. The smoke testbench stayed bit exact with the model (95 checks, among them the new odd_offset stream). No hold analysis was made, and the unit remains over its LUT budget.
+
+## Run 19, centre of the run of equal maxima
+
+On a link without noise the prefix metric is flat over the last five samples of the symbol, and the acquisition search kept the first of them, so polarization B locked 4 samples early. The search now also counts the samples that follow the first maximum with the same metric and takes the centre of that run. This adds a 10-bit run length, a flag, a 9-bit half length beside the period's phase and one more step (an 11-bit sum and its wrap) to the evaluation after the period end, which now takes five cycles. The model changed with it, and the unit testbench, the smoke testbench and the quick top-level run stayed bit exact.
+
+Run 19 was made on 21 December 2026 with `flow/ooc/symbol_sync.sh symbol_sync <seed> build/rx/ooc_symbol_sync` (seeds 1 and 2), yosys 0.69 and nextpnr-ecp5 0.11.1, on the working tree of this change over commit 45e0414.
+
+| Run | Top | Change | LUT4 | FF | EBR | MULT18X18D | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 18 | symbol_sync | before this change | 5,396 | 4,312 | 10 | 12 | 113.84 MHz | 126.09 MHz |
+| 19 | symbol_sync | centre of the run of equal maxima | 5,456 | 4,343 | 10 | 12 | 117.95 MHz | 117.07 MHz |
+
+```
+unregistered EBR or multiplier output loads: 0
+Info: 	          TRELLIS_FF:    4343/  83640     5%
+Info: 	        TRELLIS_COMB:    5456/  83640     6%
+Info: Max frequency for clock 'clk': 117.95 MHz (PASS at 93.00 MHz)
+```
+
+The seed 1 critical path is the stage saturation flags through the `sat_count` adder (8.48 ns), as in run 18. The seed 2 path runs from `state` through the CORDIC start into the reset of `cordic.step` (8.54 ns), as in run 17. Neither passes through the search. The count rose by 60 LUT4, which was not traced to single cells. No hold analysis was made, and the unit remains over its LUT budget.
