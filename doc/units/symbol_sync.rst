@@ -142,7 +142,7 @@ Stage    Ahead of the butterfly                                      Shift    Ou
 
 A butterfly forms v[m] + v[m + 2^s] and v[m] − v[m + 2^s] at full width, shifts them right by the stage's shift with round half up, and saturates them to the output width. A twiddle is held as c = round(65536·cos(2πe/512)) and d = round(−65536·sin(2πe/512)) in 18 bits. The product of a + jb is (ac − bd + 2^15) >> 16 and (ad + bc + 2^15) >> 16, saturated to 17 bits. It is formed as c(a + b) − b(c + d) and c(a + b) + a(d − c), which needs three MULT18X18D per twiddle stage. The extra half turn at stage 8 shifts the output by half the band, so output position p holds bin p − 256 and the used bins come out in increasing u with a single gap at DC. The five shifts give the DFT divided by 32.
 
-The halving stages cannot overflow, because the rounded half of a sum of two 17-bit words fits 17 bits, so only stages 1, 3, 5, 7, 8 and the four twiddle products saturate. ``sat_count`` adds one for every stage output whose real or imaginary rail saturated, in every transformed window. The model test ``test_fft_close_to_dft`` bounds the error against the exact DFT divided by 32 on 0.15 full-scale noise at 2 LSB rms and 8 LSB peak over the used bins.
+The halving stages cannot overflow, because the rounded half of a sum of two 17-bit words fits 17 bits, so only stages 1, 3, 5, 7, 8 and the four twiddle products saturate. ``sat_count`` adds one for every stage output whose real or imaginary rail saturated, in every transformed window. The flags of the thirteen stages are summed in two registered steps, in groups of four and then in total, so the count follows a saturated output by three cycles and no path joins the stages across the die. The model test ``test_fft_close_to_dft`` bounds the error against the exact DFT divided by 32 on 0.15 full-scale noise at 2 LSB rms and 8 LSB peak over the used bins.
 
 Output and latency
 ------------------

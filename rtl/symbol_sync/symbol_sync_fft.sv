@@ -153,11 +153,18 @@ module symbol_sync_fft (
   assign out_valid = frame && (out_count[10:9] == 2'd0);
   assign out_position = out_count[8:0];
 
-  always_comb begin
-    saturations = '0;
-    if (frame) begin
-      for (int i = 0; i < 13; i++) saturations = saturations + 4'(saturated[i]);
+  // saturation count in two registered steps, because the stages' flags are spread over the die
+  logic [2:0] group_count [4];
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 4; group++) begin
+      group_count[group] <= '0;
+      if (frame)
+        group_count[group] <= 3'(saturated[4 * group]) + 3'(4 * group + 1 < 13 ? saturated[4 * group + 1] : 1'b0)
+                              + 3'(4 * group + 2 < 13 ? saturated[4 * group + 2] : 1'b0)
+                              + 3'(4 * group + 3 < 13 ? saturated[4 * group + 3] : 1'b0);
     end
+    saturations <= 4'(group_count[0]) + 4'(group_count[1]) + 4'(group_count[2]) + 4'(group_count[3]);
   end
 
 endmodule
