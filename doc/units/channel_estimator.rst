@@ -332,3 +332,183 @@ Case             Result
 The saturation count is compared only as zero or not zero, because the unit counts cycles and the model counts words.
 
 The ``pull_in`` case moves receiver B's window 8 samples early by one slip a symbol and back, and in the long run also 8 samples late and back, with the ramp of the moved window on B's words. B's timing word reaches −7.71 samples in the quick run and −7.71 to 8.43 samples in the long run, and every record is bit exact (51 and 97). A copy of the unit with the saturating 18-bit word failed the case at record 22, the first record past 4 samples. The other cases keep the timing within 1.05 samples.
+
+Shared arithmetic
+-----------------
+
+The parts of the RTL section each own their multiplier, divider and shifters, although the front parts work only while a pair is in front and each divider works a few hundred cycles of a record. This section defines a structure in which these units are shared. It is not built, and the RTL section does not follow it. It keeps the integer arithmetic of ``IntegerEstimator`` and the order of the stages of a pair (front, record start, update, refresh), and it changes only which unit performs a job and in which cycle.
+
+==============  ============================================  ============================================  ==========
+Unit            Takes over                                    Shared hardware                               MULT18X18D
+==============  ============================================  ============================================  ==========
+front engine    DQPSK sums, residuals, path-phase sums and    one multiplier, one 70-bit accumulator, one   1
+                the input scaling of the angles (``dqpsk``,   register file in LUT RAM, one bit-length
+                ``slope``, ``phases``, part of ``cordic``)    unit and block shifter
+divider         quotients of the residual, the llr gain and   one restoring divider of two quotient bits a  0
+                the frequency field                           cycle
+weight engine   2×2 and single-polarization weights,          three multipliers, one left shifter for the   3
+                products of the llr gains                     gram rounding and the determinant mantissa
+update          channel entries and the noise step            one multiplier, one accumulator, one          1
+                                                              rounding and clipping stage
+rotator         as built, and the phasors of d and τ_t        three multipliers, one phasor table           3
+==============  ============================================  ============================================  ==========
+
+The figures of this section come from three sources. The LUT figures are from yosys alone on commit b0cb4f5 (``runs/ooc-channel_estimator/README.md``, Per-part accounting) and are given as LUT equivalent (LUT4 + 2 CCU2C + 4 DPR16X4), and the 18,681 LUT equivalent of the assembled unit are 19,681 LUTs as nextpnr packs them. The cycle figures of the jobs are from the Schedule section of the RTL. The figures marked as probed are from ``python3 tb/channel_estimator/run.py --rtl <copy>``, quick and full, on a copy of the unit in the build folder with counters added outside ``SYNTHESIS``, on 21 December 2026. Every case stayed bit exact with the counters in place. Each counter that is quoted as never firing was seen to fire on a copy that compared the wrong states (45,884 cycles of two front parts together, 1,785 cycles of both shifter users).
+
+Front engine
+~~~~~~~~~~~~
+
+The DQPSK sums, the two residuals and the path phases of a pair run one after the other in the front, and the probe found no cycle in which two of these parts were active in any case. They share one datapath at no cost in cycles. The front engine keeps the op pipeline of the slope part. An op selects two operands, is registered at issue, multiplies, and lands in the accumulator four cycles later, which it loads, adds to, or adds to after a shift by one 17-bit limb. Each job keeps its op sequence of today. The residual takes the same cycles as on its own part, and the DQPSK sums must keep one bin every 9 cycles. The path-phase ops land a cycle later than on their own part, which can add a cycle to each of the 24 entries of a job.
+
+The DQPSK sums and the path-phase sums become partial sums in the register file, resumed by the accumulator as the path-phase part does now. This removes the four 37-bit DQPSK accumulators and the 40-bit path-phase accumulator. The register file keeps the stores of the residual, and the four DQPSK sums and the eight path-phase sums take words of it that no other job of the front uses at the time. The previous continual pilots of the DQPSK step keep their own store, because they must outlive the front of a pair.
+
+The residual and the path phases both scale a block of parts so that the largest keeps 14 or 16 bits, and the engine has one bit-length unit and one staged shifter for both. The angle part keeps its iteration datapath (one shifter, the x and y adders and the angle adder). Its 20-bit inputs come from the block shifter, scaled once by max(bit_length(x), bit_length(y)) − 20 as in ``vector_angle``, instead of one bit a cycle with a sticky bit. The path phases read the phasors of d and τ_t through the rotator's table port in the slot that the front already owns, so the path-phase part's own phasor table goes.
+
+Divider
+~~~~~~~
+
+One divider serves the residual (k̄ of each polarization and ε), the llr gain (two quotients a 2×2 bin and one a single-polarization job) and the frequency field. It is the divider of the llr part, which forms two quotient bits a cycle with three trial subtractions side by side and a divisor aligned in 86 bits. A client loads its dividend, divisor and quotient length, and receives the quotient and a flag for a nonzero remainder. The rounding stays with the client (rdiv and the saturation of the residual, (q + 1) >> 1 and the limit of the llr gain, the sign of the frequency field). A request waits for the division in progress, and requests are served in their order.
+
+================  ==============  ==================  ====================
+Client            Quotient bits   Cycles a division   Divisions a record
+================  ==============  ==================  ====================
+llr gain          18              10                  68
+residual          21              12                  6
+frequency field   12              7                   one in 42
+================  ==============  ==================  ====================
+
+The quotient of the residual has an odd number of bits, so its last step takes one trial subtraction instead of two. The probe ran this arbitration on the request times of the unit as built. The divider was busy for about 750 cycles a record in 2×2 operation (38,222 of the 81,407 cycles of the quick ``link`` case, 51 records), an llr division waited at most 11 cycles, a residual quotient at most 10 and the frequency field at most 10. The last llr division of a refresh waited at most 7 cycles, and the results queue in front of the llr part never held more than one result, so a delayed llr gain never held the weight engine.
+
+Weight engine and llr gains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weight engine keeps its gram, inverse and weight units and its four banks, because the gram unit sets the length of the refresh (38.6 cycles a job, 1,391 to 1,396 cycles for 36 jobs). One datapath for the gram, inverse and weight steps would take about twice the cycles a job and could not finish a refresh in a record period, so it is not used. Three changes remain.
+
+* The gram rounding (a left shift of 38 bits by the gain, 0 to 15) and the determinant mantissa (a left shift of 36 bits by 0 to 36) use one 38-bit left shifter of six stages. The inverse unit takes a bin while the gram unit is in ``G_HOLD`` and shifts its mantissa exactly three cycles later, in ``I_MANTISSA``. The gram unit enters ``G_ROUND`` no sooner than 13 cycles after that take (``G_IDLE``, at least four cycles of ``G_PRODUCTS``, ``G_DRAIN`` until the multiplier pipeline is empty, ``G_LARGEST``, ``G_GROUP`` and ``G_GAIN``), and the next take follows its ``G_HOLD``. The two uses are therefore at least ten cycles apart, and the probe found no cycle with both. A simulation check must back this in the RTL.
+* The reciprocal seed table moves into the EBR that the path-phase part's phasor table frees, read with its output register. The inverse unit waits one more cycle in ``I_SEED``. It takes about 17 cycles of a job, so this does not lengthen the refresh.
+* The products of the llr gains move to the two multipliers of the weight unit, which issue 12 cycles a job and are free for the rest. For each result the four squares of each stream and then the four partial products of σ²P take eight issue cycles on the two multipliers, in cycles in which the weight unit does not issue. The llr part keeps its power and denominator sums and hands the denominator to the divider. The probe served these eight cycles at a lower priority than the weight unit. The backlog never exceeded seven issue cycles and was empty whenever the next result left the engine, so the weight unit never waits for them. The shortest gap between two jobs of the weight unit was 9 cycles. The probe did not model the wait of the partial products for the power, about four cycles.
+
+The probed divider figures are for the llr part as built. With its products on the weight multipliers its divisions start earlier, so the figures must be taken again on the built change.
+
+Update
+~~~~~~
+
+The update keeps its multiplier and its 17-cycle entry. Its result registers with their own adders (cross, sample, energy and channel sums and their rounding) become one accumulator that adds the pairs of products and one rounding and clipping stage one cycle behind it. The entry stays at 17 cycles only if the last clip still lands in step 16. An eighteenth step would end every update up to 64 cycles later, which the store order allows (the closest probed margin from a refresh write to the next record's read was 192 cycles) but which must then be measured. The shift-and-add product of the noise step (18 cycles on a 59-bit adder) becomes three products of the 42-bit energy sum by the 17-bit reciprocal on the update's multiplier, summed limb by limb in the accumulator. The mean, the step of 1/16 and the limit then pass through the same adder. The noise step runs while the update accepts no entry, as now, in about 14 cycles instead of 22.
+
+LUT RAM
+~~~~~~~
+
+The unit has 370 DPR16X4 of LUT RAM (1,480 LUT equivalent). Its EBR are over budget as well, so a store moves only into an EBR that has room and a free port. Each channel block has 80 spare words (432 of 512 used) and a write port that the update uses once in 17 cycles, and the two banks of Ĥ at the continual entries fit there, 12 words a block. The update writes a continual entry into its bank through the same port one cycle after the main word, and a read of the front waits one cycle when it meets a write. None of the other LUT RAM stores has a block with both room and a free port.
+
+=====================================================================  ========  ============================================================
+Store                                                                  DPR16X4   Decision
+=====================================================================  ========  ============================================================
+channel words of the weight engine (five copies), bank noise and u     61        kept, because the gram and weight units read four words a
+                                                                                 cycle and the negated copy keeps the negation off the
+                                                                                 multiplier path
+queue of the weight results                                            46        kept, two entries that leave as the llr part takes them
+record bin queue                                                       32        kept, written up to once a cycle by the producer and read
+                                                                                 every third cycle by the sender, 64 bits wide
+Ĥ at the continual entries, two banks                                  32        moved into the spare words of the four channel blocks
+residual and path-phase stores                                         51        one register file of the front engine, about 33
+pilot bins of the pilot pass                                           24        kept, 61 bits written by the pilot pass and read by the
+                                                                                 feeder
+other stores (queues, continual bins, previous pilots, position sums)  124       kept
+=====================================================================  ========  ============================================================
+
+Record period
+~~~~~~~~~~~~~
+
+The table gives the jobs of one record on each shared unit. The front and the refresh of different pairs overlap, so the divider is the only unit that serves both.
+
+==============  ======================  ==========  ==============  ================  ==========================
+Unit            Job                     Jobs a      Cycles each     Cycles a record   Limit
+                                        record
+==============  ======================  ==========  ==============  ================  ==========================
+front engine    DQPSK sums              12 bins     9               108               front of a pair within the
+                                                                                      1,437.5-cycle symbol
+                                                                                      period
+front engine    residual                2           157 to 302      up to 604
+front engine    path phases with three  1           up to 351       up to 351
+                angles
+front engine    front of a 2×2 pair     1           849 to 1,146    849 to 1,146      margin 291 or more
+                with its captures and
+                turns
+divider         llr gain                68          10, waits up    680               shared by front and
+                                                    to 11                             refresh
+divider         residual quotient       6           12, waits up    72
+                                                    to 10
+divider         frequency field         one in 42   7, waits up to  under 1
+                                                    10
+divider         all clients                                         about 750         margin about 690
+                                                                    (probed)
+weight engine   2×2 weights             32          about 38.6                        refresh within the
+                                                                                      1,439-cycle record period
+weight engine   single-polarization     4
+                weights
+weight engine   refresh of 36 jobs      1           1,391 to 1,396  1,391 to 1,403    margin 36 or more
+weight engine   llr products on the     68 results  8 issue cycles  544 of about      backlog at most 7 (probed)
+                weight unit                                         1,000 free
+update          channel entry           64          17              1,088             update and refresh within
+                                                                                      the store order
+update          noise step              1           about 14        about 14          22 now
+rotator         phasors of d and τ_t    3           1               3                 in the front slot
+==============  ======================  ==========  ==============  ================  ==========================
+
+The refresh can end up to 7 cycles later than now, when its last llr division waits for a residual quotient, which leaves 36 of the 45 cycles of margin. The front keeps its length within a few cycles. Each division of a residual can wait up to 10 cycles and gains 10 from two quotient bits a cycle, and the path phases can lose up to 24 cycles to the longer pipeline and gain up to 18 on each of their three angles from the single scaling shift. The record starts, the update and the store order are unchanged.
+
+Bit exactness
+~~~~~~~~~~~~~
+
+Every job keeps the arithmetic of ``IntegerEstimator`` as the parts compute it now: the same operands, products, sums, roundings, saturations and result widths. The shared units compute functions that are exact in the widths used.
+
+* The accumulator of the front engine is 70 bits wide, as the slope part's is, and the DQPSK and path-phase sums fit in 37 and 40 bits. Sums of exact products in a wider register are the same integers, and the partial sums in the register file are stored whole.
+* The divider performs restoring steps. Two steps with three trial subtractions give the same quotient bits as two steps of one subtraction, which the llr part already relies on, and a client gets the quotient and the remainder flag that its own divider gives now. Each client rounds as before.
+* The single scaling shift of the angle inputs is the formula of ``vector_angle`` itself, an arithmetic right shift by the bit length of the larger magnitude less 20, or a left shift. The bit-serial shift of the angle part with its sticky bit was built to reproduce exactly this.
+* The left shifter of the weight engine gives each of its two users the same bits as its own shifter, because a shift by fewer stages is the same shift with the other stages passing through.
+* The llr products and the noise mean are the same products on another multiplier, summed exactly.
+
+The order of the jobs is unchanged. Every residual and path phase reads Ĥ from the bank before the update of the previous pair, the refresh starts when the update has ended, and the record reads the weight stores before its refresh writes them. The three store-order checks of the unit guard this and must pass unchanged. The proof of bit exactness is then the same as for the parts now. Each shared unit needs a smoke case that drives it with the operands of all its clients from the model and compares every result, and every case of ``tb/channel_estimator`` must stay bit exact.
+
+Expected resources
+~~~~~~~~~~~~~~~~~~
+
+The expected figures are estimates from the attributed structures, in LUT equivalent. The new logic (operand selects with more sources, divider alignment, sequencers) is estimated at ±15 %.
+
+===========================================================  =========  =============  ==================  ==================
+Part                                                         LUT now    LUT expected   EBR now, expected   MULT now, expected
+===========================================================  =========  =============  ==================  ==================
+front engine (``dqpsk``, ``slope``, ``phases``, ``cordic``)  3,593      about 2,300    1, 0                3, 1
+shared divider                                               —          about 880      0, 0                0, 0
+llr gains without the divider and products                   1,255      about 580      0, 0                1, 0
+frequency field                                              480        about 150      0, 0                0, 0
+weight engine                                                3,359      about 2,930    0, 1                3, 3
+update                                                       2,153      about 1,350    0, 0                1, 1
+rotator, its table and its sharing                           687        about 720      1, 1                3, 3
+weight, gain and single stores                               —          —              8, 7                0, 0
+continual channel banks                                      128        0              0, 0                0, 0
+all other logic and stores                                   7,026      7,026          10, 10              0, 0
+unit, LUT equivalent                                         18,681     about 15,940   20, 19              11, 8
+unit, as nextpnr packs                                       19,681     about 16,800   20, 19              11, 8
+budget                                                       4,500      4,500          16                  8
+===========================================================  =========  =============  ==================  ==================
+
+The weight, gain and single stores go from eight blocks to seven only with the packed layout and byte-enable writes of the Stores section above, which is independent of the sharing. If the seed table stays in LUTs, the unit keeps 18 EBR and about 450 more LUTs. The multipliers meet the budget of 8.
+
+The LUTs do not. The sharing removes about 2,750 LUT equivalent, 15 % of the unit (about 2,900 LUTs as nextpnr packs them, 3.5 % of the device). The logic that it leaves alone comes to 7,026 LUT equivalent, more than the budget by itself. Of this, the unit's own sequencing and stores take 5,034 (among them the front sequence 949, the pilot pass 623, the record producer 606, the results queue 526, the continual-bin capture 509, the record sender 470 and the refresh 409), the two position parts 981, the pairing, intake and tables 468, and logic without a source line 543. The arithmetic after the change comes to about 8,900 LUT equivalent, twice the budget, with the weight engine and the update still the largest. The budget of 4,500 LUTs therefore cannot be met by sharing the arithmetic, and the excess stays stated in the Resources section.
+
+Timing risk
+~~~~~~~~~~~
+
+The unit meets 93 MHz out of context on seed 1 (96.2 MHz) and misses it on seed 2 (91.5 MHz), where the path runs from the refresh's word counter through the 8-to-1 word select and the input clamp and negation of the weight engine into its LUT RAM (Assembly, run 9). The sharing does not touch that path, and it adds these risks:
+
+* The operand selects of the front engine have about twice the sources of the slope part's. They are registered at issue as now, which adds one LUT level ahead of the multiplier input registers. The slope part alone reached 121.7 MHz and the path-phase part 109.1 MHz.
+* The divider's loop is the llr part's (116.4 MHz alone). The alignment of the three clients sits ahead of the load registers and must stay out of the loop.
+* The accumulator of the update adds a limb-shift select ahead of a 60-bit adder, as the slope part has.
+* The single scaling shift of the angle inputs needs a 40-bit bit length and shift, which must be registered in stages as the block scaling of the path phases is. The angle part limited the assembled unit on seed 1 in run 7.
+* The seed table in EBR must use the output register, because an EBR output (5.05 ns clock to output) into logic limited the rotator to 98.1 MHz before its register was used.
+
+Each engine should reach 105 MHz alone on seeds 1 and 2 before the unit is assembled, and the unit should be placed on three seeds.
+
+Not checked: none of this is built. The LUT figures are estimates, and the probed figures come from counters on the unit as built, whose request times will move with the change. The front's length after the change, the refresh length, the update's 17-cycle entry and the store-order margins must be measured again on the built unit.
+

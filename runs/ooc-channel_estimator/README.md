@@ -203,3 +203,115 @@ The position part alone reached 116.6 MHz with 658 LUTs after the change. In run
 The DQPSK, weight-engine, update and llr parts changed for the assembly and were placed again on seed 1 with `flow/ooc/channel_estimator.sh <part> 1 build/ce_asm/parts`, and their rows in the table above are from those runs. The llr part rose from 840 to 1,345 LUTs for its three trial subtractions. With one quotient bit a cycle the two gains of a 2×2 bin take 40 cycles, more than the 38.6 cycles a bin of the weight engine, and the refresh would then outlast the record period.
 
 Not checked: the unit was placed on seeds 1 and 2 only, and its Fmax margin of 1% to 2% depends on the versions of the slope, path-phase and angle parts. The unit's own logic has not been reduced yet.
+
+## Per-part accounting
+
+The figures of this section come from yosys 0.69 alone, without placement, on the files of commit b0cb4f5 with a clean tree, on 21 December 2026. Each part was synthesized with the commands of `flow/ooc/channel_estimator.sh` and counted with `stat`:
+
+```
+sources="rtl/common/xpic_pkg.sv $(ls rtl/channel_estimator/*.sv | tr '\n' ' ')"
+yosys -p "read_slang --top <part> $sources; synth_ecp5 -nowidelut -top <part>; stat"
+```
+
+The weight engine was also synthesized with `-G BANKS=4`, its setting in the unit. The LUT equivalent is LUT4 + 2 CCU2C + 4 DPR16X4, the number of LUT positions that the cells fill. The packed LUT is nextpnr's TRELLIS_COMB count of the same netlist after `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only`, which is 2 % to 20 % above the LUT equivalent, 9 % for the unit. It differs by at most 34 from the placed figures of the tables above, where both exist.
+
+| Part | LUT4 | CCU2C | FF | DPR16X4 | EBR | MULT18X18D | LUT equivalent | Packed LUT |
+|---|---|---|---|---|---|---|---|---|
+| `channel_estimator_pairing` | 276 | 38 | 435 | 0 | 4 | 0 | 352 | 386 |
+| `channel_estimator_pilots` | 404 | 6 | 62 | 0 | 0 | 0 | 416 | 426 |
+| `channel_estimator_position` | 294 | 88 | 209 | 20 | 0 | 0 | 550 | 658 |
+| `channel_estimator_dqpsk` | 422 | 76 | 532 | 16 | 0 | 1 | 638 | 688 |
+| `channel_estimator_service` | 76 | 6 | 166 | 0 | 0 | 0 | 88 | 98 |
+| `channel_estimator_rotator` | 291 | 132 | 687 | 0 | 1 | 3 | 555 | 613 |
+| `channel_estimator_mmse` | 2,366 | 313 | 1,550 | 36 | 0 | 3 | 3,136 | 3,336 |
+| `channel_estimator_mmse`, `BANKS = 4` | 2,461 | 322 | 1,563 | 61 | 0 | 3 | 3,349 | 3,597 |
+| `channel_estimator_slope` | 1,075 | 171 | 1,154 | 31 | 0 | 1 | 1,541 | 1,657 |
+| `channel_estimator_phases` (with its angle part) | 986 | 120 | 948 | 20 | 1 | 1 | 1,306 | 1,404 |
+| `channel_estimator_cordic` | 472 | 39 | 214 | 0 | 0 | 0 | 550 | 568 |
+| `channel_estimator_update` | 1,238 | 487 | 1,051 | 0 | 0 | 1 | 2,212 | 2,360 |
+| `channel_estimator_llr` | 706 | 295 | 581 | 0 | 0 | 1 | 1,296 | 1,346 |
+| `channel_estimator`, flat | 11,939 | 2,301 | 10,669 | 370 | 20 | 11 | 18,021 | 19,681 |
+
+### Attribution
+
+Inside a netlist the LUTs were attributed to source lines. Synthesis was stopped before LUT mapping (`synth_ecp5 -nowidelut -top <top> -run begin:map_luts`), and every gate was put in the group of the line in its `src` attribute. Gates without a line (register-array reads, case selects and enable logic) took the group of the cells that read them, or else of their drivers. Each group was then mapped to LUT4 on its own with `abc -lut 4` on a selection of its gates, and the CCU2C, FF and MULT18X18D cells were counted by their lines and the DPR16X4 cells by memory name. Because no LUT can merge logic of two groups, the groups of a part come to 2 % to 11 % more LUT4 than the part mapped whole. The script that did this is not in the repository.
+
+In the assembled unit, mapped flat, the groups come to 18,681 LUT equivalent, 4 % above the flat run. The parts account for 10,809 of it, the position, pairing and table parts for 1,449, and the unit's own logic for 5,880. 222 CCU2C of comparisons (444 LUT equivalent), 99 LUT4 and 2,209 FFs carry no source line and are left out of the rows.
+
+| Group | LUT4 | CCU2C | DPR16X4 | MULT18X18D | LUT equivalent |
+|---|---|---|---|---|---|
+| weight engine `mmse` | 2,407 | 354 | 61 | 3 | 3,359 |
+| update | 1,195 | 479 | 0 | 1 | 2,153 |
+| slope | 1,154 | 184 | 31 | 1 | 1,646 |
+| llr | 663 | 296 | 0 | 1 | 1,255 |
+| path phases without the angle part | 582 | 77 | 20 | 1 | 816 |
+| angle part `cordic` | 483 | 39 | 0 | 0 | 561 |
+| dqpsk | 354 | 76 | 16 | 1 | 570 |
+| rotator and both phasor tables | 179 | 135 | 0 | 3 | 449 |
+| position, both polarizations | 501 | 160 | 40 | 0 | 981 |
+| pairing and intake | 183 | 33 | 0 | 0 | 249 |
+| continual flags, pilots, service | 195 | 12 | 0 | 0 | 219 |
+| front sequence | 865 | 42 | 0 | 0 | 949 |
+| continual-bin capture and channel banks | 381 | 0 | 64 | 0 | 637 |
+| pilot pass | 463 | 32 | 24 | 0 | 623 |
+| record producer and bin queue | 408 | 35 | 32 | 0 | 606 |
+| results and llr queue | 224 | 59 | 46 | 0 | 526 |
+| frequency field and its divider | 304 | 88 | 0 | 0 | 480 |
+| record sender and outputs | 422 | 24 | 0 | 0 | 470 |
+| refresh sequence | 313 | 24 | 12 | 0 | 409 |
+| pilot feeder and update queue | 163 | 6 | 22 | 0 | 263 |
+| rotator sharing | 230 | 0 | 2 | 0 | 238 |
+| ten smaller groups of the unit, each under 130 | 493 | 93 | 0 | 0 | 679 |
+
+Most gates of the front sequence (72 %) and of the pilot pass (77 %) have no source line and were given to these groups by their readers. The split between neighbouring groups of the unit's own logic is therefore uncertain, but not their sum. The pilot table is one such case. `channel_estimator_pilots` takes 416 LUT equivalent alone but 46 in its row of the unit, because the gates of its table have no source line and were given to the logic that reads the table, most of it in the pilot pass.
+
+### Inside the largest parts
+
+Each part was attributed in its own run, the weight engine with `BANKS = 4`.
+
+| Part | Structure | LUT4 | CCU2C | LUT equivalent |
+|---|---|---|---|---|
+| weight engine | reciprocal seed table | 446 | 0 | 446 |
+| | weight output shifter, rounding and saturation | 374 | 36 | 446 |
+| | gram multiplier and four accumulators | 248 | 79 | 406 |
+| | weight products and sums | 217 | 76 | 369 |
+| | gram rounding shifter and saturation | 294 | 30 | 354 |
+| | reciprocal and scaled adjugate | 139 | 60 | 259 |
+| | inverse operands and control | 215 | 18 | 251 |
+| | channel words in LUT RAM (61 DPR16X4) | 0 | 0 | 244 |
+| | gram operand select | 222 | 9 | 240 |
+| | determinant length and mantissa shifter | 171 | 7 | 185 |
+| | gram largest term and gain | 121 | 24 | 169 |
+| | weight operand select | 142 | 0 | 142 |
+| | bit-length functions | 88 | 6 | 100 |
+| | input and bank control | 56 | 12 | 80 |
+| update | cross, sample, energy and channel sums with their rounding | 230 | 213 | 656 |
+| | noise step (shift-and-add mean, step, limit) | 173 | 152 | 477 |
+| | operand select and multiply | 256 | 18 | 292 |
+| | noise accumulation | 173 | 25 | 223 |
+| | entry control and registers | 178 | 3 | 184 |
+| | error and channel clipping | 76 | 46 | 168 |
+| | reciprocal table | 128 | 4 | 136 |
+| | quarter turn of the entry | 102 | 18 | 138 |
+| | comparisons without a source line and other | 32 | 58 | 148 |
+| slope | divider and quotient rounding | 253 | 61 | 375 |
+| | sequencer and scale length | 289 | 5 | 299 |
+| | operand select | 210 | 0 | 210 |
+| | multiply and 70-bit accumulator | 103 | 44 | 191 |
+| | staged shifter of the scaled parts | 120 | 12 | 144 |
+| | LUT RAM of c, k, k² and limbs (31 DPR16X4) | 0 | 0 | 124 |
+| | captures, totals and magnitude | 25 | 44 | 113 |
+| | S sums and register file | 94 | 18 | 130 |
+| path phases | angle part, scaling of the 40-bit inputs and steps | 306 | 15 | 336 |
+| | sequencer | 223 | 9 | 241 |
+| | angle part, shifter and adders | 182 | 24 | 230 |
+| | block scaling shifter | 159 | 13 | 185 |
+| | accumulator and partial sums | 98 | 39 | 176 |
+| | operand select, multiply, phasor table and LUT RAM (20 DPR16X4) | 123 | 21 | 245 |
+| llr | divider, limit and rounding | 305 | 193 | 691 |
+| | power and denominator sums | 276 | 103 | 482 |
+| | operand select | 150 | 0 | 150 |
+
+By kind, the unit spends about 1,550 LUT equivalent on its three dividers with their rounding (slope 375, llr 691, frequency field 480 with its step sums), about 1,880 on barrel and staged shifters (weight output, gram rounding, mantissa, slope, path phases, angle with its input scaling), 1,480 on LUT RAM and about 950 on tables in LUTs (reciprocal seeds 446, update reciprocals 136 and most of the pilots part). The dividers of the slope and the frequency field work about 150 cycles of a 1,439-cycle record and the llr divider about 680, and most shifters work a few cycles of each job. A structure that shares them is given in the estimator chapter, section Shared arithmetic.
+
+Not checked: these are synthesis and packing figures without placement, and the split by source line is an attribution with the limits above, not a measurement of separate netlists. The smaller parts were not attributed inside.
