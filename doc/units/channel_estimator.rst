@@ -318,16 +318,41 @@ The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_
 
 The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``). Both were run again on the same day after the zero-column rule, the wrapping timing word and the 2\ :sup:`60` numerator, with the figures below unchanged. After the frame layout gained its request field, every quick case and the full ``orders`` case were run again with Verilator on 21 December 2026, with the figures unchanged. The ``orders`` case now sends requests 4 and 7 (and 6 and 1 in the full run), and far_blank and far_cap are compared with them. A copy of the unit that gave a cap for request 7 failed the case.
 
-===============  =======================================================================
-Case             Result
-===============  =======================================================================
-``link``         97 records, 4 service frames, 3 frequency fields, 6 slips
-``loss``         67 records, 12 of them in single-polarization mode
-``reset``        63 of 64 records, the one left out cut by the reset in traffic
-``spacing``      57 records, 22 slips, records 1,439 cycles apart at the shortest
-``orders``       175 records, 8 service frames, 5 frequency fields, changes of order
-``saturation``   47 records, 1,632 saturated words in the model
-===============  =======================================================================
+=================  =======================================================================
+Case               Result
+=================  =======================================================================
+``link``           97 records, 4 service frames, 3 frequency fields, 6 slips
+``loss``           67 records, 12 of them in single-polarization mode
+``reset``          63 of 64 records, the one left out cut by the reset in traffic
+``spacing``        57 records, 22 slips, records 1,439 cycles apart at the shortest
+``orders``         175 records, 8 service frames, 5 frequency fields, changes of order
+``saturation``     47 records, 1,632 saturated words in the model
+``late``           57 records, 3 late symbols, symbols that end exactly at the deadline
+                   paired
+``deadline_edge``  37 records, and a symbol of B that ends in the cycle of the close is in
+                   no record and raises no late (a known miss)
+``slot_leak``      57 records on the unit's own pairs. The slot of a symbol of A that ends
+                   in the cycle of the close is never released, and every third symbol of
+                   A is lost to an overrun from then on (a known miss)
+``broken``         57 records, 4 broken symbols, and a symbol without its bin 0 raises no
+                   broken (a known miss)
+``crowded``        47 records, 3 crowded closes, and the record of one of them leaves
+                   1,620 cycles after the one before, not held by the spacing (a known
+                   miss)
+``backlog``        58 records on the unit's own pairs. After three closes in two symbol
+                   periods, each polarization loses every fourth symbol to an overrun up
+                   to the end of the run (a known miss)
+``unpaired``       27 records, and 9 symbols of B left unpaired raise no skipped (a known
+                   miss)
+``overrun``        24 records on the unit's own pairs, 6 overruns in a burst of symbols
+                   750 cycles apart
+``front_busy``     58 records on the unit's own pairs, 5 closes skipped with the front
+                   busy, then overruns at the symbol rate up to the end of the run (a
+                   known miss)
+``orders_lost``    221 records, 10 frames, changes announced with counts 3 and 2 in force
+                   from the announced boundary with a repeat or the last frame lost, order
+                   codes 0 and 7 and next code 6 ignored
+=================  =======================================================================
 
 The saturation count is compared only as zero or not zero, because the unit counts cycles and the model counts words.
 

@@ -198,12 +198,12 @@ def compare_services(parsed, expected, reset):
         if got != want.single:
             raise Mismatch(f"segment {segment} single_event: expected {want.single}, got {got}")
         names = ("late_a", "late_b", "overrun_a", "overrun_b", "broken_a", "broken_b", "skipped", "crowded")
-        counts = dict.fromkeys(want.events, 0)
+        counts = dict.fromkeys(("late", "overrun", "broken", "skipped", "crowded"), 0)
         for cycle, *flags in parsed["event"]:
             if inside(cycle):
                 for name, flag in zip(names, flags):
                     counts[name.split("_")[0]] += flag
-        if counts != want.events:
+        if want.events is not None and counts != want.events:
             raise Mismatch(f"segment {segment} pairing events: expected {want.events}, got {counts}")
 
     for r in range(2):
@@ -225,6 +225,8 @@ def split(got, reset):
 
 def first_record_mismatch(outputs, expected, reset):
     """The first record mismatch in what a failed simulation wrote, for the report."""
+    if any(want.records is None for want in expected):
+        return ""
     try:
         got = records(parse(outputs, partial=True))
         segments = split(got, reset)
@@ -238,7 +240,8 @@ def first_record_mismatch(outputs, expected, reset):
 def run_case(case, image, simulator, folder, timeout, quick):
     began = time.time()
     lines, expected, reset, symbols = sc.make(case)
-    covered(case, expected, symbols, quick)
+    if not isinstance(case, sc.EventCase):
+        covered(case, expected, symbols, quick)
     work = folder / case.name
     work.mkdir(parents=True, exist_ok=True)
     stimulus = work / "stimulus.txt"
@@ -274,15 +277,19 @@ def run_case(case, image, simulator, folder, timeout, quick):
 
     parsed = parse(outputs)
     got = records(parsed)
+    if isinstance(case, sc.EventCase):
+        expected = event_expected(case, got, expected, symbols)
     segments = split(got, reset)
     for segment, (mine, want) in enumerate(zip(segments, expected)):
         compare_records(mine, want.records, segment, cut=reset is not None and segment == 0)
     gaps = [gap for s in segments for gap in check_spacing(s)]
     short = sum(1 for gap in gaps if gap < wf.CYCLES_PER_SYMBOL)
     compare_services(parsed, expected, reset)
+    if isinstance(case, sc.EventCase):
+        CHAPTER.extend(check_events(case, parsed, got, expected[0], symbols))
 
     latency = [mine[0] - theirs["close"] for segment, want in zip(segments, expected)
-               for mine, theirs in zip(segment, want.records)]
+               for mine, theirs in zip(segment, want.records) if theirs["close"] is not None]
     return summary(case, expected, symbols, segments, gaps, latency, len(lines), time.time() - began)
 
 
@@ -343,12 +350,175 @@ def summary(case, expected, symbols, segments, gaps, latency, cycles, seconds):
             f"on B, {excursion}, {cycles} cycles, {seconds:.0f} s")
 
 
+# pairing events and the orders in force
+
+CHAPTER = []
+EVENT_NAMES = ("late_a", "late_b", "overrun_a", "overrun_b", "broken_a", "broken_b", "skipped", "crowded")
+LAST_LINE = wf.USED_BINS
+
+
+def all_cases(quick):
+    return {**sc.cases(quick), **sc.event_cases(quick)}
+
+
+def unit_events(parsed):
+    """Pairing events of the unit as (kind, cycle) or (kind, cycle, r), as the pairing reference lists them."""
+    out = []
+    for cycle, *flags in parsed["event"]:
+        for name, flag in zip(EVENT_NAMES, flags):
+            if flag:
+                kind, _, side = name.partition("_")
+                out.append((kind, cycle, "ab".index(side)) if side else (kind, cycle))
+    return sorted(out)
+
+
+def event_expected(case, got, expected, symbols):
+    """With replay, the model runs on the pairs that the unit made, in its order."""
+    if not case.replay:
+        return expected
+    words, length = expected[0].source
+    pairs = [(cycle, 1 - header[8], 1 - header[9], mode, header[1], pair[0], pair[1])
+             for cycle, header, pair, mode, _ in got]
+    want = sc.expected_segment(case, words, symbols, 0, length, pairs)
+    want.source = expected[0].source
+    for record in want.records:
+        record["close"] = None
+    return [want]
+
+
+def check_events(case, parsed, got, want, symbols):
+    """Events at their cycles, the records held by the spacing and the orders sent. Returns the outcome of
+    every symbol as a line of its own."""
+    events = unit_events(parsed)
+    kinds = {kind: sum(1 for e in events if e[0] == kind) for kind in ("late", "overrun", "broken", "skipped",
+                                                                        "crowded")}
+    if not case.replay and events != sorted(want.event_list):
+        difference = [e for e in events if e not in want.event_list] or \
+                     [e for e in want.event_list if e not in events]
+        raise Mismatch(f"pairing events at other cycles than the reference, first {difference[0]}")
+
+    if case.sent:
+        check_sent_orders(case, got)
+    covered_events(case, kinds, want, got)
+    chapter = [("outcome", *symbol_outcomes(case, got, events, symbols, want.source[0])),
+               ("symbol_rate", *spaced_overruns(events, symbols))]
+    if case.name == "crowded":
+        chapter.append(("held", *crowded_held(got, events)))
+    return chapter
+
+
+def spaced_overruns(events, symbols):
+    """No symbol that starts 1,437 cycles or more after the one before is lost to an overrun."""
+    lost, spaced = [[], []], [[], []]
+    for event in (e for e in events if e[0] == "overrun"):
+        side = symbols[event[2]]
+        index = next(i for i, s in enumerate(side) if s.start <= event[1] <= s.start + 3)
+        if index and side[index].start - side[index - 1].start >= SHORTEST_RECORD:
+            spaced[event[2]].append(side[index].n)
+        lost[event[2]].append(side[index].n)
+    if any(spaced):
+        return False, "; ".join(f"symbols {spans(spaced[r])} of {'AB'[r]} lost to an overrun at the symbol rate"
+                                for r in range(2) if spaced[r])
+    return True, f"no overrun at the symbol rate ({sum(map(len, lost))} of closer symbols)"
+
+
+def crowded_held(got, events):
+    """The record of every crowded close leaves at the minimum spacing after the one before."""
+    firsts = [record[0] for record in got]
+    gaps = []
+    for event in (e for e in events if e[0] == "crowded"):
+        later = [index for index, cycle in enumerate(firsts) if cycle > event[1]]
+        if not later or later[0] == 0:
+            return False, f"no record around the crowded close at cycle {event[1]}"
+        gaps.append(firsts[later[0]] - firsts[later[0] - 1])
+        if gaps[-1] > SHORTEST_RECORD + 4:
+            return False, (f"the record of the crowded close at cycle {event[1]} leaves {gaps[-1]} cycles after "
+                           "the one before, so the spacing did not hold it")
+    return True, f"{len(gaps)} crowded closes, their records {min(gaps)} to {max(gaps)} cycles after the one before"
+
+
+def check_sent_orders(case, got):
+    """Orders in the header against the orders that the far end sends in each pilot cycle."""
+    changes = 0
+    previous = None
+    for index, (cycle, header, pair, _, _) in enumerate(got):
+        number, base = (pair[0], sc.SYMBOL_BASE[0]) if not header[8] else (pair[1], sc.SYMBOL_BASE[1])
+        pilot_cycle = (case.first_position + ((number - base) & 0xFFFF)) // wf.PILOT_CYCLE
+        for t in range(2):
+            sent = max((c for (r, c) in case.sent if r == t and c <= pilot_cycle))
+            if header[2 + t] != case.sent[(t, sent)]:
+                raise Mismatch(f"record {index} (cycle {cycle}, pilot cycle {pilot_cycle}) order_{'ab'[t]}: the far "
+                               f"end sends {case.sent[(t, sent)]}, got {header[2 + t]}")
+        changes += previous is not None and previous != header[2:4]
+        previous = header[2:4]
+    if changes < len(case.sent) - 2:
+        raise Mismatch(f"{changes} changes of the orders in the records, {len(case.sent) - 2} sent")
+
+
+def symbol_outcomes(case, got, events, symbols, words):
+    """Every symbol sent whole with fd_ok and a locked position goes into a record or raises late, overrun or
+    skipped, and every symbol with bins left out raises broken."""
+    recorded = [{pair[r] for _, header, pair, _, _ in got if not header[8 + r]} for r in range(2)]
+    used = set()
+    unrecorded, unbroken = [[], []], [[], []]
+    for r in range(2):
+        side = symbols[r]
+        whole = [s for s in side if (r, s.n) not in case.cut]
+        locked = [lock for _, lock in sc.positions(side, words, case.cut)][:-1]
+        for index, s in enumerate(side):
+            following = side[index + 1].start if index + 1 < len(side) else s.start + wf.CYCLES_PER_SYMBOL
+            if (r, s.n) in case.cut:
+                if not any(e[0] == "broken" and e[2] == r and s.start <= e[1] <= following + 2 for e in events):
+                    unbroken[r].append(s.n)
+                continue
+            if not s.ok or not locked[whole.index(s)] or s.number in recorded[r]:
+                continue
+            last = s.start + LAST_LINE
+            windows = (("late", last, last + 4, r), ("overrun", s.start, s.start + 3, r),
+                       ("skipped", last, last + sc.HOLD_LIMIT + 4, None))
+            found = [e for kind, low, high, side_of in windows for e in events
+                     if e[0] == kind and low <= e[1] <= high and (side_of is None or e[2] == side_of)
+                     and (e, r) not in used]
+            if found:
+                used.add((found[0], r))
+            else:
+                unrecorded[r].append(s.n)
+    missed = [f"symbols {spans(unrecorded[r])} of {'AB'[r]} in no record and without late, overrun or skipped"
+              for r in range(2) if unrecorded[r]]
+    missed += [f"symbols {spans(unbroken[r])} of {'AB'[r]} with bins left out ({case.cut[(r, unbroken[r][0])][0]} "
+               "first) without broken" for r in range(2) if unbroken[r]]
+    if missed:
+        return False, "; ".join(missed)
+    return True, "every symbol in a record or announced by its event"
+
+
+def covered_events(case, kinds, want, got):
+    """What each event case must contain for its pass to mean anything."""
+    orders = {record[1][2:4] for record in got}
+    bad_frames = [frame for frame in want.frames if not frame[1]]
+    needs = {
+        "late": (kinds["late"] >= 2, "late symbols of both polarizations"),
+        "deadline_edge": (len(got) > 10, "records"),
+        "broken": (kinds["broken"] >= 2, "two broken symbols"),
+        "crowded": (kinds["crowded"] >= 1, "a crowded close"),
+        "unpaired": (sum(1 for record in got if record[1][9]) >= 6, "records that leave B's symbols out"),
+        "overrun": (kinds["overrun"] >= 2, "overruns of both polarizations"),
+        "slot_leak": (len(got) > 20, "records"),
+        "backlog": (kinds["crowded"] >= 2, "two crowded closes"),
+        "front_busy": (kinds["skipped"] >= 1, "a close dropped with the front busy"),
+        "orders_lost": (len(orders) >= 3 and len(bad_frames) >= 3, "two changes of order and three bad frames"),
+    }
+    ok, reason = needs[case.name]
+    if not ok:
+        raise Mismatch(f"the stimulus does not give {reason}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(sim.ROOT / "build" / "ce_tb"))
     parser.add_argument("--quick", action="store_true")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
-    parser.add_argument("--case", action="append", choices=list(sc.cases(True)))
+    parser.add_argument("--case", action="append", choices=list(all_cases(True)))
     parser.add_argument("--rtl", help="folder that replaces rtl/channel_estimator")
     parser.add_argument("--timeout", type=int, default=None)
     args = parser.parse_args()
@@ -357,7 +527,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     rtl = Path(args.rtl).resolve() if args.rtl else RTL
     timeout = args.timeout or (300 if args.quick else 1800)
-    chosen = args.case or list(sc.cases(True))
+    chosen = args.case or list(all_cases(True))
     report = sim.Report()
     try:
         image = build(args.simulator, folder, rtl)
@@ -365,17 +535,20 @@ def main():
         image = None
         reason = str(error)
     for name in chosen:
-        case = sc.cases(args.quick)[name]
+        case = all_cases(args.quick)[name]
         if image is None:
             report.fail(name, f"not built: {reason}")
             continue
+        CHAPTER.clear()
         try:
             report.passed(name, run_case(case, image, args.simulator, folder, timeout, args.quick))
         except (Mismatch, sim.SimError) as error:
             report.fail(name, str(error))
         except Exception as error:  # a crash of the reference or the comparison is a failure, not a skip
             report.fail(name, f"{type(error).__name__}: {error}")
-    print(f"{len(chosen) - report.failed} passed, {report.failed} failed")
+        for check, ok, reason in CHAPTER:
+            report.result(f"{name}/{check}", ok, reason)
+    print(f"{len(report.names) - report.failed} passed, {report.failed} failed")
     report.exit()
 
 

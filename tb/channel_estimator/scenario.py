@@ -110,7 +110,9 @@ def message_bits(case):
         cycle, position = divmod(case.first_position + n, wf.PILOT_CYCLE)
         for t in range(2):
             message = case.frames.get((t, cycle), default_frame(t))
-            if message == "corrupt":
+            if isinstance(message, np.ndarray):
+                frame = message
+            elif message == "corrupt":
                 frame = wf.service_frame(default_frame(t)).copy()
                 frame[20] ^= 1
             else:
@@ -261,14 +263,18 @@ class Orders:
                     self.pending[t] = None
 
 
-def positions(side, words):
+def positions(side, words, cut=None):
     """Position and lock that the tracker of one polarization gives each of its symbols at the last bin."""
     if not side:
         return []
     events = []
     for s in side:
         re, im = words[s.n]
-        events.append((None, s.ok, wf.USED_BINS, list(zip(re[s.r].tolist(), im[s.r].tolist()))))
+        left_out = (cut or {}).get((s.r, s.n), ())
+        if 0 in left_out:
+            continue
+        bins = wf.USED_BINS - len(left_out)
+        events.append((None, s.ok, bins, list(zip(re[s.r].tolist(), im[s.r].tolist()))))
     # a repeat of the last symbol gives the lock after the last detection
     entries = smoke.position_reference(events + events[-1:], side[0].r)
     lasts = [e for e in entries if e[0] == "last"]
@@ -283,17 +289,26 @@ def collapse(values, start=0):
     return out
 
 
-def pairing(symbols, tracked, low, high):
+def pairing(symbols, tracked, low, high, cut=None):
     """Records that the pairing rules form from the symbols that start in [low, high)."""
     cycles = high - low
     streams = []
     for r in range(2):
         stream = pairing_ref.Stream(cycles)
-        for s, (position, locked) in zip(symbols[r], tracked[r][:-1]):
+        whole = [s for s in symbols[r] if (r, s.n) not in (cut or {})]
+        for s, (position, locked) in zip(whole, tracked[r][:-1]):
             cycle = s.start - low
             for u in range(wf.USED_BINS):
                 stream.lines[cycle] = (1, int(u == 0), u, 0, 0, s.number, s.ok, s.slip, position, locked)
                 cycle += 2 if u == wf.HALF_USED - 1 else 1
+        # symbols with bins left out never complete, so their position does not matter
+        for s in symbols[r]:
+            if (r, s.n) in (cut or {}):
+                cycle = s.start - low
+                for u in range(wf.USED_BINS):
+                    if u not in cut[(r, s.n)]:
+                        stream.lines[cycle] = (1, int(u == 0), u, 0, 0, s.number, s.ok, s.slip, 0, 0)
+                    cycle += 2 if u == wf.HALF_USED - 1 else 1
         streams.append(stream.lines)
     ones = np.ones(cycles, dtype=int)
     records, _, events = pairing_ref.reference(streams[0], streams[1], ones, ones, np.zeros(cycles, dtype=int),
@@ -307,11 +322,13 @@ def frame_fields(bits):
     return order, next_order, count, freq, int(wf.request_blank(request)), wf.request_cap(request) or 0
 
 
-def expected_segment(case, words, symbols, low, high):
-    """Expected outputs for the symbols that start in [low, high), from a fresh estimator."""
+def expected_segment(case, words, symbols, low, high, pairs=None):
+    """Expected outputs for the symbols that start in [low, high), from a fresh estimator. Given pairs, the
+    records are those pairs and the pairing events are not predicted."""
     side = [[s for s in symbols[r] if low <= s.start and s.start + BURST < high] for r in range(2)]
-    tracked = [positions(side[r], words) for r in range(2)]
-    records, events = pairing(side, tracked, low, high)
+    cut = case.cut if isinstance(case, EventCase) else None
+    tracked = [positions(side[r], words, cut) for r in range(2)]
+    records, events = pairing(side, tracked, low, high, cut) if pairs is None else (pairs, None)
     by_number = [{s.number: s for s in side[r]} for r in range(2)]
 
     estimator = Estimator()
@@ -376,14 +393,18 @@ def expected_segment(case, words, symbols, low, high):
             good = [None, None]
         previous_position = position
 
-    kinds = {kind: sum(1 for e in events if e[0] == kind and e[1] < cycles)
-             for kind in ("late", "overrun", "broken", "skipped", "crowded")}
+    kinds = None if events is None else {kind: sum(1 for e in events if e[0] == kind and e[1] < cycles)
+                                         for kind in ("late", "overrun", "broken", "skipped", "crowded")}
     locked = [collapse(v for _, v in tracked[r]) for r in range(2)]
-    return Expected(out, kinds, frames, far, frequency, locked, single, sum(estimator.saturations.values()),
+    want = Expected(out, kinds, frames, far, frequency, locked, single, sum(estimator.saturations.values()),
                     estimator.timing_range)
+    want.event_list = events
+    return want
 
 
 def make(case):
+    if isinstance(case, EventCase):
+        return make_events(case)
     words, slips, moves = channel_words(case)
     symbols = schedule(case, slips, moves)
     reset = reset_window(case, symbols)
@@ -394,3 +415,116 @@ def make(case):
         segments = [expected_segment(case, words, symbols, 0, reset[0]),
                     expected_segment(case, words, symbols, reset[1], len(lines))]
     return lines, segments, reset, symbols
+
+
+# pairing events and the orders in force
+
+@dataclass
+class EventCase(Case):
+    """A case with symbols moved or cut. align puts symbol n of r that many cycles after the other
+    polarization's symbol n, shift moves it by that many cycles, and cut leaves the given bins out. With
+    replay the records are those of the unit's own pairs. sent holds the far end's order of (t, cycle)
+    from that cycle on."""
+    align: dict = field(default_factory=dict)
+    shift: dict = field(default_factory=dict)
+    cut: dict = field(default_factory=dict)
+    replay: bool = False
+    sent: dict = field(default_factory=dict)
+
+
+def raw_frame(order_code, next_code, count, freq, request=0, crc_error=False):
+    """42 frame bits with any codes, the CRC inverted in its last bit on request."""
+    def bits(value, width):
+        return [(value >> (width - 1 - i)) & 1 for i in range(width)]
+
+    payload = bits(order_code, 3) + bits(next_code, 3) + bits(count, 3) + bits(freq & 0x3FFF, 14) + bits(request, 3)
+    crc = wf.crc8(payload) ^ int(crc_error)
+    return np.array(bits(wf.SERVICE_SYNC, 8) + payload + bits(crc, 8), dtype=np.int8)
+
+
+def order_frames(quick):
+    """A announces 6 with count 3, loses the repeat with count 2 and sends count 1. B announces 8 with
+    count 2, loses the frame with count 1 and then sends a good CRC with order code 7. The full run goes on
+    with A announcing 4 with count 2 and sending order code 0 in the next cycle, and B sending next code 6."""
+    frames = {(0, 1): raw_frame(1, 3, 3, 137), (0, 2): raw_frame(1, 3, 2, 137, crc_error=True),
+              (0, 3): raw_frame(1, 3, 1, 137), (0, 4): raw_frame(3, 3, 0, 137),
+              (1, 1): raw_frame(1, 4, 2, -137), (1, 2): raw_frame(1, 4, 1, -137, crc_error=True),
+              (1, 3): raw_frame(7, 6, 1, -137), (1, 4): raw_frame(4, 4, 0, -137)}
+    sent = {(0, 0): 2, (0, 4): 6, (1, 0): 2, (1, 3): 8}
+    if not quick:
+        frames.update({(0, 4): raw_frame(3, 2, 2, 137), (0, 5): raw_frame(0, 2, 1, 137),
+                       (0, 6): raw_frame(2, 2, 0, 137),
+                       (1, 5): raw_frame(4, 6, 1, -137, request=4), (1, 6): raw_frame(4, 4, 0, -137)})
+        sent[(0, 6)] = 4
+    return frames, sent
+
+
+def event_cases(quick):
+    frames, sent = order_frames(quick)
+    late = {(1, 12): DEADLINE + 2, (1, 16): DEADLINE, (0, 20): 400, (0, 24): DEADLINE}
+    edge = {(1, 12): DEADLINE + 1}
+    cut = {(1, 12): (100,), (0, 18): (wf.USED_BINS - 1,), (1, 22): (0,)}
+    crowded = {(0, 14): -200}
+    crowded_align = {(0, 20): 400}
+    # B falls a symbol and 100 cycles behind A, and catches up by leaving symbol 20 out
+    behind = {(1, n): wf.CYCLES_PER_SYMBOL - 150 for n in range(12, 20)}
+    # symbols 12 to 17 of both come 750 cycles apart
+    burst = {(r, n): -(min(n, 17) - 11) * 690 for r in range(2) for n in range(12, 60)}
+    # symbols 1,446 cycles apart with B 723 cycles after A close alone, twice a symbol
+    apart = {(r, n): 6 * (min(n, 20) - 11) for r in range(2) for n in range(12, 60)}
+    alternate = {(1, n): 723 for n in range(12, 20)}
+    if not quick:
+        late.update({(1, 40): DEADLINE + 2, (0, 46): 500, (1, 50): DEADLINE})
+        cut.update({(0, 40): (215, 216), (1, 44): (wf.USED_BINS - 1,)})
+    symbols = 36 if quick else 60
+    return {
+        "late": EventCase("late", symbols, 14, align=late),
+        "deadline_edge": EventCase("deadline_edge", 24 if quick else 40, 15, align=edge),
+        "broken": EventCase("broken", symbols, 16, cut=cut),
+        "crowded": EventCase("crowded", 30 if quick else 50, 17, shift=crowded, align=crowded_align),
+        # A ends in the cycle of B's close and opens the next window itself
+        "slot_leak": EventCase("slot_leak", symbols, 22, align={(0, 20): DEADLINE + 1}, replay=True),
+        # an A symbol 600 cycles early makes three closes in two symbol periods
+        "backlog": EventCase("backlog", symbols, 17, shift={(0, 14): -600}, replay=True),
+        "unpaired": EventCase("unpaired", 30, 18, shift=behind, missing_b=(20,)),
+        "overrun": EventCase("overrun", 30, 19, shift=burst, replay=True),
+        "front_busy": EventCase("front_busy", 30 if quick else 60, 21, shift=apart, align=alternate, replay=True),
+        "orders_lost": EventCase("orders_lost", 140 if quick else 224, 20, frames=frames,
+                                 sent=sent),
+    }
+
+
+def event_schedule(case, slips, moves):
+    symbols = schedule(case, slips, moves)
+    for r in range(2):
+        for s in symbols[r]:
+            s.start += case.shift.get((r, s.n), 0)
+    for (r, n), cycles in case.align.items():
+        other = next(s for s in symbols[1 - r] if s.n == n)
+        next(s for s in symbols[r] if s.n == n).start = other.start + cycles
+    for side in symbols:
+        starts = [s.start for s in side]
+        if any(b - a < BURST for a, b in zip(starts, starts[1:])) or starts[0] < START:
+            raise ValueError(f"{case.name}: symbols of one polarization overlap")
+    return symbols
+
+
+def make_events(case):
+    words, slips, moves = channel_words(case)
+    symbols = event_schedule(case, slips, moves)
+    lines = stimulus_lines(case, words, symbols, None)
+    if case.replay:
+        # a unit that has fallen behind needs longer to send its last records
+        tail = np.repeat(lines[-1:], 3 * DRAIN, axis=0)
+        lines = np.vstack([lines, tail])
+    for (r, n), bins in case.cut.items():
+        s = next(s for s in symbols[r] if s.n == n)
+        for u in bins:
+            cycle = s.start + u + (1 if u >= wf.HALF_USED else 0)
+            lines[cycle, 8 * r:8 * r + 5] = 0
+    if case.replay:
+        want = Expected(None, None, [], [[], []], [], [], 0, 0, [[0, 0], [0, 0]])
+    else:
+        want = expected_segment(case, words, symbols, 0, len(lines))
+    want.source = (words, len(lines))
+    return lines, [want], None, symbols

@@ -63,7 +63,7 @@ Under Verilator the run goes on past the unit's own checks (`+verilator+error+li
 python3 tb/channel_estimator/run.py [--quick] [--simulator verilator|icarus] [--case NAME] [--build DIR] [--rtl DIR]
 ```
 
-The default build folder is `build/ce_tb`, and `--rtl` takes a folder in place of `rtl/channel_estimator`. Each case prints one PASS or FAIL line, and the run ends with `N passed, N failed` and exits with 1 if any case failed. The quick run of all seven cases took 78 s on one core, including the Verilator build of about 50 s (`taskset -c 3 python3 tb/channel_estimator/run.py --quick`, 20 December 2026).
+The default build folder is `build/ce_tb`, and `--rtl` takes a folder in place of `rtl/channel_estimator`. Each case prints one PASS or FAIL line, the cases of the last section one more for each of their chapter checks, and the run ends with `N passed, N failed` over all lines and exits with 1 if any line failed. The quick run of all seven cases took 78 s on one core, including the Verilator build of about 50 s (`taskset -c 3 python3 tb/channel_estimator/run.py --quick`, 20 December 2026).
 
 ## Results
 
@@ -146,3 +146,106 @@ An earlier state of the unit gave `record 0 (segment 0, cycle 5843) bin 0 field 
 - A record that reaches the unit's store-order checks is seen only through their `ERROR` lines, because the testbench has no view of the stores.
 - The moved window of `pull_in` is made by turning B's words with the ramp alone. The noise, phase noise and offsets of the samples that a moved window would take in are not in the words, and the window moved 8 samples late in the full run would take in 4 samples of the next symbol on a real link. This matters for the MER of a moved window, which the case does not measure, and not for the bit-exact comparison.
 - `pull_in` moves the window of B only. The timing word of A stays within 1.05 samples in every case.
+
+## Pairing events and orders in force
+
+The cases below move, cut or crowd the symbols of the link, or change its service frames, so that each event of the pairing is raised at the unit's ports and the order-in-force rule meets lost and invalid frames. The words are those of the link above, and only the cycles at which the symbols arrive change. A symbol is placed by the number of cycles after the other polarization's symbol of the same number (aligned), moved by a number of cycles (shifted), or left without some of its bins (cut). Unless the minimum spacing holds the close, an end 360 cycles after the end of the symbol that opened the window is the last one that pairs, and 361 is the cycle in which the pairing closes.
+
+### Cases
+
+| Case | Content | Quick | Full |
+|---|---|---|---|
+| late | B's symbol 12 ends 362 cycles after A's and symbol 16 exactly 360, A's symbol 20 ends 400 cycles after B's and symbol 24 exactly 360. The full run adds B's symbol 40 at 362, A's 46 at 500 and B's 50 at 360 | 36 symbols | 60 symbols |
+| deadline_edge | B's symbol 12 ends 361 cycles after A's | 24 symbols | 40 symbols |
+| slot_leak | A's symbol 20 ends 361 cycles after B's, and A's symbol 21 opens the next window | 36 symbols | 60 symbols |
+| broken | bin 100 of B's symbol 12, the last bin of A's symbol 18 and bin 0 of B's symbol 22 are cut. The full run also cuts bins 215 and 216 of A's symbol 40 and the last bin of B's symbol 44 | 36 symbols | 60 symbols |
+| crowded | A's symbol 14 is shifted 200 cycles early, and A's symbol 20 ends 400 cycles after B's, so that B opens that window and the next close comes 1,368 cycles after it | 30 symbols | 50 symbols |
+| backlog | A's symbol 14 is shifted 600 cycles early, which gives three closes in less than two symbol periods | 36 symbols | 60 symbols |
+| unpaired | B's symbols 12 to 19 are shifted by 1,290 cycles, so that each ends 100 cycles after A's next symbol with the position of the one before, and B's symbol 20 is left out | 30 symbols | 30 symbols |
+| overrun | symbols 12 to 17 of both polarizations come 750 cycles apart | 30 symbols | 30 symbols |
+| front_busy | symbols 12 to 20 come 1,446 cycles apart, with B's symbols 12 to 19 723 cycles after A's, so that every symbol closes alone and the closes come twice a symbol | 30 symbols | 60 symbols |
+| orders_lost | the frames of the table below, from the first whole pilot cycle (cycle 1, symbols 6 to 47) | 140 symbols | 224 symbols |
+
+| Cycle | Frame of A | Frame of B |
+|---|---|---|
+| 1 | order 2, next 6, count 3 | order 2, next 8, count 2 |
+| 2 | the same with count 2 and a wrong CRC | the same with count 1 and a wrong CRC |
+| 3 | the same with count 1 | order code 7, next code 6, count 1, CRC right |
+| 4 | order 6, no change pending (full run: next 4, count 2) | order 8, no change pending |
+| 5, full run | order code 0, next 4, count 1 | order 8, next code 6, count 1, request 4 |
+| 6, full run | order 4, no change pending | order 8, no change pending |
+
+The far end of `orders_lost` sends order 2 on A up to cycle 3, 6 from cycle 4 and 4 from cycle 6, and order 2 on B up to cycle 2 and 8 from cycle 3.
+
+### Expected outputs
+
+The records, frames and pairing events of every case but `overrun`, `front_busy`, `slot_leak` and `backlog` come from the three steps above, the pairing events with their cycles. A cut symbol gives the position tracker's reference no detection, and one cut at bin 0 is left out of it altogether, because the tracker then sees no start. In the other four cases the unit's pairs differ from those of the pairing reference, whose reader is always ready, because the unit drops closes while its front is busy and holds three slots per receiver until its producer has read them. Their records are compared with `IntegerEstimator` run on the pairs that the unit made, in its order (replay), and their events are checked by the rules below without a reference. `IntegerEstimator` has no pairing of its own in any case, so the events and the choice of pairs are checked only against the pairing reference and these rules.
+
+### Checks
+
+Every check of the table above applies, except the pairing events in the replay cases. These are added.
+
+| Check | Rule |
+|---|---|
+| event cycles | every late, overrun, broken, skipped and crowded pulse at the cycle of the pairing reference |
+| orders sent | in `orders_lost`, the orders of every record equal those that the far end sends in the record's pilot cycle, and every change sent appears in the records |
+| stimulus | each case must contain its events, as for the other cases |
+
+Three checks of the chapter's rules print lines of their own, named after the case (for example `late/outcome`), after the case's own line has passed.
+
+| Line | Rule |
+|---|---|
+| outcome | every symbol sent whole, with fd_ok and a locked position, is in a record or raises late_a or late_b within 4 cycles of its last bin, overrun within 3 cycles of its first bin, or skipped within 544 cycles of its last bin (the hold limit and 4), and every cut symbol raises broken no later than 2 cycles after the next symbol's first bin |
+| symbol_rate | no symbol that starts 1,437 cycles or more after the one before of its polarization is lost to an overrun, because three slots per receiver are enough at the symbol rate (unit chapter, Schedule) |
+| held | in `crowded`, the record of every crowded close leaves 1,441 cycles or less after the one before, as the port table describes crowded ("record held for the minimum spacing") |
+
+### Results
+
+Runs of 21 December 2026 on the unit of commit b0cb4f5, with `rtl/channel_estimator` unchanged. The quick rows were run with Verilator and again with `--simulator icarus`, with the same lines. Events are counted as A / B where they belong to a polarization.
+
+| Case | Run | Records bit exact | Events | Chapter lines |
+|---|---|---|---|---|
+| late | quick | 33 of 33, 5 single | late 1 / 1, 2 crowded | outcome and symbol_rate pass |
+| late | full | 57 of 57, 7 single | late 2 / 1, 4 crowded | outcome and symbol_rate pass |
+| deadline_edge | quick | 21 of 21, 4 single | late 0 / 1 | outcome fails: B's symbol 12 is in no record and raises no late |
+| deadline_edge | full | 37 of 37, 4 single | late 0 / 1 | outcome fails in the same way |
+| slot_leak | quick | 33 of 33, 12 single (replay) | overrun 5 / 0, 5 crowded | outcome fails on A's symbol 20, symbol_rate on A's symbols 23, 26, 29, 32 and 35 |
+| slot_leak | full | 57 of 57, 28 single (replay) | overrun 13 / 0, 13 crowded | the same, with every third symbol of A lost up to symbol 59 |
+| broken | quick | 33 of 33, 12 single | broken 1 / 1, 1 crowded | outcome fails: B's symbol 22 cut at bin 0 raises no broken, and B's symbol 23 is in no record |
+| broken | full | 57 of 57, 16 single | broken 2 / 2, 3 crowded | outcome fails in the same way |
+| crowded | quick | 27 of 27, 3 single | late 1 / 0, 2 crowded | held fails: the record of the close at cycle 31,613 leaves 1,608 cycles after the one before |
+| crowded | full | 47 of 47, 3 single | late 1 / 0, 3 crowded | held fails in the same way (1,620 cycles) |
+| backlog | quick | 34 of 34, 19 single (replay) | overrun 5 / 5, 8 crowded | symbol_rate fails: every fourth symbol of each polarization is lost from symbol 17 on |
+| backlog | full | 58 of 58, 37 single (replay) | overrun 11 / 11, 14 crowded | symbol_rate fails in the same way up to symbol 58 |
+| unpaired | quick and full | 27 of 27, 16 single | none | outcome fails: B's symbols 12 to 19 and 21 are in no record and raise nothing |
+| overrun | quick and full | 24 of 24, 1 single (replay) | overrun 3 / 3, in the burst, 1 crowded | outcome and symbol_rate pass |
+| front_busy | quick | 28 of 28, 20 single (replay) | late 1 / 0, overrun 4 / 2, 5 skipped, 14 crowded | symbol_rate fails on A's symbols 17, 21, 25 and 29 and B's 23 and 27 |
+| front_busy | full | 58 of 58, 50 single (replay) | late 1 / 0, overrun 11 / 10, 5 skipped, 22 crowded | symbol_rate fails in the same way up to symbol 59 |
+| orders_lost | quick | 137 of 137, 6 frames | none | order 6 on A from cycle 4 and 8 on B from cycle 3, outcome and symbol_rate pass |
+| orders_lost | full | 221 of 221, 10 frames | none | orders 6 and 4 on A from cycles 4 and 6, 8 on B from cycle 3, outcome and symbol_rate pass |
+
+The quick rows are from `python3 tb/channel_estimator/run.py --quick` (all seventeen cases in 110 s with the Verilator build, on a shared machine), the full rows from `python3 tb/channel_estimator/run.py` with `--case` for each of these ten cases, and the Icarus runs from `python3 tb/channel_estimator/run.py --quick --simulator icarus` with the same ten cases. The failing chapter lines are known misses in tb/run_tests.py.
+
+In `slot_leak` A's symbol 20 is taken into the pairing in the cycle of the close, after the close has read its pending symbols, so it stays pending into the next window. A's symbol 21 opens that window and overwrites it, and the slot of symbol 20 is never released. From then on A has two slots, and every third symbol of A is lost. In `deadline_edge` the same happens to B, but there B's stale symbol is used at the next close, where its position does not match and it is released, and B's next symbol is dropped as late. In `backlog` and `front_busy` the unit falls one record behind the closes and does not catch up at the symbol rate, because a record can leave only 1,439 cycles after the one before and an overrun of one polarization still leaves a record to send. In `unpaired` and `broken` the symbol after a missing one carries the lock of the symbol before it with a position one behind, so the pairing drops it as a mismatch without an event.
+
+### Failure checks
+
+| Fault | Result line |
+|---|---|
+| the close one cycle after the deadline (`timer >= DEADLINE_COUNT + 1`), in a copy of the unit | `late record 10 (segment 0, cycle 21285) header field blanked_b: expected 0, got 1`, and `deadline_edge record 9 (segment 0, cycle 19849) header field blanked_b: expected 1, got 0` |
+| late_b one cycle later, in a copy of the unit | `late pairing events at other cycles than the reference, first ('late', 18477, 1)` |
+| every order code taken as valid, in a copy of the unit | `orders_lost record 129 (segment 0, cycle 192653) header field order_b: expected 8, got 12` |
+| no countdown after a lost frame, in a copy of the unit | `orders_lost record 88 (segment 0, cycle 133614) header field order_b: expected 8, got 2` |
+| the same fault in the unit and in the testbench's `Orders` | `orders_lost record 87 (cycle 132175, pilot cycle 3) order_b: the far end sends 8, got 2` |
+| skipped no longer raised by a dropped close, in a copy of the unit | `front_busy the stimulus does not give a close dropped with the front busy` |
+| `orders_lost` with its frames from cycle 0, which the tracker has not yet locked | `orders_lost record 83 (cycle 126415, pilot cycle 3) order_b: the far end sends 8, got 2` |
+| `front_busy` with B's symbols 12 to 19 750 cycles after A's and the symbols 1,440 cycles apart, so that A's symbols are late in B's windows | `front_busy the stimulus does not give a close dropped with the front busy` |
+
+The outcome, symbol_rate and held lines fail on the unit as it is (results above), and `late/outcome` and the other passing lines pass on the same code.
+
+### Limits
+
+- The pairing reference and the unit share the close-cycle fault of `deadline_edge`, so that case passes its record check and fails only its outcome line.
+- The replay cases check the unit's records given its own pairs, and the pairs themselves only through the outcome and symbol_rate lines. A pair that the unit forms wrongly from two symbols it has taken is not caught there.
+- A symbol with fd_ok low or without a locked position is left out of the outcome line, because the chapter gives it no event.
+- Events are attributed to symbols by cycle windows, so in a case with many events an event of one symbol could stand in for another's.
