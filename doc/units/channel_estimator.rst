@@ -157,7 +157,7 @@ saturations                                       running count of saturating cy
 
 The orders in the record are the orders in force of the received streams. Each is 2 (4-QAM) after reset and follows the service frames of its polarization. A good frame puts in force, from the first symbol of the following pilot cycle, its next order when its count is 1 and its own order otherwise. A lost frame leaves the order in force, and a change that the last good frame announced still takes effect when its count runs out. The blanked flags are the erased flags. The far end blanks a polarization on request from its next pilot-cycle boundary, which the receiver cannot place (design review, row 24).
 
-``mode_2x2`` and ``single_event`` follow the record rather than the close, because a record leaves up to about 1,400 cycles after its close. ``mode_2x2`` holds, from ``rec_first`` on, whether the pairing had joined both polarizations for that record, and ``single_event`` is asserted with ``rec_first`` of every record made in single-polarization mode. ``saturations`` counts the cycles in which any step saturates: a rotation of the predicted continual pilots or of the record, the residual, a channel update, the noise or a weight job. It is not the model's count of saturated values, which counts the parts of each word apart. ``skipped`` is also asserted when a close finds the front busy and another close already waiting. That pair is dropped and its slots go back at once.
+A symbol that ends in the cycle of a close is not taken into that pair or the next one. It is dropped and raises ``late``, and its slot goes back at once. ``mode_2x2`` and ``single_event`` follow the record rather than the close, because a record leaves up to about 1,400 cycles after its close. ``mode_2x2`` holds, from ``rec_first`` on, whether the pairing had joined both polarizations for that record, and ``single_event`` is asserted with ``rec_first`` of every record made in single-polarization mode. ``saturations`` counts the cycles in which any step saturates: a rotation of the predicted continual pilots or of the record, the residual, a channel update, the noise or a weight job. It is not the model's count of saturated values, which counts the parts of each word apart. ``skipped`` is also asserted when a close finds the front busy and another close already waiting. That pair is dropped and its slots go back at once.
 
 Integer arithmetic
 ~~~~~~~~~~~~~~~~~~
@@ -329,11 +329,11 @@ Case               Result
 ``saturation``     47 records, 1,632 saturated words in the model
 ``late``           57 records, 3 late symbols, symbols that end exactly at the deadline
                    paired
-``deadline_edge``  37 records, and a symbol of B that ends in the cycle of the close is in
-                   no record and raises no late (a known miss)
-``slot_leak``      57 records on the unit's own pairs. The slot of a symbol of A that ends
-                   in the cycle of the close is never released, and every third symbol of
-                   A is lost to an overrun from then on (a known miss)
+``deadline_edge``  37 records, and a symbol of B that ends in the cycle of the close is
+                   dropped as late, because the close has already read the pending registers
+``slot_leak``      57 records on the unit's own pairs. A symbol of A that ends in the cycle
+                   of the close is dropped as late and its slot is released, so no symbol
+                   is lost to an overrun afterwards
 ``broken``         57 records, 4 broken symbols, and a symbol without its bin 0 raises no
                    broken (a known miss)
 ``crowded``        47 records, 3 crowded closes, and the record of one of them leaves

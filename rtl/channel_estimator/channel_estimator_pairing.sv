@@ -233,8 +233,8 @@ module channel_estimator_pairing_core #(
   assign open_now = (done_a || done_b) && !active;
   assign close_now = active && !closed && timer >= DEADLINE_COUNT
                      && (since_close == SPACING_COUNT || timer >= HOLD_COUNT);
-  assign take_a = done_a && (open_now || (collecting && !pending_a));
-  assign take_b = done_b && (open_now || (collecting && !pending_b));
+  assign take_a = done_a && (open_now || (collecting && !close_now && !pending_a));
+  assign take_b = done_b && (open_now || (collecting && !close_now && !pending_b));
   assign drop_a = done_a && !take_a;
   assign drop_b = done_b && !take_b;
 

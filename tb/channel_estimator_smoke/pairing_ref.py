@@ -60,7 +60,8 @@ def reference(lines_a, lines_b, join, ready, reset, deadline, holdoff, join_symb
         close_now = active and not closed and timer >= deadline and (since_close == min_spacing or timer >= hold_limit)
         if close_now and since_close != min_spacing:
             events.append(("crowded", c))
-        take = [a is not None and (open_now or (collecting and pending[r] is None)) for r, a in enumerate(arrivals)]
+        take = [a is not None and (open_now or (collecting and not close_now and pending[r] is None))
+                for r, a in enumerate(arrivals)]
         drop = [a is not None and not take[r] for r, a in enumerate(arrivals)]
         for r in range(2):
             if drop[r]:
