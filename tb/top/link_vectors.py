@@ -58,6 +58,8 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--lead-words", type=int, nargs=2, default=(0, 0), metavar=("A", "B"))
     parser.add_argument("--no-phase-noise", action="store_true")
+    parser.add_argument("--adc-ppm", type=float, nargs=2, default=mv.ADC_PPM, metavar=("A", "B"),
+                        help="sampling offset of each ADC against the far-end DAC")
     parser.add_argument("--random-service", action="store_true",
                         help="keep the random message bits of if_channel, so that no service frame is good")
     args = parser.parse_args(argv)
@@ -69,7 +71,7 @@ def main(argv=None):
     config = ic.IfChannelConfig(
         symbols=args.symbols, seed=args.seed, snr_db=38.0, xpd_db=20.0, multipath=True,
         phase_noise=() if args.no_phase_noise else ic.ch.OSCILLATORS,
-        tx_offset_hz=mv.TX_OFFSET_HZ, rx_offset_hz=mv.RX_OFFSET_HZ, adc_ppm=mv.ADC_PPM, adc_start=mv.ADC_START)
+        tx_offset_hz=mv.TX_OFFSET_HZ, rx_offset_hz=mv.RX_OFFSET_HZ, adc_ppm=tuple(args.adc_ppm), adc_start=mv.ADC_START)
     original = link.transmit
     if not args.random_service:
         link.transmit = with_service(original, config.orders)

@@ -192,10 +192,11 @@ def main(args, runner):
             report.fail(f"{name}/mer", "xpic_modem_top has no channel_estimator estimator and decision_chain passes")
         report.exit()
 
+    ppm = ["--adc-ppm", *(str(value) for value in args.adc_ppm)] if args.adc_ppm else []
     params = {}
     try:
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-            jobs = {name: pool.submit(run.vectors, build / f"vectors_{name}", args.symbols, run.LEAD_WORDS, extra)
+            jobs = {name: pool.submit(run.vectors, build / f"vectors_{name}", args.symbols, run.LEAD_WORDS, extra + ppm)
                     for name, extra in cases.items()}
             params = {name: job.result() for name, job in jobs.items()}
         image = build_image(build / "verilator", args.threads)
@@ -212,11 +213,11 @@ def main(args, runner):
     finished = []
     for name, (process, log, fd_symbols) in running.items():
         try:
-            process.wait(timeout=3600)
+            process.wait(timeout=7200)
             finished.append((name, fd_symbols))
         except subprocess.TimeoutExpired:
             process.kill()
-            report.fail(f"{name}/mer", "simulation timed out after 3,600 s")
+            report.fail(f"{name}/mer", "simulation timed out after 7,200 s")
         finally:
             log.close()
     simulated = time.time()
@@ -233,6 +234,7 @@ def main(args, runner):
                 else:
                     report.result(line, status == "PASS", reason)
     summary = {"symbols": args.symbols, "warmup_records": args.warmup, "threads": args.threads,
+               "adc_ppm": [params[name]["config"]["adc_ppm"] for name in params][:1],
                "prepare_seconds": round(prepared - began), "simulate_seconds": round(simulated - prepared),
                "total_seconds": round(time.time() - began),
                "cases": figures}

@@ -178,6 +178,8 @@ def main():
     parser.add_argument("--warmup", type=int, default=2000, help="records of the MER run left out of the MER")
     parser.add_argument("--no-phase-noise", action="store_true")
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--adc-ppm", type=float, nargs=2, metavar=("A", "B"),
+                        help="sampling offset of each ADC in the MER run, the model's default otherwise")
     args = parser.parse_args()
     if args.mer:
         import mer_run
