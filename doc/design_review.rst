@@ -188,3 +188,25 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - low
      - The eq_scale clamp is left out of the saturation count in integer_pass and the RTL. An erased stream gets eq_scale zero whatever its llr_gain holds, and the model's estimator record carries zero llr_gain for it.
      - model/tests/test_decision_pass.py at 4-QAM and with an erased stream, no count expected (seen to fail on the old model with 795 counts and an eq_scale of 65,535), and the tb/decision_pass_smoke saturation and eq_* comparisons (seen to fail on the old RTL)
+   * - 30
+     - The estimator's shared-arithmetic plan prices its divider too low and mixes changes inside one part with sharing between parts
+     - #. The plan's rows add up, and its figures for the parts as built reproduce. The shared divider is priced at 880 LUT equivalent, but a first cut of it (three clients served in request order, 70-bit remainder, 86-bit divisor, two quotient bits a cycle) takes 1,115, or 1,194 with the residual's odd quotient length. The dividers it replaces take about 1,110 (llr 657, frequency field 137, slope about 315), and the frequency field keeps 302 LUT equivalent, not 150. Sharing the divider therefore saves nothing, and the plan saves about 2,300 LUT equivalent (about 16,400 expected, or 17,250 LUTs as nextpnr packs them), not 2,750. Medium.
+       #. About 1,470 of the 2,300 come from changes inside one part. These are the update's single accumulator (about 800), the seed table in EBR (446), Ĥ of the continual entries in the channel blocks (128) and the weight engine's one left shifter (about 100). The front engine (about 980) is the only sharing between parts that pays, and the llr products move onto the weight multipliers only to meet the multiplier budget of 8. Low.
+       #. The schedule fits. Each front stage waits for the previous part to finish, so the front engine needs no arbitration. With the counted job lengths (residuals of 302 cycles, a path-phase job of 351) the front takes about 1,200 cycles, or about 1,240 with the later path-phase ops, which leaves about 200 cycles of the 1,437.5-cycle symbol. The refresh of 1,391 to 1,396 cycles leaves 43 to 48 cycles of the 1,439-cycle record period. A shared divider can hold the last llr division 11 cycles by construction (7 probed), and the llr products wait about 4 cycles for the power, which leaves about 28. An eighteenth update step would cut the closest store-order margin from 192 to about 128 cycles. Low.
+       #. The block shifter and bit-length unit must reproduce three scalings of the model. The residual (14 bits) and the path phases (16 bits) use a rounded right shift, and the angle input (20 bits) uses a floor right shift or a left shift. Every bit length is that of the magnitude, so −2\ :sup:`k` has k + 1 bits, one more than a leading-sign count of the two's complement word gives. The plan states only that the shared units are exact. Medium.
+       #. The path-phase sums of a lost receiver and of the first symbol after reset are zero in the model, but the plan keeps them in register-file words that other jobs of the front reuse. A word not cleared at the start of its job carries the previous job's value into the loss and reset records. Medium.
+       #. The unit misses 93 MHz on seed 2 now (91.5 MHz, 8.18 of 10.93 ns in routing, on a path that the plan leaves alone) and has 3.4 % to spare on seed 1. The plan adds a select ahead of the front engine's multiplier, another ahead of the update's 60-bit adder and, with the shared divider, a 156-bit load select. The front engine also draws its operands from the turned continual bins, the Ĥ banks, the register file, the previous pilots and the rotator's table. High.
+       #. The smoke cases of the dqpsk, slope, phases, cordic and llr parts lose their module. The worst front jobs (302 and 351 cycles) come from counting cycles and no test reaches them. The known misses crowded, backlog and front_busy depend on the front's length. Reset and the pairing's late and skipped paths add no hazard, because the front leaves a job only at its end or at the unit's synchronous reset, and a dropped pair never enters the front. Medium.
+       #. Other cuts at the cause, estimated. One datapath for the gram, inverse and weight steps of the weight engine saves about 1,000 LUT equivalent beyond the plan and two multipliers, but takes about 77 cycles a job (2,780 a refresh), so a refresh spans two records and the weights come one record later than in the model. LUT RAM moved into EBR gains at most about 250, because only the continual banks have a block with room and a free port, and EBR is already at 20 of 16. Sizing the front engine's 70-bit accumulator and the update's 49-bit noise path to the model's ranges may save 100 to 200 (not measured). The unit's own sequencing and stores (5,034) exceed the budget by themselves and are outside the plan. With every cut the unit stays near 15,000 LUT equivalent, more than three times its budget. Low.
+     - high for 6, medium for 1, 4, 5 and 7, low for 2, 3 and 8
+     - Open, because the plan is not built. The actions follow the points.
+
+       #. Keep each client's own divider, and take the shared divider out of the plan and its resource table.
+       #. Build and check the changes inside one part first, each against its own smoke case, and then the front engine.
+       #. Give the bounds by construction in the Record period table, and measure the front, the refresh and the store-order margins again on the built unit.
+       #. Add smoke vectors with negative powers of two, equal magnitudes of x and y, and left shifts for each scaling.
+       #. Clear each sum word at the start of its job, and run a smoke case with the register file filled with nonzero words beside the loss and reset cases.
+       #. Close seed 2 before the change, register each client's operands at their source, place each engine alone at 105 MHz on two seeds and the unit on three.
+       #. Give the front engine a smoke case that drives all three jobs with model operands, jobs of the counted worst length included, and run every case of tb/channel_estimator again with the known-miss counts compared.
+       #. Take the weight engine's single datapath to the model first, as an architecture change with its own review row, and split the unit's own logic into modules so that it can be attributed before it is reduced.
+     - The unit chapter (RTL, Schedule and Shared arithmetic), runs/ooc-channel_estimator/README.md and rtl/channel_estimator were read. Synthesis with yosys alone (synth_ecp5 -nowidelut) reproduced the accounting of seven parts, and probe modules of the shared divider, the frequency field with and without its divider and the llr part without its division stage were synthesized (runs/ooc-channel_estimator/README.md, Review of the shared-arithmetic plan). Nothing was placed or simulated

@@ -315,3 +315,30 @@ Each part was attributed in its own run, the weight engine with `BANKS = 4`.
 By kind, the unit spends about 1,550 LUT equivalent on its three dividers with their rounding (slope 375, llr 691, frequency field 480 with its step sums), about 1,880 on barrel and staged shifters (weight output, gram rounding, mantissa, slope, path phases, angle with its input scaling), 1,480 on LUT RAM and about 950 on tables in LUTs (reciprocal seeds 446, update reciprocals 136 and most of the pilots part). The dividers of the slope and the frequency field work about 150 cycles of a 1,439-cycle record and the llr divider about 680, and most shifters work a few cycles of each job. A structure that shares them is given in the estimator chapter, section Shared arithmetic.
 
 Not checked: these are synthesis and packing figures without placement, and the split by source line is an attribution with the limits above, not a measurement of separate netlists. The smaller parts were not attributed inside.
+
+### Review of the shared-arithmetic plan
+
+The LUT figures of the plan in the estimator chapter (section Shared arithmetic) were checked with yosys 0.69 alone on 21 December 2026, without placement, with `TMPDIR=/tmp`. The dqpsk, slope, phases, cordic, update and llr parts and the weight engine with `BANKS = 4` were synthesized with the commands of the section above and gave the same LUT4, CCU2C, DPR16X4, FF and MULT18X18D counts as its table. The divider and the frequency field were then measured on probe modules written for the review, which are not in the repository, each synthesized with `yosys -p "read_slang --top <probe> <files>; synth_ecp5 -nowidelut -top <probe>; stat"`. The llr part without its division stage is the part's own file cut after the denominator, with the quotient taken from a port and the limit and rounding kept. The frequency field is the block of the unit with its inputs on ports.
+
+| Probe | LUT4 | CCU2C | FF | LUT equivalent |
+|---|---|---|---|---|
+| shared divider, three clients in request order, 70-bit remainder, 86-bit divisor, two quotient bits a cycle, odd quotient lengths | 846 | 174 | 287 | 1,194 |
+| the same, even quotient lengths only | 767 | 174 | 287 | 1,115 |
+| the same with one client | 673 | 174 | 285 | 1,021 |
+| `channel_estimator_llr` as built | 706 | 295 | 581 | 1,296 |
+| `channel_estimator_llr` without its division stage | 373 | 133 | 327 | 639 |
+| frequency field with its divider | 249 | 95 | 260 | 439 |
+| frequency field without its divider | 146 | 78 | 188 | 302 |
+
+The llr division stage therefore takes 657 LUT equivalent and the frequency field's divider 137. With the slope's divider at about 315 (the attributed 375 less its quotient rounding, which stays with the client), the dividers that the plan replaces come to about 1,110. The shared divider costs about as much, and the select of three clients only about 170 of it, because a divider for all three needs the widest remainder and divisor of any client and a loadable dividend.
+
+| Figure | Plan | Review |
+|---|---|---|
+| shared divider | about 880 | 1,115 to 1,194 |
+| frequency field after the change | about 150 | 302 |
+| change from sharing the divider | counted as a saving | +6 to +85 |
+| unit, LUT equivalent | about 15,940 | about 16,400 |
+| unit, as nextpnr packs (ratio 1.054 of the flat run) | about 16,800 | about 17,250 |
+| saving against 18,681 | about 2,750 | about 2,300 |
+
+The findings and the actions are row 30 of the design review. Not checked: the probes are first cuts, not designs, and were neither placed nor simulated. The front engine, update and weight-engine figures of the plan were compared with the attribution above only, and no unit with the change exists.
