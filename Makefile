@@ -97,8 +97,8 @@ full: $(NETLIST)
 	  ecppack --compress $(BUILD)/full/seed$(SEED)/$(TOP).config $(BUILD)/$(TOP).bit
 
 # every figure of the run records from committed files, in several hours. The out-of-context checks fail
-# on the units that are over budget and window_pull_in.py fails while the specified search rule stands,
-# which are the findings they record, so their status is ignored here and read from their output.
+# on the units that are over budget, which is the finding they record, so their status is ignored here and
+# read from their output.
 results: full placement coverage
 	$(MAKE) --no-print-directory pincheck
 	-flow/ooc/rx_front_end.sh build/results/ooc/rx_front_end 1
@@ -123,7 +123,7 @@ results: full placement coverage
 	python3 model/scripts/frequency_loop.py --cycles 10
 	python3 model/scripts/polarization_loss.py
 	python3 model/scripts/clean_link_cause.py --study --pull-in 4 6
-	-python3 model/scripts/window_pull_in.py
+	python3 model/scripts/window_pull_in.py
 
 # the upgrade image: the same tree, LPF and clocks with IMAGE=2, and the monitor held in its region
 UPGRADE_BUILD := build/top_upgrade

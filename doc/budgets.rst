@@ -84,9 +84,10 @@ ADC A and ADC B data clocks       ±100 ppm     assumed
 DAC clock                         ±100 ppm     assumed
 Reference oscillator, 25 MHz      ±50 ppm      assumed
 Far-end DAC clock                 ±100 ppm     assumed
+Converter references, both ends   ±5 ppm       assumed
 ================================  ===========  ========
 
-The datapath clock inherits the reference tolerance through its PLL. These limits set the FIFO depths and cycle budgets below, and a tighter clock only adds margin to them. They do not hold the receive MER, though. The per-bin rotation removes the phase ramp of a sampling offset but not the interference it causes, which reaches −28 dB at the band edge for 100 ppm between an ADC and the far-end DAC. The model loses 0.5 dB of MER at 20 ppm and 5.9 dB at 100 ppm (runs/model-mer/README.md), so the sum of the ADC and far-end DAC offsets must stay near 20 ppm or below, or the samples must be resampled ahead of the FFT. This is open and listed in the design review.
+The datapath clock inherits the reference tolerance through its PLL. These limits set the FIFO depths and cycle budgets below, and a tighter clock only adds margin to them. They do not hold the receive MER, though. The per-bin rotation removes the phase ramp of a sampling offset but not the interference it causes, which reaches −28 dB at the band edge for 100 ppm between an ADC and the far-end DAC. The model loses 0.5 dB of MER at 20 ppm and 5.9 dB at 100 ppm (runs/model-mer/README.md). The converter clocks of both ends are therefore taken from references of ±5 ppm, a figure that a temperature-compensated oscillator meets, so an ADC and the far-end DAC differ by 10 ppm at most. At ±10 ppm the model and the RTL lose no more MER than the spread of the phase-noise draws (runs/model-mer/README.md, runs/rtl-mer/README.md).
 
 FIFO depths
 -----------
@@ -205,6 +206,7 @@ Path                              Arithmetic                                    
 MOSI setup at the FPGA            25 − 10 (host tCO) − 0.5 (board) − 3 (skew)     11.5 ns
 MISO setup at the host            25 − 12 (FPGA SCLK pad to MISO pad) − 0.5 − 5   7.5 ns
 Chip-select setup                 25 − 15 (cs_n pad to reset release)             10 ns
+MISO driven before its first bit  25 + 24 × 50 − 10 (cs_n pad to MISO enable)     1,215 ns
 ================================  ==============================================  ========
 
-The host clock-to-output of 10 ns, its setup of 5 ns and the board delay of 0.5 ns are assumed. The FPGA figures (3 ns skew between the SCLK and MOSI paths, 12 ns from the SCLK pad to the MISO pad and 15 ns from the cs_n pad through the reset release including recovery) are bounds that the routed design must meet. The read turnaround and its derivation from the crossing latency are given in the host_interface chapter.
+The host clock-to-output of 10 ns, its setup of 5 ns and the board delay of 0.5 ns are assumed. The FPGA figures (3 ns skew between the SCLK and MOSI paths, 12 ns from the SCLK pad to the MISO pad and 15 ns from the cs_n pad through the reset release including recovery) are bounds that the routed design must meet. MISO is released to high impedance within 10 ns of the cs_n pad rising (a bound of the same kind), and the host must allow that before it selects another device on the line. The read turnaround and its derivation from the crossing latency are given in the host_interface chapter.

@@ -119,8 +119,8 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - A sampling offset within the clock limits destroys the MER
      - An ADC clock at +50 ppm and the far-end DAC at −50 ppm give a relative offset of 100 ppm. The per-bin rotation removes the phase ramp but not the interference, which reaches (π × 216 × 10\ :sup:`−4`)² / 3, or −28 dB, at the band edge against the −44 dB that 38 dB SNR and the 1 dB margin allow. The model loses 6 dB of MER at 100 ppm and 0.5 dB at 20 ppm.
      - high
-     - Open. Either the converter clocks hold the sum of the ADC and far-end DAC offsets near 20 ppm or below, which is a requirement on the board's references, or a resampler ahead of the FFT removes the offset. The FIFO depths and cycle budgets keep ±100 ppm and stay valid either way.
-     - MER run with sampling offsets of 0, 20 and 100 ppm, 36.98, 36.51 and 31.04 dB after pass 3 (runs/model-mer/README.md)
+     - Settled by a board figure. The converter clocks of both ends come from references of ±5 ppm (assumed, marked in the specification), so an ADC and the far-end DAC differ by 10 ppm at most. The FIFO depths and cycle budgets keep ±100 ppm. No resampler is built.
+     - MER run with sampling offsets of 0, 20 and 100 ppm, 36.98, 36.51 and 31.04 dB after pass 3 (runs/model-mer/README.md). At +10 and −10 ppm the chain as built gives 34.94 to 35.11 dB with all four oscillators over three seeds in the model, and the RTL run gives 34.96 dB, bit exact with the model, with a bit error ratio of 9.1 × 10⁻³ at the pins (runs/rtl-mer/README.md)
    * - 19
      - A held channel estimate makes the rejoin slower than 100 ms
      - ADC B's clock is lost while the channel changes. The estimator holds B's channel and, on rejoin, updates each bin once per pilot cycle with a weight of at least 1/64. Bringing the stale part of the estimate 44 dB below the signal takes about 320 pilot cycles (0.28 s), so the rejoined stream is not usable within 100 ms of the clock's return.

@@ -24,7 +24,8 @@ dac_dclk                  out    dac         DAC data clock, 224 MHz, edges alig
 spi_sclk                  in     spi         SPI clock, mode 0, up to 20 MHz (assumed)
 spi_cs_n                  in     spi         SPI chip select, active low
 spi_mosi                  in     spi         SPI data from the host, sampled on the rising SCLK edge
-spi_miso                  out    spi         SPI data to the host, changed on the falling SCLK edge
+spi_miso                  out    spi         SPI data to the host, changed on the falling SCLK edge, high
+                                               impedance while spi_cs_n is high
 host_irq                  out    dp          interrupt, active high
 ss_clk                    out    dp          forwarded 70 MHz clock of the soft-symbol bus, inverted
 ss_data[31:0]             out    dp          soft-symbol word

@@ -75,7 +75,7 @@ No target of the specification fixes these figures, so they were assumed for the
      - 20 MHz
      - host_interface, budgets
    * - ADC and DAC clock tolerance
-     - ±100 ppm for timing and FIFO depths. The receive MER needs about 20 ppm between an ADC and the far-end DAC (design review, row 18)
+     - ±100 ppm for timing and FIFO depths. For the receive MER the converter clocks of both ends are taken from references of ±5 ppm (assumed board figure), so an ADC and the far-end DAC differ by 10 ppm at most (design review, row 18)
      - budgets, symbol_sync
    * - Reference oscillator tolerance
      - ±50 ppm

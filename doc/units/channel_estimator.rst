@@ -13,7 +13,7 @@ Sampling-offset ramp
 
 Each receiver keeps its own timing against its own ADC clock, so each has its own ramp. The fractional timing δ_r (in samples) is predicted as δ_r + ρ_r + slip_r, with ρ_r the learned drift per symbol and slip_r the window slip that ``symbol_sync`` reports (fd_slip). Every bin is rotated by exp(−j2πkδ_r/512). The residual slope is then measured on the continual pilots of both polarizations at that receiver. For each polarization t the phases of y_r[c] p_t*[c] Ĥ_rt*[c] are taken relative to their sum, and one slope is fitted to both sets by least squares weighted by magnitude. With ε the residual in samples, δ_r grows by ε/4 and ρ_r by ε/50, and the rotation is applied again for the correction.
 
-The per-bin rotation removes the phase ramp but not the interference that a sampling-frequency offset causes. That interference grows with k and reaches −28 dB at the band edge for 100 ppm between an ADC and the far-end DAC, against the −44 dB that the MER target allows. The model loses 0.5 dB of MER at 20 ppm and 6 dB at 100 ppm (runs/model-mer), so the ADC clocks must either hold a few ppm against the far end or be resampled ahead of the FFT.
+The per-bin rotation removes the phase ramp but not the interference that a sampling-frequency offset causes. That interference grows with k and reaches −28 dB at the band edge for 100 ppm between an ADC and the far-end DAC, against the −44 dB that the MER target allows. The model loses 0.5 dB of MER at 20 ppm and 6 dB at 100 ppm (runs/model-mer), so the specification takes the converter clocks from references of ±5 ppm at both ends, which keep an ADC within 10 ppm of the far-end DAC. At that offset the loss is within the spread of the phase-noise draws.
 
 Service channel
 ---------------

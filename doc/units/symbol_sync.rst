@@ -119,7 +119,7 @@ Candidates are scanned in the order 0, −1, +1, −2, +2 and so on, and only a 
 
 At every update sample in FREQ or LOCK the new word is nco_step + fine step + 32,768·m (m only on a confirmed nonzero offset), limited to ±524,288 (±16 bins). ``nco_step`` keeps its value through SEARCH.
 
-The unit numbers the samples it accepts with an 8-bit count from reset. For the update sample n, ``nco_step`` and ``nco_sample`` = n + 16 change and ``nco_load`` pulses three cycles after the sample is taken, even when the word is unchanged. ``rx_front_end`` applies the word from sample n + 16 (phase 48, or 47 and 49 after a slip), which lies ahead of the window at phase 56. The load reaches the rotator 9 dp cycles after the rotator took sample n, so it is in time at any input rate up to one sample a cycle. The sample count of ``rx_front_end`` must start together with this one, which holds when both units are reset by ``dp_rst_n``.
+The unit numbers the samples it accepts with an 8-bit count from reset. For the update sample n, ``nco_step`` and ``nco_sample`` = n + 16 change and ``nco_load`` pulses three cycles after the sample is taken, even when the word is unchanged. ``rx_front_end`` applies the word from sample n + 16 (phase 48, or 47 and 49 after a slip), which lies ahead of the window at phase 56. The load reaches the rotator 10 dp cycles after the rotator took sample n, one of them in the register that ``xpic_modem_top`` places between the two units because they are placed apart, so it is in time at any input rate up to one sample a cycle. The sample count of ``rx_front_end`` must start together with this one, which holds when both units are reset by ``dp_rst_n``.
 
 Transform
 ---------

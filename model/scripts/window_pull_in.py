@@ -46,9 +46,9 @@ class Logged(SPECIFIED):
             self.decisions.append((self.grid, metric - early, self.timing, self.rate, self.pending_slip, self.state))
 
 
-class CentreSearch(Logged):
-    """Candidate at the centre of the run of samples that share the period's largest metric, instead of
-    at its first sample."""
+class FirstSearch(Logged):
+    """The earlier rule, which took the first sample with the period's largest metric as the candidate
+    instead of the centre of its run."""
 
     def search(self, ph, metric):
         if ph == ss.PERIOD_END + 1:
@@ -56,19 +56,11 @@ class CentreSearch(Logged):
         self.row.append(metric)
         if ph == ss.PERIOD_END + 1:
             self.period_open, self.best_metric, self.best_phase = True, metric, ph
-            self.best_end, self.in_best = ph, True
-        elif self.period_open:
-            if metric > self.best_metric:
-                self.best_metric, self.best_phase, self.best_end, self.in_best = metric, ph, ph, True
-            elif metric == self.best_metric and self.in_best:
-                self.best_end = ph
-            else:
-                self.in_best = False
+        elif self.period_open and metric > self.best_metric:
+            self.best_metric, self.best_phase = metric, ph
         if ph == ss.PERIOD_END and self.period_open:
-            width = (self.best_end - self.best_phase) % ss.SYMBOL
-            centre = (self.best_phase + width // 2) % ss.SYMBOL
             if self.best_metric >= ss.ACQ_THRESHOLD:
-                offset = int(ss.wrap_offset(centre - ss.PEAK_PHASE))
+                offset = int(ss.wrap_offset(self.best_phase - ss.PEAK_PHASE))
                 if self.candidate_valid and abs(int(ss.wrap_offset(offset - self.candidate))) <= ss.ACQ_TOLERANCE:
                     self.agree += 1
                 else:
@@ -78,10 +70,11 @@ class CentreSearch(Logged):
                 self.agree, self.candidate_valid = 0, False
             if self.agree >= ss.ACQ_COUNT:
                 self.retime = True
-            self.periods.append((self.sample, list(self.row), self.best_metric, centre, self.candidate, self.agree))
+            self.periods.append((self.sample, list(self.row), self.best_metric, self.best_phase, self.candidate,
+                                 self.agree))
 
 
-SEARCHES = {"first": Logged, "centre": CentreSearch}
+SEARCHES = {"centre": Logged, "first": FirstSearch}
 
 
 def run(channel, search, quiet=True):
@@ -146,7 +139,7 @@ def describe(channel, runs, syncs, search):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--search", choices=sorted(SEARCHES), default="first",
+    parser.add_argument("--search", choices=sorted(SEARCHES), default="centre",
                         help="candidate rule whose run on the test's link sets the exit status")
     parser.add_argument("--seeds", type=int, default=6)
     parser.add_argument("--symbols", type=int, default=40)
@@ -156,7 +149,7 @@ def main():
     config = ic.IfChannelConfig(symbols=args.symbols, snr_db=None, phase_noise=())
     channel = ic.if_words(config)
     results = {}
-    for search in ("first", "centre"):
+    for search in ("centre", "first"):
         runs, syncs = run(channel, search)
         results[search] = runs
         describe(channel, runs, syncs, search)

@@ -177,13 +177,25 @@ module xpic_modem_top #(
     else unit_reset <= {unit_reset[2:0], 1'b0};
   end
 
+  // one register between the front ends and symbol_sync, which are placed apart; the NCO load keeps
+  // its 16-sample lead over the extra cycle
+  logic sync_valid_a, sync_ok_a, sync_valid_b, sync_ok_b;
+  logic [15:0] sync_i_a, sync_q_a, sync_i_b, sync_q_b;
+
+  always_ff @(posedge dp_clk) begin
+    sync_valid_a <= bb_valid_a && !unit_reset[0];
+    sync_valid_b <= bb_valid_b && !unit_reset[1];
+    {sync_i_a, sync_q_a, sync_ok_a} <= {bb_i_a, bb_q_a, bb_ok_a};
+    {sync_i_b, sync_q_b, sync_ok_b} <= {bb_i_b, bb_q_b, bb_ok_b};
+  end
+
   symbol_sync #(.POL(0)) sync_a (
       .clk(dp_clk),
       .rst(unit_reset[0]),
-      .bb_valid(bb_valid_a),
-      .bb_i(bb_i_a),
-      .bb_q(bb_q_a),
-      .bb_ok(bb_ok_a),
+      .bb_valid(sync_valid_a),
+      .bb_i(sync_i_a),
+      .bb_q(sync_q_a),
+      .bb_ok(sync_ok_a),
       .nco_step(nco_step_a),
       .nco_load(nco_load_a),
       .nco_sample(nco_sample_a),
@@ -203,10 +215,10 @@ module xpic_modem_top #(
   symbol_sync #(.POL(1)) sync_b (
       .clk(dp_clk),
       .rst(unit_reset[1]),
-      .bb_valid(bb_valid_b),
-      .bb_i(bb_i_b),
-      .bb_q(bb_q_b),
-      .bb_ok(bb_ok_b),
+      .bb_valid(sync_valid_b),
+      .bb_i(sync_i_b),
+      .bb_q(sync_q_b),
+      .bb_ok(sync_ok_b),
       .nco_step(nco_step_b),
       .nco_load(nco_load_b),
       .nco_sample(nco_sample_b),

@@ -22,7 +22,7 @@ def _swap_first(line, pairs):
 
 def relational_flip(line):
     code = _comment_free(line)
-    if "<=" in code and re.search(r"\w\s*<=\s*[^=]", code) and not re.search(r"\(.*<=.*\)", code):
+    if "<=" in code and re.search(r"[\w\]]\s*<=\s*[^=]", code) and not re.search(r"\(.*<=.*\)", code):
         # a nonblocking assignment is not a comparison
         return None
     return _swap_first(line, RELATIONAL)

@@ -5,9 +5,9 @@ Two scripts look for the causes of the known misses of `model/tests/test_receive
 | Command | Time |
 |---|---|
 | `python3 model/scripts/clean_link_cause.py --study --pull-in 4 6 [--model folder]` | about 2.5 minutes |
-| `python3 model/scripts/window_pull_in.py [--search centre] [--seeds N]` | about 2.2 minutes |
+| `python3 model/scripts/window_pull_in.py [--search first] [--seeds N]` | about 2.2 minutes |
 
-Each exits with 1 while its fault is present. clean_link_cause.py exited with 1 on the committed model (pass 3 at 35.44 dB against 40 dB) and with 0 on a copy with the weight-engine change below (48.56 dB). window_pull_in.py exited with 1 with the specified search rule (7 windows outside the bound) and with 0 with `--search centre --seeds 0`.
+Each exits with 1 while its fault is present. clean_link_cause.py exited with 1 on the committed model (pass 3 at 35.44 dB against 40 dB) and with 0 on a copy with the weight-engine change below (48.56 dB). window_pull_in.py exited with 1 with the specified search rule (7 windows outside the bound) and with 0 with `--search centre --seeds 0`. Since the centre became the specified rule, the script takes it by default and keeps the earlier rule as `--search first`. On 21 December 2026 it exited with 0 by default (no window outside the bound, six seeds) and with 1 with `--search first --seeds 0` (7 windows outside).
 
 ## Soft symbols on a clean link
 

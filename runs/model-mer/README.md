@@ -76,6 +76,16 @@ The study above uses the float estimator on used bins, with ideal timing. `pytho
 
 The integer estimator is within 0.08 dB of the float estimator after pass 3 in every case, so it is not the cause of the RTL run's larger loss. The chain as built loses 1.73 to 1.96 dB against 1.75 dB for the same discrimination on used bins, and the spread from one phase-noise draw to another (0.23 dB over three seeds) is as large as the difference. The RTL run's 2.06 dB was measured on one seed after 2,000 records, before the averaging floor, and on a shorter window. The bound of the Cause section, 1.43 to 1.66 dB from the tails beyond three taps, still limits every figure, so the 1 dB target stays missed.
 
+The same script with `--ppm 10 -10` (`estimator_mer_ppm10.txt`, 21 December 2026, commit 5e75720) runs the worst converter-clock offset of the specification, +10 ppm on ADC A and −10 ppm on ADC B against the far-end DAC.
+
+| Seed | Estimator | Pass 3, four oscillators | Pass 3, no phase noise | Loss | Bit error ratio, four oscillators | Bit error ratio, no phase noise |
+|---|---|---|---|---|---|---|
+| 1 | integer | 34.97 | 36.89 | 1.92 | 8.8e-3 | 7.4e-4 |
+| 2 | integer | 34.94 | 36.77 | 1.83 | 9.3e-3 | 9.5e-4 |
+| 3 | integer | 35.11 | 36.89 | 1.77 | 8.6e-3 | 7.3e-4 |
+
+The figures lie within 0.05 dB of the run at +10 and −8 ppm, and the float estimator stays within 0.06 dB of the integer one. At 10 ppm the sampling offset costs no more than the seed-to-seed spread, against 0.5 dB at 20 ppm and 5.9 dB at 100 ppm (Sampling offset, below).
+
 ## Changes made on the way
 
 The figures above are the third version of the algorithm. The earlier versions are no longer in the code, so their figures are quoted from the runs made at the time and cannot be reproduced from this checkout.
@@ -106,7 +116,7 @@ The sign correlation that keeps the tap engine free of multipliers costs 0.02 to
 |---|---|---|---|
 | MER after pass 3 | 36.98 dB | 36.51 dB | 31.04 dB |
 
-The per-bin rotation removes the ramp but not the interference of the sampling-frequency offset, which reaches −28 dB at the band edge at 100 ppm. The specification's assumed tolerance of ±100 ppm per clock cannot carry 1024-QAM unless the ADC clocks are steered to the far end or the samples are resampled ahead of the FFT. The study uses +10 and −8 ppm, which costs about 0.1 dB.
+The per-bin rotation removes the ramp but not the interference of the sampling-frequency offset, which reaches −28 dB at the band edge at 100 ppm. A tolerance of ±100 ppm per clock cannot carry 1024-QAM unless the ADC clocks are steered to the far end or the samples are resampled ahead of the FFT. The specification therefore takes the converter clocks of both ends from references of ±5 ppm, an assumed board figure, so that an ADC and the far-end DAC differ by 10 ppm at most, and keeps ±100 ppm for the FIFO depths and cycle budgets only. The study uses +10 and −8 ppm, which costs about 0.1 dB, and the run above covers ±10 ppm.
 
 ## Transmit frequency loop, two ends
 

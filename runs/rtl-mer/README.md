@@ -47,6 +47,17 @@ PASS four_oscillators/mer RTL continual 33.09, pass1 33.12, pass2 34.59, pass3 3
 PASS no_phase_noise/mer RTL continual 36.42, pass1 36.45, pass2 36.88, pass3 36.88 dB over 386 records from record 2000 (transmitted symbols 2013 to 2398, orders [(10, 10)]); aligned model continual 36.42, pass1 36.45, pass2 36.88, pass3 36.88; model from its first pair with 1024-QAM from the start continual 36.43, pass1 36.44, pass2 36.89, pass3 36.89 over 386
 ```
 
+## Worst converter-clock offset, with bit errors
+
+`python3 tb/top/run.py --build build/mer_ppm10 --mer --adc-ppm 10 -10`, 21 December 2026, commit 5e75720, 1,081 s. The ADCs run at +10 and −10 ppm against the far-end DAC, the largest difference that converter clocks of ±5 ppm at both ends allow (specification, Constants), and the testbench clocks of ADC A and B are set to the same offsets. The other conditions are those above. The run counts pre-FEC bit errors from the signs of the soft-symbol words at the pins over the measured records, with an LLR of zero counted as an error.
+
+| Phase noise | Records bit-exact | Continual | Pass 1 | Pass 2 | Pass 3 | Bit errors at the pins | Second model, pass 3 |
+|---|---|---|---|---|---|---|---|
+| four oscillators | 2,386 of 2,386 | 33.06 | 33.12 | 34.70 | 34.96 | 28,123 in 3,088,000 (9.1 × 10⁻³) | 34.95 |
+| none | 2,385 of 2,385 | 36.45 | 36.49 | 36.90 | 36.90 | 2,170 in 3,080,000 (7.0 × 10⁻⁴) | 36.92 |
+
+The four oscillators cost 1.94 dB after pass 3 at this offset, against 2.06 dB in the run above at +10 and −8 ppm on commit ffe926c. The estimator's pairing fix of commit 50c5e6f lies between the two runs, and the link of this run differs from the one above only in B's offset, so the two figures do not separate the causes. The RTL and the aligned model agree in every figure and word.
+
 ## Weight-engine fault found by this run
 
 The run on commit 96f8efd (1,588 s) failed the case without phase noise. 42 records differed from the model, first in w_aa_i: in records 365 to 385 of bin 129 (−65,536 against 3,561) and in records 2,006 to 2,026 of bin 46 (65,535 against −30,006). Both came from the weight refresh of the bin after the record before.
