@@ -257,6 +257,10 @@ committed seed UNREADABLE, 1 of 3 other seeds passed, 2 unreadable: FAIL
 
 No worst path starts at a reset register any more. Seed 4 rose from 61.15 to 67.15 MHz and seed 3 from 76.85 to 79.16 MHz. Seed 4 now ends in symbol_sync A: bb_valid of front end A's rotator through accept, hold and retime into the enable of pending_slip, 1.50 ns of logic and 13.39 ns of routing over four hops of about 3 ns. Seed 3 ends in the OR of the saturation flags of every stage of symbol_sync A's FFT into its counter, 3.08 ns of logic and 9.55 ns of routing over 47 cells. Both call for a register, on the sample input of symbol_sync and on each stage's saturation flag. The next run sets a longer limit per seed and runs with the machine otherwise idle.
 
+## 12. Upgrade image in its region, static placer (stopped)
+
+`make full-upgrade` on commit 50c5e6f, the first run with the monitor held in its region by flow/monitor_region.py (6,053 monitor cells in tiles x 0 to 34 and y 0 to 23, 85,983 other cells kept out of it). All four seeds finished global placement within five minutes and then stayed in the static placer's strict legalisation (`Info: Strict legalising 60415 cells...`, the last line of each log) for 57 minutes with the CPU busy, and were stopped by hand. The region holds 5,280 TRELLIS_COMB, 660 TRELLIS_RAMW, 14 DP16KD and 14 MULT18X18D sites (counted with a pre-place script on an empty design), against the monitor's 13 DP16KD and 7 multipliers, so the constraint itself can be met. The static placer's legaliser searches around a cell's global position and has no way back into a region that the global placement left, which is also the finding of nextpnr issue 1784 ("Region constraints are hard to use on a large design"). `make full` and `make full-upgrade` now run HeAP, which keeps regions during spreading. The shipping image had not yet been placed with its cells kept out of the region either.
+
 ## Not checked
 
 * `transmit_chain` and `spectrum_monitor` are not built, so run 10 carries the receive path only, and no floorplan reserves the monitor region.
