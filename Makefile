@@ -6,7 +6,7 @@ RTL := $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(wildcard rtl/*/*.sv))
 
 # units wired into the top level; a unit joins this list when it is instantiated there
 TOP_UNITS := common clock_reset host_interface rx_front_end symbol_sync channel_estimator decision_pass soft_demapper payload_bus \
-  spectrum_monitor top
+  spectrum_monitor transmit_chain top
 TOP_RTL := $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(foreach unit,$(TOP_UNITS),$(wildcard rtl/$(unit)/*.sv))))
 MODELS := $(sort $(wildcard sim/ecp5/*.v))
 BLACKBOX := flow/ecp5_blackbox.sv
@@ -19,7 +19,7 @@ SEED := $(firstword $(SEEDS))
 
 NETLIST := $(BUILD)/synth/$(TOP).json
 
-.PHONY: ci mutation docs test coverage pins generated flow-selftest lint synth pack full pincheck ooc placement results clean-top \
+.PHONY: ci mutation docs test two-end coverage pins generated flow-selftest lint synth pack full pincheck ooc placement results clean-top \
   synth-upgrade pack-upgrade full-upgrade placement-upgrade image-check
 
 # what every landing runs, in about twenty minutes; the test runner goes last so that its summary closes the log
@@ -38,6 +38,10 @@ docs:
 test:
 	python3 tb/run_tests.py
 
+# two modems joined through the model's channel, the link case and the worst-offset case side by side
+two-end:
+	python3 tb/two_end/run.py --build build/two-end
+
 # line coverage of rtl/ by the quick simulation set
 coverage:
 	python3 flow/coverage.py --threshold 90
@@ -51,6 +55,9 @@ generated:
 	python3 rtl/channel_estimator/channel_estimator_sine_rom.py --check
 	python3 rtl/decision_pass/decision_roles_rom.py --check
 	python3 rtl/spectrum_monitor/spectrum_monitor_rom.py --check
+	python3 rtl/transmit_chain/tx_ifft_rom.py --check
+	python3 rtl/transmit_chain/tx_dac_sums.py --check
+	python3 rtl/transmit_chain/tx_levels_rom.py --check
 
 # the pin, timing and crossing checks against planted faults
 flow-selftest:
@@ -117,6 +124,9 @@ results: full placement coverage
 	-flow/ooc/host_interface.sh
 	-flow/ooc/soft_demapper.sh soft_demapper
 	-flow/ooc/soft_demapper.sh payload_bus
+	-flow/ooc/transmit_chain.sh transmit_chain 1 build/results/ooc
+	-flow/ooc/transmit_chain.sh transmit_chain 2 build/results/ooc
+	-flow/ooc/transmit_chain.sh tx_dac 1 build/results/ooc
 	python3 tb/run_tests.py
 	python3 tb/top/run.py --build build/results/top_mer --mer
 	python3 model/scripts/mer_study.py --taps 3 5 7 --integer --jobs 3

@@ -72,7 +72,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - The companion device delivers A's bytes of a symbol on time and B's bytes late. If each transmit chain waits for its own bytes, B's symbol starts later than A's, the two transmit polarizations drift apart and the far end can no longer pair them by pilot-cycle index.
      - high
      - Both transmit chains start every symbol from one shared symbol counter, with or without data. When a full symbol of coded bytes is not waiting for both chains, a filler symbol is sent and marked on the service channel so that the far end discards it.
-     - top/coded_bits with stalls on the coded-bit bus (planned, transmit chain not built)
+     - units/transmit_chain/late_b (filler on both polarizations, B's block late), top/coded_bits with cb_ready stalls and companion pauses at the pins
    * - 11
      - A chip-select reset that clears the request toggle, address and data corrupts SPI writes
      - At 20 MHz the last SCLK edge of a write flips the request toggle, and the host may raise chip select 25 ns later. The datapath needs up to three cycles (42.9 ns) to see the toggle and sample address and data, so a reset of those registers by chip select loses or corrupts the write, and a toggle returned to its old value is taken as a second request.
@@ -102,7 +102,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - Polarization A sends at 1024-QAM (500 bytes a symbol) and B at 256-QAM (400 bytes). A single byte stream split at a fixed ratio puts bytes of one polarization's code blocks into the other, and a change of order moves the split point.
      - medium
      - Each symbol takes a block of A's bytes and then a block of B's, each 50 × order bytes at the transmit order in force, and cb_first marks the first byte of A's block. A misplaced cb_first is counted and the transmit chain realigns on it.
-     - top/coded_bits (planned, transmit chain not built)
+     - units/transmit_chain/qam1024, order_switch and framing (blocks of 1024-QAM and 256-QAM, an announced switch, misplaced cb_first in A's and in B's block), top/coded_bits at 4-QAM
    * - 16
      - Inputs from the companion device cannot be captured on the rising edge
      - Both buses forward the datapath clock inverted. The companion device launches ss_ready, cb_data, cb_valid and cb_first on that edge, and they arrive 3.6 ns to 11.5 ns after the falling edge of the datapath clock, 10.7 ns to 18.6 ns after its rising edge. A rising-edge capture 14.3 ns after the launch misses setup and one 28.6 ns after it misses hold, since the next change can arrive at 25.0 ns.

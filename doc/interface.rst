@@ -38,7 +38,7 @@ cb_first                  in     dp          first byte of a symbol's block
 cb_ready                  out    dp          the transmit chains can take bytes
 ========================  =====  ==========  ===============================================================
 
-The ADC lane and word formats are given in the data formats chapter. The DAC lanes use the same format, with dac_lane[3:0] carrying polarization A and dac_lane[7:4] polarization B, lane 4p + l carrying word bits 15 − 4l down to 12 − 4l of polarization p, and dac_frame carrying 1, 1, 0, 0. The transmit chain is not built yet, and the DAC lanes carry the zero word with the frame pattern.
+The ADC lane and word formats are given in the data formats chapter. The DAC lanes use the same format, with dac_lane[3:0] carrying polarization A and dac_lane[7:4] polarization B, lane 4p + l carrying word bits 15 − 4l down to 12 − 4l of polarization p, and dac_frame carrying 1, 1, 0, 0. The lanes carry the zero word, with the frame pattern, from the release of the dac reset until the transmit chain has filled its DAC FIFO, and while DAC_CONTROL output_enable is 0.
 
 Pin assignment
 --------------
@@ -83,7 +83,7 @@ Coded-bit bus
 
 A byte is transferred at every rising edge of cb_clk at which cb_valid is high. The companion device may offer a byte in a cycle only if it sampled cb_ready high two cycles earlier, and every offered byte is taken. Each transmit chain keeps its own byte FIFO (budgets chapter), and cb_ready is high while the FIFO that the next byte goes to has at least 24 free entries.
 
-Each symbol takes a block of bytes for polarization A followed by a block for polarization B. A block holds 50 × order bytes at the transmit order in force for that polarization and symbol, and no bytes while the far end has asked for the polarization's data bins to be blanked. cb_first is high with the first byte of every A block. A cb_first on any other byte is counted, and the transmit chains take that byte as the start of a new A block. The orders in force and the next scheduled orders with their pilot cycle can be read by the host (ORDER_IN_FORCE and ORDER_SCHEDULE), which passes them to the companion device. The transmit chain is not built yet, and cb_ready is held low.
+Each symbol takes a pair of blocks, one of bytes for polarization A followed by one for polarization B. A block holds 50 × order bytes at the transmit order in force for that polarization and symbol, and no bytes while the far end has asked for the polarization's data bins to be blanked. cb_first is high with the first byte of every pair, which is a B byte while A is blanked. A cb_first on any other byte is counted, the partial pair is dropped and the transmit chains take that byte as the start of a new pair. The chain tags each pair with the orders of the symbol it expects to fill, taking a switch of ORDER_SCHEDULE into account, and discards a pair that reaches a symbol of other orders or blanking (transmit_chain chapter, Byte input). The orders in force and the next scheduled orders with their pilot cycle can be read by the host (ORDER_IN_FORCE and ORDER_SCHEDULE), which passes them to the companion device.
 
 Requests that meet
 ------------------
@@ -100,8 +100,8 @@ The registers chapter gives the outcome wherever a host request meets the activi
      - The order in force on the surviving stream is the lower of the far-end host request and the cap. The cap arrives in the request field of the service frame and takes effect through an announced change with the minimum count. When it is cleared the host request applies again in the same way.
    * - Far-end blanking request against a scheduled order switch of the same transmit polarization
      - Blanking takes effect at the next pilot-cycle boundary. A switch scheduled earlier still changes the order in force at its announced boundary, and that order applies when the blanking ends. The blanked polarization takes no coded bytes meanwhile.
-   * - cb_first on a byte that is not the expected start of an A block
-     - The byte starts a new A block, the partial block is discarded and a framing error is counted.
+   * - cb_first on a byte that is not the expected start of a pair
+     - The byte starts a new pair, the partial pair is discarded and a framing error is counted.
    * - ss_ready low against a word already committed to the output register
      - The committed words are sent. The number of words the companion device must still take after ss_ready falls is given in the payload_bus chapter.
    * - Reset of one converter domain against traffic on the ports of the other domains

@@ -29,12 +29,12 @@ Address            Name                    Access  Reset         Contents
 0x0020             FREQ_OFFSET_A           RO      0x00000000    receive frequency offset of A
 0x0021             FREQ_OFFSET_B           RO      0x00000000    receive frequency offset of B
 0x0022             TX_FREQ_DIFFERENCE      RO      0x00000000    far-end transmit frequency difference
-0x0023             TX_FREQ_SHIFT_A         RO      0x00000000    transmit shift applied to A, not built
-0x0024             TX_FREQ_SHIFT_B         RO      0x00000000    transmit shift applied to B, not built
+0x0023             TX_FREQ_SHIFT_A         RO      0x00000000    transmit shift applied to A
+0x0024             TX_FREQ_SHIFT_B         RO      0x00000000    transmit shift applied to B
 0x0030             RX_CONTROL_A            RW      0x00000000    receive front end A, ``adc_a`` domain
 0x0031             RX_CONTROL_B            RW      0x00000000    receive front end B, ``adc_b`` domain
-0x0032             TX_CONTROL              RW      0x00000000    transmit chain, not built
-0x0033             DAC_CONTROL             RW      0x00000000    DAC lanes, ``dac`` domain, not built
+0x0032             TX_CONTROL              RW      0x00000000    transmit chain
+0x0033             DAC_CONTROL             RW      0x00000000    DAC lanes, ``dac`` domain
 0x0040             SNAPSHOT_CONTROL        RW      0x03FF0000    constellation snapshot request
 0x0041             SNAPSHOT_STATUS         RO      0x00000000    constellation snapshot state
 0x0100 to 0x011F   COUNTER[0] to [31]      RO      0x00000000    event counters
@@ -121,11 +121,11 @@ Bits   Field            Meaning
 =====  ===============  ===================================================
 3:0    rx_a             eq_order of the last symbol of stream A
 7:4    rx_b             eq_order of the last symbol of stream B
-11:8   tx_a             transmit order in force for A (order_a of ``tx_service``), not built
-15:12  tx_b             transmit order in force for B (order_b of ``tx_service``), not built
+11:8   tx_a             transmit order in force for A (order_a of ``tx_service``)
+15:12  tx_b             transmit order in force for B (order_b of ``tx_service``)
 =====  ===============  ===================================================
 
-ORDER_SCHEDULE is a copy of ``order_schedule`` of ``tx_service``, which is not in the image yet, so the register reads zero. Both polarizations share one pending switch. The host passes the register to the companion device.
+ORDER_SCHEDULE is a copy of ``order_schedule`` of ``tx_service``. Both polarizations share one pending switch. The host passes the register to the companion device.
 
 =====  ===============  ====================================================================
 Bits   Field            Meaning
@@ -148,7 +148,7 @@ Register               Source
 FREQ_OFFSET_A, _B      nco_step that symbol_sync drives to rx_front_end for the polarization
 TX_FREQ_DIFFERENCE     transmit frequency difference of the far end, measured by channel_estimator
                        and returned on the service channel
-TX_FREQ_SHIFT_A, _B    fine shift the transmit chain applies to each polarization, not built
+TX_FREQ_SHIFT_A, _B    fine shift the transmit chain applies to each polarization
 =====================  ============================================================================
 
 Front end and transmit control
@@ -160,9 +160,9 @@ RX_CONTROL_A and RX_CONTROL_B are read by rx_front_end in its own ADC domain, an
 Register          Bit    Field              Reset   Meaning
 ================  =====  =================  ======  ======================================================
 RX_CONTROL_A, _B  0      spectral_invert    0       negate the quadrature rail after the quarter-rate mix
-TX_CONTROL        0      tx_enable          0       the transmit chain may start symbols, not built
-DAC_CONTROL       0      output_enable      0       1 sends samples, 0 sends the zero word, not built
-DAC_CONTROL       1      spectral_invert    0       negate the quadrature rail before the up-mix, not built
+TX_CONTROL        0      tx_enable          0       the transmit chain may start symbols
+DAC_CONTROL       0      output_enable      0       1 sends samples, 0 sends the zero word
+DAC_CONTROL       1      spectral_invert    0       negate the quadrature rail before the up-mix
 ================  =====  =================  ======  ======================================================
 
 spectral_invert is applied by rx_front_end at the quarter-rate mix, so the quadrature rail of every word is negated and the spectrum is mirrored about the IF centre. It is set when the spectrum arrives inverted at the ADC, for example when the far end sets DAC_CONTROL spectral_invert and the radio path does not invert it again. A change disturbs the samples formed while it passes through the half-band filters (under 1 µs), and should be made while the polarization carries no traffic.
@@ -209,9 +209,9 @@ n     Name                  Source           Counts
 6     rx_overflow_b         rx_front_end     samples dropped by the B receive FIFO
 7     payload_overflow      payload_bus      soft-symbol words dropped by a full payload FIFO
 8     payload_stall         payload_bus      cycles with a word waiting and ss_ready low
-9     tx_underflow_a        transmit_chain   A transmit FIFO underflows, not built
-10    tx_underflow_b        transmit_chain   B transmit FIFO underflows, not built
-11    coded_stall           transmit_chain   cycles with cb_ready low, not built
+9     tx_underflow_a        transmit_chain   A transmit FIFO underflows
+10    tx_underflow_b        transmit_chain   B transmit FIFO underflows
+11    coded_stall           transmit_chain   cycles with cb_ready low
 12    sat_front_end_a       rx_front_end     saturating cycles
 13    sat_front_end_b       rx_front_end     saturating cycles
 14    sat_symbol_sync_a     symbol_sync      saturating cycles
@@ -222,8 +222,8 @@ n     Name                  Source           Counts
 19    sat_pass_3            decision_pass    saturating cycles
 20    clip_demapper_a       soft_demapper    stream A bins with at least one LLR clipped to ±3
 21    clip_demapper_b       soft_demapper    stream B bins with at least one LLR clipped to ±3
-22    sat_transmit_a        transmit_chain   saturating cycles, not built
-23    sat_transmit_b        transmit_chain   saturating cycles, not built
+22    sat_transmit_a        transmit_chain   saturating cycles
+23    sat_transmit_b        transmit_chain   saturating cycles
 24    slip_a                symbol_sync      window slips of A (fd_slip not zero)
 25    slip_b                symbol_sync      window slips of B
 26    sync_loss_a           host_interface   falling edges of sync_lock_a
@@ -235,6 +235,8 @@ n     Name                  Source           Counts
 ====  ====================  ===============  ===============================================================
 
 A unit that makes two events of one kind in a cycle (for example saturation on both rails) raises its input once, so a saturation counter counts cycles, not samples.
+
+The two DAC FIFOs share one pointer pair, so tx_underflow_a and tx_underflow_b always count the same reads. A transmit saturation counter counts the symbols in which a datapath word saturated and, in the ``dac`` domain, the samples whose four DAC words include a saturated one. The events of the ``dac`` domain reach dp as toggles, and one that falls in the last few dac cycles before a reset of either domain may be lost.
 
 Spectrum monitor
 ----------------

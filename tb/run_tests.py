@@ -17,13 +17,12 @@ BUILD = ROOT / "build" / "tb"
 GROUPS = ("model", "units", "top", "lint")
 
 # units whose testbench is owed once their RTL lands
-TESTED_UNITS = ("rx_front_end", "symbol_sync", "soft_demapper", "payload_bus", "host_interface", "spectrum_monitor")
+TESTED_UNITS = ("rx_front_end", "symbol_sync", "soft_demapper", "payload_bus", "host_interface", "spectrum_monitor",
+                "transmit_chain")
 
 # Every entry names a test that is known to fail or is not built yet, and why.
 # Such a test still runs, and a failure is counted as skipped, never as passed.
 KNOWN_MISSES = {
-    "top/dac_capture": "transmit chain not built, DAC lanes not compared",
-    "top/coded_bits": "transmit chain not built, coded-bit source held idle",
     "units/probes/rx_front_end/rx_align_frame_lane_late": "the frame-lane aligner cannot see a lane that starts one edge-clock cycle late; the DDR start sequence keeps this from happening on the device",
     "units/probes/rx_front_end/rx_align_data_lane_late": "the frame-lane aligner cannot see a lane that starts one edge-clock cycle late; the DDR start sequence keeps this from happening on the device",
     "units/spectrum_monitor/words_after_swap": "the monitor chapter says every spectrum is made from words taken after the last swap, but the RTL takes the next capture of a polarization as soon as the window step has read the last one, so after a swap that did not wait the first spectrum of each polarization comes from words taken up to one turn before the swap (113 us for A, 49 us for B in the quick run)",
@@ -31,6 +30,7 @@ KNOWN_MISSES = {
     "units/channel_estimator/front_busy/symbol_rate": "after closes twice a symbol for nine symbols the unit stays one record behind at the symbol rate and loses a symbol of A or B to an overrun every second symbol to the end of the run",
     "units/channel_estimator/unpaired/outcome": "the chapter gives skipped for a symbol left unpaired, but the unit raises skipped only for a close dropped with its front busy; a symbol dropped for a position mismatch, and the symbol after a missing one, which keeps the lock with a position one behind, go back without an event",
     "units/channel_estimator/broken/outcome": "a symbol whose bin 0 is missing is ignored without a broken pulse, because the intake starts a symbol only on fd_first, and the next symbol of that polarization carries the old lock with a position one behind and is dropped unpaired without an event",
+    "units/top_resets/coded_bits_framing_counted": "the interface chapter counts a cb_first on a byte that does not start a pair, but the registers chapter assigns no counter to it and xpic_modem_top leaves framing_error of transmit_chain unconnected, so the host cannot see framing errors",
     "units/channel_estimator/crowded/held": "the port table gives crowded as a record held for the minimum spacing, but the pairing raises it for a close forced at the hold limit less than 1,439 cycles after the previous close, and the unit's record of such a close can leave later than the spacing requires (1,608 cycles after the one before in the quick run)",
 }
 
@@ -157,6 +157,10 @@ def rtl_sources(folder):
     return [str(path) for path in sorted(folder.glob("*.sv"))]
 
 
+# sources that a unit takes from another unit's folder
+BORROWED = {"transmit_chain": ["rx_front_end/rx_nco_table.sv"]}
+
+
 def lint_jobs(args):
     rtl = ROOT / "rtl"
     if not rtl.is_dir():
@@ -179,6 +183,7 @@ def lint_jobs(args):
         if not sources:
             jobs.append(missing_job(f"lint/{folder.name}", "lint", f"no source in rtl/{folder.name}"))
             continue
+        sources += [str(rtl / path) for path in BORROWED.get(folder.name, [])]
         if folder.name == "top":
             tops = ["xpic_modem_top"]
             files = sources if (folder / "files.f").is_file() else every_source

@@ -182,3 +182,85 @@ def test_runs_are_deterministic():
         np.testing.assert_array_equal(first[pol], second[pol])
     assert first[0].dtype == np.int64 and np.abs(first[0]).max() <= 32767 + 1
     assert len(first[0]) == 4 * wf.SYMBOL_SAMPLES * count
+
+
+def bus_bytes(chain, data, orders, schedule, blank=(False, False), first=True):
+    errors = 0
+    for index, value in enumerate(data):
+        errors += chain.take_byte(value, first and index == 0, orders, blank, schedule)
+    return errors
+
+
+def test_blocks_waiting_at_a_switch_take_the_next_order():
+    # a switch from 16-QAM to 64-QAM lands at cycle 1 (symbol 42)
+    rng = np.random.default_rng(13)
+    schedule = 6 | 6 << 4 | 1 << 8 | 1 << 16
+    chain = tc.TransmitChain(symbol_count=40)
+    pairs = [rng.integers(0, 256, 400, dtype=np.uint8), rng.integers(0, 256, 400, dtype=np.uint8),
+             rng.integers(0, 256, 600, dtype=np.uint8)]
+    for pair in pairs:
+        assert bus_bytes(chain, pair, (4, 4), schedule) == 0
+    assert [pair[0][0] for pair in chain.pairs] == [(4, 4), (4, 4), (6, 6)]
+
+    records = [chain.send_symbol(orders)[1] for orders in ((4, 4), (4, 4), (6, 6))]
+    assert not any(record.filler for record in records)
+    np.testing.assert_array_equal(records[2].labels[1], tc.bytes_to_labels(pairs[2][300:], 6))
+    assert chain.order_discards == 0
+
+
+def test_block_steered_past_an_order_switch_is_discarded():
+    rng = np.random.default_rng(17)
+    schedule = 6 | 6 << 4 | 1 << 8 | 1 << 16
+    chain = tc.TransmitChain(symbol_count=41)
+    late = rng.integers(0, 256, 400, dtype=np.uint8)
+
+    # B's block of symbol 41 is late, so the pair waits past the switch
+    bus_bytes(chain, late[:300], (4, 4), schedule)
+    _, record = chain.send_symbol((4, 4))
+    assert record.filler and not record.discarded
+    bus_bytes(chain, late[300:], (6, 6), schedule, first=False)
+    _, record = chain.send_symbol((6, 6))
+    assert record.filler and record.discarded
+    assert chain.order_discards == 1 and chain.pairs == []
+
+    # the next pair is steered at the new order and sent
+    fresh = rng.integers(0, 256, 600, dtype=np.uint8)
+    bus_bytes(chain, fresh, (6, 6), 6 | 6 << 4)
+    _, record = chain.send_symbol((6, 6))
+    assert not record.filler
+    np.testing.assert_array_equal(record.labels[0], tc.bytes_to_labels(fresh[:300], 6))
+
+
+def test_first_byte_out_of_place_drops_the_partial_pair():
+    rng = np.random.default_rng(19)
+    chain = tc.TransmitChain()
+    data = rng.integers(0, 256, 500, dtype=np.uint8)
+    assert bus_bytes(chain, data[:250], (2, 2), 2 | 2 << 4) == 0
+    assert bus_bytes(chain, data[250:], (2, 2), 2 | 2 << 4) == 1
+    assert chain.framing_errors == 1 and len(chain.pairs) == 2 and len(chain.partial[0]) == 50
+    np.testing.assert_array_equal(np.frombuffer(bytes(chain.pairs[1][1]), np.uint8), data[250:350])
+
+    # a first byte in the B block drops the A block of the same pair
+    chain = tc.TransmitChain()
+    assert bus_bytes(chain, data[:150], (2, 2), 2 | 2 << 4) == 0
+    assert bus_bytes(chain, data[:1], (2, 2), 2 | 2 << 4) == 1
+    assert chain.pairs == [] and [len(block) for block in chain.partial] == [1, 0]
+
+
+def test_blanking_change_discards_the_pairs_steered_before_it():
+    rng = np.random.default_rng(23)
+    data = rng.integers(0, 256, 300, dtype=np.uint8)
+    chain = tc.TransmitChain()
+    assert bus_bytes(chain, data[:100], (2, 2), 2 | 2 << 4, blank=(False, True)) == 0
+    assert bus_bytes(chain, data[100:300], (2, 2), 2 | 2 << 4) == 0
+    assert [pair[0][1] for pair in chain.pairs] == [(False, True), (False, False)]
+
+    # B is sent again, so the A-only pair is discarded and the next pair goes out whole
+    records = [chain.send_symbol((2, 2))[1] for _ in range(2)]
+    assert [(record.filler, record.discarded) for record in records] == [(True, True), (False, False)]
+    np.testing.assert_array_equal(records[1].labels[1], tc.bytes_to_labels(data[200:300], 2))
+
+    # with both polarizations blanked a symbol carries no data and a byte has no block
+    _, record = chain.send_symbol((2, 2), blank=(True, True))
+    assert not record.filler
+    assert bus_bytes(chain, data[:1], (2, 2), 2 | 2 << 4, blank=(True, True)) == 1

@@ -198,8 +198,9 @@ def ifft512(x_i, x_q):
     time_re[order] = re[:, 0]
     time_im[order] = im[:, 0]
     odd = np.arange(N) % 2 == 1
-    time_re[odd] = -time_re[odd]
-    time_im[odd] = -time_im[odd]
+    # the negation of -2^17 is held at 2^17 - 1 in s18
+    time_re[odd], _ = saturate(-time_re[odd], FFT_WIDTH)
+    time_im[odd], _ = saturate(-time_im[odd], FFT_WIDTH)
     return time_re, time_im, saturations
 
 
@@ -235,10 +236,20 @@ class SymbolRecord:
     labels: np.ndarray
     steps: tuple
     phase_states: tuple
+    discarded: bool = False
+
+
+def block_bytes(order):
+    return 50 * order
 
 
 @dataclass
 class TransmitChain:
+    """Both polarizations from the shared counter. Bytes of the coded-bit bus are steered by take_byte
+    into pairs of an A block and a B block, each pair tagged with the orders and blanking it was steered
+    at. A symbol start sees the bytes taken before it, and a byte taken in the cycle of a symbol start
+    is steered by the state before that start. offer puts bytes straight into a FIFO without a tag, and
+    such bytes are taken as soon as a symbol's block is there."""
     symbol_count: int = 0
     phase_states: list = field(default_factory=lambda: [0, 0])
     filler_states: list = field(default_factory=lambda: list(FILLER_SEEDS))
@@ -246,17 +257,95 @@ class TransmitChain:
     nco_phases: list = field(default_factory=lambda: [0, 0])
     saturations: list = field(default_factory=lambda: [0, 0])
     queues: list = field(default_factory=lambda: [bytearray(), bytearray()])
+    pairs: list = field(default_factory=list)
+    pair_start: bool = True
+    steer_pol: int = 0
+    steer_orders: tuple = (0, 0)
+    steer_blanks: tuple = (False, False)
+    left: int = 0
+    partial: list = field(default_factory=lambda: [bytearray(), bytearray()])
+    framing_errors: int = 0
+    order_discards: int = 0
 
     def offer(self, pol, data):
         self.queues[pol].extend(bytes(np.asarray(data, dtype=np.uint8)))
 
+    # byte intake of the coded-bit bus
+
+    def steering_orders(self, orders, schedule):
+        """Orders of the symbol that the next pair fills if no filler symbol intervenes. orders are
+        those in force for the next symbol, schedule is ORDER_SCHEDULE. Fewer pairs than a pilot
+        cycle wait ahead, so only the next boundary counts."""
+        position = self.symbol_count % wf.PILOT_CYCLE
+        cycle = (self.symbol_count // wf.PILOT_CYCLE) % 256
+        pending = schedule >> 16 & 1
+        landing = (schedule >> 8 & 0xFF) == (cycle + 1) % 256
+        if pending and landing and position + len(self.pairs) >= wf.PILOT_CYCLE:
+            return (schedule & 0xF, schedule >> 4 & 0xF)
+        return tuple(orders)
+
+    def take_byte(self, data, first, orders, blank=(False, False), schedule=None):
+        """One byte of the coded-bit bus, A block first. Returns True for a framing error."""
+        if schedule is None:
+            schedule = orders[0] | orders[1] << 4
+        blank = tuple(bool(b) for b in blank)
+        unexpected = bool(first) and not self.pair_start
+        starts = self.pair_start or bool(first)
+        error = unexpected or (starts and all(blank))
+        if error:
+            self.framing_errors += 1
+        if starts:
+            self.partial = [bytearray(), bytearray()]
+            if all(blank):
+                self.pair_start = True
+                return error
+            self.steer_orders = self.steering_orders(orders, schedule)
+            self.steer_blanks = blank
+            self.steer_pol = 1 if blank[0] else 0
+            self.left = block_bytes(self.steer_orders[self.steer_pol])
+            self.pair_start = False
+
+        self.partial[self.steer_pol].append(int(data) & 0xFF)
+        self.left -= 1
+        if self.left == 0:
+            if self.steer_pol == 0 and not self.steer_blanks[1]:
+                self.steer_pol = 1
+                self.left = block_bytes(self.steer_orders[1])
+            else:
+                self.pairs.append(((self.steer_orders, self.steer_blanks), *self.partial))
+                self.partial = [bytearray(), bytearray()]
+                self.pair_start = True
+        return error
+
+    def _symbol_bytes(self, orders, blank):
+        """Blocks of the symbol, None for a filler symbol, and whether the head pair is discarded. A
+        head pair steered at other orders or blanking than the symbol's has waited past a change."""
+        need = [0 if blank[pol] else block_bytes(orders[pol]) for pol in range(2)]
+        if any(self.queues):
+            if any(len(self.queues[pol]) < need[pol] for pol in range(2)):
+                return None, False
+            blocks = [bytes(self.queues[pol][:need[pol]]) for pol in range(2)]
+            for pol in range(2):
+                del self.queues[pol][:need[pol]]
+            return blocks, False
+        if all(blank):
+            return [b"", b""], False
+        if not self.pairs:
+            return None, False
+        (tag_orders, tag_blanks), block_a, block_b = self.pairs.pop(0)
+        if tag_blanks == tuple(bool(b) for b in blank) and all(
+                blank[pol] or tag_orders[pol] == orders[pol] for pol in range(2)):
+            return [bytes(block_a), bytes(block_b)], False
+        return None, True
+
     def send_symbol(self, orders, frame_bits=((0,) * wf.PILOT_CYCLE,) * 2, blank=(False, False),
                     freq_fields=(None, None)):
-        """One symbol of both polarizations from the shared counter. Returns
-        the 576 rotated samples (I, Q) of each and the record."""
+        """One symbol of both polarizations from the shared counter. Returns the 576 rotated
+        samples (I, Q) of each and the record."""
         position = self.symbol_count % wf.PILOT_CYCLE
-        need = [0 if blank[pol] else 50 * orders[pol] for pol in range(2)]
-        filler = any(len(self.queues[pol]) < need[pol] for pol in range(2))
+        blocks, discarded = self._symbol_bytes(orders, blank)
+        filler = blocks is None
+        self.order_discards += discarded
 
         for pol in range(2):
             if freq_fields[pol] is not None:
@@ -269,10 +358,8 @@ class TransmitChain:
             order = orders[pol]
             if filler:
                 labels[pol], self.filler_states[pol] = filler_labels(order, self.filler_states[pol])
-            elif need[pol]:
-                block = np.frombuffer(bytes(self.queues[pol][:need[pol]]), dtype=np.uint8)
-                del self.queues[pol][:need[pol]]
-                labels[pol] = bytes_to_labels(block, order)
+            elif not blank[pol]:
+                labels[pol] = bytes_to_labels(np.frombuffer(blocks[pol], dtype=np.uint8), order)
 
             step = wf.dqpsk_step(frame_bits[pol][position], int(filler))
             self.phase_states[pol] = (self.phase_states[pol] + step) % 4
@@ -290,7 +377,7 @@ class TransmitChain:
             samples.append((r_i, r_q))
 
         record = SymbolRecord(self.symbol_count, position, filler, tuple(orders), labels, tuple(steps),
-                              tuple(self.phase_states))
+                              tuple(self.phase_states), discarded)
         self.symbol_count += 1
         return samples, record
 

@@ -170,11 +170,11 @@ module xpic_modem_top #(
   // reset pipeline, one stage per unit
   // A chain, because yosys merges parallel copies of one register. Later units leave reset a few
   // cycles after earlier ones, before any data can reach them.
-  logic [3:0] unit_reset;
+  logic [4:0] unit_reset;
 
   always_ff @(posedge dp_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) unit_reset <= '1;
-    else unit_reset <= {unit_reset[2:0], 1'b0};
+    else unit_reset <= {unit_reset[3:0], 1'b0};
   end
 
   symbol_sync #(.POL(0)) sync_a (
@@ -432,6 +432,10 @@ module xpic_modem_top #(
       .erased_event(payload_erased)
   );
 
+  // transmit events, from the transmit chain below
+  logic framing_error, coded_stall, order_discard;
+  logic tx_saturation_a, tx_saturation_b, tx_underflow_a, tx_underflow_b;
+
   // counter events, registered once because the counters sit far from the receive units. The front end and
   // symbol_sync give saturation counts, so a change of count is one event.
   logic [15:0] front_end_saturations_last_a, front_end_saturations_last_b;
@@ -462,6 +466,9 @@ module xpic_modem_top #(
       count_event[4] <= single_event;
       count_event[7] <= payload_overflow;
       count_event[8] <= payload_stall;
+      count_event[9] <= tx_underflow_a;
+      count_event[10] <= tx_underflow_b;
+      count_event[11] <= coded_stall;
       count_event[12] <= front_end_saturations_a != front_end_saturations_last_a;
       count_event[13] <= front_end_saturations_b != front_end_saturations_last_b;
       count_event[14] <= sync_saturations_a != sync_saturations_last_a;
@@ -472,15 +479,14 @@ module xpic_modem_top #(
       count_event[19] <= pass_saturations[2] != pass_saturations_last[2];
       count_event[20] <= sd_valid && sd_clip && !sd_stream;
       count_event[21] <= sd_valid && sd_clip && sd_stream;
+      count_event[22] <= tx_saturation_a;
+      count_event[23] <= tx_saturation_b;
       count_event[24] <= fd_valid_a && fd_first_a && fd_slip_a != 2'b00;
       count_event[25] <= fd_valid_b && fd_first_b && fd_slip_b != 2'b00;
       count_event[30] <= sync_overrun_a;
       count_event[31] <= sync_overrun_b;
     end
   end
-
-  // transmit chain not built, coded bits are refused
-  assign cb_ready = 1'b0;
 
   // host port
   logic [3:0] order_request_a, order_request_b;
@@ -490,6 +496,98 @@ module xpic_modem_top #(
   logic [31:0] mon_wdata;
   logic dac_output_enable, dac_spectral_invert;
   logic host_miso;
+
+  // service channel of the transmit side
+  logic tx_symbol_start;
+  logic [3:0] tx_order_a, tx_order_b;
+  logic tx_blank_a, tx_blank_b;
+  logic [41:0] tx_frame_a, tx_frame_b;
+  logic tx_freq_load;
+  logic [13:0] tx_freq_a, tx_freq_b;
+  logic [16:0] order_schedule;
+  logic [5:0] tx_position;
+
+  // The estimator gives no single-polarization SINR, so no survivor cap is asked for.
+  tx_service service (
+      .clk(dp_clk),
+      .rst(unit_reset[4]),
+      .symbol_start(tx_symbol_start),
+      .order_request_a(order_request_a),
+      .order_request_b(order_request_b),
+      .erased({rec_erased_b, rec_erased_a}),
+      .survivor_cap('0),
+      .frame_valid(frame_valid),
+      .frame_good(frame_good),
+      .far_freq(far_freq),
+      .far_blank(far_blank),
+      .far_cap(far_cap),
+      .freq_valid(freq_valid),
+      .freq_field(freq_field),
+      .order_a(tx_order_a),
+      .order_b(tx_order_b),
+      .blank_a(tx_blank_a),
+      .blank_b(tx_blank_b),
+      .frame_a(tx_frame_a),
+      .frame_b(tx_frame_b),
+      .freq_load(tx_freq_load),
+      .freq_a(tx_freq_a),
+      .freq_b(tx_freq_b),
+      .order_schedule(order_schedule),
+      .position(tx_position)
+  );
+
+  // transmit chains
+  logic [3:0] dac_lane_bits [8];
+  logic [3:0] dac_frame_bits;
+  logic [15:0] tx_symbol_count;
+  logic tx_filler;
+  logic signed [17:0] tx_shift_a, tx_shift_b;
+  logic tx_reload_request;
+
+  // The chain's units reset synchronously, so cb_ready is also gated by the asynchronous reset chain. Otherwise
+  // it would keep its last value through a host reset that stops dp_clk.
+  logic transmit_ready;
+
+  assign cb_ready = transmit_ready && !unit_reset[4];
+
+  transmit_chain transmit (
+      .dp_clk(dp_clk),
+      .dp_rst(unit_reset[4]),
+      .dac_clk(dac_sclk),
+      .dac_rst_n(dac_rst_n),
+      .cb_data(cb_data_fall),
+      .cb_valid(cb_valid_fall),
+      .cb_first(cb_first_fall),
+      .cb_ready(transmit_ready),
+      .tx_enable(tx_enable),
+      .order_a(tx_order_a),
+      .order_b(tx_order_b),
+      .blank_a(tx_blank_a),
+      .blank_b(tx_blank_b),
+      .frame_a(tx_frame_a),
+      .frame_b(tx_frame_b),
+      .freq_load(tx_freq_load),
+      .freq_a(tx_freq_a),
+      .freq_b(tx_freq_b),
+      .order_schedule(order_schedule),
+      .output_enable(dac_output_enable),
+      .spectral_invert(dac_spectral_invert),
+      .lane_bits(dac_lane_bits),
+      .frame_bits(dac_frame_bits),
+      .symbol_start(tx_symbol_start),
+      .symbol_count(tx_symbol_count),
+      .filler(tx_filler),
+      .shift_a(tx_shift_a),
+      .shift_b(tx_shift_b),
+      .framing_error(framing_error),
+      .coded_stall(coded_stall),
+      .order_discard(order_discard),
+      .saturation_a(tx_saturation_a),
+      .saturation_b(tx_saturation_b),
+      .underflow_a(tx_underflow_a),
+      .underflow_b(tx_underflow_b),
+      .reload_request(tx_reload_request)
+  );
 
   logic [31:0] mon_rdata;
   logic monitor_irq;
@@ -509,11 +607,11 @@ module xpic_modem_top #(
       .freq_offset_a(nco_step_a),
       .freq_offset_b(nco_step_b),
       .tx_freq_difference(tx_freq_difference),
-      .tx_freq_shift_a('0),
-      .tx_freq_shift_b('0),
-      .tx_order_a('0),
-      .tx_order_b('0),
-      .order_schedule('0),
+      .tx_freq_shift_a(24'(tx_shift_a)),
+      .tx_freq_shift_b(24'(tx_shift_b)),
+      .tx_order_a(tx_order_a),
+      .tx_order_b(tx_order_b),
+      .order_schedule(order_schedule),
       .count_event(count_event),
       .monitor_irq(monitor_irq),
       .eq_valid(eq_valid),
@@ -575,38 +673,24 @@ module xpic_modem_top #(
   // MISO is released while chip select is high, so the host can share the line
   assign spi_miso = spi_cs_n ? 1'bz : host_miso;
 
-  // transmit chain not built, the DAC lanes send the idle word
-  logic [3:0] idle_lane_bits [8];
-  logic [3:0] frame_bits;
-
-  for (genvar lane = 0; lane < 8; lane++) begin : g_idle
-    assign idle_lane_bits[lane] = 4'b0000;
-  end
-
-  always_ff @(posedge dac_sclk or negedge dac_rst_n) begin
-    if (!dac_rst_n) frame_bits <= 4'b0000;
-    else frame_bits <= FRAME_PATTERN;
-  end
-
   dac_lanes dac_out (
       .dac_eclk(dac_eclk),
       .dac_sclk(dac_sclk),
       .dac_ddr_rst(dac_ddr_rst),
-      .lane_bits(idle_lane_bits),
-      .frame_bits(frame_bits),
+      .lane_bits(dac_lane_bits),
+      .frame_bits(dac_frame_bits),
       .dac_lane(dac_lane),
       .dac_frame(dac_frame),
       .dac_dclk(dac_dclk)
   );
 
   logic unused;
-  assign unused = ^{adc_a_down, adc_b_down, dac_active, dac_down, cb_data_fall, cb_valid_fall, cb_first_fall,
+  assign unused = ^{adc_a_down, adc_b_down, dac_active, dac_down,
                     front_end_reload_a, front_end_reload_b,
                     pair_symbol_a, pair_symbol_b, estimator_locked_a, estimator_locked_b,
-                    frame_valid, frame_good, far_blank, far_cap, far_order, far_next, far_count, far_freq,
-                    freq_valid, freq_field, late_a, late_b, pairing_overrun_a, pairing_overrun_b,
+                    far_order, far_next, far_count, late_a, late_b, pairing_overrun_a, pairing_overrun_b,
                     broken_a, broken_b, skipped, crowded,
-                    order_request_a, order_request_b, tx_enable, mon_request, mon_write, mon_address, mon_wdata,
-                    dac_output_enable, dac_spectral_invert};
+                    mon_request, mon_write, mon_address, mon_wdata,
+                    tx_position, tx_symbol_count, tx_filler, framing_error, order_discard, tx_reload_request};
 
 endmodule

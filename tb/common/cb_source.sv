@@ -11,9 +11,11 @@ module cb_source #(
 );
 
   bit enable_traffic = 1'b0;
+  int pause_percent = 0;
   longint unsigned bytes = 0;
   integer file = 0;
   string path;
+  logic ready_seen = 1'b0;
 
   initial begin
     cb_data = 8'h00;
@@ -26,21 +28,22 @@ module cb_source #(
     end
   end
 
-  // one line a byte: first-byte flag, then the byte in hex
+  // One line a byte: first-byte flag, then the byte in hex. Every offered byte is taken, so a byte is
+  // offered only where cb_ready was sampled high two edges before the edge that transfers it.
   always @(posedge clk) begin
     int first;
     logic [7:0] value;
-    if (cb_valid && cb_ready)
+    if (cb_valid)
       bytes <= bytes + 1;
-    if (!cb_valid || cb_ready) begin
-      if (enable_traffic && file != 0 && $fscanf(file, "%d %h\n", first, value) == 2) begin
-        cb_valid <= 1'b1;
-        cb_first <= first[0];
-        cb_data <= value;
-      end else begin
-        cb_valid <= 1'b0;
-        cb_first <= 1'b0;
-      end
+    ready_seen <= cb_ready === 1'b1;
+    if (enable_traffic && ready_seen && file != 0 && $urandom_range(99) >= pause_percent &&
+        $fscanf(file, "%d %h\n", first, value) == 2) begin
+      cb_valid <= 1'b1;
+      cb_first <= first[0];
+      cb_data <= value;
+    end else begin
+      cb_valid <= 1'b0;
+      cb_first <= 1'b0;
     end
   end
 

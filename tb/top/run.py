@@ -12,10 +12,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "common"))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import sim
 import soft_check
+import tx_check
 
 HARNESS = ["tb_clock.sv", "adc_lane_driver.sv", "spi_host.sv", "ss_sink.sv", "cb_source.sv", "dac_lane_capture.sv"]
 TOP = ["adc_lead_probe.sv", "fd_capture.sv", "soft_capture.sv", "record_capture.sv", "pass_capture.sv",
-       "xpic_modem_top_tb.sv"]
+       "tx_capture.sv", "xpic_modem_top_tb.sv"]
 SOFT_CHECKS = ["rx_soft_symbols", "adc_reset_soft_symbols"]
 CHECKS = ["reset_ports_idle", "spi_identity", "spi_registers", "spi_back_to_back", "spi_miso_idle", "dac_idle",
           "adc_a_reset_alone", "adc_b_reset_alone", "dac_reset_alone",
@@ -23,7 +24,12 @@ CHECKS = ["reset_ports_idle", "spi_identity", "spi_registers", "spi_back_to_back
           "dp_reset_late_write_taken", "dp_reset_first_cycle_read", "spi_minimum_timing"]
 RX_CHECKS = ["rx_configured", "rx_lead_words", "rx_sync_lock", "rx_freq_offset_registers",
              "rx_a_kept_during_b_loss", "rx_b_rejoin"]
+TX_CHECKS = ["coded_bits", "dac_capture"]
 POLARIZATIONS = ("a", "b")
+
+# transmit symbols captured after the DAC reset check, and the 4-QAM block pairs offered for them
+TX_SYMBOLS = 16
+TX_PAIRS = 24
 USED_BINS = 432
 
 # chance in percent that the companion model starts a ss_ready stall of up to seven cycles at an edge
@@ -228,6 +234,12 @@ def main():
         else:
             expected = CHECKS + RX_CHECKS
         plusargs = [f"ss_file={folder / 'ss_words.txt'}", f"dac_file={folder / 'dac_words.txt'}"]
+        transmit = simulator == "verilator"
+        if transmit:
+            folder.mkdir(parents=True, exist_ok=True)
+            tx_check.write_bytes(folder / "cb.txt", TX_PAIRS)
+            plusargs += ["tx_vectors", f"cb_file={folder / 'cb.txt'}", f"tx_file={folder / 'tx.txt'}",
+                         f"tx_symbols={TX_SYMBOLS}"]
         if simulator == "icarus":
             plusargs.append("four_state")
         elif params is not None:
@@ -253,7 +265,7 @@ def main():
             folder.mkdir(parents=True, exist_ok=True)
             results, text = sim.simulate(images[simulator], folder, plusargs, timeout=900)
         except sim.SimError as error:
-            for check in expected + (fd_checks + SOFT_CHECKS if receive else []):
+            for check in expected + (fd_checks + SOFT_CHECKS if receive else []) + (TX_CHECKS if transmit else []):
                 report.fail(prefix + check, error)
             continue
         # the four-state run and the second drift repeat the skips of the first run
@@ -262,6 +274,9 @@ def main():
         sim.forward(report, results, expected, prefix=prefix)
         if "DONE" not in text:
             report.fail(prefix + "finished", "simulation ended without its DONE line")
+        if transmit:
+            for name, ok, detail in tx_check.compare(folder, folder / "cb.txt"):
+                report.result(prefix + name, ok, detail)
         if not receive:
             continue
 

@@ -131,6 +131,20 @@ module xpic_modem_top_tb;
     .fd_first(dut.fd_first_b), .fd_bin(dut.fd_bin_b), .fd_i(dut.fd_i_b), .fd_q(dut.fd_q_b),
     .fd_symbol(dut.fd_symbol_b), .fd_ok(dut.fd_ok_b), .fd_slip(dut.fd_slip_b));
 
+  logic capture_tx = 1'b0;
+
+  tx_capture #(.PLUSARG("tx_file")) tx_log (
+    .clk(dut.dp_clk), .rst(dut.unit_reset[4]), .capture(capture_tx), .tx_enable(dut.tx_enable),
+    .symbol_start(dut.tx_symbol_start), .order_a(dut.tx_order_a), .order_b(dut.tx_order_b),
+    .blank_a(dut.tx_blank_a), .blank_b(dut.tx_blank_b), .frame_a(dut.tx_frame_a), .frame_b(dut.tx_frame_b),
+    .freq_load(dut.tx_freq_load), .freq_a(dut.tx_freq_a), .freq_b(dut.tx_freq_b),
+    .order_schedule(dut.order_schedule), .symbol_count(dut.tx_symbol_count), .filler(dut.tx_filler),
+    .shift_a(dut.tx_shift_a), .shift_b(dut.tx_shift_b), .cb_valid(dut.cb_valid_fall), .cb_first(dut.cb_first_fall),
+    .cb_data(dut.cb_data_fall), .cb_ready(dut.cb_ready), .dac_running(dut.transmit.dac_running),
+    .dac_write(dut.transmit.dac_write), .dac_sample_a(dut.transmit.dac_sample_a),
+    .dac_sample_b(dut.transmit.dac_sample_b), .framing_error(dut.framing_error),
+    .order_discard(dut.order_discard), .underflow_a(dut.tx_underflow_a), .underflow_b(dut.tx_underflow_b));
+
   soft_capture #(.PLUSARG("soft_file")) soft_pins (.ss_clk(ss_clk), .ss_data(ss_data), .ss_valid(ss_valid),
                                                    .ss_first(ss_first), .ss_ready(ss_ready));
 
@@ -651,6 +665,30 @@ module xpic_modem_top_tb;
     end
   endtask
 
+  // Transmit traffic from the coded-bit pins to the DAC pins. run.py compares the capture and the
+  // DAC words with the model.
+  task automatic tx_vectors();
+    int symbols_wanted;
+    real start;
+    symbols_wanted = 16;
+    void'($value$plusargs("tx_symbols=%d", symbols_wanted));
+    spi.write(15'h0033, 32'h1);
+    source.pause_percent = 10;
+    source.enable_traffic = 1'b1;
+    capture_tx = 1'b1;
+    spi.write(15'h0032, 32'h1);
+    start = $realtime;
+    while (tx_log.starts < symbols_wanted && $realtime - start < (symbols_wanted + 20) * 20.6e6)
+      #(1_000_000);
+    #(5_000_000);
+    capture_tx = 1'b0;
+    tx_log.close();
+    $display("INFO tx_capture %0d symbol starts, %0d bytes taken, %0d DAC words", tx_log.starts, tx_log.bytes,
+             dac.words);
+    spi.write(15'h0032, 32'h0);
+    source.enable_traffic = 1'b0;
+  endtask
+
   task automatic port_checks();
     logic [31:0] value;
     int errors;
@@ -722,6 +760,8 @@ module xpic_modem_top_tb;
     converter_reset("adc_a", 0);
     converter_reset("adc_b", 1);
     converter_reset("dac", 2);
+    if ($test$plusargs("tx_vectors"))
+      tx_vectors();
     spi_minimum_timing();
     dp_reset_release();
   endtask
@@ -759,8 +799,6 @@ module xpic_modem_top_tb;
             detail);
     end
 
-    $display("SKIP dac_capture transmit chain not built");
-    $display("SKIP coded_bits transmit chain not built");
     $display("DONE %0d failures", failures);
     $finish;
   end

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from xpic import transmit_chain as tc  # noqa: E402
+
+TARGET = Path(__file__).resolve().with_suffix(".sv")
+
+# a pair is the sum of two taps of up to 17 bits, -32768 to +32768 each after the spectral inversion
+PAIR_WIDTH = 18
+PAIR_LOW = -65536
+PAIR_HIGH = 65536
+
+
+def signed_digits(value):
+    """Canonical signed digits of value as (shift, sign), lowest first."""
+    digits = []
+    shift = 0
+    while value:
+        if value & 1:
+            sign = 2 - (value & 3)
+            digits.append((shift, sign))
+            value -= sign
+        value >>= 1
+        shift += 1
+    return digits
+
+
+def width_of(low, high):
+    width = 1
+    while not (-(1 << (width - 1)) <= low and high < (1 << (width - 1))):
+        width += 1
+    return width
+
+
+class Node:
+    """A value of stored << shift, the stored part lying in [low, high]."""
+
+    def __init__(self, text, low, high, shift, sign=1):
+        self.text = text
+        self.low = low
+        self.high = high
+        self.shift = shift
+        self.sign = sign
+
+
+def leaf_range(sign):
+    return (PAIR_LOW, PAIR_HIGH) if sign > 0 else (-PAIR_HIGH, -PAIR_LOW)
+
+
+def operand(node, width, lift):
+    text = f"{width}'({node.text})"
+    if lift:
+        text = f"({text} <<< {lift})"
+    return text
+
+
+def sum_module(name, coefficients, scale_bits):
+    leaves = []
+    for index, coefficient in enumerate(coefficients):
+        for shift, sign in signed_digits(coefficient):
+            low, high = leaf_range(sign)
+            leaves.append(Node(f"pair_{index}", low, high, shift, sign))
+    leaves.append(Node("rounding", 1, 1, scale_bits - 1))
+
+    declarations = []
+    stages = []
+    level = 0
+    nodes = sorted(leaves, key=lambda node: node.shift)
+    while len(nodes) > 1 or level == 0:
+        level += 1
+        assignments = []
+        merged = []
+        for index in range(0, len(nodes), 2):
+            name_out = f"sum_{level}_{index // 2}"
+            group = nodes[index:index + 2]
+            shift = min(node.shift for node in group)
+            low = sum(node.low << (node.shift - shift) for node in group)
+            high = sum(node.high << (node.shift - shift) for node in group)
+            width = width_of(low, high)
+            terms = []
+            for node in group:
+                text = operand(node, width, node.shift - shift)
+                terms.append(("- " if node.sign < 0 else "+ ") + text)
+            expression = " ".join(terms)
+            expression = expression[2:] if expression.startswith("+ ") else "-" + expression[2:]
+            declarations.append(f"  logic signed [{width - 1}:0] {name_out};")
+            assignments.append(f"      {name_out} <= {expression};")
+            merged.append(Node(name_out, low, high, shift))
+        stages.append(assignments)
+        nodes = merged
+
+    root = nodes[0]
+    drop = scale_bits - root.shift
+    out_low = (root.low << root.shift) >> scale_bits
+    out_high = (root.high << root.shift) >> scale_bits
+    out_width = width_of(out_low, out_high)
+    root_width = width_of(root.low, root.high)
+
+    lines = [f"module {name} #(", "  parameter int TAG_WIDTH = 1", ") (", "  input  logic                 clk,",
+             "  input  logic                 rst_n,"]
+    for index in range(len(coefficients)):
+        lines.append(f"  input  logic signed [{PAIR_WIDTH - 1}:0]  pair_{index},")
+    lines += ["  input  logic [TAG_WIDTH-1:0] tag_in,",
+              f"  output logic signed [{out_width - 1}:0]  total,",
+              "  output logic [TAG_WIDTH-1:0] tag_out", ");", ""]
+    lines.append(f"  localparam int LATENCY = {level};")
+    lines.append(f"  localparam logic signed [{PAIR_WIDTH - 1}:0] rounding = {PAIR_WIDTH}'sd1;")
+    lines.append("")
+    lines += declarations
+    lines.append("  logic [TAG_WIDTH-1:0] tags [LATENCY];")
+    lines.append("")
+    lines.append("  always_ff @(posedge clk or negedge rst_n) begin")
+    lines.append("    if (!rst_n) begin")
+    for stage in stages:
+        for assignment in stage:
+            lines.append(f"      {assignment.split('<=')[0].strip()} <= '0;")
+    lines.append("      for (int stage = 0; stage < LATENCY; stage++) tags[stage] <= '0;")
+    lines.append("    end else begin")
+    for stage in stages:
+        lines += stage
+    lines.append("      tags[0] <= tag_in;")
+    lines.append("      for (int stage = 1; stage < LATENCY; stage++) tags[stage] <= tags[stage - 1];")
+    lines.append("    end")
+    lines.append("  end")
+    lines.append("")
+    shifted = f"{root.text} >>> {drop}" if drop > 0 else f"{root.text} <<< {-drop}"
+    lines.append(f"  assign total = {out_width}'({root_width}'({shifted}));")
+    lines.append("  assign tag_out = tags[LATENCY - 1];")
+    lines.append("")
+    lines.append("endmodule")
+    return lines
+
+
+def source():
+    lines = ["// generated by rtl/transmit_chain/tx_dac_sums.py, do not edit"]
+    lines += sum_module("tx_dac_first_sum", tc.FIRST_COEFFS, tc.FIRST_SCALE_BITS)
+    lines.append("")
+    lines += sum_module("tx_dac_second_sum", tc.SECOND_COEFFS, tc.SECOND_SCALE_BITS)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true", help="fail if the committed source differs")
+    parser.add_argument("--target", type=Path, default=TARGET)
+    args = parser.parse_args()
+    text = source()
+    if args.check:
+        current = args.target.read_text() if args.target.is_file() else ""
+        if current != text:
+            sys.exit(f"{args.target} differs from its generator, run {Path(__file__).name}")
+        print(f"{args.target.name} matches its generator")
+        return
+    args.target.write_text(text)
+    print(f"wrote {args.target}")
+
+
+if __name__ == "__main__":
+    main()
