@@ -35,9 +35,13 @@ Every signal that leaves one domain for another uses one of the mechanisms below
      - adc_a, adc_b to dp
      - asynchronous FIFO of 16 entries with Gray pointers, each sample carrying its valid flag
      - 8.929 ns
-   * - Transmit samples, per polarization
+   * - Transmit samples, both polarizations
      - dp to dac
-     - asynchronous FIFO with Gray pointers (transmit chain not built)
+     - one asynchronous FIFO of 16 entries of 64 bits in distributed RAM, its Gray pointers each through a two-flop synchronizer, written and read for both polarizations together
+     - 8.929 ns
+   * - Transmit events
+     - dac to dp
+     - underflow and the saturation of each polarization as toggles through a two-flop synchronizer, an edge of a toggle giving one pulse in dp
      - 8.929 ns
    * - Clock activity
      - raw converter clock to dp
@@ -65,7 +69,7 @@ Every signal that leaves one domain for another uses one of the mechanisms below
      - 14.286 ns
    * - Monitor capture
      - adc_a, adc_b to dp
-     - dual-clock EBR written in the ADC domain and read in dp, request toggle into the ADC domain, done toggle back (upgrade image, not built)
+     - dual-clock EBR written in the ADC domain and read in dp, request toggle into the ADC domain, done toggle back (upgrade image)
      - 8.929 ns for the toggles
    * - PLL reset and DDR start sequence
      - dp to the converter cells
