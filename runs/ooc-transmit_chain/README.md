@@ -1,0 +1,29 @@
+# Out-of-context runs of the transmit chain
+
+All runs were made on 21 December 2026 with yosys 0.69 (`synth_ecp5 -nowidelut`) and nextpnr-ecp5 `--out-of-context --placer static`, on the RTL of commit f88224f or the working tree just before it, with the machine shared by other jobs. LUT is nextpnr's TRELLIS_COMB count, carry cells included. Every part covers both polarizations.
+
+| Part | Command | LUT | FF | EBR | MULT18X18D | Fmax seed 1 | Fmax seed 2 | Target |
+|---|---|---|---|---|---|---|---|---|
+| tx_intake and tx_symbol | `flow/ooc/tx_front.sh 1` and `2` | 1,027 | 538 | 4 | 0 | 116.8 MHz | 116.0 MHz | 93 MHz |
+| tx_ifft | `flow/ooc/tx_ifft.sh 1` and `2` | 3,934 | 3,149 | 11 | 16 | 117.8 MHz | 122.9 MHz | 93 MHz |
+| tx_prefix | synthesis and placement of tx_prefix alone with `--freq 93` (script kept in the build folder, not committed) | 1,294 | 888 | 6 | 4 | 123.0 MHz | 120.7 MHz | 93 MHz |
+| tx_dac | `flow/ooc/transmit_chain.sh tx_dac 1` | 2,428 | | 0 | 0 | dp 180.6, dac 157.8 MHz | | 93 and 149 MHz |
+| transmit_chain | `flow/ooc/transmit_chain.sh transmit_chain 1` and `2` | 8,609 | | 21 | 20 | dp 106.3, dac 161.3 MHz | dp 107.3, dac 168.0 MHz | 93 and 149 MHz |
+
+Every clock is met on both seeds. The whole chain is over its budget of 4,000 LUT, 10 EBR and 12 multipliers per polarization (8,000, 20 and 24 for both): 8,609 LUT and 21 EBR, with 20 multipliers within it, and `transmit_chain.sh` exits 1 on its budget check, which is the finding it records. The specification's estimate of 4,100 LUT per chain did not hold for the IFFT (about 1,970 per polarization against 1,400) or the prefix and rotator (about 650 against 250, because the estimate left out the bank and pacing control). The IFFT uses four EBR a polarization instead of three, because moving the 32-word delay line into EBR saved 179 LUT, and its 8-point twiddles use a multiplier pair each instead of adders built from 46,341.
+
+## Changes made on the way
+
+| Part | Run | Finding | Change |
+|---|---|---|---|
+| tx_intake and tx_symbol | first | 60 MHz: yosys made 50 × order into five multipliers and the steering path was deep | block sizes from a table and the pilot-cycle count kept in the intake |
+| tx_ifft | first | 85.1 and 83.4 MHz | register stages around the twiddle products, 142.3 and 132.2 MHz at 4,112 LUT and 16 multipliers, then 3,934 LUT as committed |
+| tx_prefix | first | 98.7 and 97.7 MHz: the EBR clock-to-output (about 5 ns) fed the quadrant negation | table and buffer outputs registered first |
+| transmit_chain | first | dac_clk 107.9 MHz on the FIFO fill flags | fill flags registered, then 100.4 MHz on the saturation logic |
+| transmit_chain | second | saturation of the up-mix | range tests on the top bits, 158.8 MHz; one pair of adder trees shared by both polarizations took the DAC side from 4,060 to 2,428 LUT |
+
+The whole-chain figures were made just before two small multiplexers were rewritten from `always_comb` to `assign` statements for Icarus, which leaves the logic unchanged. The benches were run again after it and the timing was not.
+
+## Not checked
+
+No hold analysis was made out of context. The figures of the whole device are in runs/full.
