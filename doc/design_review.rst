@@ -30,13 +30,13 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - Chip select falls and the reset is released through two flops clocked by SCLK. SCLK runs only during a transfer, so the release takes edges 1 and 2 and the shift register first captures bit 3. Every frame loses its read/write bit and the top address bit.
      - high
      - Chip select high holds the bit counter and shift state in reset directly, with no synchronizer, and its falling edge releases them ahead of the first SCLK edge by the host's setup time (a timing-budget entry). Read data are sampled after a turnaround of eight SCLK cycles, derived in the host_interface chapter.
-     - top/spi_identity and top/spi_registers at 20 MHz with 25 ns chip-select setup and the eight-cycle turnaround, top/dp_reset_first_cycle_read, units/host_interface/spi_short_frame_no_request
+     - top/spi_identity and top/spi_registers at 20 MHz with 25 ns chip-select setup and the eight-cycle turnaround, top/dp_reset_first_cycle_read, units/host_interface/spi_short_frame_no_request, units/top_resets/spi_reset_alone (frames cut by chip select after 1 to 47 edges, each followed by a frame at the minimum chip-select figures)
    * - 4
      - A toggle crossing loses its state when one side alone is reset
      - Two host writes leave a change toggle at 0. A DAC clock loss resets the DAC side's register copies, synchronizer and last-seen toggle to 0. When the clock returns the toggle equals the last-seen value, nothing reloads and the transmitter runs on reset values. The monitor capture handshake fails the same way, reporting a half-written capture as done or waiting forever.
      - medium
      - A 112 MHz domain leaving reset raises a reload request. The datapath resends every quasi-static register, re-arms its end of each handshake and restarts any pending capture.
-     - top/adc_a_reset_alone, top/adc_b_reset_alone and top/dac_reset_alone with register read-back, without traffic. top/adc_reset_in_traffic after an odd and an even number of prior writes with a capture in flight (planned, receive path not built)
+     - top/adc_a_reset_alone, top/adc_b_reset_alone and top/dac_reset_alone with register read-back, without traffic. units/top_resets adc_a_stop_alone and dac_stop_alone with an even number of prior writes, adc_a_unlock_alone with an odd number, in traffic, the domain's value read 1.5 µs after the release (seen to fail with the reload request held low), a monitor capture in flight (planned)
    * - 5
      - A stopped ADC clock is watched after its PLL
      - ADC B's clock stops mid-symbol. The PLL's VCO keeps running, so an activity toggle in B's domain keeps toggling. The frozen word becomes a 28 MHz tone that the half-bands remove, B delivers near-zero symbols on time and 2×2 mode continues, leaving stream A near the cross-polar discrimination. A stop 1 µs before B's window ends leaves 28 of 512 samples empty in a symbol that still meets the deadline.
@@ -72,7 +72,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - The companion device delivers A's bytes of a symbol on time and B's bytes late. If each transmit chain waits for its own bytes, B's symbol starts later than A's, the two transmit polarizations drift apart and the far end can no longer pair them by pilot-cycle index.
      - high
      - Both transmit chains start every symbol from one shared symbol counter, with or without data. When a full symbol of coded bytes is not waiting for both chains, a filler symbol is sent and marked on the service channel so that the far end discards it.
-     - units/transmit_chain/late_b (filler on both polarizations, B's block late), top/coded_bits with cb_ready stalls and companion pauses at the pins
+     - units/transmit_chain/late_b (filler on both polarizations, B's block late), top/coded_bits with cb_ready stalls and companion pauses at the pins, units/top_resets/coded_bits_bus_limit, coded_bits_pauses and coded_bits_resume_after_pause (byte counts and coded_stall at the pins)
    * - 11
      - A chip-select reset that clears the request toggle, address and data corrupts SPI writes
      - At 20 MHz the last SCLK edge of a write flips the request toggle, and the host may raise chip select 25 ns later. The datapath needs up to three cycles (42.9 ns) to see the toggle and sample address and data, so a reset of those registers by chip select loses or corrupts the write, and a toggle returned to its old value is taken as a second request.
@@ -188,3 +188,9 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - low
      - The eq_scale clamp is left out of the saturation count in integer_pass and the RTL. An erased stream gets eq_scale zero whatever its llr_gain holds, and the model's estimator record carries zero llr_gain for it.
      - model/tests/test_decision_pass.py at 4-QAM and with an erased stream, no count expected (seen to fail on the old model with 795 counts and an eq_scale of 65,535), and the tb/decision_pass_smoke saturation and eq_* comparisons (seen to fail on the old RTL)
+   * - 31
+     - A framing error on the coded-bit bus is invisible to the host
+     - The companion device raises cb_first on a byte inside a pair. The interface chapter says the byte starts a new pair and a framing error is counted, and transmit_chain pulses framing_error, but the 32 counters of the registers chapter are all assigned, none of them to framing errors, and xpic_modem_top leaves framing_error and order_discard unconnected. In the top-level run one stray first byte gave two framing_error pulses that no register shows, so the host cannot tell a companion that breaks the pair framing from one that delivers late.
+     - low
+     - Fixed for framing errors. The two DAC FIFOs share one pointer pair, so counter 9 holds the underflows of both and counter 10 (coded_framing) counts the cycles with framing_error. Pairs discarded at an order or blanking change (order_discard) are still not counted.
+     - units/top_resets/coded_bits_framing_counted (failed while no counter held the pulses)

@@ -209,8 +209,9 @@ n     Name                  Source           Counts
 6     rx_overflow_b         rx_front_end     samples dropped by the B receive FIFO
 7     payload_overflow      payload_bus      soft-symbol words dropped by a full payload FIFO
 8     payload_stall         payload_bus      cycles with a word waiting and ss_ready low
-9     tx_underflow_a        transmit_chain   A transmit FIFO underflows
-10    tx_underflow_b        transmit_chain   B transmit FIFO underflows
+9     tx_underflow          transmit_chain   transmit FIFO underflows, both polarizations together
+10    coded_framing         transmit_chain   cycles with framing_error, a cb_first on a byte that does
+                                             not start a pair
 11    coded_stall           transmit_chain   cycles with cb_ready low
 12    sat_front_end_a       rx_front_end     saturating cycles
 13    sat_front_end_b       rx_front_end     saturating cycles
@@ -236,7 +237,7 @@ n     Name                  Source           Counts
 
 A unit that makes two events of one kind in a cycle (for example saturation on both rails) raises its input once, so a saturation counter counts cycles, not samples.
 
-The two DAC FIFOs share one pointer pair, so tx_underflow_a and tx_underflow_b always count the same reads. A transmit saturation counter counts the symbols in which a datapath word saturated and, in the ``dac`` domain, the samples whose four DAC words include a saturated one. The events of the ``dac`` domain reach dp as toggles, and one that falls in the last few dac cycles before a reset of either domain may be lost.
+The two DAC FIFOs share one pointer pair, so one counter holds the underflows of both. Pairs that ``transmit_chain`` discards at an order or blanking change (order_discard) are not counted. A transmit saturation counter counts the symbols in which a datapath word saturated and, in the ``dac`` domain, the samples whose four DAC words include a saturated one. The events of the ``dac`` domain reach dp as toggles, and one that falls in the last few dac cycles before a reset of either domain may be lost.
 
 Spectrum monitor
 ----------------

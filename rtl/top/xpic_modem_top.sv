@@ -467,7 +467,7 @@ module xpic_modem_top #(
       count_event[7] <= payload_overflow;
       count_event[8] <= payload_stall;
       count_event[9] <= tx_underflow_a;
-      count_event[10] <= tx_underflow_b;
+      count_event[10] <= framing_error;
       count_event[11] <= coded_stall;
       count_event[12] <= front_end_saturations_a != front_end_saturations_last_a;
       count_event[13] <= front_end_saturations_b != front_end_saturations_last_b;
