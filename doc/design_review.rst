@@ -150,8 +150,8 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - The s17.12 weight word clips in a channel notch
      - A weight saturates at 16 in the fd scale, that is for a channel below 0.354 of full scale. With a two-ray notch of −20 dB, 81 of 432 bins clip and pass 3 gives 17.5 dB where the float pass gives 28.7 dB, and the clipped bins' wrong decisions spoil the tap estimates of the whole symbol. The study's multipath never falls below −4.8 dB, so it cannot show this.
      - high
-     - Open. Give the weights a per-bin exponent in the estimator record, or clamp them by magnitude so that the phase is kept, and add notch channels to the MER study.
-     - model test with −20 and −30 dB notches, integer against float within 0.1 dB (planned)
+     - Fixed. The weights are s17.8, which holds ±256 and so every bin down to 0.022 of the unit-energy scale (−33 dB), and any deeper bin up to about 39 dB SNR at the model's ADC level, with rounding 68 dB below the output. The single-polarization weights are kept in 16 bits for the same range. A per-bin exponent of up to four bits gave the same MER in every case tried, at the cost of a record field and a shifter in pass 1, and a magnitude clamp that keeps the phase was no better than saturation. At 45 dB SNR a −40 dB notch still clips a few weights and costs up to 0.54 dB. The estimator grows by 43 LUTs and 56 flip-flops, and a packed layout of its weight stores no longer saves an EBR.
+     - model tests with −20 and −30 dB two-ray notches and all four oscillators (test_estimator_integer.py), integer within 0.03 and 0.06 dB of the float estimator after pass 3 against a bound of 0.1 dB, seen to fail with s17.12 weights (15.63 against 27.82 dB). Weight-format study on two seeds at 38 and 45 dB SNR down to −40 dB (runs/model-mer/weight_range.txt), s17.8 within 0.04 dB of float at 38 dB SNR. tb/channel_estimator, tb/channel_estimator_smoke, tb/decision_pass_smoke and the quick top-level run bit exact with the new format. The estimator missed 93 MHz out of context on four of five seeds after the change (run 10) and meets it on seeds 1 to 4 with two operand paths of the weight engine cut (run 11, runs/ooc-channel_estimator)
    * - 24
      - A blanked stream is sent as confident LLRs, and its start is not announced
      - During the two pilot cycles of a rejoin the header has blanked_b set and erased_b clear. Pass 3 then sends 400 words a symbol from zero data, with 74.8 % of the LLRs at ±3. The service frame carries blanking only as a request, so the receiver cannot know the symbol at which the far end starts or stops blanking, and a wrong flag costs stream B 18 dB of MER.

@@ -55,12 +55,36 @@ When a receiver's symbol is missing or invalid at the pairing deadline, that rec
 Output
 ------
 
-The record to pass 1 (header and per-bin fields) is defined in the decision-pass chapter. The bins y_a and y_b are in the scale of fd_i and fd_q, and the weights map that scale to the unit-energy constellation. In the model the scale of unit-energy bins is 0.25 × √512 / 32 of full scale (ADC level 12 dB below full scale), which fixes the formats s16.15 for y and s17.12 for w.
+The record to pass 1 (header and per-bin fields) is defined in the decision-pass chapter. The bins y_a and y_b are in the scale of fd_i and fd_q, and the weights map that scale to the unit-energy constellation. In the model the scale of unit-energy bins is 0.25 × √512 / 32 = 0.177 of full scale (ADC level 12 dB below full scale), which fixes s16.15 for y.
+
+Weight range
+~~~~~~~~~~~~
+
+A weight is about 5.66 / \|h\| for a bin whose channel has magnitude \|h\| in the unit-energy scale, so the range of the weight word sets the deepest channel notch that the record carries. The MMSE solution also keeps every weight below 1 / (2σ) in the scale of the fd words, with σ the rms of the complex noise of an fd word in full-scale units, because a bin whose channel falls below the noise is attenuated rather than inverted. The weights are s17.8 and hold ±256. That carries every bin down to \|h\| = 0.022 (−33 dB), and any deeper bin while σ is at least 2\ :sup:`−9` of full scale, which at the model's ADC level holds up to 39 dB SNR. Above that, a weight clips only in a bin whose own SNR is at least 33 dB below the link's. The weights of a flat channel are about 1,450, and their rounding adds an error 68 dB below the unit-energy output.
+
+The former s17.12 word held ±16 and clipped every bin below \|h\| = 0.354 (−9 dB). ``python3 model/scripts/weight_range.py --jobs 2 --snr 38 45`` (``runs/model-mer/weight_range.txt``, 21 December 2026) compares the formats on the MER study's link at 20 dB discrimination, with the study's multipath or with two rays 6 samples apart on every path, whose notch has the given power against the mean. Each row covers two seeds, without phase noise and with all four oscillators, over 84 symbols after 252. The float estimator with float passes is the reference, and every variant feeds the integer estimator's records to the integer passes with three taps. The clamp scales each stream's row of weights down together so that its phase is kept, and the exponent gives each bin the smallest shift of 0 to 4 bits at which its weights fit 17 bits. The table gives the MER of the reference in dB, the most bins whose float weights leave ±16, the largest float weight in the scale of the fd words, and for each variant its largest shortfall against the reference after pass 3 in dB.
+
+========  ====  =============  ======  ========  ======  =====  ========  =====  =====  =====
+Channel   SNR   Float          Bins    Largest   s17.12  Clamp  Exponent  s17.9  s17.8  s17.7
+                               beyond  weight
+                               16
+========  ====  =============  ======  ========  ======  =====  ========  =====  =====  =====
+study     38    34.15–36.48    0       10        0.01    0.01   0.01      0.02   0.01   0.03
+−20 dB    38    28.10–28.97    65      57        13.75   14.03  0.01      0.02   0.01   0.02
+−30 dB    38    23.28–24.39    67      157       10.98   11.14  0.04      0.10   0.04   0.04
+−40 dB    38    19.91–21.35    66      198       8.15    8.38   0.04      0.35   0.04   0.04
+study     45    36.80–42.50    0       10        0.04    0.04   0.04      0.04   0.04   0.07
+−20 dB    45    32.60–35.68    65      57        20.38   20.67  0.02      0.02   0.02   0.03
+−30 dB    45    27.15–30.92    68      173       17.50   17.65  0.08      1.11   0.08   0.09
+−40 dB    45    22.14–26.79    66      376       13.55   13.79  0.54      3.42   0.54   0.07
+========  ====  =============  ======  ========  ======  =====  ========  =====  =====  =====
+
+A clamp that keeps the phase is no better than saturation, because a notch bin still has the wrong amplitude and its wrong decisions spoil the taps of the whole symbol. The exponent and s17.8 give the same figures in every case, so the exponent would only add a record field and a shifter in pass 1. s17.7 would also hold a −40 dB notch at 45 dB SNR without phase noise, where s17.8 clips 8 to 13 weight jobs and loses 0.54 dB, but it costs 0.03 dB more on the study's channel at 45 dB. At the specification's 38 dB SNR s17.8 is within 0.04 dB of the float estimator on every channel tried.
 
 Resources
 ---------
 
-The figures below are the estimates from the steps above that the design started from. The assembled unit takes 19,647 LUTs, 20 EBR and 11 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 9), and the RTL section gives the reasons for the excess.
+The figures below are the estimates from the steps above that the design started from. The assembled unit takes 19,831 LUTs, 20 EBR and 11 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 11), and the RTL section gives the reasons for the excess.
 
 ===================================  ===================================  ==========
 Item                                 Content                              Estimate
@@ -191,10 +215,10 @@ channel update      Ĥ = sat16(Ĥ + rnd((s − Ĥ) × round(2\ :sup:`16` / n), 1
                     saturating symmetrically
 noise               σ² += rnd(rnd(Σ\|e\|² × round(2\ :sup:`16` / N), 12) − σ², 4) over the N errors of    u32.34
                     the symbol, from 536,871 after reset, saturating at 2\ :sup:`32` − 1
-weights             weight engine on 4Ĥ (s18.17) and σ², as ``bin_weights``. When a column of Ĥ is all    s17.12
+weights             weight engine on 4Ĥ (s18.17) and σ², as ``bin_weights``. When a column of Ĥ is all    s17.8
                     zero, its diagonal Gram term is replaced by the other one before the common shift
-llr_gain            min((floor(2\ :sup:`60` / (σ² P)) + 1) >> 1, 65,535) with P the sum of the squared    u16.2
-                    weight words of the stream, 65,535 when σ² P is 2\ :sup:`42` or less
+llr_gain            min((floor(2\ :sup:`52` / (σ² P)) + 1) >> 1, 65,535) with P the sum of the squared    u16.2
+                    weight words of the stream, 65,535 when σ² P is 2\ :sup:`34` or less
 frequency field     f = sat14(rdiv(−Σ step, 18,432 M)) for A and −f for B, from the steps of d over the   s14
                     M pairs of 2×2 symbols of a pilot cycle
 ==================  ====================================================================================  ==========
@@ -205,7 +229,7 @@ The order of a symbol pair is as in the float model with four exceptions. DQPSK 
 
 The transmit frequency difference is measured from the per-symbol step of d, wrapped to half a turn, over the M pairs of consecutive 2×2 symbols of a pilot cycle. At the last position of the cycle the frequency field of polarization A's frame becomes f = sat14(rdiv(−Σ step, 18,432 M)), which is half the difference in units of 26.70 Hz, and B's field becomes −f. The divisor is 2 × 576 × 16, because a step of one unit a symbol is 2\ :sup:`−24` turns in 576 samples and a field unit is 16 NCO steps.
 
-With one receiver the survivor's stream is separated by its single-polarization weight, the other stream gets zero weights and zero llr gains and is marked erased, and the lost receiver's bins are zero. The single-polarization weights are refreshed four jobs a symbol, in turn over the 864 pairs of bin and survivor, so a full refresh takes 216 symbols (4.4 ms), and they are stored as rnd(w, 5) in 12 bits. A loss less than 216 symbols after the channel has converged can therefore meet single-polarization weights computed from the channel before it converged. The filler flag of the record is the DQPSK filler bit of polarization A, or of B when A is not seen. Orders and blanking are inputs of the model, because the order-in-force logic of the service channel is not modelled.
+With one receiver the survivor's stream is separated by its single-polarization weight, the other stream gets zero weights and zero llr gains and is marked erased, and the lost receiver's bins are zero. The single-polarization weights are refreshed four jobs a symbol, in turn over the 864 pairs of bin and survivor, so a full refresh takes 216 symbols (4.4 ms), and they are stored as rnd(w, 1) in 16 bits, which keeps the range of the 2×2 weights. A loss less than 216 symbols after the channel has converged can therefore meet single-polarization weights computed from the channel before it converged. The filler flag of the record is the DQPSK filler bit of polarization A, or of B when A is not seen. Orders and blanking are inputs of the model, because the order-in-force logic of the service channel is not modelled.
 
 Stores
 ~~~~~~
@@ -219,7 +243,7 @@ symbol slots           three slots of 432 words of 32 bits per receiver         
 channel                Ĥ of one path (2 × 16), half a sample count, four stores     36 of 36        4
 2×2 weights            w_tr of one stream and receiver (2 × 17), four stores        34 of 36        4
 llr gains              both streams (2 × 16)                                        32 of 36        1
-single weights         both survivors (2 × 2 × 12)                                  48 of 72        2
+single weights         both survivors (2 × 2 × 16)                                  64 of 72        2
 single llr gains       both survivors (2 × 16)                                      32 of 36        1
 phasor tables          rotator, path-phase part                                     —               2
 Total                                                                                               20
@@ -227,7 +251,7 @@ Total                                                                           
 
 The smaller stores are in LUT RAM: the 12 continual bins of the pair in front (raw and turned, 64 bits each), Ĥ at the 24 continual entries in two banks (32 bits), the 32 pilot bins of the pilot pass with their angles (61 bits), the pilot bins of two refreshes (9 bits), and the queue of 32 turned record bins (64 bits).
 
-The 20 EBR exceed the budget of 16. Packing the weights, llr gains and single-polarization words of a bin into seven blocks would save one EBR but needs byte-enable writes, and the path-phase part's own phasor table (one EBR) can go only when that part takes the rotator's phasor through its ports.
+The 20 EBR exceed the budget of 16. The weights, llr gains and single-polarization words of a bin take 264 bits since the single-polarization words became 16 bits, more than the 252 of seven blocks, so packing them no longer saves an EBR. The path-phase part's own phasor table (one EBR) can go only when that part takes the rotator's phasor through its ports.
 
 Schedule
 ~~~~~~~~
@@ -279,15 +303,19 @@ Each part has its own MULT18X18D: rotator 3, weight engine 3, DQPSK 1, update 1,
 Verification
 ~~~~~~~~~~~~
 
-The model test runs the link of the MER study (20 dB cross-polar discrimination, 38 dB SNR, the study's offsets) with 42 symbols of warm-up and 30 measured, and compares the MER after three integer passes with the float estimator. Its bound is 0.2 dB. The ``link`` case of the smoke testbench drives each part with the operands that the integer model produces over 90 symbols of the same link with all four oscillators and receiver B lost for four symbols, and compares every result.
+The model test runs the link of the MER study (20 dB cross-polar discrimination, 38 dB SNR, the study's offsets) with 42 symbols of warm-up and 30 measured, and compares the MER after three integer passes with the float estimator. Its bound is 0.2 dB. Two notch cases put two rays 6 samples apart on every path of the same link with all four oscillators, with a notch of −20 dB and of −30 dB, and measure one pilot cycle after four. Their bound is 0.1 dB against the float estimator, with no saturation. The ``link`` case of the smoke testbench drives each part with the operands that the integer model produces over 90 symbols of the same link with all four oscillators and receiver B lost for four symbols, and compares every result.
 
 =======================  ======================================================================
 Check                    Result
 =======================  ======================================================================
 MER, no phase noise      float 34.553 dB, float estimator with integer passes 34.554 dB,
-                         integer 34.570 dB
-MER, four oscillators    float 31.593 dB, float estimator with integer passes 31.589 dB,
-                         integer 31.573 dB, no saturation
+                         integer 34.569 dB
+MER, four oscillators    float 31.593 dB, float estimator with integer passes 31.586 dB,
+                         integer 31.572 dB, no saturation
+notch of −20 dB          65 bins with a float weight beyond 16, largest 53.9: float 27.82 dB,
+                         integer 27.79 dB, no saturation
+notch of −30 dB          68 bins beyond 16, largest 119.2: float 22.97 dB, integer 22.91 dB,
+                         no saturation
 loss of receiver B       12 symbols after symbol 258: 36.27 dB before, 19.16 dB on stream A
                          alone, 36.32 dB after the rejoin, channel and noise held, timing
                          advanced by its rate
@@ -296,27 +324,28 @@ frequency difference     1 kHz between the far-end transmitters, fields 19 and �
 window of B moved        six slips of receiver B, one every four symbols, on the link without
                          phase noise: integer 34.57 dB, timing of B 5.69 samples, no saturation
 zero column              40 bins with one column of Ĥ zero and σ² down to 2\ :sup:`−34`: weights
-                         within 0.75 LSB of the exact solution of the quantized channel
-llr_gain                 200 random weight rows and noise words: within 0.055 % of 4g / N\ :sub:`0`
+                         within 0.70 LSB of the exact solution of the quantized channel
+llr_gain                 200 random weight rows and noise words: within 0.051 % of 4g / N\ :sub:`0`
 smoke ``slope``          300 residuals bit exact (31 saturated, 66 zero), reset in traffic
 smoke ``cordic``         411 angles bit exact, largest error 6.1 × 10\ :sup:`−6` rad
 smoke ``phases``         119 jobs bit exact (34 with one receiver, 11 first symbols), reset in
                          traffic
 smoke ``update``         1,278 entries and 19 noise words bit exact, saturating entries, two
                          resets in traffic
-smoke ``llr``            515 gains bit exact (176 at the limit), quotients 131,068 to 262,144
+smoke ``llr``            515 gains bit exact (175 at the limit), quotients 131,068 to 262,144
                          at the limit, reset in traffic
-smoke ``mmse``           1,508 bins bit exact with two and with four banks, two bins with a zero
-                         column within 0.6 LSB of floating point
+smoke ``mmse``           1,508 bins bit exact with two and with four banks (6 saturated), largest
+                         error beyond the output rounding 0.50 % of the bin's largest weight,
+                         two bins with a zero column within 0.6 LSB of floating point
 smoke ``rotator``        5,184 bins bit exact, timing words over the whole 24-bit range
 smoke ``link``           174 residuals, 90 path phases and gains, 263 angles, 5,504 channel
                          updates with 85 noise words, 5,848 llr gains and 3,096 weight jobs,
                          all bit exact
 =======================  ======================================================================
 
-The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_integer.py`` (with ``model`` on ``PYTHONPATH``) and the smoke figures from ``python3 tb/channel_estimator_smoke/run.py``, both of 20 December 2026. The last three model rows and the ``mmse`` and ``rotator`` rows were seen to fail on the arithmetic before the zero-column rule, the wrapping timing word and the 2\ :sup:`60` numerator. The model gave 1.55 dB with 64 saturated timing words for the moved window, zero weights with the saturation flag for a zero column, and llr gains four times too large. An 18-bit rotator port gave the opposite sign at the second bin of the rotator case. The MER test was seen to fail with the floor of the channel weight set to 1/4 instead of 1/64 (32.256 dB against 34.553 dB without phase noise). It did not fail with the corrected ramp left out of the output rotation (0.12 dB lower), so errors below 0.2 dB of MER are caught only by the bit-exact comparisons of the parts.
+The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_integer.py`` (with ``model`` on ``PYTHONPATH``) and the smoke figures from ``python3 tb/channel_estimator_smoke/run.py``, both of 20 December 2026. The MER, notch, zero-column, llr_gain, smoke ``llr`` and smoke ``mmse`` rows were taken again with the s17.8 weights on 21 December 2026, and each of the two smoke cases failed on a copy of its part that kept the constant of s17.12 (right shift 26, numerator 2\ :sup:`60`). The accuracy bound of the ``mmse`` case, 2\ :sup:`−7` of the bin's largest weight beyond the output rounding, failed at 50.14 % on a reference whose weights were shifted one bit. On a copy of the model with s17.12 weights the notch cases failed, at 15.63 dB against 27.82 dB and 13.53 dB against 22.97 dB. The last three model rows and the ``mmse`` and ``rotator`` rows were seen to fail on the arithmetic before the zero-column rule, the wrapping timing word and the numerator of the llr gain. The model gave 1.55 dB with 64 saturated timing words for the moved window, zero weights with the saturation flag for a zero column, and llr gains four times too large. An 18-bit rotator port gave the opposite sign at the second bin of the rotator case. The MER test was seen to fail with the floor of the channel weight set to 1/4 instead of 1/64 (32.256 dB against 34.553 dB without phase noise). It did not fail with the corrected ramp left out of the output rotation (0.12 dB lower), so errors below 0.2 dB of MER are caught only by the bit-exact comparisons of the parts.
 
-The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``). Both were run again on the same day after the zero-column rule, the wrapping timing word and the 2\ :sup:`60` numerator, with the figures below unchanged. After the frame layout gained its request field, every quick case and the full ``orders`` case were run again with Verilator on 21 December 2026, with the figures unchanged. The ``orders`` case now sends requests 4 and 7 (and 6 and 1 in the full run), and far_blank and far_cap are compared with them. A copy of the unit that gave a cap for request 7 failed the case.
+The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``). Both were run again on the same day after the zero-column rule, the wrapping timing word and the numerator of the llr gain, with the figures below unchanged. After the frame layout gained its request field, every quick case and the full ``orders`` case were run again with Verilator on 21 December 2026, with the figures unchanged. The ``orders`` case now sends requests 4 and 7 (and 6 and 1 in the full run), and far_blank and far_cap are compared with them. A copy of the unit that gave a cap for request 7 failed the case.
 
 =================  =======================================================================
 Case               Result
@@ -510,22 +539,22 @@ frequency field                                              480        about 15
 weight engine                                                3,359      about 2,930    0, 1                3, 3
 update                                                       2,153      about 1,350    0, 0                1, 1
 rotator, its table and its sharing                           687        about 720      1, 1                3, 3
-weight, gain and single stores                               —          —              8, 7                0, 0
+weight, gain and single stores                               —          —              8, 8                0, 0
 continual channel banks                                      128        0              0, 0                0, 0
 all other logic and stores                                   7,026      7,026          10, 10              0, 0
-unit, LUT equivalent                                         18,681     about 15,940   20, 19              11, 8
-unit, as nextpnr packs                                       19,681     about 16,800   20, 19              11, 8
+unit, LUT equivalent                                         18,681     about 15,940   20, 20              11, 8
+unit, as nextpnr packs                                       19,681     about 16,800   20, 20              11, 8
 budget                                                       4,500      4,500          16                  8
 ===========================================================  =========  =============  ==================  ==================
 
-The weight, gain and single stores go from eight blocks to seven only with the packed layout and byte-enable writes of the Stores section above, which is independent of the sharing. If the seed table stays in LUTs, the unit keeps 18 EBR and about 450 more LUTs. The multipliers meet the budget of 8.
+The weight, gain and single stores were to go from eight blocks to seven with a packed layout and byte-enable writes, which is independent of the sharing, but with 16-bit single-polarization words a bin no longer fits seven blocks (Stores section above). If the seed table stays in LUTs, the unit keeps 19 EBR and about 450 more LUTs. The multipliers meet the budget of 8.
 
 The LUTs do not. The sharing removes about 2,750 LUT equivalent, 15 % of the unit (about 2,900 LUTs as nextpnr packs them, 3.5 % of the device). The logic that it leaves alone comes to 7,026 LUT equivalent, more than the budget by itself. Of this, the unit's own sequencing and stores take 5,034 (among them the front sequence 949, the pilot pass 623, the record producer 606, the results queue 526, the continual-bin capture 509, the record sender 470 and the refresh 409), the two position parts 981, the pairing, intake and tables 468, and logic without a source line 543. The arithmetic after the change comes to about 8,900 LUT equivalent, twice the budget, with the weight engine and the update still the largest. The budget of 4,500 LUTs therefore cannot be met by sharing the arithmetic, and the excess stays stated in the Resources section.
 
 Timing risk
 ~~~~~~~~~~~
 
-The unit meets 93 MHz out of context on seed 1 (96.2 MHz) and misses it on seed 2 (91.5 MHz), where the path runs from the refresh's word counter through the 8-to-1 word select and the input clamp and negation of the weight engine into its LUT RAM (Assembly, run 9). The sharing does not touch that path, and it adds these risks:
+The unit met 93 MHz out of context on seed 1 (96.2 MHz) and missed it on seed 2 (91.5 MHz) in Assembly, run 9, where the seed 2 path ran from the refresh's word counter through the 8-to-1 word select and the input clamp and negation of the weight engine into its LUT RAM. With the s17.8 weights alone (run 10) it missed 93 MHz on four of five seeds, in the record sender, the angle part and two operand paths of the weight engine's gram unit. With those two paths cut (run 11) it meets 93 MHz on seeds 1 to 4 (94.75, 96.64, 97.21 and 94.42 MHz), and its worst path runs from an intake slot's EBR output into the continual-bin capture. The sharing does not touch these paths, and it adds these risks:
 
 * The operand selects of the front engine have about twice the sources of the slope part's. They are registered at issue as now, which adds one LUT level ahead of the multiplier input registers. The slope part alone reached 121.7 MHz and the path-phase part 109.1 MHz.
 * The divider's loop is the llr part's (116.4 MHz alone). The alignment of the three clients sits ahead of the load registers and must stay out of the loop.

@@ -47,7 +47,7 @@ Field                    Format       Meaning
 =======================  ===========  ============================================================
 y_a, y_b                 s16.15       received bins after the timing ramp and the receive-phase
                                       difference
-w_aa, w_ab, w_ba, w_bb   s17.12       MMSE weights, w_tr from receiver r to stream t
+w_aa, w_ab, w_ba, w_bb   s17.8        MMSE weights, w_tr from receiver r to stream t
 llr_gain_a, llr_gain_b   u16.2        4 g / N\ :sub:`0` of the stream's bin, g = 1/8, N\ :sub:`0`
                                       the post-MMSE noise in constellation units, zero for an
                                       erased stream
@@ -75,7 +75,7 @@ Every step is an integer operation. rnd(x, s) is (x + 2\ :sup:`s−1`) >> s with
 ==============  ==============================================================================  ==============
 Step            Operation                                                                       Result
 ==============  ==============================================================================  ==============
-separate        pass 1 only: s_t = sat16(rnd(w_tA y_A + w_tB y_B, 15))                          s16.12
+separate        pass 1 only: s_t = sat16(rnd(w_tA y_A + w_tB y_B, 11))                          s16.12
 reference       pass 1: 384 times the pilot sign, times j\ :sup:`s` on continual pilots, zero   s10.8
                 elsewhere. Passes 2, 3: x of the record
 error           e_t = sat12(rnd(s_t − rnd(b_t x_t, 11), 2)), in pass 1 on pilot bins only       s12.10

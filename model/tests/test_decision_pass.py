@@ -112,10 +112,11 @@ def test_integer_pass_follows_float_pass():
         integers = dp.integer_passes(record, (10, 10), dp.THREE_TAP, saturate)
         bins = wf.data_bins(0, record["position"])
         # a decision that differs at a slicer boundary moves one neighbour's
-        # correction by a tap times a level step, about 2e-3
+        # correction by a tap times a level step, about 2e-3, and the s17.8
+        # weights add about 4e-4 rms (-68 dB) to every pass
         for f, i in zip(floats, integers):
             difference = np.abs(f[:, bins] - i[:, bins])
-            assert np.sqrt(np.mean(difference ** 2)) < 1e-3
+            assert np.sqrt(np.mean(difference ** 2)) < 1.2e-3
             assert np.max(difference) < 5e-3
         assert not saturate.counts
 

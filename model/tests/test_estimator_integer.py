@@ -19,6 +19,7 @@ from xpic.channel_estimator import ChannelEstimator  # noqa: E402
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scripts"))
 import mer_study  # noqa: E402
+import weight_range  # noqa: E402
 
 ORDERS = (10, 10)
 WARMUP = wf.PILOT_CYCLE
@@ -99,6 +100,37 @@ def test_integer_estimator_mer_follows_float(study):
     assert not estimator.saturations
 
 
+@pytest.mark.parametrize("depth_db", [-20.0, -30.0])
+def test_weights_in_a_notch_follow_float(depth_db):
+    # a two-ray notch on every path puts the weights of many bins far beyond the old s17.12 range of 16
+    warmup = 4 * wf.PILOT_CYCLE
+    n_sym = warmup + wf.PILOT_CYCLE
+    rng = np.random.default_rng(31)
+    response = weight_range.two_ray(depth_db, rng)
+    tx, data, _, _ = link.transmit(n_sym, ORDERS, rng)
+    received, slips, _, _ = ch.propagate(tx, study_config("all", seed=31), rng, response=response)
+
+    float_estimator = ChannelEstimator()
+    estimator = ei.IntegerEstimator()
+    outputs = {name: np.zeros((2, n_sym, wf.USED_BINS), dtype=complex) for name in ("float", "integer")}
+    for n in range(n_sym):
+        position = n % wf.PILOT_CYCLE
+        record = float_estimator.process(received[:, n], slips[:, n], position)
+        outputs["float"][:, n] = dp.float_passes(record, ORDERS)[2]
+        record = estimator.process(ei.fd_words(received[:, n]), slips[:, n], position, symbol=n, orders=ORDERS)
+        outputs["integer"][:, n] = three_passes(record)
+
+    mer = {name: link.mer_db(value, data, data_mask(n_sym, warmup)) for name, value in outputs.items()}
+    scaled = float_estimator.weights / dp.FD_GAIN
+    parts = np.max(np.maximum(np.abs(scaled.real), np.abs(scaled.imag)), axis=(1, 2))
+    beyond = int(np.count_nonzero(parts >= 16))
+    print(f"notch {depth_db:.0f} dB: {beyond} bins beyond 16, largest {np.max(parts):.1f}, "
+          + ", ".join(f"{name} {value:.2f} dB" for name, value in mer.items()))
+    assert beyond >= 40
+    assert abs(mer["integer"] - mer["float"]) < 0.1
+    assert not estimator.saturations
+
+
 def test_window_of_b_moved_six_samples():
     # receiver B's window moves one sample every four symbols, six in all, and each move is reported as a slip
     n_sym = WARMUP + 30
@@ -125,7 +157,7 @@ def test_llr_gain_is_four_g_over_n0():
     rng = np.random.default_rng(5)
     worst = 0.0
     for _ in range(200):
-        w = [int(v) for v in rng.normal(0, 4096, 4)]
+        w = [int(v) for v in rng.normal(0, 2**ei.W_FRAC, 4)]
         sigma = 10 ** rng.uniform(-4.5, -2)
         noise = int(round(sigma * dp.FD_GAIN**2 * 2**ei.NOISE_FRAC))
         power = sum((x * dp.FD_GAIN / 2**ei.W_FRAC) ** 2 for x in w)

@@ -158,7 +158,7 @@ def float_passes(record, orders, span=THREE_TAP, blanked=(False, False), stride=
 
 FD_GAIN = 0.25 * np.sqrt(wf.FFT_SIZE) / 32
 Y_FRAC = 15
-W_FRAC = 12
+W_FRAC = 8
 S_FRAC = 12
 X_FRAC = 8
 E_FRAC = 10

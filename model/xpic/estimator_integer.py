@@ -53,7 +53,7 @@ FREQ_DIVISOR = 2 * wf.SYMBOL_SAMPLES * wf.FREQ_LSB_NCO_STEPS
 
 # single-polarization weight jobs per symbol, beside the 32 bins that change, and their stored words
 SINGLE_JOBS = 4
-SINGLE_BITS = 12
+SINGLE_BITS = 16
 SINGLE_DROP = W_BITS - SINGLE_BITS
 
 CORDIC_STEPS = 20
@@ -189,10 +189,12 @@ def _saturate_symmetric(x, bits):
     return min(max(x, -limit), limit), not (-limit <= x <= limit)
 
 
-def bin_weights(h, noise, mode):
+def bin_weights(h, noise, mode, frac=None, bits=None):
     """h is [h00r, h00i, h01r, h01i, h10r, h10i, h11r, h11i] with h[r][t]; returns the
     eight words [w00r, w00i, w01r, w01i, w10r, w10i, w11r, w11i] of w[t][r] and a
-    saturation flag."""
+    saturation flag. frac and bits default to the record's weight format."""
+    frac = W_FRAC if frac is None else frac
+    bits = W_BITS if bits is None else bits
     limit = (1 << (H_BITS - 1)) - 1
     n = [max(value, -limit) for value in h]
     h00r, h00i, h01r, h01i, h10r, h10i, h11r, h11i = n
@@ -253,7 +255,7 @@ def bin_weights(h, noise, mode):
         s_a * h01r - s_br * h00r + s_bi * h00i, -s_a * h01i + s_bi * h00r + s_br * h00i,
         s_a * h11r - s_br * h10r + s_bi * h10i, -s_a * h11i + s_bi * h10r + s_br * h10i,
     ]
-    right = 26 - lz - gain
+    right = 38 - frac - lz - gain
     out = []
     for total in sums:
         if right > 0:
@@ -261,8 +263,8 @@ def bin_weights(h, noise, mode):
         elif right == 0 or total == 0:
             value = total
         else:
-            value = (1 << 40) if total > 0 else -(1 << 40)
-        value, flag = _saturate(value, W_BITS)
+            value = (1 << (bits + 23)) if total > 0 else -(1 << (bits + 23))
+        value, flag = _saturate(value, bits)
         saturated |= flag
         out.append(value)
     return out, saturated

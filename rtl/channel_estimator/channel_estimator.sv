@@ -1020,16 +1020,16 @@ module channel_estimator (
 
   // weight stores: 2x2 weights w_tr in four words, llr gains, single-polarization weights and gains
   logic [31:0] gain_store [xpic_pkg::USED_BINS];
-  logic [47:0] single_store [xpic_pkg::USED_BINS];
+  logic [63:0] single_store [xpic_pkg::USED_BINS];
   logic [31:0] single_gain_store [xpic_pkg::USED_BINS];
   logic [3:0][33:0] weight_read;
   logic [31:0] gain_read, single_gain_read;
-  logic [47:0] single_read;
+  logic [63:0] single_read;
   logic weights_write, gains_write, singles_write, weights_fetch;
   logic [8:0] weights_u, gains_u, singles_u;
   logic [7:0][16:0] weights_word;
   logic [31:0] gains_word, single_gains_word;
-  logic [47:0] singles_word;
+  logic [63:0] singles_word;
 
   // one store a weight pair, so that each maps to its own block RAM
   for (genvar m = 0; m < 4; m++) begin : g_weight_store
@@ -1125,10 +1125,10 @@ module channel_estimator (
   // record outputs
   logic signed [16:0] single_a_re, single_a_im, single_b_re, single_b_im;
 
-  assign single_a_re = 17'(signed'(single_read[11:0])) <<< 5;
-  assign single_a_im = 17'(signed'(single_read[23:12])) <<< 5;
-  assign single_b_re = 17'(signed'(single_read[35:24])) <<< 5;
-  assign single_b_im = 17'(signed'(single_read[47:36])) <<< 5;
+  assign single_a_re = 17'(signed'(single_read[15:0])) <<< 1;
+  assign single_a_im = 17'(signed'(single_read[31:16])) <<< 1;
+  assign single_b_re = 17'(signed'(single_read[47:32])) <<< 1;
+  assign single_b_im = 17'(signed'(single_read[63:48])) <<< 1;
 
   logic both_sent, only_a_sent;
 
@@ -1589,25 +1589,24 @@ module channel_estimator (
   logic [15:0] llr_gain;
   logic [3:0][16:0] llr_w;
   logic [15:0] first_gain, survivor_a_gain;
-  logic [23:0] survivor_a_word;
+  logic [31:0] survivor_a_word;
   logic weights_over, have_first;
 
   typedef struct packed {
     logic [8:0]  u;
     logic [1:0]  mode;
-    logic [23:0] single;
+    logic [31:0] single;
   } pending_t;
 
   pending_t pending_queue [4];
   logic [1:0] pending_write, pending_read;
   pending_t pending_head;
 
-  function automatic logic [11:0] single_word(input logic [16:0] w);
+  function automatic logic [15:0] single_word(input logic [16:0] w);
     logic signed [17:0] rounded;
-    rounded = (18'(signed'(w)) + 18'sd16) >>> 5;
-    if (rounded > 18'sd2047) return 12'h7FF;
-    if (rounded < -18'sd2048) return 12'h800;
-    return rounded[11:0];
+    rounded = (18'(signed'(w)) + 18'sd1) >>> 1;
+    if (rounded > 18'sd32767) return 16'h7FFF;
+    return rounded[15:0];
   endfunction
 
   // two results of the weight engine are held, so that it runs on while the llr part works

@@ -93,7 +93,7 @@ module channel_estimator_llr (
     endcase
   end
 
-  // quotient of 2**60 by the denominator, two bits a cycle, and the limit for a denominator of 2**42 or less
+  // quotient of 2**52 by the denominator, two bits a cycle, and the limit for a denominator of 2**34 or less
   // The three trial subtractions run side by side, so no carry chain follows another. The divisor is
   // the denominator shifted up by 17 at most, so its shifts drop no bits and 1.5 times it is kept exactly.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -121,9 +121,9 @@ module channel_estimator_llr (
         quotient_step <= '0;
         shifted <= 85'(denominator) << (QUOTIENT_BITS - 1);
         shifted_both <= (86'(denominator) << (QUOTIENT_BITS - 1)) + (86'(denominator) << (QUOTIENT_BITS - 2));
-        remainder <= 63'd1 << 60;
+        remainder <= 63'd1 << 52;
         quotient <= '0;
-        saturate <= denominator <= 67'd1 << 42;
+        saturate <= denominator <= 67'd1 << 34;
         divide_tag <= tag;
       end else if (dividing) begin
         if (quotient_step == 5'(QUOTIENT_BITS)) begin

@@ -133,6 +133,7 @@ module channel_estimator_mmse #(
   gram_state_t gram_state;
   logic [1:0] gram_mode;
   logic [1:0] gram_column;
+  logic column_check, column_index;
   logic [8:0] gram_u;
   logic [4:0] gram_step;
   logic signed [17:0] gram_x, gram_x_negated, gram_y, shared_x, shared_y;
@@ -149,6 +150,7 @@ module channel_estimator_mmse #(
   logic signed [37:0] round_in;
   logic signed [18:0] round_sum;
   logic signed [17:0] term [4];
+  logic signed [17:0] term_negated [2];
   logic signed [35:0] det;
   logic gram_saturated;
   logic inverse_take;
@@ -186,7 +188,7 @@ module channel_estimator_mmse #(
     gram_y = signed'(words_y[{gram_bank, y_index}]);
     if (gram_state == G_DET) begin
       gram_x = term[2'(gram_step) + ((gram_step == 5'd0) ? 2'd0 : 2'd1)];
-      gram_x_negated = -gram_x;
+      gram_x_negated = (gram_step == 5'd1) ? term_negated[0] : term_negated[1];
       gram_y = (gram_step == 5'd0) ? term[1] : gram_x;
       gram_negate = gram_step != 5'd0;
       gram_target = 2'd0;
@@ -245,8 +247,17 @@ module channel_estimator_mmse #(
     end
 
     // The columns of h with a nonzero word are found from the first eight operands of a 2x2 job, which
-    // are its words in order, so that the input path is left alone.
-    if (gram_state == G_PRODUCTS && gram_step < 5'd8 && gram_x != '0) gram_column[gram_step[1]] <= 1'b1;
+    // are its words in order, so that the input path is left alone. Each operand is tested a cycle after
+    // its issue, from the multiplier's input register, to keep the compare off the LUT RAM read.
+    column_check <= gram_state == G_PRODUCTS && gram_step < 5'd8;
+    column_index <= gram_step[1];
+    if (column_check && shared_x != '0) gram_column[column_index] <= 1'b1;
+
+    // the negated cross terms of the determinant are registered in its first step, which does not use them
+    if (gram_state == G_DET && gram_step == 5'd0) begin
+      term_negated[0] <= -term[2];
+      term_negated[1] <= -term[3];
+    end
 
     // multiplier pipeline, shared with the inverse unit, which waits while the gram unit issues
     if (gram_issue) gram_step <= gram_step + 1'b1;
@@ -394,7 +405,7 @@ module channel_estimator_mmse #(
       inverse_bank <= gram_bank;
       for (int i = 0; i < 4; i++) inverse_term[i] <= term[i];
       det_held <= (signed'(det) < 36'sd1) ? 36'd1 : det;
-      right <= 8'sd26 - 8'(gain);
+      right <= 8'sd30 - 8'(gain);
       inverse_saturated <= gram_saturated;
     end
     if (inverse_state == I_GROUP) begin
@@ -495,7 +506,7 @@ module channel_estimator_mmse #(
     end
   end
 
-  // rounding, shift and saturation to s17.12, shared by the real and imaginary sums
+  // rounding, shift and saturation to s17.8, shared by the real and imaginary sums
   logic post_valid, post_imag;
   logic [1:0] post_entry;
   logic signed [37:0] post_in;
@@ -586,7 +597,7 @@ module channel_estimator_mmse #(
     post_round_entry <= post_entry;
     post_round_negative <= post_in[37];
     post_round_shifted <= weight_right > 0;
-    // a weight that needs a left shift is beyond s17.12 unless its sum is zero, so it saturates
+    // a weight that needs a left shift is beyond s17.8 unless its sum is zero, so it saturates
     if (weight_right > 0) begin
       post_rounded <= 39'(post_in >>> (weight_right - 1'b1));
       post_round_over <= 1'b0;

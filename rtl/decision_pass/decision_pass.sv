@@ -128,7 +128,7 @@ module decision_pass #(
 
   if (FIRST_PASS) begin : separation
 
-    // s_t = sat16(rnd(w_tA y_A + w_tB y_B, 15)), four products on four multipliers
+    // s_t = sat16(rnd(w_tA y_A + w_tB y_B, 11)), four products on four multipliers
     logic signed [33:0] product_i [4], product_q [4];
     logic signed [16:0] weight_i [4], weight_q [4];
     logic signed [15:0] received_i [4], received_q [4];
@@ -144,17 +144,17 @@ module decision_pass #(
         .in_b_q(received_q[index]), .out_valid(), .out_i(product_i[index]), .out_q(product_q[index]));
     end
 
-    // rnd(total, 15) from bits 34 to 14 of the total
-    function automatic logic signed [19:0] separated(input logic signed [20:0] high);
-      return 20'(high >>> 1) + 20'(high[0]);
+    // rnd(total, 11) from bits 34 to 10 of the total
+    function automatic logic signed [23:0] separated(input logic signed [24:0] high);
+      return 24'(high >>> 1) + 24'(high[0]);
     endfunction
 
-    function automatic logic over16(input logic [4:0] high);
+    function automatic logic over16(input logic [8:0] high);
       return high != '0 && high != '1;
     endfunction
 
-    function automatic logic signed [15:0] clip16(input logic signed [19:0] value);
-      return over16(value[19:15]) ? {value[19], {15{!value[19]}}} : value[15:0];
+    function automatic logic signed [15:0] clip16(input logic signed [23:0] value);
+      return over16(value[23:15]) ? {value[23], {15{!value[23]}}} : value[15:0];
     endfunction
 
     // the word of the bin follows the products and their sum through seven stages, its roles through the last four
@@ -167,8 +167,8 @@ module decision_pass #(
     logic data;
     logic signed [9:0] pilot_a_i, pilot_a_q, pilot_b_i, pilot_b_q;
     logic [40:0] role_delay [LATENCY-3];
-    logic signed [20:0] total_a_i, total_a_q, total_b_i, total_b_q;
-    logic signed [19:0] sum_a_i, sum_a_q, sum_b_i, sum_b_q;
+    logic signed [24:0] total_a_i, total_a_q, total_b_i, total_b_q;
+    logic signed [23:0] sum_a_i, sum_a_q, sum_b_i, sum_b_q;
 
     decision_roles roles (.clk, .u(in_first ? 9'd0 : u), .position(in_first ? in_position : arriving.position),
                           .state_a(in_first ? in_state_a : arriving.state_a),
@@ -191,10 +191,10 @@ module decision_pass #(
     end
 
     always_ff @(posedge clk) begin
-      total_a_i <= 21'((35'(product_i[0]) + 35'(product_i[1])) >>> 14);
-      total_a_q <= 21'((35'(product_q[0]) + 35'(product_q[1])) >>> 14);
-      total_b_i <= 21'((35'(product_i[2]) + 35'(product_i[3])) >>> 14);
-      total_b_q <= 21'((35'(product_q[2]) + 35'(product_q[3])) >>> 14);
+      total_a_i <= 25'((35'(product_i[0]) + 35'(product_i[1])) >>> 10);
+      total_a_q <= 25'((35'(product_q[0]) + 35'(product_q[1])) >>> 10);
+      total_b_i <= 25'((35'(product_i[2]) + 35'(product_i[3])) >>> 10);
+      total_b_q <= 25'((35'(product_q[2]) + 35'(product_q[3])) >>> 10);
     end
 
     assign sum_a_i = separated(total_a_i);
@@ -213,8 +213,8 @@ module decision_pass #(
       {bin_x_b_q, bin_x_b_i, bin_x_a_q, bin_x_a_i} <= role_delay[LATENCY-4][39:0];
       bin_select <= !role_delay[LATENCY-4][40];
       {bin_llr_b, bin_llr_a} <= llr_delay[LATENCY-1];
-      separation_over <= valid[LATENCY-1] ? 3'(over16(sum_a_i[19:15])) + 3'(over16(sum_a_q[19:15])) +
-                                            3'(over16(sum_b_i[19:15])) + 3'(over16(sum_b_q[19:15])) : 3'd0;
+      separation_over <= valid[LATENCY-1] ? 3'(over16(sum_a_i[23:15])) + 3'(over16(sum_a_q[23:15])) +
+                                            3'(over16(sum_b_i[23:15])) + 3'(over16(sum_b_q[23:15])) : 3'd0;
       if (rst) bin_valid <= 1'b0;
     end
 

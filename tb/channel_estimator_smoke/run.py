@@ -399,6 +399,8 @@ def dqpsk_case(build, quick):
 
 MMSE_CORNERS = 8
 ZERO_COLUMN_CORNERS = 2
+# largest error of a complex word from its rounding alone, in LSB
+ROUNDING = 2**-0.5
 
 
 def mmse_jobs(rng, count):
@@ -447,6 +449,7 @@ def mmse_case(build, quick):
         return result(False, f"{name}/simulation", str(error))
     want = []
     errors = []
+    relative = []
     corners = []
     zero_column = []
     for index, (u, mode, h, noise) in enumerate(jobs):
@@ -461,6 +464,7 @@ def mmse_case(build, quick):
         elif not saturated:
             exact = weights_ref.float_weights(h, noise, mode).reshape(-1)
             errors.append(np.max(np.abs(np.array(words[0::2]) + 1j * np.array(words[1::2]) - exact)))
+            relative.append((errors[-1] - ROUNDING) / max(np.max(np.abs(exact)), 1.0))
     saturations = sum(w[-1] for w in want)
     ok = True
     for banks, (log, got) in runs.items():
@@ -468,13 +472,14 @@ def mmse_case(build, quick):
         ok &= result(difference is None, f"{name}/bit_exact_{banks}_banks",
                      f"{len(want)} bins in three modes, {saturations} saturated" if difference is None
                      else f"job {difference[0]}: rtl {difference[1]} model {difference[2]}")
-    worst = float(np.max(errors))
-    ok &= result(worst < 64 and np.mean(errors) < 2, f"{name}/accuracy",
-                 f"largest error against floating point {worst:.1f} LSB of s17.12, mean {np.mean(errors):.2f} LSB,"
-                 f" over {len(errors)} unsaturated bins")
+    worst = float(np.max(relative))
+    ok &= result(worst < 2**-7 and np.mean(errors) < 1, f"{name}/accuracy",
+                 f"largest error against floating point beyond the output rounding {100 * worst:.2f} % of the bin's "
+                 f"largest weight, largest {np.max(errors):.1f} LSB of s17.8, mean {np.mean(errors):.2f} LSB, over "
+                 f"{len(errors)} unsaturated bins")
     print(f"INFO {name} corner errors in LSB (s for saturated): {', '.join(corners)}")
-    ok &= result(max(zero_column) < 2, f"{name}/zero_column",
-                 f"largest error {max(zero_column):.1f} LSB of s17.12 on {len(zero_column)} bins with one column zero "
+    ok &= result(max(zero_column) < 1, f"{name}/zero_column",
+                 f"largest error {max(zero_column):.1f} LSB of s17.8 on {len(zero_column)} bins with one column zero "
                  f"and noise 40 (2**-34)")
     # the 32 bins whose channel changes at a symbol's pilots must get new weights within the shortest symbol
     for banks, (log, _) in runs.items():
@@ -985,19 +990,23 @@ def llr_jobs(rng, count):
     rows = []
     for n in range(count):
         scale = float(rng.choice([0.5, 5.6, 20.0]))
-        w = [int(np.clip(round(v), -65536, 65535)) for v in rng.normal(0, scale * 4096, 4)]
+        w = [int(np.clip(round(v), -65536, 65535)) for v in rng.normal(0, scale * 2**ei.W_FRAC, 4)]
         if n % 5 == 0:
             w[2] = w[3] = 0
         noise = int(min(max(rng.lognormal(np.log(85000), 1.5), 0), 2**32 - 1))
         gap = int(rng.integers(0, 30)) if rng.random() < 0.2 else 0
         rows.append([gap, 0, n % 1024, *w, noise])
     low = -65536
+
+    # with this weight the denominator reaches the limit at a noise of 2**20, and the quotient falls from 131,072
+    # to 131,068 over the last five noise words
+    edge = 1 << (ei.W_FRAC - 1)
     for w, noise in (([0, 0, 0, 0], 85000), ([23000, -4000, 300, 12], 0), ([low, low, low, low], 2**32 - 1),
                      ([low, low, low, low], 1), ([1, 0, 0, 0], 2**32 - 1), ([65535, 65535, 65535, 65535], 7),
                      ([3, 0, 0, 0], 1 << 20), ([4, 0, 0, 0], 1 << 20), ([5, 0, 0, 0], 1 << 20),
-                     ([2048, 0, 0, 0], 1 << 20), ([2048, 0, 0, 0], (1 << 20) + 1), ([2048, 0, 0, 0], 2097150),
-                     ([2048, 0, 0, 0], 2097153), ([2048, 0, 0, 0], 2097171), ([2048, 0, 0, 0], 2097186),
-                     ([2048, 0, 0, 0], 2097201)):
+                     ([edge, 0, 0, 0], 1 << 20), ([edge, 0, 0, 0], (1 << 20) + 1), ([edge, 0, 0, 0], 2097150),
+                     ([edge, 0, 0, 0], 2097153), ([edge, 0, 0, 0], 2097171), ([edge, 0, 0, 0], 2097186),
+                     ([edge, 0, 0, 0], 2097201)):
         rows.append([0, 0, len(rows) % 1024, *w, noise])
     # the job ahead of the reset has time to leave the divider, so the reset drops exactly one
     rows[count // 2 - 1][0] = 40

@@ -1,8 +1,8 @@
 import numpy as np
 
+from xpic.estimator_integer import W_FRAC
 from xpic.estimator_integer import bin_weights as weights  # noqa: F401
 
-W_FRAC = 12
 H_FRAC = 17
 NOISE_FRAC = 34
 

@@ -204,6 +204,45 @@ The DQPSK, weight-engine, update and llr parts changed for the assembly and were
 
 Not checked: the unit was placed on seeds 1 and 2 only, and its Fmax margin of 1% to 2% depends on the versions of the slope, path-phase and angle parts. The unit's own logic has not been reduced yet.
 
+### Weights in s17.8
+
+The record's weight word went from s17.12 to s17.8 so that a channel notch no longer clips it (design review, row 23). The weight engine shifts its sums four bits further, the llr part divides 2^52 instead of 2^60 and limits at a denominator of 2^34, and the single-polarization words are 16 bits, 64 of the 72 bits of their two EBR. Every run below was made on 21 December 2026 with `flow/ooc/channel_estimator.sh channel_estimator <seed> <folder>`, two seeds side by side (6 to 8 minutes each), or for the tree before the change and for seeds 4 and 5 of run 10 with the same nextpnr command on the synthesized netlist. Other changes had landed since run 9, so the tree before the change was synthesized and placed again as the baseline.
+
+| Run | Change | LUT | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|---|---|---|
+| baseline | tree before the change | 19,719 | 10,669 | 97.48 MHz | 94.97 MHz | | | |
+| 10 | weights s17.8, single-polarization words in 16 bits | 19,762 | 10,725 | 89.98 MHz, fail | 92.33 MHz, fail | 90.53 MHz, fail | 90.33 MHz, fail | 93.72 MHz |
+| 11 | and two cuts in the weight engine's gram unit | 19,831 | 10,763 | 94.75 MHz | 96.64 MHz | 97.21 MHz | 94.42 MHz | not run |
+
+Every run has 20 EBR and 11 MULT18X18D. The format change alone costs 43 LUTs, 56 flip-flops and two LUT RAM cells (372 against 370), for the wider single-polarization words through the results queue and into their store.
+
+Run 10 missed 93 MHz on four of five seeds where the baseline met it on both seeds tried, although none of its worst paths passes through logic that the change touched. On seed 1 the path ran from the record queue's count through the sender's first-bin conditions into `weights_fetch`, whose fanout reaches the read enables of the weight stores, and on to the enable of `header_taken` (1.72 ns logic, 9.41 ns routing). On seed 2 it lay in the angle part of the path-phase part (3.34 ns logic, 7.47 ns routing). On seeds 3 and 4 it ran from the gram unit's step through the operand index and the LUT RAM read of the weight engine, on seed 3 into the compare that sets the column flags (2.56 ns logic, 8.51 ns routing) and on seed 4 through the negation of a determinant term into the multiplier's input register.
+
+Run 11 cuts both weight-engine paths. The column flags are set from the multiplier's input register one cycle after the operand's issue, which is still eight cycles before they are read, and the two negated cross terms of the determinant are registered in the determinant's first step, which does not use them, so no carry chain follows the operand select. The weights are unchanged: the `mmse` and `mmse_edge` smoke cases and every quick case of `tb/channel_estimator` stayed bit exact, and a copy that set the wrong column flag failed the `mmse` case at job 1,506. The cuts add 69 LUTs and 38 flip-flops. Run 11 meets 93 MHz on four seeds, and on seeds 1, 2 and 4 its worst path runs from an intake slot's EBR output, which has no output register (4.85 ns clock to output), into the continual-bin capture in LUT RAM, as in run 7. From the seed 1 log and the check:
+
+```
+Info: 	              DP16KD:      20/    208     9%
+Info: 	          MULT18X18D:      11/    156     7%
+Info: 	          TRELLIS_FF:   10763/  83640    12%
+Info: 	        TRELLIS_COMB:   19831/  83640    23%
+Info: 	        TRELLIS_RAMW:     372/  10455     3%
+Info: Max frequency for clock 'clk': 94.75 MHz (PASS at 93.00 MHz)
+PASS clk: 94.8 MHz against 93 MHz
+OVER LUT: 19831 against a budget of 4500
+```
+
+| Resource | Baseline | Run 11 |
+|---|---|---|
+| LUT (TRELLIS_COMB) | 19,719 | 19,831 |
+| FF | 10,669 | 10,763 |
+| LUT RAM (RAMW) | 370 | 372 |
+| EBR | 20 | 20 |
+| MULT18X18D | 11 | 11 |
+
+Pass 1 of `decision_pass`, whose separation now shifts its sums by 11 instead of 15 and keeps four more bits of each, was placed on seed 1 with the commands of `flow/ooc/decision_pass.sh` and `-G PASS=1`. It came to 3,974 LUTs, 6,605 FF, 6 EBR and 10 MULT18X18D at 112.89 MHz, against 3,957 LUTs, 6,589 FF and 114.74 MHz in run 38 of `runs/ooc-decision_pass`, with its critical path in the pilot product of sweep 1 as before.
+
+Not checked: the margin of run 11 is 1.5 % to 4.5 %, and its worst path, the unregistered EBR output of the intake slots, is unchanged from run 7. Run 10 shows how a small change of the netlist can move the unit below 93 MHz. The record sender's fanout and the angle part, which limited run 10 on seeds 1 and 2, were not changed. Pass 1 was placed on seed 1 only, and the chain of three passes was not placed again.
+
 ## Per-part accounting
 
 The figures of this section come from yosys 0.69 alone, without placement, on the files of commit b0cb4f5 with a clean tree, on 21 December 2026. Each part was synthesized with the commands of `flow/ooc/channel_estimator.sh` and counted with `stat`:
