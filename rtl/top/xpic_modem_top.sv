@@ -698,7 +698,7 @@ module xpic_modem_top #(
 
   logic unused;
   assign unused = ^{adc_a_down, adc_b_down, dac_active, dac_down,
-                    front_end_reload_a, front_end_reload_b,
+                    front_end_reload_a, front_end_reload_b, tx_underflow_b,
                     pair_symbol_a, pair_symbol_b, estimator_locked_a, estimator_locked_b,
                     far_order, far_next, far_count, late_a, late_b, pairing_overrun_a, pairing_overrun_b,
                     broken_a, broken_b, skipped, crowded,
