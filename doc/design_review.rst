@@ -30,13 +30,13 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - Chip select falls and the reset is released through two flops clocked by SCLK. SCLK runs only during a transfer, so the release takes edges 1 and 2 and the shift register first captures bit 3. Every frame loses its read/write bit and the top address bit.
      - high
      - Chip select high holds the bit counter and shift state in reset directly, with no synchronizer, and its falling edge releases them ahead of the first SCLK edge by the host's setup time (a timing-budget entry). Read data are sampled after a turnaround of eight SCLK cycles, derived in the host_interface chapter.
-     - top/spi_identity and top/spi_registers at 20 MHz with 25 ns chip-select setup and the eight-cycle turnaround, top/dp_reset_first_cycle_read, units/host_interface/spi_short_frame_no_request, units/top_resets/spi_reset_alone (frames cut by chip select after 1 to 47 edges, each followed by a frame at the minimum chip-select figures)
+     - top/spi_identity and top/spi_registers at 20 MHz with 25 ns chip-select setup and the eight-cycle turnaround, top/dp_reset_first_cycle_read, units/host_interface/spi_short_frame_no_request, top/resets/spi_reset_alone (frames cut by chip select after 1 to 47 edges, each followed by a frame at the minimum chip-select figures)
    * - 4
      - A toggle crossing loses its state when one side alone is reset
      - Two host writes leave a change toggle at 0. A DAC clock loss resets the DAC side's register copies, synchronizer and last-seen toggle to 0. When the clock returns the toggle equals the last-seen value, nothing reloads and the transmitter runs on reset values. The monitor capture handshake fails the same way, reporting a half-written capture as done or waiting forever.
      - medium
      - A 112 MHz domain leaving reset raises a reload request. The datapath resends every quasi-static register, re-arms its end of each handshake and restarts any pending capture.
-     - top/adc_a_reset_alone, top/adc_b_reset_alone and top/dac_reset_alone with register read-back, without traffic. units/top_resets adc_a_stop_alone and dac_stop_alone with an even number of prior writes, adc_a_unlock_alone with an odd number, in traffic, the domain's value read 1.5 µs after the release (seen to fail with the reload request held low), a monitor capture in flight (planned)
+     - top/adc_a_reset_alone, top/adc_b_reset_alone and top/dac_reset_alone with register read-back, without traffic. top/resets adc_a_stop_alone and dac_stop_alone with an even number of prior writes, adc_a_unlock_alone with an odd number, in traffic, the domain's value read 1.5 µs after the release (seen to fail with the reload request held low), a monitor capture in flight (planned)
    * - 5
      - A stopped ADC clock is watched after its PLL
      - ADC B's clock stops mid-symbol. The PLL's VCO keeps running, so an activity toggle in B's domain keeps toggling. The frozen word becomes a 28 MHz tone that the half-bands remove, B delivers near-zero symbols on time and 2×2 mode continues, leaving stream A near the cross-polar discrimination. A stop 1 µs before B's window ends leaves 28 of 512 samples empty in a symbol that still meets the deadline.
@@ -72,7 +72,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - The companion device delivers A's bytes of a symbol on time and B's bytes late. If each transmit chain waits for its own bytes, B's symbol starts later than A's, the two transmit polarizations drift apart and the far end can no longer pair them by pilot-cycle index.
      - high
      - Both transmit chains start every symbol from one shared symbol counter, with or without data. When a full symbol of coded bytes is not waiting for both chains, a filler symbol is sent and marked on the service channel so that the far end discards it.
-     - units/transmit_chain/late_b (filler on both polarizations, B's block late), top/coded_bits with cb_ready stalls and companion pauses at the pins, units/top_resets/coded_bits_bus_limit, coded_bits_pauses and coded_bits_resume_after_pause (byte counts and coded_stall at the pins)
+     - units/transmit_chain/late_b (filler on both polarizations, B's block late), top/coded_bits with cb_ready stalls and companion pauses at the pins, top/resets/coded_bits_bus_limit, coded_bits_pauses and coded_bits_resume_after_pause (byte counts and coded_stall at the pins)
    * - 11
      - A chip-select reset that clears the request toggle, address and data corrupts SPI writes
      - At 20 MHz the last SCLK edge of a write flips the request toggle, and the host may raise chip select 25 ns later. The datapath needs up to three cycles (42.9 ns) to see the toggle and sample address and data, so a reset of those registers by chip select loses or corrupts the write, and a toggle returned to its old value is taken as a second request.
@@ -90,7 +90,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - Stream A runs 1024-QAM and stream B 256-QAM, or B is lost. Every word carries ten LLR fields, so the companion device cannot tell how many are valid, nor whether B's words are missing, and its decoder loses alignment.
      - medium
      - Bits 31 and 30 of the first four words of each stream's symbol carry a header (stream, erased, order, symbol count). A lost polarization still sends its 400 words with zero LLRs and the erased bit set.
-     - units/soft_demapper, units/payload_bus, top/rx_soft_symbols (planned, receive path not built)
+     - units/soft_demapper, units/payload_bus, top/rx_soft_symbols (every word and header at the pins, before and after the ADC B stop)
    * - 14
      - A symbol can be shorter than 1,440 datapath cycles
      - The far-end DAC clock at +100 ppm and the reference at −50 ppm give a symbol of 1,440 × (1 − 50 ppm) / (1 + 100 ppm) = 1,439.78 datapath cycles. A unit scheduled for exactly 1,440 cycles falls one cycle behind about every fifth symbol and overruns. The transmit side has the same limit against the local DAC clock.
@@ -174,7 +174,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - The survivor takes a hit while blanking is requested
      - Until the far end blanks the lost polarization, up to about two pilot cycles (1.73 ms), the survivor runs at 1024-QAM with 14 dB SINR at 15 dB discrimination, and every code block in that time fails. The cap then lowers it to 16-QAM and 4-QAM although its SINR returns to 35 dB once blanking is in force.
      - medium
-     - Open, the requirement of no hit is not met above the orders that the discrimination alone supports. The link chapter derives the window as 18.4 + 2p to 104.9 + 2p symbols (0.51 to 2.29 ms on a 20 km hop), with the request composed until bit 31 of the frame is sent so that a loss counted before then is sent in the same frame. The two waits for a pilot cycle dominate. In the model the survivor keeps 16-QAM through the window at 15 and 20 dB of discrimination, 64-QAM at 25 dB, 256-QAM at 30 and 35 dB and 1024-QAM only at 40 dB. No cap is sent unless a survivor SINR asks for one, so the order is no longer lowered after the blanking.
+     - Open, the requirement of no hit is not met above the orders that the discrimination alone supports. The link chapter derives the window as 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop), with the request composed until bit 31 of the frame is sent so that a loss counted before then is sent in the same frame. The two waits for a pilot cycle dominate. In the model the survivor keeps 16-QAM through the window at 15 and 20 dB of discrimination, 64-QAM at 25 dB, 256-QAM at 30 and 35 dB and 1024-QAM only at 40 dB. No cap is sent unless a survivor SINR asks for one, so the order is no longer lowered after the blanking.
      - tb/tx_service_smoke late_request (a loss seen at the three starts before bit 31 goes in the same frame, one a start later in the next, two erased starts in none), top/adc_b_clock_stop with the survivor's symbol errors counted over time (planned)
    * - 28
      - The shortest symbol is 1,437 cycles after a window slip
@@ -215,4 +215,4 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - The companion device raises cb_first on a byte inside a pair. The interface chapter says the byte starts a new pair and a framing error is counted, and transmit_chain pulses framing_error, but the 32 counters of the registers chapter are all assigned, none of them to framing errors, and xpic_modem_top leaves framing_error and order_discard unconnected. In the top-level run one stray first byte gave two framing_error pulses that no register shows, so the host cannot tell a companion that breaks the pair framing from one that delivers late.
      - low
      - Fixed for framing errors. The two DAC FIFOs share one pointer pair, so counter 9 holds the underflows of both and counter 10 (coded_framing) counts the cycles with framing_error. Pairs discarded at an order or blanking change (order_discard) are still not counted.
-     - units/top_resets/coded_bits_framing_counted (failed while no counter held the pulses)
+     - top/resets/coded_bits_framing_counted (failed while no counter held the pulses)

@@ -21,7 +21,7 @@ The transmit oscillators of the far end can differ by more than a bin (for examp
 
 This receiver measures the difference between the far-end transmit oscillators. Integer bins come from the positions at which the cross-path pilots appear, and the fraction comes from the drift of the cross-path phases from symbol to symbol. The difference is split evenly between the two far-end transmitters and returned in the freq field of each polarization's service frame, so the two fields carry opposite corrections. Each far-end transmit chain adds a field to its own fine shift once, at its first symbol start after the frame was decoded. The loop holds the difference within a residual of 1 kHz (assumed). The estimator measures the difference from both receivers, so while one polarization is lost no new measurement is sent and the far end keeps its last shift. A single receiver sees the pilots of both transmit polarizations and could carry the measurement alone, which the estimator does not do yet.
 
-A measurement goes into the next frame whose bit 17 has not been sent, and that frame is the only one to carry it. The other frames carry −8,192 (no measurement). The estimator makes a measurement at the end of every pilot cycle with 2×2 pairs, and the three that follow a sent one are dropped, because they may cover symbols sent before the far end applied the correction. The correction reaches this receiver about 30 symbols plus the round-trip propagation after bit 17 of its frame was sent (24 symbols to the end of the frame, 2.7 symbols of transmit latency, 0.9 of far-end decoding, up to one symbol to the far end's next symbol start and 1.7 symbols of far-end transmit latency), and a measurement covers the 42 symbols before it. The fourth measurement after the sent one is therefore clean for hops up to 160 km, and the loop makes one step every four pilot cycles (3.5 ms).
+A measurement goes into the next frame whose bit 17 has not been sent, and that frame is the only one to carry it. The other frames carry −8,192 (no measurement). The estimator makes a measurement at the end of every pilot cycle with 2×2 pairs, and the three that follow a sent one are dropped, because they may cover symbols sent before the far end applied the correction. The correction reaches this receiver about 31 symbols plus the round-trip propagation after bit 17 of its frame was sent (24 symbols to the end of the frame, 3.0 symbols of transmit latency, 0.9 of far-end decoding, up to one symbol to the far end's next symbol start and 2.0 symbols of far-end transmit latency), and a measurement covers the 42 symbols before it. The fourth measurement after the sent one is therefore clean for hops up to about 157 km, and the loop makes one step every four pilot cycles (3.5 ms).
 
 A transmit polarization stays at 4-QAM until the far end has returned two consecutive measurements for it within the residual, that is freq fields of −18 to +18 (2 × 18 × 26.70 Hz = 961 Hz). A frame without a measurement does not count, and a measurement beyond the residual starts the count again. In the two-end model run the difference fell from 92 kHz to within 1 kHz by pilot cycle 4 (3.5 ms), with an exact quarter-bin step standing in for the coarse search, which is not modelled, and with a correction applied two cycles after each measurement rather than the cadence above (runs/model-mer/README.md). The loop has not been run with the cadence of ``tx_service``.
 
@@ -92,18 +92,18 @@ sees it
 wait for the start of the symbol that sends   0 to 42          position of the own transmit cycle at that moment
 bit 31 of a frame
 bit 31 to the start of bit 41                 10
-transmit latency to the last sample of        2.7              mapping and IFFT input 1,024 cycles, IFFT flushed by the
-bit 41                                                         next symbol, 576 samples read out (estimated, the chain is
-                                                               not built)
+transmit latency to the last sample of        3.0              a symbol starts when the rotator begins the symbol two
+bit 41                                                         before it, so its last sample leaves three symbol periods
+                                                               later, plus 12 samples in the DAC FIFO
 propagation                                   p
 far-end decoding of bit 41 to far_blank       0.9              594 cycles of symbol_sync, up to 360 of pairing, about 300
                                                                to the DQPSK step (estimated)
 wait for the far end's next boundary          0 to 42          position of the far end's transmit cycle at that moment
-far-end transmit latency to the first         1.7              estimated as above
-sample of the blanked symbol
+far-end transmit latency to the first         2.0              the blanked symbol starts at the boundary and its first
+sample of the blanked symbol                                   sample leaves when the rotator begins it
 propagation                                   p
-total                                         18.4 + 2p to     0.38 to 2.16 ms plus the round trip, 0.51 to 2.29 ms
-                                              104.9 + 2p       on a 20 km hop
+total                                         19.0 + 2p to     0.39 to 2.17 ms plus the round trip, 0.52 to 2.30 ms
+                                              105.5 + 2p       on a 20 km hop
 ============================================  ===============  ==========================================================
 
 The two waits dominate, and each is a whole pilot cycle at worst because frames and order switches go by pilot cycle. Placing the request at bits 31 to 33 and composing it until bit 31 starts is what the waveform allows, because the CRC covers the request and takes the last eight bits. A loss that counts before bit 31 starts is therefore announced in the same frame, and only the 11 symbols of the frame's tail and the latencies remain. The three starts of the loss rule cost up to 3 symbols, and they keep a single late or broken symbol, which the estimator also marks erased, from blanking a whole pilot cycle of the other polarization at the far end. Starting the blanking at the far end's next symbol rather than at its next boundary would remove the second wait, but the survivor could then not bound the symbols that were still hit (design review, row 24).

@@ -7,8 +7,7 @@ Unless a register says otherwise:
 
 * a read of an unmapped address returns zero and a write to it is ignored,
 * a write to a read-only register or to a reserved bit is ignored, and reserved bits read as zero,
-* every register takes its reset value when the ``dp`` domain is reset, and keeps it through a reset of any other domain,
-* a field marked *not built* belongs to a unit that is not in the image yet. A read-only field of that kind reads zero, and a read-write field is stored and read back but has no effect until the unit is added.
+* every register takes its reset value when the ``dp`` domain is reset, and keeps it through a reset of any other domain.
 
 Map
 ---

@@ -40,7 +40,7 @@ KNOWN_MISSES = {
 }
 
 # tb/mutation plants faults and calls the checks itself, so it is run on its own
-OWN_FOLDERS = ("common", "top", "units", "mutation", "top_monitor")
+OWN_FOLDERS = ("common", "top", "units", "mutation", "top_monitor", "top_resets")
 
 RESULT_LINE = re.compile(r"^(PASS|FAIL|SKIP) (\S+)(?: (.*))?$")
 
@@ -139,7 +139,8 @@ def unit_jobs(args):
 
 
 def top_jobs(args):
-    jobs = script_jobs(args, "top", [ROOT / "tb" / "common", ROOT / "tb" / "top"], ["top/harness", "top"])
+    jobs = script_jobs(args, "top", [ROOT / "tb" / "common", ROOT / "tb" / "top", ROOT / "tb" / "top_resets"],
+                       ["top/harness", "top", "top/resets"])
 
     # each part of the monitor's top-level testbench builds its own image, so each is a job
     for part in ("upgrade", "shipping", "receive"):

@@ -58,7 +58,7 @@ The transmit chain cases use the orders of ORDER_IN_FORCE and fail while the cha
 python3 tb/top_resets/run.py --build build/top_resets --quick
 ```
 
-`--quick` and the full set are the same. `tb/run_tests.py` picks the folder up as `units/top_resets`, with the runner's quick time-out of 480 s.
+`--quick` and the full set are the same. `tb/run_tests.py` runs the folder in the top group as `top/resets`, with the runner's quick time-out of 480 s.
 
 ## Results
 
