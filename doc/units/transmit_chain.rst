@@ -465,7 +465,7 @@ Not checked: the cycle schedule, the memories and the resource estimate, which n
 Assembled chain
 ~~~~~~~~~~~~~~~
 
-``tb/units/transmit_chain/run.py`` simulates ``transmit_chain`` in Verilator with its DAC domain built as on the device. ``converter_clock`` makes dac_clk, dac_rst_n and the DDR reset from a DAC pin clock through the PLL, ECLKSYNCB and CLKDIVF models, and ``dac_lanes`` serializes the lane bits through the ODDRX2F model. The datapath clock runs 30 ppm slow and the DAC pin clock 70 ppm fast. The service inputs follow a plan of one line per symbol and change in the cycle after each symbol_start, as those of ``tx_service`` do. A switch of orders is announced in ORDER_SCHEDULE two pilot cycles ahead.
+``tb/units/transmit_chain/run.py`` simulates ``transmit_chain`` with its DAC domain built as on the device, in Verilator and, for two cases, in Icarus, where an unknown output can be seen. ``converter_clock`` makes dac_clk, dac_rst_n and the DDR reset from a DAC pin clock through the PLL, ECLKSYNCB and CLKDIVF models, and ``dac_lanes`` serializes the lane bits through the ODDRX2F model. The datapath clock runs 30 ppm fast and the DAC pin clock 70 ppm slow. The service inputs follow a plan of one line per symbol and change in the cycle after each symbol_start, as those of ``tx_service`` do. A switch of orders is announced in ORDER_SCHEDULE two pilot cycles ahead.
 
 A companion model drives the coded-bit bus. It offers a byte only where it sampled cb_ready high two cycles earlier, in every such cycle unless the case pauses it, and puts cb_first on the first byte of each pair of blocks. A pair takes the orders of the symbol that it will fill if no filler intervenes. Blanking is not announced, so a pair follows the blanking in force when it begins. No pair begins in the 16 cycles after a symbol start, while the filler decision is not yet known to the companion model.
 
@@ -489,10 +489,19 @@ dac_reset         256-QAM, loads of ±300, tx_enable set before the DAC domain i
 dp_reset          64-QAM on A and 16-QAM on B, loads, a dp reset of 20 cycles in symbol 6
 framing           256-QAM on A and 64-QAM on B, cb_first on byte 120 of the fourth pair (in A's block) and
                   on byte 450 of the seventh (in B's block)
+late_at_switch    256-QAM, then 16-QAM and 64-QAM from symbol 42, B's block of symbol 41 held, so that its
+                  pair waits past the switch and is discarded
+saturation        1024-QAM with every byte 0xFF, which saturates words of both polarizations
+ppm_limits        1024-QAM, datapath clock 50 ppm slow and DAC pin clock 100 ppm fast (1,439.78 cycles a
+                  symbol)
+tx_enable_gap     64-QAM, tx_enable low for 4,300 cycles from symbol 5, which empties the DAC FIFO
+four_state        Icarus, 1024-QAM on A and 64-QAM on B
+four_state_reset  Icarus, 16-QAM on A and 256-QAM on B, a DAC clock stop in symbol 3 and a dp reset in
+                  symbol 7
 order_switch_up   full run only, 4-QAM to 1024-QAM at symbol 42, then 64-QAM and 256-QAM at symbol 84
 ================  ==========================================================================================
 
-Each check was seen to fail on a copy of the RTL with one planted fault, run on the case named with it.
+Each check was seen to fail on a copy of the RTL or of a case plan with one planted fault, run on the case named with it.
 
 ==============  ===============================================================  ===============================================
 Check           Passes when                                                      Planted fault that failed it
@@ -507,29 +516,33 @@ dac_lanes       the lane words equal the model's, zero while output_enable is   
                 low, each polarization's half either value within 8 words of a   output_enable ignored, spectral_invert ignored
                 change, the frame lane never slips, and after underflows the     (dac_options)
                 model's words are found again with a larger offset
-counter         symbol_count follows the starts, no start before tx_enable or    counter skipping one value (qam4_pauses),
-                while the DAC side is down, and the mean symbol period is        symbol_start without tx_enable (qam1024) or
-                1,440 cycles scaled by the clock offsets within 1 %              without dac_running (dac_reset)
+counter         symbol_count follows the starts, no start before tx_enable, a    counter skipping one value (qam4_pauses),
+                cycle after it falls or while the DAC side is down, a start at   symbol_start without tx_enable (qam1024) or
+                least every 30,000 cycles, and the mean symbol period is 1,440   without dac_running (dac_reset), a plan whose
+                cycles scaled by the clock offsets within 1 %                    tx_enable never returns (tx_enable_gap)
 shift_words     shift_a and shift_b step through the model's shift words         shift_a taken from B's word (freq_load)
 pulses          framing_error once per planted cb_first, order_discard once per  no framing_error for a misplaced cb_first
                 discarded pair, reload_request once per DAC release, underflow   (framing), reload_request tied low (dac_reset),
-                on both only in the underflow case, no saturation pulse where    underflow_a tied low (underflow)
-                the model saturates nowhere
+                on both only where the DAC FIFO is meant to run dry, and         underflow_a tied low (underflow), order_discard
+                saturation pulses on a polarization exactly where the model      tied low (late_at_switch), saturation_a tied
+                saturates a word of it                                           low (saturation)
 bus             cb_ready never high with fewer than 21 free entries by the       ready limit of 1,012 bytes and of 700 bytes
                 bytes taken and pairs claimed, never low for more than 8 cycles  (qam1024), coded_stall held low (qam4_pauses)
                 while more than 27 entries are surely free, low in reset and
-                from the cycle after dac_running falls, coded_stall its
-                inverse, and no unknown output
+                from the cycle after dac_running falls, and coded_stall its
+                inverse
 filler_on_both  in late_b, symbol 6 is the only filler after start-up            the fault that failed decisions
+known_outputs   in Icarus, no control output or lane bit is unknown outside the  filler flag left out of the reset (four_state)
+                dp reset
 ==============  ===============================================================  ===============================================
 
-In the quick run of 21 December 2026 (``python3 tb/units/transmit_chain/run.py --quick``, 35 s) all 92 checks of the 13 cases passed, over 287 symbol starts (18 of them fillers), 141,461 FIFO samples and 557,589 DAC words per polarization. The full run of the same day (without ``--quick``, about four times as many symbols per case and order_switch_up, 61 s) passed all 99 checks over 834 symbol starts, 454,846 FIFO samples and 1,811,036 DAC words per polarization.
+In the quick run of 21 December 2026 (``python3 tb/units/transmit_chain/run.py --quick``, 1 min 54 s with both builds) all 136 checks of the 19 cases passed, over 429 symbol starts (26 of them fillers), 212,330 FIFO samples and 840,111 DAC words per polarization. The full run of the same day (without ``--quick``, about four times as many symbols in the short cases and order_switch_up, 4 min 23 s) passed all 143 checks over 1,198 symbol starts, 653,586 FIFO samples and 2,605,048 DAC words per polarization.
 
-Two behaviours were found that the chapter does not state. Blanking is not announced, so the pairs already steered when B's blanking starts carry a B block and are discarded at the boundary, each costing a filler symbol on both polarizations (two in blank_change). When output_enable changes, A takes the change one word before B. When the DAC pin clock stops, one word leaves the pins cut by the clock loss before the lanes go idle (``c8040804`` in place of ``f8041a06`` in dac_reset), and it is not compared.
+The runs show three behaviours that the chapter does not state. Blanking is not announced, so the pairs already steered when B's blanking starts carry a B block and are discarded at the boundary, each costing a filler symbol on both polarizations (two in blank_change). When output_enable changes, A takes the change one word before B. When the DAC pin clock stops, one word leaves the pins cut by the clock loss before the lanes go idle (``c8040804`` in place of ``f8041a06`` in dac_reset), and it is not compared.
 
-Not checked by this testbench: saturation, because no case saturates the IFFT, the rotator or the interpolators, the placement of symbol starts within a symbol (``tb/tx_prefix_smoke`` covers it), a fall of tx_enable in traffic, a dp reset during a DAC reset, clocks at opposite ppm limits, and the order_discard of a pair that waited past an order switch, because the companion never falls behind a switch. After an underflow the words are compared again only once 256 of them match the model, which skipped 7,447 words in the underflow case.
+Not checked by this testbench: the number and timing of saturation pulses, only whether a polarization has any, a saturation of the IFFT, which no byte pattern reaches, the placement of symbol starts within a symbol (``tb/tx_prefix_smoke`` covers it), a dp reset during a DAC reset, and a blanking of A that starts in traffic. After an underflow the words are compared again only once 256 of them match the model, which skipped 7,447 words in the underflow case and 4,181 in tx_enable_gap.
 
-At the top level, ``tb/top/run.py`` enables the chain over SPI after the DAC reset check, in its Verilator run, and ``cb_source`` offers 24 pairs of 4-QAM blocks at the pins with pauses in 10 % of the cycles. The probe ``tb/top/tx_capture.sv`` logs the same lines as the unit testbench, and ``tb/top/tx_check.py`` replays them. top/coded_bits passes when the bytes taken equal the bytes offered, in order, the decisions and FIFO samples pass as above, the bus check passes and no framing, discard or underflow pulse occurs. top/dac_capture passes when the words of ``dac_lane_capture`` at the DAC pins equal the model's words. In the quick run of 21 December 2026 (``python3 tb/top/run.py --quick``, 3 min 24 s for the whole top level) 4,800 bytes were taken with cb_ready low for 15,217 cycles, and 16 symbols (one filler), 7,647 FIFO samples and 30,540 DAC words per polarization matched the model. The bits of cb_data rotated on their way into the chain failed top/coded_bits, and bit 3 of lanes 0 and 1 exchanged in ``dac_lanes`` failed top/dac_capture alone. The orders stay at 4-QAM because no far frame settles the frequency loop in that part of the run, so the top level sees neither an order switch nor blanking.
+At the top level, ``tb/top/run.py`` enables the chain over SPI after the DAC reset check, in its Verilator run, and ``cb_source`` offers 24 pairs of 4-QAM blocks at the pins with pauses in 10 % of the cycles. The probe ``tb/top/tx_capture.sv`` logs the same lines as the unit testbench, and ``tb/top/tx_check.py`` replays them. top/coded_bits passes when the bytes taken equal the bytes offered, in order, the decisions and FIFO samples pass as above, the bus check passes and no framing, discard or underflow pulse occurs. top/dac_capture passes when the words of ``dac_lane_capture`` at the DAC pins equal the model's words. In the quick run of 21 December 2026 (``python3 tb/top/run.py --quick``, 3 min 38 s for the whole top level) 4,800 bytes were taken with cb_ready low for 15,217 cycles, and 16 symbols (one filler), 7,647 FIFO samples and 30,540 DAC words per polarization matched the model. The bits of cb_data rotated on their way into the chain failed top/coded_bits, and bit 3 of lanes 0 and 1 exchanged in ``dac_lanes`` failed top/dac_capture alone. The orders stay at 4-QAM because no far frame settles the frequency loop in that part of the run, so the top level sees neither an order switch nor blanking.
 
 DAC side
 ~~~~~~~~

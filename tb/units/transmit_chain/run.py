@@ -40,6 +40,7 @@ class Case:
     dac_ppm: float = 70.0
     spectral_invert: bool = False
     expect: dict = field(default_factory=dict)
+    simulator: str = "verilator"
 
 
 def orders_from(switches):
@@ -77,9 +78,13 @@ def cases():
         Case("saturation", orders_from({0: (10, 10)}), 10, events=[("constant_bytes", 0, 0, 0xFF)]),
         Case("ppm_limits", orders_from({0: (10, 10)}), 30, dp_ppm=50.0, dac_ppm=-100.0),
         Case("tx_enable_gap", orders_from({0: (6, 6)}), 16,
-             events=[("tx_enable_level", 5, 100, 0), ("tx_enable_level", 8, 0, 1)], expect=dict(underflow=True)),
+             events=[("tx_enable_level", 5, 100, 0), ("tx_enable_level", 5, 4400, 1)], expect=dict(underflow=True)),
         Case("framing", orders_from({0: (8, 6)}), 12,
              events=[("first_error", 3, 0, 120), ("first_error", 6, 0, 450)], expect=dict(framing=2)),
+        # four-state runs, in which an unknown output is seen
+        Case("four_state", orders_from({0: (10, 6)}), 6, simulator="icarus"),
+        Case("four_state_reset", orders_from({0: (4, 8)}), 12, simulator="icarus",
+             events=[("dac_stop", 3, 500, 3000), ("dp_reset", 7, 300, 20)], expect=dict(dac_resets=1, dp_resets=1)),
     ]
 
 
@@ -114,7 +119,7 @@ def write_plan(case, folder, rng):
                      f"{frames[1][cycle]:011x} {int(load)} {field_a & 0x3FFF} {field_b & 0x3FFF} {value:05x}")
     (folder / "plan.txt").write_text("\n".join(lines) + "\n")
     text = "".join(f"{name} {symbol} {delay} {value}\n" for name, symbol, delay, value in case.events)
-    (folder / "events.txt").write_text(text if text else "none 1000000 0 0\n")
+    (folder / "events.txt").write_text(text)
 
 
 # log
@@ -133,6 +138,7 @@ def read_log(path):
     current = None
     dac = []
     notes = []
+    stalls = []
     end = None
     cycle = 0
     oe = 1
@@ -149,6 +155,9 @@ def read_log(path):
             continue
         if kind == "note":
             notes.append(" ".join(fields[1:]))
+            continue
+        if kind == "stall":
+            stalls.append(int(fields[1]))
             continue
         cycle = int(fields[1])
         if kind == "rst":
@@ -206,6 +215,8 @@ def read_log(path):
         elif kind not in ("note",):
             raise ValueError(f"unparsed log line: {line[:80]}")
     segments = [s for s in segments if s["starts"] or s["bytes"] or s["writes"]]
+    if segments:
+        segments[0]["stalls"] = stalls
     return segments, dac, notes, end
 
 
@@ -525,7 +536,7 @@ def check_case(report, case, folder, flip):
                   f"{lane_words} words per polarization on the lanes bit exact with the model's lane streams{extra}")
 
     # counter, pacing and shift words
-    counter_errors = []
+    counter_errors = [f"no symbol start for 30,000 cycles before cycle {stall}" for stall in segments[0]["stalls"]]
     for segment, symbols in all_symbols:
         for k, start in enumerate(segment["starts"]):
             decided = segment["decided"].get(start["cycle"])
@@ -606,14 +617,16 @@ def check_case(report, case, folder, flip):
         bus_errors.append(f"cb_ready high in reset or with the DAC side down in {protocol} cycles")
     if stall:
         bus_errors.append(f"coded_stall differs from !cb_ready in {stall} cycles")
-    if unknown:
-        bus_errors.append(f"{unknown} samples with an unknown output")
     if notes:
         bus_errors.append(notes[0])
     sent = sum(len(s["bytes"]) for s in segments)
     report.result(f"{name}/bus", not bus_errors,
                   "; ".join(bus_errors[:2]) if bus_errors else
                   f"{sent} bytes taken, cb_ready within the FIFO bounds and coded_stall its inverse")
+
+    if case.simulator == "icarus":
+        report.result(f"{name}/known_outputs", unknown == 0,
+                      f"{unknown} samples with an unknown control output or lane bit after the dp reset")
 
     if case.expect.get("late") is not None:
         late = case.expect["late"]
@@ -710,11 +723,16 @@ def main():
         for case in selected:
             case.end_symbol = max(case.end_symbol, 4 * case.end_symbol if case.end_symbol < 40 else case.end_symbol)
 
+    images = {}
     try:
         sources = (sim.ecp5_models() + sim.rtl_files("clock_reset", "rx_front_end", "transmit_chain") +
                    [sim.ROOT / "rtl" / "top" / "dac_lanes.sv", sim.COMMON / "tb_clock.sv", here / "transmit_chain_tb.sv"])
-        image = sim.build_verilator("transmit_chain_tb", sources, build / "verilator",
-                                    includes=[sim.ROOT / "rtl" / "common"], timeout=1200)
+        includes = [sim.ROOT / "rtl" / "common"]
+        if any(case.simulator == "verilator" for case in selected):
+            images["verilator"] = sim.build_verilator("transmit_chain_tb", sources, build / "verilator",
+                                                      includes=includes, timeout=1200)
+        if any(case.simulator == "icarus" for case in selected):
+            images["icarus"] = sim.build_icarus("transmit_chain_tb", sources, build / "icarus", includes=includes)
     except sim.SimError as error:
         for case in selected:
             report.fail(case.name, error)
@@ -730,7 +748,7 @@ def main():
         if case.spectral_invert:
             plusargs.append("spectral_invert")
         try:
-            sim.simulate(image, folder, plusargs, timeout=1800)
+            sim.simulate(images[case.simulator], folder, plusargs, timeout=1800)
             check_case(report, case, folder, args.flip)
         except (sim.SimError, OSError, ValueError) as error:
             report.fail(case.name, error)

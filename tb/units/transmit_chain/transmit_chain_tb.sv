@@ -131,6 +131,8 @@ module transmit_chain_tb;
   int stall_mismatches = 0;
   logic rst_seen = 1'b1;
   int starts_total = 0;
+  longint last_start = 0;
+  bit stalled = 1'b0;
   int end_symbol = 40;
   int started = 0;
   bit finishing = 1'b0;
@@ -250,22 +252,34 @@ module transmit_chain_tb;
   end
 
   // events in the dp domain
-  int events_done [MAX_EVENTS];
-  initial for (int e = 0; e < MAX_EVENTS; e++) events_done[e] = 0;
+  function automatic bit timed(string name);
+    return name == "dac_stop" || name == "dp_reset" || name == "dp_ppm" || name == "output_enable" ||
+           name == "tx_enable_level";
+  endfunction
 
-  always @(posedge dp_clk) begin
-    for (int e = 0; e < event_count; e++) begin
-      if (events_done[e] == 0 && starts_total > event_symbol[e] && event_name[e] != "late_b" &&
-          event_name[e] != "first_error" && event_name[e] != "tx_enable" && event_name[e] != "pause" &&
-          event_name[e] != "constant_bytes") begin
-        automatic int picked = e;
-        events_done[e] = 1;
-        fork
-          run_event(picked);
-        join_none
+  for (genvar e = 0; e < MAX_EVENTS; e++) begin : g_event
+    initial begin
+      #2;
+      if (e < event_count) begin
+        if (timed(event_name[e])) begin
+          wait (starts_total > event_symbol[e]);
+          @(posedge dp_clk);
+          run_event(e);
+        end else if (event_name[e] != "late_b" && event_name[e] != "first_error" && event_name[e] != "tx_enable" &&
+                     event_name[e] != "pause" && event_name[e] != "constant_bytes") begin
+          $fatal(1, "transmit_chain_tb: unknown event %s", event_name[e]);
+        end
       end
     end
-    if (!finishing && starts_total > end_symbol) begin
+  end
+
+  always @(posedge dp_clk) begin
+    if (symbol_start === 1'b1) last_start = cycle;
+    if (!finishing && cycle - last_start > 30000) begin
+      $fwrite(log_file, "stall %0d\n", cycle);
+      stalled = 1'b1;
+    end
+    if (!finishing && (starts_total > end_symbol || stalled)) begin
       finishing = 1'b1;
       fork
         begin
@@ -380,6 +394,7 @@ module transmit_chain_tb;
   int error_byte [2];
   int hold_until;
   int byte_fixed;
+  int errors_planted;
 
   initial begin
     pause_percent = 0;
@@ -390,7 +405,8 @@ module transmit_chain_tb;
     error_byte = '{0, 0};
     byte_fixed = -1;
     #1;
-    for (int e = 0, n = 0; e < event_count; e++) begin
+    errors_planted = 0;
+    for (int e = 0; e < event_count; e++) begin
       if (event_name[e] == "pause") begin
         pause_percent = event_symbol[e];
         pause_length = int'(event_value[e]);
@@ -400,10 +416,10 @@ module transmit_chain_tb;
         late_target = event_symbol[e];
         late_hold = int'(event_value[e]);
       end
-      if (event_name[e] == "first_error" && n < 2) begin
-        error_pair[n] = event_symbol[e];
-        error_byte[n] = int'(event_value[e]);
-        n++;
+      if (event_name[e] == "first_error" && errors_planted < 2) begin
+        error_pair[errors_planted] = event_symbol[e];
+        error_byte[errors_planted] = int'(event_value[e]);
+        errors_planted++;
       end
     end
   end
