@@ -26,6 +26,9 @@ UNITS = {
     "demapper": ("soft_demapper", (0, 128, 128)),
     "payload": ("payload_bus", (170, 110, 40)),
     "dac_out": ("dac lanes", (128, 0, 0)),
+    "transmit": ("transmit_chain", (255, 255, 255)),
+    "service": ("tx_service", (0, 0, 128)),
+    "g_monitor": ("spectrum_monitor", (255, 215, 180)),
 }
 OTHER = ("other", (128, 128, 128))
 BACKGROUND = (24, 24, 24)

@@ -261,6 +261,34 @@ No worst path starts at a reset register any more. Seed 4 rose from 61.15 to 67.
 
 `make full-upgrade` on commit 50c5e6f, the first run with the monitor held in its region by flow/monitor_region.py (6,053 monitor cells in tiles x 0 to 34 and y 0 to 23, 85,983 other cells kept out of it). All four seeds finished global placement within five minutes and then stayed in the static placer's strict legalisation (`Info: Strict legalising 60415 cells...`, the last line of each log) for 57 minutes with the CPU busy, and were stopped by hand. The region holds 5,280 TRELLIS_COMB, 660 TRELLIS_RAMW, 14 DP16KD and 14 MULT18X18D sites (counted with a pre-place script on an empty design), against the monitor's 13 DP16KD and 7 multipliers, so the constraint itself can be met. The static placer's legaliser searches around a cell's global position and has no way back into a region that the global placement left, which is also the finding of nextpnr issue 1784 ("Region constraints are hard to use on a large design"). `make full` and `make full-upgrade` now run HeAP, which keeps regions during spreading. The shipping image had not yet been placed with its cells kept out of the region either.
 
+## 13. Upgrade image with the monitor in its region, HeAP
+
+`make full-upgrade` on commit e11e0a2, before the transmit chain was merged: the receive path, the host port and the spectrum monitor (IMAGE=2), the DAC lanes still sending the idle word. HeAP with unlimited tries per cell, the 6,193 monitor cells held in tiles x 0 to 34 and y 0 to 23 and the 89,518 others kept out, each carry chain with one region. The four seeds ran side by side in about 45 minutes on a machine with 15 to 30 runnable jobs.
+
+| Seed | dp_clk | adc_a_sclk | adc_b_sclk | dac_sclk | spi_sclk |
+|---|---|---|---|---|---|
+| 1 (committed) | 74.26 | 170.62 | 135.76 | 219.68 | 150.29 |
+| 2 | 77.83 | 150.53 | 158.48 | 192.60 | 152.53 |
+| 3 | 80.42 | 149.63 | 157.36 | 229.25 | 135.24 |
+| 4 | 81.56 | 141.60 | 140.81 | 195.01 | 143.72 |
+
+```
+committed seed PASS, 3 of 3 other seeds passed, 0 unreadable: PASS
+crossings: 4 runs passed, 0 failed
+clock_sites: PASS
+```
+
+Every clock is met with hold on all four seeds. Seed 1 uses 55,778 TRELLIS_COMB (67 %), 50,082 TRELLIS_FF, 557 TRELLIS_RAMW, 79 DP16KD and 99 MULT18X18D. `runs/full/placement-run13.png` shows seed 1: the monitor (light orange) fills its region at the upper left, and no other unit's cell is inside it. The image check against the shipping image could not run, because no shipping image of this commit was routed, and the run ends on that error.
+
+| Seed | Worst dp path | Logic | Routing |
+|---|---|---|---|
+| 1 | estimator.feed_wait to the data input register of the pairing's intake memory of A | 2.75 ns | 10.72 ns |
+| 2 | payload FIFO EBR of stream 1 without its output register into a flip-flop | 6.71 ns | 6.14 ns |
+| 3 | the same on stream 0 | 6.92 ns | 5.52 ns |
+| 4 | estimator refresh_pilot to refresh_u | 3.16 ns | 9.10 ns |
+
+No worst path lies in a decision pass, so on each seed every pass meets at least the dp_clk figure of the table. nextpnr reports the worst path of each clock only, and the passes' own worst paths in the device were not extracted. The payload FIFO reads its EBR without the output register (5.05 ns clock to output), which seeds 2 and 3 show as in run 10.
+
 ## Not checked
 
 * `transmit_chain` and `spectrum_monitor` are not built, so run 10 carries the receive path only, and no floorplan reserves the monitor region.
