@@ -56,6 +56,8 @@ PASS no_phase_noise/mer RTL continual 36.42, pass1 36.45, pass2 36.88, pass3 36.
 | four oscillators | 2,386 of 2,386 | 33.06 | 33.12 | 34.70 | 34.96 | 28,123 in 3,088,000 (9.1 × 10⁻³) | 34.95 |
 | none | 2,385 of 2,385 | 36.45 | 36.49 | 36.90 | 36.90 | 2,170 in 3,080,000 (7.0 × 10⁻⁴) | 36.92 |
 
+The same command on commit 1032b17 (`--build build/mer_ppm10_final`, 1,124 s), with the estimator's weights in s17.8 and the register between the front ends and symbol_sync, gave the same MER to 0.01 dB: 33.06, 33.12, 34.70 and 34.96 dB with all four oscillators and 28,104 bit errors at the pins, and 36.44, 36.49, 36.89 and 36.90 dB without phase noise and 2,171 bit errors, every record and word bit exact with the model.
+
 The four oscillators cost 1.94 dB after pass 3 at this offset, against 2.06 dB in the run above at +10 and −8 ppm on commit ffe926c. The estimator's pairing fix of commit 50c5e6f lies between the two runs, and the link of this run differs from the one above only in B's offset, so the two figures do not separate the causes. The RTL and the aligned model agree in every figure and word.
 
 ## Weight-engine fault found by this run
