@@ -114,7 +114,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - ADC B's clock stops and receiver A measures a single-polarization SINR of 15 dB, which supports 16-QAM. The survivor's order is set by the far-end transmitter, but the 42-bit service frame (sync, order, next, count, freq, blank, CRC) has no spare bit, so the cap is never sent and stream A stays at 1024-QAM until the blanking lands.
      - medium
      - Fixed in the waveform and ``tx_service``. Orders travel as 3-bit codes (order / 2), which frees two bits, and the blank bit became a 3-bit request (0 none, 1 to 5 cap at twice the code, 6 reserved, 7 blank). ``tx_service`` sends the request from the loss state and obeys the far end's, the cap through a change with the minimum count. The cap takes effect two boundaries after the blanking, so it serves only a survivor whose SINR stays low after the blanking. Nothing drives the cap yet, because the estimator has no single-polarization SINR of a pilot cycle (link chapter).
-     - model/tests/test_waveform.py and test_service_link.py, tb/channel_estimator_smoke service (request and order codes, a bad code under a good CRC), tb/channel_estimator orders (far_blank and far_cap), tb/tx_service_smoke against ``TxService`` with caps and blanking from the far end. The SINR source is not built
+     - model/tests/test_waveform.py and test_service_link.py, tb/channel_estimator_smoke service (request and order codes, a bad code under a good CRC), tb/channel_estimator orders (far_blank and far_cap), tb/tx_service_smoke against ``TxService`` with caps and blanking from the far end. The SINR source is not built, so units/two_end link/b_stop_order_cap fails (known miss): no cap was asked for in the two-end run and the survivor kept 1024-QAM
    * - 18
      - A sampling offset within the clock limits destroys the MER
      - An ADC clock at +50 ppm and the far-end DAC at −50 ppm give a relative offset of 100 ppm. The per-bin rotation removes the phase ramp but not the interference, which reaches (π × 216 × 10\ :sup:`−4`)² / 3, or −28 dB, at the band edge against the −44 dB that 38 dB SNR and the 1 dB margin allow. The model loses 6 dB of MER at 100 ppm and 0.5 dB at 20 ppm.
@@ -126,7 +126,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - ADC B's clock is lost while the channel changes. The estimator holds B's channel and, on rejoin, updates each bin once per pilot cycle with a weight of at least 1/64. Bringing the stale part of the estimate 44 dB below the signal takes about 320 pilot cycles (0.28 s), so the rejoined stream is not usable within 100 ms of the clock's return.
      - medium
      - On rejoin the sample counts of the returning receiver's bins restart, so each bin averages afresh with weight 1/n. Eight pilot cycles (6.9 ms) bring the estimate 9 dB below the noise of one pilot sample, which keeps the rejoin at 26.3 ms in the link chapter.
-     - top/adc_b_clock_stop with a channel change during the outage (planned), model rejoin run (planned)
+     - units/two_end link/b_rejoin_time fails (known miss). In the two-end run B carried data again 2.77 ms after its clock returned (17.8 ms with an assumed PLL lock of 15 ms), but its MER after pass 3 stayed at 13.5 to 14.8 dB for the 4 ms to the end of the run against 29.9 dB on A, and A fell to 12.9 to 22.6 dB while B rejoined, with the channel unchanged during the outage (runs/two-end/README.md). The restart of the averages is not built. A channel change during the outage is not run
    * - 20
      - Three-tap kernels cannot meet the MER target with the assumed phase-noise profile
      - At 38 dB SNR with all four oscillators, pass 3 with three taps loses 1.66 to 1.79 dB against the same channel without phase noise at 15, 20 and 25 dB discrimination. Beyond three taps one oscillator leaves −43.4 dB of interference, and each stream carries the tails of at least two oscillators, which alone costs 1.43 to 1.66 dB.
@@ -175,7 +175,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - Until the far end blanks the lost polarization, up to about two pilot cycles (1.73 ms), the survivor runs at 1024-QAM with 14 dB SINR at 15 dB discrimination, and every code block in that time fails. The cap then lowers it to 16-QAM and 4-QAM although its SINR returns to 35 dB once blanking is in force.
      - medium
      - Open, the requirement of no hit is not met above the orders that the discrimination alone supports. The link chapter derives the window as 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop), with the request composed until bit 31 of the frame is sent so that a loss counted before then is sent in the same frame. The two waits for a pilot cycle dominate. In the model the survivor keeps 16-QAM through the window at 15 and 20 dB of discrimination, 64-QAM at 25 dB, 256-QAM at 30 and 35 dB and 1024-QAM only at 40 dB. No cap is sent unless a survivor SINR asks for one, so the order is no longer lowered after the blanking.
-     - tb/tx_service_smoke late_request (a loss seen at the three starts before bit 31 goes in the same frame, one a start later in the next, two erased starts in none), top/adc_b_clock_stop with the survivor's symbol errors counted over time (planned)
+     - tb/tx_service_smoke late_request (a loss seen at the three starts before bit 31 goes in the same frame, one a start later in the next, two erased starts in none). units/two_end link case: the first blanked symbol reached the far end 68.2 symbols after ADC B stopped, within the 24.9 to 111.4 symbols of the link chapter for that hop, and A's MER after pass 3 was about 19 dB while B's data were still sent at 20 dB discrimination and 31 dB after (runs/two-end/README.md)
    * - 28
      - The shortest symbol is 1,437 cycles after a window slip
      - A −1 sample slip gives a 575-sample symbol, 1,437.5 cycles, or 1,437.2 cycles with both clocks at their limits. The record RAM margin is then 81 cycles, not 83, and the binding margin is the solve against the previous sweep 2, 74 cycles.
