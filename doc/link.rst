@@ -66,7 +66,7 @@ Receiver t counts as lost once erased[t] has been seen at three symbol starts in
 
 ``tb/tx_service_smoke/run.py`` drives the unit in Verilator and Icarus with symbol starts 1 to 5 cycles apart (the unit needs no more), far frames at their own phase with measurements, blanking, caps and bad frames, own measurements with the field limits, order requests, two losses of B and one of A, an erased flag over two starts only, and a reset in traffic. It compares every symbol start with ``TxService``, decodes every frame as sent with the waveform model and follows each announced change to its boundary, checks that no sent bit changes and that the request goes in the right frame, and counts what the run went through. In the run of 21 December 2026 the quick case (``--quick``) gave 741 starts and 17 whole frames, all bit exact with the model, in both simulators. Each check failed on a copy of the unit with one fault. Two dropped measurements instead of three failed the comparison, a request field that was not held after bit 31 failed the comparison, the held bits and the frame decoding, the CRC polynomial 0x05 failed the comparison and the frame decoding, a loss taken only at symbol starts and a loss counted at two starts failed the comparison and the request check, a settling count of three failed the comparison, the frame check (no change followed) and the count of order switches, and orders in force left out of the reset gave unknown outputs in Icarus.
 
-Out of context (yosys ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context --placer static --freq 93``) the unit takes 436 LUT4, 152 flip-flops and no EBR or multiplier, and reaches 156.9 MHz on seed 1 and 136.3 MHz on seed 2, in the run of 21 December 2026. The top level connects the unit to the transmit chain, which gives it symbol_start, and to the estimator and host_interface as in the port table, with survivor_cap tied to zero. Not checked: the unit together with the transmit chain in simulation, and the two ends of a link together.
+Out of context (yosys ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context --placer static --freq 93``) the unit takes 436 LUT4, 152 flip-flops and no EBR or multiplier, and reaches 156.9 MHz on seed 1 and 136.3 MHz on seed 2, in the run of 21 December 2026. The top level connects the unit to the transmit chain, which gives it symbol_start, and to the estimator and host_interface as in the port table, with survivor_cap tied to zero. The two-end testbench (tb/two_end, runs/two-end/README.md) runs the unit with the transmit chain and the estimator at both ends of a link, through start-up, the frequency loop, an order change and an ADC B stop.
 
 Loss of one polarization
 ------------------------
