@@ -88,19 +88,20 @@ pack: $(NETLIST)
 SEED_LIMIT := 5400
 FLOORPLAN := flow/monitor_region.py
 
-# HeAP for the whole device, because the static placer's strict legaliser never brings a cell back
-# into its region and ran for an hour without an end in full run 12. HeAP gives up on a cell after
-# 10,000 tries by default, which the region's cells used up in the trial runs, so its tries are unlimited
-# and SEED_LIMIT bounds the run.
-FULL_PLACER := heap --placer-heap-cell-placement-timeout 0
+# The upgrade image is placed with HeAP, because the static placer's strict legaliser never brings a
+# cell back into its region and ran for an hour without an end in full run 12. HeAP gives up on a cell
+# after 10,000 tries by default, which the region's cells used up in the trial runs, so its tries are
+# unlimited and SEED_LIMIT bounds the run. Only the monitor is held in its region: with the rest kept
+# out as well, HeAP's refinement of the shipping image made one pass in half an hour in run 14.
+UPGRADE_PLACER := heap --placer-heap-cell-placement-timeout 0
 
-# the shipping image keeps its cells out of the monitor region, so the upgrade finds it free
+# the shipping image is placed freely, since each image is placed on its own
 full: $(NETLIST)
-	printf '%s\n' $(SEEDS) | xargs -P 4 -I {} $(STAGE) $(BUILD)/full/seed{} -i $(NETLIST) $(LPF) $(FLOORPLAN) flow/crossing_nets.py \
+	printf '%s\n' $(SEEDS) | xargs -P 4 -I {} $(STAGE) $(BUILD)/full/seed{} -i $(NETLIST) $(LPF) flow/crossing_nets.py \
 	  -o $(BUILD)/full/seed{}/report.json $(BUILD)/full/seed{}/crossing_nets.json $(BUILD)/full/seed{}/$(TOP).config -- \
-	  env CROSSING_NETS=$(BUILD)/full/seed{}/crossing_nets.json MONITOR_IMAGE=shipping \
-	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --placer $(FULL_PLACER) --seed {} \
-	  --pre-place $(FLOORPLAN) --post-route flow/crossing_nets.py --report $(BUILD)/full/seed{}/report.json \
+	  env CROSSING_NETS=$(BUILD)/full/seed{}/crossing_nets.json \
+	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --placer static --seed {} \
+	  --post-route flow/crossing_nets.py --report $(BUILD)/full/seed{}/report.json \
 	  --write $(BUILD)/full/seed{}/routed.json --textcfg $(BUILD)/full/seed{}/$(TOP).config \
 	  -l $(BUILD)/full/seed{}/nextpnr.log || true
 	python3 flow/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/full/seed$(seed))
@@ -161,7 +162,7 @@ full-upgrade: $(UPGRADE_NETLIST)
 	  flow/crossing_nets.py -o $(UPGRADE_BUILD)/full/seed{}/report.json $(UPGRADE_BUILD)/full/seed{}/crossing_nets.json \
 	  $(UPGRADE_BUILD)/full/seed{}/$(TOP).config -- \
 	  env CROSSING_NETS=$(UPGRADE_BUILD)/full/seed{}/crossing_nets.json \
-	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(UPGRADE_NETLIST) --lpf $(LPF) --placer $(FULL_PLACER) --seed {} \
+	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(UPGRADE_NETLIST) --lpf $(LPF) --placer $(UPGRADE_PLACER) --seed {} \
 	  --pre-place $(FLOORPLAN) --post-route flow/crossing_nets.py --report $(UPGRADE_BUILD)/full/seed{}/report.json \
 	  --write $(UPGRADE_BUILD)/full/seed{}/routed.json --textcfg $(UPGRADE_BUILD)/full/seed{}/$(TOP).config \
 	  -l $(UPGRADE_BUILD)/full/seed{}/nextpnr.log || true

@@ -5,7 +5,8 @@ import os
 # EBR of row 22 from column 4 to 33
 REGION = (0, 0, 34, 23)
 PREFIX = os.environ.get("MONITOR_PREFIX", "g_monitor.monitor.")
-KEEP_OUT = os.environ.get("MONITOR_KEEP_OUT", "1") == "1"
+# the other cells may be kept out as well, which HeAP did not finish on the shipping image in full run 14
+KEEP_OUT = os.environ.get("MONITOR_KEEP_OUT", "0") == "1"
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE", "DP16KD", "MULT18X18D", "ALU54B"}
 
 # the front ends stay free, because their lane capture is fixed at the bank 6 and 7 pins
@@ -85,6 +86,6 @@ joined = sum(1 for name in parent if root(name) != name)
 
 print(f"monitor_region: {counts['monitor']} cells in x {x0}-{x1}, y {y0}-{y1}, {counts['modem']} cells kept out, "
       f"{joined} cells joined to a carry chain, {mixed} chains with cells of both")
-# the shipping image is placed with MONITOR_IMAGE=shipping, which only keeps its cells out
+# a netlist without monitor cells is an error unless MONITOR_IMAGE=shipping says it is expected
 if counts["monitor"] == 0 and os.environ.get("MONITOR_IMAGE", "upgrade") != "shipping":
     raise SystemExit("monitor_region: no cell matches the monitor prefix " + repr(PREFIX))
