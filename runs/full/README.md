@@ -289,6 +289,10 @@ Every clock is met with hold on all four seeds. Seed 1 uses 55,778 TRELLIS_COMB 
 
 No worst path lies in a decision pass, so on each seed every pass meets at least the dp_clk figure of the table. nextpnr reports the worst path of each clock only, and the passes' own worst paths in the device were not extracted. The payload FIFO reads its EBR without the output register (5.05 ns clock to output), which seeds 2 and 3 show as in run 10.
 
+## 14. Both images with the transmit chains, modem kept out of the region (stopped)
+
+`make full` and `make full-upgrade` on commit 9d674bf, the first runs with both transmit chains, with HeAP and every modem cell kept out of the monitor region in both images (107,808 cells in the shipping image, 107,818 beside 6,204 monitor cells in the upgrade). In the shipping image HeAP took 585 s (341 s of it in strict legalisation), and the simulated-annealing refinement then printed its first iteration at 04:35 and no fifth in the next 30 minutes, against about 36 s an iteration in run 13. The upgrade image was still in its first HeAP iteration after 25 minutes. Both were stopped at 05:07, because neither could end within the 90-minute limit. An earlier start of the shipping image on commit cc26cc9 was stopped in its refinement when the estimator's weight change was merged. The runs that follow place the shipping image freely with the static placer, as in runs 1 to 11, and hold only the monitor in its region in the upgrade image.
+
 ## Not checked
 
 * `transmit_chain` and `spectrum_monitor` are not built, so run 10 carries the receive path only, and no floorplan reserves the monitor region.
