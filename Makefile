@@ -91,8 +91,9 @@ FLOORPLAN := flow/monitor_region.py
 # The upgrade image is placed with HeAP, because the static placer's strict legaliser never brings a
 # cell back into its region and ran for an hour without an end in full run 12. HeAP gives up on a cell
 # after 10,000 tries by default, which the region's cells used up in the trial runs, so its tries are
-# unlimited and SEED_LIMIT bounds the run. Only the monitor is held in its region: with the rest kept
-# out as well, HeAP's refinement of the shipping image made one pass in half an hour in run 14.
+# unlimited and SEED_LIMIT bounds the run. The modem's cells are kept out of the region, because with
+# the monitor held alone HeAP filled the region with modem cells and found no site for the monitor's
+# (run 15).
 UPGRADE_PLACER := heap --placer-heap-cell-placement-timeout 0
 
 # the shipping image is placed freely, since each image is placed on its own
@@ -161,7 +162,7 @@ full-upgrade: $(UPGRADE_NETLIST)
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I {} $(STAGE) $(UPGRADE_BUILD)/full/seed{} -i $(UPGRADE_NETLIST) $(LPF) $(FLOORPLAN) \
 	  flow/crossing_nets.py -o $(UPGRADE_BUILD)/full/seed{}/report.json $(UPGRADE_BUILD)/full/seed{}/crossing_nets.json \
 	  $(UPGRADE_BUILD)/full/seed{}/$(TOP).config -- \
-	  env CROSSING_NETS=$(UPGRADE_BUILD)/full/seed{}/crossing_nets.json \
+	  env CROSSING_NETS=$(UPGRADE_BUILD)/full/seed{}/crossing_nets.json MONITOR_KEEP_OUT=1 \
 	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(UPGRADE_NETLIST) --lpf $(LPF) --placer $(UPGRADE_PLACER) --seed {} \
 	  --pre-place $(FLOORPLAN) --post-route flow/crossing_nets.py --report $(UPGRADE_BUILD)/full/seed{}/report.json \
 	  --write $(UPGRADE_BUILD)/full/seed{}/routed.json --textcfg $(UPGRADE_BUILD)/full/seed{}/$(TOP).config \

@@ -201,7 +201,7 @@ The window and the cosine share one ROM, the window at addresses 0 to 511 and th
 
 The monitor is placed in the region reserved at the upper left of the die, with the multipliers of row 10 and the EBR of row 22. Its capture EBR of polarization B must also sit in row 22, so the adc_b capture port is routed from the lower left, and that crossing is bounded like every other. The monitor must not disturb the placement of the decision passes, so it is confined to its region and the passes keep the middle of the die. The monitor uses no new clock, pin or bank.
 
-The region is tiles x 0 to 34 and y 0 to 23. It holds the multipliers of row 10 in columns 4 to 32 (14 MULT18X18D), the EBR of row 22 in columns 4 to 33 (14 DP16KD) and about 5,300 LUTs in the logic rows between them. ``flow/monitor_region.py`` is a pre-place script for nextpnr-ecp5. It constrains every LUT, flip-flop, EBR and multiplier of the monitor to the region, and gives every carry chain the region of its named cells. With ``MONITOR_KEEP_OUT=1`` it also constrains every other cell to the rest of the die. ``make full-upgrade`` holds the monitor only, so modem cells may take the region's free sites, because HeAP's refinement of the shipping image with every cell kept out made one pass in half an hour (runs/full, run 14). Each image is placed on its own, so the shipping image is placed freely. A cell belongs to the monitor when its name starts with ``g_monitor.monitor.`` or its source attribute names ``rtl/spectrum_monitor/``. The cells of both front ends are left free, because their lane capture is fixed at the bank 6 and bank 7 pins, and front end A sits beside the region. Cells with a placement of their own (I/O, PLL and clock cells) are never constrained. The script stops when no cell of the monitor is found, unless ``MONITOR_IMAGE=shipping`` is set.
+The region is tiles x 0 to 34 and y 0 to 23. It holds the multipliers of row 10 in columns 4 to 32 (14 MULT18X18D), the EBR of row 22 in columns 4 to 33 (14 DP16KD) and about 5,300 LUTs in the logic rows between them. ``flow/monitor_region.py`` is a pre-place script for nextpnr-ecp5. It constrains every LUT, flip-flop, EBR and multiplier of the monitor to the region, and gives every carry chain the region of its named cells. With ``MONITOR_KEEP_OUT=1`` it also constrains every other cell to the rest of the die. ``make full-upgrade`` sets it, because with the monitor held alone HeAP filled the region with modem cells and found no site left for the monitor (runs/full, run 15). Each image is placed on its own, so the shipping image is placed freely, since HeAP's refinement of the shipping image with its cells kept out made one pass in half an hour (run 14). A cell belongs to the monitor when its name starts with ``g_monitor.monitor.`` or its source attribute names ``rtl/spectrum_monitor/``. The cells of both front ends are left free, because their lane capture is fixed at the bank 6 and bank 7 pins, and front end A sits beside the region. Cells with a placement of their own (I/O, PLL and clock cells) are never constrained. The script stops when no cell of the monitor is found, unless ``MONITOR_IMAGE=shipping`` is set.
 
 Upgrade image
 -------------
