@@ -84,7 +84,7 @@ A clamp that keeps the phase is no better than saturation, because a notch bin s
 Resources
 ---------
 
-The figures below are the estimates from the steps above that the design started from. The assembled unit takes 19,831 LUTs, 20 EBR and 11 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 11), and the RTL section gives the reasons for the excess.
+The figures below are the estimates from the steps above that the design started from. The assembled unit takes 18,940 LUTs, 20 EBR and 11 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 12), and the RTL section gives the reasons for the excess.
 
 ===================================  ===================================  ==========
 Item                                 Content                              Estimate
@@ -268,7 +268,7 @@ The record starts when the front is done, the update of the previous pair has en
 
 The refresh begins when the update has ended, because the model computes the weights and llr gains with the noise after the update. It computes the 32 pilot bins and the four single-polarization jobs in order of u. Feeding the update from the record as it leaves would end the update less than 100 cycles before the next record starts, and the refresh of the first pilot bins takes longer than that. The pilot pass ends the update about 300 cycles sooner.
 
-The figures below are from the testbench's ``link`` and ``loss`` cases (97 and 67 records) with event lines added to a copy of the unit in the build folder, and the close to first bin from the testbench's own summary.
+The figures below are from the testbench's ``link`` and ``loss`` cases (97 and 67 records) with event lines added to a copy of the unit in the build folder, and the close to first bin from the testbench's own summary. The end of the update was measured again on 21 December 2026, after the update moved onto one accumulator (Shared arithmetic, Update).
 
 ====================================================  ====================
 Step                                                  Cycles
@@ -280,7 +280,7 @@ capture, predicted ramp and DQPSK                     176 to 200
 one residual                                          157 to 303
 corrected ramp and path phases                        176 to 353
 record start to first bin                             242
-record start to the end of the update                 1,195 to 1,271
+record start to the end of the update                 1,182 to 1,258
 refresh, 36 jobs                                      1,391 to 1,396
 close to first bin                                    597 to 1,391
 first bin to first bin                                1,439 or more
@@ -296,7 +296,7 @@ The unit carries simulation checks outside ``SYNTHESIS`` that report with a line
 * the refresh of a pair reads Ĥ of a bin before the update of the next pair writes it;
 * the slots of a record go back only after its pilot pass has read them.
 
-In the testbench run of 20 December 2026 (every case, Verilator) the closest margins were 192 cycles from a refresh write to the next record's read and 942 cycles from a record's read to the refresh write of the same pair. Each check failed on a copy of the unit with one fault: ``RECORD_DELAY`` set to 0 (record 3 read bin 4 before the refresh of record 2 wrote it, and the slots of records went back before their pilot pass), the refresh begun at the record start (the refresh of record 0 wrote bin 0 before its record read it), and the refresh jobs taken in falling order of u (the refresh of record 0 read Ĥ of bin 75 after the update of record 1).
+In the testbench run of 21 December 2026 (every case, Verilator) the closest margins were 185 cycles from a refresh write to the next record's read and 919 cycles from a record's read to the refresh write of the same pair. Each check failed on a copy of the unit with one fault: ``RECORD_DELAY`` set to 0 (record 3 read bin 4 before the refresh of record 2 wrote it, and the slots of records went back before their pilot pass), the refresh begun at the record start (the refresh of record 0 wrote bin 0 before its record read it), and the refresh jobs taken in falling order of u (the refresh of record 0 read Ĥ of bin 75 after the update of record 1).
 
 Each part has its own MULT18X18D: rotator 3, weight engine 3, DQPSK 1, update 1, slope 1, path phases 1 and llr 1, 11 in all against the budget of 8. The path-phase part keeps its own phasor table, so the unit has two.
 
@@ -390,7 +390,7 @@ The ``pull_in`` case moves receiver B's window 8 samples early by one slip a sym
 Shared arithmetic
 -----------------
 
-The parts of the RTL section each own their multiplier, divider and shifters, although the front parts work only while a pair is in front and each divider works a few hundred cycles of a record. This section defines a structure in which these units are shared. It is not built, and the RTL section does not follow it. It keeps the integer arithmetic of ``IntegerEstimator`` and the order of the stages of a pair (front, record start, update, refresh), and it changes only which unit performs a job and in which cycle.
+The parts of the RTL section each own their multiplier, divider and shifters, although the front parts work only while a pair is in front and each divider works a few hundred cycles of a record. This section defines a structure in which these units are shared. Only its update is built (subsection Update below). The other units are not built, and the RTL section does not follow them. It keeps the integer arithmetic of ``IntegerEstimator`` and the order of the stages of a pair (front, record start, update, refresh), and it changes only which unit performs a job and in which cycle.
 
 ==============  ============================================  ============================================  ==========
 Unit            Takes over                                    Shared hardware                               MULT18X18D
@@ -447,7 +447,24 @@ The probed divider figures are for the llr part as built. With its products on t
 Update
 ~~~~~~
 
-The update keeps its multiplier and its 17-cycle entry. Its result registers with their own adders (cross, sample, energy and channel sums and their rounding) become one accumulator that adds the pairs of products and one rounding and clipping stage one cycle behind it. The entry stays at 17 cycles only if the last clip still lands in step 16. An eighteenth step would end every update up to 64 cycles later, which the store order allows (the closest probed margin from a refresh write to the next record's read was 192 cycles) but which must then be measured. The shift-and-add product of the noise step (18 cycles on a 59-bit adder) becomes three products of the 42-bit energy sum by the 17-bit reciprocal on the update's multiplier, summed limb by limb in the accumulator. The mean, the step of 1/16 and the limit then pass through the same adder. The noise step runs while the update accepts no entry, as now, in about 14 cycles instead of 22.
+The update is built this way. It keeps its multiplier and its 17-step entry, and the cross, sample and channel sums share one 37-bit accumulator. The accumulator loads the first product of a pair with a start value and adds the second product in the next step. The start value is zero for the cross sums, the rounding bias for t and s (2\ :sup:`15` and 2\ :sup:`14`), and Ĥ × 2\ :sup:`16` with the bias for the channel, so that the new channel word is the accumulator shifted by 16. A subtracted product takes a negated operand instead (−Ĥ\ :sub:`im` in Re(Ĥg), −a\ :sub:`re` in s\ :sub:`im`), which fits the 18-bit multiplier input because both operands are at most 17 bits wide. One rounding and clipping stage reads the accumulator in the step after a sum is complete. It forms rnd(3 × sum, 16), the saturated error and the saturated channel word, and the last clip still lands in step 16. The error energy goes into the noise sum straight from its two products.
+
+The noise step follows the last entry of a symbol on the same step counter, in steps 17 to 26. The reciprocal of the error count is read in step 17 from the table of the entry. The 42-bit energy sum is multiplied by it in three 17-bit limbs on the update's multiplier, and the accumulator sums the limb products from the lowest limb up. It keeps the low 17 bits of each partial sum and adds the rest, shifted down by 17, to the next product, so the rounded mean needs no adder wider than 37 bits. The step of 1/16 and the limit keep their own 49-bit adders, because passing them through the accumulator would put a second select on its product input. The update accepts the next entry 10 cycles after the step 16 of the last entry, where it took 23 cycles before, so every update ends 13 cycles sooner.
+
+Synthesized alone with the commands of the flow script (yosys 0.69, 21 December 2026), the part takes 936 LUT4, 236 CCU2C and 728 flip-flops, or 1,408 LUT equivalent against 2,212 before. Placed alone it reached 131.1 MHz on seed 1 and 138.0 MHz on seed 2 with 1,494 LUTs, against 2,360 LUTs and 126.7 MHz before. The assembled unit has 891 fewer LUTs and 323 fewer flip-flops and meets 93 MHz on seeds 1 and 2 (run 12 of ``runs/ooc-channel_estimator/README.md``, 93.27 and 96.14 MHz), with neither worst path in the update. The ``update`` smoke case and every case of ``tb/channel_estimator`` stay bit exact with ``IntegerEstimator``, which is unchanged, and the cases give the same results as before the change, the known misses included.
+
+The refresh starts when the update has ended, so it starts 13 cycles sooner. Its length, and with it the slack of 43 to 48 cycles in the record period, does not depend on the update. Event lines in a copy of the unit gave these figures in every case of ``python3 tb/channel_estimator/run.py --rtl <copy>`` (full length, 21 December 2026):
+
+=============================================================  ===============  ===============
+Figure                                                         Before           After
+=============================================================  ===============  ===============
+record start to the end of the update (``link`` and ``loss``)  1,195 to 1,271   1,182 to 1,258
+record start to the end of the update (every case)             1,195 to 1,286   1,182 to 1,273
+closest margin from a refresh write to the next record's read  172              185
+closest margin from a record's read to its refresh write       932              919
+=============================================================  ===============  ===============
+
+The smoke case failed on a copy whose limb sum shifted by 16 instead of 17 and on one without the rounding bias of the new channel word. It passed on a copy with a sample bias of 16,383 instead of 16,384, because none of its entries meets a tie of that rounding.
 
 LUT RAM
 ~~~~~~~
@@ -505,11 +522,11 @@ weight engine   llr products on the     68 results  8 issue cycles  544 of about
                 weight unit                                         1,000 free
 update          channel entry           64          17              1,088             update and refresh within
                                                                                       the store order
-update          noise step              1           about 14        about 14          22 now
+update          noise step              1           10              10                23 before
 rotator         phasors of d and τ_t    3           1               3                 in the front slot
 ==============  ======================  ==========  ==============  ================  ==========================
 
-The refresh can end up to 7 cycles later than now, when its last llr division waits for a residual quotient, which leaves 36 of the 45 cycles of margin. The front keeps its length within a few cycles. Each division of a residual can wait up to 10 cycles and gains 10 from two quotient bits a cycle, and the path phases can lose up to 24 cycles to the longer pipeline and gain up to 18 on each of their three angles from the single scaling shift. The record starts, the update and the store order are unchanged.
+The refresh can end up to 7 cycles later than now, when its last llr division waits for a residual quotient, which leaves 36 of the 45 cycles of margin. The front keeps its length within a few cycles. Each division of a residual can wait up to 10 cycles and gains 10 from two quotient bits a cycle, and the path phases can lose up to 24 cycles to the longer pipeline and gain up to 18 on each of their three angles from the single scaling shift. The record starts and the entries of the update are unchanged, and the update ends 13 cycles sooner.
 
 Bit exactness
 ~~~~~~~~~~~~~
@@ -537,7 +554,7 @@ shared divider                                               —          about 
 llr gains without the divider and products                   1,255      about 580      0, 0                1, 0
 frequency field                                              480        about 150      0, 0                0, 0
 weight engine                                                3,359      about 2,930    0, 1                3, 3
-update                                                       2,153      about 1,350    0, 0                1, 1
+update, built                                                2,153      1,408          0, 0                1, 1
 rotator, its table and its sharing                           687        about 720      1, 1                3, 3
 weight, gain and single stores                               —          —              8, 8                0, 0
 continual channel banks                                      128        0              0, 0                0, 0
@@ -546,6 +563,8 @@ unit, LUT equivalent                                         18,681     about 15
 unit, as nextpnr packs                                       19,681     about 16,800   20, 20              11, 8
 budget                                                       4,500      4,500          16                  8
 ===========================================================  =========  =============  ==================  ==================
+
+The update row gives the built part as yosys synthesizes it alone, 1,408 LUT equivalent against 2,212 for the part before the change on the same terms (subsection Update). The unit totals still use the estimate of about 1,350 for it.
 
 The weight, gain and single stores were to go from eight blocks to seven with a packed layout and byte-enable writes, which is independent of the sharing, but with 16-bit single-polarization words a bin no longer fits seven blocks (Stores section above). If the seed table stays in LUTs, the unit keeps 19 EBR and about 450 more LUTs. The multipliers meet the budget of 8.
 
@@ -558,11 +577,11 @@ The unit met 93 MHz out of context on seed 1 (96.2 MHz) and missed it on seed 2 
 
 * The operand selects of the front engine have about twice the sources of the slope part's. They are registered at issue as now, which adds one LUT level ahead of the multiplier input registers. The slope part alone reached 121.7 MHz and the path-phase part 109.1 MHz.
 * The divider's loop is the llr part's (116.4 MHz alone). The alignment of the three clients sits ahead of the load registers and must stay out of the loop.
-* The accumulator of the update adds a limb-shift select ahead of a 60-bit adder, as the slope part has.
+* The accumulator of the update is built. It stays at 37 bits because the limbs of the noise mean are summed from the lowest up (subsection Update).
 * The single scaling shift of the angle inputs needs a 40-bit bit length and shift, which must be registered in stages as the block scaling of the path phases is. The angle part limited the assembled unit on seed 1 in run 7.
 * The seed table in EBR must use the output register, because an EBR output (5.05 ns clock to output) into logic limited the rotator to 98.1 MHz before its register was used.
 
 Each engine should reach 105 MHz alone on seeds 1 and 2 before the unit is assembled, and the unit should be placed on three seeds.
 
-Not checked: none of this is built. The LUT figures are estimates, and the probed figures come from counters on the unit as built, whose request times will move with the change. The front's length after the change, the refresh length, the update's 17-cycle entry and the store-order margins must be measured again on the built unit.
+Not checked: apart from the update, none of this is built. The LUT figures are estimates, and the probed figures come from counters on the unit as built, whose request times will move with the change. The front's length after the change, the refresh length and the store-order margins must be measured again on the built unit.
 

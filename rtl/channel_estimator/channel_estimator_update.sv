@@ -111,7 +111,7 @@ module channel_estimator_update (
   logic [9:0] tag;
   logic signed [16:0] a_re, a_im, gain_re, gain_im;
   logic signed [15:0] h_re, h_im;
-  logic [6:0] count_next;
+  logic [6:0] count_next, table_index;
   logic [16:0] step_reciprocal;
   logic signed [16:0] y_re_turned, y_im_turned;
   logic signed [16:0] y_re_signed, y_im_signed;
@@ -128,49 +128,33 @@ module channel_estimator_update (
     endcase
   end
 
-  // noise sequencer
+  // steps 0 to 16 update one entry, and after the last entry of a symbol steps 17 to 26 make the noise step
   logic noise_busy;
-  logic [4:0] noise_step;
   logic [41:0] energy_sum;
+  logic [16:0] energy_low, energy_middle;
+  logic [7:0] energy_high;
   logic [6:0] error_count;
-  logic [16:0] noise_reciprocal, count_reciprocal;
-  logic [58:0] mean_product, multiplicand;
+  logic [16:0] mean_middle;
+  logic [4:0] mean_low;
   logic signed [48:0] mean, previous, delta, noise_sum;
 
-  assign in_ready = !rst && !busy && !noise_busy;
+  assign noise_busy = busy && step > 5'd16;
+  assign {energy_high, energy_middle, energy_low} = energy_sum;
+  assign in_ready = !rst && !busy;
+
+  // one table for the entry and the noise step
+  assign table_index = busy ? error_count : (in_count >= 7'(FLOOR)) ? 7'(FLOOR) : in_count + 7'd1;
 
   // one multiplier, operands registered at step k and the product usable at step k + 2
   logic signed [17:0] operand_x, operand_y;
   logic signed [35:0] product;
   logic signed [17:0] gain_third_re, gain_third_im;
-  logic signed [36:0] cross_re, cross_im;
-  logic signed [36:0] sample_re_sum, sample_im_sum;
   logic signed [17:0] sample_re, sample_im;
   logic signed [17:0] error_re, error_im;
-  logic [35:0] energy;
 
-  // error against the estimate and the running mean, each over two steps
-  function automatic logic signed [38:0] expected_of(input logic signed [36:0] total);
-    return ((39'(total) <<< 1) + 39'(total) + 39'sd32768) >>> 16;
+  function automatic logic signed [38:0] expected_of(input logic signed [36:0] sum);
+    return ((39'(sum) <<< 1) + 39'(sum) + 39'sd32768) >>> 16;
   endfunction
-
-  function automatic logic signed [17:0] clip_error(input logic signed [38:0] value);
-    if (value > 39'(ERROR_MAX)) return ERROR_MAX;
-    if (value < -39'(ERROR_MAX)) return -ERROR_MAX;
-    return 18'(value);
-  endfunction
-
-  function automatic logic signed [15:0] clip_channel(input logic signed [20:0] value);
-    if (value > 21'(CHANNEL_MAX)) return 16'(CHANNEL_MAX);
-    if (value < -21'(CHANNEL_MAX)) return -16'(CHANNEL_MAX);
-    return 16'(value);
-  endfunction
-
-  logic signed [38:0] expected_re, expected_im, error_value_re, error_value_im;
-  logic signed [20:0] channel_sum_re, channel_sum_im;
-
-  assign error_value_re = 39'(a_re) - expected_re;
-  assign error_value_im = 39'(a_im) - expected_im;
 
   always_comb begin
     operand_x = '0;
@@ -179,17 +163,20 @@ module channel_estimator_update (
       5'd0: begin operand_x = 18'(gain_re); operand_y = TWO_THIRDS; end
       5'd1: begin operand_x = 18'(gain_im); operand_y = TWO_THIRDS; end
       5'd2: begin operand_x = 18'(h_re); operand_y = 18'(gain_re); end
-      5'd3: begin operand_x = 18'(h_im); operand_y = 18'(gain_im); end
+      5'd3: begin operand_x = -18'(h_im); operand_y = 18'(gain_im); end
       5'd4: begin operand_x = 18'(h_re); operand_y = 18'(gain_im); end
       5'd5: begin operand_x = 18'(h_im); operand_y = 18'(gain_re); end
       5'd6: begin operand_x = 18'(a_re); operand_y = gain_third_re; end
       5'd7: begin operand_x = 18'(a_im); operand_y = gain_third_im; end
       5'd8: begin operand_x = 18'(a_im); operand_y = gain_third_re; end
-      5'd9: begin operand_x = 18'(a_re); operand_y = gain_third_im; end
+      5'd9: begin operand_x = -18'(a_re); operand_y = gain_third_im; end
       5'd10: begin operand_x = error_re; operand_y = error_re; end
       5'd11: begin operand_x = error_im; operand_y = error_im; end
       5'd12: begin operand_x = sample_re - 18'(h_re); operand_y = signed'({1'b0, step_reciprocal}); end
       5'd13: begin operand_x = sample_im - 18'(h_im); operand_y = signed'({1'b0, step_reciprocal}); end
+      5'd18: begin operand_x = signed'({1'b0, energy_low}); operand_y = signed'({1'b0, step_reciprocal}); end
+      5'd19: begin operand_x = signed'({1'b0, energy_middle}); operand_y = signed'({1'b0, step_reciprocal}); end
+      5'd20: begin operand_x = signed'({10'd0, energy_high}); operand_y = signed'({1'b0, step_reciprocal}); end
       default: ;
     endcase
   end
@@ -204,7 +191,37 @@ module channel_estimator_update (
   end
   assign product = product_pipe;
 
-  logic entry_over;
+  // accumulator, loaded with the rounding bias or the channel word and then summing a pair of products
+  logic signed [36:0] total, base;
+
+  always_comb begin
+    case (step)
+      5'd2, 5'd3: base = 37'sd32768;
+      5'd5, 5'd7, 5'd9, 5'd11: base = total;
+      5'd8, 5'd10: base = 37'sd16384;
+      5'd14: base = 37'(signed'({h_re, 16'h8000}));
+      5'd15: base = 37'(signed'({h_im, 16'h8000}));
+      5'd20: base = 37'sd2048;
+      5'd21, 5'd22: base = total >>> 17;
+      default: base = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) total <= base + 37'(product);
+
+  // rounding and clipping one cycle behind the accumulator
+  logic signed [16:0] a_selected;
+  logic signed [38:0] expected, error_value;
+  logic signed [20:0] channel_value;
+  logic signed [15:0] channel_clipped;
+  logic error_over, channel_over, entry_over;
+
+  assign error_value = 39'(a_selected) - expected;
+  assign error_over = error_value > 39'(ERROR_MAX) || error_value < -39'(ERROR_MAX);
+  assign channel_value = 21'(total >>> 16);
+  assign channel_over = channel_value > 21'(CHANNEL_MAX) || channel_value < -21'(CHANNEL_MAX);
+  assign channel_clipped = channel_over ? (channel_value[20] ? -16'(CHANNEL_MAX) : 16'(CHANNEL_MAX))
+                                        : 16'(channel_value);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,10 +238,11 @@ module channel_estimator_update (
       end else if (busy) begin
         step <= step + 5'd1;
         if (step == 5'd16) begin
-          busy <= 1'b0;
+          busy <= last;
           out_valid <= 1'b1;
-          out_saturated <= entry_over || channel_sum_im > 21'(CHANNEL_MAX) || channel_sum_im < -21'(CHANNEL_MAX);
+          out_saturated <= entry_over || channel_over;
         end
+        if (step == 5'd26) busy <= 1'b0;
       end
     end
 
@@ -232,8 +250,7 @@ module channel_estimator_update (
       tag <= in_tag;
       last <= in_last;
       seen <= in_count != 7'd0;
-      count_next <= (in_count >= 7'(FLOOR)) ? 7'(FLOOR) : in_count + 7'd1;
-      step_reciprocal <= reciprocal((in_count >= 7'(FLOOR)) ? 7'(FLOOR) : in_count + 7'd1);
+      count_next <= table_index;
       a_re <= y_re_turned;
       a_im <= y_im_turned;
       gain_re <= in_gain_re;
@@ -242,47 +259,41 @@ module channel_estimator_update (
       h_im <= in_h_im;
     end
 
-    // products of step k - 2
+    // the error count is final at step 17, so the reciprocal for the noise step is taken then
+    if ((in_valid && in_ready) || (busy && step == 5'd17)) step_reciprocal <= reciprocal(table_index);
+
     case (step)
-      5'd2: gain_third_re <= 18'((product + 36'sd32768) >>> 16);
-      5'd3: gain_third_im <= 18'((product + 36'sd32768) >>> 16);
-      5'd4: cross_re <= 37'(product);
-      5'd5: cross_re <= cross_re - 37'(product);
-      5'd6: begin
-        cross_im <= 37'(product);
-        expected_re <= expected_of(cross_re);
+      5'd3: gain_third_re <= 18'(total >>> 16);
+      5'd4: gain_third_im <= 18'(total >>> 16);
+      5'd6, 5'd8: begin
+        expected <= expected_of(total);
+        a_selected <= (step == 5'd6) ? a_re : a_im;
       end
       5'd7: begin
-        cross_im <= cross_im + 37'(product);
-        error_re <= clip_error(error_value_re);
-        entry_over <= error_value_re > 39'(ERROR_MAX) || error_value_re < -39'(ERROR_MAX);
-      end
-      5'd8: begin
-        sample_re_sum <= 37'(product);
-        expected_im <= expected_of(cross_im);
+        error_re <= error_over ? (error_value[38] ? -ERROR_MAX : ERROR_MAX) : 18'(error_value);
+        entry_over <= error_over;
       end
       5'd9: begin
-        sample_re_sum <= sample_re_sum + 37'(product);
-        error_im <= clip_error(error_value_im);
-        entry_over <= entry_over || error_value_im > 39'(ERROR_MAX) || error_value_im < -39'(ERROR_MAX);
+        error_im <= error_over ? (error_value[38] ? -ERROR_MAX : ERROR_MAX) : 18'(error_value);
+        entry_over <= entry_over || error_over;
       end
-      5'd10: begin
-        sample_im_sum <= 37'(product);
-        sample_re <= 18'((sample_re_sum + 37'sd16384) >>> 15);
-      end
-      5'd11: sample_im_sum <= sample_im_sum - 37'(product);
-      5'd12: begin
-        energy <= 36'(product);
-        sample_im <= 18'((sample_im_sum + 37'sd16384) >>> 15);
-      end
-      5'd13: energy <= energy + 36'(product);
-      5'd14: channel_sum_re <= 21'(h_re) + 21'((product + 36'sd32768) >>> 16);
+      5'd10: sample_re <= 18'(total >>> 15);
+      5'd12: sample_im <= 18'(total >>> 15);
       5'd15: begin
-        channel_sum_im <= 21'(h_im) + 21'((product + 36'sd32768) >>> 16);
-        out_h_re <= clip_channel(channel_sum_re);
-        entry_over <= entry_over || channel_sum_re > 21'(CHANNEL_MAX) || channel_sum_re < -21'(CHANNEL_MAX);
+        out_h_re <= channel_clipped;
+        entry_over <= entry_over || channel_over;
       end
-      5'd16: out_h_im <= clip_channel(channel_sum_im);
+      5'd16: out_h_im <= channel_clipped;
+
+      // mean from three limb products, lowest limb first
+      5'd21: mean_low <= total[16:12];
+      5'd22: mean_middle <= total[16:0];
+      5'd23: begin
+        mean <= signed'({total[26:0], mean_middle, mean_low});
+        previous <= signed'({17'd0, noise});
+      end
+      5'd24: delta <= (mean - previous + 49'sd8) >>> 4;
+      5'd25: noise_sum <= previous + delta;
       default: ;
     endcase
     if (step == 5'd16) begin
@@ -295,7 +306,6 @@ module channel_estimator_update (
   always_ff @(posedge clk) begin
     if (rst) begin
       noise <= NOISE_INIT;
-      noise_busy <= 1'b0;
       noise_valid <= 1'b0;
       noise_saturated <= 1'b0;
       energy_sum <= '0;
@@ -303,45 +313,15 @@ module channel_estimator_update (
     end else begin
       noise_valid <= 1'b0;
       noise_saturated <= 1'b0;
-      if (busy && step == 5'd16) begin
-        if (seen) begin
-          energy_sum <= energy_sum + 42'(energy);
-          error_count <= error_count + 7'd1;
-        end
-        if (last) begin
-          noise_busy <= 1'b1;
-          noise_step <= '0;
-        end
-      end
-      // the reciprocal of the count is registered on its own, so the sequence waits a cycle for it
-      count_reciprocal <= reciprocal(error_count);
-      if (noise_busy) begin
-        noise_step <= noise_step + 5'd1;
-        if (noise_step == 5'd0) begin
-          mean_product <= '0;
-        end else if (noise_step == 5'd1) begin
-          noise_reciprocal <= count_reciprocal;
-          multiplicand <= 59'(energy_sum);
-        end else if (noise_step <= 5'd18) begin
-          if (noise_reciprocal[0]) mean_product <= mean_product + multiplicand;
-          noise_reciprocal <= noise_reciprocal >> 1;
-          multiplicand <= multiplicand << 1;
-        end else if (noise_step == 5'd19) begin
-          mean <= signed'(49'((mean_product + 59'd2048) >> 12));
-          previous <= signed'({17'd0, noise});
-        end else if (noise_step == 5'd20) begin
-          delta <= (mean - previous + 49'sd8) >>> 4;
-        end else if (noise_step == 5'd21) begin
-          noise_sum <= previous + delta;
-        end else begin
-          noise_busy <= 1'b0;
-          energy_sum <= '0;
-          error_count <= '0;
-          if (error_count != 7'd0) begin
-            noise_valid <= 1'b1;
-            noise_saturated <= noise_sum > 49'sd4294967295;
-            noise <= (noise_sum > 49'sd4294967295) ? 32'hFFFFFFFF : noise_sum[31:0];
-          end
+      if (busy && seen && (step == 5'd12 || step == 5'd13)) energy_sum <= energy_sum + 42'(product);
+      if (busy && seen && step == 5'd16) error_count <= error_count + 7'd1;
+      if (noise_busy && step == 5'd26) begin
+        energy_sum <= '0;
+        error_count <= '0;
+        if (error_count != 7'd0) begin
+          noise_valid <= 1'b1;
+          noise_saturated <= noise_sum > 49'sd4294967295;
+          noise <= (noise_sum > 49'sd4294967295) ? 32'hFFFFFFFF : noise_sum[31:0];
         end
       end
     end

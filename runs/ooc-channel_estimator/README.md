@@ -18,7 +18,7 @@ The table gives the last run of each part. LUT is TRELLIS_COMB as nextpnr counts
 | `channel_estimator_slope` | timing residual of one receiver, one multiply-accumulate | 1,657 | 1,154 | 0 | 1 | 31 | 121.7 MHz, 123.7 MHz (seed 2) |
 | `channel_estimator_phases` | path phases and gains, with its own angle part and phasor table, one multiply-accumulate | 1,404 | 948 | 1 | 1 | 20 | 109.1 MHz, 106.2 MHz (seed 2) |
 | `channel_estimator_cordic` | angle of a vector, one shifter | 568 | 214 | 0 | 0 | 0 | 101.9 MHz, 103.3 MHz (seed 2) |
-| `channel_estimator_update` | channel update at pilot entries, noise estimate | 2,360 | 1,051 | 0 | 1 | 0 | 126.7 MHz |
+| `channel_estimator_update` | channel update at pilot entries, noise estimate, one accumulator | 1,494 | 728 | 0 | 1 | 0 | 131.1 MHz, 138.0 MHz (seed 2) |
 | `channel_estimator_llr` | llr gain of one stream, two quotient bits a cycle | 1,345 | 581 | 0 | 1 | 0 | 112.6 MHz |
 
 The position part is needed once per polarization. The first seven parts came to 5,872 LUTs, 7 EBR and 7 MULT18X18D with the pilot table and the weight-engine seeds in EBR. With both tables in LUTs, which the EBR plan of the estimator chapter needs, and with the slope, path-phase, update and llr parts, the parts came to 18,961 LUTs, 6 EBR and 11 MULT18X18D (the angle part is counted once, inside the path-phase part, and the path-phase part's own phasor table is the sixth EBR). After the slope, path-phase and angle parts were rebuilt around one multiply-accumulate each (section below), the same sum is 12,935 LUTs. The assembled unit is in the section Assembly.
@@ -131,7 +131,7 @@ Info: Max frequency for clock 'clk': 121.74 MHz (PASS at 93.00 MHz)
 
 ## Not checked
 
-The pairing, position, DQPSK, service and rotator parts were run on seed 1 only, the others on seeds 1 and 2, and the DQPSK, weight-engine, update and llr parts only on seed 1 after their changes for the assembly. The weight engine alone takes 62% of the LUT budget of the unit, which leaves too little for the rest. Most of its LUTs are now in three shifters (gram rounding, determinant mantissa, weight output), the accumulators and the saturation logic. One datapath that time-shares a single shifter and adder between the gram, inverse and weight steps would remove more, at about twice the cycles a bin, and it has not been built. The update part spends most of its LUTs on adders of 37 to 59 bits that exist once per real and imaginary part. Of the slope part's 1,657 LUTs, about 430 are in the divider, its rounding and the divisor select, 141 in the accumulator, about 220 in the operand selects and negation, 106 in the shifter for the scaled parts and about 130 in LUT RAM. The path-phase part's worst-case job of 351 cycles comes from counting cycles, and no committed test checks it (the longest seen in the smoke run is 319).
+The pairing, position, DQPSK, service and rotator parts were run on seed 1 only, the others on seeds 1 and 2, and the DQPSK, weight-engine, update and llr parts only on seed 1 after their changes for the assembly. The weight engine alone takes 62% of the LUT budget of the unit, which leaves too little for the rest. Most of its LUTs are now in three shifters (gram rounding, determinant mantissa, weight output), the accumulators and the saturation logic. One datapath that time-shares a single shifter and adder between the gram, inverse and weight steps would remove more, at about twice the cycles a bin, and it has not been built. The update part spent most of its LUTs on adders of 37 to 59 bits that existed once per real and imaginary part, until it was rebuilt on one accumulator (Assembly, Update on one accumulator). Of the slope part's 1,657 LUTs, about 430 are in the divider, its rounding and the divisor select, 141 in the accumulator, about 220 in the operand selects and negation, 106 in the shifter for the scaled parts and about 130 in LUT RAM. The path-phase part's worst-case job of 351 cycles comes from counting cycles, and no committed test checks it (the longest seen in the smoke run is 319).
 
 ## Assembly
 
@@ -242,6 +242,38 @@ OVER LUT: 19831 against a budget of 4500
 Pass 1 of `decision_pass`, whose separation now shifts its sums by 11 instead of 15 and keeps four more bits of each, was placed on seed 1 with the commands of `flow/ooc/decision_pass.sh` and `-G PASS=1`. It came to 3,974 LUTs, 6,605 FF, 6 EBR and 10 MULT18X18D at 112.89 MHz, against 3,957 LUTs, 6,589 FF and 114.74 MHz in run 38 of `runs/ooc-decision_pass`, with its critical path in the pilot product of sweep 1 as before.
 
 Not checked: the margin of run 11 is 1.5 % to 4.5 %, and its worst path, the unregistered EBR output of the intake slots, is unchanged from run 7. Run 10 shows how a small change of the netlist can move the unit below 93 MHz. The record sender's fanout and the angle part, which limited run 10 on seeds 1 and 2, were not changed. Pass 1 was placed on seed 1 only, and the chain of three passes was not placed again.
+
+### Update on one accumulator
+
+The channel update part now sums on one accumulator, as the estimator chapter plans it (Shared arithmetic, Update). Its cross, sample, energy and channel sums each had a register of up to 37 bits with its own adder and rounding, and the mean of the noise step was a shift-and-add product on a 59-bit adder. One 37-bit accumulator now takes every pair of products, with the rounding bias or the channel word as its start value, and one stage after it rounds and clips. The error energy goes into the noise sum straight from its products, and the mean is formed from three limb products on the part's multiplier. The entry keeps its 17 steps, and the noise step takes 10 cycles instead of 23.
+
+Every run below was made on 21 December 2026 with `flow/ooc/channel_estimator.sh <top> <seed> <folder>`, the unit on seeds 1 and 2 side by side. The tree before the change was synthesized again with the same yosys commands for the LUT4 and CCU2C counts, and its flip-flop count equals run 11's.
+
+| Run | Change | LUT | FF | LUT4 | CCU2C | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| 11 | tree before the change | 19,831 | 10,763 | 12,015 | 2,330 | 94.75 MHz | 96.64 MHz |
+| 12 | update on one accumulator | 18,940 | 10,440 | 11,692 | 2,078 | 93.27 MHz | 96.14 MHz |
+
+Both runs have 20 EBR, 11 MULT18X18D and 372 LUT RAM cells. The change removes 891 LUTs as nextpnr packs them, 827 LUT equivalent (LUT4 + 2 CCU2C) and 323 flip-flops. The part alone went from 2,360 to 1,494 LUTs and from 1,051 to 728 flip-flops, and from 1,238 to 936 LUT4 and 487 to 236 CCU2C in yosys (2,212 to 1,408 LUT equivalent). It reached 131.1 and 138.0 MHz on seeds 1 and 2 against 126.7 MHz before. A first version selected the real or imaginary part of the entry by the step counter ahead of the error subtraction and reached 95.1 MHz alone, and the selected part is now registered one step earlier.
+
+Neither worst path of run 12 passes through the update part. On seed 1 it runs from the refresh's word index through the word select into the negation and the LUT RAM of the weight engine (2.28 ns logic, 7.97 ns routing), the path of seed 2 in run 9. On seed 2 it lies in the path-phase part, from its step counter into the reset of its table angle (1.68 ns logic, 7.92 ns routing). From the seed 1 log and the check:
+
+```
+Info: 	              DP16KD:      20/    208     9%
+Info: 	          MULT18X18D:      11/    156     7%
+Info: 	          TRELLIS_FF:   10440/  83640    12%
+Info: 	        TRELLIS_COMB:   18940/  83640    22%
+Info: 	        TRELLIS_RAMW:     372/  10455     3%
+Info: Max frequency for clock 'clk': 93.27 MHz (PASS at 93.00 MHz)
+PASS clk: 93.3 MHz against 93 MHz
+OVER LUT: 18940 against a budget of 4500
+```
+
+The `update` smoke case (`tb/channel_estimator_smoke/run.py --case update`) and every case of `tb/channel_estimator`, quick and at full length, stayed bit exact with `model/xpic/estimator_integer.py`, which did not change. The smoke case failed on a copy whose limb sum of the noise mean shifted by 16 instead of 17 (first noise word, 678,819,781 against 495,841,093) and on a copy without the rounding bias in the start value of the new channel word (first entry, 4,606 against 4,607). It passed on a copy whose sample bias was 16,383 instead of 16,384, because none of its entries meets a tie of that rounding.
+
+Every update now ends 13 cycles sooner, and the refresh starts 13 cycles sooner with it. With event lines in a copy of the unit, every case of `python3 tb/channel_estimator/run.py --rtl <copy>` at full length gave 1,182 to 1,273 cycles from the record start to the end of the update (1,195 to 1,286 before), a closest margin of 185 cycles from a refresh write to the next record's read (172) and 919 from a record's read to its refresh write (932). Every case printed the same results as on the tree before the change, the five known misses included.
+
+Not checked: the margin of seed 1 is 0.3 %, on a path that the change does not touch, and the unit was placed on two seeds only. The smoke case does not reach the ties of the sample rounding.
 
 ## Per-part accounting
 
@@ -380,4 +412,4 @@ The llr division stage therefore takes 657 LUT equivalent and the frequency fiel
 | unit, as nextpnr packs (ratio 1.054 of the flat run) | about 16,800 | about 17,250 |
 | saving against 18,681 | about 2,750 | about 2,300 |
 
-The findings and the actions are row 30 of the design review. Not checked: the probes are first cuts, not designs, and were neither placed nor simulated. The front engine, update and weight-engine figures of the plan were compared with the attribution above only, and no unit with the change exists.
+The findings and the actions are row 30 of the design review. Not checked: the probes are first cuts, not designs, and were neither placed nor simulated. The front engine, update and weight-engine figures of the plan were compared with the attribution above only, and at the time no unit with the change existed. The update was built afterwards (Assembly, Update on one accumulator).
