@@ -115,3 +115,23 @@ A malformed line in a coverage file is passed over by `verilator_coverage` witho
 - Expression, toggle and branch coverage are not measured, and neither are continuous assigns.
 - Data from the Icarus simulations is not collected.
 - `tb/clock_reset/run.py` ignores `--build` and writes into `build/top/tb` during the coverage run as well.
+
+## Run on both images with the transmit chains
+
+`nice -n 15 python3 flow/coverage.py --threshold 90 -j 2` on commit 4e0f8e5, 21 December 2026, about 18 minutes beside the full-device runs, passed. The quick set now holds the transmit chain's smoke and unit testbenches, the top-level reset testbench, the two-end quick case and the monitor's testbenches, and 76 files with procedural code have data. 732 checks passed and the 8 listed known misses were skipped.
+
+```
+PASS coverage/total 97.8% of 12125 lines, threshold 90%
+```
+
+| Unit | Files | Lines | Hit | % |
+|---|---|---|---|---|
+| channel_estimator | 17 | 4,141 | 4,009 | 96.8 |
+| decision_pass | 11 | 1,285 | 1,205 | 93.8 |
+| rx_front_end | 6 | 1,310 | 1,309 | 99.9 |
+| symbol_sync | 9 | 1,442 | 1,425 | 98.8 |
+| transmit_chain | 14 | 2,076 | 2,052 | 98.8 |
+| spectrum_monitor | 5 | 1,192 | 1,192 | 100.0 |
+| total | 76 | 12,125 | 11,860 | 97.8 |
+
+The lowest files are tx_intake (87.0 %) and tx_symbol (91.9 %). The estimator's update part changed after this run (commit b21d3b2) and was not measured again.
