@@ -95,13 +95,16 @@ FLOORPLAN := flow/monitor_region.py
 # the monitor held alone HeAP filled the region with modem cells and found no site for the monitor's
 # (run 15).
 UPGRADE_PLACER := heap --placer-heap-cell-placement-timeout 0
+UPGRADE_KEEP_OUT := 1
 
 # the shipping image is placed freely, since each image is placed on its own
+SHIP_PLACER := static
+
 full: $(NETLIST)
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I {} $(STAGE) $(BUILD)/full/seed{} -i $(NETLIST) $(LPF) flow/crossing_nets.py \
 	  -o $(BUILD)/full/seed{}/report.json $(BUILD)/full/seed{}/crossing_nets.json $(BUILD)/full/seed{}/$(TOP).config -- \
 	  env CROSSING_NETS=$(BUILD)/full/seed{}/crossing_nets.json \
-	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --placer static --seed {} \
+	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --placer $(SHIP_PLACER) --seed {} \
 	  --post-route flow/crossing_nets.py --report $(BUILD)/full/seed{}/report.json \
 	  --write $(BUILD)/full/seed{}/routed.json --textcfg $(BUILD)/full/seed{}/$(TOP).config \
 	  -l $(BUILD)/full/seed{}/nextpnr.log || true
@@ -162,7 +165,7 @@ full-upgrade: $(UPGRADE_NETLIST)
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I {} $(STAGE) $(UPGRADE_BUILD)/full/seed{} -i $(UPGRADE_NETLIST) $(LPF) $(FLOORPLAN) \
 	  flow/crossing_nets.py -o $(UPGRADE_BUILD)/full/seed{}/report.json $(UPGRADE_BUILD)/full/seed{}/crossing_nets.json \
 	  $(UPGRADE_BUILD)/full/seed{}/$(TOP).config -- \
-	  env CROSSING_NETS=$(UPGRADE_BUILD)/full/seed{}/crossing_nets.json MONITOR_KEEP_OUT=1 \
+	  env CROSSING_NETS=$(UPGRADE_BUILD)/full/seed{}/crossing_nets.json MONITOR_KEEP_OUT=$(UPGRADE_KEEP_OUT) \
 	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(UPGRADE_NETLIST) --lpf $(LPF) --placer $(UPGRADE_PLACER) --seed {} \
 	  --pre-place $(FLOORPLAN) --post-route flow/crossing_nets.py --report $(UPGRADE_BUILD)/full/seed{}/report.json \
 	  --write $(UPGRADE_BUILD)/full/seed{}/routed.json --textcfg $(UPGRADE_BUILD)/full/seed{}/$(TOP).config \

@@ -3,7 +3,7 @@ import os
 
 # tiles x 0 to 34 and y 0 to 23 hold the multipliers of row 10 from column 4 to 32 and the
 # EBR of row 22 from column 4 to 33
-REGION = (0, 0, 34, 23)
+REGION = tuple(int(v) for v in os.environ.get("MONITOR_REGION", "0,0,34,23").split(","))
 PREFIX = os.environ.get("MONITOR_PREFIX", "g_monitor.monitor.")
 # the other cells may be kept out as well, which HeAP did not finish on the shipping image in full run 14
 KEEP_OUT = os.environ.get("MONITOR_KEEP_OUT", "0") == "1"

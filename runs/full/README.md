@@ -293,6 +293,36 @@ No worst path lies in a decision pass, so on each seed every pass meets at least
 
 `make full` and `make full-upgrade` on commit 9d674bf, the first runs with both transmit chains, with HeAP and every modem cell kept out of the monitor region in both images (107,808 cells in the shipping image, 107,818 beside 6,204 monitor cells in the upgrade). In the shipping image HeAP took 585 s (341 s of it in strict legalisation), and the simulated-annealing refinement then printed its first iteration at 04:35 and no fifth in the next 30 minutes, against about 36 s an iteration in run 13. The upgrade image was still in its first HeAP iteration after 25 minutes. Both were stopped at 05:07, because neither could end within the 90-minute limit. An earlier start of the shipping image on commit cc26cc9 was stopped in its refinement when the estimator's weight change was merged. The runs that follow place the shipping image freely with the static placer, as in runs 1 to 11, and hold only the monitor in its region in the upgrade image.
 
+## 15. Shipping image with the transmit chains, static placer (failed), and the upgrade with the monitor alone held (failed)
+
+`make full` on commit 669bae8 (the RTL of 9d674bf), the shipping image with both transmit chains placed freely with the static placer, the four seeds in about 33 minutes. Seed 1 uses 61,340 TRELLIS_COMB (73 %), 56,373 TRELLIS_FF, 633 TRELLIS_RAMW, 87 DP16KD and 112 MULT18X18D.
+
+| Seed | dp_clk | adc_a_sclk | adc_b_sclk | dac_sclk | spi_sclk |
+|---|---|---|---|---|---|
+| 1 (committed) | 53.94, fail | 138.64 | 141.46 | 108.12, fail | 108.13 |
+| 2 | 64.53, fail | 130.17 | 136.76 | 109.77, fail | 112.59 |
+| 3 | 62.65, fail | 129.25 | 130.28 | 134.99 | 116.47 |
+| 4 | 58.01, fail | 134.12 | 122.99 | 146.99 | 118.09 |
+
+```
+committed seed FAIL, 0 of 3 other seeds passed, 0 unreadable: FAIL
+```
+
+| Seed | Worst dp path | Logic | Routing |
+|---|---|---|---|
+| 1 | sync_a.state through the CORDIC start into cordic.step | 2.48 ns | 16.06 ns |
+| 2 | transmit.intake.room through the landing compare, the order choice and the block-length table into intake.left | 3.04 ns | 12.46 ns |
+| 3 | as seed 1 | 2.48 ns | 13.48 ns |
+| 4 | as seed 2 | 3.04 ns | 14.20 ns |
+
+The dac_sclk misses of seeds 1 and 2 are the release of the DAC side's reset in tx_dac: one register of its reset synchronizer clears the FIFO pointers and the interpolator lines of both polarizations, 1.02 ns of logic and 8.09 to 8.22 ns of routing. Every worst path is mostly routing. The same receive path placed with HeAP in run 13 met 70 MHz on all four seeds, and seed 1 of this run spreads symbol_sync A over a long route that no out-of-context run showed. The steering path of tx_intake met 116 MHz out of context.
+
+`make full-upgrade` on the same commit held only the monitor in its region (MONITOR_KEEP_OUT unset). HeAP ended on all four seeds within ten minutes with `ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit`, because modem cells had taken the region's sites. The modem is kept out again from the next run.
+
+## 16. Upgrade image with the transmit chains, modem kept out (stopped)
+
+`make full-upgrade` on commit 8aea677 with the modem kept out of the region, as in run 13. After 25 minutes all four seeds were still in HeAP's first iteration, as in run 14, and they were stopped to leave the machine to run 17. With the transmit chains the modem takes about 61,300 TRELLIS_COMB of the 78,360 outside the region, against about 52,000 in run 13.
+
 ## Not checked
 
 * `transmit_chain` and `spectrum_monitor` are not built, so run 10 carries the receive path only, and no floorplan reserves the monitor region.
