@@ -97,8 +97,9 @@ FLOORPLAN := flow/monitor_region.py
 UPGRADE_PLACER := heap --placer-heap-cell-placement-timeout 0
 UPGRADE_KEEP_OUT := 1
 
-# the shipping image is placed freely, since each image is placed on its own
-SHIP_PLACER := static
+# The shipping image is placed freely, since each image is placed on its own. With the transmit chains
+# the static placer missed dp_clk on all four seeds (run 15) and HeAP met it on three (run 17).
+SHIP_PLACER := heap
 
 full: $(NETLIST)
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I {} $(STAGE) $(BUILD)/full/seed{} -i $(NETLIST) $(LPF) flow/crossing_nets.py \

@@ -1,6 +1,6 @@
 # cosenza-xpic modem image
 
-SystemVerilog modem image of a split-mount dual-polarization microwave radio on an ECP5 LFE5U-85F, speed grade 7, CABGA554. Two 112 Msps IF receive chains feed a 512-point OFDM receiver whose three decision passes remove the common phase error and inter-carrier interference of four free-running oscillators at 70 MHz, and soft symbols leave for a companion FEC device. A host SPI port reaches every register. The receive path is built end to end. The transmit chain and the spectrum-monitor upgrade are specified but not built yet.
+SystemVerilog modem image of a split-mount dual-polarization microwave radio on an ECP5 LFE5U-85F, speed grade 7, CABGA554. Two 112 Msps IF receive chains feed a 512-point OFDM receiver whose three decision passes remove the common phase error and inter-carrier interference of four free-running oscillators at 70 MHz, and soft symbols leave for a companion FEC device. Two transmit chains take coded bytes from the same device and drive the DAC lanes. A host SPI port reaches every register. The upgrade image adds a spectrum monitor of each polarization's IF band and is built from the same tree with the same pins and clocks. Every unit is built, and the parts that are still missing or miss a target are listed under Known issues.
 
 The reference manual is doc/specification.rst, which includes every chapter: waveform, data formats, interface and registers, pins, clocks and crossings, one chapter per unit, link behaviour and budgets. doc/design_review.rst holds the review table.
 
@@ -10,17 +10,19 @@ The reference manual is doc/specification.rst, which includes every chapter: wav
 make ci
 ```
 
-.ci/run installs the Debian packages it needs (make, python3-numpy, python3-pytest, python3-docutils), checks that yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog are on the path, and calls `make ci`. That target checks the pin plan against the Trellis database, runs the flow self-test and the document check, and lints the RTL with Verilator, yosys read_slang and Icarus. It then synthesizes the whole top level and packs it for the device with nextpnr --pack-only while it plants the faults of tb/mutation/table.tsv in copies of the tree, failing unless each is caught. Last, it runs `tb/run_tests.py --quick`: model tests, unit and smoke testbenches, probes, the top-level testbench in Verilator and a four-state Icarus run. The runner ends on one line of the form `N passed, N failed, N skipped`, where a skip is only ever a known miss listed in tb/run_tests.py with its reason.
+.ci/run installs the Debian packages it needs (make, python3-numpy, python3-pytest, python3-docutils), puts the system interpreter that they serve first on the path, checks that yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog are there, and calls `make ci`. That target checks the pin plan against the Trellis database, the generated sources against their generators, runs the flow self-test and the document check, and lints the RTL of both images with Verilator, yosys read_slang and Icarus. It then synthesizes both images and packs them for the device with nextpnr --pack-only while it plants the faults of tb/mutation/table.tsv in copies of the tree, failing unless each active row is caught, and compares the pins, banks, I/O types and clock cells of the two packed images. Last, it runs `tb/run_tests.py --quick`: model tests, unit and smoke testbenches, probes, the top-level testbenches in Verilator with four-state runs in Icarus, and the quick case of the two-end link. The runner ends on one line of the form `N passed, N failed, N skipped`, where a skip is only ever a known miss listed in tb/run_tests.py with its reason.
 
 Full-size runs are outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | place and route the whole top level on the committed seed and three others, timing and crossing checks, clock-site check, bitstream |
-| `make placement` | PNG of the placement of the committed seed |
+| `make full` | place and route the shipping image on the committed seed and three others, timing, crossing and clock-site checks, bitstream |
+| `make full-upgrade` | the same for the upgrade image with the monitor held in its region, and the image check of the two routed images |
+| `make placement`, `make placement-upgrade` | PNG of the placement of the committed seed |
 | `make ooc UNIT=name FREQ=93` | out-of-context timing of one unit |
 | `make coverage` | line coverage of the RTL by the quick Verilator testbenches, 90 % required |
-| `python3 tb/top/run.py --build build/top/mer --mer` | full-size Verilator run of the receive path from the ADC pins, MER after each pass from the RTL beside the model (about 27 minutes) |
+| `make two-end` | two modems joined through the model's channel from cold, with the order change, the ADC B stop and rejoin, and the worst transmit offsets (about 40 minutes) |
+| `python3 tb/top/run.py --build build/top/mer --mer [--adc-ppm A B]` | full-size Verilator run of the receive path from the ADC pins, MER after each pass and pre-FEC bit errors from the RTL beside the model (about 20 minutes) |
 | `make results` | every figure of the run records from committed files, in several hours |
 | `python3 model/scripts/mer_study.py --taps 3 5 7 --integer --jobs 3` | MER study of the model (about 16 minutes) |
 | `python3 tb/run_tests.py` | every test, with the long variants |
@@ -34,78 +36,82 @@ Stages of the flow are redone when the content of their inputs changes (flow/sta
 | rtl/ | one folder per unit, rtl/common for shared blocks and the package, rtl/top for xpic_modem_top |
 | sim/ecp5 | behavioural models of the ECP5 primitives used, for simulation only |
 | constraints | the LPF, generated by flow/pinplan.py from flow/pin_table.csv |
-| flow | pin plan, synthesis and place-and-route checks, out-of-context scripts |
+| flow | pin plan, synthesis and place-and-route checks, floorplan, out-of-context scripts |
 | model/xpic | the bit-exact model, model/tests its tests, model/scripts the studies |
-| tb | test runner, harness, unit, smoke, probe and top-level testbenches, planted-fault check |
+| tb | test runner, harness, unit, smoke, probe, top-level and two-end testbenches, planted-fault check |
 | runs | run records with report excerpts |
 | doc | the specification |
 | tests/cases | test inputs written by the project (none committed yet; vectors are generated into build/) |
 
 ## Status
 
-Figures below come from the run records named in each row, all made on 20 and 21 December 2026. The RTL is that of commit 15186b1. The full-device run 10 was made at commit 1f55f83, which differs from it in three places of the estimator only: one adder of the weight engine widened by a bit (ffe926c) and two registers that cut the position scan and the record-start compare (15186b1). The RTL MER run was made at ffe926c. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic. The out-of-context figures of rx_front_end are those of commit 5e7e245, of symbol_sync of f32cb7f, of the decision passes of 4370940, of the estimator's assembly of 15186b1 and of host_interface, soft_demapper and payload_bus of d5b6f4a.
+The figures below come from the run records named in each row, all made on 20 and 21 December 2026. The RTL is that of commit bcecfbc, which full run 17 placed, and no later commit changes it. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
 
-| Unit | Built | OOC Fmax | LUT4 / EBR / MULT18X18D | Budget per copy | Record |
+| Unit | Built | OOC Fmax | LUT4 / EBR / MULT18X18D | Budget | Record |
 |---|---|---|---|---|---|
-| rx_front_end (×2) | yes, bit-exact with the model | adc 180.9 MHz, dp 107.1 MHz | 2,284 / 1 / 4 | 1,800 / 2 / 6 | runs/ooc-rx_front_end, run 4 |
-| symbol_sync (×2) | yes, bit-exact with the model | 113.8 MHz (seed 1), 126.1 MHz (seed 2) | 5,396 / 10 / 12 | 4,200 / 10 / 12 | runs/ooc-symbol_sync, run 18 |
-| channel_estimator | yes, bit-exact with the integer model | 96.2 MHz (seed 1), 91.5 MHz (seed 2, fails 93 MHz) | 19,647 / 20 / 11 | 4,500 / 16 / 8 | runs/ooc-channel_estimator, Assembly, run 9 |
-| decision_pass (×3) | yes, bit-exact with the integer model | 114.7, 142.0 and 138.3 MHz (passes 1, 2, 3), 111.7 MHz for the three chained | 3,957 / 6 / 10, 5,208 / 6 / 18, 5,250 / 5 / 18 | 6,000 / 12 / 10 | runs/ooc-decision_pass, runs 38 to 44 |
-| soft_demapper (one for both streams) | yes, bit-exact | 127.4 MHz | 1,831 / 0 / 3 | with payload_bus, 1,400 / 3 / 2 | runs/ooc-host |
-| payload_bus | yes, cycle-exact with the model | 101.9 MHz | 333 / 4 / 0 | see above | runs/ooc-host |
-| host_interface | yes | dp 116.9 MHz, SPI 127.4 MHz | 1,191 / 3 / 0 | 1,200 / 8 / 0 | runs/ooc-host |
-| clock_reset and top level | yes, on the real pins | see the full run | | | runs/full |
-| transmit_chain (×2) | specified with a bit-exact model, no RTL | | estimate about 4,100 / 8 / 8 | 4,000 / 10 / 12 | doc/units/transmit_chain.rst |
-| spectrum_monitor | specified with a bit-exact model, no RTL | | estimate about 2,800 / 14 / 11 | 6,500 / 19 / 14 | doc/units/spectrum_monitor.rst |
+| rx_front_end (×2) | yes, bit exact with the model | adc 180.9 MHz, dp 107.1 MHz | 2,284 / 1 / 4 per copy | 1,800 / 2 / 6 per copy | runs/ooc-rx_front_end, run 4 |
+| symbol_sync (×2) | yes, bit exact | 117.95 and 117.07 MHz (seeds 1, 2) | 5,456 / 10 / 12 per copy | 4,200 / 10 / 12 per copy | runs/ooc-symbol_sync, run 19 |
+| channel_estimator | yes, bit exact with the integer model | 93.27 and 96.14 MHz (seeds 1, 2) | 18,940 / 20 / 11 | 4,500 / 16 / 8 | runs/ooc-channel_estimator, run 12 |
+| decision_pass (×3, three taps) | yes, bit exact with the integer model | 112.9, 143.4 and 137.6 MHz (passes 1, 2, 3) | 3,974 / 6 / 10, 4,842 / 6 / 18, 4,882 / 5 / 18 | 6,000 / 12 / 10 per copy | runs/ooc-decision_pass, runs 45 and 47, runs/ooc-channel_estimator, run 11 |
+| soft_demapper (one for both streams) | yes, bit exact | 127.4 MHz | 1,831 / 0 / 3 | with payload_bus, 1,400 / 3 / 2 per stream | runs/ooc-host |
+| payload_bus | yes, cycle exact with the model | 101.9 MHz | 333 / 4 / 0 | see above | runs/ooc-host |
+| host_interface | yes | dp 114.9 and 116.9 MHz, SPI 152.6 and 129.4 MHz (seeds 1, 2) | 1,126 / 3 / 0 | 1,200 / 8 / 0 | runs/ooc-host |
+| transmit_chain (both polarizations) | yes, bit exact with the model at the DAC FIFO and the lanes | dp 106.3 and 107.3 MHz, dac 161.3 and 168.0 MHz | 8,609 / 21 / 20 | 4,000 / 10 / 12 per copy | runs/ooc-transmit_chain |
+| tx_service | yes, bit exact with its model | 156.9 and 136.3 MHz | 436 / 0 / 0 | part of the transmit chain | doc/link.rst |
+| spectrum_monitor (upgrade) | yes, bit exact with the model | dp 99.4 and 101.2 MHz | 3,508 / 13 / 7 | 6,500 / 19 / 14 | runs/ooc-spectrum_monitor |
+| clock_reset and top level | yes, on the real pins | see the full runs | | | runs/full |
 
-Full device (runs/full, run 10, commit 1f55f83): the whole receive path with the host port meets every clock, hold included, on the committed seed and on seeds 2 and 3, and seed 4 misses the datapath clock. The datapath clock reaches 73.25 MHz on seed 1 (74.01, 76.85 and 61.15 MHz on seeds 2 to 4) against 70 MHz, the ADC domains 139.5 MHz at worst against 112 MHz. Seed 1 uses 52,949 LUT4 (63 %), 66 EBR and 92 multipliers. Every port has its pin and I/O standard, the four PLLs take their clocks on their dedicated inputs, the edge-clock and CLKDIVF rules hold, and the bitstream packs. The receive path and host port come to 52,777 LUTs in their out-of-context runs against 38,500 in the budget (doc/budgets.rst).
+Full device (runs/full): the shipping image with both transmit chains (run 17, RTL of commit bcecfbc, HeAP) meets every clock with hold on the committed seed 1 and on seeds 2 and 3, and seed 4 misses the datapath clock (65.16 MHz). The datapath clock reaches 73.80 MHz on seed 1 (76.47, 75.39 and 65.16 MHz on seeds 2 to 4) against 70 MHz, the ADC domains 147.36 MHz at worst and the DAC domain 163.45 MHz at worst against 112 MHz. Seed 1 uses 60,409 LUT4 (72 %), 87 EBR and 112 multipliers. Every port has its pin and I/O standard, the four PLLs take their clocks on their dedicated inputs, the edge-clock and CLKDIVF rules hold, every crossing is within its bound, and the bitstream packs. The upgrade image with the monitor held in its reserved region was placed and routed before the transmit chains were merged (run 13, commit e11e0a2): every clock met on all four seeds, the datapath clock at 74.26 to 81.56 MHz, and the monitor's cells all inside the region. With the transmit chains the upgrade image has not been placed (item 8 below).
 
-Top level (runs/top-rx): both ADCs are driven at their pins from the model's IF words with every clock offset and drifting within ±100 ppm, the path is configured over SPI, and the fd records, the estimator's records, the output of every pass and every soft-symbol word at the pins match the model chain bit for bit: 35 records and 28,000 words before an ADC B stop and 14 records after it in the quick run, 155 records and 124,000 words before the stop in each long run, with 1024-QAM in force from the first good service frame. The companion device stalls ss_ready, which the top level captures on the falling edge.
+Top level (runs/top-rx, tb/top, tb/top_resets): both ADCs are driven at their pins from the model's IF words with drifting clocks, the path is configured over SPI, and the fd records, the estimator's records, the output of every pass and every soft-symbol word at the pins match the model chain bit for bit, before and after an ADC B stop. Coded bytes offered at the cb_* pins at the bus's two-cycle ready latency leave as DAC words at the pins that equal the model's (top/coded_bits, top/dac_capture). tb/top_resets resets each clock domain alone in traffic (ADC A and B clock stop and PLL unlock, DAC clock stop, host reset, datapath PLL unlock, chip select inside frames) and uses every port in the first cycle after each release, with soft-symbol holds, the coded-bit bus at its limit and with pauses, and a DAC underflow counted over SPI, in Verilator and in a four-state Icarus run.
 
-RTL MER (runs/rtl-mer, commit ffe926c): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols, measured over 386 records after 2,000, is bit exact with the model in every record and word. After pass 3 it gives 34.82 dB with all four oscillators and 36.88 dB without phase noise (33.09, 33.12 and 34.59 dB and 36.42, 36.45 and 36.88 dB after separation, pass 1 and pass 2). This run found a rounding overflow in the estimator's weight engine, now fixed.
+Transmit chain (runs/ooc-transmit_chain, doc/units/transmit_chain.rst): each part has its smoke bench against the model, and tb/units/transmit_chain, written from the specification apart from the design, compares the assembled chain with the model at the DAC FIFO and at the lane bits over 19 quick cases (136 checks): traffic at the bus limit and with pauses, a late B block, order switches, blanking of each polarization, frequency loads, the DAC options, underflow, DAC and dp resets, framing errors and both clocks at their ppm limits.
 
-Model (runs/model-mer): at 38 dB SNR with all four oscillators carrying the assumed outdoor-unit profile (2.24° rms each), MER after pass 3 falls 1.66 to 1.79 dB short of the same channel without phase noise with three taps, 1.22 to 1.29 dB with five, against a 1 dB target. The transmit frequency loop settles from 92 kHz to within the 1 kHz residual in four pilot cycles.
+Two-end link (runs/two-end, `make two-end` on 21 December on the transmit chain as integrated before the estimator's weight change, as the record states): two modems from cold lock in 0.61 and 0.68 ms, the transmit frequency loop brings a 20 kHz difference within the 1 kHz residual by 5.4 ms, and both polarizations reach 1024-QAM at both ends after 15.0 ms. The transmitted signal measured at the DAC pins has an EVM of −64 dB. An order change of polarization A to 64-QAM and back is in force at both ends on the announced boundaries, and all 836 soft-symbol headers of the far end follow it. When ADC B stops at the far end, A is never erased, the near end blanks B and the first blanked symbol arrives 68.2 symbols after the stop, within the link chapter's window. B carries data again 2.77 ms after its clock returns. The 1024-QAM MER of the link, the rejoined stream's MER, the missing order cap and the loop from the worst offsets are known misses (below).
 
-Coverage (runs/coverage): `make coverage` on commit ffe926c passed, with the quick Verilator testbenches reaching 97.2 % of the measured RTL lines (8,560 of 8,806) and every file with procedural code measured.
+RTL MER (runs/rtl-mer, commit 1032b17): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols at +10 and −10 ppm, the worst converter-clock offset of the specification, is bit exact with the model in every record and word. After pass 3 it gives 34.96 dB with all four oscillators and 36.90 dB without phase noise, 1.94 dB apart, with 28,104 of 3,088,000 bits of the wrong sign at the soft-symbol pins (9.1 × 10⁻³) and 2,171 of 3,080,000 without phase noise.
 
-Tests: `bash .ci/run` on a clean clone of commit 15186b1 with an empty HOME took 9 minutes 41 seconds and ended on `558 passed, 0 failed, 5 skipped`, the skips being the known misses listed below, with 4 of 4 planted faults caught.
+Model (runs/model-mer): the receive chain as built, with the integer estimator, loses 1.77 to 1.92 dB at ±10 ppm and 1.73 to 1.96 dB at +10 and −8 ppm over three seeds, within 0.08 dB of the float estimator, against a 1 dB target. The tails of the phase noise beyond three taps alone cost 1.43 to 1.66 dB. In channel notches of −20 and −30 dB the integer estimator comes within 0.03 and 0.06 dB of the float one after pass 3 (runs/model-mer/weight_range.txt).
+
+Coverage (runs/coverage): `python3 flow/coverage.py --threshold 90` on commit 4e0f8e5 passed with 97.8 % of 12,125 RTL lines from the quick Verilator set, every file with procedural code measured. The estimator's update part changed after it and was not measured again.
+
+Planted faults (tb/mutation/table.tsv): 16 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the CI run of commit 4e60d24 (`mutation: 14 caught, 0 missed`), and two are listed with their reasons (item 25).
+
+Tests: `bash .ci/run` on a clean clone of commit 02107ff with an empty HOME took 19 minutes 30 seconds beside four place-and-route jobs and ended on `963 passed, 0 failed, 8 skipped`, the skips being the known misses listed below, with 14 of 14 active planted faults caught. The commits after it change records, documents and the default placer of `make full` only, and the final commit's own run is in its closing record.
 
 ## Known issues
 
 Missed targets, failing tests, parts not built and weaknesses found, in one list. The review table in doc/design_review.rst gives the failing case of each design fault.
 
 Missed targets
-1. MER after the last pass is not within 1 dB of the channel without phase noise. In the model three taps lose 1.66 to 1.79 dB and five taps 1.22 to 1.29 dB at 15, 20 and 25 dB discrimination (runs/model-mer), and the RTL loses 2.06 dB on the link of runs/rtl-mer. The phase noise beyond the kernel span alone costs 1.43 to 1.66 dB with three taps. Three versions of the algorithm were tried, and seven taps still lose 1.02 to 1.07 dB. The profile is assumed and was not eased.
-2. A sampling offset of 100 ppm between an ADC and the far-end DAC costs 5.9 dB of MER (31.04 dB against 36.98 dB at 0 ppm). The converter clocks must hold about 20 ppm between the ends, or a resampler is needed ahead of the FFT (review row 18).
-3. Resources over budget: channel_estimator 19,647 LUTs, 20 EBR and 11 multipliers against 4,500, 16 and 8, rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,396 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit-chain estimate about 4,100 LUTs against 4,000. The receive path and host port take 52,777 LUTs against their 38,500, so the shipping image would need about 61,000 LUTs (73 % of the device) and the upgrade about 63,800 (76 %), against the requirements' 46,500 and 53,000 (doc/budgets.rst).
-4. channel_estimator misses the 93 MHz out-of-context target on seed 2 (91.5 MHz, from the refresh's word counter through the weight engine's input clamp and negation into its LUT RAM) and meets it on seed 1 (96.2 MHz). Each of the last three fixes moved the critical path to another part, so the unit sits at about 93 MHz with little margin. In the full device it met 70 MHz on three of four seeds (run 10, before the last two registers).
-5. Full run 10 misses the datapath clock on seed 4 (61.15 MHz against 70 MHz), and two of the four seeds' worst paths start at the single register that drives the synchronous reset of every dp unit. A copy of that register per unit has not been tried.
-6. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data, and the order cap cannot be sent because the service frame has no field for it (review rows 17, 24, 25 and 27). The estimator sets a stream's blanked flag only when the stream is erased, because the blanking request is not built.
-7. The five-tap widening costs 7.3 % of pass 2 only because the three-tap build carries two sign lanes it does not use. Against a three-tap pass with its own four lanes it costs 15.3 % (review row 22).
-
-Parts not built
-8. transmit_chain and spectrum_monitor have specifications and bit-exact models but no RTL. The DAC lanes send the idle word through the real ODDRX2F cells and cb_ready is held low (known misses top/dac_capture and top/coded_bits).
-9. Release checks not run: the smoke test on the synthesized netlist, full-length Verilator runs at the stated rates beyond the receive path's MER run, and a floorplan with the monitor region reserved.
+1. MER after the last pass is not within 1 dB of the channel without phase noise. The chain as built loses 1.73 to 1.96 dB in the model and 1.94 dB in the RTL run (runs/model-mer, runs/rtl-mer). The phase noise beyond the kernel span alone costs 1.43 to 1.66 dB with three taps, five taps lose 1.22 to 1.29 dB and seven 1.02 to 1.07 dB. The profile is assumed and was not eased.
+2. Resources over budget: channel_estimator 18,940 LUTs, 20 EBR and 11 multipliers against 4,500, 16 and 8 (891 fewer since its update part sums on one accumulator, run 12), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,456 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,609 LUTs and 21 EBR against 8,000 and 20. The shipping units take 60,017 LUTs against the requirements' 46,500 and the upgrade 63,525 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built.
+3. The five-tap widening costs 15.4 % of pass 2 and 15.1 % of pass 3 against three-tap passes with only their own four sign lanes (runs/ooc-decision_pass, runs 45 to 48), against the tenth the requirements allow (review row 22).
+4. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data: 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop), 68.2 symbols in the two-end run. No hit occurs only at the orders that the discrimination alone supports, 16-QAM at 15 and 20 dB (doc/link.rst, review row 27). The single-polarization SINR that would ask for an order cap is not built, so `survivor_cap` of tx_service is tied to zero and no cap is sent (units/two_end/link/b_stop_order_cap).
+5. The transmit frequency loop does not settle from the specification's worst offset of 92 kHz, because the estimator measures the difference only within ±24.3 kHz and the coarse search is not built. The loop settles on an alias about 97 kHz out and tx_service still raises the order to 1024-QAM (units/two_end/worst_offsets/tx_loop_settles and link_up_1024).
+6. The rejoined polarization carries data 2.77 ms after its clock returns in the two-end run, but its MER after pass 3 stays at 13.5 to 14.8 dB against 29.9 dB on A, because the estimator keeps B's channel through the outage and the restart of the averages (review row 19) is not built. The survivor also falls to 12.9 to 22.6 dB while B rejoins (units/two_end/link/b_rejoin_time).
+7. In the two-end link 1024-QAM gives 27 to 28 dB after pass 3 in the window after the link comes up, against 34 dB with equal transmit offsets and 33 to 34 dB with the model's transmitter in the same link. The RTL's transmitted signal is −64 dB clean, so the loss lies in what the link adds, and the cause is not found (units/two_end/link/mer_per_pass). A large step of the far end's transmit loop costs the receiver about 45 symbols and a few wrong filler bits (units/two_end/link/records_follow_transmit).
+8. The upgrade image with the transmit chains has not been placed and routed. With the modem kept out of the monitor region HeAP stayed in its first iteration for 25 minutes (runs 14 and 16), with the monitor held alone HeAP found no site left for it, also in a wider region (runs 15 and 17), and the static placer never leaves legalisation with a region (run 12). The upgrade image without the transmit chains met every clock on all four seeds (run 13). Its resources come to 63,525 LUTs (76 %) by the units' out-of-context figures.
+9. Seed 4 of the shipping image misses the datapath clock (65.16 MHz, run 17) on a route inside symbol_sync B's transform, and the static placer missed it on all four seeds (run 15). The margin of the passing seeds is 5 to 9 %.
 
 Known misses in tb/run_tests.py (they run and are counted as skipped with their reason)
-10. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device, and tb/clock_reset shows it on the DAC lanes, but the IDDRX2F model cannot show the fault on the ADC side.
-11. model/test_receive_chain/test_windows_sit_in_the_prefix: on a link without noise the search metric is flat over the last five samples of the symbol, the first is kept as specified, and polarization B locks 4 samples early and takes about 25 symbols to pull in (runs/model-causes). Taking the centre of that run fixes it in the model, and it has not been made in the model and the RTL together.
-
-Design faults still open (doc/design_review.rst)
-12. The s17.12 weight word clips in a channel notch of −20 dB and below, which costs 11 dB of MER in the integer pass (row 23). The weight engine also loses precision when a channel column is weak but not zero.
-13. A held channel estimate makes the rejoin slower than 100 ms unless the returning receiver's averages restart (row 19). No run changes the channel during an outage, and the top-level testbench cannot rejoin ADC B in 2×2 mode, because its lane driver resumes its file where it stopped and every later B symbol reaches the pairing too late. The rejoin time against the 100 ms limit is derived in doc/link.rst and not shown.
+10. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device.
+11. units/spectrum_monitor/words_after_swap: after a swap that did not wait, the first spectrum of each polarization comes from words taken up to one turn before the swap, which the monitor chapter rules out.
+12. units/channel_estimator backlog/symbol_rate, front_busy/symbol_rate, unpaired/outcome, broken/outcome and crowded/held: after closes that come faster than the record spacing the unit stays one record behind and loses symbols to overruns, a symbol dropped for a position mismatch or without its bin 0 goes back without an event, and crowded is raised for a close forced at the hold limit rather than for a held record.
+13. The six units/two_end entries of items 4 to 7.
 
 Weaknesses
 14. nextpnr does not time the 224 MHz edge clocks in the I/O cells or the pins, so the lane and bus budgets of doc/budgets.rst rest on assumed figures, the falling-edge capture of the companion inputs included. ADC B's edge clock goes through the left ECLKBRIDGECS, which its lane budget must carry.
-15. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F and PLL models are written from the Lattice documents as read; their latencies are assumptions that no device simulation library confirmed.
+15. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F and PLL models are written from the Lattice documents as read; their latencies are assumptions that no device simulation library confirmed. The PLL model locks after 64 cycles, so the two-end rejoin time adds an assumed 15 ms of PLL lock.
 16. The crossing check bounds routed delay per clock pair and traces one look-up table between registers. It does not prove that every crossing has a synchronizer.
-17. The MER study runs one seed and 2,000 symbols of warm-up, while the estimator's averaging floor is reached after about 2,700, and three figures in the decision-pass chapter come from exploratory runs whose scripts are not in the repository. The RTL MER run uses one seed and counts no LLR bit errors.
-18. The estimator testbench takes the arrival cycles of the symbols from its own stimulus, and the top-level soft-symbol model takes them from the RTL, together with ADC B's records between its stop and the rejoin. The order-in-force rule is not exercised with a lost frame or a count above 1, and the pairing's late, skipped, broken and crowded events are never raised in the estimator testbench. The pull_in case of tb/channel_estimator moves only B's window, and its words carry the ramp of the moved window but not the samples it would take in.
-19. A start on one polarization (the RTL's first 9 records carry B alone) still costs 0.13 dB after pass 3 some 1,200 records later, in the RTL and the model alike. The cause is not found.
-20. tb/common/ss_sink.sv records a word only while its own ss_ready is high, which no longer matches the falling-edge capture, where the device may send up to three edges after ss_ready falls. The soft-symbol check of tb/top takes every word at the pins instead.
-21. symbol_sync loses correlation below about −50 dBFS and has not been tried on a large constant or a tone on a bin frequency. Its late flag is internal only.
-22. host_interface has 9 LUTs of margin in its budget, the snapshot reads undefined data before the first capture, and MISO is always driven.
-23. The monitor's registers leave several rules open (average codes 11 to 15, block-complete status), and rx_front_end does not yet bring out the aligned ADC word the monitor needs.
-24. RX_CONTROL's spectral_invert bit is stored and read back but not connected to rx_front_end, which does not implement it.
-25. Line coverage counts the entry of a function but not the branches inside it (Verilator 5.046), and expression, toggle and branch coverage are not measured.
-26. The estimator's weight engine, update and llr parts work in strict order on each bin and leave about 45 cycles of a 1,439-cycle record period, so a slower weight engine would hold up the records. The path-phase part's worst job of 351 cycles comes from counting cycles and no committed test checks it.
+17. The converter clocks of both ends are assumed to come from references of ±5 ppm (a board figure, marked in the specification), which keeps an ADC within 10 ppm of the far-end DAC. A larger offset needs a resampler ahead of the FFT, which is not built (review row 18).
+18. The steering of coded bytes follows a pending order switch but not a pending blanking change, so every start and end of a blanking discards the two pairs already steered and sends two filler symbols, about 2,000 coded bytes. Discarded pairs (order_discard) are not counted in any register. The blanking itself is not announced to the receiver (review row 24), and the survivor's LLRs stay overconfident before the blanking (review row 25).
+19. The payload FIFO reads its EBR without the output register, and this 5 ns clock-to-output path is the worst datapath path of two seeds in runs 10 and 13.
+20. A start on one polarization (the RTL's first 9 records carry B alone) still costs 0.13 dB after pass 3 some 1,200 records later, in the RTL and the model alike. The cause is not found.
+21. The estimator's weights clip in notches deeper than −33 dB when the SNR is above about 39 dB, which costs up to 0.54 dB at 45 dB SNR with a −40 dB notch (runs/model-mer/weight_range.txt).
+22. The estimator's weight engine, update and llr parts work in strict order on each bin and leave 43 to 48 cycles of a 1,439-cycle record period, so a slower weight engine would hold up the records. The path-phase part's worst job of 351 cycles comes from counting cycles and no test reaches it.
+23. Line coverage counts the entry of a function but not the branches inside it (Verilator 5.046), and expression, toggle and branch coverage are not measured. Data from the Icarus runs is not collected.
+24. The two-end quick case in CI measures at 4-QAM before the first loop step, and the two-end runs use one channel seed and one drift direction. Its companion model reads each pair's length from the intake rather than from ORDER_SCHEDULE.
+25. Two planted faults are not caught and are listed in tb/mutation/table.tsv with their reasons: the dp PLL's coarse phase, which no port depends on, and the reset value of the decimator's start flag, which lasts one ADC cycle before any word can arrive.
+26. The passes' own worst paths inside the full device are not extracted, because nextpnr reports the worst path of each clock only. Each record states that no worst datapath path lay in a pass.
+27. Release checks not run: the smoke test on the synthesized netlist, and full-length Verilator runs of the transmit chain at the stated rates beyond the two-end runs.

@@ -323,9 +323,39 @@ The dac_sclk misses of seeds 1 and 2 are the release of the DAC side's reset in 
 
 `make full-upgrade` on commit 8aea677 with the modem kept out of the region, as in run 13. After 25 minutes all four seeds were still in HeAP's first iteration, as in run 14, and they were stopped to leave the machine to run 17. With the transmit chains the modem takes about 61,300 TRELLIS_COMB of the 78,360 outside the region, against about 52,000 in run 13.
 
+## 17. Shipping image with the transmit chains, HeAP
+
+`make full SHIP_PLACER=heap BUILD=build/top_heap` on commit 02107ff, whose RTL is that of bcecfbc (the estimator's update part on one accumulator included): both transmit chains, both receive chains, the estimator, the three passes, the demapper, the payload bus and the host port, placed freely with HeAP. The four seeds ran side by side in 64 minutes, seed 3 last after a long negotiation of congested wires, beside the upgrade trial below for the first ten minutes.
+
+| Seed | dp_clk | adc_a_sclk | adc_b_sclk | dac_sclk | spi_sclk |
+|---|---|---|---|---|---|
+| 1 (committed) | 73.80 | 147.36 | 160.59 | 165.89 | 141.84 |
+| 2 | 76.47 | 156.32 | 157.88 | 173.31 | 129.40 |
+| 3 | 75.39 | 153.59 | 154.04 | 163.45 | 132.14 |
+| 4 | 65.16, fail | 153.35 | 165.67 | 165.32 | 154.18 |
+
+```
+committed seed PASS, 2 of 3 other seeds passed, 0 unreadable: PASS
+crossings: 4 runs passed, 0 failed
+clock_sites: PASS
+```
+
+The committed seed and seeds 2 and 3 meet every clock with hold, and seed 4 misses the datapath clock by 6.9 %. ecppack packed the seed 1 bitstream (1,509,898 bytes). Seed 1 uses 60,409 TRELLIS_COMB (72 %), 56,050 TRELLIS_FF, 633 TRELLIS_RAMW, 87 DP16KD (42 %) and 112 MULT18X18D (72 %), against the 60,017 LUTs, 87 EBR and 112 multipliers that the units' out-of-context runs add up to (doc/budgets.rst). The longest crossing path of seed 1 is 7.66 ns (dp_clk to adc_b_sclk, bound 8.93 ns). `runs/full/placement-run17.png` shows seed 1: the transmit chains (white) take the lower right next to bank 3, tx_service (dark blue) sits beside them, the estimator (purple) runs down the middle, the passes to its right, and the front ends and symbol_sync copies take the left next to banks 6 and 7.
+
+| Seed | Worst dp path | Logic | Routing |
+|---|---|---|---|
+| 1 | estimator.pairing.pending_a into intake_a.busy | 2.54 ns | 11.01 ns |
+| 2 | payload FIFO EBR of stream 1 without its output register into a flip-flop | 6.92 ns | 6.16 ns |
+| 3 | as seed 1 | 2.54 ns | 10.72 ns |
+| 4 | sync_b.fft.rot2.diff_dc into rot2.k2 | 3.96 ns | 11.39 ns |
+
+No worst path lies in a decision pass or in the transmit chain. The worst dac_sclk paths of seeds 2 and 4 are the carry chains of the first interpolator's adder tree (2.6 ns of logic), and the reset release that failed in run 15 no longer limits the DAC clock. The passes' Fmax in the two images, as far as the reports show it, is at least the dp_clk figure of each seed: 73.80 to 76.47 MHz on the passing seeds here and 74.26 to 81.56 MHz in the upgrade image of run 13.
+
+The same commit's upgrade image was tried with only the monitor held in a wider region (tiles x 0 to 44, `MONITOR_REGION=0,0,44,23`, `UPGRADE_KEEP_OUT=0`), and HeAP ended on all four seeds with the same error as in run 15. The upgrade image with the transmit chains therefore has no placed record. The monitor's region holds its own cells in run 13 only.
+
 ## Not checked
 
-* `transmit_chain` and `spectrum_monitor` are not built, so run 10 carries the receive path only, and no floorplan reserves the monitor region.
+* Runs 1 to 13 carry no transmit chain and runs 1 to 11 no monitor region. The upgrade image with the transmit chains was not placed (runs 14 to 17).
 * nextpnr reports no timing for the 224 MHz edge clocks inside the I/O cells and does not analyze the lane setup and hold at the pins. The lane timing budget is not checked by these runs.
 * The crossing check bounds routed net delay and the worst timed path of each clock pair. It does not prove that a crossing has a synchronizer, and a crossing through more than one look-up table is not found.
 * nextpnr prints hold violations only as a count in its log, so hold is judged from the log and the exit code, not from the report JSON.
