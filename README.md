@@ -77,7 +77,7 @@ Coverage (runs/coverage): `python3 flow/coverage.py --threshold 90` on commit 4e
 
 Planted faults (tb/mutation/table.tsv): 16 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the CI run of commit 4e60d24 (`mutation: 14 caught, 0 missed`), and two are listed with their reasons (item 25).
 
-Tests: `bash .ci/run` on a clean clone of commit 02107ff with an empty HOME took 19 minutes 30 seconds beside four place-and-route jobs and ended on `963 passed, 0 failed, 8 skipped`, the skips being the known misses listed below, with 14 of 14 active planted faults caught. The commits after it change records, documents and the default placer of `make full` only.
+Tests: `bash .ci/run` on a clean clone of commit adbbe33 with an empty HOME took 16 minutes 35 seconds and ended on `963 passed, 0 failed, 8 skipped`, the skips being the known misses listed below, with 14 of 14 active planted faults caught (`mutation: 14 caught, 0 missed`). The commit after it changes this line only.
 
 ## Known issues
 
