@@ -124,7 +124,9 @@ Each budget compares the time the interface offers with the delays that consume 
 ADC lanes
 ~~~~~~~~~
 
-Each ADC sends four lanes and a frame lane at 448 Mb/s with a 112 MHz data clock. The data clock drives the ADC's own PLL on its dedicated input, and the PLL makes the 224 MHz edge clock for the IDDRX2F cells. The PLL feeds back from CLKOP, so the insertion delay of ECLKSYNCB and the edge-clock tree (and for ADC B the left ECLKBRIDGECS) is not compensated. It is a fixed offset per converter, taken from the routed design, and the PLL output phase is set to place the sampling point at the centre of each bit after it. The phase moves in steps of an eighth of the 672 MHz VCO period (0.186 ns), so the centre is reached within half a step. The bit time is 2.232 ns, and half a bit (1.116 ns) is available on each side of the sampling point.
+Each ADC sends four lanes and a frame lane at 448 Mb/s with a 112 MHz data clock. The data clock drives the ADC's own PLL on its dedicated input, and the PLL makes the 224 MHz edge clock for the IDDRX2F cells. The PLL feeds back from CLKOP, so the insertion delay of ECLKSYNCB and the edge-clock tree is not compensated, and ADC B's edge clock also passes the left ECLKBRIDGECS. Every converter PLL has the same fixed output phase (CLKOP_CPHASE 1, CLKOP_FPHASE 0 in ``converter_clock``), and the lanes have no input delay and no training. The sampling point within the bit is therefore neither derived nor set per converter, and at most one of the two ADCs could sit at the bit centre with a common phase. Where either ADC samples within its bit is not known.
+
+The table gives the offset from the bit centre that the sampling point may have before the budget fails. The bit time is 2.232 ns, and half a bit (1.116 ns) lies on each side of the centre.
 
 ==============================================  ===========  ===========  ========
 Item                                            Setup side   Hold side    Status
@@ -136,9 +138,10 @@ Board skew within one converter                 0.050 ns     0.050 ns     assume
 PLL phase error and jitter                      0.100 ns     0.100 ns     assumed
 Edge-clock skew across the bank                 0.050 ns     0.050 ns     assumed
 Edge-clock duty-cycle error                     0.050 ns     0.050 ns     assumed
-PLL phase step, half                            0.093 ns     0.093 ns
-Margin                                          0.303 ns     0.303 ns
+Offset of the sampling point allowed            0.396 ns     0.396 ns
 ==============================================  ===========  ===========  ========
+
+The budget holds only while the sampling point lies within 0.396 ns of the bit centre (1.116 − 0.720 ns), which is 18 % of the bit on each side. With the point unknown no margin is established for either ADC. Setting the phase of each converter from its routed insertion delay, in steps of an eighth of the 672 MHz VCO period (0.186 ns), would reach the centre within 0.093 ns and leave 0.303 ns on each side. The upgrade image must keep the clocks of the shipping image, so this phase has to be settled before the shipping image is frozen.
 
 The IDDRX2F figures are the centred receive example of the ECP5 and ECP5-5G High-Speed I/O Interface technical note (section Timing Analysis for High-Speed GDDR Interfaces), given there for 400 MHz and assumed to hold at 224 MHz on grade 7. Lanes of one converter must also start on the same edge-clock cycle, which is the job of the DDR start sequence in the clocks chapter.
 

@@ -68,6 +68,8 @@ Resets
 
 A datapath reset holds every converter sequencer in its first state and every converter PLL in reset, so the host reset pin and a datapath PLL unlock put every domain in reset. A converter domain is held in reset while its pin clock is missing or its PLL is unlocked, and the other domains continue.
 
+Configuration loads every flip-flop with its reset value, and a flip-flop without a reset with zero. The design relies on this for a register that no reset reaches before its first use, such as the activity divider below.
+
 Start sequence
 --------------
 

@@ -56,8 +56,8 @@ Interface timing
 =====================  ===============================================================  =======================
 Interface              Clocking                                                         Budget
 =====================  ===============================================================  =======================
-ADC lanes              IDDRX2F on the 224 MHz edge clock of the ADC, sampling centred    ADC lanes
-                       by the PLL phase
+ADC lanes              IDDRX2F on the 224 MHz edge clock of the ADC, one fixed PLL      ADC lanes
+                       phase for every converter, sampling point not set
 DAC lanes              ODDRX2F on the DAC's 224 MHz edge clock, dac_dclk aligned,       DAC lanes
                        sampling point placed by the DAC
 Soft-symbol bus        outputs on the rising dp edge, ss_clk inverted, ss_ready         Companion buses
@@ -82,9 +82,11 @@ A word is transferred at every rising edge of ss_clk at which ss_valid is high. 
 Coded-bit bus
 -------------
 
-A byte is transferred at every rising edge of cb_clk at which cb_valid is high. The companion device may offer a byte in a cycle only if it sampled cb_ready high two cycles earlier, and every offered byte is taken. Each transmit chain keeps its own byte FIFO (budgets chapter), and cb_ready is high while the FIFO that the next byte goes to has at least 24 free entries.
+A byte is transferred at every rising edge of cb_clk at which cb_valid is high. The design takes a byte that the companion device launches at rising edge n of cb_clk, and that is captured at edge n + 1, when cb_ready was high at rising edge n − 1. The companion device may offer a byte only under that rule, and every byte it offers is taken. Each transmit chain keeps its own byte FIFO (budgets chapter), and cb_ready is high while the FIFO that the next byte goes to has at least 24 free entries.
 
 Each symbol takes a pair of blocks, one of bytes for polarization A followed by one for polarization B. A block holds 50 × order bytes at the transmit order in force for that polarization and symbol, and no bytes while the far end has asked for the polarization's data bins to be blanked. cb_first is high with the first byte of every pair, which is a B byte while A is blanked. A cb_first on any other byte is counted, the partial pair is dropped and the transmit chains take that byte as the start of a new pair. The chain tags each pair with the orders of the symbol it expects to fill, taking a switch of ORDER_SCHEDULE into account, and discards a pair that reaches a symbol of other orders or blanking (transmit_chain chapter, Byte input). The orders in force and the next scheduled orders with their pilot cycle can be read by the host (ORDER_IN_FORCE and ORDER_SCHEDULE), which passes them to the companion device.
+
+A companion device that offers no pair from the time ORDER_SCHEDULE shows a pending switch until ORDER_IN_FORCE shows the new orders never has a pair discarded at the switch. The pairs already waiting are taken long before the switch lands, because a switch is scheduled two pilot cycles (84 symbols) ahead and the FIFOs hold at most 10 pairs. The chain sends filler symbols for the rest of those 84 symbols (1.73 ms).
 
 Requests that meet
 ------------------
@@ -103,6 +105,8 @@ The registers chapter gives the outcome wherever a host request meets the activi
      - Blanking takes effect at the next pilot-cycle boundary. A switch scheduled earlier still changes the order in force at its announced boundary, and that order applies when the blanking ends. The blanked polarization takes no coded bytes meanwhile.
    * - cb_first on a byte that is not the expected start of a pair
      - The byte starts a new pair, the partial pair is discarded and a framing error is counted.
+   * - Byte without cb_first where a pair must start
+     - The byte is dropped and written to no FIFO. Each such byte is counted as a framing error in counter 10 (coded_framing).
    * - ss_ready low against a word already committed to the output register
      - The committed words are sent. The number of words the companion device must still take after ss_ready falls is given in the payload_bus chapter.
    * - Reset of one converter domain against traffic on the ports of the other domains

@@ -14,6 +14,8 @@ Traffic is continuous and carries no preamble. A receiver acquires each polariza
 
 Each polarization keeps its timing against its own ADC clock, so the two can acquire in either order. A link runs 2×2 once both polarizations have acquired and their symbols pair by pilot-cycle index. Until the transmit frequency loop below has settled, both ends send at the lowest order (4-QAM), whose decisions tolerate the unaligned cross-polar path because its leak stays below the cross-polar discrimination.
 
+The channel is updated only from 2×2 pairs, and each record takes the weights as they stood before its own update. The scattered pilots of one symbol give the A column of 10 data-capable bins and the B column of 10 others, so the first 20 records in 2×2 mode (from the rise of mode_2x2) hold data bins without an estimate and the first 41 (0.84 ms) hold data bins with one column. The order is still 4-QAM then. A bin without an estimate has zero weights and carries zero LLRs on both streams, and a bin with one column carries LLRs on both streams that can be wrong. Before the first 2×2 record the single-polarization weights are still zero, so every soft symbol carries zero LLRs.
+
 Transmit frequency loop
 -----------------------
 
@@ -62,7 +64,7 @@ Every output is a register or logic of registers only. The position counts symbo
 
 At a boundary, when the symbol of position 41 starts, the pending change lands or counts down, a new change may be scheduled, and blank_a and blank_b take far_blank. freq_load is cleared by the symbol start that takes it, and a good frame that arrives in the same cycle loads again for the following start.
 
-Receiver t counts as lost once erased[t] has been seen at three symbol starts in a row, and no longer from the first start without it. The request of frame t is 7 while receiver t is lost, the code of survivor_cap[t] while the other receiver is lost and survivor_cap[t] is not zero, and 0 otherwise. The estimator has no single-polarization SINR of a pilot cycle, so nothing can drive survivor_cap yet, and it is tied to zero. The llr gain of the survivor's record leaves out the lost stream's data (design review, row 25), and the noise estimate comes from pilots that the lost stream never reaches, so neither gives the SINR that the cap needs.
+Receiver t counts as lost once erased[t] has been seen at three symbol starts in a row, and no longer from the first start without it. The request of frame t is 7 while receiver t is lost, the code of survivor_cap[t] while the other receiver is lost and survivor_cap[t] is not zero, and 0 otherwise. The estimator holds rec_erased_a and rec_erased_b set from the ``dp`` reset until its first record with the symbol of that receiver, so each receiver counts as lost from the third symbol start after the reset until then. Frame t therefore carries request 7 until receiver t has its first record, and a far end that decodes it blanks its data bins on t meanwhile. The estimator has no single-polarization SINR of a pilot cycle, so nothing can drive survivor_cap yet, and it is tied to zero. The llr gain of the survivor's record leaves out the lost stream's data (design review, row 25), and the noise estimate comes from pilots that the lost stream never reaches, so neither gives the SINR that the cap needs.
 
 ``tb/tx_service_smoke/run.py`` drives the unit in Verilator and Icarus with symbol starts 1 to 5 cycles apart (the unit needs no more), far frames at their own phase with measurements, blanking, caps and bad frames, own measurements with the field limits, order requests, two losses of B and one of A, an erased flag over two starts only, and a reset in traffic. It compares every symbol start with ``TxService``, decodes every frame as sent with the waveform model and follows each announced change to its boundary, checks that no sent bit changes and that the request goes in the right frame, and counts what the run went through. In the run of 21 December 2026 the quick case (``--quick``) gave 741 starts and 17 whole frames, all bit exact with the model, in both simulators. Each check failed on a copy of the unit with one fault. Two dropped measurements instead of three failed the comparison, a request field that was not held after bit 31 failed the comparison, the held bits and the frame decoding, the CRC polynomial 0x05 failed the comparison and the frame decoding, a loss taken only at symbol starts and a loss counted at two starts failed the comparison and the request check, a settling count of three failed the comparison, the frame check (no change followed) and the count of order switches, and orders in force left out of the reset gave unknown outputs in Icarus.
 

@@ -1,7 +1,7 @@
 Pins and banks
 ==============
 
-The image is placed in the LFE5U-85F in the CABGA554 package. Each interface has a bank of its own, set by the side of the board it faces: the receive converters on the left at 2.5 V, the DAC and the reference oscillator on the right at 2.5 V, the host on top at 3.3 V and the companion device on the bottom and top at 1.8 V. The pin table ``flow/pin_table.csv`` and the bank table ``flow/bank_table.csv`` are the source of the plan, and ``flow/pinplan.py`` checks them against the Trellis database and writes ``constraints/xpic_modem.lpf``. The LPF is never edited by hand.
+The image is placed in the LFE5U-85F in the CABGA554 package. Each interface has a bank of its own, set by the side of the board it faces: the receive converters on the left at 2.5 V, the DAC and the reference oscillator on the right at 2.5 V, the host on top at 3.3 V, the coded-bit bus on the bottom at 1.8 V, and the soft-symbol bus on top at 1.8 V although the board has the companion device on the bottom. The pin table ``flow/pin_table.csv`` and the bank table ``flow/bank_table.csv`` are the source of the plan, and ``flow/pinplan.py`` checks them against the Trellis database and writes ``constraints/xpic_modem.lpf``. The LPF is never edited by hand.
 
 Banks
 -----
@@ -271,9 +271,11 @@ PLL inputs and edge clocks
 
 ``flow/clock_sites.py`` reads the routed design of ``make full`` and ``make pincheck`` and fails unless each PLL, ECLKSYNCB and CLKDIVF is at the site in the table and each PLL input runs from its pad through the dedicated path (``JREFCLK``, ``PLLREFCS``, ``CLKI_PLL``) with no general routing. It passed on runs 2 to 5 of ``runs/full/README.md``.
 
-Note that the left CLKDIVF cells are tied to an edge-clock index: CLKDIV0 takes edge clock 0 of bank 6 or bank 7, and CLKDIV1 takes edge clock 1 (Trellis database, tile ECLK_L). The two ADCs therefore need different indices. nextpnr 0.11 gives the first edge clock of every bank index 0, so its first placement put both ADCs on index 0 and stopped with ``failed to route bank 7 ECLK0 to X0/Y46/CLKDIV0.CLKI``. ADC B is routed through the left ECLKBRIDGECS, which nextpnr puts on index 1, and the bridge adds delay between the PLL and the ADC B lanes that the ADC B lane timing budget must carry.
+Note that the left CLKDIVF cells are tied to an edge-clock index: CLKDIV0 takes edge clock 0 of bank 6 or bank 7, and CLKDIV1 takes edge clock 1 (Trellis database, tile ECLK_L). The two ADCs therefore need different indices. nextpnr 0.11 gives the first edge clock of every bank index 0, so its first placement put both ADCs on index 0 and stopped with ``failed to route bank 7 ECLK0 to X0/Y46/CLKDIV0.CLKI``. ADC B is routed through the left ECLKBRIDGECS, which nextpnr puts on index 1, and the bridge adds delay between the PLL and the ADC B lanes that no phase setting compensates (budgets chapter, ADC lanes).
 
-Open point for the board
-------------------------
+Companion buses and the bottom edge
+-----------------------------------
 
-The board puts both companion buses on the bottom edge. The bottom edge of CABGA554 has bank 4 with 14 I/O and bank 8 with 13 I/O, and bank 8 carries the flash that holds the shipping image and the upgrade. The buses need 48 pins (36 for the soft-symbol bus and 12 for the coded-bit bus), so at most 14 of them fit on the bottom. The coded-bit bus takes bank 4 (12 of 14 I/O) and the soft-symbol bus takes bank 1 on the top edge (36 of 40 I/O). Bank 1 is the only free bank with room for 36 pins once both ADCs keep the left side at 2.5 V and the host keeps bank 0 at 3.3 V. The board must route the soft-symbol bus from the top edge, or the companion device must accept fewer pins, and this is left open for the board design.
+The requirements put both 1.8 V buses of the companion device on the bottom edge, and the image does not meet this. The soft-symbol bus is placed in bank 1 on the top edge, and only the coded-bit bus is on the bottom.
+
+The bottom edge of CABGA554 has bank 4 with 14 I/O and bank 8 with 13 I/O, and bank 8 carries the configuration flash that holds the shipping image and the upgrade. The two buses need 48 pins (36 for the soft-symbol bus and 12 for the coded-bit bus), so at most 14 of them fit on the bottom. The coded-bit bus takes bank 4 (12 of 14 I/O) and the soft-symbol bus takes bank 1 (36 of 40 I/O). Bank 1 is the only free bank with room for 36 pins once both ADCs keep the left side at 2.5 V and the host keeps bank 0 at 3.3 V. The bus widths, rates and levels are those of the companion device, so they are kept. The board must route the soft-symbol bus from the top edge, or the companion device must take its soft symbols on fewer pins. The upgrade image keeps the pins of the shipping image, so this has to be settled before the shipping image is frozen.

@@ -23,8 +23,8 @@ Address            Name                    Access  Reset         Contents
 0x0005             INTERRUPT_ENABLE        RW      0x00000000    events that assert host_irq
 0x0010             STATUS                  RO      inputs        clocks, locks, mode and crossing state
 0x0011             ORDER_REQUEST           RW      0x00000022    QAM order the host wants per polarization
-0x0012             ORDER_IN_FORCE          RO      0x00000000    QAM order in force per stream
-0x0013             ORDER_SCHEDULE          RO      0x00000000    next transmit orders and their pilot cycle
+0x0012             ORDER_IN_FORCE          RO      0x00002200    QAM order in force per stream
+0x0013             ORDER_SCHEDULE          RO      0x00000022    next transmit orders and their pilot cycle
 0x0020             FREQ_OFFSET_A           RO      0x00000000    receive frequency offset of A
 0x0021             FREQ_OFFSET_B           RO      0x00000000    receive frequency offset of B
 0x0022             TX_FREQ_DIFFERENCE      RO      0x00000000    far-end transmit frequency difference
@@ -104,6 +104,8 @@ Bits   Field               Meaning
 
 A current bit is 1 when the domain holds the value last written, with no send pending and no reload outstanding. It is 0 from a write until the domain has taken the value, and while the domain is in reset.
 
+sync_lock of a polarization stays set while its ADC delivers no sample, because symbol_sync changes its state only when arriving samples complete a symbol, and leaves LOCK after eight symbols without a prefix peak. An ADC clock loss therefore shows in adc_active and mode_2x2, not in sync_lock.
+
 ORDER_REQUEST holds the QAM order that the host wants for each transmit polarization, as bits per symbol. It is passed to ``tx_service``, which announces it to the far end and schedules the switch at a pilot-cycle boundary. A lower order is announced while the polarization's transmit frequency loop has not settled (4-QAM) and while the far end caps it (link chapter). The order in force is never written by the host. A field written with a value other than 2, 4, 6, 8 or 10 keeps its previous value, and the other field of the same write is still taken.
 
 =====  ===============  ======  ===========================================
@@ -164,6 +166,8 @@ DAC_CONTROL       0      output_enable      0       1 sends samples, 0 sends the
 DAC_CONTROL       1      spectral_invert    0       negate the quadrature rail before the up-mix
 ================  =====  =================  ======  ======================================================
 
+With DAC_CONTROL output_enable at 0 the transmit chain keeps starting symbols and taking coded bytes, and the samples of those symbols are replaced by the zero word.
+
 spectral_invert is applied by rx_front_end at the quarter-rate mix, so the quadrature rail of every word is negated and the spectrum is mirrored about the IF centre. It is set when the spectrum arrives inverted at the ADC, for example when the far end sets DAC_CONTROL spectral_invert and the radio path does not invert it again. A change disturbs the samples formed while it passes through the half-band filters (under 1 µs), and should be made while the polarization carries no traffic.
 
 A write to a quasi-static register is taken by the ``dp`` side at once and read back at once. The crossing delivers it to the 112 MHz domain within about 10 cycles of that domain's clock and clears the domain's current bit in STATUS until then. When a 112 MHz domain leaves reset, its end of the crossing raises a reload request, and the ``dp`` side sends the current value again. The domain therefore always ends up with the value read back from the register, whatever the order of writes, resets and reloads.
@@ -209,8 +213,8 @@ n     Name                  Source           Counts
 7     payload_overflow      payload_bus      soft-symbol words dropped by a full payload FIFO
 8     payload_stall         payload_bus      cycles with a word waiting and ss_ready low
 9     tx_underflow          transmit_chain   transmit FIFO underflows, both polarizations together
-10    coded_framing         transmit_chain   cycles with framing_error, a cb_first on a byte that does
-                                             not start a pair
+10    coded_framing         transmit_chain   cycles with framing_error, one for each byte with a cb_first
+                                             out of place or without one where a pair must start
 11    coded_stall           transmit_chain   cycles with cb_ready low
 12    sat_front_end_a       rx_front_end     saturating cycles
 13    sat_front_end_b       rx_front_end     saturating cycles

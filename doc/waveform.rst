@@ -24,7 +24,7 @@ A cycle of 42 symbols (864 µs) is slightly longer than the 36 symbols suggested
 Pilot sequence
 --------------
 
-Every pilot is BPSK with amplitude 1.5 and a sign fixed per polarization and bin. The signs come from the PRBS x^11 + x^9 + 1 started from all ones, whose output is the register's last stage. Its first 432 bits give polarization A's sign for u = 0 to 431 and the next 432 bits give B's, with bit b giving the value 1.5 × (1 − 2b). A scattered pilot on bin u therefore always has the same value. A continual pilot is additionally rotated by the service channel, as described below.
+Every pilot is BPSK with amplitude 1.5 and a sign fixed per polarization and bin. The signs come from the PRBS x^11 + x^9 + 1, a Fibonacci register of 11 stages started from all ones. It shifts towards stage 11, whose output is the sequence, and stage 1 is fed by stage 11 XOR stage 9. Its first 432 bits give polarization A's sign for u = 0 to 431 and the next 432 bits give B's, with bit b giving the value 1.5 × (1 − 2b). A scattered pilot on bin u therefore always has the same value. A continual pilot is additionally rotated by the service channel, as described below.
 
 The amplitude of 1.5 (3.5 dB boost) is exact in binary, so the mapper and the receiver's pilot reference need no rounding, and it lies below the 1024-QAM corner magnitude of 1.679, so pilots never set the peak of the IFFT input. Each polarization sends 400 + 16 × 2.25 = 436 units of power per symbol instead of 416 with unboosted pilots (0.20 dB), which buys 3.5 dB of SNR on every channel and phase measurement.
 
@@ -57,14 +57,15 @@ Message bit          Filler bit              Step
 1                    0                       +3 (−90°)
 ===================  ======================  ==========
 
-The filler bit is set on a filler symbol, a symbol sent because a full symbol of coded bytes was not waiting. The far end processes it as usual but discards its soft symbols. The message bits form one 42-bit frame per pilot cycle, sent most significant bit first, with bit i of the frame in the symbol at cycle position i.
+The filler bit is set on a filler symbol, a symbol sent because a full symbol of coded bytes was not waiting. The far end processes it as usual but discards its soft symbols. The message bits form one 42-bit frame per pilot cycle, with bit i of the frame in the symbol at cycle position i. Every field is sent with its most significant bit in its lowest frame bit, so frame bit 0 is the leading 1 of 0xE4.
 
 ==========  ========  ==================================================================
 Bits        Field     Meaning
 ==========  ========  ==================================================================
 0 to 7      sync      0xE4
 8 to 10     order     code of this polarization's order in this pilot cycle
-11 to 13    next      code of the order that takes effect after the countdown
+11 to 13    next      code of the order that takes effect after the countdown, equal
+                      to order while count is 0
 14 to 16    count     pilot cycles until next takes effect, 0 when no change is pending
 17 to 30    freq      s14, frequency to add to the far end's fine transmit shift
 31 to 33    request   request to the far end about the polarization received on this side

@@ -6,7 +6,7 @@ payload_bus sends the soft-symbol words of soft_demapper to the companion FEC de
 Bus protocol
 ------------
 
-Every rising edge at which ss_valid is high transfers one word, and ss_first is high with the first word of each stream's symbol. ss_ready is registered on entry, so the unit offers a word at rising edge n only if its ss_ready input was high at rising edge n − 2. The top level captures the pin on the falling edge of dp_clk first, because the companion device launches it on the forwarded clock (budgets chapter). At the pins a word is therefore offered at rising edge n only if ss_ready was high at the falling edge two and a half cycles earlier, and the companion device must still take the words of the three ss_clk edges that follow the edge at which it drives ss_ready low. ss_data keeps the last word sent while ss_valid is low.
+Every rising edge at which ss_valid is high transfers one word, and ss_first is high with the first word of each stream's symbol. ss_ready is registered on entry, so the unit offers a word at rising edge n only if its ss_ready input was high at rising edge n − 2. The top level captures the pin on the falling edge of dp_clk first, because the companion device launches it on the forwarded clock (budgets chapter). At the pins a word is therefore offered at rising edge n only if ss_ready was high at the falling edge two and a half cycles earlier. Counted in ss_clk edges, the companion device must still take the words of the two edges that follow the edge at which it drives ss_ready low, and after it drives ss_ready high the first word comes at the third edge at the earliest. ss_data keeps the last word sent while ss_valid is low.
 
 A stream's symbol ends after 400 words, or earlier at a word with the first flag, which then starts the stream's next symbol after the other stream's turn. When the sequencer expects a stream's first word and the FIFO head does not carry the first flag, the head is discarded. Both cases occur only after an overflow, and they restore the A, B order at the next symbol with a first flag.
 

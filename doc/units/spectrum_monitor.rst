@@ -25,7 +25,8 @@ adc_b_word_ok            in     adc_b   as above
 dp_clk                   in     dp      70 MHz datapath clock
 dp_rst_n                 in     dp      datapath reset, asserted asynchronously, released synchronously
 adc_down[1:0]            in     dp      the ADC domain is held in reset (``adc_a_down``, ``adc_b_down``)
-reload_request[1:0]      in     dp      the ADC domain has left reset, bit 0 A
+reload_request[1:0]      in     dp      one-cycle pulse of rx_front_end after the ADC domain has left
+                                        reset, bit 0 A. A longer level arms the polarization once
 mon_request              in     dp      one-cycle host request
 mon_write                in     dp      the request is a write
 mon_address[14:0]        in     dp      word address, valid with mon_request
