@@ -168,8 +168,8 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - Records into pass 1 can come closer than the pass schedule allows
      - The pass needs records at least 1,364 cycles apart, or the solve of symbol n + 1 overlaps sweep 2 of symbol n, and below 1,358 cycles the record RAM is overwritten before it is read. When ADC B stops, the symbol that waited for B leaves at the deadline D and the next one on time, so the spacing is 1,440 − D, which corrupts the survivor's symbols for D of 77 cycles or more.
      - medium
-     - Fixed. The assembled estimator issues records on the survivor's cadence and never less than 1,439 cycles apart (its record start waits for the spacing), and both chapters state the deadline and this minimum.
-     - read-before-overwrite asserted on every address of the record RAM in tb/decision_pass_smoke (ram_order, seen to fail at a spacing of 1,300 cycles). tb/channel_estimator checks the spacing of every record at the estimator's output in all seven cases, the loss case included (shortest 1,439 cycles). top/adc_b_clock_stop at several stop points is not built
+     - Fixed. The assembled estimator issues records on the survivor's cadence and never less than 1,439 cycles apart (its record start waits for the spacing), and both chapters state the deadline and this minimum. Every pass keeps that spacing, because a record takes the same number of cycles through it whatever its data (the division of the solve runs its 17 steps for an erased stream too).
+     - read-before-overwrite asserted on every address of the record RAM in tb/decision_pass_smoke (ram_order, seen to fail at a spacing of 1,300 cycles). Its changes case sends records 1,439 cycles apart with streams erased and a stream's data bins sent as zero, and the spacing at every pass input and the order of every record RAM address are checked in the RTL in simulation. tb/channel_estimator checks the spacing of every record at the estimator's output in all seven cases, the loss case included (shortest 1,439 cycles). top/adc_b_clock_stop at several stop points is not built
    * - 27
      - The survivor takes a hit while blanking is requested
      - Until the far end blanks the lost polarization, up to about two pilot cycles (1.73 ms), the survivor runs at 1024-QAM with 14 dB SINR at 15 dB discrimination, and every code block in that time fails. The cap then lowers it to 16-QAM and 4-QAM although its SINR returns to 35 dB once blanking is in force.

@@ -71,7 +71,9 @@ The capture uses the request and done toggles of the crossings chapter. The ``dp
 
 Both toggles and both synchronizers of the ADC end are reset by the domain reset. The ``dp`` end of a polarization is disarmed by ``dp_rst_n`` and for as long as its ``adc_down`` bit is high. A disarmed end holds its request toggle and its copy of the done toggle at zero, which matches the ADC end in reset, and drops any capture it had requested or received. It is armed again by the next ``reload_request`` of that polarization, which comes after the domain has left reset, and only then requests a capture. Note that a polarization is never taken after a ``dp`` reset until its first ``reload_request``.
 
-A capture is requested whenever an armed polarization has none requested or ready, the window step is not reading its last one, the monitor is enabled and no swap waits. A ready capture is dropped while enable is 0 or a swap waits, so every spectrum is made from words taken after the last swap or the last time the monitor was enabled. The request of the next spectrum of a polarization is made as soon as the window step has read its capture, so a capture (640 dp cycles for 1,024 words at 112 MHz) is ready long before the datapath returns to that polarization.
+A capture is requested whenever an armed polarization has none requested or ready, the window step is not reading its last one, the monitor is enabled and no swap waits. The request of the next spectrum of a polarization is made as soon as the window step has read its capture, so within a block a capture (640 dp cycles for 1,024 words at 112 MHz) is ready long before the datapath returns to that polarization.
+
+Every spectrum is made from words taken after the last swap or the last time the monitor was enabled. A ready capture is therefore dropped at every swap, at every write that sets enable, and while enable is 0 or a swap waits. A capture that is still being written at a swap or at such a write is dropped when its done toggle arrives, and the next one is requested. After a swap that did not wait, the first turn of each polarization waits for a new capture, which makes the block 645 dp cycles (9.2 µs) longer than the turns alone (9,612 cycles instead of 8,967 for m = 0 in the quick run of ``tb/spectrum_monitor``).
 
 A capture that contains a word without ok is not used. That polarization skips its turn and its capture is requested again.
 
@@ -184,16 +186,16 @@ A host access in the first ``dp`` cycle after a ``dp`` reset is governed by host
 Resources and placement
 -----------------------
 
-The totals below are those of the out-of-context runs in ``runs/ooc-spectrum_monitor`` (nextpnr's TRELLIS_COMB count, carry cells included). The split by module comes from a synthesis that keeps the hierarchy (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``), in which a carry cell counts as two LUTs, so its sum (3,436) differs a little from the placed total. spectrum_monitor itself holds the registers, the sequencer, the dp ends of the handshakes and the host readout, and the engine holds the window, FFT, split and power.
+The totals below are those of the out-of-context runs in ``runs/ooc-spectrum_monitor`` (nextpnr's TRELLIS_COMB count, carry cells included). The split by module comes from a synthesis that keeps the hierarchy (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``, yosys 0.69, 21 December 2026), in which a carry cell counts as two LUTs, so its sum (3,464) differs a little from the placed total of seed 1. spectrum_monitor itself holds the registers, the sequencer, the dp ends of the handshakes and the host readout, and the engine holds the window, FFT, split and power.
 
 ==============================================  ========  ======  ===========
 Module                                          LUTs      EBR     MULT18X18D
 ==============================================  ========  ======  ===========
 spectrum_monitor_capture, two copies            58        2       0
-spectrum_monitor                                694       0       0
-spectrum_monitor_engine with the ROM            1,513     3       7
+spectrum_monitor with its synchronizer          703       0       0
+spectrum_monitor_engine with the ROM            1,532     3       7
 spectrum_monitor_buffers                        1,171     8       0
-total, placed                                   3,508     13      7
+total, placed                                   3,526     13      7
 budget                                          6,500     19      14
 ==============================================  ========  ======  ===========
 
@@ -262,7 +264,7 @@ Not checked: the model compares the two polarizations through identical digital 
 RTL testbenches
 ~~~~~~~~~~~~~~~
 
-``tb/spectrum_monitor`` drives the unit at its ports, with ADC clocks of their own phase at 112 MHz + 40 ppm and − 60 ppm, and compares every reading with the model bit for bit. Which captures a block holds is not visible at the ports, so the testbench takes each capture from the write port of its EBR, and the readings of a polarization must equal the model's average and peak of exactly one run of 2^m consecutive complete captures. The scenarios are m = 0, 1 and 2, m changed while a block runs, hold over a due swap, enable cleared during a block and while a swap waits, 12 range settings on a held block, a word without ok in a capture, an ADC B reset in traffic, a dp reset in traffic and host accesses in the first cycle after each dp reset. The full run adds an ADC A reset, 270 swaps for the wrap of the swap count and a block of average code 11. Its README gives the rule behind each check.
+``tb/spectrum_monitor`` drives the unit at its ports, with ADC clocks of their own phase at 112 MHz + 40 ppm and − 60 ppm, and compares every reading with the model bit for bit. Which captures a block holds is not visible at the ports, so the testbench takes each capture from the write port of its EBR, and the readings of a polarization must equal the model's average and peak of exactly one run of 2^m consecutive complete captures. The scenarios are m = 0, 1 and 2, two swaps at m = 0 with no host access between them, m changed while a block runs, hold over a due swap, enable cleared during a block and while a swap waits, 12 range settings on a held block, a word without ok in a capture, an ADC B reset in traffic, a dp reset in traffic and host accesses in the first cycle after each dp reset. The full run adds an ADC A reset, 270 swaps for the wrap of the swap count and a block of average code 11. Its README gives the rule behind each check.
 
 ``tb/top_monitor`` builds ``xpic_modem_top`` with IMAGE = 2, drives both ADCs at their pins and reads the monitor over SPI at 20 MHz. Its readings are checked against the targets, not bit for bit. Both ADCs carry the same eleven tones with their own phases and 3 LSB rms of noise.
 
@@ -281,6 +283,6 @@ The read-out decides each bin with two comparisons, k ≥ first and k ≤ last, 
 
 The same testbench checks the hold protocol and the swap-count protocol of the registers chapter, with one read timed to meet a swap, and IMAGE and the monitor addresses of the shipping image. The receive check of ``tb/top`` is run on the upgrade image with the monitor enabled throughout, and its fd records and soft symbols stay bit exact with the model.
 
-On the RTL of commit 672b64f every check passed in the quick and full runs of both testbenches (``tb/spectrum_monitor/run.py`` and ``tb/top_monitor/run.py``, with and without ``--quick``) except ``words_after_swap``, a known miss. The statement of the capture section that every spectrum is made from words taken after the last swap holds only for a swap that waited. After a swap that did not wait, the first spectrum of each polarization is made from the capture taken during the previous block, which was written 113 µs (A) and 49 µs (B) before the swap in the quick run. The quick run of ``tb/top_monitor`` gave a largest deviation from linearity of 0.47 dB (A) and 0.21 dB (B) over the six tones and 0.26 dB between the polarizations. The full run gave 0.49 and 0.09 dB over the six tones with 0.59 dB between the polarizations, and 0.17 dB on both polarizations with 0.15 dB between them over the single-tone sweep. With the monitor running, the receive check matched 36 soft-symbol records in its quick run (50 symbols played to the end of the files), and 35 records before an ADC B stop and 14 after it in its full run (100 symbols), as ``tb/top`` does on the shipping image.
+Every check passed in the full runs of both testbenches (``tb/run_tests.py --filter monitor``, 21 December 2026), ``words_after_swap`` and ``first_spectrum_after_swap`` included. The full run of ``tb/top_monitor`` gave a largest deviation from linearity of 0.10 dB (A) and 0.27 dB (B) over the six tones with 0.17 dB between the polarizations, and 0.14 dB (A) and 0.17 dB (B) with 0.12 dB between them over the single-tone sweep. With the monitor running, the receive check matched 35 soft-symbol records before an ADC B stop and 18 after it, as ``tb/top`` does on the shipping image.
 
 Not checked by the RTL testbenches: the ADC B stop with the monitor on in the quick run, average codes 12 to 15 beyond their read-back, a four-state simulation of the unit, and host requests closer than five cycles apart, which host_interface never makes.

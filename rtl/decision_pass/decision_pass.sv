@@ -1,7 +1,8 @@
 module decision_pass #(
   parameter int PASS = 2,
   parameter int CO_HALF = 1,
-  parameter int CROSS_HALF = 1
+  parameter int CROSS_HALF = 1,
+  parameter int SPACING = 1437
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -256,6 +257,34 @@ module decision_pass #(
     end
     if (read_valid) ram_word <= 136'(ram[read_address]);
   end
+
+`ifndef SYNTHESIS
+  // record spacing and ram order
+  int since_first;
+  logic [431:0] unread;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      since_first <= 0;
+      unread <= '0;
+    end else begin
+      if (in_valid && in_first) begin
+        if (since_first != 0 && since_first < SPACING)
+          $error("ERROR decision_pass %0d: bin 0 of symbol %0d arrived %0d cycles after the previous bin 0, %0d at least",
+                 PASS, in_symbol, since_first, SPACING);
+        since_first <= 1;
+      end else if (since_first != 0 && since_first < SPACING) begin
+        since_first <= since_first + 1;
+      end
+
+      // a write in the cycle of the read counts as too early, because the EBR does not define that collision
+      if (bin_valid && unread[bin_u])
+        $error("ERROR decision_pass %0d: address %0d of the record RAM rewritten before sweep 2 read it", PASS, bin_u);
+      if (read_valid) unread[read_address] <= 1'b0;
+      if (bin_valid) unread[bin_u] <= 1'b1;
+    end
+  end
+`endif
 
   // sweep 1, then the solve
   logic kernels_done, kernels_done_1;

@@ -230,25 +230,22 @@ module decision_solver #(
         end
       end
 
-      // a power of 2**28 or less, zero included, gives a quotient beyond the limit
+      // a power of 2**28 or less, zero included, gives a quotient beyond the limit. the division still
+      // takes its 17 cycles, because a shorter solve moves the record closer to the one before it.
       DIVIDE: begin
         count <= count + 1'b1;
         if (power[35:29] == '0 && !(power[28] && power[27:0] != '0)) begin
           quotient <= '1;
+        end else if (!trial[37]) begin
+          remainder <= trial[36:0];
+          quotient <= {quotient[15:0], 1'b1};
+        end else begin
+          remainder <= remainder << 1;
+          quotient <= {quotient[15:0], 1'b0};
+        end
+        if (count == 6'd16) begin
           count <= '0;
           state <= GAIN;
-        end else begin
-          if (!trial[37]) begin
-            remainder <= trial[36:0];
-            quotient <= {quotient[15:0], 1'b1};
-          end else begin
-            remainder <= remainder << 1;
-            quotient <= {quotient[15:0], 1'b0};
-          end
-          if (count == 6'd16) begin
-            count <= '0;
-            state <= GAIN;
-          end
         end
       end
 

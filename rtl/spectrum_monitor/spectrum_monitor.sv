@@ -149,10 +149,11 @@ module spectrum_monitor (
   end
 
   // capture handshakes, the dp end disarmed from adc_down to the next reload_request
-  logic [1:0] request_toggle, done_toggle, done_sync, done_seen, pending;
-  logic want;
+  logic [1:0] request_toggle, done_toggle, done_sync, done_seen, pending, stale;
+  logic want, restart;
 
   assign want = enable && state != SEQ_WAIT;
+  assign restart = swap || start_block;
 
   sync_bits #(.WIDTH(2)) done_synchronizer (
     .clk(dp_clk),
@@ -168,6 +169,7 @@ module spectrum_monitor (
         request_toggle[pol] <= 1'b0;
         done_seen[pol] <= 1'b0;
         pending[pol] <= 1'b0;
+        stale[pol] <= 1'b0;
         ready[pol] <= 1'b0;
         in_use[pol] <= 1'b0;
       end else begin
@@ -177,19 +179,24 @@ module spectrum_monitor (
         if (engine_start && turn == 1'(pol)) in_use[pol] <= 1'b1;
         else if (engine_consumed || state == SEQ_IDLE) in_use[pol] <= 1'b0;
 
+        // a capture requested before a swap or an enable is dropped, ready or still being written
         if (!armed[pol]) begin
           request_toggle[pol] <= 1'b0;
           done_seen[pol] <= 1'b0;
           pending[pol] <= 1'b0;
+          stale[pol] <= 1'b0;
           ready[pol] <= 1'b0;
         end else if (pending[pol]) begin
           if (done_sync[pol] != done_seen[pol]) begin
             done_seen[pol] <= done_sync[pol];
             pending[pol] <= 1'b0;
-            ready[pol] <= want;
+            stale[pol] <= 1'b0;
+            ready[pol] <= want && !stale[pol] && !restart;
+          end else if (restart) begin
+            stale[pol] <= 1'b1;
           end
         end else if (ready[pol]) begin
-          if (!want || (engine_consumed && polarization == 1'(pol))) ready[pol] <= 1'b0;
+          if (!want || restart || (engine_consumed && polarization == 1'(pol))) ready[pol] <= 1'b0;
         end else if (want && !in_use[pol]) begin
           request_toggle[pol] <= !request_toggle[pol];
           pending[pol] <= 1'b1;

@@ -3,6 +3,9 @@
 `ifndef CO_HALF
 `define CO_HALF 1
 `endif
+`ifndef SPACING
+`define SPACING 1437
+`endif
 
 module decision_pass_tb;
 
@@ -46,7 +49,7 @@ module decision_pass_tb;
     logic [15:0] eq_scale_pass, eq_symbol_pass;
     logic [3:0] eq_order_pass;
 
-    decision_pass #(.PASS(pass), .CO_HALF(`CO_HALF)) dut (
+    decision_pass #(.PASS(pass), .CO_HALF(`CO_HALF), .SPACING(`SPACING)) dut (
       .clk, .rst, .in_valid(valid[pass-1]), .in_first(first[pass-1]),
       .in_symbol(header[pass-1][106:91]), .in_position(header[pass-1][90:85]), .in_order_a(header[pass-1][84:81]),
       .in_order_b(header[pass-1][80:77]), .in_state_a(header[pass-1][76:75]), .in_state_b(header[pass-1][74:73]),

@@ -250,6 +250,14 @@ def run_solver(report, simulator, folder, quick):
         report.result(f"{simulator}/solver/{name}", not difference,
                       difference or f"{len(cases)} solves equal to the model, {min(cycles)} to {max(cycles)} cycles")
 
+        # every solve of a pass takes the same time whatever its sums, so records keep their spacing
+        lengths = {}
+        for case, length in zip(cases, cycles):
+            lengths.setdefault("pass 1" if case[1] else "passes 2 and 3", set()).add(length)
+        fixed = len(cycles) == len(cases) and all(len(values) == 1 for values in lengths.values())
+        report.result(f"{simulator}/solver/{name}/latency", fixed,
+                      ", ".join(f"{kind} {sorted(values)} cycles" for kind, values in sorted(lengths.items())))
+
 
 # sweep 1 and the solve against the model's integer_kernels
 
@@ -351,8 +359,13 @@ def stress_records(count):
     return records
 
 
+# streams that go from live to erased and back, and to blanked, at the estimator's record spacing
+CHANGES = ["live", "live", "erased_b", "erased_b", "live", "blanked_b", "blanked_b", "live", "erased_a_cold",
+           "erased_a_cold", "live", "live"]
+
 PASS_CASES = [
     # name, span, records, period in cycles, quick
+    ("changes", dp.THREE_TAP, lambda quick: vectors.changing_records(CHANGES, (8, 2), seed=51), 1439, True),
     ("three", dp.THREE_TAP, lambda quick: vectors.records(4 if quick else 10, (10, 6), seed=31), 1437, True),
     ("five", dp.FIVE_TAP, lambda quick: vectors.records(10, (10, 6), seed=31), 1437, False),
     ("stress", dp.THREE_TAP, lambda quick: stress_records(8), 1437, False),
@@ -379,7 +392,11 @@ def run_passes(report, simulator, folder, quick):
         output = case / "out.txt"
         source.write_text("\n".join(lines) + "\n")
         sources = rtl_sources() + [HERE / "decision_pass_tb.sv"]
-        image = build_with(simulator, "decision_pass_tb", sources, case, [f"CO_HALF={span[0]}"])
+        # a shorter period than the rule's, for margin runs, lowers the spacing that the passes assert
+        defines = [f"CO_HALF={span[0]}"]
+        if PERIOD and PERIOD < 1437:
+            defines.append(f"SPACING={PERIOD}")
+        image = build_with(simulator, "decision_pass_tb", sources, case, defines)
         results, _ = sim.simulate(image, case, [f"input={source}", f"output={output}", f"period={PERIOD or period}"],
                                   timeout=1800)
         sim.forward(report, results, ["ram_order", "solve_order"], prefix=f"{simulator}/passes/{name}/")

@@ -4,7 +4,7 @@ from xpic import channel as ch
 from xpic import decision_pass as dp
 from xpic import link
 from xpic import waveform as wf
-from xpic.channel_estimator import ChannelEstimator
+from xpic.channel_estimator import ChannelEstimator, single_weights
 
 
 def records(symbols, orders, seed, xpd_db=20.0, blanked=(False, False)):
@@ -20,6 +20,52 @@ def records(symbols, orders, seed, xpd_db=20.0, blanked=(False, False)):
     for n in range(symbols):
         record = estimator.process(received[:, n], slips[:, n], n % wf.PILOT_CYCLE)
         out.append(dp.quantize_record(record, orders, symbol=n, blanked=blanked))
+    return out
+
+
+def changing_records(states, orders, seed, xpd_db=20.0, warmup=2 * wf.PILOT_CYCLE):
+    """Records of a link run in which each symbol has its own state: "live", "blanked_a" or "blanked_b"
+    (the far end sends the polarization's data bins as zero and the flags stay clear), "erased_a" or
+    "erased_b" (that receiver is lost, the survivor keeps its single-polarization weights) and
+    "erased_a_cold" or "erased_b_cold" (the survivor's weights are still zero). An erased stream is also
+    blanked, as the estimator marks it. The estimator first converges over the warm-up symbols, which
+    give no record."""
+    states = ["live"] * warmup + list(states)
+    symbols = len(states)
+    config = ch.ChannelConfig(snr_db=38.0, xpd_db=xpd_db, phase_noise=("tx_a", "tx_b", "rx_a", "rx_b"),
+                              tx_offset_hz=(46.0e3, 47.0e3), rx_offset_hz=(-31.0e3, 44.0e3),
+                              nco_error_hz=(0.8, -0.8), adc_ppm=(10.0, -8.0), seed=seed)
+    rng = np.random.default_rng(seed + 1000)
+    tx, _, _, _ = link.transmit(symbols, orders, rng)
+    for n, state in enumerate(states):
+        if state.startswith("blanked"):
+            t = "ab".index(state[-1])
+            tx[t, n, wf.data_bins(t, n % wf.PILOT_CYCLE)] = 0
+    received, slips, _, _ = ch.propagate(tx, config, rng)
+    estimator = ChannelEstimator()
+    out = []
+    for n, state in enumerate(states):
+        lost = [False, False]
+        if state.startswith("erased"):
+            lost["ab".index(state.split("_")[1])] = True
+        record = estimator.process(received[:, n], slips[:, n], n % wf.PILOT_CYCLE, lost=tuple(lost))
+        if n < warmup:
+            continue
+        if not any(lost):
+            out.append(dp.quantize_record(record, orders, symbol=n))
+            continue
+
+        # single-polarization record of the survivor
+        survivor = 0 if lost[1] else 1
+        record = dict(record)
+        record["weights"] = single_weights(record["channel"], record["noise"], survivor)
+        if state.endswith("cold"):
+            record["weights"] = np.zeros_like(record["weights"])
+        quantized = dp.quantize_record(record, orders, symbol=n, blanked=tuple(lost), erased=tuple(lost))
+        y_re, y_im = quantized["y"]
+        y_re[1 - survivor] = 0
+        y_im[1 - survivor] = 0
+        out.append(quantized)
     return out
 
 

@@ -146,6 +146,12 @@ def build(full):
     b = script.observe("m0_second", ENABLE)
     script.step("blocks", check="average_of_one", dumps=[a, b], empty=empty)
 
+    # two swaps that do not wait, with no access between them, then the spectra after each
+    script.swaps(2, 3 * TURN)
+    c = script.observe("m0_after_first_swap", ENABLE)
+    d = script.observe("m0_after_second_swap", ENABLE)
+    script.step("fresh", check="first_spectrum_after_swap", dumps=[c, d])
+
     # four spectra per block, then two, changed while a block runs
     script.write(CONTROL, ENABLE | 2 << 8)
     script.swaps(2, 8 * TURN)
@@ -527,25 +533,62 @@ class Checker:
         return next((n for n, capture in enumerate(self.captures[polarization].good) if capture["time"] > time),
                     None)
 
-    def follows(self, check, earlier, later, polarization, lost=0):
-        """The later block takes its captures where the earlier one's end, allowing for the blocks between.
-        After a swap that waited, the blocks start on the first capture written after the swap."""
-        a, b = self.blocks[earlier["name"]], self.blocks[later["name"]]
-        if not isinstance(a[polarization], int) or not isinstance(b[polarization], int):
+    def enable_writes(self):
+        """(cycle, time) of every write that set enable while it was clear, each of which starts a block."""
+        events = [(cycle, 0, None, None) for cycle, _ in self.log.resets]
+        events += [(cycle, 1, value, time) for address, value, cycle, time in self.log.writes.values()
+                   if address == CONTROL]
+        starts = []
+        enabled = False
+        for cycle, kind, value, time in sorted(events, key=lambda event: (event[0], event[1])):
+            if kind == 0:
+                enabled = False
+                continue
+            if value & ENABLE and not enabled:
+                starts.append((cycle, time))
+            enabled = bool(value & ENABLE)
+        return starts
+
+    def start_of(self, dump):
+        """(time, swap cycle) of what started the block held in a dump: the swap before the one that
+        MONITOR_STATUS counts, or a later write that set enable, in which case the swap cycle is None."""
+        result = self.blocks[dump["name"]]
+        read = self.log.cycle(dump["before"]) if dump["before"] is not None else None
+        if result["swaps"] is None or read is None:
+            return None
+        reset = max((cycle for cycle, _ in self.log.resets if cycle <= read), default=0)
+        swaps = [(irq, time) for irq, time in self.log.irqs if reset <= irq <= read + 2]
+        ends = [index for index in range(len(swaps)) if (index + 1) % 256 == result["swaps"]]
+        if not ends:
+            return None
+        end = ends[-1]
+        start = (swaps[end - 1][1], swaps[end - 1][0]) if end >= 1 else None
+        for cycle, time in self.enable_writes():
+            if reset <= cycle < swaps[end][0] and (start is None or time > start[0]):
+                start = (time, None)
+        return start
+
+    def waited(self, swap_cycle):
+        """A swap made within 8 cycles of a write that cleared hold is one that waited."""
+        return any(address == CONTROL and not value & HOLD and 0 <= swap_cycle - cycle <= 8
+                   for address, value, cycle, _ in self.log.writes.values())
+
+    def follows(self, check, later, polarization):
+        """Every block starts on the first capture written after the swap or enable write that started it,
+        whether that swap waited or not."""
+        b = self.blocks[later["name"]]
+        if not isinstance(b[polarization], int):
             return
-        if a["swaps"] is None or b["swaps"] is None:
+        start = self.start_of(later)
+        if start is None:
+            self.problem(check, f"{later['name']}: the swap or write that started the block is not known")
             return
-        between = (b["swaps"] - a["swaps"]) % 256 - 1
-        if a["deferred"] is not None and between >= 1:
-            start = self.first_after(polarization, a["deferred"])
-            expected = None if start is None else start + (between - 1) * (1 << later["m"]) - lost
-            rule = f"{between - 1} blocks after the first capture written after the waiting swap"
-        else:
-            expected = a[polarization] + (1 << earlier["m"]) + between * (1 << later["m"]) - lost
-            rule = f"{between} blocks after {earlier['name']}"
+        expected = self.first_after(polarization, start[0])
         if b[polarization] != expected:
             self.problem(check, f"{later['name']}: polarization {'AB'[polarization]} starts at capture "
-                                f"{b[polarization]}, {expected} expected ({rule})")
+                                f"{b[polarization]}, {expected} expected (the first written after the "
+                                f"{'swap' if start[1] is not None else 'write that set enable'} at "
+                                f"{start[0] / 1e6:.1f} us)")
 
     def whole(self, check, dumps, polarizations=(0, 1)):
         for dump in dumps:
@@ -594,9 +637,9 @@ class Checker:
     def blocks_step(self, step):
         check = step["check"]
         self.whole(check, step["dumps"])
-        for earlier, later in zip(step["dumps"], step["dumps"][1:]):
+        for later in step["dumps"][1:]:
             for polarization in (0, 1):
-                self.follows(check, earlier, later, polarization)
+                self.follows(check, later, polarization)
         for number in step.get("empty", []):
             if self.log.value(number) != 0:
                 self.problem(check, "a bin read non-zero before the first swap")
@@ -606,22 +649,24 @@ class Checker:
 
     def fresh(self, step):
         """The chapter's rule that every spectrum is made from words taken after the last swap, on blocks
-        whose swap did not wait. The swap that starts a block is the one before the swap that ends it."""
+        whose swap did not wait."""
         check = step["check"]
         self.whole(check, step["dumps"])
         early = []
         for dump in step["dumps"]:
-            result = self.blocks[dump["name"]]
-            if result["swaps"] is None or result["swaps"] < 2 or len(self.log.irqs) < result["swaps"]:
+            start = self.start_of(dump)
+            if start is None or start[1] is None:
                 self.problem(check, f"{dump['name']}: the swap that started the block is not known")
                 continue
-            started = self.log.irqs[result["swaps"] - 2][1]
+            if self.waited(start[1]):
+                self.problem(check, f"{dump['name']}: the swap that started the block waited under hold")
             for polarization in (0, 1):
-                if not isinstance(result[polarization], int):
+                result = self.blocks[dump["name"]][polarization]
+                if not isinstance(result, int):
                     continue
-                capture = self.captures[polarization].good[result[polarization]]
-                if capture["time"] < started:
-                    early.append(f"{dump['name']} {'AB'[polarization]} {(started - capture['time']) / 1e6:.1f} us")
+                capture = self.captures[polarization].good[result]
+                if capture["time"] < start[0]:
+                    early.append(f"{dump['name']} {'AB'[polarization]} {(start[0] - capture['time']) / 1e6:.1f} us")
         if early:
             self.problem(check, f"first capture written before the swap that started its block: {', '.join(early)}")
         self.detail(check, f"{len(step['dumps'])} blocks after swaps that did not wait")
@@ -643,8 +688,8 @@ class Checker:
         if self.blocks[held["name"]]["deferred"] is None:
             self.problem(check, "the swap that waited was not made when hold was cleared")
         for polarization in (0, 1):
-            self.follows(check, held, deferred, polarization)
-            self.follows(check, deferred, after, polarization)
+            self.follows(check, deferred, polarization)
+            self.follows(check, after, polarization)
         self.detail(check, f"hold for {hold_end - hold_start} cycles, interrupt {delay} cycles after the request "
                            f"that cleared it; blocks {[self.blocks[d['name']][0] for d in step['dumps']]} "
                            f"and {[self.blocks[d['name']][1] for d in step['dumps']]}")
@@ -710,12 +755,9 @@ class Checker:
         if len(zero) != 1:
             self.problem(check, f"{len(zero)} blocks of {'AB'[polarization]} read zero, one expected")
         self.whole(check, step["dumps"], (other,))
-        for earlier, later in zip(step["dumps"], step["dumps"][1:]):
-            self.follows(check, earlier, later, other)
-        full = [dump for dump, result in zip(step["dumps"], results) if isinstance(result[polarization], int)]
-        for earlier, later in zip(full, full[1:]):
-            lost = sum(1 for n in zero if step["dumps"].index(earlier) < n < step["dumps"].index(later))
-            self.follows(check, earlier, later, polarization, lost=lost)
+        for later in step["dumps"][1:]:
+            self.follows(check, later, other)
+            self.follows(check, later, polarization)
         self.detail(check, f"blocks of {'AB'[polarization]}: " +
                     ", ".join(str(result[polarization]) for result in results))
 
@@ -731,8 +773,9 @@ class Checker:
             return
         release_time = ups[0][3]
         self.whole(check, step["dumps"], (other,))
-        for earlier, later in zip(step["dumps"], step["dumps"][1:]):
-            self.follows(check, earlier, later, other)
+        for later in step["dumps"][1:]:
+            self.follows(check, later, other)
+            self.follows(check, later, polarization)
         if results[2][polarization] != "zero":
             self.problem(check, f"the block taken while {'AB'[polarization]} was down does not read zero")
         last = results[-1][polarization]
@@ -743,10 +786,6 @@ class Checker:
             early = [capture["start"] for capture in used if capture["time"] < release_time]
             if early:
                 self.problem(check, f"capture from word {early[0]} before the reset ended is used")
-        full = [dump for dump, result in zip(step["dumps"], results) if isinstance(result[polarization], int)]
-        for earlier, later in zip(full, full[1:]):
-            if step["dumps"].index(earlier) >= 2:
-                self.follows(check, earlier, later, polarization)
         value = self.log.value(step["first_read"])
         if value is None or (value & 1, (value >> 8) & 0xFF) not in self.expected_status(step["first_read"]):
             self.problem(check, "MONITOR_STATUS read as the domain left reset is wrong")

@@ -257,3 +257,21 @@ The three-tap build carried the six sign lanes of the five-tap build, two of the
 
 The three-tap passes save 734 LUT4 between them. Measured against a pass that has only the lanes it uses, the widening to five taps costs 15.4 % of pass 2 and 15.1 % of pass 3, so the tenth that the requirements allow is missed. The two extra sign lanes (about 370 LUT4 each) are the larger part of the cost, and the rest is the wider windows, taps and correlation registers. The chain was not placed again.
 
+
+## Solve of fixed length
+
+The solver left its division after one cycle when a centre tap's power was 2^28 or less, which an erased stream gives in every pass, so such a record left each pass 16 cycles a stream earlier than any other. At the estimator's spacing of 1,439 cycles the first record of an erased stream reached pass 2 only 1,423 cycles after the record before it. In the changes case of the smoke testbench, where the survivor's weights are also still zero, pass 3 rewrote the record RAM before sweep 2 of the previous symbol had read it, and that symbol's record and equalized words differed from the model. The division now runs its 17 steps for every centre and sets the quotient to its limit in each of them when the power is that small, so every solve of a pass takes the same number of cycles. Run 49 placed pass 3 (three-tap) with `flow/ooc/decision_pass.sh decision_pass 1 "-G PASS=3"` on 21 December 2026, on the RTL of this change.
+
+| Run | Top | LUT4 | FF | EBR | MULT18X18D | Fmax | Critical path |
+|---|---|---|---|---|---|---|---|
+| 47 | pass 3, three-tap, division ended early | 4,882 | 8,054 | 5 | 18 | 137.6 MHz | record RAM into the centre-word delay line |
+| 49 | pass 3, three-tap, division of 17 steps | 4,884 | 8,054 | 5 | 18 | 139.3 MHz | record RAM into the centre-word delay line, 5.05 ns clock-to-output |
+
+```
+Info: 	          MULT18X18D:      18/    156    11%
+Info: 	          TRELLIS_FF:    8054/  83640     9%
+Info: 	        TRELLIS_COMB:    4884/  83640     5%
+Info: Max frequency for clock 'clk': 139.28 MHz (PASS at 93.00 MHz)
+```
+
+The check script still reports `OVER MULT18X18D: 18 against a budget of 10`. Passes 1 and 2, the five-tap builds and the chain were not placed again, and only seed 1 was run.

@@ -42,3 +42,21 @@ The run after that reached 79.6 MHz. The critical path left the buffer EBR witho
 ## Not checked
 
 The runs are out of context. The timing inside the upgrade image, with the monitor in its region and the modem kept out of it, was not run, and neither was the bound of the capture crossing on the placed image.
+
+## Captures dropped at every swap
+
+With hold 0 a swap never entered the waiting state, so the capture that each polarization had ready or in flight at the swap was kept, and the first spectrum after the swap was made from words taken up to 113 µs (A) and 49 µs (B) before it. Every swap and every write that sets enable now drops a ready capture and marks one still being written, which is dropped when its done toggle arrives. Seeds 1 and 2 were run again with the same commands on 21 December 2026, on the RTL of this change.
+
+| Seed | RTL | dp_clk | adc_a_clk | adc_b_clk | LUT | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| 1 | capture kept over a swap | 99.4 MHz | 285.1 MHz | 298.4 MHz | 3,508 | 2,660 | 13 | 7 |
+| 1 | capture dropped at a swap | 98.8 MHz | 287.6 MHz | 299.8 MHz | 3,526 | 2,662 | 13 | 7 |
+| 2 | capture kept over a swap | 101.2 MHz | 290.7 MHz | 301.2 MHz | 3,508 | 2,660 | 13 | 7 |
+| 2 | capture dropped at a swap | 100.0 MHz | 290.2 MHz | 282.0 MHz | 3,526 | 2,662 | 13 | 7 |
+
+```
+Info: Max frequency for clock    'dp_clk': 98.83 MHz (PASS at 93.01 MHz)
+Info:         TRELLIS_COMB:    3526/  83640     4%
+```
+
+The change adds 18 LUTs and 2 flip-flops. The worst dp_clk path of seed 1 runs inside the engine, from its step control into the address of a working memory, away from the handshake. The run with the monitor region was not repeated.

@@ -14,10 +14,8 @@ The testbench sees each capture at the write port of its EBR (`busy` and `write_
 
 Which candidates a block holds is not visible at the ports, so it is found from the readings. The readings of a polarization (513 averages and 513 peaks) must equal the model's average, (sum + 2^(m − 1)) >> m, and peak of a run of 2^m consecutive candidates, and exactly one run may match. Readings that are all zero mean that the polarization took fewer than 2^m spectra. The scenarios then check where each run starts.
 
-- Between two blocks the runs follow on without a gap, counting the blocks between them from the swap count, when no swap waited.
-- After a swap that waited under hold, the next block starts at the first capture written after the swap.
-- After enable is set again, the block starts at the first capture written after the write.
-- A block that lost a capture to a word without ok reads zero for that polarization, and the next block follows on from the 2^m − 1 captures it used.
+- Every block starts at the first capture written after the swap or the write setting enable that started it, whether the swap waited or not. The swap that started a block is the one before the swap that MONITOR_STATUS counts when the block is read.
+- A block that lost a capture to a word without ok reads zero for that polarization.
 - A polarization whose ADC domain was reset reads zero while it is down and is back within three blocks, with no capture written before the end of its reset.
 
 Every held read-out also checks MONITOR_STATUS against the interrupts counted by the testbench (front bit and swap count, either value accepted within two cycles of a swap), the full bits against the readings, front_average against the m of the block and the unused bits at zero.
@@ -32,7 +30,8 @@ Every held read-out also checks MONITOR_STATUS against the interrupts counted by
 | register_fields | unused bits of MONITOR_CONTROL and MONITOR_RANGE, average codes 11 to 15 read back as written, 0x0203 and 0x02FF read zero, MONITOR_STATUS ignores writes |
 | average_of_one | blocks with m = 0, and data reads before the first swap |
 | average_and_peak | blocks with m = 2, and m changed from 2 to 1 while a block runs (the running block keeps 2) |
-| words_after_swap | the chapter's statement that every spectrum is made from words taken after the last swap, on three blocks whose swap did not wait. It fails on the RTL and is a known miss of `tb/run_tests.py` |
+| first_spectrum_after_swap | m = 0, hold 0 and two swaps with no host access between them: the spectrum after each swap is made from a capture written after it, and the swap that started each block did not wait |
+| words_after_swap | the chapter's statement that every spectrum is made from words taken after the last swap, on three blocks of m = 2 and 1 whose swap did not wait |
 | hold_defers_swap | hold for three turns: no interrupt, waiting set, swap in the first cycles after hold is cleared, no spectrum taken meanwhile |
 | enable_cleared_with_swap_waiting | clearing enable while a swap waits abandons the swap |
 | range_reads | 12 range settings on a held block (first and last on both sides of bin 200, 0 and 512, above 512, first above last) against the same block at the reset range |
