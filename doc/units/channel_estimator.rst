@@ -20,6 +20,8 @@ Service channel
 
 For each transmit polarization t the step from the previous symbol is the nearest quarter turn of Σ_r Σ_c y_r[c] y'_r*[c] over t's continual bins c, with y' the previous symbol after its own ramp correction. The state of t advances by the step, and the step gives the message and filler bits of the waveform chapter. The message bit of cycle position p is bit p of the frame of the current pilot cycle, and a complete frame is accepted when its sync word and CRC match and its order and next codes lie in 1 to 5. The receiver's state may differ from the sender's by a constant quarter turn, which the channel estimate absorbs.
 
+While a receiver is lost, its own transmit polarization gives no frame bits, and the frame of that polarization starts again at the first pilot cycle that begins after the receiver has returned. Its steps would otherwise come from the survivor's cross path alone, which at a high discrimination carries little but noise. Noise passes the sync word, the CRC and the code check of a frame with a probability of 2\ :sup:`−16` × 25/64 = 6.0 × 10\ :sup:`−6`, about once in 145 s of outage, and such a frame would load a random frequency field into the transmit shift or blank a transmitter.
+
 Path phases
 -----------
 
@@ -84,7 +86,7 @@ A clamp that keeps the phase is no better than saturation, because a notch bin s
 Resources
 ---------
 
-The figures below are the estimates from the steps above that the design started from. The assembled unit takes 18,940 LUTs, 20 EBR and 11 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 12), and the RTL section gives the reasons for the excess.
+The figures below are the estimates from the steps above that the design started from. The assembled unit takes 18,934 LUTs, 20 EBR and 11 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 14), and the RTL section gives the reasons for the excess. That run meets 93 MHz on seed 2 (93.59 MHz) and misses it on seed 1 (91.20 MHz) in the angle part of the path-phase part.
 
 ===================================  ===================================  ==========
 Item                                 Content                              Estimate
@@ -229,7 +231,7 @@ The order of a symbol pair is as in the float model with four exceptions. DQPSK 
 
 The transmit frequency difference is measured from the per-symbol step of d, wrapped to half a turn, over the M pairs of consecutive 2×2 symbols of a pilot cycle. At the last position of the cycle the frequency field of polarization A's frame becomes f = sat14(rdiv(−Σ step, 18,432 M)), which is half the difference in units of 26.70 Hz, and B's field becomes −f. The divisor is 2 × 576 × 16, because a step of one unit a symbol is 2\ :sup:`−24` turns in 576 samples and a field unit is 16 NCO steps.
 
-With one receiver the survivor's stream is separated by its single-polarization weight, the other stream gets zero weights and zero llr gains and is marked erased, and the lost receiver's bins are zero. The single-polarization weights are refreshed four jobs a symbol, in turn over the 864 pairs of bin and survivor, so a full refresh takes 216 symbols (4.4 ms), and they are stored as rnd(w, 1) in 16 bits, which keeps the range of the 2×2 weights. A loss less than 216 symbols after the channel has converged can therefore meet single-polarization weights computed from the channel before it converged. The filler flag of the record is the DQPSK filler bit of polarization A, or of B when A is not seen. Orders and blanking are inputs of the model, because the order-in-force logic of the service channel is not modelled.
+With one receiver the survivor's stream is separated by its single-polarization weight, the other stream gets zero weights and zero llr gains and is marked erased, and the lost receiver's bins are zero. The single-polarization weights are refreshed four jobs a symbol, in turn over the 864 pairs of bin and survivor, so a full refresh takes 216 symbols (4.4 ms), and they are stored as rnd(w, 1) in 16 bits, which keeps the range of the 2×2 weights. Single-polarization records make no channel update, so a loss less than 216 symbols after the channel has converged keeps single-polarization weights and llr gains that are zero or were computed from the unconverged channel for the whole outage, and the survivor's decisions are then wrong on many bins. The requirements do not allow this. Refreshing both survivors of every bin with its 2×2 weights needs 96 weight jobs and 128 llr gains a symbol. At 14 cycles a gain the llr part alone would take 1,792 cycles against the 1,439 between records, so this is not built. In a 2×2 record the filler flag is the DQPSK filler bit of polarization A. In a single-polarization record it is the filler bit of the survivor's own polarization, because the other polarization's continual pilots reach the survivor only through the cross path. Both polarizations carry the same filler bit. Orders and blanking are inputs of the model, because the order-in-force logic of the service channel is not modelled.
 
 Stores
 ~~~~~~
@@ -319,6 +321,12 @@ notch of −30 dB          68 bins beyond 16, largest 119.2: float 22.97 dB, int
 loss of receiver B       12 symbols after symbol 258: 36.27 dB before, 19.16 dB on stream A
                          alone, 36.32 dB after the rejoin, channel and noise held, timing
                          advanced by its rate
+survivor filler flag     4-QAM without noise, coupling of −20 dB and none, receiver A or B
+                         lost from symbol 6: the flags of all 28 survivor records equal the
+                         filler bits sent
+survivor decisions       the same link, receiver A or B lost 20 symbols after every decision
+                         became right (symbol 41): each of the 12 survivor symbols has wrong
+                         decisions (a known miss)
 frequency difference     1 kHz between the far-end transmitters, fields 19 and −19 in three
                          pilot cycles against 18.72 exact
 window of B moved        six slips of receiver B, one every four symbols, on the link without
@@ -343,15 +351,19 @@ smoke ``link``           174 residuals, 90 path phases and gains, 263 angles, 5,
                          all bit exact
 =======================  ======================================================================
 
-The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_integer.py`` (with ``model`` on ``PYTHONPATH``) and the smoke figures from ``python3 tb/channel_estimator_smoke/run.py``, both of 20 December 2026. The MER, notch, zero-column, llr_gain, smoke ``llr`` and smoke ``mmse`` rows were taken again with the s17.8 weights on 21 December 2026, and each of the two smoke cases failed on a copy of its part that kept the constant of s17.12 (right shift 26, numerator 2\ :sup:`60`). The accuracy bound of the ``mmse`` case, 2\ :sup:`−7` of the bin's largest weight beyond the output rounding, failed at 50.14 % on a reference whose weights were shifted one bit. On a copy of the model with s17.12 weights the notch cases failed, at 15.63 dB against 27.82 dB and 13.53 dB against 22.97 dB. The last three model rows and the ``mmse`` and ``rotator`` rows were seen to fail on the arithmetic before the zero-column rule, the wrapping timing word and the numerator of the llr gain. The model gave 1.55 dB with 64 saturated timing words for the moved window, zero weights with the saturation flag for a zero column, and llr gains four times too large. An 18-bit rotator port gave the opposite sign at the second bin of the rotator case. The MER test was seen to fail with the floor of the channel weight set to 1/4 instead of 1/64 (32.256 dB against 34.553 dB without phase noise). It did not fail with the corrected ramp left out of the output rotation (0.12 dB lower), so errors below 0.2 dB of MER are caught only by the bit-exact comparisons of the parts.
+The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_integer.py`` (with ``model`` on ``PYTHONPATH``) and the smoke figures from ``python3 tb/channel_estimator_smoke/run.py``, both of 20 December 2026. The MER, notch, zero-column, llr_gain, smoke ``llr`` and smoke ``mmse`` rows were taken again with the s17.8 weights on 21 December 2026, and each of the two smoke cases failed on a copy of its part that kept the constant of s17.12 (right shift 26, numerator 2\ :sup:`60`). The accuracy bound of the ``mmse`` case, 2\ :sup:`−7` of the bin's largest weight beyond the output rounding, failed at 50.14 % on a reference whose weights were shifted one bit. On a copy of the model with s17.12 weights the notch cases failed, at 15.63 dB against 27.82 dB and 13.53 dB against 22.97 dB. The last three model rows and the ``mmse`` and ``rotator`` rows were seen to fail on the arithmetic before the zero-column rule, the wrapping timing word and the numerator of the llr gain. The model gave 1.55 dB with 64 saturated timing words for the moved window, zero weights with the saturation flag for a zero column, and llr gains four times too large. An 18-bit rotator port gave the opposite sign at the second bin of the rotator case. The MER test was seen to fail with the floor of the channel weight set to 1/4 instead of 1/64 (32.256 dB against 34.553 dB without phase noise). It did not fail with the corrected ramp left out of the output rotation (0.12 dB lower), so errors below 0.2 dB of MER are caught only by the bit-exact comparisons of the parts. The two survivor rows are from 21 December 2026. The filler test failed on a copy of the model that took polarization A's bit in single-polarization records as well (15 of 28 flags wrong with receiver A lost and no coupling), and the decision test passed on a copy that refreshed both survivors of every bin with its 2×2 weights.
 
-The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``). Both were run again on the same day after the zero-column rule, the wrapping timing word and the numerator of the llr gain, with the figures below unchanged. After the frame layout gained its request field, every quick case and the full ``orders`` case were run again with Verilator on 21 December 2026, with the figures unchanged. The ``orders`` case now sends requests 4 and 7 (and 6 and 1 in the full run), and far_blank and far_cap are compared with them. A copy of the unit that gave a cap for request 7 failed the case.
+The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``). Both were run again on the same day after the zero-column rule, the wrapping timing word and the numerator of the llr gain, with the figures below unchanged. After the frame layout gained its request field, every quick case and the full ``orders`` case were run again with Verilator on 21 December 2026, with the figures unchanged. The ``orders`` case now sends requests 4 and 7 (and 6 and 1 in the full run), and far_blank and far_cap are compared with them. A copy of the unit that gave a cap for request 7 failed the case. The ``early_loss`` and ``frame_loss`` cases were added on 21 December 2026. A copy of the unit that took polarization A's filler bit in single-polarization records failed ``early_loss`` at the first record with receiver A lost (header field filler), and a copy that took frame bits from a polarization whose receiver was lost failed ``frame_loss`` with a good frame of A.
 
 =================  =======================================================================
 Case               Result
 =================  =======================================================================
 ``link``           97 records, 4 service frames, 3 frequency fields, 6 slips
 ``loss``           67 records, 12 of them in single-polarization mode
+``early_loss``     57 records, receiver A lost from symbol 12 and B from symbol 26, each
+                   for four symbols, with filler flags from the survivor's own polarization
+``frame_loss``     97 records, receiver A lost for 46 symbols from symbol 4, and no frame of
+                   A from the pilot cycle that it missed
 ``reset``          63 of 64 records, the one left out cut by the reset in traffic
 ``spacing``        57 records, 22 slips, records 1,439 cycles apart at the shortest
 ``orders``         175 records, 8 service frames, 5 frequency fields, changes of order
@@ -451,7 +463,7 @@ The update is built this way. It keeps its multiplier and its 17-step entry, and
 
 The noise step follows the last entry of a symbol on the same step counter, in steps 17 to 26. The reciprocal of the error count is read in step 17 from the table of the entry. The 42-bit energy sum is multiplied by it in three 17-bit limbs on the update's multiplier, and the accumulator sums the limb products from the lowest limb up. It keeps the low 17 bits of each partial sum and adds the rest, shifted down by 17, to the next product, so the rounded mean needs no adder wider than 37 bits. The step of 1/16 and the limit keep their own 49-bit adders, because passing them through the accumulator would put a second select on its product input. The update accepts the next entry 10 cycles after the step 16 of the last entry, where it took 23 cycles before, so every update ends 13 cycles sooner.
 
-Synthesized alone with the commands of the flow script (yosys 0.69, 21 December 2026), the part takes 936 LUT4, 236 CCU2C and 728 flip-flops, or 1,408 LUT equivalent against 2,212 before. Placed alone it reached 131.1 MHz on seed 1 and 138.0 MHz on seed 2 with 1,494 LUTs, against 2,360 LUTs and 126.7 MHz before. The assembled unit has 891 fewer LUTs and 323 fewer flip-flops and meets 93 MHz on seeds 1 and 2 (run 12 of ``runs/ooc-channel_estimator/README.md``, 93.27 and 96.14 MHz), with neither worst path in the update. The ``update`` smoke case and every case of ``tb/channel_estimator`` stay bit exact with ``IntegerEstimator``, which is unchanged, and the cases give the same results as before the change, the known misses included.
+Synthesized alone with the commands of the flow script (yosys 0.69, 21 December 2026), the part takes 936 LUT4, 236 CCU2C and 728 flip-flops, or 1,408 LUT equivalent against 2,212 before. Placed alone it reached 131.1 MHz on seed 1 and 138.0 MHz on seed 2 with 1,494 LUTs, against 2,360 LUTs and 126.7 MHz before. The assembled unit had 891 fewer LUTs and 323 fewer flip-flops and met 93 MHz on seeds 1 and 2 (run 12 of ``runs/ooc-channel_estimator/README.md``, 93.27 and 96.14 MHz), with neither worst path in the update. The ``update`` smoke case and every case of ``tb/channel_estimator`` stay bit exact with ``IntegerEstimator``, which is unchanged, and the cases give the same results as before the change, the known misses included.
 
 The refresh starts when the update has ended, so it starts 13 cycles sooner. Its length, and with it the slack of 43 to 48 cycles in the record period, does not depend on the update. Event lines in a copy of the unit gave these figures in every case of ``python3 tb/channel_estimator/run.py --rtl <copy>`` (full length, 21 December 2026):
 

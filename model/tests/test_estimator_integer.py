@@ -249,6 +249,79 @@ def test_one_polarization_lost_and_rejoining():
     assert after > before - 0.5 > 33.0
 
 
+def survivor_link(xpd_db, seed):
+    """4-QAM link without noise, with the same filler bit on both polarizations, as the transmitter sends it."""
+    config = ch.ChannelConfig(snr_db=300.0, xpd_db=xpd_db, seed=seed)
+    n_sym = 3 * wf.PILOT_CYCLE
+    rng = np.random.default_rng(seed + 1000)
+    filler = rng.integers(0, 2, n_sym)
+    tx, data, _, _ = link.transmit(n_sym, (2, 2), rng, filler=(filler, filler))
+    received, slips, _, _ = ch.propagate(tx, config, rng)
+    return received, slips, data, filler
+
+
+def decisions_right(record, data, n, streams):
+    equalized = three_passes(record)
+    bins = wf.data_bins(0, record["position"])
+    return [bool(np.all((np.sign(equalized[t, bins].real) == np.sign(data[t, n, bins].real))
+                        & (np.sign(equalized[t, bins].imag) == np.sign(data[t, n, bins].imag)))) for t in streams]
+
+
+COUPLING = {"uncoupled": 300.0, "coupled": 20.0}
+
+
+@pytest.mark.parametrize("lost", ["a", "b"])
+@pytest.mark.parametrize("coupling", list(COUPLING))
+def test_survivor_right_from_its_first_single_symbol(lost, coupling):
+    # receiver lost 20 symbols after every decision of both streams became right
+    received, slips, data, filler = survivor_link(COUPLING[coupling], seed=31)
+    survivor = "ab".index(lost) ^ 1
+    estimator = ei.IntegerEstimator()
+    converged = lost_from = None
+    wrong, flagged = [], []
+    for n in range(received.shape[1]):
+        single = lost_from is not None and n >= lost_from
+        has = (survivor == 0, survivor == 1) if single else (True, True)
+        record = estimator.process(ei.fd_words(received[:, n]), slips[:, n], n % wf.PILOT_CYCLE, has=has, symbol=n,
+                                   orders=(2, 2))
+        if not single:
+            right = all(decisions_right(record, data, n, (0, 1)))
+            if converged is None and right:
+                converged = n
+                lost_from = n + 21
+            assert right or converged is None, f"symbol {n} wrong after every decision was right at {converged}"
+            continue
+        if not decisions_right(record, data, n, (survivor,))[0]:
+            wrong.append(n)
+        if record["filler"] != bool(filler[n]):
+            flagged.append(n)
+        if n == lost_from + 11:
+            break
+    assert lost_from is not None and n == lost_from + 11, "the link did not converge"
+    print(f"converged at {converged}, receiver {lost.upper()} lost from {lost_from}, wrong decisions {wrong}, "
+          f"wrong filler flags {flagged}")
+    assert not wrong and not flagged
+
+
+@pytest.mark.parametrize("lost", ["a", "b"])
+@pytest.mark.parametrize("coupling", list(COUPLING))
+def test_survivor_filler_flag_is_its_own(lost, coupling):
+    received, slips, _, filler = survivor_link(COUPLING[coupling], seed=32)
+    survivor = "ab".index(lost) ^ 1
+    lost_from = 6
+    estimator = ei.IntegerEstimator()
+    flags = []
+    for n in range(lost_from + 2 * wf.PILOT_CYCLE // 3):
+        has = (True, True) if n < lost_from else (survivor == 0, survivor == 1)
+        record = estimator.process(ei.fd_words(received[:, n]), slips[:, n], n % wf.PILOT_CYCLE, has=has, symbol=n,
+                                   orders=(2, 2))
+        if n >= lost_from:
+            flags.append((n, int(record["filler"]), int(filler[n])))
+    wrong = [n for n, got, sent in flags if got != sent]
+    print(f"{len(flags)} survivor symbols, {sum(sent for _, _, sent in flags)} sent as filler, wrong flags {wrong}")
+    assert not wrong
+
+
 def test_transmit_frequency_difference():
     # 1 kHz between the far-end transmitters, half of it returned to each, in 26.70 Hz units
     config = study_config("all", seed=5)

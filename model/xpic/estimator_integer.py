@@ -663,7 +663,9 @@ class IntegerEstimator:
             w_re[survivor, survivor] = self.single[survivor, :, 0] << SINGLE_DROP
             w_im[survivor, survivor] = self.single[survivor, :, 1] << SINGLE_DROP
             llr[survivor] = self.single_llr[survivor]
-        filler_source = 0 if seen[0] else 1
+        # a survivor takes its own polarization's filler bit, because the other one reaches it only by the cross path
+        own = 1 if has[1] and not has[0] else 0
+        filler_source = own if seen[own] else 1 - own
         record = {
             "symbol": int(symbol) & 0xFFFF,
             "position": int(position),

@@ -554,7 +554,10 @@ module channel_estimator (
           if (step_valid) begin
             kept_state_a <= state_a;
             kept_state_b <= state_b;
-            kept_filler <= seen[0] ? filler[0] : seen[1] && filler[1];
+            // a survivor takes its own polarization's filler bit, because the other one reaches it only by the
+            // cross path
+            if (current.has_b && !current.has_a) kept_filler <= seen[1] ? filler[1] : seen[0] && filler[0];
+            else kept_filler <= seen[0] ? filler[0] : seen[1] && filler[1];
             feed_index <= '0;
             slope_waiting <= 1'b0;
             if (first_symbol || !(current.has_a || current.has_b)) begin
@@ -634,8 +637,11 @@ module channel_estimator (
   logic [1:0][13:0] far_freq_next;
   logic [1:0][2:0] far_request_next;
 
+  // A polarization whose receiver is lost gives no frame bits, because its steps then come from the cross
+  // path alone and can be noise, and a noise frame that passes the CRC would move or blank a transmitter.
   channel_estimator_service service (
-    .clk, .rst, .step_valid(step_valid), .seen, .message, .position(current.position),
+    .clk, .rst, .step_valid(step_valid), .seen(seen & {current.has_b, current.has_a}), .message,
+    .position(current.position),
     .position_ok(current.has_a || current.has_b),
     .frame_valid(frame_valid_next), .frame_good, .order(far_order_next), .next_order(far_next_next),
     .countdown(far_count_next), .freq(far_freq_next), .request(far_request_next));
@@ -1511,8 +1517,6 @@ module channel_estimator (
   logic [5:0] results;
 
   assign list_u = job_list[{refresh_bank, 5'(refresh_pilot)}];
-  assign single_job = (single_next + 10'(refresh_single) >= SINGLE_PAIRS)
-                      ? single_next + 10'(refresh_single) - SINGLE_PAIRS : single_next + 10'(refresh_single);
   assign single_u = single_job[9:1];
   assign take_list = refresh_pilot != 6'(PILOT_BINS)
                      && (refresh_single == 3'(SINGLE_JOBS) || list_u <= single_u);
@@ -1532,6 +1536,7 @@ module channel_estimator (
       refresh_pilot <= '0;
       refresh_single <= '0;
       single_next <= '0;
+      single_job <= '0;
       word_index <= '0;
       job_single <= 1'b0;
       job_mode <= '0;
@@ -1546,6 +1551,7 @@ module channel_estimator (
           refresh_bank <= job_bank;
           refresh_pilot <= '0;
           refresh_single <= '0;
+          single_job <= single_next;
           refresh <= REFRESH_PICK;
         end
         REFRESH_PICK: begin
@@ -1566,8 +1572,13 @@ module channel_estimator (
           if (mmse_valid && mmse_ready) begin
             word_index <= word_index + 1'b1;
             if (word_index == 3'd7) begin
-              if (job_single) refresh_single <= refresh_single + 1'b1;
-              else refresh_pilot <= refresh_pilot + 1'b1;
+              // the next single pair steps in a register, which keeps its wrap off the path of the pick
+              if (job_single) begin
+                refresh_single <= refresh_single + 1'b1;
+                single_job <= single_job == SINGLE_PAIRS - 1'b1 ? '0 : single_job + 1'b1;
+              end else begin
+                refresh_pilot <= refresh_pilot + 1'b1;
+              end
               if (refresh_pilot + 6'(!job_single) == 6'(PILOT_BINS)
                   && refresh_single + 3'(job_single) == 3'(SINGLE_JOBS)) refresh <= REFRESH_DRAIN;
               else refresh <= REFRESH_PICK;

@@ -297,6 +297,10 @@ def covered(case, expected, symbols, quick):
     """What each case must contain for its pass to mean anything."""
     records = [record for want in expected for record in want.records]
     lost = sum(1 for record in records if record["erased"][1])
+    lost_a = sum(1 for record in records if record["erased"][0])
+    positions_a = [record["position"] for record in records if record["erased"][0]]
+    whole_cycle_a = any(positions_a[i:i + wf.PILOT_CYCLE] == list(range(wf.PILOT_CYCLE))
+                        for i in range(len(positions_a)))
     orders = {record["orders"] for record in records}
     hurried = sum(1 for side in symbols for s in side if s.slip < 0)
     framed = any(frame[1] and frame[2] + 1 < len(want.records) for want in expected for frame in want.frames)
@@ -306,6 +310,8 @@ def covered(case, expected, symbols, quick):
         "link": (len(records) >= (40 if quick else 84) and framed,
                  "enough records and a good frame before a cycle boundary"),
         "loss": (lost >= 2 and any(want.single for want in expected), "records with receiver B lost"),
+        "early_loss": (lost_a >= 2 and lost >= 2, "records with receiver A lost and records with receiver B lost"),
+        "frame_loss": (whole_cycle_a, "a whole pilot cycle of records with receiver A lost"),
         "reset": (len(expected) == 2 and all(want.records for want in expected), "records on both sides of the reset"),
         "spacing": (hurried >= 3, "three symbols after a -1 slip"),
         "orders": (len(orders) > 1, "a change of the orders in force"),

@@ -47,6 +47,8 @@ class Case:
     first_position: int = 36
     offset_b: int = 250
     adc_ppm: tuple = (60.0, -45.0)
+    bad_a: tuple = ()
+    missing_a: tuple = ()
     bad_b: tuple = ()
     missing_b: tuple = ()
     reset_after: int = None
@@ -95,6 +97,9 @@ def cases(quick):
     return {
         "link": Case("link", 54 if quick else 100, 7),
         "loss": Case("loss", 40 if quick else 70, 8, bad_b=(20, 21), missing_b=(22, 23, 24)),
+        "early_loss": Case("early_loss", 40 if quick else 60, 23, bad_a=(12,), missing_a=(13, 14, 15),
+                           bad_b=(26,), missing_b=(27, 28, 29)),
+        "frame_loss": Case("frame_loss", 60 if quick else 100, 24, bad_a=(4,), missing_a=tuple(range(5, 50))),
         "reset": Case("reset", 40 if quick else 70, 9, reset_after=18),
         "spacing": Case("spacing", 30 if quick else 60, 10, offset_b=-300, adc_ppm=(300.0, 300.0)),
         "orders": Case("orders", symbols_orders, 11, frames=orders),
@@ -178,10 +183,10 @@ def schedule(case, slips, moves):
         assert np.array_equal(np.diff(index) - wf.SYMBOL_SAMPLES, slips[r, 1:])
         index = index + np.cumsum(moves[r])
         for n in range(case.symbols):
-            if r == 1 and n in case.missing_b:
+            if n in (case.missing_a, case.missing_b)[r]:
                 continue
             start = START + (case.offset_b if r else 0) + int((index[n] - index[0]) * stretch * 2.5)
-            ok = 0 if r == 1 and n in case.bad_b else 1
+            ok = 0 if n in (case.bad_a, case.bad_b)[r] else 1
             slip = int(slips[r, n] + moves[r, n])
             symbols[r].append(Symbol(r, n, start, (SYMBOL_BASE[r] + n) & 0xFFFF, ok, slip))
     return symbols
@@ -366,8 +371,9 @@ def expected_segment(case, words, symbols, low, high, pairs=None):
         record["timing"] = list(estimator.last["timing"])
         out.append(record)
 
-        # service frames
-        seen, steps = estimator.last["seen"], estimator.last["steps"]
+        # service frames, none from a polarization whose receiver is lost
+        seen = [estimator.last["seen"][t] and has[t] for t in range(2)]
+        steps = estimator.last["steps"]
         for t in range(2):
             bit = wf.dqpsk_dibit(steps[t])[0]
             if seen[t] and position == 0:

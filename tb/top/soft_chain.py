@@ -284,7 +284,9 @@ def run_chain(pairs, passes_from=0):
         erased = (not has[0], not has[1])
         record = estimator.process((re, im), slips, pair["position"], has=has, symbol=index, orders=orders,
                                    blanked=erased)
-        service.take(estimator.last["seen"], estimator.last["steps"], pair["position"])
+        # a polarization whose receiver is lost gives no frame bits
+        framed = [seen and present for seen, present in zip(estimator.last["seen"], has)]
+        service.take(framed, estimator.last["steps"], pair["position"])
         if index >= passes_from:
             outputs, captures, words, counts = passes_and_words(record)
         else:

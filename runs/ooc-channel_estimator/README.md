@@ -275,6 +275,29 @@ Every update now ends 13 cycles sooner, and the refresh starts 13 cycles sooner 
 
 Not checked: the margin of seed 1 is 0.3 %, on a path that the change does not touch, and the unit was placed on two seeds only. The smoke case does not reach the ties of the sample rounding.
 
+### Survivor filler flag and frame bits
+
+The filler flag of a single-polarization record now comes from the survivor's own polarization, and the service frames take no bits from a polarization whose receiver is lost. Both changes are a few gates in the front sequence and at the input of the service part. Both runs below were made on 21 December 2026 with `flow/ooc/channel_estimator.sh channel_estimator <seed> build/ooc/channel_estimator`, seeds 1 and 2 side by side.
+
+| Run | Change | LUT | FF | LUT4 | CCU2C | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| 12 | update on one accumulator | 18,940 | 10,440 | 11,692 | 2,078 | 93.27 MHz | 96.14 MHz |
+| 13 | filler flag and frame bits | 18,976 | 10,440 | | | 92.77 MHz | 100.45 MHz |
+| 14 | as run 13, next single pair stepped in a register | 18,934 | 10,450 | 11,692 | 2,077 | 91.20 MHz | 93.59 MHz |
+
+Every run has 20 EBR, 11 MULT18X18D and 372 LUT RAM cells. Run 13 missed 93 MHz on seed 1 on a path that the change does not touch, from the refresh's pilot count through the job list in LUT RAM and the wrap of the next single pair (single_next plus the jobs taken, modulo 864) into the compare that picks the next job (10.78 ns). Run 14 keeps that pair in a register, which steps on each single job and is loaded from single_next when a refresh starts, so the pick sees a register and the compare alone. The records are unchanged, and the closest store-order margins of the quick testbench run stay at 185 and 943 cycles.
+
+Run 14 misses 93 MHz on seed 1 in the angle part of the path-phase part, from its scaled input through the sticky test into the next y word (3.33 ns logic, 7.63 ns routing), which the change does not touch and which limited seed 1 in run 7. Seed 2 meets it with its worst path from an intake slot's EBR output, which has no output register, into the continual-bin capture in LUT RAM (5.88 ns logic, 4.81 ns routing), the path of seed 2 in run 7. From the run 14 logs and checks:
+
+```
+Info: 	        TRELLIS_COMB:   18934/  83640    22%
+ERROR: Max frequency for clock 'clk': 91.20 MHz (FAIL at 93.00 MHz)
+PASS clk: 93.6 MHz against 93 MHz
+OVER LUT: 18934 against a budget of 4500
+```
+
+Seed 1 fails in both runs, by 0.2 % and 1.9 %, on paths that neither change touches, and seed 2 of run 14 passes with 0.6 % to spare. Not checked: the LUT4 and CCU2C counts of run 13, whose folder was cleared for run 14, and any seed but 1 and 2.
+
 ## Per-part accounting
 
 The figures of this section come from yosys 0.69 alone, without placement, on the files of commit b0cb4f5 with a clean tree, on 21 December 2026. Each part was synthesized with the commands of `flow/ooc/channel_estimator.sh` and counted with `stat`:
