@@ -84,7 +84,9 @@ Coded-bit bus
 
 A byte is transferred at every rising edge of cb_clk at which cb_valid is high. The companion device may offer a byte in a cycle only if it sampled cb_ready high two cycles earlier, and every offered byte is taken. Each transmit chain keeps its own byte FIFO (budgets chapter), and cb_ready is high while the FIFO that the next byte goes to has at least 24 free entries.
 
-Each symbol takes a pair of blocks, one of bytes for polarization A followed by one for polarization B. A block holds 50 × order bytes at the transmit order in force for that polarization and symbol, and no bytes while the far end has asked for the polarization's data bins to be blanked. cb_first is high with the first byte of every pair, which is a B byte while A is blanked. A cb_first on any other byte is counted, the partial pair is dropped and the transmit chains take that byte as the start of a new pair. The chain tags each pair with the orders of the symbol it expects to fill, taking a switch of ORDER_SCHEDULE into account, and discards a pair that reaches a symbol of other orders or blanking (transmit_chain chapter, Byte input). The orders in force and the next scheduled orders with their pilot cycle can be read by the host (ORDER_IN_FORCE and ORDER_SCHEDULE), which passes them to the companion device.
+Each symbol takes a pair of blocks, one of bytes for polarization A followed by one for polarization B. A block holds 50 × order bytes at the transmit order in force for that polarization and symbol, and no bytes while the far end has asked for the polarization's data bins to be blanked. cb_first is high with the first byte of every pair, which is a B byte while A is blanked. A cb_first on any other byte is counted, the partial pair is dropped and the transmit chains take that byte as the start of a new pair. A byte without cb_first where a pair must start is dropped and counted, and the next byte with cb_first starts the pair. The chain tags each pair with the orders of the symbol it expects to fill, taking a switch of ORDER_SCHEDULE into account, and discards a pair that reaches a symbol of other orders or blanking (transmit_chain chapter, Byte input). The orders in force and the next scheduled orders with their pilot cycle can be read by the host (ORDER_IN_FORCE and ORDER_SCHEDULE), which passes them to the companion device.
+
+The companion device sizes its blocks by the blanking in force, tx_blank_a and tx_blank_b of ORDER_IN_FORCE. While next_blank_a or next_blank_b of ORDER_SCHEDULE differs from the same polarization's bit in ORDER_IN_FORCE, a change of blanking comes at the next pilot-cycle boundary, and the companion device offers no pair until ORDER_IN_FORCE shows the new blanking. A pair still waiting at that boundary was steered at the old blanking and is discarded. A B block offered while B is blanked is dropped and counted byte by byte, and the A blocks around it still go to A.
 
 Requests that meet
 ------------------
@@ -103,6 +105,8 @@ The registers chapter gives the outcome wherever a host request meets the activi
      - Blanking takes effect at the next pilot-cycle boundary. A switch scheduled earlier still changes the order in force at its announced boundary, and that order applies when the blanking ends. The blanked polarization takes no coded bytes meanwhile.
    * - cb_first on a byte that is not the expected start of a pair
      - The byte starts a new pair, the partial pair is discarded and a framing error is counted.
+   * - A byte without cb_first where a pair must start
+     - The byte is written to no FIFO and starts no pair, and a framing error is counted for every such byte. The next byte with cb_first starts the pair.
    * - ss_ready low against a word already committed to the output register
      - The committed words are sent. The number of words the companion device must still take after ss_ready falls is given in the payload_bus chapter.
    * - Reset of one converter domain against traffic on the ports of the other domains

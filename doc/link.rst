@@ -50,21 +50,24 @@ far_freq[1:0][13:0]             in     from channel_estimator, read the cycle af
 far_blank[1:0], far_cap         in     from channel_estimator, levels of the last good frame
 freq_valid, freq_field          in     from channel_estimator, half the measured difference for A's frame
 order_a, order_b [3:0]          out    orders in force for the next symbol, also ORDER_IN_FORCE tx_a and tx_b
-blank_a, blank_b                out    the data bins of the next symbol are sent as zero
+blank_a, blank_b                out    the data bins of the next symbol are sent as zero, also ORDER_IN_FORCE
+                                       tx_blank_a and tx_blank_b
+blank_next[1:0]                 out    blanking from the next boundary, bit 0 A, also ORDER_SCHEDULE
+                                       next_blank_a and next_blank_b
 frame_a, frame_b [41:0]         out    frame of the current pilot cycle, bit i of the frame on bit i
 freq_load, freq_a, freq_b       out    a far-end freq field waits to be added at the next symbol start, zero for
                                        a polarization without one
-order_schedule[16:0]            out    ORDER_SCHEDULE
+order_schedule[16:0]            out    ORDER_SCHEDULE bits 16:0
 position[5:0]                   out    pilot-cycle position of the next symbol
 ==============================  =====  ==========================================================================
 
 Every output is a register or logic of registers only. The position counts symbol starts from the ``dp`` reset modulo 42, which is the chain's symbol_count modulo 42 because both are cleared by that reset and count the same starts. A frame bit is never changed once its symbol has started. Bits 0 to 16 follow the orders and the pending change, which change only at a boundary. The freq field is taken from the last kept measurement until bit 17 starts and the request field from the loss state until bit 31 starts, and the CRC is formed from bits 8 to 33 as they stand. ``tb/tx_service_smoke`` checks that no sent bit changes later in its frame.
 
-At a boundary, when the symbol of position 41 starts, the pending change lands or counts down, a new change may be scheduled, and blank_a and blank_b take far_blank. freq_load is cleared by the symbol start that takes it, and a good frame that arrives in the same cycle loads again for the following start.
+At a boundary, when the symbol of position 41 starts, the pending change lands or counts down, a new change may be scheduled, and blank_a and blank_b take blank_next, which is far_blank registered once. freq_load is cleared by the symbol start that takes it, and a good frame that arrives in the same cycle loads again for the following start.
 
 Receiver t counts as lost once erased[t] has been seen at three symbol starts in a row, and no longer from the first start without it. The request of frame t is 7 while receiver t is lost, the code of survivor_cap[t] while the other receiver is lost and survivor_cap[t] is not zero, and 0 otherwise. The estimator has no single-polarization SINR of a pilot cycle, so nothing can drive survivor_cap yet, and it is tied to zero. The llr gain of the survivor's record leaves out the lost stream's data (design review, row 25), and the noise estimate comes from pilots that the lost stream never reaches, so neither gives the SINR that the cap needs.
 
-``tb/tx_service_smoke/run.py`` drives the unit in Verilator and Icarus with symbol starts 1 to 5 cycles apart (the unit needs no more), far frames at their own phase with measurements, blanking, caps and bad frames, own measurements with the field limits, order requests, two losses of B and one of A, an erased flag over two starts only, and a reset in traffic. It compares every symbol start with ``TxService``, decodes every frame as sent with the waveform model and follows each announced change to its boundary, checks that no sent bit changes and that the request goes in the right frame, and counts what the run went through. In the run of 21 December 2026 the quick case (``--quick``) gave 741 starts and 17 whole frames, all bit exact with the model, in both simulators. Each check failed on a copy of the unit with one fault. Two dropped measurements instead of three failed the comparison, a request field that was not held after bit 31 failed the comparison, the held bits and the frame decoding, the CRC polynomial 0x05 failed the comparison and the frame decoding, a loss taken only at symbol starts and a loss counted at two starts failed the comparison and the request check, a settling count of three failed the comparison, the frame check (no change followed) and the count of order switches, and orders in force left out of the reset gave unknown outputs in Icarus.
+``tb/tx_service_smoke/run.py`` drives the unit in Verilator and Icarus with symbol starts 1 to 5 cycles apart (the unit needs no more), far frames at their own phase with measurements, blanking, caps and bad frames, own measurements with the field limits, order requests, two losses of B and one of A, an erased flag over two starts only, and a reset in traffic. It compares every symbol start with ``TxService``, checks that blank_a and blank_b after each boundary equal blank_next at the start that makes the boundary, decodes every frame as sent with the waveform model and follows each announced change to its boundary, checks that no sent bit changes and that the request goes in the right frame, and counts what the run went through. In the run of 21 December 2026 the quick case (``--quick``) gave 741 starts and 17 whole frames, all bit exact with the model, in both simulators. Each check failed on a copy of the unit with one fault. Two dropped measurements instead of three failed the comparison, a request field that was not held after bit 31 failed the comparison, the held bits and the frame decoding, the CRC polynomial 0x05 failed the comparison and the frame decoding, a loss taken only at symbol starts and a loss counted at two starts failed the comparison and the request check, a settling count of three failed the comparison, the frame check (no change followed) and the count of order switches, orders in force left out of the reset gave unknown outputs in Icarus, and blank_next taken from the blanking in force failed the comparison and the blank_next check.
 
 Out of context (yosys ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context --placer static --freq 93``) the unit takes 436 LUT4, 152 flip-flops and no EBR or multiplier, and reaches 156.9 MHz on seed 1 and 136.3 MHz on seed 2, in the run of 21 December 2026. The top level connects the unit to the transmit chain, which gives it symbol_start, and to the estimator and host_interface as in the port table, with survivor_cap tied to zero. The two-end testbench (tb/two_end, runs/two-end/README.md) runs the unit with the transmit chain and the estimator at both ends of a link, through start-up, the frequency loop, an order change and an ADC B stop.
 

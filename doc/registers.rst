@@ -113,7 +113,7 @@ Bits   Field            Reset   Meaning
 7:4    request_b        2       order wanted for polarization B
 =====  ===============  ======  ===========================================
 
-ORDER_IN_FORCE gives the receive orders from the equalized stream, taken at the first data bin of each stream's symbol, and the transmit orders from the transmit chain.
+ORDER_IN_FORCE gives the receive orders from the equalized stream, taken at the first data bin of each stream's symbol, and the transmit orders and blanking in force from ``tx_service``.
 
 =====  ===============  ===================================================
 Bits   Field            Meaning
@@ -122,9 +122,11 @@ Bits   Field            Meaning
 7:4    rx_b             eq_order of the last symbol of stream B
 11:8   tx_a             transmit order in force for A (order_a of ``tx_service``)
 15:12  tx_b             transmit order in force for B (order_b of ``tx_service``)
+16     tx_blank_a       A's data bins are sent as zero (blank_a of ``tx_service``)
+17     tx_blank_b       B's data bins are sent as zero (blank_b of ``tx_service``)
 =====  ===============  ===================================================
 
-ORDER_SCHEDULE is a copy of ``order_schedule`` of ``tx_service``. Both polarizations share one pending switch. The host passes the register to the companion device.
+Bits 16:0 of ORDER_SCHEDULE are a copy of ``order_schedule`` of ``tx_service``, and bits 18:17 hold the blanking that the next pilot-cycle boundary brings (blank_next of ``tx_service``). Both polarizations share one pending switch. The next blanking equals the blanking in force while no change is coming. It follows the blanking request of every good far frame, so it can change again before the boundary. The host passes the register to the companion device.
 
 =====  ===============  ====================================================================
 Bits   Field            Meaning
@@ -134,6 +136,8 @@ Bits   Field            Meaning
 15:8   cycle            pilot cycle of the switch, counted from the ``dp`` reset modulo 256,
                         zero when none is pending
 16     pending          a switch is scheduled
+17     next_blank_a     A is blanked from the next pilot-cycle boundary
+18     next_blank_b     B is blanked from the next pilot-cycle boundary
 =====  ===============  ====================================================================
 
 Frequencies
@@ -209,8 +213,8 @@ n     Name                  Source           Counts
 7     payload_overflow      payload_bus      soft-symbol words dropped by a full payload FIFO
 8     payload_stall         payload_bus      cycles with a word waiting and ss_ready low
 9     tx_underflow          transmit_chain   transmit FIFO underflows, both polarizations together
-10    coded_framing         transmit_chain   cycles with framing_error, a cb_first on a byte that does
-                                             not start a pair
+10    coded_framing         transmit_chain   cycles with framing_error, each a byte out of place on the
+                                             coded-bit bus (transmit_chain chapter, Byte input)
 11    coded_stall           transmit_chain   cycles with cb_ready low
 12    sat_front_end_a       rx_front_end     saturating cycles
 13    sat_front_end_b       rx_front_end     saturating cycles

@@ -153,7 +153,9 @@ freq_offset_a, _b       in     dp      nco_step of each polarization, s24
 tx_freq_difference      in     dp      measured transmit frequency difference, s24
 tx_freq_shift_a, _b     in     dp      transmit shift in force, s24, zero until built
 tx_order_a, _b          in     dp      transmit order in force, u4, zero until built
+tx_blank_a, _b          in     dp      transmit blanking in force
 order_schedule[16:0]    in     dp      service channel schedule, layout of ORDER_SCHEDULE
+blank_next[1:0]         in     dp      blanking from the next pilot-cycle boundary, bit 0 A
 count_event[31:0]       in     dp      counter events, one cycle per event, bits 26 to 31 unused
 monitor_irq             in     dp      spectrum monitor interrupt, upgrade image only
 eq_valid, eq_first      in     dp      equalized stream of the data formats chapter

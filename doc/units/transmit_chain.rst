@@ -36,7 +36,7 @@ Port                       Dir    Domain  Meaning
 dp_clk, dp_rst             in     dp      datapath clock and synchronous reset, active high
 dac_clk, dac_rst_n         in     dac     112 MHz divided DAC clock and its domain reset
 cb_data[7:0]               in     dp      coded byte, first coded bit in bit 7
-cb_valid, cb_first         in     dp      byte offered, first byte of an A block
+cb_valid, cb_first         in     dp      byte offered, first byte of a pair
 cb_ready                   out    dp      the FIFO that the next byte goes to has 24 free entries
 tx_enable                  in     dp      TX_CONTROL bit 0, symbols start only while set
 order_a[3:0], order_b      in     dp      order in force for the next symbol, changes at position 0
@@ -55,7 +55,7 @@ symbol_start               out    dp      one-cycle pulse, a symbol starts and t
 symbol_count[15:0]         out    dp      shared symbol counter, position = count mod 42
 filler                     out    dp      the current symbol is a filler symbol
 shift_a[17:0], shift_b     out    dp      applied shift words (TX_FREQ_SHIFT_A and _B)
-framing_error              out    dp      pulse for a cb_first on an unexpected byte
+framing_error              out    dp      pulse for a byte out of place (Byte input)
 order_discard              out    dp      pulse for a head block discarded because its order is stale
 coded_stall                out    dp      cb_ready is low this cycle
 saturation_a, _b           out    dp      pulse for a symbol with a saturated word, either domain
@@ -68,13 +68,13 @@ Byte input
 
 ``tx_intake`` registers the bus on the rising dp edge and steers each byte into one of two byte FIFOs of 1,024 entries, each in one EBR. Bytes arrive in pairs of blocks, one pair per symbol. A pair is an A block of 50 × order_a bytes followed by a B block of 50 × order_b bytes, and a blanked polarization has no block in the pair. The bus protocol is given in the interface chapter.
 
-Every pair carries a tag, the orders and blanking it was steered at. The steering orders are those in force for the symbol that will take the pair if no filler symbol intervenes. That symbol lies as many symbols after the next symbol to start as there are complete pairs waiting. When a switch is pending in ORDER_SCHEDULE and that symbol lies past the next pilot-cycle boundary, at which the switch lands, the pending orders are used. Otherwise the orders in force are used. The blanking is always that in force, because it changes without notice. At most 10 pairs fit in the FIFOs, so only the next boundary can matter.
+Every pair carries a tag, the orders and blanking it was steered at. The steering orders are those in force for the symbol that will take the pair if no filler symbol intervenes. That symbol lies as many symbols after the next symbol to start as there are complete pairs waiting. When a switch is pending in ORDER_SCHEDULE and that symbol lies past the next pilot-cycle boundary, at which the switch lands, the pending orders are used. Otherwise the orders in force are used. The blanking is always that in force, because the chain does not take the next blanking and the companion device offers no pair while a change of blanking is announced (interface chapter). At most 10 pairs fit in the FIFOs, so only the next boundary can matter.
 
 A symbol start takes the head pair when the tag matches the symbol, meaning the same blanking and the same order on every polarization that is not blanked. A complete head pair that does not match has waited past a switch or a change of blanking. It is discarded, ``order_discard`` pulses and the symbol is a filler. One pair is discarded per symbol, so a change costs one filler symbol for each pair that was waiting. Without a complete head pair the symbol is also a filler and the pair stays. A symbol with both polarizations blanked carries no data and takes nothing. Pairs are taken and discarded whole, so the two FIFOs always hold the same symbols. With a tag per polarization the FIFOs would drift apart after a blanking change, and once the FIFO that the next pair starts in filled with blocks that the other could not match, every following symbol would be a filler.
 
 A symbol start sees the bytes taken in earlier cycles and the byte taken in its own cycle. A byte taken in the cycle of a symbol start is steered by the state before that start. ``TransmitChain.take_byte`` in the model follows these rules.
 
-A cb_first on a byte other than the first of a pair drops the partial pair from both FIFOs, pulses ``framing_error`` and starts a new pair with that byte. While A is blanked the pair starts with the B block, and its first byte carries cb_first. A byte that arrives while both polarizations are blanked has no block. It is dropped, and ``framing_error`` pulses.
+A cb_first on a byte other than the first of a pair drops the partial pair from both FIFOs, pulses ``framing_error`` and starts a new pair with that byte. While A is blanked the pair starts with the B block, and its first byte carries cb_first. A byte without cb_first where a pair must start is dropped. It is written to no FIFO and starts no pair, ``framing_error`` pulses for it, and the next byte with cb_first starts the pair. A companion device that keeps offering B blocks while B is blanked therefore loses every B byte, each one counted, and every A block still goes to A. A byte that arrives while both polarizations are blanked has no block. It is dropped, and ``framing_error`` pulses.
 
 cb_ready is registered. It is high while the dac domain runs and the FIFO that the next byte goes to holds at most 1,000 bytes, so that the bytes still arriving after it falls fit. A symbol at 1024-QAM takes 500 bytes per polarization, so two symbols fit while the next is delivered. ``coded_stall`` is the inverse of cb_ready outside reset. The bus is paced by cb_ready, so the ppm difference between the datapath and DAC clocks never accumulates in these FIFOs.
 
@@ -100,7 +100,7 @@ Pilots are ±24,576 (1.5 exactly) with the signs of the waveform's PRBS11, which
 
 The mapper writes the 512 IFFT inputs in increasing k from −256 to +255, one beat every second cycle from the third cycle after symbol_start. map_busy is high from the cycle after symbol_start until the cycle after the last beat. Starting at −256 rather than 0 lets the mapper run in the order of the coded bits, and it multiplies every output sample n by (−1)^n, which the IFFT output stage undoes by negating odd samples.
 
-``tb/tx_front_smoke/run.py`` runs tx_service, tx_intake and tx_symbol in Verilator and Icarus against the service and chain models, with a companion that sends pairs at the orders the intake steers and pauses, out-of-place first bytes, an order switch, blanking of B, a stop of the dac domain and symbol starts in the cycle of a pair's last byte. On 21 December 2026 ``python3 tb/tx_front_smoke/run.py --quick`` gave 142 symbols of 512 beats bit exact with the model in both simulators, 13 of them filler, 42 with B blanked, data at 4-QAM and at 1024-QAM and 256-QAM, 4 framing errors and 12 discards at the model's cycles, and at most 1,006 bytes in a FIFO. Each check failed on a copy of the RTL with one fault. A PRBS tap at x^17 and a phase step without the filler bit failed the map stream, a steering without the pending switch failed the map stream, the framing errors and the discards, and a partial pair that was not dropped failed the map stream. A head pair that is offered only in the cycle after the byte that completes it was not caught, because the bench makes no start with the byte that completes the only pair waiting.
+``tb/tx_front_smoke/run.py`` runs tx_service, tx_intake and tx_symbol in Verilator and Icarus against the service and chain models, with a companion that sends pairs at the orders the intake steers and pauses, out-of-place first bytes, an order switch, blanking of B, a stop of the dac domain and symbol starts in the cycle of a pair's last byte. For part of B's blanking the companion keeps offering B blocks, with cb_first on A's first byte only, and the bench checks that every byte of the A blocks is written to A's FIFO, that no byte of the B blocks is written to either FIFO and that framing_error pulses once for each of them. On 21 December 2026 ``python3 tb/tx_front_smoke/run.py --quick`` gave 142 symbols of 512 beats bit exact with the model in both simulators, 13 of them filler, 42 with B blanked, data at 4-QAM and at 1024-QAM and 256-QAM, 1,304 framing errors and 12 discards at the model's cycles, and at most 1,006 bytes in a FIFO. Of the framing errors 1,300 were the B bytes of 13 pairs offered while B was blanked, whose 1,300 A bytes all went to A. Each check failed on a copy of the RTL with one fault. A PRBS tap at x^17 and a phase step without the filler bit failed the map stream, a steering without the pending switch failed the map stream, the framing errors and the discards, and a partial pair that was not dropped failed the map stream. An intake that takes a byte without cb_first as the start of a pair failed the map stream, the framing errors and the check of the blanked B blocks, with 700 B bytes written to A. A head pair that is offered only in the cycle after the byte that completes it was not caught, because the bench makes no start with the byte that completes the only pair waiting.
 
 IFFT
 ----
@@ -467,7 +467,7 @@ Assembled chain
 
 ``tb/units/transmit_chain/run.py`` simulates ``transmit_chain`` with its DAC domain built as on the device, in Verilator and, for two cases, in Icarus, where an unknown output can be seen. ``converter_clock`` makes dac_clk, dac_rst_n and the DDR reset from a DAC pin clock through the PLL, ECLKSYNCB and CLKDIVF models, and ``dac_lanes`` serializes the lane bits through the ODDRX2F model. The datapath clock runs 30 ppm fast and the DAC pin clock 70 ppm slow. The service inputs follow a plan of one line per symbol and change in the cycle after each symbol_start, as those of ``tx_service`` do. A switch of orders is announced in ORDER_SCHEDULE two pilot cycles ahead.
 
-A companion model drives the coded-bit bus. It offers a byte only where it sampled cb_ready high two cycles earlier, in every such cycle unless the case pauses it, and puts cb_first on the first byte of each pair of blocks. A pair takes the orders of the symbol that it will fill if no filler intervenes. Blanking is not announced, so a pair follows the blanking in force when it begins. No pair begins in the 16 cycles after a symbol start, while the filler decision is not yet known to the companion model.
+A companion model drives the coded-bit bus. It offers a byte only where it sampled cb_ready high two cycles earlier, in every such cycle unless the case pauses it, and puts cb_first on the first byte of each pair of blocks. A pair takes the orders of the symbol that it will fill if no filler intervenes. The plan has no next blanking, so a pair follows the blanking in force when it begins. No pair begins in the 16 cycles after a symbol start, while the filler decision is not yet known to the companion model.
 
 The testbench logs every byte taken, every symbol start with the inputs it took, the filler flag and shift words 16 cycles later, every write into the DAC FIFO (interface D, probed inside the chain) and the lane bits at the pins, sampled a quarter of a dac_dclk period after each edge and cut into words on the frame lane. ``run.py`` replays each dp reset segment through ``TransmitChain.send_symbol``. A data symbol takes the head pair of blocks and a filler symbol takes none. The FIFO writes of each DAC run must equal the concatenated symbols, and a symbol cut by a DAC reset must be followed by the next one whole. The lane words of each DAC run must equal ``dac_lanes()`` of ``dac_words()`` of the samples written in that run, after the leading zero words.
 
@@ -538,7 +538,7 @@ known_outputs   in Icarus, no control output or lane bit is unknown outside the 
 
 In the quick run of 21 December 2026 (``python3 tb/units/transmit_chain/run.py --quick``, 1 min 54 s with both builds) all 136 checks of the 19 cases passed, over 429 symbol starts (26 of them fillers), 212,330 FIFO samples and 840,111 DAC words per polarization. The full run of the same day (without ``--quick``, about four times as many symbols in the short cases and order_switch_up, 4 min 23 s) passed all 143 checks over 1,198 symbol starts, 653,586 FIFO samples and 2,605,048 DAC words per polarization.
 
-The runs show three behaviours that the chapter does not state. Blanking is not announced, so the pairs already steered when B's blanking starts carry a B block and are discarded at the boundary, each costing a filler symbol on both polarizations (two in blank_change). When output_enable changes, A takes the change one word before B. When the DAC pin clock stops, one word leaves the pins cut by the clock loss before the lanes go idle (``c8040804`` in place of ``f8041a06`` in dac_reset), and it is not compared.
+The runs show three behaviours that the chapter does not state. The companion model does not hold back its pairs while a change of blanking is announced, so the pairs already steered when B's blanking starts carry a B block and are discarded at the boundary, each costing a filler symbol on both polarizations (two in blank_change). When output_enable changes, A takes the change one word before B. When the DAC pin clock stops, one word leaves the pins cut by the clock loss before the lanes go idle (``c8040804`` in place of ``f8041a06`` in dac_reset), and it is not compared.
 
 Not checked by this testbench: the number and timing of saturation pulses, only whether a polarization has any, a saturation of the IFFT, which no byte pattern reaches, the placement of symbol starts within a symbol (``tb/tx_prefix_smoke`` covers it), a dp reset during a DAC reset, and a blanking of A that starts in traffic. After an underflow the words are compared again only once 256 of them match the model, which skipped 7,447 words in the underflow case and 4,181 in tx_enable_gap.
 

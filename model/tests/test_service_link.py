@@ -87,8 +87,10 @@ def test_far_blanking_and_cap():
             service.far_blank = [False, True]
             service.far_cap = [6, 0]
 
+    assert service.blank_next() == 0
     starts = run_cycle(service, far_request)
     assert all(started.blanks == (False, False) for started in starts)
+    assert service.blank_next() == 2 and service.blanks == [False, True]
     orders = [run_cycle(service)[0] for _ in range(3)]
     assert [started.blanks for started in orders] == [(False, True)] * 3
     assert [started.orders for started in orders] == [(10, 10), (10, 10), (6, 10)]

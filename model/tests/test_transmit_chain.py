@@ -235,8 +235,10 @@ def test_first_byte_out_of_place_drops_the_partial_pair():
     rng = np.random.default_rng(19)
     chain = tc.TransmitChain()
     data = rng.integers(0, 256, 500, dtype=np.uint8)
-    assert bus_bytes(chain, data[:250], (2, 2), 2 | 2 << 4) == 0
-    assert bus_bytes(chain, data[250:], (2, 2), 2 | 2 << 4) == 1
+    assert bus_bytes(chain, data[:200], (2, 2), 2 | 2 << 4) == 0
+    assert bus_bytes(chain, data[200:250], (2, 2), 2 | 2 << 4) == 0
+    assert bus_bytes(chain, data[250:450], (2, 2), 2 | 2 << 4) == 1
+    assert bus_bytes(chain, data[450:], (2, 2), 2 | 2 << 4) == 0
     assert chain.framing_errors == 1 and len(chain.pairs) == 2 and len(chain.partial[0]) == 50
     np.testing.assert_array_equal(np.frombuffer(bytes(chain.pairs[1][1]), np.uint8), data[250:350])
 
@@ -264,3 +266,36 @@ def test_blanking_change_discards_the_pairs_steered_before_it():
     _, record = chain.send_symbol((2, 2), blank=(True, True))
     assert not record.filler
     assert bus_bytes(chain, data[:1], (2, 2), 2 | 2 << 4, blank=(True, True)) == 1
+
+
+def test_pair_start_without_first_is_dropped_and_counted():
+    rng = np.random.default_rng(29)
+    data = rng.integers(0, 256, 230, dtype=np.uint8)
+    chain = tc.TransmitChain()
+    assert bus_bytes(chain, data[:30], (2, 2), 2 | 2 << 4, first=False) == 30
+    assert chain.framing_errors == 30 and chain.pairs == [] and chain.partial == [bytearray(), bytearray()]
+
+    # the next byte with first starts the pair as usual
+    assert bus_bytes(chain, data[30:230], (2, 2), 2 | 2 << 4) == 0
+    assert len(chain.pairs) == 1 and chain.framing_errors == 30
+    np.testing.assert_array_equal(np.frombuffer(bytes(chain.pairs[0][1]), np.uint8), data[30:130])
+
+
+def test_b_blocks_offered_while_b_is_blanked_never_reach_a():
+    # the companion keeps offering pairs of an A block and a B block with first on A's first byte only
+    rng = np.random.default_rng(31)
+    orders = (4, 4)
+    blocks = random_blocks(rng, orders, 3)
+    chain = tc.TransmitChain()
+    errors = 0
+    for block_a, block_b in blocks:
+        errors += bus_bytes(chain, block_a, orders, 4 | 4 << 4, blank=(False, True))
+        errors += bus_bytes(chain, block_b, orders, 4 | 4 << 4, blank=(False, True), first=False)
+    assert errors == 3 * 200 and chain.framing_errors == 3 * 200
+    assert [pair[0] for pair in chain.pairs] == [((4, 4), (False, True))] * 3
+
+    records = [chain.send_symbol(orders, blank=(False, True))[1] for _ in range(3)]
+    assert not any(record.filler for record in records)
+    for record, (block_a, _) in zip(records, blocks):
+        np.testing.assert_array_equal(record.labels[0], tc.bytes_to_labels(block_a, 4))
+        assert not record.labels[1].any()

@@ -51,9 +51,11 @@ REGISTERS = (
         Field("snapshot_busy", 16, 1))),
     Register("ORDER_REQUEST", 0x0011, "RW", 0x22, (Field("request_a", 0, 4, 2), Field("request_b", 4, 4, 2))),
     Register("ORDER_IN_FORCE", 0x0012, "RO", 0, (
-        Field("rx_a", 0, 4), Field("rx_b", 4, 4), Field("tx_a", 8, 4), Field("tx_b", 12, 4))),
+        Field("rx_a", 0, 4), Field("rx_b", 4, 4), Field("tx_a", 8, 4), Field("tx_b", 12, 4),
+        Field("tx_blank_a", 16, 1), Field("tx_blank_b", 17, 1))),
     Register("ORDER_SCHEDULE", 0x0013, "RO", 0, (
-        Field("next_a", 0, 4), Field("next_b", 4, 4), Field("pilot_cycle", 8, 8), Field("pending", 16, 1))),
+        Field("next_a", 0, 4), Field("next_b", 4, 4), Field("pilot_cycle", 8, 8), Field("pending", 16, 1),
+        Field("next_blank_a", 17, 1), Field("next_blank_b", 18, 1))),
     Register("FREQ_OFFSET_A", 0x0020, "RO"),
     Register("FREQ_OFFSET_B", 0x0021, "RO"),
     Register("TX_FREQ_DIFFERENCE", 0x0022, "RO"),

@@ -135,6 +135,10 @@ class TxService:
         cap = self.far_cap[pol] or HIGHEST_ORDER
         return min(self.order_request[pol], cap)
 
+    def blank_next(self):
+        """Blanking that the next pilot-cycle boundary brings, bit 0 for A and bit 1 for B."""
+        return int(self.far_blank[0]) | int(self.far_blank[1]) << 1
+
     def schedule(self):
         """ORDER_SCHEDULE: next orders in bits 3:0 and 7:4, the cycle they take effect in bits 15:8,
         bit 16 while a switch is scheduled."""

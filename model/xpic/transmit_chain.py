@@ -285,12 +285,16 @@ class TransmitChain:
         return tuple(orders)
 
     def take_byte(self, data, first, orders, blank=(False, False), schedule=None):
-        """One byte of the coded-bit bus, A block first. Returns True for a framing error."""
+        """One byte of the coded-bit bus, A block first. Returns True for a framing error. A byte without
+        first where a pair must start is dropped."""
         if schedule is None:
             schedule = orders[0] | orders[1] << 4
         blank = tuple(bool(b) for b in blank)
+        if self.pair_start and not first:
+            self.framing_errors += 1
+            return True
         unexpected = bool(first) and not self.pair_start
-        starts = self.pair_start or bool(first)
+        starts = bool(first)
         error = unexpected or (starts and all(blank))
         if error:
             self.framing_errors += 1

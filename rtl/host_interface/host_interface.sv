@@ -24,7 +24,10 @@ module host_interface #(
   input  logic [23:0] tx_freq_shift_b,
   input  logic [3:0]  tx_order_a,
   input  logic [3:0]  tx_order_b,
+  input  logic        tx_blank_a,
+  input  logic        tx_blank_b,
   input  logic [16:0] order_schedule,
+  input  logic [1:0]  blank_next,
   input  logic [31:0] count_event,
   input  logic        monitor_irq,
 
@@ -405,8 +408,8 @@ module host_interface #(
         15'h0005: register_word <= {22'd0, interrupt_enable};
         15'h0010: register_word <= status_word;
         15'h0011: register_word <= {24'd0, order_request_b, order_request_a};
-        15'h0012: register_word <= {16'd0, tx_order_b, tx_order_a, order_rx_b, order_rx_a};
-        15'h0013: register_word <= {15'd0, order_schedule};
+        15'h0012: register_word <= {14'd0, tx_blank_b, tx_blank_a, tx_order_b, tx_order_a, order_rx_b, order_rx_a};
+        15'h0013: register_word <= {13'd0, blank_next, order_schedule};
         15'h0020: register_word <= {{8{freq_offset_a[23]}}, freq_offset_a};
         15'h0021: register_word <= {{8{freq_offset_b[23]}}, freq_offset_b};
         15'h0022: register_word <= {{8{tx_freq_difference[23]}}, tx_freq_difference};

@@ -513,6 +513,7 @@ module xpic_modem_top #(
   logic tx_symbol_start;
   logic [3:0] tx_order_a, tx_order_b;
   logic tx_blank_a, tx_blank_b;
+  logic [1:0] tx_blank_next;
   logic [41:0] tx_frame_a, tx_frame_b;
   logic tx_freq_load;
   logic [13:0] tx_freq_a, tx_freq_b;
@@ -539,6 +540,7 @@ module xpic_modem_top #(
       .order_b(tx_order_b),
       .blank_a(tx_blank_a),
       .blank_b(tx_blank_b),
+      .blank_next(tx_blank_next),
       .frame_a(tx_frame_a),
       .frame_b(tx_frame_b),
       .freq_load(tx_freq_load),
@@ -623,7 +625,10 @@ module xpic_modem_top #(
       .tx_freq_shift_b(24'(tx_shift_b)),
       .tx_order_a(tx_order_a),
       .tx_order_b(tx_order_b),
+      .tx_blank_a(tx_blank_a),
+      .tx_blank_b(tx_blank_b),
       .order_schedule(order_schedule),
+      .blank_next(tx_blank_next),
       .count_event(count_event),
       .monitor_irq(monitor_irq),
       .eq_valid(eq_valid),

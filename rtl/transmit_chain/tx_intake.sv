@@ -103,20 +103,24 @@ module tx_intake (
   assign live_pol = blank_a;
 
   // byte handling
-  logic unexpected, starts, target, finishing;
+  logic unexpected, stray, starts, continues, target, finishing;
   logic [1:0] write;
   logic [1:0][10:0] base;
 
+  // a byte without cb_first where a pair must start is dropped, so that a B block offered while B is
+  // blanked never lands in A
   assign unexpected = byte_valid && byte_first && !pair_start;
-  assign starts = byte_valid && (pair_start || byte_first);
+  assign stray = byte_valid && !byte_first && pair_start;
+  assign starts = byte_valid && byte_first;
+  assign continues = byte_valid && !byte_first && !pair_start;
   assign target = starts ? live_pol : steer_pol;
 
   for (genvar p = 0; p < 2; p++) begin : g_write
     assign base[p] = unexpected ? commit_pointer[p] : write_pointer[p];
-    assign write[p] = byte_valid && target == p && !(starts && live_none);
+    assign write[p] = target == p && (continues || starts && !live_none);
   end
 
-  assign finishing = byte_valid && !starts && left == 10'd1 && (steer_pol || steer_blank[1]);
+  assign finishing = continues && left == 10'd1 && (steer_pol || steer_blank[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,7 +131,7 @@ module tx_intake (
       steer_blank <= '0;
       framing_error <= 1'b0;
     end else begin
-      framing_error <= unexpected || starts && live_none;
+      framing_error <= unexpected || stray || starts && live_none;
 
       if (starts && !live_none) begin
         pair_start <= 1'b0;
@@ -135,7 +139,7 @@ module tx_intake (
         steer_order <= live_order;
         steer_blank <= {blank_b, blank_a};
         left <= block_rest(live_order[live_pol]);
-      end else if (byte_valid && !starts) begin
+      end else if (continues) begin
         left <= left - 10'd1;
         if (left == 10'd1) begin
           if (!steer_pol && !steer_blank[1]) begin

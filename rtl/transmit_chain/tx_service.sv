@@ -21,6 +21,7 @@ module tx_service (
   output logic [3:0]          order_b,
   output logic                blank_a,
   output logic                blank_b,
+  output logic [1:0]          blank_next,
   output logic [41:0]         frame_a,
   output logic [41:0]         frame_b,
   output logic                freq_load,
@@ -219,6 +220,7 @@ module tx_service (
   assign order_b = in_force[1];
   assign blank_a = blanks[0];
   assign blank_b = blanks[1];
+  assign blank_next = far_blank_q;
   assign freq_load = |load;
   assign freq_a = load[0] ? load_fields[0] : '0;
   assign freq_b = load[1] ? load_fields[1] : '0;

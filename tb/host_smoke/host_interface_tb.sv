@@ -39,7 +39,8 @@ module host_interface_tb;
     .pll_lock(pll_lock), .adc_active(adc_active), .sync_lock(sync_lock), .mode_2x2(mode_2x2),
     .freq_offset_a(24'hFFF000), .freq_offset_b(24'h000123), .tx_freq_difference(24'h800000),
     .tx_freq_shift_a(24'd0), .tx_freq_shift_b(24'd0), .tx_order_a(4'd0), .tx_order_b(4'd0),
-    .order_schedule(17'd0), .count_event(count_event), .monitor_irq(1'b0),
+    .tx_blank_a(1'b0), .tx_blank_b(1'b1), .order_schedule(17'd0), .blank_next(2'b01),
+    .count_event(count_event), .monitor_irq(1'b0),
     .eq_valid(eq_valid), .eq_first(eq_first), .eq_stream(eq_stream), .eq_i(eq_i), .eq_q(eq_q),
     .eq_order(eq_order),
     .order_request_a(order_request_a), .order_request_b(order_request_b),
@@ -285,7 +286,8 @@ module host_interface_tb;
     read_check("snapshot word 3", 15'h2003, {16'h0031, 16'hFFCF});
     read_check("snapshot word 4", 15'h2004, {16'h0101, 16'hFEFF});
     read_check("snapshot word 5", 15'h2005, {16'h0111, 16'hFEEF});
-    read_check("receive order in force", 15'h0012, 32'h0000_0022);
+    read_check("receive order in force", 15'h0012, 32'h0002_0022);
+    read_check("next blanking", 15'h0013, 32'h0002_0000);
 
     // dp reset alone: request during reset dropped, registers back to reset values
     dp_rst_n <= 1'b0;

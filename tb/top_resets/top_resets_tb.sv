@@ -8,6 +8,7 @@ module top_resets_tb;
   localparam logic [14:0] STATUS = 15'h0010;
   localparam logic [14:0] ORDER_REQUEST = 15'h0011;
   localparam logic [14:0] ORDER_IN_FORCE = 15'h0012;
+  localparam logic [14:0] ORDER_SCHEDULE = 15'h0013;
   localparam logic [14:0] RX_CONTROL_A = 15'h0030;
   localparam logic [14:0] TX_CONTROL = 15'h0032;
   localparam logic [14:0] DAC_CONTROL = 15'h0033;
@@ -805,7 +806,7 @@ module top_resets_tb;
 
   // the whole image: host reset pin, or the reference stopped so that the datapath PLL unlocks
   task automatic dp_reset(input bit unlock);
-    logic [31:0] value, during, scratch, control, order, losses, interrupts;
+    logic [31:0] value, during, scratch, control, order, losses, interrupts, in_force, schedule;
     int falls_before [4];
     int busy_before;
     int errors;
@@ -889,6 +890,8 @@ module top_resets_tb;
     spi.read(SCRATCH, scratch);
     spi.read(RX_CONTROL_A, control);
     spi.read(ORDER_REQUEST, order);
+    spi.read(ORDER_IN_FORCE, in_force);
+    spi.read(ORDER_SCHEDULE, schedule);
     read_counter(ADC_LOSS_A, losses);
     begin
       logic [31:0] status;
@@ -901,6 +904,8 @@ module top_resets_tb;
     fail_unless(errors, detail, scratch === (unlock ? 32'h0 : 32'h600d0003) && control === 32'h0 && order === 32'h22 && losses === 32'h0,
                 $sformatf("SCRATCH %08h RX_CONTROL_A %08h ORDER_REQUEST %08h COUNTER[28] %08h after the reset",
                           scratch, control, order, losses));
+    fail_unless(errors, detail, in_force === 32'h00002200 && schedule === 32'h00000022,
+                $sformatf("ORDER_IN_FORCE %08h ORDER_SCHEDULE %08h after the reset", in_force, schedule));
     fail_unless(errors, detail, busy_in_reset == busy_before,
                 $sformatf("%0d samples with a port active in the reset", busy_in_reset - busy_before));
     for (int domain = 0; domain < 4; domain++)

@@ -16,7 +16,7 @@ from xpic import waveform as wf  # noqa: E402
 
 NAME = "tx_front_smoke"
 COLUMNS = ("rst", "running", "allow", "request_a", "request_b", "frame_valid", "frame_good", "far_a", "far_b",
-           "far_blank", "cap_a", "cap_b", "hold", "glitch")
+           "far_blank", "cap_a", "cap_b", "hold", "glitch", "stubborn")
 RESET_CYCLES = 3
 
 # a symbol start every 1,028 cycles when starts are allowed at once, and the chain's own pace otherwise
@@ -53,8 +53,9 @@ def symbol_cycle(n):
 def build_stimulus(quick):
     """Orders of 4-QAM until the frequency loop settles, a switch to 1024-QAM on A and 256-QAM on B, B blanked
     for a pilot cycle before it, companion pauses that leave filler symbols and a block waiting past the
-    switch, symbol starts with the byte that completes a pair, out-of-place first bytes, a DAC stop and a
-    stretch at the chain's own pace. The long run adds a second switch and a reset in traffic."""
+    switch, symbol starts with the byte that completes a pair, out-of-place first bytes, a DAC stop, a
+    stretch at the chain's own pace and a companion that keeps offering B blocks while B is blanked. The long
+    run adds a second switch and a reset in traffic."""
     symbols = 150 if quick else 260
     stimulus = Stimulus(symbol_cycle(symbols) + 1500)
 
@@ -63,6 +64,7 @@ def build_stimulus(quick):
     stimulus.level("request_a", 60, 10)
     stimulus.level("request_b", 60, 8)
     stimulus.level("far_blank", symbol_cycle(70), 2, symbol_cycle(110))
+    stimulus.level("stubborn", symbol_cycle(96) + 400, 1, symbol_cycle(110))
 
     # companion late, then late across the pilot-cycle boundary of the switch
     stimulus.level("hold", symbol_cycle(12), 1, symbol_cycle(12) + 9000)
@@ -146,7 +148,7 @@ def run(report, build, quick, simulator, rtl):
     stimulus = build_stimulus(quick)
     folder = Path(build).resolve() / simulator
     folder.mkdir(parents=True, exist_ok=True)
-    paths = {name: folder / f"{name}.txt" for name in ("stimulus", "bytes", "beats", "events")}
+    paths = {name: folder / f"{name}.txt" for name in ("stimulus", "bytes", "beats", "events", "writes")}
     np.savetxt(paths["stimulus"], stimulus.lines, fmt="%d")
     rtl = Path(rtl).resolve()
     sources = [sim.ROOT / "rtl" / "common" / "xpic_pkg.sv", rtl / "tx_service.sv", rtl / "tx_levels_rom.sv",
@@ -174,7 +176,9 @@ def run(report, build, quick, simulator, rtl):
                   f"stopped, {stalls} stall cycles")
 
     try:
-        taken = {row[0]: (row[1], row[2]) for row in read_rows(paths["bytes"])}
+        byte_rows = read_rows(paths["bytes"])
+        taken = {row[0]: (row[1], row[2]) for row in byte_rows}
+        writes = read_rows(paths["writes"])
         beats = read_rows(paths["beats"])
         events = [line.split() for line in paths["events"].read_text().splitlines() if line.strip()]
     except (OSError, ValueError, IndexError) as error:
@@ -239,6 +243,29 @@ def run(report, build, quick, simulator, rtl):
                      f"{next((a for a, b in zip(rtl_framing + [-1] * 9, framing + [-1] * 9) if a != b), -1)}"))
     report.result(f"{prefix}/order_discard", rtl_discards == discards,
                   f"{len(rtl_discards)} order_discard pulses at cycles {rtl_discards[:4]}, model {discards[:4]}")
+
+    # pairs of a stubborn companion that began with B blanked: the A block goes to A and the B block nowhere
+    written = {}
+    for line, pol, value in writes:
+        written.setdefault(line, []).append((pol, value))
+    pulses = set(rtl_framing)
+    kept, dropped, misplaced, counted = 0, 0, 0, 0
+    blanked_pair = False
+    for line, first, value, stubborn, block, blank_b in byte_rows:
+        if first:
+            blanked_pair = bool(stubborn and blank_b)
+        if not blanked_pair:
+            continue
+        if block == 0:
+            kept += 1
+            misplaced += written.get(line) != [(0, value)] or line + 1 in pulses
+        else:
+            dropped += 1
+            misplaced += line in written
+            counted += line + 1 in pulses
+    report.result(f"{prefix}/blanked_b_blocks", kept > 0 and dropped > 0 and misplaced == 0 and counted == dropped,
+                  f"{kept} A bytes and {dropped} B bytes offered while B was blanked, {misplaced} written to the "
+                  f"wrong FIFO or miscounted, {counted} framing_error pulses for the dropped B bytes")
 
     # what the run went through
     records = [record for _, record, _ in symbols]

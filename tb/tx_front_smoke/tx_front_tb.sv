@@ -15,6 +15,7 @@ module tx_front_tb;
   logic [1:0][3:0] far_cap = '0;
   logic [3:0] order_a, order_b;
   logic blank_a, blank_b, freq_load;
+  logic [1:0] blank_next;
   logic [41:0] frame_a, frame_b;
   logic [13:0] freq_a, freq_b;
   logic [16:0] order_schedule;
@@ -39,6 +40,7 @@ module tx_front_tb;
       .order_b(order_b),
       .blank_a(blank_a),
       .blank_b(blank_b),
+      .blank_next(blank_next),
       .frame_a(frame_a),
       .frame_b(frame_b),
       .freq_load(freq_load),
@@ -68,11 +70,14 @@ module tx_front_tb;
   always #5.376 clk = ~clk;
 
   // companion device: pairs of blocks at the orders the intake would steer now, a byte offered only three
-  // cycles after cb_ready was seen high
+  // cycles after cb_ready was seen high. A stubborn companion offers a block for a blanked polarization too.
   logic [3:0] ready_seen = '0;
   logic in_pair = 1'b0, in_b = 1'b0, glitch_pending = 1'b0, pair_last = 1'b0;
   int left_a = 0, left_b = 0;
-  logic hold = 1'b0;
+  logic hold = 1'b0, stubborn = 1'b0, pair_stubborn = 1'b0;
+  logic [1:0] cb_tag = '0, byte_tag = '0;
+
+  always @(posedge clk) byte_tag <= cb_tag;
 
   task automatic offer();
     logic first;
@@ -83,8 +88,9 @@ module tx_front_tb;
     if (rst || hold || !ready_seen[3]) return;
     if (!in_pair || glitch_pending) begin
       if (intake.blank_a && intake.blank_b) return;
-      left_a = intake.blank_a ? 0 : 50 * int'(intake.live_order[0]);
-      left_b = intake.blank_b ? 0 : 50 * int'(intake.live_order[1]);
+      left_a = intake.blank_a && !stubborn ? 0 : 50 * int'(intake.live_order[0]);
+      left_b = intake.blank_b && !stubborn ? 0 : 50 * int'(intake.live_order[1]);
+      pair_stubborn = stubborn;
       in_pair = 1'b1;
       in_b = left_a == 0;
       first = 1'b1;
@@ -93,6 +99,7 @@ module tx_front_tb;
     cb_valid <= 1'b1;
     cb_first <= first;
     cb_data <= 8'($urandom);
+    cb_tag <= {pair_stubborn, in_b};
     if (!in_b) begin
       left_a--;
       if (left_a == 0) begin
@@ -127,9 +134,9 @@ module tx_front_tb;
   end
 
   // stimulus, one line a cycle
-  int stimulus, bytes_file, beats_file, events_file, count, lines;
+  int stimulus, bytes_file, beats_file, events_file, writes_file, count, lines;
   int reset_value, running_value, allow_value, request_a_value, request_b_value, valid_value, good_value;
-  int far_a, far_b, blank_value, cap_a, cap_b, hold_value, glitch_value;
+  int far_a, far_b, blank_value, cap_a, cap_b, hold_value, glitch_value, stubborn_value;
   string path;
 
   initial begin
@@ -142,12 +149,14 @@ module tx_front_tb;
     beats_file = $fopen(path, "w");
     if (!$value$plusargs("events=%s", path)) $fatal(1, "no +events");
     events_file = $fopen(path, "w");
+    if (!$value$plusargs("writes=%s", path)) $fatal(1, "no +writes");
+    writes_file = $fopen(path, "w");
     lines = 0;
     while (!$feof(stimulus)) begin
-      count = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d\n", reset_value, running_value,
+      count = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n", reset_value, running_value,
                       allow_value, request_a_value, request_b_value, valid_value, good_value, far_a, far_b,
-                      blank_value, cap_a, cap_b, hold_value, glitch_value);
-      if (count != 14) $fatal(1, "bad stimulus line %0d", lines);
+                      blank_value, cap_a, cap_b, hold_value, glitch_value, stubborn_value);
+      if (count != 15) $fatal(1, "bad stimulus line %0d", lines);
 
       // inputs change on the falling edge, so no simulator sees a race with the rising edge
       @(negedge clk);
@@ -162,6 +171,7 @@ module tx_front_tb;
       far_blank <= 2'(blank_value);
       far_cap <= {4'(cap_b), 4'(cap_a)};
       hold = 1'(hold_value);
+      stubborn = 1'(stubborn_value);
       if (glitch_value != 0 && in_pair) glitch_pending = 1'b1;
       if (reset_value != 0) begin
         in_pair = 1'b0;
@@ -178,6 +188,7 @@ module tx_front_tb;
     $fclose(bytes_file);
     $fclose(beats_file);
     $fclose(events_file);
+    $fclose(writes_file);
     $display("tx_front_tb: %0d cycles, %0d unknown, %0d overfull, %0d ready while stopped, %0d most, %0d stalls",
              lines, unknown, overfull, ready_stopped, most, stalls);
     $finish;
@@ -185,7 +196,11 @@ module tx_front_tb;
 
   // what the units did, by stimulus line
   always @(posedge clk) begin
-    if (!rst && intake.byte_valid) $fdisplay(bytes_file, "%0d %0d %0d", lines - 1, intake.byte_first, intake.byte_value);
+    if (!rst && intake.byte_valid)
+      $fdisplay(bytes_file, "%0d %0d %0d %0d %0d %0d", lines - 1, intake.byte_first, intake.byte_value, byte_tag[1],
+                byte_tag[0], intake.blank_b);
+    for (int p = 0; p < 2; p++)
+      if (!rst && intake.write[p]) $fdisplay(writes_file, "%0d %0d %0d", lines - 1, p, intake.byte_value);
     if (!rst && symbol_start) $fdisplay(events_file, "%0d start", lines - 1);
     if (!rst && framing_error) $fdisplay(events_file, "%0d framing", lines - 1);
     if (!rst && order_discard) $fdisplay(events_file, "%0d discard", lines - 1);

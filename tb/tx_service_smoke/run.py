@@ -157,8 +157,8 @@ def model_starts(stimulus):
             model = sl.TxService()
             continue
         if line[column("start")]:
-            started = model.symbol_start()
-            out[cycle] = started
+            blank_next = model.blank_next()
+            out[cycle] = (model.symbol_start(), blank_next)
 
         # a good frame acts the cycle after frame_valid, with the fields the estimator then holds
         previous = lines[cycle - 1]
@@ -182,10 +182,10 @@ def frame_word(bits):
     return sum(int(bit) << i for i, bit in enumerate(bits))
 
 
-def expected_row(cycle, started):
+def expected_row(cycle, started, blank_next):
     return (cycle, started.position, *started.orders, *(int(b) for b in started.blanks),
             *(frame_word(f) for f in started.frames), int(started.freq_load),
-            *(f & 0x3FFF for f in started.freq_fields), started.schedule)
+            *(f & 0x3FFF for f in started.freq_fields), started.schedule, blank_next)
 
 
 def sent_frames(rows):
@@ -241,9 +241,9 @@ def run(report, build, quick, simulator, rtl):
 
     # every start against the model
     model = model_starts(stimulus)
-    want = [expected_row(cycle, started) for cycle, started in sorted(model.items())]
+    want = [expected_row(cycle, *value) for cycle, value in sorted(model.items())]
     names = ("cycle", "position", "order_a", "order_b", "blank_a", "blank_b", "frame_a", "frame_b", "freq_load",
-             "freq_a", "freq_b", "order_schedule")
+             "freq_a", "freq_b", "order_schedule", "blank_next")
     wrong = next(((index, got, exp) for index, (got, exp) in enumerate(zip(rows, want)) if got != exp), None)
     if wrong is None and len(rows) == len(want):
         report.passed(f"{prefix}/starts", f"{len(rows)} symbol starts bit exact with the model")
@@ -253,6 +253,18 @@ def run(report, build, quick, simulator, rtl):
         index, got, exp = wrong
         fields = [f"{n} rtl {g} model {e}" for n, g, e in zip(names, got, exp) if g != e]
         report.fail(f"{prefix}/starts", f"start {index} at cycle {got[0]}: " + ", ".join(fields))
+
+    # blank_next at the last start of a pilot cycle is the blanking of the cycle after the boundary
+    announced, changes, early = 0, 0, 0
+    for row, after in zip(rows, rows[1:]):
+        if row[1] != wf.PILOT_CYCLE - 1 or after[1] != 0:
+            continue
+        announced += 1
+        changes += row[12] != row[4] | row[5] << 1
+        early += row[12] != after[4] | after[5] << 1
+    report.result(f"{prefix}/blank_next", announced > 0 and changes >= 2 and early == 0,
+                  f"{announced} boundaries, {changes} announcing a change of blanking, {early} where blank_a and "
+                  f"blank_b after the boundary differ from blank_next before it")
 
     # the bits of a frame never change once sent
     changed = 0

@@ -17,6 +17,7 @@ module tx_service_tb;
 
   logic [3:0] order_a, order_b;
   logic blank_a, blank_b, freq_load;
+  logic [1:0] blank_next;
   logic [41:0] frame_a, frame_b;
   logic [13:0] freq_a, freq_b;
   logic [16:0] order_schedule;
@@ -29,7 +30,8 @@ module tx_service_tb;
   // control outputs must be known in every cycle after reset
   int unknown = 0;
   always @(posedge clk)
-    if (!rst && ^{order_a, order_b, blank_a, blank_b, frame_a, frame_b, freq_load, order_schedule} === 1'bx)
+    if (!rst && ^{order_a, order_b, blank_a, blank_b, blank_next, frame_a, frame_b, freq_load, order_schedule}
+                === 1'bx)
       unknown++;
 
   int stimulus, outputs, count, lines;
@@ -77,7 +79,7 @@ module tx_service_tb;
   // what the transmit chain takes at each symbol start
   always @(posedge clk)
     if (!rst && symbol_start)
-      $fdisplay(outputs, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", lines - 1, position, order_a, order_b,
-                blank_a, blank_b, frame_a, frame_b, freq_load, freq_a, freq_b, order_schedule);
+      $fdisplay(outputs, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", lines - 1, position, order_a,
+                order_b, blank_a, blank_b, frame_a, frame_b, freq_load, freq_a, freq_b, order_schedule, blank_next);
 
 endmodule

@@ -14,6 +14,7 @@ module host_interface_tb;
   localparam logic [14:0] STATUS = 15'h0010;
   localparam logic [14:0] ORDER_REQUEST = 15'h0011;
   localparam logic [14:0] ORDER_IN_FORCE = 15'h0012;
+  localparam logic [14:0] ORDER_SCHEDULE = 15'h0013;
   localparam logic [14:0] RX_CONTROL_A = 15'h0030;
   localparam logic [14:0] RX_CONTROL_B = 15'h0031;
   localparam logic [14:0] SNAPSHOT_CONTROL = 15'h0040;
@@ -41,7 +42,9 @@ module host_interface_tb;
   logic [23:0] tx_freq_difference = 24'hfffc00;
   logic [23:0] tx_freq_shift_a = 24'h0, tx_freq_shift_b = 24'h0;
   logic [3:0] tx_order_a = 4'h0, tx_order_b = 4'h0;
+  logic tx_blank_a = 1'b0, tx_blank_b = 1'b0;
   logic [16:0] order_schedule = 17'h1a864;
+  logic [1:0] blank_next = 2'b10;
   logic [31:0] count_event = 32'h0;
   logic monitor_irq = 1'b0;
   logic eq_valid = 1'b0, eq_first = 1'b0, eq_stream = 1'b0;
@@ -560,6 +563,42 @@ module host_interface_tb;
     if (dp_rst_n && mon_request)
       monitor_log.push_back({mon_write, mon_address, mon_wdata});
 
+  // transmit orders and blanking in force, and the next switch and blanking, each field on its own
+  task automatic order_fields();
+    logic [31:0] in_force, schedule;
+    logic [3:0] orders [4] = '{4'h2, 4'hA, 4'h6, 4'h8};
+    int errors = 0;
+    string detail = "";
+    for (int n = 0; n < 4; n++) begin
+      @(negedge dp_clk);
+      tx_order_a <= orders[n];
+      tx_order_b <= orders[3 - n];
+      tx_blank_a <= n[0];
+      tx_blank_b <= n[1];
+      blank_next <= 2'(3 - n);
+      order_schedule <= {n[0], 8'(n * 37), orders[3 - n], orders[n]};
+      dp_cycles(2);
+      spi.read(ORDER_IN_FORCE, in_force);
+      spi.read(ORDER_SCHEDULE, schedule);
+      if (in_force[31:8] !== {14'd0, n[1], n[0], orders[3 - n], orders[n]} ||
+          schedule !== {13'd0, 2'(3 - n), n[0], 8'(n * 37), orders[3 - n], orders[n]}) begin
+        errors++;
+        if (detail == "")
+          $sformat(detail, "case %0d: ORDER_IN_FORCE %08h, ORDER_SCHEDULE %08h", n, in_force, schedule);
+      end
+    end
+    @(negedge dp_clk);
+    tx_order_a <= 4'h0;
+    tx_order_b <= 4'h0;
+    tx_blank_a <= 1'b0;
+    tx_blank_b <= 1'b0;
+    blank_next <= 2'b10;
+    order_schedule <= 17'h1a864;
+    if (detail == "")
+      detail = "transmit orders and blanking, next orders, cycle, pending and next blanking in four cases";
+    check("order_fields", errors == 0, detail);
+  endtask
+
   task automatic monitor_port();
     logic [31:0] value;
     string detail;
@@ -601,6 +640,7 @@ module host_interface_tb;
       monitor_port();
     else begin
       register_map();
+      order_fields();
       spi_hazards();
       counter_read();
       interrupts();

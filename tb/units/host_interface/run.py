@@ -11,13 +11,14 @@ sim.sys_path_model()
 from xpic import host_interface as model
 
 HARNESS = ["tb_clock.sv", "spi_host.sv"]
-CHECKS = ["register_map", "spi_cs_rise_after_last_edge", "spi_no_false_second_request", "spi_short_frame_no_request",
-          "spi_miso_low_outside_data", "counter_read_against_increment", "interrupt_clear_against_event",
-          "snapshot_capture", "adc_a_reset_reload", "adc_b_reset_reload", "counter_clear_against_increment",
-          "dp_reset_in_traffic", "snapshot_zero_until_written", "monitor_port_shipping"]
+CHECKS = ["register_map", "order_fields", "spi_cs_rise_after_last_edge", "spi_no_false_second_request",
+          "spi_short_frame_no_request", "spi_miso_low_outside_data", "counter_read_against_increment",
+          "interrupt_clear_against_event", "snapshot_capture", "adc_a_reset_reload", "adc_b_reset_reload",
+          "counter_clear_against_increment", "dp_reset_in_traffic", "snapshot_zero_until_written",
+          "monitor_port_shipping"]
 
 # inputs that the testbench holds constant, as the registers chapter maps them
-INPUT_REGISTERS = {0x0020: 0xFF876543, 0x0021: 0x00012345, 0x0022: 0xFFFFFC00, 0x0013: 0x0001A864}
+INPUT_REGISTERS = {0x0020: 0xFF876543, 0x0021: 0x00012345, 0x0022: 0xFFFFFC00, 0x0013: 0x0005A864}
 
 
 def operations(path, seed, count):

@@ -384,6 +384,7 @@ module transmit_chain_tb;
   int pause_left = 0;
   bit in_pair = 1'b0;
   bit pair_held = 1'b0;
+  bit first_pending = 1'b0;
   int offered_pair = 0;
   int cb_pair = 0;
   int pause_percent;
@@ -443,6 +444,7 @@ module transmit_chain_tb;
       quiet = 0;
       pause_left = 0;
       pair_held = 1'b0;
+      first_pending = 1'b0;
     end else begin
       // a filler decision is known 16 cycles after the start, so no pair begins in that time
       if (symbol_start === 1'b1) quiet = 17;
@@ -462,7 +464,7 @@ module transmit_chain_tb;
           pair_index = 0;
           in_pair = 1'b1;
           pair_held = 1'b0;
-          first = 1'b1;
+          first_pending = 1'b1;
           $fwrite(log_file, "p %0d %0d %0d %0d %0d\n", cycle, pair, pair_target, pair_size[0], pair_size[1]);
         end
         if (in_pair) begin
@@ -476,7 +478,10 @@ module transmit_chain_tb;
             if (pause_percent > 0 && $urandom_range(99) < pause_percent) begin
               pause_left = $urandom_range(pause_length);
             end else begin
+              // a pause may fall on the first byte, which keeps cb_first for the byte offered after it
               offer = 1'b1;
+              first = first_pending;
+              first_pending = 1'b0;
               for (int n = 0; n < 2; n++) begin
                 if (pair == error_pair[n] && pair_index == error_byte[n] && error_byte[n] > 0) begin
                   // planted framing error, this byte starts the pair again
