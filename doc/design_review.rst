@@ -126,7 +126,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - ADC B's clock is lost while the channel changes. The estimator holds B's channel and, on rejoin, updates each bin once per pilot cycle with a weight of at least 1/64. Bringing the stale part of the estimate 44 dB below the signal takes about 320 pilot cycles (0.28 s), so the rejoined stream is not usable within 100 ms of the clock's return.
      - medium
      - On rejoin the sample counts of the returning receiver's bins restart, so each bin averages afresh with weight 1/n. Eight pilot cycles (6.9 ms) bring the estimate 9 dB below the noise of one pilot sample, which keeps the rejoin at 26.3 ms in the link chapter.
-     - units/two_end link/b_rejoin_time fails (known miss). In the two-end run B carried data again 2.77 ms after its clock returned (17.8 ms with an assumed PLL lock of 15 ms), but its MER after pass 3 stayed at 13.5 to 14.8 dB for the 4 ms to the end of the run against 29.9 dB on A, and A fell to 12.9 to 22.6 dB while B rejoined, with the channel unchanged during the outage (runs/two-end/README.md). The restart of the averages is not built. A channel change during the outage is not run
+     - units/two_end link/b_rejoin_time fails (known miss). In the two-end run with the ramp of the frequency corrections B carried data again 1.91 ms after its clock returned (16.9 ms with an assumed PLL lock of 15 ms), but over the last pilot cycle its MER after pass 3 was 29.91 dB against 34.37 dB on A, with the channel unchanged during the outage (runs/two-end/README.md). The restart of the averages is not built. A channel change during the outage is not run
    * - 20
      - Three-tap kernels cannot meet the MER target with the assumed phase-noise profile
      - At 38 dB SNR with all four oscillators, pass 3 with three taps loses 1.66 to 1.79 dB against the same channel without phase noise at 15, 20 and 25 dB discrimination. Beyond three taps one oscillator leaves −43.4 dB of interference, and each stream carries the tails of at least two oscillators, which alone costs 1.43 to 1.66 dB.
@@ -216,3 +216,9 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - low
      - Fixed for framing errors. The two DAC FIFOs share one pointer pair, so counter 9 holds the underflows of both and counter 10 (coded_framing) counts the cycles with framing_error. Pairs discarded at an order or blanking change (order_discard) are still not counted.
      - top/resets/coded_bits_framing_counted (failed while no counter held the pulses)
+   * - 32
+     - A whole correction of the transmit frequency loop breaks the far receiver's DQPSK steps
+     - The far end adds a correction of 227 units (6.06 kHz) to a transmitter at one symbol start. The receiving NCO follows at a sixteenth a symbol, so every path of that transmitter turns by 44.9° a symbol on top of its DQPSK step, and by more for a larger correction. The estimator takes the wrong quarter turn as the step, its pilot state moves against the channel that it holds for the scattered pilots, and the channel and noise estimates take in errors as large as the signal, which fade only at the 1/64 floor. In the two-end link case the first correction (7.7 kHz) gave wrong filler flags and 27 to 28 dB after pass 3 at 1024-QAM, against 34 dB with equal transmit offsets.
+     - high
+     - ``tx_service`` adds every correction in steps of at most 4 units (64 NCO steps) a symbol, which the receiving NCO follows about 1.7 kHz (13° a symbol) behind. A large correction costs the loop one more step (link chapter, Transmit frequency loop).
+     - model/tests/test_transmit_loop_step.py (every 4-QAM LLR right through a correction of 266 units, and the noise estimate back below its value before it), tb/tx_service_smoke against ``TxService`` with the ramp, units/two_end link case (records_follow_transmit and mer_per_pass pass, 33.61 and 33.68 dB after pass 3, runs/two-end/README.md)

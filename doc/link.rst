@@ -19,11 +19,37 @@ Transmit frequency loop
 
 The transmit oscillators of the far end can differ by more than a bin (for example ±2 ppm at 23 GHz, up to 92 kHz or 1.7 bins, assumed). The receive NCO of a chain can align only its co-polar path. The cross-polar path keeps the difference, which no per-stream tap can remove because it carries the other stream's data. The far end therefore shifts each of its transmit polarizations by a fine frequency.
 
-This receiver measures the difference between the far-end transmit oscillators. Integer bins come from the positions at which the cross-path pilots appear, and the fraction comes from the drift of the cross-path phases from symbol to symbol. The difference is split evenly between the two far-end transmitters and returned in the freq field of each polarization's service frame, so the two fields carry opposite corrections. Each far-end transmit chain adds a field to its own fine shift once, at its first symbol start after the frame was decoded. The loop holds the difference within a residual of 1 kHz (assumed). The estimator measures the difference from both receivers, so while one polarization is lost no new measurement is sent and the far end keeps its last shift. A single receiver sees the pilots of both transmit polarizations and could carry the measurement alone, which the estimator does not do yet.
+This receiver measures the difference between the far-end transmit oscillators. Integer bins come from the positions at which the cross-path pilots appear, and the fraction comes from the drift of the cross-path phases from symbol to symbol. The difference is split evenly between the two far-end transmitters and returned in the freq field of each polarization's service frame, so the two fields carry opposite corrections. Each far-end transmit chain adds a field to its own fine shift from its first symbol start after the frame was decoded, in steps of at most 4 units (64 NCO steps, 107 Hz) a symbol. The loop holds the difference within a residual of 1 kHz (assumed). The estimator measures the difference from both receivers, so while one polarization is lost no new measurement is sent and the far end keeps its last shift. A single receiver sees the pilots of both transmit polarizations and could carry the measurement alone, which the estimator does not do yet.
 
 A measurement goes into the next frame whose bit 17 has not been sent, and that frame is the only one to carry it. The other frames carry −8,192 (no measurement). The estimator makes a measurement at the end of every pilot cycle with 2×2 pairs, and the three that follow a sent one are dropped, because they may cover symbols sent before the far end applied the correction. The correction reaches this receiver about 31 symbols plus the round-trip propagation after bit 17 of its frame was sent (24 symbols to the end of the frame, 3.0 symbols of transmit latency, 0.9 of far-end decoding, up to one symbol to the far end's next symbol start and 2.0 symbols of far-end transmit latency), and a measurement covers the 42 symbols before it. The fourth measurement after the sent one is therefore clean for hops up to about 157 km, and the loop makes one step every four pilot cycles (3.5 ms).
 
-A transmit polarization stays at 4-QAM until the far end has returned two consecutive measurements for it within the residual, that is freq fields of −18 to +18 (2 × 18 × 26.70 Hz = 961 Hz). A frame without a measurement does not count, and a measurement beyond the residual starts the count again. In the two-end model run the difference fell from 92 kHz to within 1 kHz by pilot cycle 4 (3.5 ms), with an exact quarter-bin step standing in for the coarse search, which is not modelled, and with a correction applied two cycles after each measurement rather than the cadence above (runs/model-mer/README.md). The loop has not been run with the cadence of ``tx_service``.
+A correction of f units is complete \|f\|/4 symbols after it starts (see the subsection below), which adds to this latency. On a 20 km hop the fourth measurement leaves 2 × (157 − 20) / 6.17 = 44 symbols for the ramp, enough for 177 units (4.7 kHz a transmitter). A measurement that still covers part of a larger ramp counts that part a second time, so the loop overshoots by about that part averaged over the pilot cycle and takes it back at its next step. The receiving NCO ends a ramp about 1.7 kHz behind and closes the gap with a time constant of 16 symbols, and what is left of the gap in the measured cycle is counted the same way. In the two-end link case this made the second correction overshoot by about 1.4 kHz after a first one of about 290 units (runs/two-end/README.md).
+
+A transmit polarization stays at 4-QAM until the far end has returned two consecutive measurements for it within the residual, that is freq fields of −18 to +18 (2 × 18 × 26.70 Hz = 961 Hz). A frame without a measurement does not count, and a measurement beyond the residual starts the count again. In the two-end model run the difference fell from 92 kHz to within 1 kHz by pilot cycle 4 (3.5 ms), with an exact quarter-bin step standing in for the coarse search, which is not modelled, and with a correction applied two cycles after each measurement rather than the cadence above (runs/model-mer/README.md). With the cadence of ``tx_service`` and the ramp, the two-end link case of the RTL brought 20 kHz within 1 kHz after 8.9 ms and put 1024-QAM in force after 18.4 ms (runs/two-end/README.md).
+
+Ramp of a correction
+~~~~~~~~~~~~~~~~~~~~
+
+The ramp keeps the DQPSK steps of the receiver that measured the difference right. Its receive NCO follows a change of the far transmit frequency with the fine step of ``symbol_sync`` in lock, a sixteenth of the remaining offset a symbol. Until it has followed, every path of the changed transmitter turns by 360° × Δf × 20.571 µs a symbol on top of the DQPSK step, which is 44.9° for a whole correction of 227 units (6.06 kHz) and 52.6° for 266 units. The estimator takes the nearest quarter turn as the step, so a turn near 45° or beyond moves its pilot state by a quarter turn. The transmit phase that it measures on the continual pilots is then a quarter turn away from the channel that it holds for the scattered pilots and the data. Every pilot then enters the channel and noise estimates with an error as large as the signal, the data, filler and service bits of those symbols are wrong, and the channel recovers only at the 1/64 floor of its average. With steps of 64 NCO steps the receiving NCO lags a ramp by about 16 × 64 steps (1.71 kHz), so the paths turn by about 13° a symbol while a correction is applied.
+
+``model/tests/test_transmit_loop_step.py`` runs the far end's ``TxService`` into the model's IF channel and receive chain with the integer estimator and three passes. The far transmitters are 17 kHz apart and take a correction of 266 units at symbol 60, with 21 dB discrimination, no noise and a phase walk of 10\ :sup:`−4` rad a DAC word on every oscillator. The test requires every LLR of the 4-QAM symbols from symbol 56 on to be nonzero and of the right sign with no filler flag, and the noise estimate from a pilot cycle after the ramp on to stay at or below its value before the correction. The table gives the run of 21 December 2026, with the whole correction obtained by setting ``RAMP_FIELD`` to 8,192 in the model.
+
+==============================  ======================  ======================
+Figure, symbols 56 to 178       Whole correction        Steps of 4 units
+==============================  ======================  ======================
+largest turn against the sent   48.9°                   17.3°
+DQPSK step
+symbols with an LLR wrong or    117 of 123              0
+zero, or lost as filler
+LLRs of the wrong sign, of      31,508, 42,334          0, 0
+zero (196,800 bits)
+noise estimate before the       1,944,005               1,944,005
+correction
+largest noise estimate after    1,408,433,549 (724×)    3,160,534 (1.63×)
+noise estimate at symbol 178    216,652,886 (111×)      668,186 (0.34×)
+==============================  ======================  ======================
+
+The noise estimate ends below its value before the correction because the cross-polar leak falls with the difference between the transmitters.
 
 Order changes
 -------------
@@ -52,21 +78,21 @@ freq_valid, freq_field          in     from channel_estimator, half the measured
 order_a, order_b [3:0]          out    orders in force for the next symbol, also ORDER_IN_FORCE tx_a and tx_b
 blank_a, blank_b                out    the data bins of the next symbol are sent as zero
 frame_a, frame_b [41:0]         out    frame of the current pilot cycle, bit i of the frame on bit i
-freq_load, freq_a, freq_b       out    a far-end freq field waits to be added at the next symbol start, zero for
-                                       a polarization without one
+freq_load, freq_a, freq_b       out    a far-end correction is owed, and the step that the next symbol start
+                                       adds to each shift word (−4 to +4 units)
 order_schedule[16:0]            out    ORDER_SCHEDULE
 position[5:0]                   out    pilot-cycle position of the next symbol
 ==============================  =====  ==========================================================================
 
 Every output is a register or logic of registers only. The position counts symbol starts from the ``dp`` reset modulo 42, which is the chain's symbol_count modulo 42 because both are cleared by that reset and count the same starts. A frame bit is never changed once its symbol has started. Bits 0 to 16 follow the orders and the pending change, which change only at a boundary. The freq field is taken from the last kept measurement until bit 17 starts and the request field from the loss state until bit 31 starts, and the CRC is formed from bits 8 to 33 as they stand. ``tb/tx_service_smoke`` checks that no sent bit changes later in its frame.
 
-At a boundary, when the symbol of position 41 starts, the pending change lands or counts down, a new change may be scheduled, and blank_a and blank_b take far_blank. freq_load is cleared by the symbol start that takes it, and a good frame that arrives in the same cycle loads again for the following start.
+At a boundary, when the symbol of position 41 starts, the pending change lands or counts down, a new change may be scheduled, and blank_a and blank_b take far_blank. A good frame whose freq field carries a measurement adds it to what polarization t owes, saturated to −16,384 and +16,383 units. Every symbol start takes the step min(max(owed, −4), 4) from it, and freq_load stays asserted while either polarization owes anything. A frame that arrives in the cycle of a start adds to what that start leaves. The unit keeps owed − 4, owed + 4 and both comparisons with ±4 in registers, formed from the sum before saturation, so that a start and a frame in one cycle need a single adder.
 
 Receiver t counts as lost once erased[t] has been seen at three symbol starts in a row, and no longer from the first start without it. The request of frame t is 7 while receiver t is lost, the code of survivor_cap[t] while the other receiver is lost and survivor_cap[t] is not zero, and 0 otherwise. The estimator has no single-polarization SINR of a pilot cycle, so nothing can drive survivor_cap yet, and it is tied to zero. The llr gain of the survivor's record leaves out the lost stream's data (design review, row 25), and the noise estimate comes from pilots that the lost stream never reaches, so neither gives the SINR that the cap needs.
 
-``tb/tx_service_smoke/run.py`` drives the unit in Verilator and Icarus with symbol starts 1 to 5 cycles apart (the unit needs no more), far frames at their own phase with measurements, blanking, caps and bad frames, own measurements with the field limits, order requests, two losses of B and one of A, an erased flag over two starts only, and a reset in traffic. It compares every symbol start with ``TxService``, decodes every frame as sent with the waveform model and follows each announced change to its boundary, checks that no sent bit changes and that the request goes in the right frame, and counts what the run went through. In the run of 21 December 2026 the quick case (``--quick``) gave 741 starts and 17 whole frames, all bit exact with the model, in both simulators. Each check failed on a copy of the unit with one fault. Two dropped measurements instead of three failed the comparison, a request field that was not held after bit 31 failed the comparison, the held bits and the frame decoding, the CRC polynomial 0x05 failed the comparison and the frame decoding, a loss taken only at symbol starts and a loss counted at two starts failed the comparison and the request check, a settling count of three failed the comparison, the frame check (no change followed) and the count of order switches, and orders in force left out of the reset gave unknown outputs in Icarus.
+``tb/tx_service_smoke/run.py`` drives the unit in Verilator and Icarus with symbol starts 1 to 5 cycles apart (the unit needs no more), far frames at their own phase with measurements, blanking, caps and bad frames, own measurements with the field limits, order requests, two losses of B and one of A, an erased flag over two starts only, and a reset in traffic. It compares every symbol start with ``TxService``, decodes every frame as sent with the waveform model and follows each announced change to its boundary, checks that no sent bit changes and that the request goes in the right frame, and counts what the run went through. The first three corrections of A are +8,191, so that what A owes meets its limit. In the run of 21 December 2026 the quick case (``--quick``) gave 741 starts and 17 whole frames, all bit exact with the model, in both simulators, with 950 steps of ±4, 3 smaller steps, one correction that met the limit and 4 frames taken with a start while a ramp ran. Each check failed on a copy of the unit with one fault. Two dropped measurements instead of three failed the comparison, a request field that was not held after bit 31 failed the comparison, the held bits and the frame decoding, the CRC polynomial 0x05 failed the comparison and the frame decoding, a loss taken only at symbol starts and a loss counted at two starts failed the comparison and the request check, a settling count of three failed the comparison, the frame check (no change followed) and the count of order switches, and orders in force left out of the reset gave unknown outputs in Icarus. The comparison also failed on copies with steps of 5, with a frame in the cycle of a start added to what was owed before that start, and without the limit of what is owed, and a copy that left the owed sum out of the reset failed the comparison after the reset in traffic and gave unknown outputs in Icarus. A copy that adds a whole correction at one start failed the comparison (8,191 against 4) and the coverage count.
 
-Out of context (yosys ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context --placer static --freq 93``) the unit takes 436 LUT4, 152 flip-flops and no EBR or multiplier, and reaches 156.9 MHz on seed 1 and 136.3 MHz on seed 2, in the run of 21 December 2026. The top level connects the unit to the transmit chain, which gives it symbol_start, and to the estimator and host_interface as in the port table, with survivor_cap tied to zero. The two-end testbench (tb/two_end, runs/two-end/README.md) runs the unit with the transmit chain and the estimator at both ends of a link, through start-up, the frequency loop, an order change and an ADC B stop.
+Out of context (yosys ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context --placer static --freq 93``) the unit takes 677 LUT4, 216 flip-flops and no EBR or multiplier, and reaches 133.2 MHz on seed 1 and 132.6 MHz on seed 2, in the run of 21 December 2026. The top level connects the unit to the transmit chain, which gives it symbol_start, and to the estimator and host_interface as in the port table, with survivor_cap tied to zero. The two-end testbench (tb/two_end, runs/two-end/README.md) runs the unit with the transmit chain and the estimator at both ends of a link, through start-up, the frequency loop, an order change and an ADC B stop.
 
 Loss of one polarization
 ------------------------

@@ -42,8 +42,8 @@ tx_enable                  in     dp      TX_CONTROL bit 0, symbols start only w
 order_a[3:0], order_b      in     dp      order in force for the next symbol, changes at position 0
 blank_a, blank_b           in     dp      data bins of the polarization are sent as zero
 frame_a[41:0], frame_b     in     dp      service frame of the current pilot cycle, bit 0 first
-freq_load, freq_a[13:0],   in     dp      freq fields returned by the far receiver, added to the
-freq_b[13:0]                              shift words at the next symbol start
+freq_load, freq_a[13:0],   in     dp      steps of the corrections returned by the far receiver,
+freq_b[13:0]                              added to the shift words at the next symbol start
 order_schedule[16:0]       in     dp      ORDER_SCHEDULE of tx_service, used to steer blocks ahead of a
                                           switch
 output_enable              in     dac     DAC_CONTROL bit 0, 0 sends the zero word

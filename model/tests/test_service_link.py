@@ -111,13 +111,27 @@ def test_a_measurement_is_sent_once_and_the_next_ones_wait_for_the_correction():
     assert frames == [-sl.FREQ_LIMIT, sl.FREQ_NONE, sl.FREQ_NONE, sl.FREQ_NONE, 103, sl.FREQ_NONE]
 
 
-def test_far_fields_load_once():
+def test_far_fields_ramp_into_the_shift():
     service = sl.TxService()
     service.far_frame(0, 25)
     service.far_frame(1, sl.FREQ_NONE)
-    first, second = service.symbol_start(), service.symbol_start()
-    assert (first.freq_load, first.freq_fields) == (True, (25, 0))
-    assert (second.freq_load, second.freq_fields) == (False, (0, 0))
+    started = [service.symbol_start() for _ in range(8)]
+    assert [s.freq_fields for s in started] == [(4, 0)] * 6 + [(1, 0), (0, 0)]
+    assert [s.freq_load for s in started] == [True] * 7 + [False]
+
+
+def test_far_fields_add_to_what_is_owed():
+    service = sl.TxService()
+    service.far_frame(1, -6)
+    service.symbol_start()
+    service.far_frame(1, -3)
+    assert [service.symbol_start().freq_fields for _ in range(3)] == [(0, -4), (0, -1), (0, 0)]
+    for _ in range(3):
+        service.far_frame(0, sl.FREQ_LIMIT)
+    assert service.owed[0] == (1 << (sl.OWED_BITS - 1)) - 1
+    for _ in range(5):
+        service.far_frame(0, -sl.FREQ_LIMIT)
+    assert service.owed[0] == -(1 << (sl.OWED_BITS - 1))
 
 
 def test_one_erased_symbol_is_no_loss():

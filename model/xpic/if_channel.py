@@ -100,6 +100,8 @@ class IfChannelConfig:
     adc_start: tuple = (0.0, 0.0)
     adc_rms: float = 0.25
     first_position: int = 0
+    tx_shift_hz: tuple = ()
+    phase_walk: float = 0.0
 
     def to_json(self):
         return {key: (list(value) if isinstance(value, tuple) else value) for key, value in asdict(self).items()}
@@ -174,9 +176,21 @@ def if_words(config):
         else:
             phases[name] = np.zeros(phase_length)
 
+        if config.phase_walk:
+            steps = config.phase_walk * np.sqrt(INTERPOLATION) * streams["phase"].standard_normal(phase_length)
+            phases[name] = phases[name] + np.cumsum(steps)
+
+    # fine shift of each symbol, with the phase running on across symbols as the transmit rotator keeps it
+    turned = np.zeros((2, length))
+    if len(config.tx_shift_hz):
+        shift = np.asarray(config.tx_shift_hz, dtype=float)[dac_time // (wf.SYMBOL_SAMPLES * INTERPOLATION)]
+        turned[:, 1:] = np.cumsum(shift[:-1], axis=0).T
+
     for t in range(2):
         tx_phase = oscillator_phase(phases[ch.OSCILLATORS[t]], dac_time)
         tx_phase = tx_phase + 2 * np.pi * config.tx_offset_hz[t] * dac_time / IF_RATE
+        if len(config.tx_shift_hz):
+            tx_phase = tx_phase + 2 * np.pi * turned[t] / IF_RATE
         transmitted[t] = transmitted[t] * np.exp(1j * tx_phase)
 
     # 2x2 channel with its path delays

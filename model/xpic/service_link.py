@@ -13,6 +13,13 @@ SETTLED_MEASUREMENTS = 2
 # measurements dropped after one is sent, so that the next one kept was made with the correction in force
 SKIPPED_MEASUREMENTS = 3
 
+# a far-end correction reaches the shift words in steps of at most 4 field units (64 NCO steps) a symbol. The
+# receiving end's fine frequency loop lags such a ramp by about 1.7 kHz, or 13 degrees a symbol, while a whole
+# correction of 6 kHz at one symbol start turns the transmit phase by 45 degrees a symbol, where the DQPSK
+# steps break.
+RAMP_FIELD = 4
+OWED_BITS = 15
+
 # a receiver counts as lost once it is erased at three symbol starts in a row, so that one late or broken
 # symbol never blanks a pilot cycle at the far end
 LOST_STARTS = 3
@@ -79,8 +86,7 @@ class TxService:
     erased_starts: list = field(default_factory=lambda: [0, 0])
     freq_sent: list = field(default_factory=lambda: [FREQ_NONE, FREQ_NONE])
     request_sent: list = field(default_factory=lambda: [0, 0])
-    load: list = field(default_factory=lambda: [False, False])
-    load_fields: list = field(default_factory=lambda: [0, 0])
+    owed: list = field(default_factory=lambda: [0, 0])
 
     # events
 
@@ -88,8 +94,8 @@ class TxService:
         """A good frame of the far end on polarization pol with its freq field."""
         if freq == FREQ_NONE:
             return
-        self.load[pol] = True
-        self.load_fields[pol] = freq
+        limit = 1 << (OWED_BITS - 1)
+        self.owed[pol] = max(-limit, min(limit - 1, self.owed[pol] + freq))
         if abs(freq) <= RESIDUAL_FIELD:
             self.settled[pol] = min(self.settled[pol] + 1, SETTLED_MEASUREMENTS)
         else:
@@ -135,6 +141,10 @@ class TxService:
         cap = self.far_cap[pol] or HIGHEST_ORDER
         return min(self.order_request[pol], cap)
 
+    def ramp(self, pol):
+        """Part of the owed correction that the next symbol start adds to the shift word."""
+        return max(-RAMP_FIELD, min(RAMP_FIELD, self.owed[pol]))
+
     def schedule(self):
         """ORDER_SCHEDULE: next orders in bits 3:0 and 7:4, the cycle they take effect in bits 15:8,
         bit 16 while a switch is scheduled."""
@@ -146,11 +156,10 @@ class TxService:
     # symbol start
 
     def symbol_start(self):
+        steps = (self.ramp(0), self.ramp(1))
         started = Started(self.position, tuple(self.in_force), tuple(self.blanks),
-                          (tuple(self.frame(0)), tuple(self.frame(1))), any(self.load),
-                          tuple(self.load_fields[pol] if self.load[pol] else 0 for pol in range(2)),
-                          self.schedule())
-        self.load = [False, False]
+                          (tuple(self.frame(0)), tuple(self.frame(1))), any(self.owed), steps, self.schedule())
+        self.owed = [self.owed[pol] - steps[pol] for pol in range(2)]
 
         if self.position == FREQ_FIRST:
             self.freq_sent = [self.live_freq(0), self.live_freq(1)]

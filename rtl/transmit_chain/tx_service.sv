@@ -38,6 +38,9 @@ module tx_service (
   localparam logic signed [13:0] FREQ_NONE = -14'sd8192;
   localparam logic signed [13:0] FREQ_LIMIT = 14'sd8191;
   localparam logic signed [13:0] RESIDUAL = 14'sd18;
+  localparam logic signed [14:0] RAMP = 15'sd4;
+  localparam logic signed [14:0] OWED_HIGH = 15'sd16383;
+  localparam logic signed [14:0] OWED_LOW = -15'sd16384;
   localparam logic [1:0] SETTLED = 2'd2;
   localparam logic [1:0] SKIPPED = 2'd3;
   localparam logic [1:0] SCHEDULE_COUNT = 2'd2;
@@ -94,8 +97,8 @@ module tx_service (
   logic [1:0] lost;
   logic [1:0][13:0] freq_sent;
   logic [1:0][2:0] request_sent;
-  logic [1:0] load;
-  logic [1:0][13:0] load_fields;
+  logic [1:0][14:0] ramp;
+  logic [1:0] owes;
 
   // fields of the frames
   logic [1:0][13:0] live_freq, freq_word;
@@ -141,6 +144,40 @@ module tx_service (
   assign start_freq = symbol_start && position == FREQ_FIRST;
   assign skip_now = start_freq && measured_valid ? SKIPPED : skip;
 
+  // a correction reaches the shift word in steps of at most RAMP a symbol, which the far receiver's frequency
+  // loop follows without breaking its dqpsk steps. owed - RAMP, owed + RAMP and both comparisons are kept in
+  // registers and formed from the unsaturated sum, so that a start and a frame in one cycle take one adder.
+  for (genvar t = 0; t < 2; t++) begin : g_owed
+    logic signed [14:0] owed, below, above, left;
+    logic signed [15:0] field, sum;
+    logic over, under, high, low;
+
+    assign left = !symbol_start ? owed : over ? below : under ? above : '0;
+    assign field = take[t] && signed'(far_freq[t]) != FREQ_NONE ? 16'(signed'(far_freq[t])) : '0;
+    assign sum = 16'(left) + field;
+    assign high = sum[15:14] == 2'b01;
+    assign low = sum[15:14] == 2'b10;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        owed <= '0;
+        below <= -RAMP;
+        above <= RAMP;
+        over <= 1'b0;
+        under <= 1'b0;
+      end else begin
+        owed <= high ? OWED_HIGH : low ? OWED_LOW : sum[14:0];
+        below <= high ? OWED_HIGH - RAMP : 15'(sum - 16'(RAMP));
+        above <= low ? OWED_LOW + RAMP : 15'(sum + 16'(RAMP));
+        over <= !low && (high || sum > 16'(RAMP));
+        under <= !high && (low || sum < -16'(RAMP));
+      end
+    end
+
+    assign ramp[t] = over ? RAMP : under ? -RAMP : owed;
+    assign owes[t] = owed != '0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       position <= '0;
@@ -157,14 +194,11 @@ module tx_service (
       erased_starts <= '0;
       freq_sent <= {FREQ_NONE, FREQ_NONE};
       request_sent <= '0;
-      load <= '0;
-      load_fields <= '0;
     end else begin
       skip <= skip_now;
 
       // symbol start
       if (symbol_start) begin
-        load <= '0;
         if (start_freq) begin
           freq_sent <= live_freq;
           measured_valid <= 1'b0;
@@ -193,8 +227,6 @@ module tx_service (
       // good far frames, fields read the cycle after frame_valid
       for (int t = 0; t < 2; t++) begin
         if (take[t] && signed'(far_freq[t]) != FREQ_NONE) begin
-          load[t] <= 1'b1;
-          load_fields[t] <= far_freq[t];
           if (signed'(far_freq[t]) <= RESIDUAL && signed'(far_freq[t]) >= -RESIDUAL)
             settled[t] <= settled[t] == SETTLED ? SETTLED : settled[t] + 1'b1;
           else
@@ -219,9 +251,9 @@ module tx_service (
   assign order_b = in_force[1];
   assign blank_a = blanks[0];
   assign blank_b = blanks[1];
-  assign freq_load = |load;
-  assign freq_a = load[0] ? load_fields[0] : '0;
-  assign freq_b = load[1] ? load_fields[1] : '0;
+  assign freq_load = |owes;
+  assign freq_a = 14'(ramp[0]);
+  assign freq_b = 14'(ramp[1]);
   assign order_schedule = pending ? {1'b1, cycle + 8'(pending_left), pending_orders[1], pending_orders[0]}
                                   : {9'd0, in_force[1], in_force[0]};
 

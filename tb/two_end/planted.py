@@ -74,6 +74,13 @@ def all_bytes_inverted(folder):
             lambda lines: [f"{line.split()[0]} {int(line.split()[1], 16) ^ 0xff:02x}" for line in lines])
 
 
+# at 4-QAM every bit inverted negates each point, which the per-symbol gain of the EVM fit takes up, so the EVM
+# check gets one bit of every byte inverted instead.
+def low_bits_inverted(folder):
+    rewrite(folder / "logs" / "near_bytes.txt",
+            lambda lines: [f"{line.split()[0]} {int(line.split()[1], 16) ^ 0x01:02x}" for line in lines])
+
+
 def streams_swapped(folder):
     for side in ll.SIDES:
         def change(lines):
@@ -143,7 +150,7 @@ FAULTS = {
     "tx_loop_settles": ("every transmit shift applied with the wrong sign", shifts_negated),
     "records_follow_transmit": ("the filler flag of every far 2x2 record inverted", filler_flipped),
     "coded_bits": ("every coded byte of the near end inverted", all_bytes_inverted),
-    "transmit_evm": ("every coded byte of the near end inverted", all_bytes_inverted),
+    "transmit_evm": ("bit 0 of every coded byte of the near end inverted", low_bits_inverted),
     "mer_per_pass": ("streams A and B exchanged at the output of pass 3", streams_swapped),
     "soft_headers": ("bit 31 of the third word of a far soft symbol inverted", header_bit),
     "order_change": ("the near end's switch of A one symbol after the boundary", switch_late),

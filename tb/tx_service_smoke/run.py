@@ -110,6 +110,9 @@ def build_stimulus(rng, pilot_cycles, reset_cycle):
                 freq = int(rng.integers(-sl.RESIDUAL_FIELD, sl.RESIDUAL_FIELD + 1))
             else:
                 freq = sl.FREQ_NONE
+            # A's first corrections run what is owed into its limit
+            if pol == 0 and k < 3:
+                freq = sl.FREQ_LIMIT
             blank = pol == 1 and 6 <= k < 9 or bool(rng.random() < 0.08)
             cap = int(rng.choice([4, 6, 8])) if (pol == 0 and 6 <= k < 10) or rng.random() < 0.1 else 0
             good = rng.random() > 0.1
@@ -148,10 +151,13 @@ def build_stimulus(rng, pilot_cycles, reset_cycle):
 
 
 def model_starts(stimulus):
-    """What the model gives at every symbol start, by cycle."""
+    """What the model gives at every symbol start, by cycle, and how many far corrections met the limit of
+    what is owed or were taken with a symbol start while a ramp ran."""
     lines = stimulus.lines
     out = {}
     model = None
+    limited = 0
+    together = 0
     for cycle, line in enumerate(lines):
         if line[column("rst")]:
             model = sl.TxService()
@@ -159,6 +165,9 @@ def model_starts(stimulus):
         if line[column("start")]:
             started = model.symbol_start()
             out[cycle] = started
+            ramping = started.freq_load
+        else:
+            ramping = False
 
         # a good frame acts the cycle after frame_valid, with the fields the estimator then holds
         previous = lines[cycle - 1]
@@ -167,6 +176,8 @@ def model_starts(stimulus):
                 if (previous[column("frame_valid")] >> pol) & 1 and (previous[column("frame_good")] >> pol) & 1:
                     raw = int(line[column(("far_a", "far_b")[pol])])
                     model.far_frame(pol, raw - (1 << 14) if raw >= 1 << 13 else raw)
+                    together += ramping and raw != sl.FREQ_NONE & 0x3FFF
+                    limited += model.owed[pol] in (-(1 << (sl.OWED_BITS - 1)), (1 << (sl.OWED_BITS - 1)) - 1)
         if line[column("freq_valid")]:
             model.measurement(int(line[column("freq")]))
 
@@ -175,7 +186,7 @@ def model_starts(stimulus):
         model.survivor_cap = [int(line[column("survivor_a")]), int(line[column("survivor_b")])]
         model.far_blank = [bool(line[column("far_blank")] & 1), bool(line[column("far_blank")] & 2)]
         model.far_cap = [int(line[column("cap_a")]), int(line[column("cap_b")])]
-    return out
+    return out, limited, together
 
 
 def frame_word(bits):
@@ -240,7 +251,7 @@ def run(report, build, quick, simulator, rtl):
         return
 
     # every start against the model
-    model = model_starts(stimulus)
+    model, limited, together = model_starts(stimulus)
     want = [expected_row(cycle, started) for cycle, started in sorted(model.items())]
     names = ("cycle", "position", "order_a", "order_b", "blank_a", "blank_b", "frame_a", "frame_b", "freq_load",
              "freq_a", "freq_b", "order_schedule")
@@ -308,13 +319,19 @@ def run(report, build, quick, simulator, rtl):
     switches = sum(1 for a, b in zip(rows, rows[1:]) if a[2:4] != b[2:4] and b[1] == 0)
     blanks = sum(1 for a, b in zip(rows, rows[1:]) if a[4:6] != b[4:6])
     loads = sum(row[8] for row in rows)
+    steps = [(row[9 + pol] ^ 0x2000) - 0x2000 for row in rows for pol in range(2)]
+    ramped = sum(abs(step) == sl.RAMP_FIELD for step in steps)
+    partial = sum(0 < abs(step) < sl.RAMP_FIELD for step in steps)
     measured = sum(1 for f in frames for pol in (0,)
                    if wf.frame_fields(f["bits"][pol])[3] != sl.FREQ_NONE & 0x3FFF)
     caps = sum(1 for f in frames if 1 <= wf.frame_fields(f["bits"][0])[4] <= 5)
     highest = max(max(row[2:4]) for row in rows)
-    ok = switches >= 3 and blanks >= 2 and loads >= 5 and measured >= 2 and caps >= 1 and highest >= 8
+    ok = (switches >= 3 and blanks >= 2 and loads >= 5 and measured >= 2 and caps >= 1 and highest >= 8
+          and ramped >= 5 and partial >= 2 and limited >= 1 and together >= 1)
     report.result(f"{prefix}/coverage", ok, f"{switches} order switches (highest {highest}), {blanks} blanking "
-                  f"changes, {loads} starts with freq_load, {measured} frames with a measurement, {caps} with a cap")
+                  f"changes, {loads} starts with freq_load, {ramped} shift steps at the ramp limit and {partial} "
+                  f"below it, {limited} corrections that met the limit of what is owed and {together} taken "
+                  f"with a start while a ramp ran, {measured} frames with a measurement, {caps} with a cap")
 
 
 def main():

@@ -45,7 +45,7 @@ Stages of the flow are redone when the content of their inputs changes (flow/sta
 
 ## Status
 
-The figures below come from the run records named in each row, all made on 20 and 21 December 2026. The RTL is that of commit bcecfbc, which full run 17 placed, and no later commit changes it. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
+The figures below come from the run records named in each row, all made on 20 and 21 December 2026. The RTL is that of commit bcecfbc, which full run 17 placed, except tx_service, whose ramp of the frequency corrections (link chapter) no full run has placed yet. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
 
 | Unit | Built | OOC Fmax | LUT4 / EBR / MULT18X18D | Budget | Record |
 |---|---|---|---|---|---|
@@ -57,7 +57,7 @@ The figures below come from the run records named in each row, all made on 20 an
 | payload_bus | yes, cycle exact with the model | 101.9 MHz | 333 / 4 / 0 | see above | runs/ooc-host |
 | host_interface | yes | dp 114.9 and 116.9 MHz, SPI 152.6 and 129.4 MHz (seeds 1, 2) | 1,126 / 3 / 0 | 1,200 / 8 / 0 | runs/ooc-host |
 | transmit_chain (both polarizations) | yes, bit exact with the model at the DAC FIFO and the lanes | dp 106.3 and 107.3 MHz, dac 161.3 and 168.0 MHz | 8,609 / 21 / 20 | 4,000 / 10 / 12 per copy | runs/ooc-transmit_chain |
-| tx_service | yes, bit exact with its model | 156.9 and 136.3 MHz | 436 / 0 / 0 | part of the transmit chain | doc/link.rst |
+| tx_service | yes, bit exact with its model | 133.2 and 132.6 MHz | 677 / 0 / 0 | part of the transmit chain | doc/link.rst |
 | spectrum_monitor (upgrade) | yes, bit exact with the model | dp 99.4 and 101.2 MHz | 3,508 / 13 / 7 | 6,500 / 19 / 14 | runs/ooc-spectrum_monitor |
 | clock_reset and top level | yes, on the real pins | see the full runs | | | runs/full |
 
@@ -67,7 +67,7 @@ Top level (runs/top-rx, tb/top, tb/top_resets): both ADCs are driven at their pi
 
 Transmit chain (runs/ooc-transmit_chain, doc/units/transmit_chain.rst): each part has its smoke bench against the model, and tb/units/transmit_chain, written from the specification apart from the design, compares the assembled chain with the model at the DAC FIFO and at the lane bits over 19 quick cases (136 checks): traffic at the bus limit and with pauses, a late B block, order switches, blanking of each polarization, frequency loads, the DAC options, underflow, DAC and dp resets, framing errors and both clocks at their ppm limits.
 
-Two-end link (runs/two-end, `make two-end` on 21 December on the transmit chain as integrated before the estimator's weight change, as the record states): two modems from cold lock in 0.61 and 0.68 ms, the transmit frequency loop brings a 20 kHz difference within the 1 kHz residual by 5.4 ms, and both polarizations reach 1024-QAM at both ends after 15.0 ms. The transmitted signal measured at the DAC pins has an EVM of −64 dB. An order change of polarization A to 64-QAM and back is in force at both ends on the announced boundaries, and all 836 soft-symbol headers of the far end follow it. When ADC B stops at the far end, A is never erased, the near end blanks B and the first blanked symbol arrives 68.2 symbols after the stop, within the link chapter's window. B carries data again 2.77 ms after its clock returns. The 1024-QAM MER of the link, the rejoined stream's MER, the missing order cap and the loop from the worst offsets are known misses (below).
+Two-end link (runs/two-end, the link case run again on 21 December with the ramp of the frequency corrections): two modems from cold lock in 0.61 and 0.68 ms, the transmit frequency loop brings a 20 kHz difference within the 1 kHz residual by 8.9 ms, and both polarizations reach 1024-QAM at both ends after 18.4 ms, with 33.6 and 33.7 dB after pass 3. The transmitted signal measured at the DAC pins has an EVM of −64 dB. An order change of polarization A to 64-QAM and back is in force at both ends on the announced boundaries, and all 799 far stream-A headers from the request on follow it. When ADC B stops at the far end, A is never erased, the near end blanks B and the first blanked symbol arrives 68.5 symbols after the stop, within the link chapter's window. B carries data again 1.91 ms after its clock returns. The rejoined stream's MER, the missing order cap and the loop from the worst offsets are known misses (below).
 
 RTL MER (runs/rtl-mer, commit 1032b17): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols at +10 and −10 ppm, the worst converter-clock offset of the specification, is bit exact with the model in every record and word. After pass 3 it gives 34.96 dB with all four oscillators and 36.90 dB without phase noise, 1.94 dB apart, with 28,104 of 3,088,000 bits of the wrong sign at the soft-symbol pins (9.1 × 10⁻³) and 2,171 of 3,080,000 without phase noise.
 
@@ -89,8 +89,8 @@ Missed targets
 3. The five-tap widening costs 15.4 % of pass 2 and 15.1 % of pass 3 against three-tap passes with only their own four sign lanes (runs/ooc-decision_pass, runs 45 to 48), against the tenth the requirements allow (review row 22).
 4. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data: 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop), 68.2 symbols in the two-end run. No hit occurs only at the orders that the discrimination alone supports, 16-QAM at 15 and 20 dB (doc/link.rst, review row 27). The single-polarization SINR that would ask for an order cap is not built, so `survivor_cap` of tx_service is tied to zero and no cap is sent (units/two_end/link/b_stop_order_cap).
 5. The transmit frequency loop does not settle from the specification's worst offset of 92 kHz, because the estimator measures the difference only within ±24.3 kHz and the coarse search is not built. The loop settles on an alias about 97 kHz out and tx_service still raises the order to 1024-QAM (units/two_end/worst_offsets/tx_loop_settles and link_up_1024).
-6. The rejoined polarization carries data 2.77 ms after its clock returns in the two-end run, but its MER after pass 3 stays at 13.5 to 14.8 dB against 29.9 dB on A, because the estimator keeps B's channel through the outage and the restart of the averages (review row 19) is not built. The survivor also falls to 12.9 to 22.6 dB while B rejoins (units/two_end/link/b_rejoin_time).
-7. In the two-end link 1024-QAM gives 27 to 28 dB after pass 3 in the window after the link comes up, against 34 dB with equal transmit offsets and 33 to 34 dB with the model's transmitter in the same link. The RTL's transmitted signal is −64 dB clean, so the loss lies in what the link adds, and the cause is not found (units/two_end/link/mer_per_pass). A large step of the far end's transmit loop costs the receiver about 45 symbols and a few wrong filler bits (units/two_end/link/records_follow_transmit).
+6. The rejoined polarization carries data 1.91 ms after its clock returns in the two-end run, but its MER after pass 3 over the last pilot cycle is 29.91 dB against 34.37 dB on A, more than the 3 dB apart that the check allows, because the estimator keeps B's channel through the outage and the restart of the averages (review row 19) is not built. In the run before the ramp of the frequency corrections B stayed at 13.5 to 14.8 dB and the survivor fell to 12.9 to 22.6 dB while B rejoined (units/two_end/link/b_rejoin_time).
+7. The transmit frequency loop applies each correction in steps of 4 field units a symbol, and the measurement kept after a large correction still sees the receiving NCOs catch up with the ramp, so the loop takes one step more. In the two-end link case the second correction overshot by about 1.4 kHz and 1024-QAM was in force after 18.4 ms, against 15.0 ms when corrections were applied whole (runs/two-end, Ramp of the frequency corrections).
 8. The upgrade image with the transmit chains has not been placed and routed. With the modem kept out of the monitor region HeAP stayed in its first iteration for 25 minutes (runs 14 and 16), with the monitor held alone HeAP found no site left for it, also in a wider region (runs 15 and 17), and the static placer never leaves legalisation with a region (run 12). The upgrade image without the transmit chains met every clock on all four seeds (run 13). Its resources come to 63,525 LUTs (76 %) by the units' out-of-context figures.
 9. Seed 4 of the shipping image misses the datapath clock (65.16 MHz, run 17) on a route inside symbol_sync B's transform, and the static placer missed it on all four seeds (run 15). The margin of the passing seeds is 5 to 9 %.
 
@@ -98,7 +98,7 @@ Known misses in tb/run_tests.py (they run and are counted as skipped with their 
 10. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device.
 11. units/spectrum_monitor/words_after_swap: after a swap that did not wait, the first spectrum of each polarization comes from words taken up to one turn before the swap, which the monitor chapter rules out.
 12. units/channel_estimator backlog/symbol_rate, front_busy/symbol_rate, unpaired/outcome, broken/outcome and crowded/held: after closes that come faster than the record spacing the unit stays one record behind and loses symbols to overruns, a symbol dropped for a position mismatch or without its bin 0 goes back without an event, and crowded is raised for a close forced at the hold limit rather than for a held record.
-13. The six units/two_end entries of items 4 to 7.
+13. The four units/two_end entries of items 4 to 6.
 
 Weaknesses
 14. nextpnr does not time the 224 MHz edge clocks in the I/O cells or the pins, so the lane and bus budgets of doc/budgets.rst rest on assumed figures, the falling-edge capture of the companion inputs included. ADC B's edge clock goes through the left ECLKBRIDGECS, which its lane budget must carry.

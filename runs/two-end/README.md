@@ -64,6 +64,28 @@ The quick case simulates 3 ms of the link case from the cold start, with the pas
 
 Every check of each case was run again on copies of its logs with one planted fault (`tb/two_end/README.md`, Planted faults), and each failed, in the link, worst-offset, quick and equal-offset runs alike (14, 3, 8 and 4 planted faults). The planted copy of b_stop_blanking first failed because the bytes of a symbol could not be rebuilt, not because of the blanking, so the rebuilding now reports such a symbol instead of stopping, after which the copy failed on the blanking itself. The fault of coded_bits first inverted the bytes from a third of the run on, which lay after the link case's window once zero LLRs were counted apart, and it now inverts every byte. The first planted fault of records_follow_transmit, one inverted filler flag, fell outside the quick case's window, and it now inverts every 2×2 record's flag.
 
+## Ramp of the frequency corrections
+
+The loss after a large loop step came from the receiver's DQPSK steps. A whole correction applied at one symbol start turns each path of the changed transmitter by 360° × Δf × 20.571 µs a symbol until the receiving NCO follows at a sixteenth a symbol, which is 57° for the 7.7 kHz first step of the link case. The estimator then takes the wrong quarter turn as the DQPSK step, its pilot state moves by a quarter turn against the channel it holds for the scattered pilots, and the channel and noise estimates take in errors as large as the signal and fade them out only at the 1/64 floor (link chapter, Ramp of a correction). `tx_service` now adds every correction in steps of at most 4 field units a symbol.
+
+The link case was run again with that change, `python3 tb/two_end/run.py --case full --build build/two-end --threads 2`, on 21 December 2026 at 18:49: 38.0 ms simulated in 57 minutes (32.5 symbols a minute on the loaded machine) and 3.7 minutes to build. `--replay` gave the same results after the planted fault of transmit_evm was changed (below).
+
+| Figure | Before (run of 04:26) | With the ramp |
+|---|---|---|
+| 1024-QAM at both ends | 15.0 ms | 18.4 ms |
+| difference within 1 kHz from | 5.4 ms | 8.93 ms (near), 8.86 ms (far) |
+| 2×2 records with the wrong filler flag, near and far | 4, 2 | 0, 0 |
+| MER after pass 3 at 1024-QAM, near and far | 28.01 dB, 27.08 dB | 33.61 dB, 33.68 dB |
+| LLRs of the wrong sign in 1,168,000 bits, near and far | 8,318, 10,143 | 445, 306 |
+| LLRs of zero, near and far | 184,831, 219,658 | 41,322, 42,180 |
+| rejoined B against A after pass 3, last pilot cycle | 13.5 to 14.8 dB against 29.9 dB | 29.91 dB against 34.37 dB |
+
+link/records_follow_transmit and link/mer_per_pass pass, so the loss of the 1024-QAM window was the estimates spoiled by the first steps, as suspected above. The MER now equals that of the equal_offsets case. link/b_rejoin_time still fails, with B 4.46 dB below A against the 3 dB allowed, and link/b_stop_order_cap fails as before.
+
+The loop needs one step more than before. The first correction of about 4,600 steps ramps from 1.95 to 3.43 ms, and the kept measurement after it begins almost at once, while the receiving NCOs still lag by about 1.7 kHz each and close the gap with a time constant of 16 symbols. The measurement counts about 1.4 kHz of that lag as difference, the second correction overshoots to −1,469 Hz (near) and +1,362 Hz (far), and the third at 8.9 ms brings both within 81 and 134 Hz. 1024-QAM is in force 3.4 ms later than before.
+
+At 16.00 to 16.25 ms, where transmit_evm measures, the link now still sends 4-QAM. Inverting every coded byte negates every 4-QAM point, which the fitted gain of each symbol takes up, so the planted fault of transmit_evm passed. Its fault now inverts bit 0 of every coded byte, which gave −1.10 dB EVM and failed the check. The worst-offset case was not run with the ramp.
+
 ## Not checked
 
 Stall of the soft-symbol bus, a dac reset, a change of the channel during the outage, spectral inversion, any second seed of the channel, the drift of each clock in the other direction, and Icarus. The rejoin time leaves out the PLL lock time, which is added as the 15 ms the link chapter assumes.

@@ -91,7 +91,7 @@ A record of the receiving end (`record_probe.sv`, at rec_first) belongs to the l
 | b_stop_order_cap | the near end's A order drops below 1024-QAM while the far end's B is lost |
 | b_rejoin_time | from some record on, every far record to the end of the run (at least a pilot cycle of them) carries B's data in 2×2 with the near end no longer blanking it, that record comes within 100 ms of the clock's return, counting the 15 ms PLL lock that the cell model leaves out, and over the last pilot cycle B's MER after pass 3 is within 3 dB of A's |
 
-The window of the quick case, for coded_bits, mer_per_pass and the filler flags of records_follow_transmit, starts a pilot cycle after the receiving end first shows 2×2 mode, so that every bin has had pilots. It ends three symbols before the first symbol that the other end sends with a fine shift would arrive, because the receiver loses the symbols after a large step of the far transmitter's frequency for a while (the run record gives the figures). That of the link case is the 3 ms in which the passes are captured after the link is up, and its records_follow_transmit takes the whole run. The survivor and rejoin checks report the bit errors of the far end's streams around the outage.
+The window of the quick case, for coded_bits, mer_per_pass and the filler flags of records_follow_transmit, starts a pilot cycle after the receiving end first shows 2×2 mode, so that every bin has had pilots. It ends three symbols before the first symbol that the other end sends with a fine shift would arrive, so the quick case measures 4-QAM before any step of the loop and the link case covers the steps. That of the link case is the 3 ms in which the passes are captured after the link is up, and its records_follow_transmit takes the whole run. The survivor and rejoin checks report the bit errors of the far end's streams around the outage.
 
 ## Planted faults
 
@@ -101,7 +101,7 @@ After each case `planted.py` runs every check again on a copy of the case's logs
 |---|---|
 | channel_running | three reads ahead of the newest DAC word in direction 0 |
 | transmit_words | a framing error at the far end's intake |
-| transmit_evm | every coded byte of the near end inverted |
+| transmit_evm | bit 0 of every coded byte of the near end inverted |
 | link_lock | the far end never in 2×2 mode |
 | tx_loop_moves, tx_loop_settles | every transmit shift applied with the wrong sign |
 | records_follow_transmit | the filler flag of every far 2×2 record inverted |
@@ -130,4 +130,4 @@ Two tools look at the parts of the link apart. `dac_evm.py <case folder>` measur
 
 ## Known limits
 
-The order cap of a survivor cannot be shown, because `survivor_cap` of `tx_service` is tied to zero in `xpic_modem_top` (the estimator has no single-polarization SINR), so link/b_stop_order_cap fails. The worst_offsets case fails tx_loop_settles and link_up_1024 because the coarse frequency search is not built. In the link case mer_per_pass, records_follow_transmit and b_rejoin_time fail on findings that the run record describes. All six are known misses of `tb/run_tests.py`, and the quick case passes. The far end's blanked flag is set by its estimator only for an erased stream, so the blanking is read from the near end's symbol starts rather than from the records. The bench's companion device learns each pair's length from the intake instead of from ORDER_SCHEDULE, so a wrong length computed by a real companion would not be seen here.
+The order cap of a survivor cannot be shown, because `survivor_cap` of `tx_service` is tied to zero in `xpic_modem_top` (the estimator has no single-polarization SINR), so link/b_stop_order_cap fails. The worst_offsets case fails tx_loop_settles and link_up_1024 because the coarse frequency search is not built. In the link case b_rejoin_time fails on a finding that the run record describes. All four are known misses of `tb/run_tests.py`, and the quick case passes. The far end's blanked flag is set by its estimator only for an erased stream, so the blanking is read from the near end's symbol starts rather than from the records. The bench's companion device learns each pair's length from the intake instead of from ORDER_SCHEDULE, so a wrong length computed by a real companion would not be seen here.
