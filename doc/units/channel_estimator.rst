@@ -86,7 +86,7 @@ A clamp that keeps the phase is no better than saturation, because a notch bin s
 Resources
 ---------
 
-The figures below are the estimates from the steps above that the design started from. The assembled unit takes 18,934 LUTs, 20 EBR and 11 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 14), and the RTL section gives the reasons for the excess. That run meets 93 MHz on seed 2 (93.59 MHz) and misses it on seed 1 (91.20 MHz) in the angle part of the path-phase part.
+The figures below are the estimates from the steps above that the design started from. The assembled unit takes 20,945 LUTs, 20 EBR and 12 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 15), and the RTL section gives the reasons for the excess. That run meets 93 MHz on seeds 1 and 2 (95.92 and 95.24 MHz).
 
 ===================================  ===================================  ==========
 Item                                 Content                              Estimate
@@ -137,7 +137,8 @@ Module                             Content
                                    transmit phases
 ``channel_estimator_update``       channel update at one pilot entry and the noise estimate
 ``channel_estimator_mmse``         2×2 and single-polarization weights of one bin
-``channel_estimator_llr``          llr gain of one stream from its weights and the noise
+``channel_estimator_llr``          llr gain of one stream from its weights and the noise (two
+                                   instances)
 =================================  ==================================================================
 
 Ports
@@ -231,12 +232,12 @@ The order of a symbol pair is as in the float model with four exceptions. DQPSK 
 
 The transmit frequency difference is measured from the per-symbol step of d, wrapped to half a turn, over the M pairs of consecutive 2×2 symbols of a pilot cycle. At the last position of the cycle the frequency field of polarization A's frame becomes f = sat14(rdiv(−Σ step, 18,432 M)), which is half the difference in units of 26.70 Hz, and B's field becomes −f. The divisor is 2 × 576 × 16, because a step of one unit a symbol is 2\ :sup:`−24` turns in 576 samples and a field unit is 16 NCO steps.
 
-With one receiver the survivor's stream is separated by its single-polarization weight, the other stream gets zero weights and zero llr gains and is marked erased, and the lost receiver's bins are zero. The single-polarization weights are refreshed four jobs a symbol, in turn over the 864 pairs of bin and survivor, so a full refresh takes 216 symbols (4.4 ms), and they are stored as rnd(w, 1) in 16 bits, which keeps the range of the 2×2 weights. Single-polarization records make no channel update, so a loss less than 216 symbols after the channel has converged keeps single-polarization weights and llr gains that are zero or were computed from the unconverged channel for the whole outage, and the survivor's decisions are then wrong on many bins. The requirements do not allow this. Refreshing both survivors of every bin with its 2×2 weights needs 96 weight jobs and 128 llr gains a symbol. At 14 cycles a gain the llr part alone would take 1,792 cycles against the 1,439 between records, so this is not built. In a 2×2 record the filler flag is the DQPSK filler bit of polarization A. In a single-polarization record it is the filler bit of the survivor's own polarization, because the other polarization's continual pilots reach the survivor only through the cross path. Both polarizations carry the same filler bit. Orders and blanking are inputs of the model, because the order-in-force logic of the service channel is not modelled.
+With one receiver the survivor's stream is separated by its single-polarization weight, the other stream gets zero weights and zero llr gains and is marked erased, and the lost receiver's bins are zero. Every bin whose channel changes gets the single-polarization weights of both survivors in the same refresh as its 2×2 weights, from the same Ĥ and σ², so the single-polarization weights of every bin belong to its current Ĥ when a receiver is lost. The weight of survivor r is the own weight of the single-polarization mode of ``bin_weights``, with the gram term \|Ĥ_r0\|² + \|Ĥ_r1\|² + σ² given its own gain and a determinant of that term times 2\ :sup:`16`. It is stored as rnd(w, 1) in 16 bits, which keeps the range of the 2×2 weights, and its llr gain is taken from the 17-bit word. In a 2×2 record the filler flag is the DQPSK filler bit of polarization A. In a single-polarization record it is the filler bit of the survivor's own polarization, because the other polarization's continual pilots reach the survivor only through the cross path. Both polarizations carry the same filler bit. Orders and blanking are inputs of the model, because the order-in-force logic of the service channel is not modelled.
 
 Stores
 ~~~~~~
 
-Every store is written one bin at a time, and a reset clears the channel and weight stores in the first 432 cycles after it, before any symbol can arrive. Each polarization of the channel has its own block, so that an update entry writes one path without reading the others. The sample count of polarization t is split over the four spare bits of its two paths. The 2×2 weights are stored as soon as they leave the weight engine and their llr gains about 30 cycles later. Both survivors of a single-polarization bin are computed in the same refresh, one after the other, so they are written together.
+Every store is written one bin at a time, and a reset clears the channel and weight stores in the first 432 cycles after it, before any symbol can arrive. Each polarization of the channel has its own block, so that an update entry writes one path without reading the others. The sample count of polarization t is split over the four spare bits of its two paths. The 2×2 weights are stored as soon as they leave the weight engine. The llr gains and the single-polarization words and gains of the bin are written together about 30 cycles later.
 
 =====================  ===========================================================  ==============  ========
 Store                  Content                                                      Bits a bin      EBR
@@ -268,9 +269,9 @@ The record starts when the front is done, the update of the previous pair has en
 * The sender takes one bin every three cycles from the queue and reads its weights and llr gains from the stores in the same cycle. Its first bin leaves 242 cycles after the start (``RECORD_DELAY`` of 240 and two cycles of pipeline), and never less than 1,439 cycles after the previous first bin.
 * The pilot pass walks the bin roles of the pair's position, reads and turns the 32 pilot bins, and hands their 64 entries to the update through a queue of four.
 
-The refresh begins when the update has ended, because the model computes the weights and llr gains with the noise after the update. It computes the 32 pilot bins and the four single-polarization jobs in order of u. Feeding the update from the record as it leaves would end the update less than 100 cycles before the next record starts, and the refresh of the first pilot bins takes longer than that. The pilot pass ends the update about 300 cycles sooner.
+The refresh begins when the update has ended, because the model computes the weights and llr gains with the noise after the update. It computes the 2×2 and single-polarization weights of the 32 pilot bins in order of u. Feeding the update from the record as it leaves would end the update less than 100 cycles before the next record starts, and the refresh of the first pilot bins takes longer than that. The pilot pass ends the update about 300 cycles sooner.
 
-The figures below are from the testbench's ``link`` and ``loss`` cases (97 and 67 records) with event lines added to a copy of the unit in the build folder, and the close to first bin from the testbench's own summary. The end of the update was measured again on 21 December 2026, after the update moved onto one accumulator (Shared arithmetic, Update).
+The figures below are from the testbench's ``link`` and ``loss`` cases (97 and 67 records) with event lines added to a copy of the unit in the build folder, and the close to first bin from the testbench's own summary. The end of the update was measured again on 21 December 2026, after the update moved onto one accumulator (Shared arithmetic, Update). The refresh was measured in every case at full length on 21 December 2026, with the single-polarization weights in the 2×2 jobs.
 
 ====================================================  ====================
 Step                                                  Cycles
@@ -283,12 +284,12 @@ one residual                                          157 to 303
 corrected ramp and path phases                        176 to 353
 record start to first bin                             242
 record start to the end of the update                 1,182 to 1,258
-refresh, 36 jobs                                      1,391 to 1,396
-close to first bin                                    597 to 1,391
+refresh, 32 bins                                      1,390
+close to first bin                                    597 to 1,382
 first bin to first bin                                1,439 or more
 ====================================================  ====================
 
-The refresh takes 38.6 cycles a job, set by the weight engine with four banks. The llr part computes two quotient bits a cycle, so the two gains of a 2×2 bin take 28 cycles and keep up with the weight engine. Two results of the weight engine are held in front of the llr part, so that the engine does not wait for it.
+The refresh takes about 39 cycles a bin, set by the gram unit of the weight engine with four banks. The gram unit forms the row sums of both survivors from the first eight of its 16 products and rounds six terms, each row sum with its own gain. The inverse unit finds the mantissa and seed of the three determinants while the next bin's products run and then takes their Newton steps on the shared multiplier. The weight unit issues six entries, the last two for the survivors' own weights. Two llr parts work in step, one for the two 2×2 gains of a bin and one for its two single-polarization gains. Each computes two quotient bits a cycle, so a bin takes 28 cycles and they keep up with the weight engine. Two results of the weight engine are held in front of the llr parts, so that the engine does not wait for them.
 
 With one slope part the front takes up to 1,146 cycles, and the record cannot start before it. Each receiver therefore has a third symbol slot (two more EBR) instead of a second slope part, because LUTs and not EBR are the scarce resource of this device. The slots of a symbol are held until the producer has read its last bin, which is at most about 2,600 cycles after the close, and the next symbol but two of the earlier receiver starts to arrive about 3,520 cycles after the close (2,082 cycles for the next but one and one more symbol period of 1,437.5 cycles).
 
@@ -298,9 +299,9 @@ The unit carries simulation checks outside ``SYNTHESIS`` that report with a line
 * the refresh of a pair reads Ĥ of a bin before the update of the next pair writes it;
 * the slots of a record go back only after its pilot pass has read them.
 
-In the testbench run of 21 December 2026 (every case, Verilator) the closest margins were 185 cycles from a refresh write to the next record's read and 919 cycles from a record's read to the refresh write of the same pair. Each check failed on a copy of the unit with one fault: ``RECORD_DELAY`` set to 0 (record 3 read bin 4 before the refresh of record 2 wrote it, and the slots of records went back before their pilot pass), the refresh begun at the record start (the refresh of record 0 wrote bin 0 before its record read it), and the refresh jobs taken in falling order of u (the refresh of record 0 read Ĥ of bin 75 after the update of record 1).
+In the testbench run of 21 December 2026 (every case at full length, Verilator) the closest margins were 239 cycles from a refresh write to the next record's read and 972 cycles from a record's read to the refresh write of the same pair. Each check failed on a copy of the unit with one fault: ``RECORD_DELAY`` set to 0 (record 3 read bin 4 before the refresh of record 2 wrote it, and the slots of records went back before their pilot pass), the refresh begun at the record start (the refresh of record 0 wrote bin 0 before its record read it), and the refresh jobs taken in falling order of u (the refresh of record 0 read Ĥ of bin 75 after the update of record 1).
 
-Each part has its own MULT18X18D: rotator 3, weight engine 3, DQPSK 1, update 1, slope 1, path phases 1 and llr 1, 11 in all against the budget of 8. The path-phase part keeps its own phasor table, so the unit has two.
+Each part has its own MULT18X18D: rotator 3, weight engine 3, DQPSK 1, update 1, slope 1, path phases 1 and the two llr parts 1 each, 12 in all against the budget of 8. The path-phase part keeps its own phasor table, so the unit has two.
 
 Verification
 ~~~~~~~~~~~~
@@ -318,15 +319,15 @@ notch of −20 dB          65 bins with a float weight beyond 16, largest 53.9: 
                          integer 27.79 dB, no saturation
 notch of −30 dB          68 bins beyond 16, largest 119.2: float 22.97 dB, integer 22.91 dB,
                          no saturation
-loss of receiver B       12 symbols after symbol 258: 36.27 dB before, 19.16 dB on stream A
-                         alone, 36.32 dB after the rejoin, channel and noise held, timing
+loss of receiver B       12 symbols after symbol 90: 35.15 dB before, 19.71 dB on stream A
+                         alone, 35.36 dB after the rejoin, channel and noise held, timing
                          advanced by its rate
 survivor filler flag     4-QAM without noise, coupling of −20 dB and none, receiver A or B
                          lost from symbol 6: the flags of all 28 survivor records equal the
                          filler bits sent
 survivor decisions       the same link, receiver A or B lost 20 symbols after every decision
-                         became right (symbol 41): each of the 12 survivor symbols has wrong
-                         decisions (a known miss)
+                         became right (symbol 41): every decision of the 12 survivor symbols
+                         right
 frequency difference     1 kHz between the far-end transmitters, fields 19 and −19 in three
                          pilot cycles against 18.72 exact
 window of B moved        six slips of receiver B, one every four symbols, on the link without
@@ -342,18 +343,20 @@ smoke ``update``         1,278 entries and 19 noise words bit exact, saturating 
                          resets in traffic
 smoke ``llr``            515 gains bit exact (175 at the limit), quotients 131,068 to 262,144
                          at the limit, reset in traffic
-smoke ``mmse``           1,508 bins bit exact with two and with four banks (6 saturated), largest
-                         error beyond the output rounding 0.50 % of the bin's largest weight,
-                         two bins with a zero column within 0.6 LSB of floating point
+smoke ``mmse``           1,508 bins with the 2×2 weights and both survivors' weights bit exact
+                         with two and with four banks (9 saturated), largest error beyond the
+                         output rounding 0.50 % of the bin's largest weight, two bins with a
+                         zero column within 0.6 LSB of floating point, 40.0 cycles a bin with
+                         four banks and 54.5 with two (a known miss)
 smoke ``rotator``        5,184 bins bit exact, timing words over the whole 24-bit range
 smoke ``link``           174 residuals, 90 path phases and gains, 263 angles, 5,504 channel
-                         updates with 85 noise words, 5,848 llr gains and 3,096 weight jobs,
+                         updates with 85 noise words, 11,008 llr gains and 2,752 weight jobs,
                          all bit exact
 =======================  ======================================================================
 
-The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_integer.py`` (with ``model`` on ``PYTHONPATH``) and the smoke figures from ``python3 tb/channel_estimator_smoke/run.py``, both of 20 December 2026. The MER, notch, zero-column, llr_gain, smoke ``llr`` and smoke ``mmse`` rows were taken again with the s17.8 weights on 21 December 2026, and each of the two smoke cases failed on a copy of its part that kept the constant of s17.12 (right shift 26, numerator 2\ :sup:`60`). The accuracy bound of the ``mmse`` case, 2\ :sup:`−7` of the bin's largest weight beyond the output rounding, failed at 50.14 % on a reference whose weights were shifted one bit. On a copy of the model with s17.12 weights the notch cases failed, at 15.63 dB against 27.82 dB and 13.53 dB against 22.97 dB. The last three model rows and the ``mmse`` and ``rotator`` rows were seen to fail on the arithmetic before the zero-column rule, the wrapping timing word and the numerator of the llr gain. The model gave 1.55 dB with 64 saturated timing words for the moved window, zero weights with the saturation flag for a zero column, and llr gains four times too large. An 18-bit rotator port gave the opposite sign at the second bin of the rotator case. The MER test was seen to fail with the floor of the channel weight set to 1/4 instead of 1/64 (32.256 dB against 34.553 dB without phase noise). It did not fail with the corrected ramp left out of the output rotation (0.12 dB lower), so errors below 0.2 dB of MER are caught only by the bit-exact comparisons of the parts. The two survivor rows are from 21 December 2026. The filler test failed on a copy of the model that took polarization A's bit in single-polarization records as well (15 of 28 flags wrong with receiver A lost and no coupling), and the decision test passed on a copy that refreshed both survivors of every bin with its 2×2 weights.
+The model figures are from ``python3 -m pytest -q -s model/tests/test_estimator_integer.py`` (with ``model`` on ``PYTHONPATH``) and the smoke figures from ``python3 tb/channel_estimator_smoke/run.py``, both of 20 December 2026. The MER, notch, zero-column, llr_gain, smoke ``llr`` and smoke ``mmse`` rows were taken again with the s17.8 weights on 21 December 2026, and each of the two smoke cases failed on a copy of its part that kept the constant of s17.12 (right shift 26, numerator 2\ :sup:`60`). The accuracy bound of the ``mmse`` case, 2\ :sup:`−7` of the bin's largest weight beyond the output rounding, failed at 50.14 % on a reference whose weights were shifted one bit. On a copy of the model with s17.12 weights the notch cases failed, at 15.63 dB against 27.82 dB and 13.53 dB against 22.97 dB. The last three model rows and the ``mmse`` and ``rotator`` rows were seen to fail on the arithmetic before the zero-column rule, the wrapping timing word and the numerator of the llr gain. The model gave 1.55 dB with 64 saturated timing words for the moved window, zero weights with the saturation flag for a zero column, and llr gains four times too large. An 18-bit rotator port gave the opposite sign at the second bin of the rotator case. The MER test was seen to fail with the floor of the channel weight set to 1/4 instead of 1/64 (32.256 dB against 34.553 dB without phase noise). It did not fail with the corrected ramp left out of the output rotation (0.12 dB lower), so errors below 0.2 dB of MER are caught only by the bit-exact comparisons of the parts. The loss row and the two survivor rows are from 21 December 2026, with the single-polarization weights refreshed with every 2×2 bin. The filler test failed on a copy of the model that took polarization A's bit in single-polarization records as well (15 of 28 flags wrong with receiver A lost and no coupling). The decision test and the loss test failed on a copy of the model that refreshed four single-polarization jobs a symbol in turn over the 864 pairs of bin and survivor (every one of the 12 survivor symbols wrong, and zero llr gains on stream A). The smoke ``mmse`` and ``link`` rows were taken again on the same day. The ``mmse`` case measures the accuracy of each bin in the mode it was drawn for, its 2×2 words or one survivor's own weight, and it failed on a copy of the weight engine that rounded survivor A's row sum with the 2×2 gain.
 
-The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``). Both were run again on the same day after the zero-column rule, the wrapping timing word and the numerator of the llr gain, with the figures below unchanged. After the frame layout gained its request field, every quick case and the full ``orders`` case were run again with Verilator on 21 December 2026, with the figures unchanged. The ``orders`` case now sends requests 4 and 7 (and 6 and 1 in the full run), and far_blank and far_cap are compared with them. A copy of the unit that gave a cap for request 7 failed the case. The ``early_loss`` and ``frame_loss`` cases were added on 21 December 2026. A copy of the unit that took polarization A's filler bit in single-polarization records failed ``early_loss`` at the first record with receiver A lost (header field filler), and a copy that took frame bits from a polarization whose receiver was lost failed ``frame_loss`` with a good frame of A.
+The assembled unit is compared with ``IntegerEstimator`` by ``tb/channel_estimator/run.py``, which drives the fd streams of a model link with all four oscillators and window slips into it and checks every header field, every bin, the pair symbols, the record spacing and the service outputs. Every case was bit exact in the run of 20 December 2026 with Verilator (``python3 tb/channel_estimator/run.py``), and the quick cases were bit exact with Icarus as well (``--quick --simulator icarus``). Both were run again on the same day after the zero-column rule, the wrapping timing word and the numerator of the llr gain, with the figures below unchanged. After the frame layout gained its request field, every quick case and the full ``orders`` case were run again with Verilator on 21 December 2026, with the figures unchanged. The ``orders`` case now sends requests 4 and 7 (and 6 and 1 in the full run), and far_blank and far_cap are compared with them. A copy of the unit that gave a cap for request 7 failed the case. The ``early_loss``, ``frame_loss`` and ``settled_loss`` cases were added on 21 December 2026, the last with the single-polarization weights refreshed with every 2×2 bin. The unit and model that refreshed four single-polarization jobs a symbol were bit exact with each other in ``settled_loss`` but failed its survivor check, with stream A at 0.6 dB and up to 343 wrong decisions in a record. A copy of the unit that took polarization A's filler bit in single-polarization records failed ``early_loss`` at the first record with receiver A lost (header field filler), and a copy that took frame bits from a polarization whose receiver was lost failed ``frame_loss`` with a good frame of A.
 
 =================  =======================================================================
 Case               Result
@@ -362,6 +365,9 @@ Case               Result
 ``loss``           67 records, 12 of them in single-polarization mode
 ``early_loss``     57 records, receiver A lost from symbol 12 and B from symbol 26, each
                    for four symbols, with filler flags from the survivor's own polarization
+``settled_loss``   117 records, receiver B lost for 34 symbols from symbol 66, 20 records after
+                   every decision of both streams became right, and stream A at least
+                   13.0 dB after pass 3 in each of the 39 records without B
 ``frame_loss``     97 records, receiver A lost for 46 symbols from symbol 4, and no frame of
                    A from the pilot cycle that it missed
 ``reset``          63 of 64 records, the one left out cut by the reset in traffic
@@ -419,6 +425,8 @@ update          channel entries and the noise step            one multiplier, on
 rotator         as built, and the phasors of d and τ_t        three multipliers, one phasor table           3
 ==============  ============================================  ============================================  ==========
 
+The plan below was made when a refresh had 36 weight jobs and 68 llr gains. A refresh computes the single-polarization weights of its 32 bins with their 2×2 weights in 1,390 cycles and has 128 llr gains on two llr parts. One shared divider would then be busy about 1,350 cycles a record, and the refresh would need a division every 9.8 cycles against the 10 that one takes. The llr products would need about 900 to 1,000 issue cycles on the weight unit, which issues 18 cycles a bin and leaves about 810 of the refresh free. The divider and the llr products must therefore be planned again before this structure is built, and the figures of the divider and llr rows below are those of the earlier refresh.
+
 The figures of this section come from three sources. The LUT figures are from yosys alone on commit b0cb4f5 (``runs/ooc-channel_estimator/README.md``, Per-part accounting) and are given as LUT equivalent (LUT4 + 2 CCU2C + 4 DPR16X4), and the 18,681 LUT equivalent of the assembled unit are 19,681 LUTs as nextpnr packs them. The cycle figures of the jobs are from the Schedule section of the RTL. The figures marked as probed are from ``python3 tb/channel_estimator/run.py --rtl <copy>``, quick and full, on a copy of the unit in the build folder with counters added outside ``SYNTHESIS``, on 21 December 2026. Every case stayed bit exact with the counters in place. Each counter that is quoted as never firing was seen to fire on a copy that compared the wrong states (45,884 cycles of two front parts together, 1,785 cycles of both shifter users).
 
 Front engine
@@ -448,7 +456,7 @@ The quotient of the residual has an odd number of bits, so its last step takes o
 Weight engine and llr gains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The weight engine keeps its gram, inverse and weight units and its four banks, because the gram unit sets the length of the refresh (38.6 cycles a job, 1,391 to 1,396 cycles for 36 jobs). One datapath for the gram, inverse and weight steps would take about twice the cycles a job and could not finish a refresh in a record period, so it is not used. Three changes remain.
+The weight engine keeps its gram, inverse and weight units and its four banks, because the gram unit sets the length of the refresh (about 39 cycles a bin, 1,390 cycles for 32 bins). One datapath for the gram, inverse and weight steps would take about twice the cycles a job and could not finish a refresh in a record period, so it is not used. Three changes remain.
 
 * The gram rounding (a left shift of 38 bits by the gain, 0 to 15) and the determinant mantissa (a left shift of 36 bits by 0 to 36) use one 38-bit left shifter of six stages. The inverse unit takes a bin while the gram unit is in ``G_HOLD`` and shifts its mantissa exactly three cycles later, in ``I_MANTISSA``. The gram unit enters ``G_ROUND`` no sooner than 13 cycles after that take (``G_IDLE``, at least four cycles of ``G_PRODUCTS``, ``G_DRAIN`` until the multiplier pipeline is empty, ``G_LARGEST``, ``G_GROUP`` and ``G_GAIN``), and the next take follows its ``G_HOLD``. The two uses are therefore at least ten cycles apart, and the probe found no cycle with both. A simulation check must back this in the RTL.
 * The reciprocal seed table moves into the EBR that the path-phase part's phasor table frees, read with its output register. The inverse unit waits one more cycle in ``I_SEED``. It takes about 17 cycles of a job, so this does not lengthen the refresh.
@@ -525,11 +533,10 @@ divider         frequency field         one in 42   7, waits up to  under 1
                                                     10
 divider         all clients                                         about 750         margin about 690
                                                                     (probed)
-weight engine   2×2 weights             32          about 38.6                        refresh within the
-                                                                                      1,439-cycle record period
-weight engine   single-polarization     4
-                weights
-weight engine   refresh of 36 jobs      1           1,391 to 1,396  1,391 to 1,403    margin 36 or more
+weight engine   2×2 and both            32          about 39                          refresh within the
+                survivors' weights                                                    1,439-cycle record period
+weight engine   refresh of 32 bins      1           1,390           1,390 and the     margin 49 before the
+                                                                    divider's waits   divider's waits
 weight engine   llr products on the     68 results  8 issue cycles  544 of about      backlog at most 7 (probed)
                 weight unit                                         1,000 free
 update          channel entry           64          17              1,088             update and refresh within

@@ -217,8 +217,8 @@ def test_reset_restarts_from_the_same_state():
 
 
 def test_one_polarization_lost_and_rejoining():
-    # every single-polarization weight is refreshed within 216 symbols, once the channel has converged
-    n_sym = WARMUP + 2 * wf.USED_BINS // ei.SINGLE_JOBS + 30
+    # the single-polarization weights of a bin are refreshed with its 2x2 weights, once a pilot cycle
+    n_sym = WARMUP + wf.PILOT_CYCLE + 30
     lost_from, lost_to = n_sym - 24, n_sym - 12
     received, slips, data = received_symbols(study_config("none", seed=11), n_sym)
     estimator = ei.IntegerEstimator()

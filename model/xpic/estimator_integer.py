@@ -51,8 +51,7 @@ LLR_NUMERATOR = 1 << (-1 + dp.LLR_GAIN_FRAC + NOISE_FRAC + 2 * W_FRAC + 1)
 # unit is 16 NCO steps of 28e6 / 2**24 Hz
 FREQ_DIVISOR = 2 * wf.SYMBOL_SAMPLES * wf.FREQ_LSB_NCO_STEPS
 
-# single-polarization weight jobs per symbol, beside the 32 bins that change, and their stored words
-SINGLE_JOBS = 4
+# stored single-polarization weights
 SINGLE_BITS = 16
 SINGLE_DROP = W_BITS - SINGLE_BITS
 
@@ -270,6 +269,15 @@ def bin_weights(h, noise, mode, frac=None, bits=None):
     return out, saturated
 
 
+def refresh_weights(h, noise):
+    """2x2 weights of a bin, the own weights [w00r, w00i, w11r, w11i] of survivors A and B, and whether
+    any of them saturated."""
+    words, saturated = bin_weights(h, noise, MODE_2X2)
+    only_a, saturated_a = bin_weights(h, noise, MODE_A)
+    only_b, saturated_b = bin_weights(h, noise, MODE_B)
+    return words, only_a[0:2] + only_b[6:8], saturated or saturated_a or saturated_b
+
+
 def llr_gain(w_row, noise):
     """u16.2 llr_gain = 4 g / N0 with g = 1/8, N0 = noise times the power of the weights of one stream."""
     power = sum(int(x) * int(x) for x in w_row)
@@ -403,7 +411,6 @@ class IntegerEstimator:
         self.llr = np.zeros((wf.USED_BINS, 2), dtype=np.int64)
         self.single = np.zeros((2, wf.USED_BINS, 2), dtype=np.int64)
         self.single_llr = np.zeros((2, wf.USED_BINS), dtype=np.int64)
-        self.single_next = 0
         self.last_difference = None
         self.step_sum = 0
         self.step_count = 0
@@ -567,26 +574,22 @@ class IntegerEstimator:
         return [int(v) << shift for r in range(2) for t in range(2) for v in (h_re[r, t, u], h_im[r, t, u])]
 
     def _refresh(self, changed):
-        """New weights and llr gains for the bins whose channel changed, then the next few
-        single-polarization jobs in turn."""
+        """New 2x2 and single-polarization weights and llr gains for the bins whose channel changed."""
         for u in changed:
-            words, saturated = bin_weights(self._channel_words(u), self.noise, MODE_2X2)
+            h = self._channel_words(u)
+            words, singles, saturated = refresh_weights(h, self.noise)
+            own = [singles[0:2], singles[2:4]]
             self._count("weights", saturated)
             self.weights[u] = words
             self.llr[u] = [llr_gain(words[0:4], self.noise), llr_gain(words[4:8], self.noise)]
-            self._record("mmse", (u, MODE_2X2, self._channel_words(u), self.noise, words, saturated))
+            for survivor in range(2):
+                self.single[survivor, u] = [clip(rnd(w, SINGLE_DROP), SINGLE_BITS) for w in own[survivor]]
+                self.single_llr[survivor, u] = llr_gain(own[survivor], self.noise)
+            self._record("mmse", (u, h, self.noise, words, singles, saturated))
             self._record("llr", (list(words[0:4]), self.noise, int(self.llr[u][0])))
             self._record("llr", (list(words[4:8]), self.noise, int(self.llr[u][1])))
-        for _ in range(SINGLE_JOBS):
-            u, survivor = self.single_next >> 1, self.single_next & 1
-            words, saturated = bin_weights(self._channel_words(u), self.noise, MODE_A + survivor)
-            self._count("weights", saturated)
-            own = words[0:2] if survivor == 0 else words[6:8]
-            self.single[survivor, u] = [clip(rnd(w, SINGLE_DROP), SINGLE_BITS) for w in own]
-            self.single_llr[survivor, u] = llr_gain(own, self.noise)
-            self._record("mmse", (u, MODE_A + survivor, self._channel_words(u), self.noise, words, saturated))
-            self._record("llr", (list(own) + [0, 0], self.noise, int(self.single_llr[survivor, u])))
-            self.single_next = (self.single_next + 1) % (2 * wf.USED_BINS)
+            for survivor in range(2):
+                self._record("llr", (list(own[survivor]) + [0, 0], self.noise, int(self.single_llr[survivor, u])))
 
     def process(self, received, slips, position, has=(True, True), symbol=0, orders=(10, 10),
                 blanked=(False, False)):

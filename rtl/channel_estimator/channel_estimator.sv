@@ -89,10 +89,8 @@ module channel_estimator (
   localparam int QUEUE_BITS = $clog2(FIFO_DEPTH);
   localparam int UPDATE_DEPTH = 4;
   localparam int PILOT_BINS = 2 * xpic_pkg::PILOTS_PER_POL;
-  localparam int SINGLE_JOBS = 4;
   localparam logic [8:0] LAST_BIN = 9'(xpic_pkg::USED_BINS - 1);
   localparam logic [8:0] FIRST_POSITIVE = 9'(xpic_pkg::USED_BINS / 2);
-  localparam logic [9:0] SINGLE_PAIRS = 10'(2 * xpic_pkg::USED_BINS);
   localparam logic [5:0] LAST_POSITION = 6'd41;
   localparam logic [3:0] FIRST_ORDER = xpic_pkg::ORDER_QAM4;
   localparam logic [2:0] REQUEST_BLANK = 3'd7;
@@ -1497,49 +1495,35 @@ module channel_estimator (
       reference[{newest_bank, update_tag[0], 4'd0} + 6'(update_index)] <= {update_h_im, update_h_re};
   end
 
-  // refresh: new weights for the pilot bins of the update and four single-polarization jobs, in order of u
+  // refresh: new 2x2 and single-polarization weights for the pilot bins of the update, in order of u
   typedef enum logic [2:0] {REFRESH_IDLE, REFRESH_PICK, REFRESH_READ, REFRESH_FEED, REFRESH_DRAIN} refresh_t;
   refresh_t refresh;
 
   logic refresh_bank;
   logic [5:0] refresh_pilot;
-  logic [2:0] refresh_single;
-  logic [9:0] single_next, single_job;
-  logic [8:0] list_u, single_u;
-  logic take_list, job_single;
-  logic [1:0] job_mode;
   logic [15:0] job_words [8];
   logic [2:0] word_index;
   logic mmse_valid, mmse_ready, mmse_out_valid, mmse_out_ready, mmse_saturated;
   logic [8:0] mmse_u;
-  logic [1:0] mmse_mode;
   logic [7:0][16:0] mmse_w;
+  logic [3:0][16:0] mmse_single;
   logic [5:0] results;
 
-  assign list_u = job_list[{refresh_bank, 5'(refresh_pilot)}];
-  assign single_u = single_job[9:1];
-  assign take_list = refresh_pilot != 6'(PILOT_BINS)
-                     && (refresh_single == 3'(SINGLE_JOBS) || list_u <= single_u);
   assign refresh_channel_request = refresh == REFRESH_READ;
   assign mmse_valid = refresh == REFRESH_FEED && !refresh_channel_done;
 
   channel_estimator_mmse #(.BANKS(4)) mmse (
     .clk, .rst, .in_valid(mmse_valid), .in_ready(mmse_ready), .in_first(word_index == '0),
-    .in_word({job_words[word_index], 2'b00}), .in_u(refresh_u), .in_mode(job_mode), .in_noise(refresh_noise),
-    .out_valid(mmse_out_valid), .out_ready(mmse_out_ready), .out_u(mmse_u), .out_mode(mmse_mode), .out_w(mmse_w),
-    .out_saturated(mmse_saturated));
+    .in_word({job_words[word_index], 2'b00}), .in_u(refresh_u), .in_noise(refresh_noise),
+    .out_valid(mmse_out_valid), .out_ready(mmse_out_ready), .out_u(mmse_u), .out_w(mmse_w),
+    .out_single(mmse_single), .out_saturated(mmse_saturated));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       refresh <= REFRESH_IDLE;
       refresh_waiting <= 1'b0;
       refresh_pilot <= '0;
-      refresh_single <= '0;
-      single_next <= '0;
-      single_job <= '0;
       word_index <= '0;
-      job_single <= 1'b0;
-      job_mode <= '0;
       refresh_u <= '0;
     end else begin
       if (update_finished) refresh_waiting <= 1'b1;
@@ -1550,14 +1534,10 @@ module channel_estimator (
           refresh_noise <= finished_noise;
           refresh_bank <= job_bank;
           refresh_pilot <= '0;
-          refresh_single <= '0;
-          single_job <= single_next;
           refresh <= REFRESH_PICK;
         end
         REFRESH_PICK: begin
-          refresh_u <= take_list ? list_u : single_u;
-          job_single <= !take_list;
-          job_mode <= take_list ? 2'd0 : {single_job[0], !single_job[0]};
+          refresh_u <= job_list[{refresh_bank, 5'(refresh_pilot)}];
           refresh <= REFRESH_READ;
         end
         REFRESH_READ: if (refresh_channel_grant) begin
@@ -1572,41 +1552,29 @@ module channel_estimator (
           if (mmse_valid && mmse_ready) begin
             word_index <= word_index + 1'b1;
             if (word_index == 3'd7) begin
-              // the next single pair steps in a register, which keeps its wrap off the path of the pick
-              if (job_single) begin
-                refresh_single <= refresh_single + 1'b1;
-                single_job <= single_job == SINGLE_PAIRS - 1'b1 ? '0 : single_job + 1'b1;
-              end else begin
-                refresh_pilot <= refresh_pilot + 1'b1;
-              end
-              if (refresh_pilot + 6'(!job_single) == 6'(PILOT_BINS)
-                  && refresh_single + 3'(job_single) == 3'(SINGLE_JOBS)) refresh <= REFRESH_DRAIN;
+              refresh_pilot <= refresh_pilot + 1'b1;
+              if (refresh_pilot == 6'(PILOT_BINS - 1)) refresh <= REFRESH_DRAIN;
               else refresh <= REFRESH_PICK;
             end
           end
         end
-        REFRESH_DRAIN: if (results == 6'(PILOT_BINS + SINGLE_JOBS)) begin
-          refresh <= REFRESH_IDLE;
-          single_next <= (single_next + 10'(SINGLE_JOBS) >= SINGLE_PAIRS)
-                         ? single_next + 10'(SINGLE_JOBS) - SINGLE_PAIRS : single_next + 10'(SINGLE_JOBS);
-        end
+        REFRESH_DRAIN: if (results == 6'(PILOT_BINS)) refresh <= REFRESH_IDLE;
         default: refresh <= REFRESH_IDLE;
       endcase
     end
   end
 
-  // results: the weights go to their store as they leave the weight engine, the llr gains follow in order
-  logic llr_valid, llr_ready, llr_done, llr_second, issue_pop;
-  logic [15:0] llr_gain;
-  logic [3:0][16:0] llr_w;
-  logic [15:0] first_gain, survivor_a_gain;
-  logic [31:0] survivor_a_word;
+  // results: the 2x2 weights go to their store as they leave the weight engine, and two llr parts follow in
+  // step, one for the 2x2 gains and one for the single-polarization gains of a bin
+  logic llr_valid, llr_ready, single_llr_ready, llr_done, single_llr_done, llr_second, issue_pop;
+  logic [15:0] llr_gain, single_llr_gain;
+  logic [3:0][16:0] llr_w, single_llr_w;
+  logic [15:0] first_gain, first_single_gain;
   logic weights_over, have_first;
 
   typedef struct packed {
     logic [8:0]  u;
-    logic [1:0]  mode;
-    logic [31:0] single;
+    logic [63:0] single;
   } pending_t;
 
   pending_t pending_queue [4];
@@ -1620,11 +1588,11 @@ module channel_estimator (
     return rounded[15:0];
   endfunction
 
-  // two results of the weight engine are held, so that it runs on while the llr part works
+  // two results of the weight engine are held, so that it runs on while the llr parts work
   typedef struct packed {
     logic [8:0]        u;
-    logic [1:0]        mode;
     logic [7:0][16:0]  w;
+    logic [3:0][16:0]  single;
   } weights_t;
 
   weights_t weights_queue [2];
@@ -1636,14 +1604,13 @@ module channel_estimator (
   assign mmse_out_ready = weights_count != 2'd2;
   assign weights_take = mmse_out_valid && mmse_out_ready;
   assign issue = weights_queue[weights_out];
-  assign llr_valid = weights_count != '0;
-  assign issue_pop = llr_valid && llr_ready && (issue.mode != 2'd0 || llr_second);
-  assign llr_w = issue.mode == 2'd1 ? {34'd0, issue.w[1], issue.w[0]}
-               : issue.mode == 2'd2 ? {34'd0, issue.w[7], issue.w[6]}
-               : llr_second ? issue.w[7:4] : issue.w[3:0];
+  assign llr_valid = weights_count != '0 && single_llr_ready;
+  assign issue_pop = llr_valid && llr_ready && llr_second;
+  assign llr_w = llr_second ? issue.w[7:4] : issue.w[3:0];
+  assign single_llr_w = {34'd0, llr_second ? issue.single[3:2] : issue.single[1:0]};
 
   always_ff @(posedge clk) begin
-    if (weights_take) weights_queue[weights_in] <= {mmse_u, mmse_mode, mmse_w};
+    if (weights_take) weights_queue[weights_in] <= {mmse_u, mmse_w, mmse_single};
     if (rst) begin
       weights_count <= '0;
       weights_in <= 1'b0;
@@ -1660,11 +1627,14 @@ module channel_estimator (
     .clk, .rst, .in_valid(llr_valid), .in_ready(llr_ready), .in_tag(10'd0), .in_w(llr_w), .in_noise(refresh_noise),
     .out_valid(llr_done), .out_tag(), .out_llr(llr_gain));
 
+  channel_estimator_llr single_llr (
+    .clk, .rst, .in_valid(llr_valid && llr_ready), .in_ready(single_llr_ready), .in_tag(10'd0), .in_w(single_llr_w),
+    .in_noise(refresh_noise), .out_valid(single_llr_done), .out_tag(), .out_llr(single_llr_gain));
+
   always_ff @(posedge clk) begin
     if (issue_pop)
-      pending_queue[pending_write] <= {issue.u, issue.mode,
-                                       issue.mode == 2'd2 ? {single_word(issue.w[7]), single_word(issue.w[6])}
-                                                          : {single_word(issue.w[1]), single_word(issue.w[0])}};
+      pending_queue[pending_write] <= {issue.u, single_word(issue.single[3]), single_word(issue.single[2]),
+                                       single_word(issue.single[1]), single_word(issue.single[0])};
   end
 
   always_ff @(posedge clk) begin
@@ -1690,42 +1660,41 @@ module channel_estimator (
       if (refresh == REFRESH_IDLE && refresh_waiting) results <= '0;
 
       // the 2x2 weights go to their store as they leave the weight engine
-      if (weights_take) weights_over <= mmse_saturated;
-      if (weights_take && mmse_mode == 2'd0) begin
+      if (weights_take) begin
+        weights_over <= mmse_saturated;
         weights_write <= 1'b1;
         weights_u <= mmse_u;
         weights_word <= mmse_w;
       end
-      if (llr_valid && llr_ready && issue.mode == 2'd0) llr_second <= !llr_second;
+      if (llr_valid && llr_ready) llr_second <= !llr_second;
       if (issue_pop) pending_write <= pending_write + 1'b1;
 
-      // collect
+      // collect, stream A's gains first
       if (llr_done) begin
-        if (pending_head.mode == 2'd0 && !have_first) begin
+        if (!have_first) begin
           have_first <= 1'b1;
           first_gain <= llr_gain;
+          first_single_gain <= single_llr_gain;
         end else begin
           have_first <= 1'b0;
           pending_read <= pending_read + 1'b1;
           results <= results + 1'b1;
-          if (pending_head.mode == 2'd0) begin
-            gains_write <= 1'b1;
-            gains_u <= pending_head.u;
-            gains_word <= {llr_gain, first_gain};
-          end else if (pending_head.mode == 2'd1) begin
-            survivor_a_word <= pending_head.single;
-            survivor_a_gain <= llr_gain;
-          end else begin
-            // survivor B is the second job of its bin, so both survivors are written together
-            singles_write <= 1'b1;
-            singles_u <= pending_head.u;
-            singles_word <= {pending_head.single, survivor_a_word};
-            single_gains_word <= {llr_gain, survivor_a_gain};
-          end
+          gains_write <= 1'b1;
+          gains_u <= pending_head.u;
+          gains_word <= {llr_gain, first_gain};
+          singles_write <= 1'b1;
+          singles_u <= pending_head.u;
+          singles_word <= pending_head.single;
+          single_gains_word <= {single_llr_gain, first_single_gain};
         end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && llr_done != single_llr_done) $error("ERROR channel_estimator: the two llr parts left step");
+`endif
 
   // saturating cycles
   logic saturated_now;
@@ -1794,12 +1763,7 @@ module channel_estimator (
         refreshing <= int'(update_number);
         for (int j = 0; j < PILOT_BINS; j++) begin
           check_u = int'(job_list[{job_bank, 5'(j)}]);
-          owed[check_u] = owed[check_u] + 2;
-          owed_by[check_u] = int'(update_number);
-        end
-        for (int j = 0; j < SINGLE_JOBS; j += 2) begin
-          check_u = ((int'(single_next) + j) % int'(SINGLE_PAIRS)) / 2;
-          owed[check_u] = owed[check_u] + 1;
+          owed[check_u] = owed[check_u] + 3;
           owed_by[check_u] = int'(update_number);
         end
       end

@@ -22,6 +22,8 @@ RTL = sim.ROOT / "rtl" / "channel_estimator"
 SHORTEST_RECORD = 1437
 BIN_SPACING = 3
 SETTLE = 3
+SETTLED_RECORDS = 20
+SURVIVOR_MER_DB = 10.0
 
 FIELDS = {"hdr": 19, "bin": 16, "frame": 3, "far": 8, "freq": 3, "single": 1, "event": 9, "locked": 3, "mode": 2,
           "sat": 2}
@@ -287,10 +289,42 @@ def run_case(case, image, simulator, folder, timeout, quick):
     compare_services(parsed, expected, reset)
     if isinstance(case, sc.EventCase):
         CHAPTER.extend(check_events(case, parsed, got, expected[0], symbols))
+    if case.name == "settled_loss":
+        CHAPTER.append(("survivor", *survivor_quality(expected[0], symbols)))
 
     latency = [mine[0] - theirs["close"] for segment, want in zip(segments, expected)
                for mine, theirs in zip(segment, want.records) if theirs["close"] is not None]
     return summary(case, expected, symbols, segments, gaps, latency, len(lines), time.time() - began)
+
+
+def stream_quality(want, symbols):
+    numbers = [{s.number: s.n for s in symbols[r]} for r in range(2)]
+    return [sc.decisions(record, want.sent, numbers) for record in want.records]
+
+
+def survivor_quality(want, symbols):
+    """The survivor's MER after pass 3 in every record with receiver B lost."""
+    quality = [result[0] for result, record in zip(stream_quality(want, symbols), want.records)
+               if record["erased"][1]]
+    worst = min(mer for _, mer in quality)
+    wrong = max(count for count, _ in quality)
+    return (worst >= SURVIVOR_MER_DB,
+            f"MER of stream A after pass 3 at least {worst:.1f} dB and at most {wrong} wrong decisions in each of "
+            f"{len(quality)} records with receiver B lost ({SURVIVOR_MER_DB:.0f} dB needed)")
+
+
+def settled_before_loss(want, symbols):
+    """Records before the first one with receiver B lost in which every decision of both streams is right."""
+    first = next((index for index, record in enumerate(want.records) if record["erased"][1]), None)
+    if first is None:
+        return 0
+    quality = stream_quality(want, symbols)[:first]
+    settled = 0
+    for result in reversed(quality):
+        if any(wrong for wrong, _ in result):
+            break
+        settled += 1
+    return settled
 
 
 def covered(case, expected, symbols, quick):
@@ -311,6 +345,8 @@ def covered(case, expected, symbols, quick):
                  "enough records and a good frame before a cycle boundary"),
         "loss": (lost >= 2 and any(want.single for want in expected), "records with receiver B lost"),
         "early_loss": (lost_a >= 2 and lost >= 2, "records with receiver A lost and records with receiver B lost"),
+        "settled_loss": (lost >= 8 and settled_before_loss(expected[0], symbols) >= SETTLED_RECORDS,
+                         f"{SETTLED_RECORDS} records with every decision right ahead of eight with receiver B lost"),
         "frame_loss": (whole_cycle_a, "a whole pilot cycle of records with receiver A lost"),
         "reset": (len(expected) == 2 and all(want.records for want in expected), "records on both sides of the reset"),
         "spacing": (hurried >= 3, "three symbols after a -1 slip"),

@@ -12,6 +12,7 @@ sys.path.insert(0, str(SMOKE))
 
 import pairing_ref  # noqa: E402
 from xpic import channel as ch  # noqa: E402
+from xpic import decision_pass as dp  # noqa: E402
 from xpic import estimator_integer as ei  # noqa: E402
 from xpic import link  # noqa: E402
 from xpic import waveform as wf  # noqa: E402
@@ -99,6 +100,8 @@ def cases(quick):
         "loss": Case("loss", 40 if quick else 70, 8, bad_b=(20, 21), missing_b=(22, 23, 24)),
         "early_loss": Case("early_loss", 40 if quick else 60, 23, bad_a=(12,), missing_a=(13, 14, 15),
                            bad_b=(26,), missing_b=(27, 28, 29)),
+        "settled_loss": Case("settled_loss", 90 if quick else 120, 30, bad_b=(66,),
+                             missing_b=tuple(range(67, 76 if quick else 100))),
         "frame_loss": Case("frame_loss", 60 if quick else 100, 24, bad_a=(4,), missing_a=tuple(range(5, 50))),
         "reset": Case("reset", 40 if quick else 70, 9, reset_after=18),
         "spacing": Case("spacing", 30 if quick else 60, 10, offset_b=-300, adc_ppm=(300.0, 300.0)),
@@ -140,15 +143,15 @@ def window_moves(case, slips):
 
 
 def channel_words(case):
-    """fd words [n] = (re[r, u], im[r, u]), slips [r, n] of a model link with all four oscillators and the
-    extra slips [r, n] of the moved window."""
+    """fd words [n] = (re[r, u], im[r, u]), slips [r, n] of a model link with all four oscillators, the
+    extra slips [r, n] of the moved window and the sent constellation points [t, n, u]."""
     config = ch.ChannelConfig(snr_db=38.0, xpd_db=20.0, phase_noise=ch.OSCILLATORS, tx_offset_hz=(46.0e3, 47.0e3),
                               rx_offset_hz=(-31.0e3, 44.0e3), nco_error_hz=(0.8, -0.8), adc_ppm=case.adc_ppm,
                               seed=case.seed)
     rng = np.random.default_rng(case.seed + 1000)
     filler = rng.integers(0, 2, (2, case.symbols))
-    tx, _, _, _ = link.transmit(case.symbols, (4, 4), rng, first_position=case.first_position,
-                                messages=message_bits(case), filler=filler)
+    tx, sent, _, _ = link.transmit(case.symbols, (4, 4), rng, first_position=case.first_position,
+                                   messages=message_bits(case), filler=filler)
     received, slips, _, _ = ch.propagate(tx, config, rng)
 
     # a window moved d samples within the prefix turns bin k by exp(j 2 pi k d / 512)
@@ -157,7 +160,7 @@ def channel_words(case):
     received[1] *= np.exp(2j * np.pi * np.outer(np.cumsum(moves[1]), k) / wf.FFT_SIZE)
 
     words = [ei.fd_words(received[:, n] * case.gain) for n in range(case.symbols)]
-    return words, slips, moves
+    return words, slips, moves, sent
 
 
 @dataclass
@@ -219,6 +222,29 @@ def stimulus_lines(case, words, symbols, reset):
     if reset is not None:
         lines[reset[0]:reset[1], 17] = 1
     return lines
+
+
+def decisions(record, sent, numbers):
+    """Wrong 16-QAM decisions and MER in dB after pass 3 for each stream of a record, None for an erased one.
+    numbers maps a symbol number of each polarization to its index in sent."""
+    current = record
+    for number in (1, 2, 3):
+        current, equalized, _ = dp.integer_pass(current, dp.THREE_TAP, number == 3)
+    out = (equalized[0] + 1j * equalized[1]) / 2**dp.S_FRAC
+    points = wf.qam_map(np.arange(16), 4)
+    result = []
+    for t in range(2):
+        if record["erased"][t]:
+            result.append(None)
+            continue
+        bins = wf.data_bins(t, record["position"])
+        want = sent[t, numbers[t][record["pair"][t]], bins]
+        got = out[t, bins]
+        nearest = points[np.argmin(np.abs(got[:, None] - points[None, :]), axis=1)]
+        wrong = int(np.count_nonzero(np.abs(nearest - want) > 1e-9))
+        mer = 10 * np.log10(np.sum(np.abs(want) ** 2) / np.sum(np.abs(got - want) ** 2))
+        result.append((wrong, float(mer)))
+    return result
 
 
 def write_stimulus(path, lines):
@@ -411,7 +437,7 @@ def expected_segment(case, words, symbols, low, high, pairs=None):
 def make(case):
     if isinstance(case, EventCase):
         return make_events(case)
-    words, slips, moves = channel_words(case)
+    words, slips, moves, sent = channel_words(case)
     symbols = schedule(case, slips, moves)
     reset = reset_window(case, symbols)
     lines = stimulus_lines(case, words, symbols, reset)
@@ -420,6 +446,8 @@ def make(case):
     else:
         segments = [expected_segment(case, words, symbols, 0, reset[0]),
                     expected_segment(case, words, symbols, reset[1], len(lines))]
+    for want in segments:
+        want.sent = sent
     return lines, segments, reset, symbols
 
 
@@ -516,7 +544,7 @@ def event_schedule(case, slips, moves):
 
 
 def make_events(case):
-    words, slips, moves = channel_words(case)
+    words, slips, moves, _ = channel_words(case)
     symbols = event_schedule(case, slips, moves)
     lines = stimulus_lines(case, words, symbols, None)
     if case.replay:

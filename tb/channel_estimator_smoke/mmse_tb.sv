@@ -7,15 +7,14 @@ module mmse_tb;
   logic in_valid = 1'b0;
   logic in_ready;
   logic [8:0] in_u = '0;
-  logic [1:0] in_mode = '0;
   logic in_first = 1'b0;
   logic [17:0] in_word = '0;
   logic [31:0] in_noise = '0;
   logic out_valid;
   logic out_ready = 1'b1;
   logic [8:0] out_u;
-  logic [1:0] out_mode;
   logic [7:0][16:0] out_w;
+  logic [3:0][16:0] out_single;
   logic out_saturated;
 
   channel_estimator_mmse #(.BANKS(`BANKS)) dut (.*);
@@ -27,7 +26,7 @@ module mmse_tb;
   always @(posedge clk) if (!rst && ^{out_valid, in_ready} === 1'bx) unknown++;
 
   int stimulus, outputs, count, jobs, cycle, first_take, last_take, first_out;
-  int u, mode, noise, ready_percent;
+  int u, noise, ready_percent;
   int h [8];
   string path;
 
@@ -42,15 +41,14 @@ module mmse_tb;
     rst <= 1'b0;
     jobs = 0;
     while (!$feof(stimulus)) begin
-      count = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d\n", u, mode, h[0], h[1], h[2], h[3], h[4], h[5],
-                      h[6], h[7], noise);
-      if (count != 11) $fatal(1, "bad stimulus line %0d", jobs);
+      count = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d\n", u, h[0], h[1], h[2], h[3], h[4], h[5], h[6], h[7],
+                      noise);
+      if (count != 10) $fatal(1, "bad stimulus line %0d", jobs);
       for (int i = 0; i < 8; i++) begin
         in_valid <= 1'b1;
         in_first <= i == 0;
         in_word <= 18'(h[i]);
         in_u <= 9'(u);
-        in_mode <= 2'(mode);
         in_noise <= 32'(noise);
         @(posedge clk);
         while (!in_ready) @(posedge clk);
@@ -79,9 +77,11 @@ module mmse_tb;
     end
     out_ready <= $urandom_range(99) < ready_percent;
     if (out_valid && out_ready)
-      $fdisplay(outputs, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", out_u, out_mode,
+      $fdisplay(outputs, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", out_u,
                 $signed(out_w[0]), $signed(out_w[1]), $signed(out_w[2]), $signed(out_w[3]),
-                $signed(out_w[4]), $signed(out_w[5]), $signed(out_w[6]), $signed(out_w[7]), out_saturated);
+                $signed(out_w[4]), $signed(out_w[5]), $signed(out_w[6]), $signed(out_w[7]),
+                $signed(out_single[0]), $signed(out_single[1]), $signed(out_single[2]), $signed(out_single[3]),
+                out_saturated);
   end
 
 endmodule

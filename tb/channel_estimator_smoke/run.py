@@ -438,7 +438,7 @@ def mmse_case(build, quick):
     jobs = mmse_jobs(rng, 300 if quick else 1500)
     stimulus = build / "mmse_stimulus.txt"
     outputs = build / "mmse_outputs.txt"
-    stimulus.write_text("".join(f"{u} {mode} {' '.join(str(x) for x in h)} {noise}\n" for u, mode, h, noise in jobs))
+    stimulus.write_text("".join(f"{u} {' '.join(str(x) for x in h)} {noise}\n" for u, _, h, noise in jobs))
     runs = {}
     try:
         for banks in (2, 4):
@@ -452,25 +452,30 @@ def mmse_case(build, quick):
     relative = []
     corners = []
     zero_column = []
+    # each job is measured in the mode it was drawn for, the 2x2 words or one survivor's own weight
     for index, (u, mode, h, noise) in enumerate(jobs):
-        words, saturated = weights_ref.weights(h, noise, mode)
-        want.append((u, mode, *words, int(saturated)))
-        if index >= len(jobs) - MMSE_CORNERS:
+        words, singles, saturated = weights_ref.weights(h, noise)
+        want.append((u, *words, *singles, int(saturated)))
+        if mode == ei.MODE_2X2:
             exact = weights_ref.float_weights(h, noise, mode).reshape(-1)
-            error = np.max(np.abs(np.array(words[0::2]) + 1j * np.array(words[1::2]) - exact))
+        else:
+            survivor = mode - ei.MODE_A
+            exact = weights_ref.float_weights(h, noise, mode)[survivor, survivor]
+            words = singles[2 * survivor:2 * survivor + 2]
+        error = np.max(np.abs(np.array(words[0::2]) + 1j * np.array(words[1::2]) - exact))
+        if index >= len(jobs) - MMSE_CORNERS:
             corners.append(f"{error:.0f}" + ("s" if saturated else ""))
             if index >= len(jobs) - ZERO_COLUMN_CORNERS:
                 zero_column.append(error if not saturated else float("inf"))
         elif not saturated:
-            exact = weights_ref.float_weights(h, noise, mode).reshape(-1)
-            errors.append(np.max(np.abs(np.array(words[0::2]) + 1j * np.array(words[1::2]) - exact)))
+            errors.append(error)
             relative.append((errors[-1] - ROUNDING) / max(np.max(np.abs(exact)), 1.0))
     saturations = sum(w[-1] for w in want)
     ok = True
     for banks, (log, got) in runs.items():
         difference = first_difference(got, want)
         ok &= result(difference is None, f"{name}/bit_exact_{banks}_banks",
-                     f"{len(want)} bins in three modes, {saturations} saturated" if difference is None
+                     f"{len(want)} bins with both survivors' weights, {saturations} saturated" if difference is None
                      else f"job {difference[0]}: rtl {difference[1]} model {difference[2]}")
     worst = float(np.max(relative))
     ok &= result(worst < 2**-7 and np.mean(errors) < 1, f"{name}/accuracy",
@@ -549,11 +554,11 @@ def mmse_edge_case(build, quick):
     jobs = mmse_edge_jobs(rng, 40)
     stimulus = build / "mmse_edge_stimulus.txt"
     outputs = build / "mmse_edge_outputs.txt"
-    stimulus.write_text("".join(f"{u} {mode} {' '.join(str(x) for x in h)} {noise}\n" for u, mode, h, noise in jobs))
+    stimulus.write_text("".join(f"{u} {' '.join(str(x) for x in h)} {noise}\n" for u, _, h, noise in jobs))
     want = []
-    for u, mode, h, noise in jobs:
-        words, saturated = weights_ref.weights(h, noise, mode)
-        want.append((u, mode, *words, int(saturated)))
+    for u, _, h, noise in jobs:
+        words, singles, saturated = weights_ref.weights(h, noise)
+        want.append((u, *words, *singles, int(saturated)))
     rounded_up = sum(max(diagonal_terms(h, noise, mode)) == 1 << 17 for _, mode, h, noise in jobs)
     ok = True
     for banks in (2, 4):
@@ -1305,10 +1310,10 @@ def link_case(build, quick):
                      else f"first difference {first_difference(got, want)}")
 
         # weights of the refreshed bins and of the single-polarization jobs
-        rows = [[u, mode, *h, noise] for u, mode, h, noise, _, _ in trace["mmse"]]
-        got = [tuple(int(v) for v in fields[2:10]) for fields in
+        rows = [[u, *h, noise] for u, h, noise, _, _, _ in trace["mmse"]]
+        got = [tuple(int(v) for v in fields[1:13]) for fields in
                run_part(build, "mmse_tb", "channel_estimator_mmse", rows, {"BANKS": 2}, ["+ready=100"])]
-        want = [tuple(words) for _, _, _, _, words, _ in trace["mmse"]]
+        want = [tuple(words + singles) for _, _, _, words, singles, _ in trace["mmse"]]
         ok &= result(got == want, f"{name}/mmse", f"{len(want)} weight jobs of the model bit exact" if got == want
                      else f"first difference {first_difference(got, want)}")
     except (RuntimeError, OSError, ValueError, subprocess.TimeoutExpired) as error:

@@ -1,7 +1,7 @@
 import numpy as np
 
 from xpic.estimator_integer import W_FRAC
-from xpic.estimator_integer import bin_weights as weights  # noqa: F401
+from xpic.estimator_integer import refresh_weights as weights  # noqa: F401
 
 H_FRAC = 17
 NOISE_FRAC = 34
@@ -24,3 +24,4 @@ def float_weights(h, noise, mode):
         r = 0 if mode == MODE_A else 1
         w[r, r] = np.conj(c[r, r]) / (np.sum(np.abs(c[r]) ** 2) + sigma)
     return w * 2**W_FRAC
+

@@ -85,7 +85,7 @@ Missed targets, failing tests, parts not built and weaknesses found, in one list
 
 Missed targets
 1. MER after the last pass is not within 1 dB of the channel without phase noise. The chain as built loses 1.73 to 1.96 dB in the model and 1.94 dB in the RTL run (runs/model-mer, runs/rtl-mer). The phase noise beyond the kernel span alone costs 1.43 to 1.66 dB with three taps, five taps lose 1.22 to 1.29 dB and seven 1.02 to 1.07 dB. The profile is assumed and was not eased.
-2. Resources over budget: channel_estimator 18,940 LUTs, 20 EBR and 11 multipliers against 4,500, 16 and 8 (891 fewer since its update part sums on one accumulator, run 12), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,456 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,609 LUTs and 21 EBR against 8,000 and 20. The shipping units take 60,017 LUTs against the requirements' 46,500 and the upgrade 63,525 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built.
+2. Resources over budget: channel_estimator 20,945 LUTs, 20 EBR and 12 multipliers against 4,500, 16 and 8 (run 15, with the single-polarization weights of every refreshed bin and their second llr part), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,456 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,609 LUTs and 21 EBR against 8,000 and 20. The shipping units take 62,024 LUTs against the requirements' 46,500 and the upgrade 65,550 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built.
 3. The five-tap widening costs 15.4 % of pass 2 and 15.1 % of pass 3 against three-tap passes with only their own four sign lanes (runs/ooc-decision_pass, runs 45 to 48), against the tenth the requirements allow (review row 22).
 4. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data: 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop), 68.2 symbols in the two-end run. No hit occurs only at the orders that the discrimination alone supports, 16-QAM at 15 and 20 dB (doc/link.rst, review row 27). The single-polarization SINR that would ask for an order cap is not built, so `survivor_cap` of tx_service is tied to zero and no cap is sent (units/two_end/link/b_stop_order_cap).
 5. The transmit frequency loop does not settle from the specification's worst offset of 92 kHz, because the estimator measures the difference only within ±24.3 kHz and the coarse search is not built. The loop settles on an alias about 97 kHz out and tx_service still raises the order to 1024-QAM (units/two_end/worst_offsets/tx_loop_settles and link_up_1024).

@@ -14,7 +14,7 @@ The table gives the last run of each part. LUT is TRELLIS_COMB as nextpnr counts
 | `channel_estimator_dqpsk` | DQPSK steps of the continual pilots, operands registered | 688 | 532 | 0 | 1 | 16 | 143.5 MHz |
 | `channel_estimator_service` | service frames of both polarizations | 88 | 166 | 0 | 0 | 0 | 227.9 MHz |
 | `channel_estimator_rotator` | timing ramp and receive phase | 601 | 687 | 1 | 3 | 0 | 127.8 MHz |
-| `channel_estimator_mmse` | 2x2 and single-polarization weights, seeds in LUTs, negated copy of the words (two banks) | 3,231 | 1,547 | 0 | 3 | 36 | 107.7 MHz |
+| `channel_estimator_mmse` | 2x2 weights and both survivors' own weights of a bin in one job, seeds in LUTs, negated copy of the words (two banks), run of 21 December 2026 | 4,104 | 2,247 | 0 | 3 | 36 | 106.6 MHz |
 | `channel_estimator_slope` | timing residual of one receiver, one multiply-accumulate | 1,657 | 1,154 | 0 | 1 | 31 | 121.7 MHz, 123.7 MHz (seed 2) |
 | `channel_estimator_phases` | path phases and gains, with its own angle part and phasor table, one multiply-accumulate | 1,404 | 948 | 1 | 1 | 20 | 109.1 MHz, 106.2 MHz (seed 2) |
 | `channel_estimator_cordic` | angle of a vector, one shifter | 568 | 214 | 0 | 0 | 0 | 101.9 MHz, 103.3 MHz (seed 2) |
@@ -23,15 +23,15 @@ The table gives the last run of each part. LUT is TRELLIS_COMB as nextpnr counts
 
 The position part is needed once per polarization. The first seven parts came to 5,872 LUTs, 7 EBR and 7 MULT18X18D with the pilot table and the weight-engine seeds in EBR. With both tables in LUTs, which the EBR plan of the estimator chapter needs, and with the slope, path-phase, update and llr parts, the parts came to 18,961 LUTs, 6 EBR and 11 MULT18X18D (the angle part is counted once, inside the path-phase part, and the path-phase part's own phasor table is the sixth EBR). After the slope, path-phase and angle parts were rebuilt around one multiply-accumulate each (section below), the same sum is 12,935 LUTs. The assembled unit is in the section Assembly.
 
-From the last `channel_estimator_mmse` log (seed 1, seeds in LUTs):
+From the last `channel_estimator_mmse` log (seed 1, seeds in LUTs, `flow/ooc/channel_estimator.sh channel_estimator_mmse 1 build/ooc/channel_estimator`, 21 December 2026), whose worst path runs from the shift count of the weight unit's output stage (post_right) into its shifted sum:
 
 ```
 Info: 	              DP16KD:       0/    208     0%
 Info: 	          MULT18X18D:       3/    156     1%
-Info: 	          TRELLIS_FF:    1547/  83640     1%
-Info: 	        TRELLIS_COMB:    3189/  83640     3%
-Info: 	        TRELLIS_RAMW:      31/  10455     0%
-Info: Max frequency for clock 'clk': 107.18 MHz (PASS at 93.00 MHz)
+Info: 	          TRELLIS_FF:    2247/  83640     2%
+Info: 	        TRELLIS_COMB:    4104/  83640     4%
+Info: 	        TRELLIS_RAMW:      36/  10455     0%
+Info: Max frequency for clock 'clk': 106.55 MHz (PASS at 93.00 MHz)
 ```
 
 ## Weight engine
@@ -297,6 +297,35 @@ OVER LUT: 18934 against a budget of 4500
 ```
 
 Seed 1 fails in both runs, by 0.2 % and 1.9 %, on paths that neither change touches, and seed 2 of run 14 passes with 0.6 % to spare. Not checked: the LUT4 and CCU2C counts of run 13, whose folder was cleared for run 14, and any seed but 1 and 2.
+
+### Single-polarization weights with every 2×2 bin
+
+A survivor kept single-polarization weights that were zero or computed from the channel before it converged, because the refresh computed them four jobs a symbol in turn over the 864 pairs of bin and survivor (216 symbols for all of them), and single-polarization records make no channel update. Each 2×2 job of the weight engine now also gives the own weights of both survivors from the same channel words and noise. The gram unit sums the squares of each row from its first eight products into two more accumulators and rounds them with their own gains, the inverse unit takes the mantissa, seed and Newton step of three determinants, and the weight unit issues two more entries. The refresh walks the 32 pilot bins alone, and a second llr part computes the two single-polarization gains of each bin in step with the 2×2 gains. The engine has no new multiplier, and the llr part brings its own.
+
+Both runs were made on 21 December 2026 with `flow/ooc/channel_estimator.sh channel_estimator <seed> build/ooc/channel_estimator`, seeds 1 and 2 side by side, 12 to 13 minutes each.
+
+| Run | Change | LUT | FF | LUT4 | CCU2C | LUT RAM | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| 14 | next single pair stepped in a register | 18,934 | 10,450 | 11,692 | 2,077 | 372 | 11 | 91.20 MHz | 93.59 MHz |
+| 15 | single-polarization weights with every 2×2 bin, second llr part | 20,945 | 11,544 | 12,765 | 2,431 | 397 | 12 | 95.92 MHz | 95.24 MHz |
+
+Both runs have 20 EBR. The change adds 2,011 LUTs as nextpnr packs them, 1,781 LUT equivalent (LUT4 + 2 CCU2C), 1,094 flip-flops and one MULT18X18D. Run 15 meets 93 MHz on both seeds with 3.1 % and 2.4 % to spare, and neither worst path passes through the weight engine or the llr parts. On seed 1 it runs from an intake slot's EBR output into the continual-bin capture in LUT RAM (5.69 ns logic, 4.74 ns routing), and on seed 2 through the angle part of the path-phase part (3.21 ns logic, 7.29 ns routing). From the run 15 logs and checks:
+
+```
+Info: 	          MULT18X18D:      12/    156     7%
+Info: 	          TRELLIS_FF:   11544/  83640    13%
+Info: 	        TRELLIS_COMB:   20945/  83640    25%
+Info: Max frequency for clock 'clk': 95.92 MHz (PASS at 93.00 MHz)
+Info: Max frequency for clock 'clk': 95.24 MHz (PASS at 93.00 MHz)
+PASS clk: 95.9 MHz against 93 MHz
+OVER LUT: 20945 against a budget of 4500
+OVER EBR: 20 against a budget of 16
+OVER MULT18X18D: 12 against a budget of 8
+```
+
+The refresh takes 1,390 cycles in every case of `python3 tb/channel_estimator/run.py` at full length, measured with event lines in a copy of the unit, against 1,391 to 1,396 for 36 jobs before. The closest store-order margins of the quick `link` case are 281 cycles from a refresh write to the next record's read and 972 from a record's read to its refresh write (185 and 943 before), and over every case at full length 239 and 972. Every case stays bit exact with the changed `IntegerEstimator`.
+
+The weight engine placed alone with two banks (seed 1) takes 4,104 LUTs and 2,247 flip-flops and reaches 106.6 MHz, against 3,231, 1,547 and 107.7 MHz before (Results table). Not checked: any seed but 1 and 2 for the unit, seed 2 for the weight engine alone, and the second llr part placed alone, which is the same module as the first.
 
 ## Per-part accounting
 

@@ -41,6 +41,7 @@ A case fails on the first check that fails, and the line names it.
 | lock | the sequence of values of locked_a and locked_b |
 | saturations | zero exactly when the model makes no saturation (the unit counts cycles and the model counts words, so only zero and non-zero are told apart) |
 | simulation | a line starting `ERROR`, `%Error` or `%Fatal` (the unit's own store-order checks print `ERROR`), a non-zero exit, a time-out, a missing or unparsed output line, a control output with x or z bits, or a testbench that does not drive every stimulus line |
+| survivor | in `settled_loss`, the MER of stream A after the three integer passes of the model (`integer_pass`) at least 10 dB in every record with receiver B lost, taken on the model's records once the bins check has found them equal to the unit's |
 | stimulus | each case must contain what it is meant to test (table below), otherwise it fails |
 
 Under Verilator the run goes on past the unit's own checks (`+verilator+error+limit`), so a failing check is reported together with the first record mismatch.
@@ -52,6 +53,7 @@ Under Verilator the run goes on past the unit's own checks (`+verilator+error+li
 | link | the link as above, with a good frame before a pilot-cycle boundary | 54 symbols | 100 symbols, 97 records, two whole pilot cycles |
 | loss | B sends symbols 20 and 21 with fd_ok low and no symbols 22 to 24, then rejoins | 40 symbols | 70 symbols |
 | early_loss | A sends symbol 12 with fd_ok low and no symbols 13 to 15, then rejoins, and B does the same on symbols 26 to 29. The filler bits of A and B differ on about half the symbols, so the filler flag shows which polarization it was taken from | 40 symbols | 60 symbols |
+| settled_loss | B sends symbol 66 with fd_ok low and no symbols 67 to 75 (67 to 99 in the full run), then rejoins. The 20 records before the first one with B lost must have every 16-QAM decision of both streams right after pass 3, and at least eight records must have B lost | 90 symbols | 120 symbols |
 | frame_loss | A sends symbol 4 with fd_ok low and no symbols 5 to 49, so that a whole pilot cycle (symbols 6 to 47) has receiver A lost, then rejoins. No frame of A may come from that cycle | 60 symbols | 100 symbols |
 | reset | rst for 8 cycles in the idle gap after B's symbol 18 while a record leaves, then a fresh start against a fresh model | 40 symbols | 70 symbols |
 | spacing | 300 ppm on both ADCs, a −1 slip on both every six symbols, B ahead of A | 30 symbols | 60 symbols |
@@ -65,34 +67,36 @@ Under Verilator the run goes on past the unit's own checks (`+verilator+error+li
 python3 tb/channel_estimator/run.py [--quick] [--simulator verilator|icarus] [--case NAME] [--build DIR] [--rtl DIR]
 ```
 
-The default build folder is `build/ce_tb`, and `--rtl` takes a folder in place of `rtl/channel_estimator`. Each case prints one PASS or FAIL line, the cases of the last section one more for each of their chapter checks, and the run ends with `N passed, N failed` over all lines and exits with 1 if any line failed. The quick run of the seven cases above other than `early_loss` took 78 s on one core, including the Verilator build of about 50 s (`taskset -c 3 python3 tb/channel_estimator/run.py --quick`, 20 December 2026).
+The default build folder is `build/ce_tb`, and `--rtl` takes a folder in place of `rtl/channel_estimator`. Each case prints one PASS or FAIL line, and `settled_loss` and the cases of the last section one more for each of their chapter checks (`settled_loss/survivor` for the survivor check), and the run ends with `N passed, N failed` over all lines and exits with 1 if any line failed. The quick run of the seven cases above other than `early_loss` took 78 s on one core, including the Verilator build of about 50 s (`taskset -c 3 python3 tb/channel_estimator/run.py --quick`, 20 December 2026).
 
 ## Results
 
-Runs of 20 December 2026 (about 23:20) on the unit as it stood in `rtl/channel_estimator` at that time. Every case passed under both simulators. The latency is counted from the close of the pairing reference to bin 0 of the record, and the timing of B is the range of B's timing word in the model.
+Runs of 21 December 2026 on the unit with the single-polarization weights refreshed with every 2×2 bin. Every case of the table passed under Verilator, and its quick run under Icarus as well. The latency is counted from the close of the pairing reference to bin 0 of the record, and the timing of B is the range of B's timing word in the model.
 
 | Case | Run | Records bit exact | Frames | Frequency fields | Shortest spacing (below 1,440) | Latency | Slips | Timing of B (samples) |
 |---|---|---|---|---|---|---|---|---|
-| link | quick | 51 of 51 | 2 | 2 | 1,439 (35) | 597 to 1,378 | 3 | −0.26 to 0.73 |
-| loss | quick | 37 of 37, 12 single | 0 | 1 | 1,439 (20) | 597 to 1,368 | 2 | −0.26 to 0.73 |
+| link | quick | 51 of 51 | 2 | 2 | 1,439 (38) | 597 to 1,379 | 3 | −0.26 to 0.73 |
+| loss | quick | 37 of 37, 12 single | 0 | 1 | 1,439 (25) | 597 to 1,378 | 2 | −0.26 to 0.73 |
 | early_loss | quick | 37 of 37, 21 single | 0 | 1 | 1,439 (25) | 597 to 1,376 | 1 | −0.27 to 0.71 |
+| settled_loss | quick | 87 of 87, 17 single | 3 | 3 | 1,439 (57) | 597 to 1,389 | 5 | −0.26 to 0.73 |
 | frame_loss | quick | 57 of 57, 53 single | 1 | 0 | 1,439 (26) | 597 to 1,377 | 2 | 0.00 to 2.09 |
-| reset | quick | 33 of 34 | 0 | 1 | 1,439 (12) | 597 to 1,368 | 2 | −0.34 to 0.73 |
-| spacing | quick | 27 of 27 | 0 | 1 | 1,439 (17) | 597 to 1,367 | 10 | −1.05 to 0.19 |
-| orders | quick | 51 of 51 | 2 | 2 | 1,439 (29) | 597 to 1,382 | 3 | −0.26 to 0.73 |
-| saturation | quick | 21 of 21 | 0 | 1 | 1,439 (14) | 597 to 1,379 | 2 | −0.26 to 0.73 |
-| pull_in | quick | 51 of 51 | 2 | 2 | 1,439 (12) | 597 to 1,380 | 19 | −7.71 to 0.72 |
-| link | full | 97 of 97 | 4 | 3 | 1,439 (56) | 597 to 1,391 | 6 | −0.27 to 0.73 |
-| loss | full | 67 of 67, 12 single | 2 | 2 | 1,439 (42) | 597 to 1,376 | 4 | −0.26 to 0.72 |
+| reset | quick | 33 of 34 | 0 | 1 | 1,439 (12) | 597 to 1,368 | 2 | −0.33 to 0.73 |
+| spacing | quick | 27 of 27 | 0 | 1 | 1,439 (17) | 597 to 1,367 | 10 | −1.03 to 0.20 |
+| orders | quick | 51 of 51 | 2 | 2 | 1,439 (32) | 597 to 1,379 | 3 | −0.25 to 0.73 |
+| saturation | quick | 21 of 21 | 0 | 1 | 1,439 (8) | 597 to 1,369 | 2 | −0.27 to 0.72 |
+| pull_in | quick | 51 of 51 | 2 | 2 | 1,439 (10) | 597 to 1,380 | 19 | −7.71 to 0.72 |
+| link | full | 97 of 97 | 4 | 3 | 1,439 (45) | 597 to 1,382 | 6 | −0.27 to 0.72 |
+| loss | full | 67 of 67, 12 single | 1 | 2 | 1,439 (45) | 597 to 1,378 | 4 | −0.26 to 0.73 |
 | early_loss | full | 57 of 57, 21 single | 0 | 2 | 1,439 (47) | 597 to 1,388 | 3 | −0.28 to 0.72 |
+| settled_loss | full | 117 of 117, 41 single | 3 | 3 | 1,439 (88) | 597 to 1,379 | 6 | −0.91 to 0.73 |
 | frame_loss | full | 97 of 97, 53 single | 2 | 1 | 1,439 (63) | 597 to 1,387 | 4 | 0.00 to 2.09 |
-| reset | full | 63 of 64 | 0 | 2 | 1,439 (31) | 597 to 1,368 | 4 | −0.76 to 0.73 |
-| spacing | full | 57 of 57 | 2 | 2 | 1,439 (36) | 597 to 1,370 | 22 | −1.01 to 0.22 |
-| orders | full | 175 of 175 | 8 | 5 | 1,439 (137) | 597 to 1,390 | 11 | −0.27 to 0.73 |
-| saturation | full | 47 of 47 | 2 | 2 | 1,439 (21) | 597 to 1,378 | 3 | −0.25 to 0.74 |
-| pull_in | full | 97 of 97 | 4 | 3 | 1,439 (76) | 597 to 1,382 | 38 | −7.71 to 8.43 |
+| reset | full | 63 of 64 | 0 | 2 | 1,439 (30) | 597 to 1,368 | 4 | −0.76 to 0.73 |
+| spacing | full | 57 of 57 | 2 | 2 | 1,439 (39) | 597 to 1,367 | 22 | −1.00 to 0.22 |
+| orders | full | 175 of 175 | 8 | 5 | 1,439 (135) | 597 to 1,391 | 11 | −0.27 to 0.73 |
+| saturation | full | 47 of 47 | 2 | 2 | 1,439 (23) | 597 to 1,379 | 3 | −0.25 to 0.73 |
+| pull_in | full | 97 of 97 | 4 | 3 | 1,439 (72) | 597 to 1,388 | 38 | −7.71 to 8.43 |
 
-The quick rows are from `python3 tb/channel_estimator/run.py --quick` under Verilator and again with `--simulator icarus` (240 s, with the same summary lines), the full rows from `python3 tb/channel_estimator/run.py` under Verilator (90 s). The `early_loss` and `frame_loss` rows are from runs of 21 December 2026 with `--case`, quick under both simulators and full under Verilator, and take 3 to 7 s each under Verilator. In `frame_loss` B's timing word runs up to 2.09 samples while A is lost, because A is lost from the start, so no 2×2 record has given a channel estimate and B's residual is zero until A returns. In `reset` the record that was leaving when rst rose is compared as far as it went and the record queued behind it is lost, which is why one record is missing. The saturation case made 867 saturated words in the model and a count of 863 in the unit (quick), and 1,632 against 1,596 (full). The timing word of A stays between −1.05 and 0.52 samples in every case.
+The quick rows are from `python3 tb/channel_estimator/run.py --quick` under Verilator (120 s for every case, including the Verilator build) and again with `--simulator icarus` (941 s), with the same summary lines. The full rows are from the same script at full length under Verilator, as `python3 tb/run_tests.py --filter channel_estimator -j 3` runs it. In `settled_loss` the survivor check gave stream A at least 13.7 dB with at most 3 wrong decisions in each of 15 records without B (quick), and at least 13.0 dB with at most 9 wrong decisions in each of 39 records (full). In `frame_loss` B's timing word runs up to 2.09 samples while A is lost, because A is lost from the start, so no 2×2 record has given a channel estimate and B's residual is zero until A returns. In `reset` the record that was leaving when rst rose is compared as far as it went and the record queued behind it is lost, which is why one record is missing. The saturation case made 876 saturated words in the model and a count of 872 in the unit (quick), and 1,619 against 1,586 (full). The timing word of A stays between −1.04 and 0.51 samples in every case of the table.
 
 The summary line of each case gives the records whose timing word of B is beyond 4 samples. In `pull_in` these are records 22 to 34 of the quick run, and records 22 to 34 and 60 to 74 of the full run.
 
@@ -131,6 +135,8 @@ Each check was seen to fail once on a bad input (runs of 20 December 2026). The 
 | `--rtl` on an empty folder | `not built: no channel_estimator.sv in .../empty` |
 | polarization A's filler bit taken in every record, in a copy of the unit given by `--rtl`, on `early_loss` (21 December 2026) | `record 9 (segment 0, cycle 19839) header field filler: expected 1, got 0` |
 | frame bits taken from a polarization whose receiver is lost, in a copy of the unit given by `--rtl`, on `frame_loss` (21 December 2026) | `segment 0 frames of a: expected good flags [], got [1]` |
+| the unit and model that refreshed four single-polarization jobs a symbol in turn over the 864 pairs of bin and survivor, given by `--rtl` and a copy of the model, on `settled_loss` (21 December 2026) | `settled_loss/survivor`: `MER of stream A after pass 3 at least 0.6 dB and at most 343 wrong decisions in each of 15 records with receiver B lost (10 dB needed)` |
+| `settled_loss` made with B lost from symbol 40 instead of 66 and given to `covered` (21 December 2026) | `the stimulus does not give 20 records with every decision right ahead of eight with receiver B lost` |
 | locked_a left unreset, under Icarus | `6315 cycles with an unknown control output` |
 | `orders` without its frames, in a copy of `scenario.py` | `the stimulus does not give a change of the orders in force` |
 | timing word saturated at ±4 samples again (the 18-bit word), in a copy of the unit given by `--rtl`, on `pull_in` | `record 22 (segment 0, cycle 38562) header field gain_a_i: expected -30017, got -29643` |
