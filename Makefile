@@ -85,17 +85,21 @@ pack: $(NETLIST)
 	  $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --pack-only --write $(BUILD)/pack/packed.json -l $(BUILD)/pack/nextpnr.log
 
 # a seed that has not routed within SEED_LIMIT seconds is stopped, and the timing report counts it as unreadable
-SEED_LIMIT := 5400
+SEED_LIMIT := 7200
 FLOORPLAN := flow/monitor_region.py
 
-# The upgrade image is placed with HeAP, because the static placer's strict legaliser never brings a
-# cell back into its region and ran for an hour without an end in full run 12. HeAP gives up on a cell
-# after 10,000 tries by default, which the region's cells used up in the trial runs, so its tries are
-# unlimited and SEED_LIMIT bounds the run. The modem's cells are kept out of the region, because with
-# the monitor held alone HeAP filled the region with modem cells and found no site for the monitor's
-# (run 15).
-UPGRADE_PLACER := heap --placer-heap-cell-placement-timeout 0
+# The upgrade image is placed freely with HeAP, like the shipping image. With the transmit chains no run placed
+# it with the monitor held in its region (runs 12 and 14 to 17), so UPGRADE_REGION=1 holds the monitor there
+# with flow/monitor_region.py, as in run 13, only on request. HeAP then needs unlimited tries per cell, because
+# the region's cells used up the default 10,000 in the trial runs, and the modem's cells are kept out of the
+# region, because with the monitor held alone HeAP filled it with modem cells (run 15).
+UPGRADE_REGION := 0
 UPGRADE_KEEP_OUT := 1
+ifeq ($(UPGRADE_REGION),1)
+UPGRADE_PLACE := --placer heap --placer-heap-cell-placement-timeout 0 --pre-place $(FLOORPLAN)
+else
+UPGRADE_PLACE := --placer heap
+endif
 
 # The shipping image is placed freely, since each image is placed on its own. With the transmit chains
 # the static placer missed dp_clk on all four seeds (run 15) and HeAP met it on three (run 17).
@@ -147,7 +151,7 @@ results: full placement coverage
 	python3 model/scripts/clean_link_cause.py --study --pull-in 4 6
 	python3 model/scripts/window_pull_in.py
 
-# the upgrade image: the same tree, LPF and clocks with IMAGE=2, and the monitor held in its region
+# the upgrade image: the same tree, LPF and clocks with IMAGE=2
 UPGRADE_BUILD := build/top_upgrade
 UPGRADE_NETLIST := $(UPGRADE_BUILD)/synth/$(TOP).json
 
@@ -167,8 +171,8 @@ full-upgrade: $(UPGRADE_NETLIST)
 	  flow/crossing_nets.py -o $(UPGRADE_BUILD)/full/seed{}/report.json $(UPGRADE_BUILD)/full/seed{}/crossing_nets.json \
 	  $(UPGRADE_BUILD)/full/seed{}/$(TOP).config -- \
 	  env CROSSING_NETS=$(UPGRADE_BUILD)/full/seed{}/crossing_nets.json MONITOR_KEEP_OUT=$(UPGRADE_KEEP_OUT) \
-	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(UPGRADE_NETLIST) --lpf $(LPF) --placer $(UPGRADE_PLACER) --seed {} \
-	  --pre-place $(FLOORPLAN) --post-route flow/crossing_nets.py --report $(UPGRADE_BUILD)/full/seed{}/report.json \
+	  timeout $(SEED_LIMIT) $(NEXTPNR) -q --json $(UPGRADE_NETLIST) --lpf $(LPF) $(UPGRADE_PLACE) --seed {} \
+	  --post-route flow/crossing_nets.py --report $(UPGRADE_BUILD)/full/seed{}/report.json \
 	  --write $(UPGRADE_BUILD)/full/seed{}/routed.json --textcfg $(UPGRADE_BUILD)/full/seed{}/$(TOP).config \
 	  -l $(UPGRADE_BUILD)/full/seed{}/nextpnr.log || true
 	python3 flow/timing_report.py $(foreach seed,$(SEEDS),$(UPGRADE_BUILD)/full/seed$(seed))

@@ -353,6 +353,25 @@ No worst path lies in a decision pass or in the transmit chain. The worst dac_sc
 
 The same commit's upgrade image was tried with only the monitor held in a wider region (tiles x 0 to 44, `MONITOR_REGION=0,0,44,23`, `UPGRADE_KEEP_OUT=0`), and HeAP ended on all four seeds with the same error as in run 15. The upgrade image with the transmit chains therefore has no placed record. The monitor's region holds its own cells in run 13 only.
 
+## 18. Upgrade image with the transmit chains, placed freely
+
+The upgrade image of commit 4c63416 (RTL of bcecfbc, as run 17) was placed without the monitor's region, with HeAP and the default router1, on seeds 1 to 3 side by side, from a script outside the Makefile. It was run to learn whether the image places at all without the region. Placement left HeAP normally on every seed (76 % of the LUTs, 119 of 156 multipliers), which no region run had done.
+
+| Seed | dp_clk | adc_a_sclk | adc_b_sclk | dac_sclk | Time |
+|---|---|---|---|---|---|
+| 1 | 66.35, fail | 137.25 | 151.61 | 166.28 | 82 min |
+| 2 | 59.11, fail | 154.44 | 160.21 | 165.78 | 86 min |
+| 3 | not routed | | | | stopped at 90 min with 49,529 wires overused |
+
+Both routed seeds miss the datapath clock on the same kind of path, a multiplier of the radix-2 rotator in a symbol_sync transform that lies far from its registers:
+
+```
+seed 1  sync_a.fft.rot2.a2     -> 5.40 ns -> p2 MULT18X18D 3.50 ns -> 5.71 ns -> rot2.k2
+seed 2  sync_b.fft.rot2.sum_cd -> 6.69 ns -> p3 MULT18X18D 3.50 ns -> 6.27 ns -> rot2.k3
+```
+
+Seed 4 of run 17 failed on the same rotator in the shipping image. Router2 (`--router router2 --threads 3`) on the placements of seeds 1 and 2 stood at about 9,000 overused wires from its tenth iteration on and was stopped after 13. Since this run `make full-upgrade` places the upgrade image freely (`UPGRADE_REGION=1` brings back the region of run 13), and SEED_LIMIT is two hours.
+
 ## Not checked
 
 * Runs 1 to 13 carry no transmit chain and runs 1 to 11 no monitor region. The upgrade image with the transmit chains was not placed (runs 14 to 17).
