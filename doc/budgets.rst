@@ -39,7 +39,7 @@ Every unit was placed out of context on 20 and 21 December 2026. Its figures are
 Unit                            Budget               Placed                 Run record
 ==============================  ===================  =====================  =================================================
 rx_front_end, one copy          1,800, 2, 6          2,284, 1, 4            runs/ooc-rx_front_end/README.md, run 4
-symbol_sync, one copy           4,200, 10, 12        5,456, 10, 12          runs/ooc-symbol_sync/README.md, run 19
+symbol_sync, one copy           4,200, 10, 12        5,460, 10, 12          runs/ooc-symbol_sync/README.md, run 20
 channel_estimator               4,500, 16, 8         18,940, 20, 11         runs/ooc-channel_estimator/README.md, run 12
 decision_pass 1                 6,000, 12, 10        3,974, 6, 10           runs/ooc-channel_estimator/README.md, run 11
 decision_pass 2, three-tap      6,000, 12, 10        4,842, 6, 18           runs/ooc-decision_pass/README.md, run 45
@@ -50,7 +50,7 @@ transmit_chain, both copies     8,000, 20, 24        8,609, 21, 20          runs
 spectrum_monitor                6,500, 19, 14        3,526, 13, 7           runs/ooc-spectrum_monitor/README.md
 ==============================  ===================  =====================  =================================================
 
-The shipping units add up to 60,019 LUTs, 87 EBR and 112 multipliers, against 46,500 LUTs, 110 EBR and 102 multipliers in the budget, and the upgrade image to 63,545 LUTs, 100 EBR and 119 multipliers against 53,000, 129 and 116. The estimator is the largest excess, 14,440 LUTs, most of it in its weight engine, update and llr parts and in the stores and sequencing that the assembly adds (its chapter gives the breakdown, and design review row 30 the review of the plan to share its arithmetic). rx_front_end is 484 LUTs over its estimate per copy, because both decimators are built from adders with one adder per signed digit of the coefficients, and symbol_sync is 1,256 LUTs over, most of it in the single-path delay feedback transform, which is idle for most of each symbol. The decision passes are within their LUT and EBR budgets, but passes 2 and 3 take 18 multipliers each, because every correction term has its own MULT18X18D. One soft_demapper serves both streams, because the equalized bus carries at most one bin per cycle, so the pair is compared with the budget of two copies. The transmit chains are 609 LUTs and one EBR over, mostly in the IFFT (about 1,970 LUTs per polarization against 1,400 estimated) and in the prefix control. The monitor is well within its budget. The device has 83,640 LUTs, so the shipping image needs 72 % of them and the upgrade 76 %.
+The shipping units add up to 60,027 LUTs, 87 EBR and 112 multipliers, against 46,500 LUTs, 110 EBR and 102 multipliers in the budget, and the upgrade image to 63,553 LUTs, 100 EBR and 119 multipliers against 53,000, 129 and 116. The estimator is the largest excess, 14,440 LUTs, most of it in its weight engine, update and llr parts and in the stores and sequencing that the assembly adds (its chapter gives the breakdown, and design review row 30 the review of the plan to share its arithmetic). rx_front_end is 484 LUTs over its estimate per copy, because both decimators are built from adders with one adder per signed digit of the coefficients, and symbol_sync is 1,260 LUTs over, most of it in the single-path delay feedback transform, which is idle for most of each symbol. The decision passes are within their LUT and EBR budgets, but passes 2 and 3 take 18 multipliers each, because every correction term has its own MULT18X18D. One soft_demapper serves both streams, because the equalized bus carries at most one bin per cycle, so the pair is compared with the budget of two copies. The transmit chains are 609 LUTs and one EBR over, mostly in the IFFT (about 1,970 LUTs per polarization against 1,400 estimated) and in the prefix control. The monitor is well within its budget. The device has 83,640 LUTs, so the shipping image needs 72 % of them and the upgrade 76 %.
 
 Multipliers sit in three tile rows (10, 34 and 58) and EBR in four (22, 46, 70 and 82). The lower third of the die has no multipliers, so multiplier-heavy units cannot be placed next to bank 6 without long routes.
 

@@ -159,7 +159,7 @@ Crossings
 Simulation models
 -----------------
 
-The ECP5 cells are modelled for simulation in ``sim/ecp5``. Synthesis never reads these files, and ``flow/ecp5_blackbox.sv`` gives yosys the port lists instead. The models follow the cell ports and the gearing described in the ECP5 and ECP5-5G High-Speed I/O Interface technical note (High-Speed I/O Interface Building Blocks). The parts of that note that were found do not give the STOP retiming of ECLKSYNCB or the latency of the DDR cells, so those are assumptions of the model and are listed below. The PLL settings keep the VCO between 400 MHz and 800 MHz and the phase detector at or above 3.125 MHz (ECP5 and ECP5-5G Family Data Sheet, sysCLOCK PLL Timing).
+The ECP5 cells are modelled for simulation in ``sim/ecp5``. Synthesis never reads these files, and ``flow/ecp5_blackbox.sv`` gives yosys the port lists instead. The models follow the cell ports and the gearing described in the ECP5 and ECP5-5G High-Speed I/O Interface technical note (High-Speed I/O Interface Building Blocks). The parts of that note that were found do not give the STOP retiming of ECLKSYNCB or the latency of the DDR cells, so those are assumptions of the model and are listed below. The MULT18X18D model uses the port and parameter names that yosys and nextpnr-ecp5 give the cell. Its behaviour under a reset or a low clock enable is assumed, and the design ties both off. The PLL settings keep the VCO between 400 MHz and 800 MHz and the phase detector at or above 3.125 MHz (ECP5 and ECP5-5G Family Data Sheet, sysCLOCK PLL Timing).
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +185,9 @@ The ECP5 cells are modelled for simulation in ``sim/ecp5``. Synthesis never read
    * - ECLKBRIDGECS
      - CLK0 or CLK1 by SEL
      - the glitch-free changeover (an error if SEL changes)
+   * - MULT18X18D
+     - 18 × 18 product with SIGNEDA and SIGNEDB, input A, input B and output registers on CLK0 with CE0 and a synchronous RST0, or none where the register's clock is NONE
+     - the C input, pipeline register, shift inputs (an error if SOURCEA or SOURCEB is high), other clocks, enables and resets (an error), cell delays
 
 IDDRX2F is modelled in ``sim/ecp5/iddrx2f.v`` with the receive front end.
 

@@ -17,6 +17,7 @@ Module                         Content
 ``symbol_sync_fft``            512-point radix-2² single-path delay feedback transform
 ``symbol_sync_butterfly``      one stage with its feedback line, rounding and saturation
 ``symbol_sync_rotator``        twiddle product with three multipliers
+``symbol_sync_multiplier``     MULT18X18D with its input and output registers
 ``symbol_sync_twiddle``        generated twiddle ROMs
 ``symbol_sync_delay``          feedback line in registers, LUT RAM or EBR
 ``symbol_sync_search``         integer offset search over the continual pilots
@@ -140,7 +141,7 @@ Stage    Ahead of the butterfly                                      Shift    Ou
 8        W512^e, e = (m mod 256) + 256 where b8 = 1, otherwise 0     1        16 bits    yes
 =======  ==========================================================  =======  =========  ============
 
-A butterfly forms v[m] + v[m + 2^s] and v[m] − v[m + 2^s] at full width, shifts them right by the stage's shift with round half up, and saturates them to the output width. A twiddle is held as c = round(65536·cos(2πe/512)) and d = round(−65536·sin(2πe/512)) in 18 bits. The product of a + jb is (ac − bd + 2^15) >> 16 and (ad + bc + 2^15) >> 16, saturated to 17 bits. It is formed as c(a + b) − b(c + d) and c(a + b) + a(d − c), which needs three MULT18X18D per twiddle stage. The extra half turn at stage 8 shifts the output by half the band, so output position p holds bin p − 256 and the used bins come out in increasing u with a single gap at DC. The five shifts give the DFT divided by 32.
+A butterfly forms v[m] + v[m + 2^s] and v[m] − v[m + 2^s] at full width, shifts them right by the stage's shift with round half up, and saturates them to the output width. A twiddle is held as c = round(65536·cos(2πe/512)) and d = round(−65536·sin(2πe/512)) in 18 bits. The product of a + jb is (ac − bd + 2^15) >> 16 and (ad + bc + 2^15) >> 16, saturated to 17 bits. It is formed as c(a + b) − b(c + d) and c(a + b) + a(d − c), which needs three MULT18X18D per twiddle stage. The sums a + b, c + d and d − c are formed in 18 bits ahead of the multipliers, and a and b are sign-extended from 17 bits. Each MULT18X18D takes its operands into its own input registers and its product into its own output register, so the rotator's latency is that of fabric registers in the same places and the route into the multiplier and the route out of it each have a whole dp cycle. The extra half turn at stage 8 shifts the output by half the band, so output position p holds bin p − 256 and the used bins come out in increasing u with a single gap at DC. The five shifts give the DFT divided by 32.
 
 The halving stages cannot overflow, because the rounded half of a sum of two 17-bit words fits 17 bits, so only stages 1, 3, 5, 7, 8 and the four twiddle products saturate. ``sat_count`` adds one for every stage output whose real or imaginary rail saturated, in every transformed window. The flags of the thirteen stages are summed in two registered steps, in groups of four and then in total, so the count follows a saturated output by three cycles and no path joins the stages across the die. The model test ``test_fft_close_to_dft`` bounds the error against the exact DFT divided by 32 on 0.15 full-scale noise at 2 LSB rms and 8 LSB peak over the used bins.
 
@@ -179,7 +180,7 @@ integer search, sums                      32 × 8          8 DPR16X4
 twiddle products                          4 × 3           12 MULT18X18D
 ========================================  ==============  =============================
 
-Every EBR read is followed by a register before any logic, because the 5 ns clock-to-output of a DP16KD would otherwise leave little of the period. The feedback lines read two addresses ahead of the write and the twiddle ROMs are addressed one cycle early, so their extra register costs no latency. The correlator and the integer search write each sample two cycles after they read its slot, which delays their results inside the unit by two cycles and one cycle but moves no output. The two ports of each EBR never meet on a read that is used, so the memories carry the ``no_rw_check`` attribute and synthesis adds no collision logic behind them. The feedback lines read and write addresses two apart by construction, and the smoke testbench checks the sign memories and the window buffers for a write to the word of a used read. Every MULT18X18D output goes straight to a register.
+Every EBR read is followed by a register before any logic, because the 5 ns clock-to-output of a DP16KD would otherwise leave little of the period. The feedback lines read two addresses ahead of the write and the twiddle ROMs are addressed one cycle early, so their extra register costs no latency. The correlator and the integer search write each sample two cycles after they read its slot, which delays their results inside the unit by two cycles and one cycle but moves no output. The two ports of each EBR never meet on a read that is used, so the memories carry the ``no_rw_check`` attribute and synthesis adds no collision logic behind them. The feedback lines read and write addresses two apart by construction, and the smoke testbench checks the sign memories and the window buffers for a write to the word of a used read. Every MULT18X18D registers its inputs and its output inside the cell, with the clock enable tied high and no reset.
 
 Resources
 ---------
@@ -187,13 +188,13 @@ Resources
 ============  ========  ======  =================================================
 Resource      Budget    Used    Run
 ============  ========  ======  =================================================
-LUT4          4,200     5,456   ooc-symbol_sync, run 19
-EBR           10        10      ooc-symbol_sync, run 19
-MULT18X18D    12        12      ooc-symbol_sync, run 19
-Fmax (MHz)    93        118.0   ooc-symbol_sync, run 19, seed 1 (117.1 with seed 2)
+LUT4          4,200     5,460   ooc-symbol_sync, run 20
+EBR           10        10      ooc-symbol_sync, run 20
+MULT18X18D    12        12      ooc-symbol_sync, run 20
+Fmax (MHz)    93        106.0   ooc-symbol_sync, run 20, seed 1 (120.1 with seed 2)
 ============  ========  ======  =================================================
 
-The LUT count is 30% over the budget (5,456 against 4,200), and about two thirds of it is the transform (3,511 LUT4 when the transform alone is placed, ooc-symbol_sync run 14). The single-path delay feedback pipeline processes one sample per cycle, but a window arrives only every 1,440 cycles, so its nine butterflies and four twiddle adders (each 17 to 37 bits wide) are idle for most of the symbol. Carry chains alone take 1,660 of the transform's LUT4 (830 CCU2C in the yosys count of run 14).
+The LUT count is 30% over the budget (5,460 against 4,200), and about two thirds of it is the transform (3,511 LUT4 when the transform alone is placed, ooc-symbol_sync run 14). The single-path delay feedback pipeline processes one sample per cycle, but a window arrives only every 1,440 cycles, so its nine butterflies and four twiddle adders (each 17 to 37 bits wide) are idle for most of the symbol. Carry chains alone take 1,660 of the transform's LUT4 (830 CCU2C in the yosys count of run 14).
 
 A memory-based transform would reuse one set of arithmetic. With four radix-4 passes and one radix-2 pass over 512 words, one radix-4 butterfly reading four words a cycle needs 5 × 128 = 640 cycles per window, well inside the 1,440 available. It needs one radix-4 butterfly (eight complex adders instead of the eighteen of the nine radix-2 stages), three twiddle products instead of four, and no feedback lines, whose stages 0 to 5 now take registers and LUT RAM. The working store needs four banks of 128 words of 34 bits, one EBR each, in place of the three EBR of the feedback lines, so the unit would need one EBR more than its budget of 10 unless the twiddle tables are merged. The multipliers fall from twelve to nine. Bank addressing and the operand multiplexers cost back part of the saving. The net saving is estimated at about 2,000 LUT4, which would bring the unit to roughly 3,300 LUT4, within its budget. Neither figure has been checked by synthesis, because the transform has not been rewritten. Narrowing the words to 16 bits is estimated to save about 200 LUT4 for 6 dB more transform noise.
 
@@ -228,7 +229,7 @@ signs turned by −45° for odd candidates      36 of 36               12 of 12
 
 The table is a model sweep of 20 December 2026 with the channel of ``test_odd_offsets_lock_in_multipath`` and seeds 1 to 6, at offsets of −4.6, −3.41, −1.3, 1.3, 3.41 and 5.3 bins (odd) and 0.4 and 2.41 bins (even). The sweep script is not kept. With the unturned signs, 6 of the 12 cases of ``test_odd_offsets_lock_in_multipath`` fail.
 
-``closed_loop_tb.sv`` in the same folder runs the RTL of ``rx_front_end`` (with the IDDRX2F and CLKDIVF models) and of ``symbol_sync`` in closed loop on IF words of ``model/xpic/if_channel.py`` (4-QAM, 30 dB SNR, multipath, receive offsets of 0.42 and −0.31 bins, no phase noise). The run takes 40 symbols of words, stops the ADC clock and resets the ADC domain, takes 14 symbols more, resets the dp domain for 6 cycles and takes 34 symbols more. The testbench logs the lane groups of each ADC segment and the samples taken by the rotator. The script rebuilds the decimated input from the groups with the model, checks it against the logged samples, and runs ``symbol_sync.closed_loop()`` on it with the phase restarted at the ADC release and a new loop after the dp reset. Every delivered bb sample with its ok and saturation flags, every fd bin and every load with its sample number and word must equal the model, and the overrun pulses, unknown outputs and both ``late`` registers must stay zero.
+``closed_loop_tb.sv`` in the same folder runs the RTL of ``rx_front_end`` (with the IDDRX2F and CLKDIVF models) and of ``symbol_sync`` (with the MULT18X18D model) in closed loop on IF words of ``model/xpic/if_channel.py`` (4-QAM, 30 dB SNR, multipath, receive offsets of 0.42 and −0.31 bins, no phase noise). The run takes 40 symbols of words, stops the ADC clock and resets the ADC domain, takes 14 symbols more, resets the dp domain for 6 cycles and takes 34 symbols more. The testbench logs the lane groups of each ADC segment and the samples taken by the rotator. The script rebuilds the decimated input from the groups with the model, checks it against the logged samples, and runs ``symbol_sync.closed_loop()`` on it with the phase restarted at the ADC release and a new loop after the dp reset. Every delivered bb sample with its ok and saturation flags, every fd bin and every load with its sample number and word must equal the model, and the overrun pulses, unknown outputs and both ``late`` registers must stay zero.
 
 ======================  ============  =====  =====  ===================================================
 Run                     Polarization  ADC    dp     Result (run of 21 December 2026)

@@ -11,14 +11,14 @@ sources=$(sed 's/#.*//' rtl/symbol_sync/files.f | grep . | sed 's|^|rtl/symbol_s
 
 # check -assert stops on a signal with two drivers, which synthesis would otherwise tie to a constant
 yosys -q -l "$out/yosys.log" -p "
-  read_slang --top $top rtl/common/xpic_pkg.sv $sources
+  read_slang --top $top flow/ecp5_blackbox.sv rtl/common/xpic_pkg.sv $sources
   proc
   check -assert
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -o $out/stat.txt stat
 "
 
-# every EBR and multiplier output must load only flip-flops
+# every EBR and multiplier output must load only flip-flops, unless the multiplier registers its own output
 python3 - "$out/$top.json" "$top" <<'CHECK'
 import json
 import sys
@@ -33,7 +33,8 @@ for name, cell in cells.items():
                 loads[bit].append((cell["type"], name))
 bad = []
 for name, cell in cells.items():
-    if cell["type"] in ("DP16KD", "MULT18X18D"):
+    registered = cell["parameters"].get("REG_OUTPUT_CLK", "NONE") != "NONE"
+    if cell["type"] == "DP16KD" or (cell["type"] == "MULT18X18D" and not registered):
         for port, bits in cell["connections"].items():
             if cell["port_directions"].get(port) == "output":
                 bad += [f"{name}.{port} -> {load}" for bit in bits for kind, load in loads[bit] if kind != "TRELLIS_FF"]

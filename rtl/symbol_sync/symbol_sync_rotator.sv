@@ -15,11 +15,14 @@ module symbol_sync_rotator #(
   localparam int PRODUCT = WIDTH + 20;
   localparam int FRAC = 16;
 
+  initial begin
+    if (WIDTH > 17) $error("symbol_sync_rotator: a + b must fit the 18-bit multiplier input");
+  end
+
   logic [35:0] rom_value, twiddle;
-  logic signed [WIDTH-1:0] a1, b1, a2, b2;
-  logic signed [17:0] c2, sum_cd, diff_dc;
-  logic signed [WIDTH:0] sum_ab;
-  logic signed [PRODUCT-1:0] k1, k2, k3;
+  logic signed [WIDTH-1:0] a1, b1;
+  logic signed [17:0] c, d, sum_ab, sum_cd, diff_dc, a_extended, b_extended;
+  logic signed [35:0] k1, k2, k3;
   logic signed [PRODUCT-1:0] product_re, product_im;
 
   symbol_sync_twiddle #(.STAGE(STAGE)) rom (
@@ -31,35 +34,28 @@ module symbol_sync_rotator #(
   // the position arrives one cycle early to pay for this register
   always_ff @(posedge clk) twiddle <= rom_value;
 
-  // operands, |c + d| and |d - c| stay below 1.5
   always_ff @(posedge clk) begin
     a1 <= in_re;
     b1 <= in_im;
-    a2 <= a1;
-    b2 <= b1;
-    sum_ab <= (WIDTH + 1)'(a1) + (WIDTH + 1)'(b1);
-    c2 <= $signed(twiddle[35:18]);
-    sum_cd <= $signed(twiddle[35:18]) + $signed(twiddle[17:0]);
-    diff_dc <= $signed(twiddle[17:0]) - $signed(twiddle[35:18]);
   end
 
-  // three products
-  logic signed [WIDTH+18:0] p1;
-  logic signed [WIDTH+17:0] p2, p3;
+  // operands, |c + d| and |d - c| stay below 1.5
+  assign c = $signed(twiddle[35:18]);
+  assign d = $signed(twiddle[17:0]);
+  assign sum_ab = 18'(a1) + 18'(b1);
+  assign sum_cd = c + d;
+  assign diff_dc = d - c;
+  assign a_extended = 18'(a1);
+  assign b_extended = 18'(b1);
 
-  assign p1 = c2 * sum_ab;
-  assign p2 = a2 * diff_dc;
-  assign p3 = b2 * sum_cd;
+  // three products, each with its operand and product registers inside the multiplier
+  symbol_sync_multiplier multiply1 (.clk(clk), .a(c), .b(sum_ab), .product(k1));
+  symbol_sync_multiplier multiply2 (.clk(clk), .a(a_extended), .b(diff_dc), .product(k2));
+  symbol_sync_multiplier multiply3 (.clk(clk), .a(b_extended), .b(sum_cd), .product(k3));
 
   always_ff @(posedge clk) begin
-    k1 <= PRODUCT'(p1);
-    k2 <= PRODUCT'(p2);
-    k3 <= PRODUCT'(p3);
-  end
-
-  always_ff @(posedge clk) begin
-    product_re <= k1 - k3;
-    product_im <= k1 + k2;
+    product_re <= PRODUCT'(k1) - PRODUCT'(k3);
+    product_im <= PRODUCT'(k1) + PRODUCT'(k2);
   end
 
   // round and saturate

@@ -66,9 +66,9 @@ def fft_frames():
 
 def run_fft(report, simulator, folder):
     testbench = HERE / "fft_tb.sv"
-    fft_sources = [source for source in sources() if source.name.startswith("symbol_sync_")
-                   and source.name not in ("symbol_sync.sv", "symbol_sync_correlator.sv",
-                                           "symbol_sync_cordic.sv", "symbol_sync_search.sv")]
+    fft_sources = sim.ecp5_models() + [source for source in sources() if source.name.startswith("symbol_sync_")
+                                       and source.name not in ("symbol_sync.sv", "symbol_sync_correlator.sv",
+                                                               "symbol_sync_cordic.sv", "symbol_sync_search.sv")]
     if simulator == "verilator":
         image = sim.build_verilator("fft_tb", fft_sources + [testbench], folder / "fft")
     else:
@@ -222,9 +222,9 @@ def main():
         folder = build / simulator
         try:
             if simulator == "verilator":
-                image = sim.build_verilator("symbol_sync_tb", sources() + [testbench], folder)
+                image = sim.build_verilator("symbol_sync_tb", sim.ecp5_models() + sources() + [testbench], folder)
             else:
-                image = sim.build_icarus("symbol_sync_tb", sources() + [testbench], folder)
+                image = sim.build_icarus("symbol_sync_tb", sim.ecp5_models() + sources() + [testbench], folder)
         except sim.SimError as error:
             report.fail(f"{simulator}/build", error)
             continue

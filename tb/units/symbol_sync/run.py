@@ -174,7 +174,8 @@ def main():
     cases = ["lock_with_slips", "no_lock_offset", "saturating_input", "reset_in_traffic"]
 
     try:
-        sources = sim.rtl_files("symbol_sync") + [sim.COMMON / "tb_clock.sv", here / "symbol_sync_tb.sv"]
+        sources = (sim.ecp5_models() + sim.rtl_files("symbol_sync") +
+                   [sim.COMMON / "tb_clock.sv", here / "symbol_sync_tb.sv"])
         image = sim.build_verilator("symbol_sync_tb", sources, build / "verilator",
                                     includes=[sim.ROOT / "rtl" / "common"])
     except sim.SimError as error:

@@ -45,12 +45,12 @@ Stages of the flow are redone when the content of their inputs changes (flow/sta
 
 ## Status
 
-The figures below come from the run records named in each row, all made on 20 and 21 December 2026. The RTL is that of commit bcecfbc, which full run 17 placed, and no later commit changes it. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
+The figures below come from the run records named in each row, all made on 20 and 21 December 2026. Full run 17 placed the RTL of commit bcecfbc. The later change to the transform's multipliers (runs/ooc-symbol_sync, run 20) has not been placed in the whole image. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
 
 | Unit | Built | OOC Fmax | LUT4 / EBR / MULT18X18D | Budget | Record |
 |---|---|---|---|---|---|
 | rx_front_end (×2) | yes, bit exact with the model | adc 180.9 MHz, dp 107.1 MHz | 2,284 / 1 / 4 per copy | 1,800 / 2 / 6 per copy | runs/ooc-rx_front_end, run 4 |
-| symbol_sync (×2) | yes, bit exact | 117.95 and 117.07 MHz (seeds 1, 2) | 5,456 / 10 / 12 per copy | 4,200 / 10 / 12 per copy | runs/ooc-symbol_sync, run 19 |
+| symbol_sync (×2) | yes, bit exact | 105.97 and 120.06 MHz (seeds 1, 2) | 5,460 / 10 / 12 per copy | 4,200 / 10 / 12 per copy | runs/ooc-symbol_sync, run 20 |
 | channel_estimator | yes, bit exact with the integer model | 93.27 and 96.14 MHz (seeds 1, 2) | 18,940 / 20 / 11 | 4,500 / 16 / 8 | runs/ooc-channel_estimator, run 12 |
 | decision_pass (×3, three taps) | yes, bit exact with the integer model | 112.9, 143.4 and 137.6 MHz (passes 1, 2, 3) | 3,974 / 6 / 10, 4,842 / 6 / 18, 4,882 / 5 / 18 | 6,000 / 12 / 10 per copy | runs/ooc-decision_pass, runs 45 and 47, runs/ooc-channel_estimator, run 11 |
 | soft_demapper (one for both streams) | yes, bit exact | 127.4 MHz | 1,831 / 0 / 3 | with payload_bus, 1,400 / 3 / 2 per stream | runs/ooc-host |
@@ -85,7 +85,7 @@ Missed targets, failing tests, parts not built and weaknesses found, in one list
 
 Missed targets
 1. MER after the last pass is not within 1 dB of the channel without phase noise. The chain as built loses 1.73 to 1.96 dB in the model and 1.94 dB in the RTL run (runs/model-mer, runs/rtl-mer). The phase noise beyond the kernel span alone costs 1.43 to 1.66 dB with three taps, five taps lose 1.22 to 1.29 dB and seven 1.02 to 1.07 dB. The profile is assumed and was not eased.
-2. Resources over budget: channel_estimator 18,940 LUTs, 20 EBR and 11 multipliers against 4,500, 16 and 8 (891 fewer since its update part sums on one accumulator, run 12), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,456 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,609 LUTs and 21 EBR against 8,000 and 20. The shipping units take 60,017 LUTs against the requirements' 46,500 and the upgrade 63,525 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built.
+2. Resources over budget: channel_estimator 18,940 LUTs, 20 EBR and 11 multipliers against 4,500, 16 and 8 (891 fewer since its update part sums on one accumulator, run 12), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,460 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,609 LUTs and 21 EBR against 8,000 and 20. The shipping units take 60,025 LUTs against the requirements' 46,500 and the upgrade 63,533 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built.
 3. The five-tap widening costs 15.4 % of pass 2 and 15.1 % of pass 3 against three-tap passes with only their own four sign lanes (runs/ooc-decision_pass, runs 45 to 48), against the tenth the requirements allow (review row 22).
 4. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data: 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop), 68.2 symbols in the two-end run. No hit occurs only at the orders that the discrimination alone supports, 16-QAM at 15 and 20 dB (doc/link.rst, review row 27). The single-polarization SINR that would ask for an order cap is not built, so `survivor_cap` of tx_service is tied to zero and no cap is sent (units/two_end/link/b_stop_order_cap).
 5. The transmit frequency loop does not settle from the specification's worst offset of 92 kHz, because the estimator measures the difference only within ±24.3 kHz and the coarse search is not built. The loop settles on an alias about 97 kHz out and tx_service still raises the order to 1024-QAM (units/two_end/worst_offsets/tx_loop_settles and link_up_1024).

@@ -142,3 +142,32 @@ Info: Max frequency for clock 'clk': 117.95 MHz (PASS at 93.00 MHz)
 ```
 
 The seed 1 critical path is the stage saturation flags through the `sat_count` adder (8.48 ns), as in run 18. The seed 2 path runs from `state` through the CORDIC start into the reset of `cordic.step` (8.54 ns), as in run 17. Neither passes through the search. The count rose by 60 LUT4, which was not traced to single cells. No hold analysis was made, and the unit remains over its LUT budget.
+
+## Run 20, registers inside the twiddle multipliers
+
+Yosys mapped the three products of each rotator to MULT18X18D cells without their own registers, so one dp cycle held the route from an operand register into the multiplier, its array of about 3.5 ns and the route out to the product register. Out of context this left margin, but in the whole image the multipliers sit in fixed rows away from the transform's logic, and the worst dp path of seed 4 in full run 17 (runs/full) was of this kind, from `sync_b.fft.rot2.diff_dc` into `rot2.k2` with 3.96 ns of logic and 11.39 ns of routing.
+
+Each product now goes through `symbol_sync_multiplier`, which instantiates MULT18X18D with its A, B and output registers on CLK0 (clock enable high, no reset). The sums a + b, c + d and d − c are formed ahead of the cell's input registers instead of ahead of fabric registers, so the latency and every output are unchanged, and the route into and out of each multiplier has a whole cycle. The unit has 829 fewer fabric flip-flops, because the operand and product registers are now inside the cells. The cell's shift inputs (SRIA, SRIB) are left open. With them and C tied low, seed 1 failed to route the constant net (`ERROR: Routing design failed` on an arc of `$PACKER_GND_NET`), and with C alone tied low, as yosys ties it for the multipliers it infers, every seed routed. The script now reads `flow/ecp5_blackbox.sv` for the cell's ports, and its load check passes a MULT18X18D that registers its own output. It reported 592 loads on a copy of the run 20 netlist with REG_OUTPUT_CLK set back to NONE.
+
+Before the change, a single MULT18X18D with its three registers between fabric registers, and in a second trial behind an 18-bit adder, was placed out of context with the same nextpnr-ecp5, which timed the cell's registers as clocked ends of paths:
+
+```
+Info:   clk-to-q  0.66  0.66 Source mult.P24
+Info:      setup  0.06  4.00 Source mult.A17
+```
+
+Run 20 was made on 21 December 2026 with `flow/ooc/symbol_sync.sh symbol_sync <seed> build/ooc` (seeds 1 and 2), yosys 0.69 and nextpnr-ecp5 0.11.1, on the working tree of this change.
+
+| Run | Top | Change | LUT4 | FF | EBR | MULT18X18D | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 19 | symbol_sync | before this change | 5,456 | 4,343 | 10 | 12 | 117.95 MHz | 117.07 MHz |
+| 20 | symbol_sync | input and output registers in the multipliers | 5,460 | 3,514 | 10 | 12 | 105.97 MHz | 120.06 MHz |
+
+```
+unregistered EBR or multiplier output loads: 0
+Info: 	          TRELLIS_FF:    3514/  83640     4%
+Info: 	        TRELLIS_COMB:    5460/  83640     6%
+Info: Max frequency for clock 'clk': 105.97 MHz (PASS at 93.00 MHz)
+```
+
+Neither critical path passes through a multiplier. Seed 1 runs from the transform's sample count `fft.count` through its next-count logic into `fft.pos_rot4` (9.44 ns, 6.75 ns of it routing), and seed 2 from `fft.count` into the stage 5 butterfly (8.33 ns, 5.14 ns routing). Seed 1 fell by 12 MHz on this control path, which the change does not touch, and it stays below the 115 MHz aimed at here. Seed 3 of the same netlist gives 120.24 MHz. The unit testbench and the smoke testbench stayed bit exact with the model. No hold analysis was made, and the whole image has not been placed with this change.
