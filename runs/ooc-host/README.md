@@ -97,3 +97,14 @@ Seed 2 of the last step gives the same 1,126 LUTs, 116.9 MHz on dp_clk and 129.4
 Two other codings of the count (10 bits and a full flag, or a count advanced from the capture index) gave 1,272 and 1,273 LUTs with the counter change, against 1,264 for the one kept. The yosys count also moves by tens of LUT4 on edits that add no logic. Declaring an unused 11-bit signal in host_snapshot at commit 45e0414 took the unit from 775 to 817 LUT4 with the same flip-flops and carry cells, so the steps of the table are not exact costs of each change.
 
 Not run: the upgrade image (IMAGE = 0x02) and the cross-domain path figures of the new placement. The ripple was not tried on the other units, which have many short counters too.
+
+## Blanking fields, commit a857432
+
+ORDER_IN_FORCE and ORDER_SCHEDULE gained the transmit blanking in force and the blanking of the next boundary (four register bits and their read multiplexer). `flow/ooc/host_interface.sh` on seeds 1 and 2, 21 December 2026, with the same tools:
+
+| host_interface | LUT | FF | EBR | dp_clk | spi_sclk |
+|---|---|---|---|---|---|
+| seed 1 | 1,129 | 856 | 3 | 117.0 MHz | 131.7 MHz |
+| seed 2 | 1,129 | 856 | 3 | 118.1 MHz | 123.7 MHz |
+
+The unit keeps 71 LUTs of its budget.

@@ -24,6 +24,10 @@ Every clock is met on both seeds. The whole chain is over its budget of 4,000 LU
 
 The whole-chain figures were made just before two small multiplexers were rewritten from `always_comb` to `assign` statements for Icarus, which leaves the logic unchanged. The benches were run again after it and the timing was not.
 
+## Intake drop rule, commit a857432
+
+A byte without cb_first where a pair must start is now written to no FIFO and counted. `flow/ooc/transmit_chain.sh transmit_chain 1` and `2` on 21 December 2026 gave 8,640 LUT, 8,652 FF, 21 EBR and 20 MULT18X18D, dp 118.6 and 96.2 MHz and dac 168.9 and 169.2 MHz on seeds 1 and 2, 31 LUTs more than before. Seed 2's worst dp path lies in tx_prefix (flight to active to the rotator's issue and the phase register's enable, 2.2 ns of routing), not in the intake. tx_service is not part of these figures; it is placed in the top level and takes 677 LUTs since its corrections are ramped (doc/link.rst).
+
 ## Not checked
 
 No hold analysis was made out of context. The figures of the whole device are in runs/full.
