@@ -19,7 +19,7 @@ SEED := $(firstword $(SEEDS))
 
 NETLIST := $(BUILD)/synth/$(TOP).json
 
-.PHONY: ci mutation docs test two-end coverage pins generated flow-selftest lint synth pack full pincheck ooc placement results clean-top \
+.PHONY: ci mutation docs test two-end loopback coverage pins generated flow-selftest lint synth pack full pincheck ooc placement results clean-top \
   synth-upgrade pack-upgrade full-upgrade placement-upgrade image-check
 
 # what every landing runs, in about twenty minutes; the test runner goes last so that its summary closes the log
@@ -41,6 +41,10 @@ test:
 # two modems joined through the model's channel, the link case and the worst-offset case side by side
 two-end:
 	python3 tb/two_end/run.py --build build/two-end
+
+# every case of the loopback testbench, three at a time
+loopback:
+	python3 tb/loopback/run.py --build build/loopback --jobs 3
 
 # line coverage of rtl/ by the quick simulation set
 coverage:

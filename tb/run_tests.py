@@ -38,7 +38,7 @@ KNOWN_MISSES = {
 }
 
 # tb/mutation plants faults and calls the checks itself, so it is run on its own
-OWN_FOLDERS = ("common", "top", "units", "mutation", "top_monitor", "top_resets")
+OWN_FOLDERS = ("common", "top", "units", "mutation", "top_monitor", "top_resets", "loopback")
 
 RESULT_LINE = re.compile(r"^(PASS|FAIL|SKIP) (\S+)(?: (.*))?$")
 
@@ -133,7 +133,17 @@ def unit_jobs(args):
     # smoke benches that units keep beside their own RTL work, in tb/<name>/run.py
     smoke = sorted(path for path in (ROOT / "tb").glob("*") if path.is_dir() and (path / "run.py").is_file()
                    and path.name not in OWN_FOLDERS)
-    return script_jobs(args, "units", folders + smoke)
+    return script_jobs(args, "units", folders + smoke) + loopback_jobs(args)
+
+
+def loopback_jobs(args):
+    # the cases share one Verilator image and run three at a time, so the job outlasts the usual limit
+    jobs = script_jobs(args, "units", [ROOT / "tb" / "loopback"])
+    for job in jobs:
+        if job.argv is not None:
+            job.argv += ["--jobs", "3"]
+            job.timeout = args.timeout or (900 if args.quick else 5400)
+    return jobs
 
 
 def top_jobs(args):
