@@ -126,7 +126,7 @@ full: $(NETLIST)
 # every figure of the run records from committed files, in several hours. The out-of-context checks fail
 # on the units that are over budget, which is the finding they record, so their status is ignored here and
 # read from their output.
-results: full placement coverage
+results: full placement full-upgrade placement-upgrade coverage
 	$(MAKE) --no-print-directory pincheck
 	-flow/ooc/rx_front_end.sh build/results/ooc/rx_front_end 1
 	-flow/ooc/symbol_sync.sh symbol_sync 1 build/results/ooc

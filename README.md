@@ -17,7 +17,7 @@ Full-size runs are outside CI:
 | Command | What it does |
 |---|---|
 | `make full` | place and route the shipping image on the committed seed and three others, timing, crossing and clock-site checks, bitstream |
-| `make full-upgrade` | the same for the upgrade image with the monitor held in its region, and the image check of the two routed images |
+| `make full-upgrade` | the same for the upgrade image, placed freely (`UPGRADE_REGION=1` holds the monitor in its region), and the image check of the two routed images |
 | `make placement`, `make placement-upgrade` | PNG of the placement of the committed seed |
 | `make ooc UNIT=name FREQ=93` | out-of-context timing of one unit |
 | `make coverage` | line coverage of the RTL by the quick Verilator testbenches, 90 % required |
