@@ -372,9 +372,46 @@ seed 2  sync_b.fft.rot2.sum_cd -> 6.69 ns -> p3 MULT18X18D 3.50 ns -> 6.27 ns ->
 
 Seed 4 of run 17 failed on the same rotator in the shipping image. Router2 (`--router router2 --threads 3`) on the placements of seeds 1 and 2 stood at about 9,000 overused wires from its tenth iteration on and was stopped after 13. Since this run `make full-upgrade` places the upgrade image freely (`UPGRADE_REGION=1` brings back the region of run 13), and SEED_LIMIT is two hours.
 
+## 19. Both images after the repairs at the ports
+
+`make full` and `make full-upgrade` side by side on commit 5fd7419, whose RTL carries the single-polarization weights of every refreshed bin and their second llr part, the survivor's filler flag, the solver's fixed division, the blanking bits and the intake's drop rule, the ramped frequency corrections, the monitor's capture rule and the registers inside symbol_sync's rotator multipliers. Both images were placed freely with HeAP and routed with router1, eight seeds at once on a machine with 8 to 14 runnable jobs, with the two-hour SEED_LIMIT.
+
+| Image, seed | dp_clk | adc_a_sclk | adc_b_sclk | dac_sclk | spi_sclk |
+|---|---|---|---|---|---|
+| shipping 1 (committed) | 72.50 | 144.15 | 163.19 | 163.05 | 124.01 |
+| shipping 2 | 66.47, fail | 154.34 | 150.85 | 176.03 | 136.46 |
+| shipping 3 | 70.11 | 151.88 | 145.48 | 166.00 | 126.74 |
+| shipping 4 | 71.75 | 152.42 | 141.64 | 166.14 | 134.73 |
+| upgrade 1 (committed) | 69.65, fail | 161.92 | 158.76 | 161.76 | |
+| upgrade 2 | 68.26, fail | 162.68 | 149.37 | 167.14 | |
+| upgrade 3 | 64.42, fail | 154.23 | 146.20 | 164.50 | |
+| upgrade 4 | not routed | | | | |
+
+```
+shipping: committed seed PASS, 2 of 3 other seeds passed, 0 unreadable: PASS
+shipping: crossings: 4 runs passed, 0 failed
+shipping: clock_sites: PASS
+```
+
+The shipping image meets every clock with hold on the committed seed and on seeds 3 and 4, the crossing check passes on all four seeds (longest crossing of seed 1 7.38 ns, dp_clk to adc_b_sclk, bound 8.93 ns), the clock cells sit on their sites, and ecppack packed the seed 1 bitstream (1,532,893 bytes). Seed 1 uses 62,689 TRELLIS_COMB (74 %), 55,538 TRELLIS_FF, 87 DP16KD and 113 MULT18X18D. `runs/full/placement-run19.png` shows seed 1 in the colours of run 17. `make pincheck` on the same commit passed its timing, crossing and clock-site checks and packed.
+
+The upgrade image (66,357 TRELLIS_COMB, 79 %, and 120 of 156 multipliers on seed 1) misses the datapath clock on the three routed seeds, by 0.5 % on the committed seed, and seed 4 was stopped at two hours with 66,316 wires overused. The timing report ends on `committed seed FAIL, 0 of 3 other seeds passed, 1 unreadable: FAIL`, so make stopped there and no upgrade bitstream was made. The remaining checks were run by hand on the routed seeds: `flow/crossing_report.py` passed on seeds 1 to 3 (longest crossing of seed 1 5.28 ns, dp_clk to adc_b_sclk), `flow/clock_sites.py` passed on seed 1, and `flow/image_check.py` on the routed seed 1 of both images found the 78 pins, 22 other I/O cells and 14 clock cells with the same sites and settings. Every other clock of the three routed seeds is met with no hold violation. `runs/full/placement-run19-upgrade.png` shows its seed 1, with the monitor (light orange) placed at the left between the receive units, where its ADC inputs arrive.
+
+| Image, seed | Worst dp path | Logic | Routing |
+|---|---|---|---|
+| shipping 1 | transmit.ifft coefficient register into twiddle4.product_b of polarization B | 3.96 ns | 9.84 ns |
+| shipping 2 | pass_3.correct.out_llr_a into pass_3.equalized.scaled_a | 3.96 ns | 11.09 ns |
+| shipping 3 | transmit.ifft stage 8 into twiddle4.product_b of polarization B | 3.96 ns | 10.31 ns |
+| shipping 4 | pass_2.kernels.hard.error_b.operand_a into its full_product | 3.96 ns | 9.98 ns |
+| upgrade 1 | monitor engine sine into product_is | 3.96 ns | 10.40 ns |
+| upgrade 2 | transmit.ifft stage 6 of A, 5.71 ns to a MULT18X18D at tile (9,34), 4.98 ns back to twiddle3.product_a at (105,35) | 3.96 ns | 10.69 ns |
+| upgrade 3 | the same multiplier, 6.20 and 5.36 ns | 3.96 ns | 11.57 ns |
+
+The rotator paths of run 18 are gone. Every worst path is now a multiplier without its own registers between two fabric registers (0.46 ns clock to output and 3.50 ns through the array), placed where a multiplier site was free rather than next to its registers: with 113 to 120 of 156 multipliers used, HeAP put a twiddle multiplier of the transmit IFFT, whose registers lie at the right edge, on the left side of the die. The worst path of shipping seed 2 lies in pass 3 and that of seed 4 in pass 2, so on those seeds the passes reach 66.47 and 71.75 MHz. Using the multipliers' own input and output registers in the transmit IFFT's twiddles, the monitor engine and the passes, as symbol_sync now does, gives each of these routes a whole cycle; that change was not made in this run.
+
 ## Not checked
 
-* Runs 1 to 13 carry no transmit chain and runs 1 to 11 no monitor region. The upgrade image with the transmit chains was not placed (runs 14 to 17).
+* Runs 1 to 13 carry no transmit chain and runs 1 to 11 no monitor region. The upgrade image with the transmit chains has placed and routed only freely (runs 18 and 19), and has not met the datapath clock.
 * nextpnr reports no timing for the 224 MHz edge clocks inside the I/O cells and does not analyze the lane setup and hold at the pins. The lane timing budget is not checked by these runs.
 * The crossing check bounds routed net delay and the worst timed path of each clock pair. It does not prove that a crossing has a synchronizer, and a crossing through more than one look-up table is not found.
 * nextpnr prints hold violations only as a count in its log, so hold is judged from the log and the exit code, not from the report JSON.
