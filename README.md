@@ -46,39 +46,41 @@ Stages of the flow are redone when the content of their inputs changes (flow/sta
 
 ## Status
 
-The figures below come from the run records named in each row, all made on 20 and 21 December 2026. The RTL is that of commit bcecfbc, which full run 17 placed, except tx_service, whose ramp of the frequency corrections (link chapter) no full run has placed yet. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
+The figures below come from the run records named in each row, all made on 20 and 21 December 2026. The RTL is that of commit 5fd7419, which full run 19 placed and routed in both images, and no later commit changes it. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
 
 | Unit | Built | OOC Fmax | LUT4 / EBR / MULT18X18D | Budget | Record |
 |---|---|---|---|---|---|
 | rx_front_end (×2) | yes, bit exact with the model | adc 180.9 MHz, dp 107.1 MHz | 2,284 / 1 / 4 per copy | 1,800 / 2 / 6 per copy | runs/ooc-rx_front_end, run 4 |
-| symbol_sync (×2) | yes, bit exact | 117.95 and 117.07 MHz (seeds 1, 2) | 5,456 / 10 / 12 per copy | 4,200 / 10 / 12 per copy | runs/ooc-symbol_sync, run 19 |
-| channel_estimator | yes, bit exact with the integer model | 93.27 and 96.14 MHz (seeds 1, 2) | 18,940 / 20 / 11 | 4,500 / 16 / 8 | runs/ooc-channel_estimator, run 12 |
-| decision_pass (×3, three taps) | yes, bit exact with the integer model | 112.9, 143.4 and 137.6 MHz (passes 1, 2, 3) | 3,974 / 6 / 10, 4,842 / 6 / 18, 4,882 / 5 / 18 | 6,000 / 12 / 10 per copy | runs/ooc-decision_pass, runs 45 and 47, runs/ooc-channel_estimator, run 11 |
+| symbol_sync (×2) | yes, bit exact | 105.97 and 120.06 MHz (seeds 1, 2) | 5,460 / 10 / 12 per copy | 4,200 / 10 / 12 per copy | runs/ooc-symbol_sync, run 20 |
+| channel_estimator | yes, bit exact with the integer model | 95.92 and 95.24 MHz (seeds 1, 2) | 20,945 / 20 / 12 | 4,500 / 16 / 8 | runs/ooc-channel_estimator, run 15 |
+| decision_pass (×3, three taps) | yes, bit exact with the integer model | 112.9, 143.4 and 139.3 MHz (passes 1, 2, 3) | 3,974 / 6 / 10, 4,842 / 6 / 18, 4,884 / 5 / 18 | 6,000 / 12 / 10 per copy | runs/ooc-decision_pass, runs 45 and 49, runs/ooc-channel_estimator, run 11 |
 | soft_demapper (one for both streams) | yes, bit exact | 127.4 MHz | 1,831 / 0 / 3 | with payload_bus, 1,400 / 3 / 2 per stream | runs/ooc-host |
 | payload_bus | yes, cycle exact with the model | 101.9 MHz | 333 / 4 / 0 | see above | runs/ooc-host |
-| host_interface | yes | dp 114.9 and 116.9 MHz, SPI 152.6 and 129.4 MHz (seeds 1, 2) | 1,126 / 3 / 0 | 1,200 / 8 / 0 | runs/ooc-host |
-| transmit_chain (both polarizations) | yes, bit exact with the model at the DAC FIFO and the lanes | dp 106.3 and 107.3 MHz, dac 161.3 and 168.0 MHz | 8,609 / 21 / 20 | 4,000 / 10 / 12 per copy | runs/ooc-transmit_chain |
+| host_interface | yes | dp 117.0 and 118.1 MHz, SPI 131.7 and 123.7 MHz (seeds 1, 2) | 1,129 / 3 / 0 | 1,200 / 8 / 0 | runs/ooc-host |
+| transmit_chain (both polarizations) | yes, bit exact with the model at the DAC FIFO and the lanes | dp 118.6 and 96.2 MHz, dac 168.9 and 169.2 MHz | 8,640 / 21 / 20 | 4,000 / 10 / 12 per copy | runs/ooc-transmit_chain |
 | tx_service | yes, bit exact with its model | 133.2 and 132.6 MHz | 677 / 0 / 0 | part of the transmit chain | doc/link.rst |
-| spectrum_monitor (upgrade) | yes, bit exact with the model | dp 99.4 and 101.2 MHz | 3,508 / 13 / 7 | 6,500 / 19 / 14 | runs/ooc-spectrum_monitor |
+| spectrum_monitor (upgrade) | yes, bit exact with the model | dp 98.8 and 100.0 MHz | 3,526 / 13 / 7 | 6,500 / 19 / 14 | runs/ooc-spectrum_monitor |
 | clock_reset and top level | yes, on the real pins | see the full runs | | | runs/full |
 
-Full device (runs/full): the shipping image with both transmit chains (run 17, RTL of commit bcecfbc, HeAP) meets every clock with hold on the committed seed 1 and on seeds 2 and 3, and seed 4 misses the datapath clock (65.16 MHz). The datapath clock reaches 73.80 MHz on seed 1 (76.47, 75.39 and 65.16 MHz on seeds 2 to 4) against 70 MHz, the ADC domains 147.36 MHz at worst and the DAC domain 163.45 MHz at worst against 112 MHz. Seed 1 uses 60,409 LUT4 (72 %), 87 EBR and 112 multipliers. Every port has its pin and I/O standard, the four PLLs take their clocks on their dedicated inputs, the edge-clock and CLKDIVF rules hold, every crossing is within its bound, and the bitstream packs. The upgrade image with the monitor held in its reserved region was placed and routed before the transmit chains were merged (run 13, commit e11e0a2): every clock met on all four seeds, the datapath clock at 74.26 to 81.56 MHz, and the monitor's cells all inside the region. With the transmit chains the upgrade image has not been placed (item 8 below).
+Full device (runs/full, run 19 on commit 5fd7419, HeAP and router1): the shipping image meets every clock with hold on the committed seed 1 and on seeds 3 and 4, and seed 2 misses the datapath clock (66.47 MHz). The datapath clock reaches 72.50 MHz on seed 1 (66.47, 70.11 and 71.75 MHz on seeds 2 to 4) against 70 MHz, the ADC domains 141.64 MHz at worst and the DAC domain 163.05 MHz at worst against 112 MHz. Seed 1 uses 62,689 LUT4 (74 %), 87 EBR and 113 multipliers. Every port has its pin and I/O standard (the soft-symbol bus on the top edge, item 8), the four PLLs take their clocks on their dedicated inputs, the edge-clock and CLKDIVF rules hold, every crossing is within its bound, and the bitstream packs. The upgrade image, placed freely because no placement with the monitor held in its region finished once the transmit chains were in, misses the datapath clock on its three routed seeds (69.65, 68.26 and 64.42 MHz) and its fourth seed did not route in two hours (item 9). Its other clocks, crossings and clock sites pass, and the image check finds the pins, I/O cells and clock cells of the routed seed 1 of both images the same.
 
-Top level (runs/top-rx, tb/top, tb/top_resets): both ADCs are driven at their pins from the model's IF words with drifting clocks, the path is configured over SPI, and the fd records, the estimator's records, the output of every pass and every soft-symbol word at the pins match the model chain bit for bit, before and after an ADC B stop. Coded bytes offered at the cb_* pins at the bus's two-cycle ready latency leave as DAC words at the pins that equal the model's (top/coded_bits, top/dac_capture). tb/top_resets resets each clock domain alone in traffic (ADC A and B clock stop and PLL unlock, DAC clock stop, host reset, datapath PLL unlock, chip select inside frames) and uses every port in the first cycle after each release, with soft-symbol holds, the coded-bit bus at its limit and with pauses, and a DAC underflow counted over SPI, in Verilator and in a four-state Icarus run.
+Top level (runs/top-rx, tb/top, tb/top_resets): both ADCs are driven at their pins from the model's IF words with drifting clocks, the path is configured over SPI, and the fd records, the estimator's records, the output of every pass and every soft-symbol word at the pins match the model chain bit for bit, before and after an ADC B stop. Coded bytes offered at the cb_* pins at the bus's two-cycle ready latency leave as DAC words at the pins that equal the model's (top/coded_bits, top/dac_capture). tb/top_resets resets each clock domain alone in traffic (ADC A and B clock stop and PLL unlock, DAC clock stop, host reset, datapath PLL unlock, chip select inside frames) and uses every port in the first cycle after each release, with soft-symbol holds, the coded-bit bus at its limit and with pauses, a DAC underflow counted over SPI, and the reset values of ORDER_IN_FORCE and ORDER_SCHEDULE, in Verilator and in a four-state Icarus run.
 
-Transmit chain (runs/ooc-transmit_chain, doc/units/transmit_chain.rst): each part has its smoke bench against the model, and tb/units/transmit_chain, written from the specification apart from the design, compares the assembled chain with the model at the DAC FIFO and at the lane bits over 19 quick cases (136 checks): traffic at the bus limit and with pauses, a late B block, order switches, blanking of each polarization, frequency loads, the DAC options, underflow, DAC and dp resets, framing errors and both clocks at their ppm limits.
+Loopback (runs/loopback, tb/loopback): one image whose DAC lanes reach its own ADCs, with a companion that sizes its pairs from ORDER_IN_FORCE and ORDER_SCHEDULE as the host reads them, and every soft symbol compared with what was sent. After an ADC B or A stop 1.25 ms after 2×2 mode, and after an ADC A stop once the weights have settled, every survivor symbol is right from the first single-polarization symbol, the last 2×2 symbol leaves with its own data followed by the erased stream, and no survivor symbol is lost or repeated. With B blanked by the far end (two images), every byte offered for A reaches A, and a companion that keeps offering B blocks has each of their bytes dropped and counted in COUNTER 10. Through the transmit loop's steps at 14.5 kHz (three phase walks) and 17 kHz, every 4-QAM symbol is right, the switch to 256-QAM lands, and the 256-QAM symbols carry no zero LLR. Before the repairs of commits fa5a465 to 168b13e every case failed except two of the three 14.5 kHz walks.
 
-Two-end link (runs/two-end, the link case run again on 21 December with the ramp of the frequency corrections): two modems from cold lock in 0.61 and 0.68 ms, the transmit frequency loop brings a 20 kHz difference within the 1 kHz residual by 8.9 ms, and both polarizations reach 1024-QAM at both ends after 18.4 ms, with 33.6 and 33.7 dB after pass 3. The transmitted signal measured at the DAC pins has an EVM of −64 dB. An order change of polarization A to 64-QAM and back is in force at both ends on the announced boundaries, and all 799 far stream-A headers from the request on follow it. When ADC B stops at the far end, A is never erased, the near end blanks B and the first blanked symbol arrives 68.5 symbols after the stop, within the link chapter's window. B carries data again 1.91 ms after its clock returns. The rejoined stream's MER, the missing order cap and the loop from the worst offsets are known misses (below).
+Transmit chain (runs/ooc-transmit_chain, doc/units/transmit_chain.rst): each part has its smoke bench against the model, and tb/units/transmit_chain, written from the specification apart from the design, compares the assembled chain with the model at the DAC FIFO and at the lane bits over 19 quick cases (136 checks): traffic at the bus limit and with pauses, a late B block, order switches, blanking of each polarization, frequency loads, the DAC options, underflow, DAC and dp resets, framing errors and both clocks at their ppm limits. tb/tx_front_smoke offers A and B blocks while B is blanked and sees every A byte reach A and every B byte dropped and counted.
 
-RTL MER (runs/rtl-mer, commit 1032b17): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols at +10 and −10 ppm, the worst converter-clock offset of the specification, is bit exact with the model in every record and word. After pass 3 it gives 34.96 dB with all four oscillators and 36.90 dB without phase noise, 1.94 dB apart, with 28,104 of 3,088,000 bits of the wrong sign at the soft-symbol pins (9.1 × 10⁻³) and 2,171 of 3,080,000 without phase noise.
+Two-end link (runs/two-end, the link case run again on 21 December with the ramp of the frequency corrections, before the single-polarization weights were computed with every bin): two modems from cold lock in 0.61 and 0.68 ms, the transmit frequency loop brings a 20 kHz difference within the 1 kHz residual by 8.9 ms, and both polarizations reach 1024-QAM at both ends after 18.4 ms, with 33.6 and 33.7 dB after pass 3. The transmitted signal measured at the DAC pins has an EVM of −64 dB. An order change of polarization A to 64-QAM and back is in force at both ends on the announced boundaries, and all far stream-A headers from the request on follow it. When ADC B stops at the far end, A is never erased and the near end blanks B within the link chapter's window, and B carries data again 1.91 ms after its clock returns. The rejoined stream's MER, the missing order cap and the loop from the worst offsets are known misses (below).
+
+RTL MER (runs/rtl-mer, commit 1032b17): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols at +10 and −10 ppm, the worst converter-clock offset of the specification, is bit exact with the model in every record and word. After pass 3 it gives 34.96 dB with all four oscillators and 36.90 dB without phase noise, 1.94 dB apart, with 28,104 of 3,088,000 bits of the wrong sign at the soft-symbol pins (9.1 × 10⁻³) and 2,171 of 3,080,000 without phase noise. It was not repeated on the RTL of commit 5fd7419.
 
 Model (runs/model-mer): the receive chain as built, with the integer estimator, loses 1.77 to 1.92 dB at ±10 ppm and 1.73 to 1.96 dB at +10 and −8 ppm over three seeds, within 0.08 dB of the float estimator, against a 1 dB target. The tails of the phase noise beyond three taps alone cost 1.43 to 1.66 dB. In channel notches of −20 and −30 dB the integer estimator comes within 0.03 and 0.06 dB of the float one after pass 3 (runs/model-mer/weight_range.txt).
 
-Coverage (runs/coverage): `python3 flow/coverage.py --threshold 90` on commit 4e0f8e5 passed with 97.8 % of 12,125 RTL lines from the quick Verilator set, every file with procedural code measured. The estimator's update part changed after it and was not measured again.
+Coverage (runs/coverage): `python3 flow/coverage.py --threshold 90` on commit 4e0f8e5 passed with 97.8 % of 12,125 RTL lines from the quick Verilator set, every file with procedural code measured. The estimator, the solver, the monitor, the intake, tx_service and the rotators changed after it and were not measured again.
 
-Planted faults (tb/mutation/table.tsv): 16 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the CI run of commit 4e60d24 (`mutation: 14 caught, 0 missed`), and two are listed with their reasons (item 25).
+Planted faults (tb/mutation/table.tsv): 16 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the clean-clone CI run of commit 03917fa (`mutation: 14 caught, 0 missed`), and two are listed with their reasons (item 27).
 
-Tests: `bash .ci/run` on a clean clone of commit adbbe33 with an empty HOME took 16 minutes 35 seconds and ended on `963 passed, 0 failed, 8 skipped`, the skips being the known misses listed below, with 14 of 14 active planted faults caught (`mutation: 14 caught, 0 missed`). The commit after it changes this line only.
+Tests: `bash .ci/run` on a clean clone of commit 03917fa with an empty HOME, beside the eight seeds of full run 19, took 23 minutes 10 seconds and ended on `1010 passed, 0 failed, 8 skipped`, the skips being the known misses listed below, with 14 of 14 active planted faults caught. The commits after it change run records and this file only.
 
 ## Known issues
 
@@ -86,33 +88,36 @@ Missed targets, failing tests, parts not built and weaknesses found, in one list
 
 Missed targets
 1. MER after the last pass is not within 1 dB of the channel without phase noise. The chain as built loses 1.73 to 1.96 dB in the model and 1.94 dB in the RTL run (runs/model-mer, runs/rtl-mer). The phase noise beyond the kernel span alone costs 1.43 to 1.66 dB with three taps, five taps lose 1.22 to 1.29 dB and seven 1.02 to 1.07 dB. The profile is assumed and was not eased.
-2. Resources over budget: channel_estimator 20,945 LUTs, 20 EBR and 12 multipliers against 4,500, 16 and 8 (run 15, with the single-polarization weights of every refreshed bin and their second llr part), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,456 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,609 LUTs and 21 EBR against 8,000 and 20. The shipping units take 62,024 LUTs against the requirements' 46,500 and the upgrade 65,550 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built.
+2. Resources over budget: channel_estimator 20,945 LUTs, 20 EBR and 12 multipliers against 4,500, 16 and 8 (run 15, with the single-polarization weights of every refreshed bin and their second llr part), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,460 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,640 LUTs and 21 EBR against 8,000 and 20, with tx_service 677 LUTs more. The shipping units take 62,743 LUTs against the requirements' 46,500 and the upgrade 66,269 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built, and the plan's shared divider and llr sharing no longer fit the refresh since the survivors' weights are computed with every bin.
 3. The five-tap widening costs 15.4 % of pass 2 and 15.1 % of pass 3 against three-tap passes with only their own four sign lanes (runs/ooc-decision_pass, runs 45 to 48), against the tenth the requirements allow (review row 22).
-4. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data: 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop), 68.2 symbols in the two-end run. No hit occurs only at the orders that the discrimination alone supports, 16-QAM at 15 and 20 dB (doc/link.rst, review row 27). The single-polarization SINR that would ask for an order cap is not built, so `survivor_cap` of tx_service is tied to zero and no cap is sent (units/two_end/link/b_stop_order_cap).
-5. The transmit frequency loop does not settle from the specification's worst offset of 92 kHz, because the estimator measures the difference only within ±24.3 kHz and the coarse search is not built. The loop settles on an alias about 97 kHz out and tx_service still raises the order to 1024-QAM (units/two_end/worst_offsets/tx_loop_settles and link_up_1024).
-6. The rejoined polarization carries data 1.91 ms after its clock returns in the two-end run, but its MER after pass 3 over the last pilot cycle is 29.91 dB against 34.37 dB on A, more than the 3 dB apart that the check allows, because the estimator keeps B's channel through the outage and the restart of the averages (review row 19) is not built. In the run before the ramp of the frequency corrections B stayed at 13.5 to 14.8 dB and the survivor fell to 12.9 to 22.6 dB while B rejoined (units/two_end/link/b_rejoin_time).
-7. The transmit frequency loop applies each correction in steps of 4 field units a symbol, and the measurement kept after a large correction still sees the receiving NCOs catch up with the ramp, so the loop takes one step more. In the two-end link case the second correction overshot by about 1.4 kHz and 1024-QAM was in force after 18.4 ms, against 15.0 ms when corrections were applied whole (runs/two-end, Ramp of the frequency corrections).
-8. The upgrade image with the transmit chains has not been placed and routed. With the modem kept out of the monitor region HeAP stayed in its first iteration for 25 minutes (runs 14 and 16), with the monitor held alone HeAP found no site left for it, also in a wider region (runs 15 and 17), and the static placer never leaves legalisation with a region (run 12). The upgrade image without the transmit chains met every clock on all four seeds (run 13). Its resources come to 63,525 LUTs (76 %) by the units' out-of-context figures.
-9. Seed 4 of the shipping image misses the datapath clock (65.16 MHz, run 17) on a route inside symbol_sync B's transform, and the static placer missed it on all four seeds (run 15). The margin of the passing seeds is 5 to 9 %.
+4. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data: 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop). No hit occurs only at the orders that the discrimination alone supports, 16-QAM at 15 and 20 dB (doc/link.rst, review row 27). The single-polarization SINR that would ask for an order cap is not built, so `survivor_cap` of tx_service is tied to zero and no cap is sent (units/two_end/link/b_stop_order_cap).
+5. The transmit frequency loop does not settle from the specification's worst offset of 92 kHz, because the estimator measures the difference only within ±24.3 kHz and the coarse search is not built. In the run before the ramp of the corrections the loop settled on an alias about 97 kHz out and tx_service still raised the order to 1024-QAM (units/two_end/worst_offsets/tx_loop_settles and link_up_1024); the case was not run again with the ramp.
+6. The rejoined polarization carries data 1.91 ms after its clock returns in the two-end run, but its MER after pass 3 over the last pilot cycle is 29.91 dB against 34.37 dB on A, more than the 3 dB apart that the check allows, because the estimator keeps B's channel through the outage and the restart of the averages (review row 19) is not built (units/two_end/link/b_rejoin_time). The lost polarization's DQPSK pilot state keeps advancing from the cross path during the outage and can come back a quarter turn off.
+7. The ADC lane budget's centring is not done. Every converter PLL has one fixed output phase (CLKOP_CPHASE 1, CLKOP_FPHASE 0), no insertion delay of ECLKSYNCB, the edge-clock tree or ADC B's left ECLKBRIDGECS is derived, and the lanes have no input delay or training. The budget holds only while each ADC samples within 0.396 ns of the centre of its 2.232 ns bit, and no margin is established while that point is unknown. It must be settled before the shipping image is frozen, because the upgrade keeps the shipping image's clocks (doc/budgets.rst, ADC lanes).
+8. The soft-symbol bus is on the top edge in bank 1 (36 pins), not on the bottom as the board requires. The bottom edge of CABGA554 has bank 4 with 14 I/O, which takes the 12-pin coded-bit bus, and bank 8 with 13 I/O beside the configuration flash, against 48 pins for both companion buses (doc/pins.rst).
+9. The upgrade image misses the datapath clock: 69.65 MHz on the committed seed 1, 68.26 and 64.42 MHz on seeds 2 and 3, and seed 4 did not route within two hours (run 19), so it has no signed-off layout and no bitstream. Every worst path is a multiplier without its own registers that the placer put far from them, a twiddle multiplier of the transmit IFFT on the left of the die on seeds 2 and 3 and the monitor engine's on seed 1, with 120 of 156 multipliers in use. The monitor is placed freely, not in the region that the floorplan reserves for it: with the transmit chains no placement with the region finished (runs 12 and 14 to 17), and only the upgrade image without the transmit chains met every clock with the monitor held there (run 13).
+10. Seed 2 of the shipping image misses the datapath clock (66.47 MHz, run 19) on a multiplier of pass 3, and the passing seeds have 0.2 to 3.6 % of margin. The worst paths of every seed are multipliers without their own registers, as in item 9.
 
 Known misses in tb/run_tests.py (they run and are counted as skipped with their reason)
-10. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device.
-11. units/spectrum_monitor/words_after_swap: after a swap that did not wait, the first spectrum of each polarization comes from words taken up to one turn before the swap, which the monitor chapter rules out.
+11. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device.
 12. units/channel_estimator backlog/symbol_rate, front_busy/symbol_rate, unpaired/outcome, broken/outcome and crowded/held: after closes that come faster than the record spacing the unit stays one record behind and loses symbols to overruns, a symbol dropped for a position mismatch or without its bin 0 goes back without an event, and crowded is raised for a close forced at the hold limit rather than for a held record.
-13. The four units/two_end entries of items 4 to 6.
+13. units/channel_estimator_smoke/channel_estimator_smoke/mmse/throughput_2_banks: with two banks the weight engine takes 54.5 cycles a bin against the 45 that 32 bins in a record period allow. The unit is built with four banks (40.0 cycles).
+14. The four units/two_end entries of items 4 to 6.
 
 Weaknesses
-14. nextpnr does not time the 224 MHz edge clocks in the I/O cells or the pins, so the lane and bus budgets of doc/budgets.rst rest on assumed figures, the falling-edge capture of the companion inputs included. ADC B's edge clock goes through the left ECLKBRIDGECS, which its lane budget must carry.
-15. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F and PLL models are written from the Lattice documents as read; their latencies are assumptions that no device simulation library confirmed. The PLL model locks after 64 cycles, so the two-end rejoin time adds an assumed 15 ms of PLL lock.
-16. The crossing check bounds routed delay per clock pair and traces one look-up table between registers. It does not prove that every crossing has a synchronizer.
-17. The converter clocks of both ends are assumed to come from references of ±5 ppm (a board figure, marked in the specification), which keeps an ADC within 10 ppm of the far-end DAC. A larger offset needs a resampler ahead of the FFT, which is not built (review row 18).
-18. The steering of coded bytes follows a pending order switch but not a pending blanking change, so every start and end of a blanking discards the two pairs already steered and sends two filler symbols, about 2,000 coded bytes. Discarded pairs (order_discard) are not counted in any register. The blanking itself is not announced to the receiver (review row 24), and the survivor's LLRs stay overconfident before the blanking (review row 25).
-19. The payload FIFO reads its EBR without the output register, and this 5 ns clock-to-output path is the worst datapath path of two seeds in runs 10 and 13.
-20. A start on one polarization (the RTL's first 9 records carry B alone) still costs 0.13 dB after pass 3 some 1,200 records later, in the RTL and the model alike. The cause is not found.
-21. The estimator's weights clip in notches deeper than −33 dB when the SNR is above about 39 dB, which costs up to 0.54 dB at 45 dB SNR with a −40 dB notch (runs/model-mer/weight_range.txt).
-22. The estimator's weight engine, update and llr parts work in strict order on each bin and leave 43 to 48 cycles of a 1,439-cycle record period, so a slower weight engine would hold up the records. The path-phase part's worst job of 351 cycles comes from counting cycles and no test reaches it.
-23. Line coverage counts the entry of a function but not the branches inside it (Verilator 5.046), and expression, toggle and branch coverage are not measured. Data from the Icarus runs is not collected.
-24. The two-end quick case in CI measures at 4-QAM before the first loop step, and the two-end runs use one channel seed and one drift direction. Its companion model reads each pair's length from the intake rather than from ORDER_SCHEDULE.
-25. Two planted faults are not caught and are listed in tb/mutation/table.tsv with their reasons: the dp PLL's coarse phase, which no port depends on, and the reset value of the decimator's start flag, which lasts one ADC cycle before any word can arrive.
-26. The passes' own worst paths inside the full device are not extracted, because nextpnr reports the worst path of each clock only. Each record states that no worst datapath path lay in a pass.
-27. Release checks not run: the smoke test on the synthesized netlist, and full-length Verilator runs of the transmit chain at the stated rates beyond the two-end runs.
+15. nextpnr does not time the 224 MHz edge clocks in the I/O cells or the pins, so the lane and bus budgets of doc/budgets.rst rest on assumed figures, the falling-edge capture of the companion inputs included.
+16. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F, MULT18X18D and PLL models are written from the Lattice documents and the cell declarations as read; their latencies, and the MULT18X18D's behaviour under reset and a low clock enable, are assumptions that no device simulation library confirmed. The PLL model locks after 64 cycles, so the two-end rejoin time adds an assumed 15 ms of PLL lock.
+17. The crossing check bounds routed delay per clock pair and traces one look-up table between registers. It does not prove that every crossing has a synchronizer.
+18. The converter clocks of both ends are assumed to come from references of ±5 ppm (a board figure, marked in the specification), which keeps an ADC within 10 ppm of the far-end DAC. A larger offset needs a resampler ahead of the FFT, which is not built (review row 18).
+19. The steering of coded bytes follows a pending order switch but not a pending blanking change, so every start and end of a blanking discards the pairs already steered at the old blanking and sends filler symbols meanwhile. Discarded pairs (order_discard) are not counted in any register. A companion that puts cb_first on A's block while A is blanked has those bytes sent on B. The blanking itself is not announced to the receiver (review row 24), and the survivor's LLRs stay overconfident before the blanking (review row 25).
+20. A receiver takes no service frame from the polarization whose receiver is lost, because such a frame would come from the cross path alone. During an outage this end therefore follows no frequency correction or request that the far end sends on that polarization, and one image looped back to itself cannot blank its own lost polarization.
+21. The transmit frequency loop applies each correction in steps of 4 field units a symbol, and the measurement kept after a large correction still sees the receiving NCOs catch up with the ramp, so the loop takes one step more. In the two-end link case the second correction overshot by about 1.4 kHz and 1024-QAM was in force after 18.4 ms, against 15.0 ms when corrections were applied whole (runs/two-end). The estimator itself has no protection against a frequency jump from another source.
+22. The payload FIFO reads its EBR without the output register (5 ns clock to output), the worst datapath path of two seeds in runs 10 and 13.
+23. A start on one polarization (the RTL's first 9 records carry B alone) still costs 0.13 dB after pass 3 some 1,200 records later, in the RTL and the model alike. The cause is not found.
+24. The estimator's weights clip in notches deeper than −33 dB when the SNR is above about 39 dB, which costs up to 0.54 dB at 45 dB SNR with a −40 dB notch (runs/model-mer/weight_range.txt).
+25. The estimator's refresh takes 1,390 cycles of the 1,439-cycle record period, with store-order margins of 239 and 972 cycles over the unit bench's cases, so a slower weight engine would hold up the records. The path-phase part's worst job of 351 cycles comes from counting cycles and no test reaches it. The decision-pass solve counts one cycle more in Icarus than in Verilator, which was not looked into.
+26. Line coverage was last measured on commit 4e0f8e5 and counts the entry of a function but not the branches inside it (Verilator 5.046); expression, toggle and branch coverage are not measured, and data from the Icarus runs is not collected.
+27. Two planted faults are not caught and are listed in tb/mutation/table.tsv with their reasons: the dp PLL's coarse phase, which no port depends on, and the reset value of the decimator's start flag, which lasts one ADC cycle before any word can arrive.
+28. The two-end quick case in CI measures at 4-QAM before the first loop step, the two-end runs use one channel seed and one drift direction, and the link case was last run before the single-polarization weights were computed with every bin. Its companion model reads each pair's length from the intake rather than from ORDER_SCHEDULE. The loopback cases restart no stopped clock, add no noise and use a flat channel, and were not run in Icarus.
+29. The passes' own worst paths inside the full device are extracted only where a pass holds the worst path of its seed (passes 3 and 2 on shipping seeds 2 and 4 of run 19, 66.47 and 71.75 MHz), because nextpnr reports the worst path of each clock only.
+30. Release checks not run: the smoke test on the synthesized netlist, and full-length Verilator runs of the transmit chain at the stated rates beyond the two-end runs.
