@@ -78,9 +78,9 @@ Model (runs/model-mer): the receive chain as built, with the integer estimator, 
 
 Coverage (runs/coverage): `python3 flow/coverage.py --threshold 90` on commit 4e0f8e5 passed with 97.8 % of 12,125 RTL lines from the quick Verilator set, every file with procedural code measured. The estimator, the solver, the monitor, the intake, tx_service and the rotators changed after it and were not measured again.
 
-Planted faults (tb/mutation/table.tsv): 16 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the clean-clone CI run of commit 03917fa (`mutation: 14 caught, 0 missed`), and two are listed with their reasons (item 27).
+Planted faults (tb/mutation/table.tsv): 16 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the clean-clone CI run of commit 023afa1 (`mutation: 14 caught, 0 missed`), and two are listed with their reasons (item 27).
 
-Tests: `bash .ci/run` on a clean clone of commit 03917fa with an empty HOME, beside the eight seeds of full run 19, took 23 minutes 10 seconds and ended on `1010 passed, 0 failed, 8 skipped`, the skips being the known misses listed below, with 14 of 14 active planted faults caught. The commits after it change run records and this file only.
+Tests: `bash .ci/run` on a clean clone of commit 023afa1 with an empty HOME took 24 minutes 18 seconds on an otherwise idle machine, over the twenty minutes aimed at, most of the growth from the loopback cases and the longer estimator and decision-pass benches, and ended on `1010 passed, 0 failed, 8 skipped`, the skips being the known misses listed below, with 14 of 14 active planted faults caught (`mutation: 14 caught, 0 missed`). The commit after it changes this line only.
 
 ## Known issues
 
