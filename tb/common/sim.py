@@ -72,6 +72,14 @@ def log_tail(log, count=3):
     return " | ".join(line[:160] for line in picked)
 
 
+def unique(sources):
+    kept = []
+    for source in sources:
+        if not any(Path(source).resolve() == Path(other).resolve() for other in kept):
+            kept.append(source)
+    return kept
+
+
 def build_verilator(top, sources, build, includes=(), defines=(), timeout=600):
     need_tool("verilator")
     build = Path(build).resolve()
@@ -83,7 +91,7 @@ def build_verilator(top, sources, build, includes=(), defines=(), timeout=600):
     argv += [f"+define+{define}" for define in defines]
     if os.environ.get("XPIC_COVERAGE"):
         argv.append("--coverage-line")
-    argv += list(sources)
+    argv += unique(sources)
     log = build / "verilator_build.log"
     if command(argv, build, log, timeout) != 0:
         raise SimError(f"verilator build failed: {log_tail(log)}")
@@ -99,7 +107,7 @@ def build_icarus(top, sources, build, includes=(), defines=(), timeout=300):
     argv = ["iverilog", "-g2012", "-s", top, "-o", image]
     argv += [f"-I{path}" for path in includes]
     argv += [f"-D{define}" for define in defines]
-    argv += list(sources)
+    argv += unique(sources)
     log = build / "iverilog_build.log"
     if command(argv, build, log, timeout) != 0:
         raise SimError(f"iverilog build failed: {log_tail(log)}")
@@ -171,7 +179,8 @@ def ecp5_models():
 
 
 def rtl_files(*units):
-    files = [ROOT / "rtl" / "common" / "xpic_pkg.sv"]
+    # the ECP5 cell models come along because rtl/common instantiates MULT18X18D
+    files = ecp5_models() + [ROOT / "rtl" / "common" / "xpic_pkg.sv"]
     files += sorted(path for path in (ROOT / "rtl" / "common").glob("*.sv") if path.name != "xpic_pkg.sv")
     for unit in units:
         folder = ROOT / "rtl" / unit
