@@ -121,7 +121,7 @@ q          cos         sin
 3          S           −C
 =========  ==========  ==========
 
-The outputs are bb_i = sat((i cos + q sin + 2^16) >> 17) and bb_q = sat((q cos − i sin + 2^16) >> 17), with arithmetic shifts and saturation to s16.15. A saturation in the second half-band or in the rotator makes the sample count in ``saturation_count``.
+The outputs are bb_i = sat((i cos + q sin + 2^16) >> 17) and bb_q = sat((q cos − i sin + 2^16) >> 17), with arithmetic shifts and saturation to s16.15. Each of the four products is held in the output register of its MULT18X18D (``dsp_product``), so the routes into and out of the multiplier each have a whole dp cycle. A saturation in the second half-band or in the rotator makes the sample count in ``saturation_count``.
 
 Valid flag
 ----------
@@ -202,7 +202,7 @@ The signal level is assumed to be about −15 dBFS rms (OFDM with 12 to 15 dB of
 Resources
 ---------
 
-Out-of-context figures of ``rx_front_end_core`` from ``flow/ooc/rx_front_end.sh``, run 4 in ``runs/ooc-rx_front_end`` (180.9 MHz on adc_clk and 107.1 MHz on dp_clk). The IDDRX2F cells sit in the I/O logic and use no fabric.
+Out-of-context figures of ``rx_front_end_core`` from ``flow/ooc/rx_front_end.sh``, run 5 in ``runs/ooc-rx_front_end`` (156.5 and 171.2 MHz on adc_clk, 103.3 and 109.0 MHz on dp_clk, seeds 1 and 2). The IDDRX2F cells sit in the I/O logic and use no fabric.
 
 =================  ========  ========  ===================================================
 Resource           Budget    Used      Note
@@ -210,7 +210,7 @@ Resource           Budget    Used      Note
 LUT4 sites         1,800     2,284     26.9% over, see below
 EBR                2         1         NCO table, both ports read
 MULT18X18D         6         4         rotator
-flip-flops                   3,081
+flip-flops                   2,945
 =================  ========  ========  ===================================================
 
 The excess is in the decimators. Synthesis of the modules alone gives 625 LUTs for the second half-band's adder tree, 279 for the first, about 400 for the pair adders, delay lines and control of ``rx_decimator``, 418 for the rotator and 63 for the aligner. The second half-band needs 34 signed digits to hold 55 dB over a transition of 7.7% of its rate, and the plan builds both decimators from adders with no multipliers, so each digit costs a 17- to 21-bit adder. The estimate did not allow for that. Options not taken are a lower stopband for the second half-band (50 dB would save about 150 LUTs), moving the second half-band onto the two spare multipliers (a change of the plan), and time-sharing the tree over four cycles with a coefficient multiplexer, which costs about as much as it saves.

@@ -16,8 +16,7 @@ Module                         Content
 ``symbol_sync_cordic``         angle of the prefix correlation, ten iterations of two cycles
 ``symbol_sync_fft``            512-point radix-2² single-path delay feedback transform
 ``symbol_sync_butterfly``      one stage with its feedback line, rounding and saturation
-``symbol_sync_rotator``        twiddle product with three multipliers
-``symbol_sync_multiplier``     MULT18X18D with its input and output registers
+``symbol_sync_rotator``        twiddle product on three ``dsp_product`` multipliers
 ``symbol_sync_twiddle``        generated twiddle ROMs
 ``symbol_sync_delay``          feedback line in registers, LUT RAM or EBR
 ``symbol_sync_search``         integer offset search over the continual pilots
@@ -141,7 +140,7 @@ Stage    Ahead of the butterfly                                      Shift    Ou
 8        W512^e, e = (m mod 256) + 256 where b8 = 1, otherwise 0     1        16 bits    yes
 =======  ==========================================================  =======  =========  ============
 
-A butterfly forms v[m] + v[m + 2^s] and v[m] − v[m + 2^s] at full width, shifts them right by the stage's shift with round half up, and saturates them to the output width. A twiddle is held as c = round(65536·cos(2πe/512)) and d = round(−65536·sin(2πe/512)) in 18 bits. The product of a + jb is (ac − bd + 2^15) >> 16 and (ad + bc + 2^15) >> 16, saturated to 17 bits. It is formed as c(a + b) − b(c + d) and c(a + b) + a(d − c), which needs three MULT18X18D per twiddle stage. The sums a + b, c + d and d − c are formed in 18 bits ahead of the multipliers, and a and b are sign-extended from 17 bits. Each MULT18X18D takes its operands into its own input registers and its product into its own output register, so the rotator's latency is that of fabric registers in the same places and the route into the multiplier and the route out of it each have a whole dp cycle. The extra half turn at stage 8 shifts the output by half the band, so output position p holds bin p − 256 and the used bins come out in increasing u with a single gap at DC. The five shifts give the DFT divided by 32.
+A butterfly forms v[m] + v[m + 2^s] and v[m] − v[m + 2^s] at full width, shifts them right by the stage's shift with round half up, and saturates them to the output width. A twiddle is held as c = round(65536·cos(2πe/512)) and d = round(−65536·sin(2πe/512)) in 18 bits. The product of a + jb is (ac − bd + 2^15) >> 16 and (ad + bc + 2^15) >> 16, saturated to 17 bits. It is formed as c(a + b) − b(c + d) and c(a + b) + a(d − c), which needs three MULT18X18D per twiddle stage. The sums a + b, c + d and d − c are formed in 18 bits ahead of the multipliers, and a and b are sign-extended from 17 bits. Each multiplier is a ``dsp_product`` with input registers. The MULT18X18D takes its operands into its own input registers and its product into its own output register, so the rotator's latency is that of fabric registers in the same places and the route into the multiplier and the route out of it each have a whole dp cycle. The extra half turn at stage 8 shifts the output by half the band, so output position p holds bin p − 256 and the used bins come out in increasing u with a single gap at DC. The five shifts give the DFT divided by 32.
 
 The halving stages cannot overflow, because the rounded half of a sum of two 17-bit words fits 17 bits, so only stages 1, 3, 5, 7, 8 and the four twiddle products saturate. ``sat_count`` adds one for every stage output whose real or imaginary rail saturated, in every transformed window. The flags of the thirteen stages are summed in two registered steps, in groups of four and then in total, so the count follows a saturated output by three cycles and no path joins the stages across the die. The model test ``test_fft_close_to_dft`` bounds the error against the exact DFT divided by 32 on 0.15 full-scale noise at 2 LSB rms and 8 LSB peak over the used bins.
 

@@ -139,7 +139,7 @@ T4     8 twiddle                                             17
 
 A line holds two words per beat. It is written one word late, so that the +j of a first stage can write each word of the beat into its partner's slot, with the Q word's difference negated, before that slot has been read. Reads run ahead of the stream (two words for EBR, one for LUT RAM), so the adders start from a register. The difference is formed from the sum, which leaves two adders per stage. In the unscaled stages a − b = (a + b) − 2b, and in the halving stages, rounded half up, round((a − b) / 2) = round((a + b) / 2) − b, where the negated difference of the +j quarter takes a instead of b. A halving stage forms (a + b + 1) >> 1 in one adder by appending a 1 to both operands, and that sum cannot leave s18. Its difference leaves s18 only as 0 − (−2^17). There one more is subtracted through an appended low bit, which gives 2^17 − 1 in the same adder, and the stage flags saturation.
 
-A twiddle stage has two MULT18X18D. The first multiplies the I word by cos and the Q word by sin, the second the I word by sin and the Q word by cos, so each multiplier's two products of a beat add up to one output. The I word's products take the rounding constant 2^15, re c − im s leaves first and re s + im c a cycle later. The coefficients come from ``tx_ifft_rom``, a 1,024 × 18 table with cos at address 2m and sin at 2m + 1 for position m of the 512-point level, read on both ports (port a gives cos then sin and port b sin then cos). Levels 512, 128 and 32 each read their own copy of the table, one EBR shared by both polarizations, at position (quarter, j × 512 / level size). ``rtl/transmit_chain/tx_ifft_rom.py`` writes the table from the model, and ``make generated`` checks it. The 8-point level takes 65,536, 0 and ±46,341 from logic into the same twiddle stage, so it uses two multipliers per polarization rather than the adders first planned. A constant multiplier by 46,341 with its rounding and the choice among the four cases was estimated at about 200 LUT4, more than the 160 of a twiddle stage, and was not built.
+A twiddle stage has two MULT18X18D. The first multiplies the I word by cos and the Q word by sin, the second the I word by sin and the Q word by cos, so each multiplier's two products of a beat add up to one output. Each product is held in the output register of its MULT18X18D (``dsp_product``), so the routes into and out of the multiplier each have a whole dp cycle wherever the cell is placed. The I word's products take the rounding constant 2^15, re c − im s leaves first and re s + im c a cycle later. The coefficients come from ``tx_ifft_rom``, a 1,024 × 18 table with cos at address 2m and sin at 2m + 1 for position m of the 512-point level, read on both ports (port a gives cos then sin and port b sin then cos). Levels 512, 128 and 32 each read their own copy of the table, one EBR shared by both polarizations, at position (quarter, j × 512 / level size). ``rtl/transmit_chain/tx_ifft_rom.py`` writes the table from the model, and ``make generated`` checks it. The 8-point level takes 65,536, 0 and ±46,341 from logic into the same twiddle stage, so it uses two multipliers per polarization rather than the adders first planned. A constant multiplier by 46,341 with its rounding and the choice among the four cases was estimated at about 200 LUT4, more than the 160 of a twiddle stage, and was not built.
 
 A word counter at stage 1 gives the position of each word in its symbol, and every later stage takes the same count a fixed number of cycles later. A butterfly of line length L beats reads its position from the low log2(4L) bits. A twiddle stage's position is ahead by a quarter of its level, which is one added to the quarter bits. Each stage also keeps a flag that is set once the first word of the first symbol after reset has reached it (512 words after stage 1 for stage 2, up to 1,022 words for the output).
 
@@ -155,13 +155,13 @@ Output position p of symbol n leaves 24 cycles after the map beat that lies 511 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-``flow/ooc/tx_ifft.sh 1`` and ``flow/ooc/tx_ifft.sh 2`` placed and routed ``tx_ifft`` of the committed RTL alone on 21 December 2026 (yosys 0.69, nextpnr-ecp5 0.11.1, ``--out-of-context --placer static --freq 93``). Both seeds meet 93 MHz, and the script fails on the budget check, which compares both polarizations with twice the IFFT's share of the chain estimate (2,800 LUT4, 8 EBR, 12 MULT18X18D).
+``flow/ooc/tx_ifft.sh 1`` and ``flow/ooc/tx_ifft.sh 2`` placed and routed ``tx_ifft`` alone (yosys 0.69, nextpnr-ecp5 0.11.1, ``--out-of-context --placer static --freq 93``), with the products in the multipliers' output registers, in the run of that name in ``runs/ooc-transmit_chain``. Both seeds meet 93 MHz, and the script fails on the budget check, which compares both polarizations with twice the IFFT's share of the chain estimate (2,800 LUT4, 8 EBR, 12 MULT18X18D).
 
 ======  =========  ======  ======  ===  ==========
 Seed    Fmax       LUT4    FF      EBR  MULT18X18D
 ======  =========  ======  ======  ===  ==========
-1       117.8 MHz  3,934   3,149   11   16
-2       122.9 MHz  3,934   3,149   11   16
+1       113.2 MHz  3,930   2,573   11   16
+2       120.1 MHz  3,930   2,573   11   16
 ======  =========  ======  ======  ===  ==========
 
 Per polarization this is about 1,970 LUT4 against the estimate of 1,400, 5.5 EBR against 4 and 8 multipliers against 6. In a yosys count of each part synthesized alone (``synth_ecp5 -nowidelut``, 21 December 2026), the nine butterflies take 968 LUT4 and 20 TRELLIS_DPR16X4 (120 LUT sites), and the four twiddle stages 644. nextpnr counts 310 LUT4 more than the yosys netlist of the whole unit (3,624), all of them in the carry chains, which take 2,038 LUT4 after packing against 1,730 carry LUTs before. A twiddle stage is four carry chains (two of 36 bits for the sums and two of 21 bits for the rounding constant) with its saturation and output choice. The fourth EBR per polarization holds the 32-beat line of stage 4. The same stage with LUT RAM counts 179 LUT4 more in yosys, with its 20 TRELLIS_DPR16X4 taken as 6 LUT sites each as nextpnr packs them. Adding the products in the ALU54B beside each pair of multipliers would remove the four carry chains of a twiddle stage, about 110 LUT4, if the ALU can also add the rounding constant. This has not been tried, because it needs the ALU54B instantiated by hand and a project model of it for simulation, written without a device to confirm it.
@@ -204,7 +204,7 @@ Each buffer is 1,024 × 36 bits in two EBR and holds two banks of 512 words, {I,
 
 The rotator multiplies each of the 576 samples by exp(+j2π φ / 2^24) with the NCO table of rx_front_end. Every polarization has its own instance of ``rx_nco_table`` (quarter-wave, 1,024 × 17, indexed by the top 12 phase bits). The outputs are sat((i cos − q sin + 2^15) >> 16) and sat((q cos + i sin + 2^15) >> 16), saturated to s16.15. The shift of 16 instead of the receive side's 17 gives a gain of 2, which restores the level after the seventh IFFT shift. The complex samples leave with an rms of about 0.163, which is −18.8 dBFS per rail and leaves 18.8 dB for peaks.
 
-Two MULT18X18D per polarization form the four products over two cycles, i cos and q sin in the first and q cos and i sin in the second. Only the top 22 bits of each sum are kept, and (x + 2^15) >> 16 is formed as (x >> 15 + 1) >> 1. The table output and the buffer word are registered before the quadrant signs are applied, because the EBR output takes about 5 ns. A sample reaches ``dac_write`` seven cycles after its buffer read.
+Two MULT18X18D per polarization form the four products over two cycles, i cos and q sin in the first and q cos and i sin in the second. Each product is held in the output register of its MULT18X18D (``dsp_product``). Only the top 22 bits of each sum are kept, and (x + 2^15) >> 16 is formed as (x >> 15 + 1) >> 1. The table output and the buffer word are registered before the quadrant signs are applied, because the EBR output takes about 5 ns. A sample reaches ``dac_write`` seven cycles after its buffer read.
 
 Phase and shift words
 ~~~~~~~~~~~~~~~~~~~~~
@@ -392,17 +392,17 @@ In ``tx_dac`` either reset, dp_rst or dac_rst_n, resets both sides of the DAC FI
 Resources
 ---------
 
-The whole chain, both polarizations, was timed out of context with ``flow/ooc/transmit_chain.sh transmit_chain <seed>`` (yosys ``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out-of-context --placer static``, dp_clk constrained to 93 MHz and dac_clk to 149 MHz) on 21 December 2026, with the parts as they stood at that time. Both seeds meet both clocks. The run fails its budget check on LUTs and EBR.
+The whole chain, both polarizations, was timed out of context with ``flow/ooc/transmit_chain.sh transmit_chain <seed>`` (yosys ``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out-of-context --placer static``, dp_clk constrained to 93 MHz and dac_clk to 149 MHz), with the products in the multipliers' output registers, in the run of that name in ``runs/ooc-transmit_chain``. Both seeds meet both clocks. The run fails its budget check on LUTs and EBR.
 
 ==========  ==========  ==========  ==========  ==========  ===================
 Seed        dp_clk      dac_clk     LUT4 sites  EBR         MULT18X18D
 ==========  ==========  ==========  ==========  ==========  ===================
-1           106.3 MHz   161.3 MHz   8,609       21          20
-2           107.3 MHz   168.0 MHz   8,609       21          20
+1           113.0 MHz   156.8 MHz   8,652       21          20
+2           111.8 MHz   163.6 MHz   8,652       21          20
 budget      93 MHz      149 MHz     8,000       20          24
 ==========  ==========  ==========  ==========  ==========  ===================
 
-The LUT4 sites are nextpnr's TRELLIS_COMB count, which includes carry cells and distributed RAM. The chain also takes 8,643 flip-flops. ``flow/ooc/transmit_chain.sh tx_dac 1`` times the DAC side alone at 180.6 MHz (dp) and 157.8 MHz (dac), with 2,428 LUT4 sites, no EBR or multiplier and 4,086 flip-flops.
+The LUT4 sites are nextpnr's TRELLIS_COMB count, which includes carry cells and distributed RAM. The chain also takes 7,932 flip-flops. ``flow/ooc/transmit_chain.sh tx_dac 1`` times the DAC side alone at 180.6 MHz (dp) and 157.8 MHz (dac), with 2,428 LUT4 sites, no EBR or multiplier and 4,086 flip-flops.
 
 Three changes to tx_dac came from these runs, all on seed 1. The first run of the whole chain, with one interpolator path per polarization, reached 107.9 MHz on dac_clk, limited by the decoding of the Gray write pointer into the empty test and the read multiplexer. The later runs time tx_dac alone.
 
@@ -430,7 +430,7 @@ tx_dac      2,042       0     0
 
 The DAC side is 2,042 against an estimate of 3,600 for two copies, because one first-interpolator tree serves four rails and one second-interpolator tree two. The transform is 576 sites (21 %) over its estimate of 2,800 for two copies, and its 16 multipliers are 4 more than the estimate.
 
-The plan expected about 16 multipliers per chain. The built chain takes 10 per polarization, 8 in the transform and 2 in the rotator, because a symbol of 576 samples has 1,440 cycles, so every complex product can take two cycles on two multipliers. The chain is 609 LUT4 sites (7.6 %) over its budget of 8,000 for two copies and one EBR over its 20. The interpolators keep exact sums, and flooring each digit as the receive half-bands do would save about 150 LUT4 sites now that one tree serves both polarizations, at the cost of a rounding constant per filter.
+The plan expected about 16 multipliers per chain. The built chain takes 10 per polarization, 8 in the transform and 2 in the rotator, because a symbol of 576 samples has 1,440 cycles, so every complex product can take two cycles on two multipliers. The chain is 652 LUT4 sites (8.2 %) over its budget of 8,000 for two copies and one EBR over its 20. The interpolators keep exact sums, and flooring each digit as the receive half-bands do would save about 150 LUT4 sites now that one tree serves both polarizations, at the cost of a rounding constant per filter.
 
 Verification
 ------------

@@ -6,8 +6,8 @@ out=${1:-build/front_end/ooc}
 seed=${2:-1}
 mkdir -p "$out"
 
-yosys -q -l "$out/yosys.log" -p "read_slang rtl/common/xpic_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
-  rtl/common/async_fifo.sv rtl/rx_front_end/rx_lane_align.sv rtl/rx_front_end/rx_halfband_sums.sv \
+yosys -q -l "$out/yosys.log" -p "read_slang flow/ecp5_blackbox.sv rtl/common/xpic_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+  rtl/common/async_fifo.sv rtl/common/dsp_product.sv rtl/rx_front_end/rx_lane_align.sv rtl/rx_front_end/rx_halfband_sums.sv \
   rtl/rx_front_end/rx_decimator.sv rtl/rx_front_end/rx_nco_table.sv rtl/rx_front_end/rx_rotator.sv \
   rtl/rx_front_end/rx_front_end_core.sv --top rx_front_end_core; \
   synth_ecp5 -nowidelut -top rx_front_end_core -json $out/rx_front_end_core.json; \

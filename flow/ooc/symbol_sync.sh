@@ -11,7 +11,7 @@ sources=$(sed 's/#.*//' rtl/symbol_sync/files.f | grep . | sed 's|^|rtl/symbol_s
 
 # check -assert stops on a signal with two drivers, which synthesis would otherwise tie to a constant
 yosys -q -l "$out/yosys.log" -p "
-  read_slang --top $top flow/ecp5_blackbox.sv rtl/common/xpic_pkg.sv $sources
+  read_slang --top $top flow/ecp5_blackbox.sv rtl/common/xpic_pkg.sv rtl/common/dsp_product.sv $sources
   proc
   check -assert
   synth_ecp5 -nowidelut -top $top -json $out/$top.json

@@ -8,8 +8,8 @@ out=${3:-build/tx/ooc}/$top/seed$seed
 mkdir -p "$out"
 
 # one line, because a line break would end the yosys command
-sources="rtl/common/xpic_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/rx_front_end/rx_nco_table.sv \
-  $(ls rtl/transmit_chain/*.sv | grep -v tx_service.sv | tr '\n' ' ')"
+sources="flow/ecp5_blackbox.sv rtl/common/xpic_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+  rtl/common/dsp_product.sv rtl/rx_front_end/rx_nco_table.sv $(ls rtl/transmit_chain/*.sv | grep -v tx_service.sv | tr '\n' ' ')"
 
 yosys -q -l "$out/yosys.log" -p "read_slang $sources --top $top; \
   synth_ecp5 -nowidelut -top $top -json $out/$top.json; \

@@ -7,7 +7,8 @@ seed=${1:-1}
 out=build/tx-ifft/ooc/seed$seed
 mkdir -p "$out"
 
-sources="rtl/transmit_chain/tx_ifft.sv rtl/transmit_chain/tx_ifft_butterfly.sv rtl/transmit_chain/tx_ifft_twiddle.sv"
+sources="flow/ecp5_blackbox.sv rtl/common/dsp_product.sv"
+sources="$sources rtl/transmit_chain/tx_ifft.sv rtl/transmit_chain/tx_ifft_butterfly.sv rtl/transmit_chain/tx_ifft_twiddle.sv"
 sources="$sources rtl/transmit_chain/tx_ifft_rom.sv"
 
 # check -assert stops on a signal with two drivers, which synthesis would otherwise tie to a constant

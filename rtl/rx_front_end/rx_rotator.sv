@@ -152,11 +152,12 @@ module rx_rotator (
   logic signed [34:0] sum_i;
   logic signed [34:0] sum_q;
 
+  dsp_product #(.A_WIDTH(16)) multiply_ic (.clk(clk), .a(stage_i[2]), .b(cosine), .product(product_ic));
+  dsp_product #(.A_WIDTH(16)) multiply_qs (.clk(clk), .a(stage_q[2]), .b(sine), .product(product_qs));
+  dsp_product #(.A_WIDTH(16)) multiply_qc (.clk(clk), .a(stage_q[2]), .b(cosine), .product(product_qc));
+  dsp_product #(.A_WIDTH(16)) multiply_is (.clk(clk), .a(stage_i[2]), .b(sine), .product(product_is));
+
   always_ff @(posedge clk) begin
-    product_ic <= stage_i[2] * cosine;
-    product_qs <= stage_q[2] * sine;
-    product_qc <= stage_q[2] * cosine;
-    product_is <= stage_i[2] * sine;
     sum_i <= 35'(product_ic) + 35'(product_qs) + 35'sd65536;
     sum_q <= 35'(product_qc) - 35'(product_is) + 35'sd65536;
   end

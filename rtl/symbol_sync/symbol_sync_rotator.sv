@@ -49,9 +49,9 @@ module symbol_sync_rotator #(
   assign b_extended = 18'(b1);
 
   // three products, each with its operand and product registers inside the multiplier
-  symbol_sync_multiplier multiply1 (.clk(clk), .a(c), .b(sum_ab), .product(k1));
-  symbol_sync_multiplier multiply2 (.clk(clk), .a(a_extended), .b(diff_dc), .product(k2));
-  symbol_sync_multiplier multiply3 (.clk(clk), .a(b_extended), .b(sum_cd), .product(k3));
+  dsp_product #(.INPUT_REGISTERS(1'b1)) multiply1 (.clk(clk), .a(c), .b(sum_ab), .product(k1));
+  dsp_product #(.INPUT_REGISTERS(1'b1)) multiply2 (.clk(clk), .a(a_extended), .b(diff_dc), .product(k2));
+  dsp_product #(.INPUT_REGISTERS(1'b1)) multiply3 (.clk(clk), .a(b_extended), .b(sum_cd), .product(k3));
 
   always_ff @(posedge clk) begin
     product_re <= PRODUCT'(k1) - PRODUCT'(k3);

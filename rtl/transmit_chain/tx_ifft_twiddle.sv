@@ -15,9 +15,10 @@ module tx_ifft_twiddle (
   logic signed [35:0] product_a, product_b;
   logic product_valid, product_second;
 
+  dsp_product multiply_a (.clk(clk), .a(in_word), .b(first_coefficient), .product(product_a));
+  dsp_product multiply_b (.clk(clk), .a(in_word), .b(second_coefficient), .product(product_b));
+
   always_ff @(posedge clk) begin
-    product_a <= in_word * first_coefficient;
-    product_b <= in_word * second_coefficient;
     product_valid <= !rst && valid;
     product_second <= second_word;
   end

@@ -102,9 +102,10 @@ module tx_prefix_rotator (
   logic signed [35:0] product_s;
   logic signed [21:0] sum;
 
+  dsp_product multiply_c (.clk(clk), .a(operand_c), .b(cosine), .product(product_c));
+  dsp_product multiply_s (.clk(clk), .a(operand_s), .b(sine), .product(product_s));
+
   always_ff @(posedge clk) begin
-    product_c <= operand_c * cosine;
-    product_s <= operand_s * sine;
     sum <= 22'((stage[4] ? 37'(product_c) - 37'(product_s) : 37'(product_c) + 37'(product_s)) >>> 15);
   end
 

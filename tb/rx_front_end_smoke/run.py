@@ -14,10 +14,10 @@ from xpic import front_end as fe  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
 RTL = ["rtl/common/xpic_pkg.sv", "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv", "rtl/common/async_fifo.sv",
-       "rtl/rx_front_end/rx_lane_align.sv", "rtl/rx_front_end/rx_halfband_sums.sv", "rtl/rx_front_end/rx_decimator.sv",
-       "rtl/rx_front_end/rx_nco_table.sv", "rtl/rx_front_end/rx_rotator.sv", "rtl/rx_front_end/rx_front_end_core.sv",
-       "rtl/rx_front_end/rx_front_end.sv"]
-MODELS = ["sim/ecp5/iddrx2f.v", "sim/ecp5/clkdivf.v"]
+       "rtl/common/dsp_product.sv", "rtl/rx_front_end/rx_lane_align.sv", "rtl/rx_front_end/rx_halfband_sums.sv",
+       "rtl/rx_front_end/rx_decimator.sv", "rtl/rx_front_end/rx_nco_table.sv", "rtl/rx_front_end/rx_rotator.sv",
+       "rtl/rx_front_end/rx_front_end_core.sv", "rtl/rx_front_end/rx_front_end.sv"]
+MODELS = ["sim/ecp5/iddrx2f.v", "sim/ecp5/clkdivf.v", "sim/ecp5/mult18x18d.v"]
 
 # samples still in the pipeline and the fifo when a segment ends
 SLACK = 40

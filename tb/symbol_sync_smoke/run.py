@@ -46,7 +46,8 @@ FAST_CASES = ("fast",)
 
 def sources():
     names = [line.split("#")[0].strip() for line in (RTL / "files.f").read_text().splitlines()]
-    return [sim.ROOT / "rtl" / "common" / "xpic_pkg.sv"] + [RTL / name for name in names if name]
+    common = [sim.ROOT / "rtl" / "common" / name for name in ("xpic_pkg.sv", "dsp_product.sv")]
+    return common + [RTL / name for name in names if name]
 
 
 def fft_frames():
@@ -66,9 +67,10 @@ def fft_frames():
 
 def run_fft(report, simulator, folder):
     testbench = HERE / "fft_tb.sv"
-    fft_sources = sim.ecp5_models() + [source for source in sources() if source.name.startswith("symbol_sync_")
-                                       and source.name not in ("symbol_sync.sv", "symbol_sync_correlator.sv",
-                                                               "symbol_sync_cordic.sv", "symbol_sync_search.sv")]
+    fft_sources = sim.ecp5_models() + [source for source in sources() if source.name == "dsp_product.sv"
+                                       or (source.name.startswith("symbol_sync_")
+                                           and source.name not in ("symbol_sync.sv", "symbol_sync_correlator.sv",
+                                                                   "symbol_sync_cordic.sv", "symbol_sync_search.sv"))]
     if simulator == "verilator":
         image = sim.build_verilator("fft_tb", fft_sources + [testbench], folder / "fft")
     else:

@@ -122,7 +122,8 @@ def run(report, build, quick, simulator, rtl):
     outputs = folder / "outputs.txt"
     write_stimulus(stimulus, runs)
     rtl = Path(rtl).resolve()
-    sources = [sim.ROOT / "rtl" / "common" / "xpic_pkg.sv"] + sorted(rtl.glob("tx_ifft*.sv")) + [HERE / "tx_ifft_tb.sv"]
+    sources = sim.ecp5_models() + [sim.ROOT / "rtl" / "common" / name for name in ("xpic_pkg.sv", "dsp_product.sv")]
+    sources += sorted(rtl.glob("tx_ifft*.sv")) + [HERE / "tx_ifft_tb.sv"]
     prefix = f"{NAME}/{simulator}"
     try:
         if simulator == "verilator":

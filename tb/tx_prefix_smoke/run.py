@@ -156,7 +156,8 @@ def run(report, build, quick, simulator, rtl):
         return plan.lost + 1 + later // SAMPLES, later % SAMPLES
 
     rtl = Path(rtl).resolve()
-    sources = [sim.ROOT / "rtl" / "rx_front_end" / "rx_nco_table.sv", rtl / "tx_prefix_buffer.sv",
+    sources = sim.ecp5_models() + [sim.ROOT / "rtl" / "common" / "dsp_product.sv"]
+    sources += [sim.ROOT / "rtl" / "rx_front_end" / "rx_nco_table.sv", rtl / "tx_prefix_buffer.sv",
                rtl / "tx_prefix_rotator.sv", rtl / "tx_prefix.sv", HERE / "tx_prefix_tb.sv"]
     plusargs = [f"symbols={plan.count}", f"target={target}", f"drop={plan.drop}", "drop_length=3000",
                 f"fast_from={3 * SAMPLES}", f"inject={plan.inject}", "enable_at=20", "running_at=300",

@@ -11,10 +11,10 @@ import probe  # noqa: E402
 from xpic import front_end as fe  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
-SOURCES = ["rtl/common/xpic_pkg.sv", "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv",
-           "rtl/common/async_fifo.sv", "rtl/rx_front_end/rx_lane_align.sv", "rtl/rx_front_end/rx_halfband_sums.sv",
-           "rtl/rx_front_end/rx_decimator.sv", "rtl/rx_front_end/rx_nco_table.sv", "rtl/rx_front_end/rx_rotator.sv",
-           "rtl/rx_front_end/rx_front_end_core.sv"]
+SOURCES = ["sim/ecp5/mult18x18d.v", "rtl/common/xpic_pkg.sv", "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv",
+           "rtl/common/async_fifo.sv", "rtl/common/dsp_product.sv", "rtl/rx_front_end/rx_lane_align.sv",
+           "rtl/rx_front_end/rx_halfband_sums.sv", "rtl/rx_front_end/rx_decimator.sv", "rtl/rx_front_end/rx_nco_table.sv",
+           "rtl/rx_front_end/rx_rotator.sv", "rtl/rx_front_end/rx_front_end_core.sv"]
 FULL = 32767
 LOW = -32768
 # samples still in the decimator, fifo and rotator when a stretch ends

@@ -45,3 +45,25 @@ OVER LUT: 2284 against a budget of 1800
 ```
 
 The 76 extra LUT4 are the two 8-bit counters, the number compare and the step multiplexer ahead of the phase accumulator. The dp critical path is still the NCO table's EBR output into the quadrant negation, so the new compare does not limit the clock. Only seed 1 was run, and the LUT count is now 26.9% over the budget.
+
+## Products in the multipliers' output registers
+
+RTL with the products in the multipliers' output registers. The four products of `rx_rotator` (i cos, q sin, q cos and i sin, a signed 16-bit sample by a signed 18-bit table value, 34-bit results) are now `dsp_product` instances, so each is held in the output register of its MULT18X18D instead of in fabric flip-flops. The multipliers had no registers of their own before, which in the whole image lets the placer put them far from the fabric registers on both sides within one dp cycle, as it did with the transmit IFFT's twiddles in full run 19 (runs/full). Latency and values are unchanged.
+
+The runs were made with `flow/ooc/rx_front_end.sh <build folder> 1` and `2`, with the same tools and settings as above. The script now reads `flow/ecp5_blackbox.sv` and `rtl/common/dsp_product.sv`. Seed 2 was run only for this change.
+
+| Run | LUT4 | FF | EBR | MULT18X18D | adc_clk Fmax | dp_clk Fmax |
+|---|---|---|---|---|---|---|
+| 4, seed 1 | 2,284 | 3,081 | 1 | 4 | 180.9 MHz | 107.1 MHz |
+| 5, seed 1 | 2,284 | 2,945 | 1 | 4 | 156.5 MHz | 103.3 MHz |
+| 5, seed 2 | 2,284 | 2,945 | 1 | 4 | 171.2 MHz | 109.0 MHz |
+
+```
+PASS adc_clk: 156.5 MHz against 149 MHz
+PASS dp_clk: 103.3 MHz against 93 MHz
+OVER LUT: 2284 against a budget of 1800
+PASS MULT18X18D: 4 against a budget of 6
+INFO FF: 2945
+```
+
+The unit has 136 fewer fabric flip-flops, which are the four product registers of 34 bits now inside the cells. Every MULT18X18D of the yosys netlist has REG_OUTPUT_CLK set to CLK0, against none of the four before. The dp critical path of both seeds is still the NCO table's EBR output (5.05 ns clock to output) into the quadrant negation ahead of `cosine`, and the adc path of seed 1 lies in the write pointer of `sample_fifo` (6.39 ns, 4.14 ns of it routing). Neither touches the rotator's products, and the adc logic is unchanged, so the lower adc figure of seed 1 comes from placement. Cross-domain paths and hold were not checked.

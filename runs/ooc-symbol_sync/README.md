@@ -171,3 +171,21 @@ Info: Max frequency for clock 'clk': 105.97 MHz (PASS at 93.00 MHz)
 ```
 
 Neither critical path passes through a multiplier. Seed 1 runs from the transform's sample count `fft.count` through its next-count logic into `fft.pos_rot4` (9.44 ns, 6.75 ns of it routing), and seed 2 from `fft.count` into the stage 5 butterfly (8.33 ns, 5.14 ns routing). Seed 1 fell by 12 MHz on this control path, which the change does not touch, and it stays below the 115 MHz aimed at here. Seed 3 of the same netlist gives 120.24 MHz. The unit testbench and the smoke testbench stayed bit exact with the model. No hold analysis was made, and the whole image has not been placed with this change.
+
+## Run 21, the shared multiplier module
+
+RTL with the products in the multipliers' output registers. The three products of each rotator now use `dsp_product` of rtl/common with its input registers, in place of `symbol_sync_multiplier`, which is removed. The cell is configured as in run 20 (A, B and output registers on CLK0, clock enable high, no reset, C tied low and the shift inputs open), so the latency and every output are unchanged. Run 21 was made with `flow/ooc/symbol_sync.sh symbol_sync <seed> build/ooc` (seeds 1 and 2), with the same tools and settings as run 20. The script now reads `rtl/common/dsp_product.sv`.
+
+| Run | LUT4 | FF | EBR | MULT18X18D | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|
+| 20 | 5,460 | 3,514 | 10 | 12 | 105.97 MHz | 120.06 MHz |
+| 21 | 5,460 | 3,514 | 10 | 12 | 125.03 MHz | 119.77 MHz |
+
+```
+unregistered EBR or multiplier output loads: 0
+Info: 	          MULT18X18D:      12/    156     7%
+Info: 	        TRELLIS_COMB:    5460/  83640     6%
+Info: Max frequency for clock 'clk': 125.03 MHz (PASS at 93.00 MHz)
+```
+
+Neither critical path passes through a multiplier. Seed 1 runs from the transform's sample count `fft.count` into `fft.pos_rot6` (8.00 ns, 5.22 ns of it routing), the control path of run 20, so its higher figure comes from placement. Seed 2 runs from `state` into the reset of `cordic.step` (8.35 ns, 5.87 ns routing), as in run 17. The load check still fails on a bad netlist. It reported 592 loads on a copy of the run 21 netlist with REG_OUTPUT_CLK set to NONE on every multiplier. No hold analysis was made.

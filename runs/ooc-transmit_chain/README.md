@@ -31,3 +31,28 @@ A byte without cb_first where a pair must start is now written to no FIFO and co
 ## Not checked
 
 No hold analysis was made out of context. The figures of the whole device are in runs/full.
+
+## Products in the multipliers' output registers
+
+RTL with the products in the multipliers' output registers. In full run 19 (runs/full) the worst dp path of several seeds was a twiddle multiplier of the transmit IFFT that had no registers of its own and was placed far from the fabric registers around it, for example 5.71 ns of route to a MULT18X18D at tile (9,34), 3.50 ns through the array and 4.98 ns back to `twiddle3.product_a` within one cycle. The twiddle products of `tx_ifft_twiddle` (16 multipliers) and the rotator products of `tx_prefix_rotator` (4) are now `dsp_product` instances, so every product is held in the output register of its MULT18X18D and the routes into and out of the cell each get a whole cycle. Latency and values are unchanged, and every product was already a plain register with no enable or reset, so no other logic moved.
+
+The runs were made with `flow/ooc/transmit_chain.sh transmit_chain 1` and `2` and `flow/ooc/tx_ifft.sh 1` and `2`, with the same tools and settings as the earlier sections. The scripts now read `flow/ecp5_blackbox.sv` and `rtl/common/dsp_product.sv`.
+
+| Part | RTL | LUT | FF | EBR | MULT18X18D | Fmax seed 1 | Fmax seed 2 | Target |
+|---|---|---|---|---|---|---|---|---|
+| transmit_chain | intake drop rule (above) | 8,640 | 8,652 | 21 | 20 | dp 118.6, dac 168.9 MHz | dp 96.2, dac 169.2 MHz | 93 and 149 MHz |
+| transmit_chain | products in the output registers | 8,652 | 7,932 | 21 | 20 | dp 113.0, dac 156.8 MHz | dp 111.8, dac 163.6 MHz | 93 and 149 MHz |
+| tx_ifft | first table (above) | 3,934 | 3,149 | 11 | 16 | 117.8 MHz | 122.9 MHz | 93 MHz |
+| tx_ifft | products in the output registers | 3,930 | 2,573 | 11 | 16 | 113.2 MHz | 120.1 MHz | 93 MHz |
+
+```
+Info: 	          MULT18X18D:      20/    156    12%
+Info: 	          TRELLIS_FF:    7932/  83640     9%
+Info: 	        TRELLIS_COMB:    8652/  83640    10%
+Info: Max frequency for clock 'dac_clk': 156.81 MHz (PASS at 149.01 MHz)
+Info: Max frequency for clock  'dp_clk': 112.98 MHz (PASS at 93.01 MHz)
+```
+
+The chain has 720 fewer fabric flip-flops, which are the 20 product registers of 36 bits now inside the cells (576 of them in tx_ifft). In the yosys netlist every one of the 20 MULT18X18D has REG_OUTPUT_CLK set to CLK0, against none before. No worst path passes through a multiplier. The dp path of seed 1 is the one seen before on seed 2, from `prefix.flight` through `active` and `issue` to the enable of the rotator's phase register (8.85 ns, 6.15 ns of it routing), and that of seed 2 starts at the IFFT's `count_at` into its `primed` flags. The dac path of seed 1 is the release of the dac reset synchronizer into the reset of the write-pointer synchronizer (6.38 ns, 5.35 ns of it routing across the die). The tx_ifft path of seed 1 runs from `count_at` into the saturation flag of stage 5. The changes of Fmax between the runs lie on these paths, which the change does not touch. Both scripts still exit 1 on the budget check, as before.
+
+No hold analysis was made out of context, and the whole image has not been placed with this change.
