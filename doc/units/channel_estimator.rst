@@ -303,6 +303,8 @@ In the testbench run of 21 December 2026 (every case at full length, Verilator) 
 
 Each part has its own MULT18X18D: rotator 3, weight engine 3, DQPSK 1, update 1, slope 1, path phases 1 and the two llr parts 1 each, 12 in all against the budget of 8. The path-phase part keeps its own phasor table, so the unit has two.
 
+Every product is held in the output register of its MULT18X18D (``dsp_product``), which gives the route into the multiplier and the route out of it a whole cycle each wherever the cell is placed. The operands stay in fabric registers. The rotator adds its rounding bias of 2\ :sup:`15` after the product register, in the same stage as the difference and the sum of the products, so every part keeps its latency.
+
 Verification
 ~~~~~~~~~~~~
 

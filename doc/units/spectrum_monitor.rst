@@ -116,7 +116,7 @@ with W1024^k = exp(−j2πk/1024) and one rounding per rail. P[k] is the 1,024-p
 
 The working memory holds 512 complex words of 36 bits in two EBR (256 words each). Word a goes to the EBR given by the parity of the bits of a, at address a >> 1, so the two words of every butterfly are in different EBR and one butterfly is read and written per cycle. The output of the last stage sits at the bit-reversed address of its bin.
 
-Z[k] and Z[512 − k] can sit in the same EBR, so the split reads Z[k] in one cycle and Z[512 − k] in the next, and each bin takes two cycles. Bins leave the split in natural order, and bin 512 comes last. The butterflies and the split share one complex multiplier of four MULT18X18D. A butterfly difference a − b needs 19 bits, so the multiplier takes its upper 18 bits and adds the product of its lowest bit in LUTs, which keeps every product inside one MULT18X18D.
+Z[k] and Z[512 − k] can sit in the same EBR, so the split reads Z[k] in one cycle and Z[512 − k] in the next, and each bin takes two cycles. Bins leave the split in natural order, and bin 512 comes last. The butterflies and the split share one complex multiplier of four MULT18X18D. A butterfly difference a − b needs 19 bits, so the multiplier takes its upper 18 bits and adds the product of its lowest bit in LUTs, which keeps every product inside one MULT18X18D. The window product, the four products of the complex multiplier and the two squares of the power are each held in the output register of their MULT18X18D (``dsp_product``), so the route into a multiplier and the route out of it get a whole cycle each.
 
 Every stage waits until the writes of the previous one have landed, because it reads the words that stage wrote.
 

@@ -8,7 +8,7 @@ seed=${2:-1}
 out=${3:-build/channel_estimator/ooc}/$top-$seed
 mkdir -p "$out"
 
-sources="rtl/common/xpic_pkg.sv $(ls rtl/channel_estimator/*.sv | tr '\n' ' ')"
+sources="flow/ecp5_blackbox.sv rtl/common/xpic_pkg.sv rtl/common/dsp_product.sv $(ls rtl/channel_estimator/*.sv | tr '\n' ' ')"
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang --top $top $sources

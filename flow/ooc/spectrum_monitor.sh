@@ -6,7 +6,8 @@ seed=${1:-1}
 out=build/mon/ooc/spectrum_monitor/seed$seed
 mkdir -p "$out"
 
-yosys -q -l "$out/yosys.log" -p "read_slang rtl/common/xpic_pkg.sv rtl/common/sync_bits.sv \
+yosys -q -l "$out/yosys.log" -p "read_slang flow/ecp5_blackbox.sv rtl/common/xpic_pkg.sv \
+  rtl/common/sync_bits.sv rtl/common/dsp_product.sv \
   rtl/spectrum_monitor/spectrum_monitor_rom.sv rtl/spectrum_monitor/spectrum_monitor_capture.sv \
   rtl/spectrum_monitor/spectrum_monitor_engine.sv rtl/spectrum_monitor/spectrum_monitor_buffers.sv \
   rtl/spectrum_monitor/spectrum_monitor.sv --top spectrum_monitor; \

@@ -82,6 +82,12 @@ module channel_estimator_dqpsk (
   assign left = current[{step[2], step[1] ^ step[0]}];
   assign right = prior[{step[2], step[0]}];
 
+  // The product also loads while rst is high, unlike the operands. It is read only under product_valid,
+  // which is low until a load after reset has reached it.
+  dsp_product #(.A_WIDTH(16), .B_WIDTH(16), .P_WIDTH(32)) multiplier (
+    .clk(clk), .a(left_operand), .b(right_operand), .product(product)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       index <= '0;
@@ -152,7 +158,6 @@ module channel_estimator_dqpsk (
       product_b <= operand_b;
       product_im <= operand_im;
       product_minus <= operand_minus;
-      product <= left_operand * right_operand;
 
       if (product_valid) begin
         acc[{product_b, product_im}] <= product_minus ? acc[{product_b, product_im}] - ACC_WIDTH'(product)

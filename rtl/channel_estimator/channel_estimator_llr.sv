@@ -51,8 +51,9 @@ module channel_estimator_llr (
   always_ff @(posedge clk) begin
     x_pipe <= operand_x;
     y_pipe <= operand_y;
-    product <= x_pipe * y_pipe;
   end
+
+  dsp_product multiplier (.clk(clk), .a(x_pipe), .b(y_pipe), .product(product));
 
   // division stage
   logic dividing, handoff;

@@ -261,7 +261,6 @@ module channel_estimator_mmse #(
     if (gram_issue) gram_step <= gram_step + 1'b1;
     shared_x <= gram_issue ? (gram_negate ? gram_x_negated : gram_x) : inverse_x;
     shared_y <= gram_issue ? gram_y : inverse_y;
-    shared_product <= shared_x * shared_y;
     gram_target_1 <= gram_target;
     gram_target_2 <= gram_target_1;
     gram_row_1 <= gram_row;
@@ -327,6 +326,8 @@ module channel_estimator_mmse #(
       end
     end
   end
+
+  dsp_product shared_multiplier (.clk(clk), .a(shared_x), .b(shared_y), .product(shared_product));
 
   assign det = gram_acc[0][35:0];
 
@@ -651,8 +652,6 @@ module channel_estimator_mmse #(
     re_my <= re_y;
     im_mx <= im_negate ? -im_x : im_x;
     im_my <= im_y;
-    re_product <= re_mx * re_my;
-    im_product <= im_mx * im_my;
     entry_1 <= weight_entry;
     entry_2 <= entry_1;
     term_1 <= weight_term;
@@ -703,5 +702,8 @@ module channel_estimator_mmse #(
       out_single <= staged[11:8];
     end
   end
+
+  dsp_product re_multiplier (.clk(clk), .a(re_mx), .b(re_my), .product(re_product));
+  dsp_product im_multiplier (.clk(clk), .a(im_mx), .b(im_my), .product(im_product));
 
 endmodule

@@ -103,7 +103,6 @@ module channel_estimator_phases (
     {y_re_0, y_im_0, h_re_0, h_im_0} <= {y_re, y_im, h_re, h_im};
     x_pipe <= op_0.negate ? -x_value : x_value;
     y_pipe <= y_value;
-    product <= x_pipe * y_pipe;
     op_0 <= op;
     op_1 <= op_0;
     op_2 <= op_1;
@@ -113,6 +112,8 @@ module channel_estimator_phases (
       op_2 <= '0;
     end
   end
+
+  dsp_product multiplier (.clk(clk), .a(x_pipe), .b(y_pipe), .product(product));
 
   // correlation sums C_rt at 4 r + 2 t (re) and 4 r + 2 t + 1 (im); the re and im sums of a set take turns in
   // the accumulator, each resuming from its partial sum in the store

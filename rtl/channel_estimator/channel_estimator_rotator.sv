@@ -117,15 +117,21 @@ module channel_estimator_rotator (
     cosine_3 <= cosine;
     y_i_3 <= y_i[2];
     y_q_3 <= y_q[2];
+  end
 
-    // stage 5, products
-    k1 <= cosine_3 * sum_y + 36'sd32768;
-    k2 <= y_i_3 * difference_phasor;
-    k3 <= y_q_3 * sum_phasor;
+  // stage 5, products
+  dsp_product k1_multiplier (.clk(clk), .a(cosine_3), .b(sum_y), .product(k1));
+  dsp_product #(.A_WIDTH(16), .P_WIDTH(36)) k2_multiplier (
+    .clk(clk), .a(y_i_3), .b(difference_phasor), .product(k2)
+  );
+  dsp_product #(.A_WIDTH(16), .P_WIDTH(36)) k3_multiplier (
+    .clk(clk), .a(y_q_3), .b(sum_phasor), .product(k3)
+  );
 
-    // stage 6, rotated value, rounded to s16.15
-    re <= (k1 - k3) >>> 16;
-    im <= (k1 + k2) >>> 16;
+  // stage 6, rotated value, rounded to s16.15
+  always_ff @(posedge clk) begin
+    re <= (k1 - k3 + 36'sd32768) >>> 16;
+    im <= (k1 + k2 + 36'sd32768) >>> 16;
   end
 
   assign re_over = re > 36'sd32767 || re < -36'sd32768;

@@ -127,7 +127,6 @@ module channel_estimator_slope (
     {y_re_0, y_im_0, h_re_0, h_im_0, k_0, p_0, k512_4, k2_4} <= {y_re, y_im, h_re, h_im, k, p, k512_3, k2_3};
     x_pipe <= op_0.negate ? -x_value : x_value;
     y_pipe <= y_value;
-    product <= x_pipe * y_pipe;
     term <= op_2.product ? 70'(product) : '0;
     op_0 <= op;
     op_1 <= op_0;
@@ -140,6 +139,8 @@ module channel_estimator_slope (
       op_3 <= '0;
     end
   end
+
+  dsp_product multiplier (.clk(clk), .a(x_pipe), .b(y_pipe), .product(product));
 
   logic signed [69:0] base;
 

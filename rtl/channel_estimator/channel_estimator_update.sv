@@ -181,15 +181,14 @@ module channel_estimator_update (
     endcase
   end
 
-  logic signed [35:0] product_pipe;
   logic signed [17:0] x_pipe, y_pipe;
 
   always_ff @(posedge clk) begin
     x_pipe <= operand_x;
     y_pipe <= operand_y;
-    product_pipe <= x_pipe * y_pipe;
   end
-  assign product = product_pipe;
+
+  dsp_product multiplier (.clk(clk), .a(x_pipe), .b(y_pipe), .product(product));
 
   // accumulator, loaded with the rounding bias or the channel word and then summing a pair of products
   logic signed [36:0] total, base;

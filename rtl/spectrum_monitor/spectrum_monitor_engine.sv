@@ -253,12 +253,15 @@ module spectrum_monitor_engine (
     window_coefficient <= {1'b0, rom_data_a};
     window_odd[1] <= window_odd[0];
     window_address[1] <= window_address[0];
-    window_product <= window_word * window_coefficient;
     window_odd[2] <= window_odd[1];
     window_address[2] <= window_address[1];
     window_sample <= 18'((window_product + 36'sd32768) >>> 16);
     if (window_valid[2] && !window_odd[2]) window_even <= window_sample;
   end
+
+  dsp_product #(.A_WIDTH(16), .P_WIDTH(36)) window_multiplier (
+    .clk(clk), .a(window_word), .b(window_coefficient), .product(window_product)
+  );
 
   // butterfly and split operands
   logic operand_valid;
@@ -396,11 +399,12 @@ module spectrum_monitor_engine (
   assign half_real = factor_real[18:1];
   assign half_imag = factor_imag[18:1];
 
+  dsp_product rc_multiplier (.clk(clk), .a(half_real), .b(cosine), .product(product_rc));
+  dsp_product is_multiplier (.clk(clk), .a(half_imag), .b(sine), .product(product_is));
+  dsp_product rs_multiplier (.clk(clk), .a(half_real), .b(sine), .product(product_rs));
+  dsp_product ic_multiplier (.clk(clk), .a(half_imag), .b(cosine), .product(product_ic));
+
   always_ff @(posedge clk) begin
-    product_rc <= half_real * cosine;
-    product_is <= half_imag * sine;
-    product_rs <= half_real * sine;
-    product_ic <= half_imag * cosine;
     carry_real <= (factor_real[0] ? 20'(cosine) : 20'sd0) - (factor_imag[0] ? 20'(sine) : 20'sd0);
     carry_imag <= (factor_real[0] ? 20'(sine) : 20'sd0) + (factor_imag[0] ? 20'(cosine) : 20'sd0);
 
@@ -500,9 +504,10 @@ module spectrum_monitor_engine (
     end
   end
 
+  dsp_product real_square (.clk(clk), .a(out_real), .b(out_real), .product(square_real));
+  dsp_product imag_square (.clk(clk), .a(out_imag), .b(out_imag), .product(square_imag));
+
   always_ff @(posedge clk) begin
-    square_real <= out_real * out_real;
-    square_imag <= out_imag * out_imag;
     square_bin <= out_bin;
     bin <= square_bin;
     bin_power <= |square_sum[34:30] ? POWER_MAX : square_sum[29:0];

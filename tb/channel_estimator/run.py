@@ -54,7 +54,8 @@ def rtl_sources(folder):
         files = sorted(folder.glob("*.sv"))
     if not any(path.name == "channel_estimator.sv" for path in files):
         raise sim.SimError(f"no channel_estimator.sv in {folder}")
-    return [sim.ROOT / "rtl" / "common" / "xpic_pkg.sv"] + files
+    common = sim.ROOT / "rtl" / "common"
+    return sim.ecp5_models() + [common / "xpic_pkg.sv", common / "dsp_product.sv"] + files
 
 
 def build(simulator, folder, rtl):

@@ -22,6 +22,7 @@ from xpic import waveform as wf  # noqa: E402
 
 RTL = ROOT / "rtl" / "channel_estimator"
 PACKAGE = ROOT / "rtl" / "common" / "xpic_pkg.sv"
+PRODUCT = [ROOT / "rtl" / "common" / "dsp_product.sv", ROOT / "sim" / "ecp5" / "mult18x18d.v"]
 
 # cycles with an unknown control output after reset, per testbench and run, in Icarus
 UNKNOWN = {}
@@ -37,7 +38,7 @@ def simulate(build, top, sources, plusargs, defines=None):
     command = ["iverilog", "-g2012", "-o", str(image), "-s", top]
     for name, value in (defines or {}).items():
         command.append(f"-D{name}={value}")
-    compiled = subprocess.run(command + [str(s) for s in sources], capture_output=True, text=True)
+    compiled = subprocess.run(command + [str(s) for s in sources + PRODUCT], capture_output=True, text=True)
     if compiled.returncode != 0:
         raise RuntimeError(" ".join((compiled.stdout + compiled.stderr).split())[:400])
     run = subprocess.run(["vvp", "-n", str(image)] + plusargs, capture_output=True, text=True, timeout=1800)

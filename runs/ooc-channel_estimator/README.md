@@ -327,6 +327,31 @@ The refresh takes 1,390 cycles in every case of `python3 tb/channel_estimator/ru
 
 The weight engine placed alone with two banks (seed 1) takes 4,104 LUTs and 2,247 flip-flops and reaches 106.6 MHz, against 3,231, 1,547 and 107.7 MHz before (Results table). Not checked: any seed but 1 and 2 for the unit, seed 2 for the weight engine alone, and the second llr part placed alone, which is the same module as the first.
 
+### Products in the multipliers' output registers
+
+In full run 19 (runs/full) every worst dp_clk path ran through a MULT18X18D without registers of its own, placed far from the fabric registers around it, so the route in, the array and the route out shared one cycle. All twelve multipliers of the unit were built that way. Each product is now held in the output register of its MULT18X18D (`dsp_product`): the DQPSK part, both llr parts, the weight engine's shared, re and im products, the path-phase, slope and update parts and the rotator's three products. The operand registers stay in the fabric and every product still arrives one cycle after its operands, so no latency of the unit changes. The rotator adds its rounding bias of 2^15 after the product register, in the sums of its stage 6. Synthesis gives 12 MULT18X18D before and after, all 12 with REG_OUTPUT_CLK at NONE before and at CLK0 after.
+
+The runs were made with `flow/ooc/channel_estimator.sh channel_estimator <seed> build/ooc/channel_estimator`, which now also reads `flow/ecp5_blackbox.sv` and `rtl/common/dsp_product.sv`, seed 1 alone and then seeds 2 to 4 beside it, about 8 minutes each. Seeds 3 and 4 were also run on the RTL of run 15 with the script as it was.
+
+| Run | Change | LUT | FF | LUT4 | CCU2C | LUT RAM | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 15 | single-polarization weights with every 2×2 bin, second llr part | 20,945 | 11,544 | 12,765 | 2,431 | 397 | 12 | 95.92 MHz | 95.24 MHz | 93.98 MHz | 94.63 MHz |
+| 16 | products in the multipliers' output registers | 21,018 | 11,120 | 12,862 | 2,420 | 397 | 12 | 95.54 MHz | 89.02 MHz | 89.43 MHz | 89.95 MHz |
+
+```
+Info: 	          MULT18X18D:      12/    156     7%
+Info: 	          TRELLIS_FF:   11120/  83640    13%
+Info: 	        TRELLIS_COMB:   21018/  83640    25%
+Info: Max frequency for clock 'clk': 95.54 MHz (PASS at 93.00 MHz)
+ERROR: Max frequency for clock 'clk': 89.02 MHz (FAIL at 93.00 MHz)
+ERROR: Max frequency for clock 'clk': 89.43 MHz (FAIL at 93.00 MHz)
+ERROR: Max frequency for clock 'clk': 89.95 MHz (FAIL at 93.00 MHz)
+```
+
+Run 16 misses 93 MHz on seeds 2, 3 and 4, where the RTL of run 15 meets it on all four. No failing path passes through a multiplier. All three run inside the weight engine and are mostly routing. On seeds 3 and 4 the path runs from the job words or their index through the clean-word test into the write data of the negated copy of the channel words in LUT RAM, with one net of 2.80 ns (x 87 to x 38) and 3.39 ns (y 67 to y 25). On seed 2 it runs from the shift count of the output stage (post_right) into the rounded sum, with 8.36 ns of routing in 11.23 ns. Seed 1 keeps the worst path of run 15, from an intake slot's EBR output into the continual-bin capture in LUT RAM (5.88 ns logic, 4.59 ns routing). The change adds no logic on any of these paths, and the cause was not traced. The five LUT RAM copies of the channel words feed the weight engine's three multipliers, which now have no fabric register beside them, so the placement of the multipliers may pull the copies apart. The weight engine placed alone (`flow/ooc/channel_estimator.sh channel_estimator_mmse 1 build/ooc/parts`) reaches 103.67 MHz with 4,020 LUTs and 2,139 flip-flops, against 106.55 MHz, 4,104 LUTs and 2,247 flip-flops for the RTL of run 15 placed the same way, and its worst path runs from post_right into the rounded sum in both, with 0.26 ns more routing after the change.
+
+The flip-flops fall by 424 because the product bits are now held inside the multipliers. LUT4 rises by 97 and CCU2C falls by 11. Every case of `tb/channel_estimator/run.py` stays bit exact at full length, with the known misses of the test runner and no store-order error, but the refresh length and the store-order margins were not measured again. Not checked: the full-device runs, the other parts placed alone and any seed beyond 4.
+
 ## Per-part accounting
 
 The figures of this section come from yosys 0.69 alone, without placement, on the files of commit b0cb4f5 with a clean tree, on 21 December 2026. Each part was synthesized with the commands of `flow/ooc/channel_estimator.sh` and counted with `stat`:

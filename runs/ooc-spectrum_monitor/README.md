@@ -60,3 +60,26 @@ Info:         TRELLIS_COMB:    3526/  83640     4%
 ```
 
 The change adds 18 LUTs and 2 flip-flops. The worst dp_clk path of seed 1 runs inside the engine, from its step control into the address of a working memory, away from the handshake. The run with the monitor region was not repeated.
+
+## Products in the multipliers' output registers
+
+On seed 1 of the upgrade image in full run 19 (runs/full) the worst dp_clk path ran from the engine's sine into the multiplier of product_is, with 3.96 ns of logic and 10.40 ns of routing. Each of the seven products went from its MULT18X18D into a fabric register, so the route into the cell, the array and the route out of it shared one cycle. The window product, the four products of the complex multiplier and the two squares of the power are now held in the output register of their own MULT18X18D (`dsp_product`), with the widths, signedness and latency they had. Synthesis of the old RTL gave 7 MULT18X18D with REG_OUTPUT_CLK at NONE, and synthesis of the new RTL gives 7 with CLK0.
+
+Seeds 1 and 2 were run again with the same commands on the RTL with the products in the multipliers' output registers. The script now also reads `flow/ecp5_blackbox.sv` and `rtl/common/dsp_product.sv`.
+
+| Seed | RTL | dp_clk | adc_a_clk | adc_b_clk | LUT | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| 1 | products in fabric registers | 98.8 MHz | 287.6 MHz | 299.8 MHz | 3,526 | 2,662 | 13 | 7 |
+| 1 | products in the multipliers' output registers | 104.2 MHz | 297.0 MHz | 299.7 MHz | 3,509 | 2,427 | 13 | 7 |
+| 2 | products in fabric registers | 100.0 MHz | 290.2 MHz | 282.0 MHz | 3,526 | 2,662 | 13 | 7 |
+| 2 | products in the multipliers' output registers | 101.7 MHz | 295.4 MHz | 303.2 MHz | 3,509 | 2,427 | 13 | 7 |
+| target or budget | | 93 MHz | 149 MHz | 149 MHz | 6,500 | | 19 | 14 |
+
+```
+Info: Max frequency for clock    'dp_clk': 104.21 MHz (PASS at 93.01 MHz)
+Info: 	          MULT18X18D:       7/    156     4%
+Info: 	          TRELLIS_FF:    2427/  83640     2%
+Info: 	        TRELLIS_COMB:    3509/  83640     4%
+```
+
+The flip-flops fall by 235 because the product bits are now held inside the multipliers. On both seeds the worst dp_clk path runs from the engine's phase register into the address of the ROM's second port (3.56 ns logic and 6.04 ns routing on seed 1), and no multiplier is on it. The run with the monitor region and the timing inside the upgrade image were not repeated.
