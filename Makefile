@@ -20,12 +20,13 @@ SEED := $(firstword $(SEEDS))
 NETLIST := $(BUILD)/synth/$(TOP).json
 
 .PHONY: ci mutation docs test two-end loopback coverage pins generated flow-selftest lint synth pack full pincheck ooc placement results clean-top \
-  synth-upgrade pack-upgrade full-upgrade placement-upgrade image-check
+  synth-upgrade pack-upgrade full-upgrade placement-upgrade image-check dsp-check
 
 # what every landing runs, in about twenty minutes; the test runner goes last so that its summary closes the log
 ci:
 	$(MAKE) --no-print-directory pins generated flow-selftest docs lint
 	$(MAKE) --no-print-directory -j3 pack pack-upgrade mutation
+	$(MAKE) --no-print-directory dsp-check
 	$(MAKE) --no-print-directory image-check
 	python3 tb/run_tests.py --quick -j 6
 
@@ -188,6 +189,10 @@ full-upgrade: $(UPGRADE_NETLIST)
 
 placement-upgrade:
 	python3 flow/placement_png.py $(UPGRADE_BUILD)/full/seed$(SEED)/routed.json $(UPGRADE_BUILD)/placement.png
+
+# every MULT18X18D of both images must hold its product in its output register
+dsp-check:
+	python3 flow/dsp_registers.py $(NETLIST) $(UPGRADE_NETLIST)
 
 # pins, banks, I/O settings and clock cells of the two images must match
 image-check:

@@ -88,6 +88,45 @@ def drop_port(port):
     return change
 
 
+DSP_SOURCE = """module dsp_leaf (input logic clk, a, b, output logic p);
+  MULT18X18D #(.REG_OUTPUT_CLK("CLK0")) multiplier (.CLK0(clk), .A0(a), .B0(b), .P0(p));
+endmodule
+
+module dsp_pair (input logic clk, input logic [2:0] a, b, output logic [2:0] p);
+  dsp_leaf first (.clk, .a(a[0]), .b(b[0]), .p(p[0]));
+  dsp_leaf second (.clk, .a(a[1]), .b(b[1]), .p(p[1]));
+  MULT18X18D #(.REG_OUTPUT_CLK("CLK0"), .REG_INPUTA_CLK("CLK0")) direct (.CLK0(clk), .A0(a[2]), .B0(b[2]), .P0(p[2]));
+endmodule
+"""
+
+
+def dsp_netlist():
+    source = os.path.join(WORK, "dsp_pair.sv")
+    with open(source, "w") as f:
+        f.write(DSP_SOURCE)
+    path = os.path.join(WORK, "dsp_pair.json")
+    blackbox = os.path.join(ROOT, "flow", "ecp5_blackbox.sv")
+    subprocess.run(["yosys", "-q", "-p", f"read_slang {blackbox} {source} --top dsp_pair --keep-hierarchy; "
+                    f"hierarchy -top dsp_pair; write_json {path}"], cwd=WORK, capture_output=True, text=True)
+    return path
+
+
+def dsp_netlist_with(good, name, change):
+    with open(good) as f:
+        design = json.load(f)
+    change(design["modules"])
+    path = os.path.join(WORK, f"dsp_{name}.json")
+    with open(path, "w") as f:
+        json.dump(design, f)
+    return path
+
+
+def multipliers_of(modules, prefix):
+    # read_slang names each kept instance's module after its path (dsp_leaf$dsp_pair.first)
+    return [cell for name, module in modules.items() if name.split("$")[0] == prefix
+            for cell in module.get("cells", {}).values() if cell["type"] == "MULT18X18D"]
+
+
 def main():
     shutil.rmtree(WORK, ignore_errors=True)
     os.makedirs(WORK)
@@ -143,6 +182,51 @@ def main():
                   "cannot read the crossings"))
     cases.append(("crossing list empty", ["flow/crossing_report.py", write_run(
         os.path.join(WORK, "empty"), good_report(), GOOD_LOG, [])], 1, "no crossing connection"))
+
+    # multiplier output registers
+    good_dsp = dsp_netlist() if shutil.which("yosys") else os.path.join(WORK, "no_yosys.json")
+    cases.append(("multipliers registered", ["flow/dsp_registers.py", good_dsp], 0,
+                  "PASS dsp_registers: 0 of 3 MULT18X18D in dsp_pair"))
+
+    def unregister(module, value):
+        def change(modules):
+            for cell in multipliers_of(modules, module):
+                if value is None:
+                    del cell["parameters"]["REG_OUTPUT_CLK"]
+                else:
+                    cell["parameters"]["REG_OUTPUT_CLK"] = value
+        return change
+
+    def strip_multipliers(modules):
+        for module in modules.values():
+            module["cells"] = {name: cell for name, cell in module.get("cells", {}).items()
+                               if cell["type"] != "MULT18X18D"}
+
+    def unmark_top(modules):
+        modules["dsp_pair"]["attributes"].pop("top")
+
+    for name, change, extra, expected in [
+        ("multiplier without output register", unregister("dsp_pair", "NONE"), [],
+         "unregistered direct REG_OUTPUT_CLK NONE"),
+        ("inferred multipliers without parameters", unregister("dsp_leaf", None), [],
+         "2 of 3 MULT18X18D in dsp_pair without an output register"),
+        ("netlist without multipliers", strip_multipliers, [], "no MULT18X18D in dsp_pair"),
+        ("top module missing", lambda modules: None, ["--top", "modem"], "no module modem"),
+        ("no top module marked", unmark_top, [], "0 modules are marked as top"),
+    ]:
+        try:
+            path = dsp_netlist_with(good_dsp, name.replace(" ", "_"), change)
+        except (OSError, ValueError, KeyError) as error:
+            path = os.path.join(WORK, "unplanted.json")
+            print(f"cannot plant '{name}': {error}")
+        cases.append((name, ["flow/dsp_registers.py", path] + extra, 1, expected))
+    cut = os.path.join(WORK, "dsp_cut.json")
+    if os.path.isfile(good_dsp):
+        with open(good_dsp) as f, open(cut, "w") as out:
+            out.write(f.read()[:400])
+    cases.append(("netlist cut short", ["flow/dsp_registers.py", cut], 1, "cannot read"))
+    cases.append(("one of two netlists unregistered", ["flow/dsp_registers.py", good_dsp, os.path.join(
+        WORK, "dsp_multiplier_without_output_register.json")], 1, "1 of 3 MULT18X18D"))
 
     failed = 0
     for name, command, expected_code, expected_text in cases:

@@ -10,7 +10,7 @@ The reference manual is doc/specification.rst, which includes every chapter: wav
 make ci
 ```
 
-.ci/run installs the Debian packages it needs (make, python3-numpy, python3-pytest, python3-docutils), puts the system interpreter that they serve first on the path, checks that yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog are there, and calls `make ci`. That target checks the pin plan against the Trellis database, the generated sources against their generators, runs the flow self-test and the document check, and lints the RTL of both images with Verilator, yosys read_slang and Icarus. It then synthesizes both images and packs them for the device with nextpnr --pack-only while it plants the faults of tb/mutation/table.tsv in copies of the tree, failing unless each active row is caught, and compares the pins, banks, I/O types and clock cells of the two packed images. Last, it runs `tb/run_tests.py --quick`: model tests, unit and smoke testbenches, probes, the top-level testbenches in Verilator with four-state runs in Icarus, the quick case of the two-end link and the quick cases of the loopback testbench. The runner ends on one line of the form `N passed, N failed, N skipped`, where a skip is only ever a known miss listed in tb/run_tests.py with its reason.
+.ci/run installs the Debian packages it needs (make, python3-numpy, python3-pytest, python3-docutils), puts the system interpreter that they serve first on the path, checks that yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog are there, and calls `make ci`. That target checks the pin plan against the Trellis database, the generated sources against their generators, runs the flow self-test and the document check, and lints the RTL of both images with Verilator, yosys read_slang and Icarus. It then synthesizes both images and packs them for the device with nextpnr --pack-only while it plants the faults of tb/mutation/table.tsv in copies of the tree, failing unless each active row is caught. It fails on any MULT18X18D of either synthesized netlist whose REG_OUTPUT_CLK is missing or NONE (flow/dsp_registers.py) and compares the pins, banks, I/O types and clock cells of the two packed images. Last, it runs `tb/run_tests.py --quick`: model tests, unit and smoke testbenches, probes, the top-level testbenches in Verilator with four-state runs in Icarus, the quick case of the two-end link and the quick cases of the loopback testbench. The runner ends on one line of the form `N passed, N failed, N skipped`, where a skip is only ever a known miss listed in tb/run_tests.py with its reason.
 
 Full-size runs are outside CI:
 
