@@ -87,4 +87,4 @@ sd_clip       out    1       the word has a clipped LLR, only with sd_valid
 Resources
 ---------
 
-The budget for soft_demapper and payload_bus is 1,400 LUTs, 3 EBR and 2 multipliers per copy, or 2,800, 6 and 4 for the two copies. The single pipeline uses three MULT18X18D (the two axis products and the spacing product, which all depend on the bin's eq_scale) and no EBR. Out of context it places in 1,831 LUTs and 652 flip-flops and reaches 127.4 MHz, and payload_bus adds 333 LUTs and 4 EBR, so the pair takes 2,164 LUTs, 4 EBR and 3 multipliers against 2,800, 6 and 4 (runs/ooc-host/README.md).
+The budget for soft_demapper and payload_bus is 1,400 LUTs, 3 EBR and 2 multipliers per copy, or 2,800, 6 and 4 for the two copies. The single pipeline uses three MULT18X18D (the two axis products and the spacing product, which all depend on the bin's eq_scale) and no EBR. Each product is held in its multiplier's own output register (``dsp_product``), one cycle after the input stage, so the routes into and out of the cell each have a whole cycle. Out of context it places in 1,831 LUTs and 593 flip-flops and reaches 129.8 MHz, and payload_bus adds 333 LUTs and 4 EBR, so the pair takes 2,164 LUTs, 4 EBR and 3 multipliers against 2,800, 6 and 4 (runs/ooc-host/README.md).

@@ -10,10 +10,10 @@ name=$top${parameters:+_$(echo "$parameters" | tr -c 'A-Za-z0-9\n' '_' | sed 's/
 out=build/decision_pass/ooc/$name
 mkdir -p "$out"
 
-sources="rtl/common/xpic_pkg.sv $(sed 's|//.*||' rtl/decision_pass/files.f | grep . | sed 's|^|rtl/decision_pass/|' | tr '\n' ' ')"
+sources="rtl/common/xpic_pkg.sv rtl/common/dsp_product.sv $(sed 's|//.*||' rtl/decision_pass/files.f | grep . | sed 's|^|rtl/decision_pass/|' | tr '\n' ' ')"
 
 yosys -q -l "$out/yosys.log" -p "
-  read_slang --top $top $parameters $sources
+  read_slang --top $top $parameters flow/ecp5_blackbox.sv $sources
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -q -o $out/stat.txt stat
 "

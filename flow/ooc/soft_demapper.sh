@@ -7,7 +7,8 @@ seed=${2:-1}
 out=build/host/ooc/$top
 mkdir -p "$out"
 
-yosys -q -l "$out/yosys.log" -p "read_slang rtl/common/xpic_pkg.sv rtl/$top/$top.sv --top $top; \
+yosys -q -l "$out/yosys.log" -p "read_slang flow/ecp5_blackbox.sv rtl/common/xpic_pkg.sv rtl/common/dsp_product.sv \
+  rtl/$top/$top.sv --top $top; \
   synth_ecp5 -nowidelut -top $top -json $out/$top.json; \
   tee -q -o $out/cells.txt stat"
 

@@ -311,10 +311,10 @@ module decision_correct #(
       logic signed [12:0] operand_kappa;
       logic signed [23:0] product;
 
-      always_ff @(posedge clk) begin
-        operand_kappa <= push[0] ? kappa_sum[n] : push[1] ? 13'(kappa_i[n]) : 13'(kappa_q[n]);
-        product <= operand_kappa * operand_x[REFERENCE][DEPTH];
-      end
+      always_ff @(posedge clk) operand_kappa <= push[0] ? kappa_sum[n] : push[1] ? 13'(kappa_i[n]) : 13'(kappa_q[n]);
+
+      dsp_product #(.A_WIDTH(13), .B_WIDTH(11), .P_WIDTH(24)) multiplier (
+        .clk, .a(operand_kappa), .b(operand_x[REFERENCE][DEPTH]), .product(product));
 
       assign leaves[n / PER_STREAM][n % PER_STREAM] = WIDE'(product);
     end

@@ -404,9 +404,12 @@ module decision_pass #(
     always_ff @(posedge clk) begin
       spacing_a <= spacing(sweep_2.order_a);
       spacing_b <= spacing(sweep_2.order_b);
-      scaled_a <= 36'($signed({1'b0, record_llr_a}) * $signed({1'b0, spacing_a}));
-      scaled_b <= 36'($signed({1'b0, record_llr_b}) * $signed({1'b0, spacing_b}));
     end
+
+    dsp_product #(.A_WIDTH(16), .B_WIDTH(17), .A_SIGNED(1'b0), .B_SIGNED(1'b0), .P_WIDTH(36)) scale_a (
+      .clk, .a(record_llr_a), .b(spacing_a), .product(scaled_a));
+    dsp_product #(.A_WIDTH(16), .B_WIDTH(17), .A_SIGNED(1'b0), .B_SIGNED(1'b0), .P_WIDTH(36)) scale_b (
+      .clk, .a(record_llr_b), .b(spacing_b), .product(scaled_b));
 
     assign rounded_a = 26'(scaled_a >> 10) + 26'(scaled_a[9]);
     assign rounded_b = 26'(scaled_b >> 10) + 26'(scaled_b[9]);

@@ -53,13 +53,15 @@ module decision_serial_mult #(
       operand_b <= 18'(b_i) + 18'(b_q);
     end
 
-    full_product <= operand_a * operand_b;
+    if (rst) step <= '0;
+  end
 
+  dsp_product multiplier (.clk, .a(operand_a), .b(operand_b), .product(full_product));
+
+  always_ff @(posedge clk) begin
     if (step[2]) common <= P_WIDTH'(full_product);
     if (step[3]) out_q <= common + P_WIDTH'(full_product);
     if (step[4]) out_i <= common - P_WIDTH'(full_product);
-
-    if (rst) step <= '0;
   end
 
   assign out_valid = step[5];

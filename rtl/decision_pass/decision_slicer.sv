@@ -88,23 +88,24 @@ module decision_slicer #(
     end
   end
 
-  // stage 2, products on the hard multipliers
+  // stage 2, products in the multipliers' output registers
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [33:0] product_i, product_q;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [8:0] index_i, index_q;
 
-  assign product_i = sample_i[0] * gain;
-  assign product_q = sample_q[0] * gain;
+  dsp_product #(.A_WIDTH(16), .B_WIDTH(18), .P_WIDTH(34)) multiplier_i (
+    .clk, .a(sample_i[0]), .b(gain), .product(product_i));
+  dsp_product #(.A_WIDTH(16), .B_WIDTH(18), .P_WIDTH(34)) multiplier_q (
+    .clk, .a(sample_q[0]), .b(gain), .product(product_q));
+
+  assign index_i = product_i[33:25];
+  assign index_q = product_q[33:25];
 
   // the bits of an index above the largest level of the order, for the clip of the next stage
   logic [8:0] above;
 
-  always_ff @(posedge clk) begin
-    index_i <= product_i[33:25];
-    index_q <= product_q[33:25];
-    above <= 9'h1ff << row[0];
-  end
+  always_ff @(posedge clk) above <= 9'h1ff << row[0];
 
   // stage 3, odd level clipped to the constellation. the index i is clipped to -2**row to 2**row - 1
   // by its high bits, which clips 2 i + 1 to the odd levels of the order.

@@ -97,8 +97,8 @@ module decision_solver #(
   logic signed [17:0] operand_a [2], operand_b [2];
   logic signed [35:0] product [2];
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) product[lane] <= operand_a[lane] * operand_b[lane];
+  for (genvar lane = 0; lane < 2; lane++) begin : lanes
+    dsp_product multiplier (.clk, .a(operand_a[lane]), .b(operand_b[lane]), .product(product[lane]));
   end
 
   // pair pipeline: fetch, drop, operands, product, rounding, previous gain, saturation

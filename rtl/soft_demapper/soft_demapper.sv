@@ -86,11 +86,11 @@ module soft_demapper (
   logic [2:0] m_position;
   logic signed [35:0] product_i, product_q, product_spacing;
 
-  always_ff @(posedge clk) begin
-    product_i <= in_scale * in_i;
-    product_q <= in_scale * in_q;
-    product_spacing <= in_scale * in_spacing;
-  end
+  // the products take no reset. m_valid and the stage flags beside them are cleared, so a product left
+  // from before a reset is never used.
+  dsp_product scale_i (.clk, .a(in_scale), .b(in_i), .product(product_i));
+  dsp_product scale_q (.clk, .a(in_scale), .b(in_q), .product(product_q));
+  dsp_product scale_spacing (.clk, .a(in_scale), .b(in_spacing), .product(product_spacing));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

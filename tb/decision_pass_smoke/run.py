@@ -19,10 +19,16 @@ RTL = sim.ROOT / "rtl" / "decision_pass"
 PERIOD = None
 
 
+def product_sources():
+    """dsp_product and the MULT18X18D model that it instantiates."""
+    return sim.ecp5_models() + [sim.ROOT / "rtl" / "common" / "dsp_product.sv"]
+
+
 def rtl_sources():
-    """The package and the files of rtl/decision_pass/files.f, taken from RTL."""
+    """The package, dsp_product and the files of rtl/decision_pass/files.f, taken from RTL."""
     names = [line.split("//")[0].strip() for line in (RTL / "files.f").read_text().splitlines()]
-    return [sim.ROOT / "rtl" / "common" / "xpic_pkg.sv"] + [(RTL / name).resolve() for name in names if name]
+    return ([sim.ROOT / "rtl" / "common" / "xpic_pkg.sv"] + product_sources() +
+            [(RTL / name).resolve() for name in names if name])
 
 
 def build(simulator, top, sources, folder):
@@ -94,7 +100,8 @@ def run_slicer(report, simulator, folder, quick):
     source = folder / "slicer_in.txt"
     output = folder / "slicer_out.txt"
     source.write_text("".join(f"{order} {x} {y}\n" for order, x, y in rows))
-    image = build(simulator, "slicer_tb", [RTL / "decision_slicer.sv", HERE / "slicer_tb.sv"], folder / "slicer")
+    sources = product_sources() + [RTL / "decision_slicer.sv", HERE / "slicer_tb.sv"]
+    image = build(simulator, "slicer_tb", sources, folder / "slicer")
     sim.simulate(image, folder / "slicer", [f"input={source}", f"output={output}", "gaps=1"], timeout=600,
                  log_name="slicer.log")
     got = read_rows(output)
@@ -136,7 +143,8 @@ def run_multipliers(report, simulator, folder, quick):
         output = case / "out.txt"
         source.write_text("".join(" ".join(str(v) for v in row) + "\n" for row in rows))
         defines = [f"A_WIDTH={a_width}", f"B_WIDTH={b_width}", f"LUT_MULT={lut}"]
-        sources = [RTL / "decision_serial_mult.sv", RTL / "decision_lut_mult.sv", HERE / "complex_mult_tb.sv"]
+        sources = product_sources() + [RTL / "decision_serial_mult.sv", RTL / "decision_lut_mult.sv",
+                                       HERE / "complex_mult_tb.sv"]
         image = build_with(simulator, "complex_mult_tb", sources, case, defines)
         sim.simulate(image, case, [f"input={source}", f"output={output}", "gaps=1"], timeout=600)
         want = [(tag, a_i * b_i - a_q * b_q, a_i * b_q + a_q * b_i) for tag, (a_i, a_q, b_i, b_q) in enumerate(rows)]
@@ -233,7 +241,7 @@ def run_solver(report, simulator, folder, quick):
             lines += [f"{a} {b}" for a, b in sums]
         source.write_text("\n".join(lines) + "\n")
         defines = [f"CO_HALF={span[0]}", f"CROSS_HALF={span[1]}"]
-        sources = [RTL / "decision_solver.sv", HERE / "solver_tb.sv"]
+        sources = product_sources() + [RTL / "decision_solver.sv", HERE / "solver_tb.sv"]
         image = build_with(simulator, "solver_tb", sources, case_folder, defines)
         sim.simulate(image, case_folder, [f"input={source}", f"output={output}"], timeout=600)
         got = []

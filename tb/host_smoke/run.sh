@@ -11,7 +11,8 @@ iverilog -g2012 -o "$out/host_tb.vvp" $host tb/host_smoke/host_interface_tb.sv
 vvp -n "$out/host_tb.vvp" | tail -n 2
 
 python3 tb/host_smoke/vectors.py "$out/demapper" --unit soft_demapper
-iverilog -g2012 -o "$out/demapper/tb.vvp" rtl/soft_demapper/soft_demapper.sv tb/host_smoke/soft_demapper_tb.sv
+iverilog -g2012 -o "$out/demapper/tb.vvp" sim/ecp5/mult18x18d.v rtl/common/dsp_product.sv rtl/soft_demapper/soft_demapper.sv \
+  tb/host_smoke/soft_demapper_tb.sv
 vvp -n "$out/demapper/tb.vvp" +input="$out/demapper/demapper_in.txt" +expect="$out/demapper/demapper_expect.txt" | tail -n 2
 
 python3 tb/host_smoke/vectors.py "$out/payload" --unit payload_bus

@@ -144,7 +144,8 @@ def main():
     result = args.build / "demapper_out.txt"
     write_case(case, segments, rng)
 
-    sources = probe.rtl("rtl/soft_demapper/soft_demapper.sv") + [HERE / "soft_demapper_probe_tb.sv"]
+    sources = probe.rtl("sim/ecp5/mult18x18d.v", "rtl/common/dsp_product.sv", "rtl/soft_demapper/soft_demapper.sv")
+    sources += [HERE / "soft_demapper_probe_tb.sv"]
     output, problem = probe.simulate(args.build, "soft_demapper_probe_tb", sources,
                                      plusargs=[f"+input={case}", f"+output={result}"])
     if problem or not result.is_file():

@@ -275,3 +275,56 @@ Info: Max frequency for clock 'clk': 139.28 MHz (PASS at 93.00 MHz)
 ```
 
 The check script still reports `OVER MULT18X18D: 18 against a budget of 10`. Passes 1 and 2, the five-tap builds and the chain were not placed again, and only seed 1 was run.
+
+## RTL with the products in the multipliers' output registers
+
+In run 19 of `runs/full/README.md` every worst dp_clk path of both images was a MULT18X18D with no registers of its own, placed away from the fabric registers around it, and on shipping seeds 2 and 4 that path lay in a pass (pass_3.correct.out_llr_a into pass_3.equalized.scaled_a, and pass_2.kernels.hard.error_b.operand_a into its full_product). Every product of the passes was written as a fabric register loaded from `a * b`, which yosys maps to a MULT18X18D without `REG_OUTPUT_CLK` and a row of TRELLIS_FF after it, so the route into the cell, 3.50 ns through the array and the route back out all fell in one cycle. The slicer's products went through the array straight into its index registers in the same way.
+
+Each product is now a `dsp_product` (`rtl/common/dsp_product.sv`), which keeps it in the cell's own output register with the same one-cycle latency: the three-product form of `decision_serial_mult` (error, separation and equalizer products), the two solver multipliers, every correction term of sweep 2, the slicer's two products and the eq_scale products of pass 3. No operand is wider than 18 bits, so no product was split. `flow/ooc/decision_pass.sh` now also reads `flow/ecp5_blackbox.sv` and `rtl/common/dsp_product.sv`. yosys (`synth_ecp5 -nowidelut`, `stat` and the cell parameters of the netlist) counts the same MULT18X18D as before, and none of them is left without its output register:
+
+| Top | MULT18X18D | without REG_OUTPUT_CLK, before | without REG_OUTPUT_CLK, after |
+|---|---|---|---|
+| pass 1 | 10 | 10 | 0 |
+| pass 2, three-tap | 18 | 18 | 0 |
+| pass 2, five-tap | 22 | 22 | 0 |
+| pass 3, three-tap | 18 | 18 | 0 |
+| pass 3, five-tap | 22 | 22 | 0 |
+| decision_chain | 46 | 46 | 0 |
+
+Runs 50 to 55 placed the RTL before the change and runs 56 to 61 the RTL after it, with `flow/ooc/decision_pass.sh` and seed 1 and the tools named at the top of this record. Runs 62 and 63 placed the chain before and after on seed 2, side by side. Run 53 repeats run 49 and gives the same figures.
+
+| Top | Before | LUT4 | FF | Fmax | After | LUT4 | FF | Fmax |
+|---|---|---|---|---|---|---|---|---|
+| pass 1 | 50 | 3,981 | 6,605 | 113.07 MHz | 56 | 3,973 | 6,311 | 117.37 MHz |
+| pass 2, three-tap | 51 | 4,843 | 7,788 | 132.84 MHz | 57 | 4,839 | 7,334 | 139.02 MHz |
+| pass 2, five-tap | 52 | 5,571 | 8,808 | 130.12 MHz | 58 | 5,580 | 8,258 | 148.24 MHz |
+| pass 3, three-tap | 53 | 4,884 | 8,054 | 139.28 MHz | 59 | 4,887 | 7,572 | 142.03 MHz |
+| pass 3, five-tap | 54 | 5,615 | 9,102 | 141.78 MHz | 60 | 5,624 | 8,524 | 138.75 MHz |
+| decision_chain | 55 | 13,522 | 20,519 | 112.01 MHz | 61 | 13,540 | 19,289 | 114.06 MHz |
+| decision_chain, seed 2 | 62 | 13,522 | 20,519 | 108.94 MHz | 63 | 13,540 | 19,289 | 109.23 MHz |
+
+EBR and MULT18X18D are unchanged in every row (6, 6, 6, 5, 5 and 17 EBR, 10, 18, 22, 18, 22 and 46 MULT18X18D). Before the change the worst path of both pass 2 builds ran through a multiplier:
+
+```
+Info:   clk-to-q  0.46  0.46 Source kernels.hard.error_b.operand_b_TRELLIS_FF_Q_6.Q
+Info:    routing  1.47  1.93 Net kernels.hard.error_b.operand_b[7] (68,38) -> (70,34)
+Info:      logic  3.50  5.43 Source kernels.hard.error_b.operand_b_MULT18X18D_B9.P2
+Info:    routing  2.10  7.53 Net kernels.hard.error_b.operand_b_MULT18X18D_B9_P9[2] (70,34) -> (71,51)
+Info: Max frequency for clock 'clk': 132.84 MHz (PASS at 93.00 MHz)
+```
+
+After it no worst path touches a multiplier. Pass 2 ends in the roles' position register into the pilot flag of B (2.50 ns logic, 4.70 ns routing in run 57), pass 3 in the record RAM's 5.05 ns clock-to-output into the centre-word delay line, and pass 1 and the chain on both seeds in pass 1's pilot product of sweep 1, which is built from shifts and adds in LUTs (run 61):
+
+```
+Info: 	          MULT18X18D:      46/    156    29%
+Info: 	          TRELLIS_FF:   19289/  83640    23%
+Info: 	        TRELLIS_COMB:   13540/  83640    16%
+Info: Max frequency for clock 'clk': 114.06 MHz (PASS at 93.00 MHz)
+Info: 3.67 ns logic, 5.10 ns routing
+```
+
+The chain loses 1,230 flip-flops, the product registers that moved into the cells. Pass 3 five-tap lost 3.0 MHz on the record RAM path, which the change did not touch, so that is a placement difference. The multiplier paths that limited the full image came from cells placed far from their registers, and the full image was not placed again with this RTL.
+
+The smoke testbench (`python3 tb/run_tests.py --filter units/decision_pass_smoke`, every piece in Verilator and Icarus) matched the model on every case, with the same RAM and solve margins and solve lengths as the tables of `doc/units/decision_pass.rst`. A testbench made for this change only, which ran the old and the new `decision_pass` side by side on the smoke stimulus in Verilator and compared all 41 outputs of every pass in every cycle, found no difference in the changes, three, five, stress and stress_five cases. With the slicer's second multiplier given its input registers in a copy of the RTL, it reported 9,582 differing cycles.
+
+Not run: seeds other than 1 for the single passes, seeds 3 and 4 for the chain, and the full image with this RTL. The chain was limited before and after the change by the pilot product of pass 1, so registering that product's two terms before their sum is the next cut if the full image needs it. Passes 2 and 3 still exceed the 10 multipliers of the budget, and the check script still ends on `OVER MULT18X18D: 18 against a budget of 10` for them.

@@ -108,3 +108,20 @@ ORDER_IN_FORCE and ORDER_SCHEDULE gained the transmit blanking in force and the 
 | seed 2 | 1,129 | 856 | 3 | 118.1 MHz | 123.7 MHz |
 
 The unit keeps 71 LUTs of its budget.
+
+## RTL with the products in the multipliers' output registers
+
+The three products of soft_demapper (eq_scale × eq_i, eq_scale × eq_q and eq_scale × A(order)) were fabric registers fed straight from MULT18X18D cells with no registers of their own. yosys does not move such a register into the cell, so in the full image the placer could put the multiplier far from both its operand and its product registers, and the route in, 3.50 ns through the array and the route out then shared one cycle. That is the kind of path that limited dp_clk on every seed of run 19 in `runs/full/README.md`. Each product is now a `dsp_product` (`rtl/common/dsp_product.sv`), which holds it in the cell's output register with the same one-cycle latency, so the product registers leave the fabric.
+
+Both rows were made with `flow/ooc/soft_demapper.sh soft_demapper 1`, which now also reads `flow/ecp5_blackbox.sv` and `rtl/common/dsp_product.sv`, on the RTL before and after the change, with the tools above.
+
+| soft_demapper, seed 1 | LUT | FF | EBR | MULT18X18D | Fmax, target 93 MHz |
+|---|---|---|---|---|---|
+| products in fabric registers | 1,831 | 652 | 0 | 3 | 127.4 MHz |
+| products in the multipliers' output registers | 1,831 | 593 | 0 | 3 | 129.8 MHz |
+
+    Info: 	          TRELLIS_FF:     593/  83640     0%
+    Info: 	        TRELLIS_COMB:    1831/  83640     2%
+    Info: Max frequency for clock 'clk': 129.84 MHz (PASS at 93.00 MHz)
+
+yosys reports all three MULT18X18D with `REG_OUTPUT_CLK` set to CLK0. The worst path after the change runs from a stage's spacing register through its fold adder (2.57 ns logic, 5.14 ns routing), and no path of the unit passes through a multiplier between two fabric registers. Out of context the change gains 2.4 MHz. The paths that it takes out of the full image come from multipliers placed far from their registers, and the full image was not placed again. payload_bus has no multiplier and was not run again.
