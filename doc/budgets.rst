@@ -33,25 +33,25 @@ Upgrade, expected multipliers      63.4 %       62.0 %       84.6 %
 
 Two functions were expected to need more multipliers than their estimates. The four-oscillator correction of passes 2 and 3 was expected to take about 14 multipliers per pass instead of 10, and the fine frequency shift of the transmit chain, a complex rotator after the IFFT, about 16 per chain instead of 12. Together that is 4 + 4 + 4 + 4 = 16 more, for 118 multipliers (75.6 %) in the shipping image and 132 (84.6 %) with the monitor, the row marked expected above. The decision-pass chapter has since settled on 8, 6 and 5 multipliers for passes 1, 2 and 3, because the separation is done once in pass 1 and the interference products have a decision or a sign as one operand and are made in LUTs. With those estimates and the transmit excess still expected, the totals are 102 − 30 + 19 + 8 = 99 (63.5 %) and 113 (72.4 %) with the monitor.
 
-Every unit was placed out of context on 20 and 21 December 2026. Its figures are compared below with the budget of the copies they replace. LUT is nextpnr's TRELLIS_COMB count, carry cells included.
+Every unit was placed out of context on 20 to 22 December 2026. Its figures are compared below with the budget of the copies they replace. LUT is nextpnr's TRELLIS_COMB count, carry cells included.
 
 ==============================  ===================  =====================  =================================================
 Unit                            Budget               Placed                 Run record
 ==============================  ===================  =====================  =================================================
-rx_front_end, one copy          1,800, 2, 6          2,284, 1, 4            runs/ooc-rx_front_end/README.md, run 4
-symbol_sync, one copy           4,200, 10, 12        5,460, 10, 12          runs/ooc-symbol_sync/README.md, run 20
-channel_estimator               4,500, 16, 8         20,945, 20, 12         runs/ooc-channel_estimator/README.md, run 15
-decision_pass 1                 6,000, 12, 10        3,974, 6, 10           runs/ooc-channel_estimator/README.md, run 11
-decision_pass 2, three-tap      6,000, 12, 10        4,842, 6, 18           runs/ooc-decision_pass/README.md, run 45
-decision_pass 3, three-tap      6,000, 12, 10        4,884, 5, 18           runs/ooc-decision_pass/README.md, run 49
+rx_front_end, one copy          1,800, 2, 6          2,284, 1, 4            runs/ooc-rx_front_end/README.md, run 5
+symbol_sync, one copy           4,200, 10, 12        5,460, 10, 12          runs/ooc-symbol_sync/README.md, run 21
+channel_estimator               4,500, 16, 8         21,018, 20, 12         runs/ooc-channel_estimator/README.md, run 16
+decision_pass 1                 6,000, 12, 10        3,973, 6, 10           runs/ooc-decision_pass/README.md, run 56
+decision_pass 2, three-tap      6,000, 12, 10        4,839, 6, 18           runs/ooc-decision_pass/README.md, run 57
+decision_pass 3, three-tap      6,000, 12, 10        4,887, 5, 18           runs/ooc-decision_pass/README.md, run 59
 soft_demapper and payload_bus   2,800, 6, 4          2,164, 4, 3            runs/ooc-host/README.md
 host_interface                  1,200, 8, 0          1,129, 3, 0            runs/ooc-host/README.md, run 4
-transmit_chain, both copies     8,000, 20, 24        8,640, 21, 20          runs/ooc-transmit_chain/README.md, run 2
+transmit_chain, both copies     8,000, 20, 24        8,652, 21, 20          runs/ooc-transmit_chain/README.md, output registers
 tx_service                      with transmit_chain  677, 0, 0              doc/link.rst
-spectrum_monitor                6,500, 19, 14        3,526, 13, 7           runs/ooc-spectrum_monitor/README.md
+spectrum_monitor                6,500, 19, 14        3,509, 13, 7           runs/ooc-spectrum_monitor/README.md, output registers
 ==============================  ===================  =====================  =================================================
 
-The shipping units add up to 62,743 LUTs, 87 EBR and 113 multipliers, against 46,500 LUTs, 110 EBR and 102 multipliers in the budget, and the upgrade image to 66,269 LUTs, 100 EBR and 120 multipliers against 53,000, 129 and 116. The estimator is the largest excess, 16,445 LUTs, most of it in its weight engine, update and llr parts and in the stores and sequencing that the assembly adds (its chapter gives the breakdown, and design review row 30 the review of the plan to share its arithmetic). rx_front_end is 484 LUTs over its estimate per copy, because both decimators are built from adders with one adder per signed digit of the coefficients, and symbol_sync is 1,260 LUTs over, most of it in the single-path delay feedback transform, which is idle for most of each symbol. The decision passes are within their LUT and EBR budgets, but passes 2 and 3 take 18 multipliers each, because every correction term has its own MULT18X18D. One soft_demapper serves both streams, because the equalized bus carries at most one bin per cycle, so the pair is compared with the budget of two copies. The transmit chains are 640 LUTs and one EBR over, with tx_service 677 LUTs more, mostly in the IFFT (about 1,970 LUTs per polarization against 1,400 estimated) and in the prefix control. The monitor is well within its budget. The device has 83,640 LUTs, so the shipping image needs 75 % of them and the upgrade 79 %.
+The shipping units add up to 62,827 LUTs, 87 EBR and 113 multipliers, against 46,500 LUTs, 110 EBR and 102 multipliers in the budget, and the upgrade image to 66,336 LUTs, 100 EBR and 120 multipliers against 53,000, 129 and 116. The estimator is the largest excess, 16,518 LUTs, most of it in its weight engine, update and llr parts and in the stores and sequencing that the assembly adds (its chapter gives the breakdown, and design review row 30 the review of the plan to share its arithmetic). rx_front_end is 484 LUTs over its estimate per copy, because both decimators are built from adders with one adder per signed digit of the coefficients, and symbol_sync is 1,260 LUTs over, most of it in the single-path delay feedback transform, which is idle for most of each symbol. The decision passes are within their LUT and EBR budgets, but passes 2 and 3 take 18 multipliers each, because every correction term has its own MULT18X18D. One soft_demapper serves both streams, because the equalized bus carries at most one bin per cycle, so the pair is compared with the budget of two copies. The transmit chains are 652 LUTs and one EBR over, with tx_service 677 LUTs more, mostly in the IFFT (about 1,970 LUTs per polarization against 1,400 estimated) and in the prefix control. The monitor is well within its budget. The device has 83,640 LUTs, so the shipping image needs 75 % of them and the upgrade 79 %.
 
 Multipliers sit in three tile rows (10, 34 and 58) and EBR in four (22, 46, 70 and 82). The lower third of the die has no multipliers, so multiplier-heavy units cannot be placed next to bank 6 without long routes.
 

@@ -86,7 +86,7 @@ A clamp that keeps the phase is no better than saturation, because a notch bin s
 Resources
 ---------
 
-The figures below are the estimates from the steps above that the design started from. The assembled unit takes 20,945 LUTs, 20 EBR and 12 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 15), and the RTL section gives the reasons for the excess. That run meets 93 MHz on seeds 1 and 2 (95.92 and 95.24 MHz).
+The figures below are the estimates from the steps above that the design started from. The assembled unit takes 21,018 LUTs, 20 EBR and 12 MULT18X18D out of context (``runs/ooc-channel_estimator/README.md``, Assembly, run 16), and the RTL section gives the reasons for the excess. That run meets 93 MHz on seed 1 (95.54 MHz) and misses it on seeds 2 to 4 (89.02, 89.43 and 89.95 MHz) inside the weight engine, where run 15, before the products moved into the multipliers' output registers, met it on all four.
 
 ===================================  ===================================  ==========
 Item                                 Content                              Estimate

@@ -187,7 +187,7 @@ A host access in the first ``dp`` cycle after a ``dp`` reset is governed by host
 Resources and placement
 -----------------------
 
-The totals below are those of the out-of-context runs in ``runs/ooc-spectrum_monitor`` (nextpnr's TRELLIS_COMB count, carry cells included). The split by module comes from a synthesis that keeps the hierarchy (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``, yosys 0.69, 21 December 2026), in which a carry cell counts as two LUTs, so its sum (3,464) differs a little from the placed total of seed 1. spectrum_monitor itself holds the registers, the sequencer, the dp ends of the handshakes and the host readout, and the engine holds the window, FFT, split and power.
+The totals below are those of the out-of-context runs in ``runs/ooc-spectrum_monitor`` (nextpnr's TRELLIS_COMB count, carry cells included). The split by module comes from a synthesis that keeps the hierarchy (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``, yosys 0.69, 21 December 2026), made before the products moved into the multipliers' output registers, in which a carry cell counts as two LUTs, so its sum (3,464) differs a little from the placed total of seed 1. spectrum_monitor itself holds the registers, the sequencer, the dp ends of the handshakes and the host readout, and the engine holds the window, FFT, split and power.
 
 ==============================================  ========  ======  ===========
 Module                                          LUTs      EBR     MULT18X18D
@@ -196,7 +196,7 @@ spectrum_monitor_capture, two copies            58        2       0
 spectrum_monitor with its synchronizer          703       0       0
 spectrum_monitor_engine with the ROM            1,532     3       7
 spectrum_monitor_buffers                        1,171     8       0
-total, placed                                   3,526     13      7
+total, placed                                   3,509     13      7
 budget                                          6,500     19      14
 ==============================================  ========  ======  ===========
 

@@ -50,16 +50,16 @@ The figures below come from the run records named in each row, all made on 20 an
 
 | Unit | Built | OOC Fmax | LUT4 / EBR / MULT18X18D | Budget | Record |
 |---|---|---|---|---|---|
-| rx_front_end (×2) | yes, bit exact with the model | adc 180.9 MHz, dp 107.1 MHz | 2,284 / 1 / 4 per copy | 1,800 / 2 / 6 per copy | runs/ooc-rx_front_end, run 4 |
-| symbol_sync (×2) | yes, bit exact | 105.97 and 120.06 MHz (seeds 1, 2) | 5,460 / 10 / 12 per copy | 4,200 / 10 / 12 per copy | runs/ooc-symbol_sync, run 20 |
-| channel_estimator | yes, bit exact with the integer model | 95.92 and 95.24 MHz (seeds 1, 2) | 20,945 / 20 / 12 | 4,500 / 16 / 8 | runs/ooc-channel_estimator, run 15 |
-| decision_pass (×3, three taps) | yes, bit exact with the integer model | 112.9, 143.4 and 139.3 MHz (passes 1, 2, 3) | 3,974 / 6 / 10, 4,842 / 6 / 18, 4,884 / 5 / 18 | 6,000 / 12 / 10 per copy | runs/ooc-decision_pass, runs 45 and 49, runs/ooc-channel_estimator, run 11 |
-| soft_demapper (one for both streams) | yes, bit exact | 127.4 MHz | 1,831 / 0 / 3 | with payload_bus, 1,400 / 3 / 2 per stream | runs/ooc-host |
+| rx_front_end (×2) | yes, bit exact with the model | adc 156.5 and 171.2 MHz, dp 103.3 and 109.0 MHz (seeds 1, 2) | 2,284 / 1 / 4 per copy | 1,800 / 2 / 6 per copy | runs/ooc-rx_front_end, run 5 |
+| symbol_sync (×2) | yes, bit exact | 125.03 and 119.77 MHz (seeds 1, 2) | 5,460 / 10 / 12 per copy | 4,200 / 10 / 12 per copy | runs/ooc-symbol_sync, run 21 |
+| channel_estimator | yes, bit exact with the integer model | 95.54, 89.02, 89.43 and 89.95 MHz (seeds 1 to 4, three below 93 MHz) | 21,018 / 20 / 12 | 4,500 / 16 / 8 | runs/ooc-channel_estimator, run 16 |
+| decision_pass (×3, three taps) | yes, bit exact with the integer model | 117.37, 139.02 and 142.03 MHz (passes 1, 2, 3), chain of three 114.06 and 109.23 MHz | 3,973 / 6 / 10, 4,839 / 6 / 18, 4,887 / 5 / 18 | 6,000 / 12 / 10 per copy | runs/ooc-decision_pass, runs 56, 57, 59, 61 and 63 |
+| soft_demapper (one for both streams) | yes, bit exact | 129.8 MHz | 1,831 / 0 / 3 | with payload_bus, 1,400 / 3 / 2 per stream | runs/ooc-host |
 | payload_bus | yes, cycle exact with the model | 101.9 MHz | 333 / 4 / 0 | see above | runs/ooc-host |
 | host_interface | yes | dp 117.0 and 118.1 MHz, SPI 131.7 and 123.7 MHz (seeds 1, 2) | 1,129 / 3 / 0 | 1,200 / 8 / 0 | runs/ooc-host |
-| transmit_chain (both polarizations) | yes, bit exact with the model at the DAC FIFO and the lanes | dp 118.6 and 96.2 MHz, dac 168.9 and 169.2 MHz | 8,640 / 21 / 20 | 4,000 / 10 / 12 per copy | runs/ooc-transmit_chain |
+| transmit_chain (both polarizations) | yes, bit exact with the model at the DAC FIFO and the lanes | dp 113.0 and 111.8 MHz, dac 156.8 and 163.6 MHz | 8,652 / 21 / 20 | 4,000 / 10 / 12 per copy | runs/ooc-transmit_chain |
 | tx_service | yes, bit exact with its model | 133.2 and 132.6 MHz | 677 / 0 / 0 | part of the transmit chain | doc/link.rst |
-| spectrum_monitor (upgrade) | yes, bit exact with the model | dp 98.8 and 100.0 MHz | 3,526 / 13 / 7 | 6,500 / 19 / 14 | runs/ooc-spectrum_monitor |
+| spectrum_monitor (upgrade) | yes, bit exact with the model | dp 104.2 and 101.7 MHz | 3,509 / 13 / 7 | 6,500 / 19 / 14 | runs/ooc-spectrum_monitor |
 | clock_reset and top level | yes, on the real pins | see the full runs | | | runs/full |
 
 Full device (runs/full, run 19 on commit 5fd7419, HeAP and router1): the shipping image meets every clock with hold on the committed seed 1 and on seeds 3 and 4, and seed 2 misses the datapath clock (66.47 MHz). The datapath clock reaches 72.50 MHz on seed 1 (66.47, 70.11 and 71.75 MHz on seeds 2 to 4) against 70 MHz, the ADC domains 141.64 MHz at worst and the DAC domain 163.05 MHz at worst against 112 MHz. Seed 1 uses 62,689 LUT4 (74 %), 87 EBR and 113 multipliers. Every port has its pin and I/O standard (the soft-symbol bus on the top edge, item 8), the four PLLs take their clocks on their dedicated inputs, the edge-clock and CLKDIVF rules hold, every crossing is within its bound, and the bitstream packs. The upgrade image, placed freely because no placement with the monitor held in its region finished once the transmit chains were in, misses the datapath clock on its three routed seeds (69.65, 68.26 and 64.42 MHz) and its fourth seed did not route in two hours (item 9). Its other clocks, crossings and clock sites pass, and the image check finds the pins, I/O cells and clock cells of the routed seed 1 of both images the same.
@@ -88,7 +88,7 @@ Missed targets, failing tests, parts not built and weaknesses found, in one list
 
 Missed targets
 1. MER after the last pass is not within 1 dB of the channel without phase noise. The chain as built loses 1.73 to 1.96 dB in the model and 1.94 dB in the RTL run (runs/model-mer, runs/rtl-mer). The phase noise beyond the kernel span alone costs 1.43 to 1.66 dB with three taps, five taps lose 1.22 to 1.29 dB and seven 1.02 to 1.07 dB. The profile is assumed and was not eased.
-2. Resources over budget: channel_estimator 20,945 LUTs, 20 EBR and 12 multipliers against 4,500, 16 and 8 (run 15, with the single-polarization weights of every refreshed bin and their second llr part), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,460 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,640 LUTs and 21 EBR against 8,000 and 20, with tx_service 677 LUTs more. The shipping units take 62,743 LUTs against the requirements' 46,500 and the upgrade 66,269 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built, and the plan's shared divider and llr sharing no longer fit the refresh since the survivors' weights are computed with every bin.
+2. Resources over budget: channel_estimator 21,018 LUTs, 20 EBR and 12 multipliers against 4,500, 16 and 8 (run 16), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,460 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,652 LUTs and 21 EBR against 8,000 and 20, with tx_service 677 LUTs more. The shipping units take 62,827 LUTs against the requirements' 46,500 and the upgrade 66,336 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built, and the plan's shared divider and llr sharing no longer fit the refresh since the survivors' weights are computed with every bin.
 3. The five-tap widening costs 15.4 % of pass 2 and 15.1 % of pass 3 against three-tap passes with only their own four sign lanes (runs/ooc-decision_pass, runs 45 to 48), against the tenth the requirements allow (review row 22).
 4. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data: 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop). No hit occurs only at the orders that the discrimination alone supports, 16-QAM at 15 and 20 dB (doc/link.rst, review row 27). The single-polarization SINR that would ask for an order cap is not built, so `survivor_cap` of tx_service is tied to zero and no cap is sent (units/two_end/link/b_stop_order_cap).
 5. The transmit frequency loop does not settle from the specification's worst offset of 92 kHz, because the estimator measures the difference only within ±24.3 kHz and the coarse search is not built. In the run before the ramp of the corrections the loop settled on an alias about 97 kHz out and tx_service still raised the order to 1024-QAM (units/two_end/worst_offsets/tx_loop_settles and link_up_1024); the case was not run again with the ramp.
@@ -106,7 +106,7 @@ Known misses in tb/run_tests.py (they run and are counted as skipped with their 
 
 Weaknesses
 15. nextpnr does not time the 224 MHz edge clocks in the I/O cells or the pins, so the lane and bus budgets of doc/budgets.rst rest on assumed figures, the falling-edge capture of the companion inputs included.
-16. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F, MULT18X18D and PLL models are written from the Lattice documents and the cell declarations as read; their latencies, and the MULT18X18D's behaviour under reset and a low clock enable, are assumptions that no device simulation library confirmed. The PLL model locks after 64 cycles, so the two-end rejoin time adds an assumed 15 ms of PLL lock.
+16. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F, MULT18X18D and PLL models are written from the Lattice documents and the cell declarations as read; their latencies, the MULT18X18D's register stages included, are assumptions that no device simulation library confirmed. The design ties every multiplier's clock enable high and its resets low, so the model's behaviour under those inputs is not relied on. The PLL model locks after 64 cycles, so the two-end rejoin time adds an assumed 15 ms of PLL lock.
 17. The crossing check bounds routed delay per clock pair and traces one look-up table between registers. It does not prove that every crossing has a synchronizer.
 18. The converter clocks of both ends are assumed to come from references of ±5 ppm (a board figure, marked in the specification), which keeps an ADC within 10 ppm of the far-end DAC. A larger offset needs a resampler ahead of the FFT, which is not built (review row 18).
 19. The steering of coded bytes follows a pending order switch but not a pending blanking change, so every start and end of a blanking discards the pairs already steered at the old blanking and sends filler symbols meanwhile. Discarded pairs (order_discard) are not counted in any register. A companion that puts cb_first on A's block while A is blanked has those bytes sent on B. The blanking itself is not announced to the receiver (review row 24), and the survivor's LLRs stay overconfident before the blanking (review row 25).
