@@ -76,7 +76,7 @@ RTL MER (runs/rtl-mer, commit 1032b17): a Verilator run of the whole receive pat
 
 Model (runs/model-mer): the receive chain as built, with the integer estimator, loses 1.77 to 1.92 dB at ±10 ppm and 1.73 to 1.96 dB at +10 and −8 ppm over three seeds, within 0.08 dB of the float estimator, against a 1 dB target. The tails of the phase noise beyond three taps alone cost 1.43 to 1.66 dB. In channel notches of −20 and −30 dB the integer estimator comes within 0.03 and 0.06 dB of the float one after pass 3 (runs/model-mer/weight_range.txt).
 
-Coverage (runs/coverage): `python3 flow/coverage.py --threshold 90` on commit 4e0f8e5 passed with 97.8 % of 12,125 RTL lines from the quick Verilator set, every file with procedural code measured. The estimator, the solver, the monitor, the intake, tx_service and the rotators changed after it and were not measured again.
+Coverage (runs/coverage): `python3 flow/coverage.py --threshold 90 -j 3` on commit 249083b, whose RTL full run 20 placed, passed with 97.8 % of 12,120 RTL lines from the quick Verilator set, every file with procedural code measured.
 
 Planted faults (tb/mutation/table.tsv): 16 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the clean-clone CI run of commit 023afa1 (`mutation: 14 caught, 0 missed`), and two are listed with their reasons (item 27).
 
@@ -116,7 +116,7 @@ Weaknesses
 23. A start on one polarization (the RTL's first 9 records carry B alone) still costs 0.13 dB after pass 3 some 1,200 records later, in the RTL and the model alike. The cause is not found.
 24. The estimator's weights clip in notches deeper than −33 dB when the SNR is above about 39 dB, which costs up to 0.54 dB at 45 dB SNR with a −40 dB notch (runs/model-mer/weight_range.txt).
 25. The estimator's refresh takes 1,390 cycles of the 1,439-cycle record period, with store-order margins of 239 and 972 cycles over the unit bench's cases, so a slower weight engine would hold up the records. The path-phase part's worst job of 351 cycles comes from counting cycles and no test reaches it. The decision-pass solve counts one cycle more in Icarus than in Verilator, which was not looked into.
-26. Line coverage was last measured on commit 4e0f8e5 and counts the entry of a function but not the branches inside it (Verilator 5.046); expression, toggle and branch coverage are not measured, and data from the Icarus runs is not collected.
+26. Line coverage (commit 249083b) counts the entry of a function but not the branches inside it (Verilator 5.046); expression, toggle and branch coverage are not measured, and data from the Icarus runs is not collected.
 27. Two planted faults are not caught and are listed in tb/mutation/table.tsv with their reasons: the dp PLL's coarse phase, which no port depends on, and the reset value of the decimator's start flag, which lasts one ADC cycle before any word can arrive.
 28. The two-end quick case in CI measures at 4-QAM before the first loop step, the two-end runs use one channel seed and one drift direction, and the link case was last run before the single-polarization weights were computed with every bin. Its companion model reads each pair's length from the intake rather than from ORDER_SCHEDULE. The loopback cases restart no stopped clock, add no noise and use a flat channel, and were not run in Icarus.
 29. The passes' own worst paths inside the full device are extracted only where a pass holds the worst path of its seed (passes 3 and 2 on shipping seeds 2 and 4 of run 19, 66.47 and 71.75 MHz), because nextpnr reports the worst path of each clock only.

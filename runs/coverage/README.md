@@ -135,3 +135,25 @@ PASS coverage/total 97.8% of 12125 lines, threshold 90%
 | total | 76 | 12,125 | 11,860 | 97.8 |
 
 The lowest files are tx_intake (87.0 %) and tx_symbol (91.9 %). The estimator's update part changed after this run (commit b21d3b2) and was not measured again.
+
+## Run with the products in the multipliers' own registers
+
+`python3 flow/coverage.py --threshold 90 -j 3` on commit 249083b, 22 December 2026, beside the eight seeds of full run 20, passed. The quick set held 974 checks, which passed, with the 8 listed known misses skipped. rtl/common now holds dsp_product, whose lines are reached by every unit that multiplies.
+
+```
+PASS coverage/total 97.8% of 12120 lines, threshold 90%
+```
+
+| Unit | Files | Lines | Hit | % |
+|---|---|---|---|---|
+| channel_estimator | 17 | 4,138 | 4,008 | 96.9 |
+| common | 5 | 70 | 70 | 100.0 |
+| decision_pass | 11 | 1,286 | 1,206 | 93.8 |
+| rx_front_end | 6 | 1,306 | 1,305 | 99.9 |
+| soft_demapper | 1 | 156 | 145 | 92.9 |
+| spectrum_monitor | 5 | 1,190 | 1,190 | 100.0 |
+| symbol_sync | 9 | 1,434 | 1,417 | 98.8 |
+| transmit_chain | 14 | 2,082 | 2,058 | 98.8 |
+| total | 77 | 12,120 | 11,857 | 97.8 |
+
+The lowest files are still tx_intake (87.0 %) and tx_symbol (91.9 %).
