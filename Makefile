@@ -13,8 +13,9 @@ BLACKBOX := flow/ecp5_blackbox.sv
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 STAGE := python3 flow/stage.py
 
-# the committed seed comes first
-SEEDS := 1 2 3 4
+# the committed seed comes first. Seed 2 met every clock of both images in full run 20, where seed 1 of the
+# shipping image missed dp_clk.
+SEEDS := 2 1 3 4
 SEED := $(firstword $(SEEDS))
 
 NETLIST := $(BUILD)/synth/$(TOP).json

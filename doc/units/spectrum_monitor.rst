@@ -202,9 +202,9 @@ budget                                          6,500     19      14
 
 The window and the cosine share one ROM, the window at addresses 0 to 511 and the cosine from 512, because the window step never runs beside the butterflies or the split. Both front ends carry a second word aligner for the monitor's ADC words (rx_front_end chapter), which adds about 50 LUTs and 20 flip-flops to each front end in the upgrade image only.
 
-The monitor is placed in the region reserved at the upper left of the die, with the multipliers of row 10 and the EBR of row 22. Its capture EBR of polarization B must also sit in row 22, so the adc_b capture port is routed from the lower left, and that crossing is bounded like every other. The monitor must not disturb the placement of the decision passes, so it is confined to its region and the passes keep the middle of the die. The monitor uses no new clock, pin or bank.
+The monitor is placed freely with the rest of the upgrade image, and it lands at the left of the die between the receive units, where its ADC words arrive (runs/full, runs 19 and 20). It uses no new clock, pin or bank, and every crossing into it is bounded like every other.
 
-The region is tiles x 0 to 34 and y 0 to 23. It holds the multipliers of row 10 in columns 4 to 32 (14 MULT18X18D), the EBR of row 22 in columns 4 to 33 (14 DP16KD) and about 5,300 LUTs in the logic rows between them. ``flow/monitor_region.py`` is a pre-place script for nextpnr-ecp5. It constrains every LUT, flip-flop, EBR and multiplier of the monitor to the region, and gives every carry chain the region of its named cells. With ``MONITOR_KEEP_OUT=1`` it also constrains every other cell to the rest of the die. ``make full-upgrade`` sets it, because with the monitor held alone HeAP filled the region with modem cells and found no site left for the monitor (runs/full, run 15). Each image is placed on its own, so the shipping image is placed freely, since HeAP's refinement of the shipping image with its cells kept out made one pass in half an hour (run 14). A cell belongs to the monitor when its name starts with ``g_monitor.monitor.`` or its source attribute names ``rtl/spectrum_monitor/``. The cells of both front ends are left free, because their lane capture is fixed at the bank 6 and bank 7 pins, and front end A sits beside the region. Cells with a placement of their own (I/O, PLL and clock cells) are never constrained. The script stops when no cell of the monitor is found, unless ``MONITOR_IMAGE=shipping`` is set.
+A region at the upper left of the die was reserved for the monitor, so that it could not disturb the placement of the decision passes: tiles x 0 to 34 and y 0 to 23, with the 14 MULT18X18D of row 10 in columns 4 to 32, the 14 DP16KD of row 22 in columns 4 to 33 and about 5,300 LUTs between them. ``make full-upgrade UPGRADE_REGION=1`` holds the monitor there, but with the transmit chains in the image no placement with the region finished (runs/full, runs 12 and 14 to 17), so the region is not used by default. ``flow/monitor_region.py`` is the pre-place script for nextpnr-ecp5 that the option calls. It constrains every LUT, flip-flop, EBR and multiplier of the monitor to the region, and gives every carry chain the region of its named cells. With ``MONITOR_KEEP_OUT=1`` it also constrains every other cell to the rest of the die, because with the monitor held alone HeAP filled the region with modem cells and found no site left for the monitor (run 15). A cell belongs to the monitor when its name starts with ``g_monitor.monitor.`` or its source attribute names ``rtl/spectrum_monitor/``. The cells of both front ends are left free, because their lane capture is fixed at the bank 6 and bank 7 pins. Cells with a placement of their own (I/O, PLL and clock cells) are never constrained. The script stops when no cell of the monitor is found, unless ``MONITOR_IMAGE=shipping`` is set.
 
 Upgrade image
 -------------
@@ -216,9 +216,9 @@ Make target                 Result
 ==========================  ============================================================================
 ``synth-upgrade``           ``build/top_upgrade/synth/xpic_modem_top.json``, synthesized with IMAGE = 2
 ``pack-upgrade``            ``build/top_upgrade/pack/packed.json``, packed against the LPF
-``full-upgrade``            seeds 1 to 4 with the monitor region, timing, crossing and clock-site reports,
-                            the image check on the routed seed 1 of both images and the bitstream
-``placement-upgrade``       ``build/top_upgrade/placement.png`` from the routed seed 1
+``full-upgrade``            four seeds placed freely, timing, crossing and clock-site reports, the image
+                            check on the routed committed seed of both images and the bitstream
+``placement-upgrade``       ``build/top_upgrade/placement.png`` from the routed committed seed
 ``image-check``             the image check on the packed netlists of both images, part of ``make ci``
 ==========================  ============================================================================
 

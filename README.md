@@ -46,7 +46,7 @@ Stages of the flow are redone when the content of their inputs changes (flow/sta
 
 ## Status
 
-The figures below come from the run records named in each row, all made on 20 and 21 December 2026. The RTL is that of commit 5fd7419, which full run 19 placed and routed in both images, and no later commit changes it. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
+The figures below come from the run records named in each row, all made on 20 to 22 December 2026. The RTL is that of commit fea96a7, which full run 20 placed and routed in both images, and no later commit changes it. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
 
 | Unit | Built | OOC Fmax | LUT4 / EBR / MULT18X18D | Budget | Record |
 |---|---|---|---|---|---|
@@ -62,7 +62,7 @@ The figures below come from the run records named in each row, all made on 20 an
 | spectrum_monitor (upgrade) | yes, bit exact with the model | dp 104.2 and 101.7 MHz | 3,509 / 13 / 7 | 6,500 / 19 / 14 | runs/ooc-spectrum_monitor |
 | clock_reset and top level | yes, on the real pins | see the full runs | | | runs/full |
 
-Full device (runs/full, run 19 on commit 5fd7419, HeAP and router1): the shipping image meets every clock with hold on the committed seed 1 and on seeds 3 and 4, and seed 2 misses the datapath clock (66.47 MHz). The datapath clock reaches 72.50 MHz on seed 1 (66.47, 70.11 and 71.75 MHz on seeds 2 to 4) against 70 MHz, the ADC domains 141.64 MHz at worst and the DAC domain 163.05 MHz at worst against 112 MHz. Seed 1 uses 62,689 LUT4 (74 %), 87 EBR and 113 multipliers. Every port has its pin and I/O standard (the soft-symbol bus on the top edge, item 8), the four PLLs take their clocks on their dedicated inputs, the edge-clock and CLKDIVF rules hold, every crossing is within its bound, and the bitstream packs. The upgrade image, placed freely because no placement with the monitor held in its region finished once the transmit chains were in, misses the datapath clock on its three routed seeds (69.65, 68.26 and 64.42 MHz) and its fourth seed did not route in two hours (item 9). Its other clocks, crossings and clock sites pass, and the image check finds the pins, I/O cells and clock cells of the routed seed 1 of both images the same.
+Full device (runs/full, run 20 on commit fea96a7, HeAP and router1, every product held in its multiplier's own register): both images meet every clock with hold on the committed seed 2, the upgrade image on all four seeds and the shipping image on seeds 2 and 3. The datapath clock reaches 78.70 MHz on shipping seed 2 and 78.25 MHz on upgrade seed 2 against 70 MHz (73.17 MHz on the slowest passing seed), the ADC domains 146.09 MHz at worst and the DAC domain 160.82 MHz at worst against 112 MHz. Shipping seed 1 misses the datapath clock (66.73 MHz) and shipping seed 4 did not route within two hours, so the shipping image's timing and crossing reports end on FAIL by their rule that every seed must be read (item 9). Shipping seed 2 uses 62,741 LUT4 (75 %), 87 EBR and 113 multipliers, and upgrade seed 2 66,383 LUT4 (79 %), 100 EBR and 120 multipliers. Every port has its pin and I/O standard (the soft-symbol bus on the top edge, item 8), the four PLLs take their clocks on their dedicated inputs, the edge-clock and CLKDIVF rules hold, every crossing of the routed seeds is within its bound, both bitstreams pack, and the image check finds the pins, I/O cells and clock cells of the committed seed of both images the same. The upgrade image is placed freely, not in the monitor's region (item 31).
 
 Top level (runs/top-rx, tb/top, tb/top_resets): both ADCs are driven at their pins from the model's IF words with drifting clocks, the path is configured over SPI, and the fd records, the estimator's records, the output of every pass and every soft-symbol word at the pins match the model chain bit for bit, before and after an ADC B stop. Coded bytes offered at the cb_* pins at the bus's two-cycle ready latency leave as DAC words at the pins that equal the model's (top/coded_bits, top/dac_capture). tb/top_resets resets each clock domain alone in traffic (ADC A and B clock stop and PLL unlock, DAC clock stop, host reset, datapath PLL unlock, chip select inside frames) and uses every port in the first cycle after each release, with soft-symbol holds, the coded-bit bus at its limit and with pauses, a DAC underflow counted over SPI, and the reset values of ORDER_IN_FORCE and ORDER_SCHEDULE, in Verilator and in a four-state Icarus run.
 
@@ -72,7 +72,7 @@ Transmit chain (runs/ooc-transmit_chain, doc/units/transmit_chain.rst): each par
 
 Two-end link (runs/two-end, the link case run again on 21 December with the ramp of the frequency corrections, before the single-polarization weights were computed with every bin): two modems from cold lock in 0.61 and 0.68 ms, the transmit frequency loop brings a 20 kHz difference within the 1 kHz residual by 8.9 ms, and both polarizations reach 1024-QAM at both ends after 18.4 ms, with 33.6 and 33.7 dB after pass 3. The transmitted signal measured at the DAC pins has an EVM of −64 dB. An order change of polarization A to 64-QAM and back is in force at both ends on the announced boundaries, and all far stream-A headers from the request on follow it. When ADC B stops at the far end, A is never erased and the near end blanks B within the link chapter's window, and B carries data again 1.91 ms after its clock returns. The rejoined stream's MER, the missing order cap and the loop from the worst offsets are known misses (below).
 
-RTL MER (runs/rtl-mer, commit 1032b17): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols at +10 and −10 ppm, the worst converter-clock offset of the specification, is bit exact with the model in every record and word. After pass 3 it gives 34.96 dB with all four oscillators and 36.90 dB without phase noise, 1.94 dB apart, with 28,104 of 3,088,000 bits of the wrong sign at the soft-symbol pins (9.1 × 10⁻³) and 2,171 of 3,080,000 without phase noise. It was not repeated on the RTL of commit 5fd7419.
+RTL MER (runs/rtl-mer, commits 1032b17 and 249083b): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols at +10 and −10 ppm, the worst converter-clock offset of the specification, is bit exact with the model in every record and word. After pass 3 it gives 34.96 dB with all four oscillators and 36.90 dB without phase noise, 1.94 dB apart, with 28,104 of 3,088,000 bits of the wrong sign at the soft-symbol pins (9.1 × 10⁻³) and 2,171 of 3,080,000 without phase noise. The same run on commit 249083b, the RTL of full run 20, gave exactly these figures.
 
 Model (runs/model-mer): the receive chain as built, with the integer estimator, loses 1.77 to 1.92 dB at ±10 ppm and 1.73 to 1.96 dB at +10 and −8 ppm over three seeds, within 0.08 dB of the float estimator, against a 1 dB target. The tails of the phase noise beyond three taps alone cost 1.43 to 1.66 dB. In channel notches of −20 and −30 dB the integer estimator comes within 0.03 and 0.06 dB of the float one after pass 3 (runs/model-mer/weight_range.txt).
 
@@ -95,8 +95,8 @@ Missed targets
 6. The rejoined polarization carries data 1.91 ms after its clock returns in the two-end run, but its MER after pass 3 over the last pilot cycle is 29.91 dB against 34.37 dB on A, more than the 3 dB apart that the check allows, because the estimator keeps B's channel through the outage and the restart of the averages (review row 19) is not built (units/two_end/link/b_rejoin_time). The lost polarization's DQPSK pilot state keeps advancing from the cross path during the outage and can come back a quarter turn off.
 7. The ADC lane budget's centring is not done. Every converter PLL has one fixed output phase (CLKOP_CPHASE 1, CLKOP_FPHASE 0), no insertion delay of ECLKSYNCB, the edge-clock tree or ADC B's left ECLKBRIDGECS is derived, and the lanes have no input delay or training. The budget holds only while each ADC samples within 0.396 ns of the centre of its 2.232 ns bit, and no margin is established while that point is unknown. It must be settled before the shipping image is frozen, because the upgrade keeps the shipping image's clocks (doc/budgets.rst, ADC lanes).
 8. The soft-symbol bus is on the top edge in bank 1 (36 pins), not on the bottom as the board requires. The bottom edge of CABGA554 has bank 4 with 14 I/O, which takes the 12-pin coded-bit bus, and bank 8 with 13 I/O beside the configuration flash, against 48 pins for both companion buses (doc/pins.rst).
-9. The upgrade image misses the datapath clock: 69.65 MHz on the committed seed 1, 68.26 and 64.42 MHz on seeds 2 and 3, and seed 4 did not route within two hours (run 19), so it has no signed-off layout and no bitstream. Every worst path is a multiplier without its own registers that the placer put far from them, a twiddle multiplier of the transmit IFFT on the left of the die on seeds 2 and 3 and the monitor engine's on seed 1, with 120 of 156 multipliers in use. The monitor is placed freely, not in the region that the floorplan reserves for it: with the transmit chains no placement with the region finished (runs 12 and 14 to 17), and only the upgrade image without the transmit chains met every clock with the monitor held there (run 13).
-10. Seed 2 of the shipping image misses the datapath clock (66.47 MHz, run 19) on a multiplier of pass 3, and the passing seeds have 0.2 to 3.6 % of margin. The worst paths of every seed are multipliers without their own registers, as in item 9.
+9. Seed 1 of the shipping image misses the datapath clock in run 20 (66.73 MHz) on a control path of symbol_sync A, from its reset register through its next-state logic into int_agree, which HeAP spread over tiles x 16 to 65 (12.65 ns of routing in 14.99 ns), so the committed seed is now 2. Seed 4 of the shipping image was stopped by the two-hour limit with 155 wires still overused, so the shipping image's timing and crossing reports end on FAIL although the committed seed and seed 3 meet every clock with hold and their crossings pass. The seeds that pass have 4.5 to 12.4 % of margin on dp_clk (73.17 to 78.70 MHz in both images), and their worst paths are long control and event paths (the ADC activity flags into the host counters' event sum on three upgrade seeds) and the payload FIFO's EBR output (item 22).
+10. Out of context the channel estimator meets 93 MHz on seed 1 only (95.54 MHz) and reaches 89.02, 89.43 and 89.95 MHz on seeds 2 to 4, inside the weight engine (LUT RAM writes of the channel words and the output rounding), where the RTL before the products moved into the multipliers' registers met it on all four seeds (run 16 against run 15). The cause was not traced. No estimator path limits either image in run 20.
 
 Known misses in tb/run_tests.py (they run and are counted as skipped with their reason)
 11. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device.
@@ -112,12 +112,13 @@ Weaknesses
 19. The steering of coded bytes follows a pending order switch but not a pending blanking change, so every start and end of a blanking discards the pairs already steered at the old blanking and sends filler symbols meanwhile. Discarded pairs (order_discard) are not counted in any register. A companion that puts cb_first on A's block while A is blanked has those bytes sent on B. The blanking itself is not announced to the receiver (review row 24), and the survivor's LLRs stay overconfident before the blanking (review row 25).
 20. A receiver takes no service frame from the polarization whose receiver is lost, because such a frame would come from the cross path alone. During an outage this end therefore follows no frequency correction or request that the far end sends on that polarization, and one image looped back to itself cannot blank its own lost polarization.
 21. The transmit frequency loop applies each correction in steps of 4 field units a symbol, and the measurement kept after a large correction still sees the receiving NCOs catch up with the ramp, so the loop takes one step more. In the two-end link case the second correction overshot by about 1.4 kHz and 1024-QAM was in force after 18.4 ms, against 15.0 ms when corrections were applied whole (runs/two-end). The estimator itself has no protection against a frequency jump from another source.
-22. The payload FIFO reads its EBR without the output register (5 ns clock to output), the worst datapath path of two seeds in runs 10 and 13.
+22. The payload FIFO reads its EBR without the output register (5 ns clock to output), the worst datapath path of two seeds in runs 10 and 13 and of shipping seed 2 and upgrade seed 4 in run 20. No EBR of the design uses its output register.
 23. A start on one polarization (the RTL's first 9 records carry B alone) still costs 0.13 dB after pass 3 some 1,200 records later, in the RTL and the model alike. The cause is not found.
 24. The estimator's weights clip in notches deeper than −33 dB when the SNR is above about 39 dB, which costs up to 0.54 dB at 45 dB SNR with a −40 dB notch (runs/model-mer/weight_range.txt).
 25. The estimator's refresh takes 1,390 cycles of the 1,439-cycle record period, with store-order margins of 239 and 972 cycles over the unit bench's cases, so a slower weight engine would hold up the records. The path-phase part's worst job of 351 cycles comes from counting cycles and no test reaches it. The decision-pass solve counts one cycle more in Icarus than in Verilator, which was not looked into.
 26. Line coverage (commit 249083b) counts the entry of a function but not the branches inside it (Verilator 5.046); expression, toggle and branch coverage are not measured, and data from the Icarus runs is not collected.
 27. Two planted faults are not caught and are listed in tb/mutation/table.tsv with their reasons: the dp PLL's coarse phase, which no port depends on, and the reset value of the decimator's start flag, which lasts one ADC cycle before any word can arrive.
 28. The two-end quick case in CI measures at 4-QAM before the first loop step, the two-end runs use one channel seed and one drift direction, and the link case was last run before the single-polarization weights were computed with every bin. Its companion model reads each pair's length from the intake rather than from ORDER_SCHEDULE. The loopback cases restart no stopped clock, add no noise and use a flat channel, and were not run in Icarus.
-29. The passes' own worst paths inside the full device are extracted only where a pass holds the worst path of its seed (passes 3 and 2 on shipping seeds 2 and 4 of run 19, 66.47 and 71.75 MHz), because nextpnr reports the worst path of each clock only.
+29. The passes' own worst paths inside the full device are extracted only where a pass holds the worst path of its seed, because nextpnr reports the worst path of each clock only. No pass does in run 20, and in run 19 passes 3 and 2 did on shipping seeds 2 and 4 (66.47 and 71.75 MHz), before their products moved into the multipliers' registers.
 30. Release checks not run: the smoke test on the synthesized netlist, and full-length Verilator runs of the transmit chain at the stated rates beyond the two-end runs.
+31. The upgrade image is placed freely and not in the region that the floorplan reserved for the monitor, because with the transmit chains no placement with the region finished (runs 12 and 14 to 17). Placed freely it meets every clock (run 20), and the monitor lands at the left of the die between the receive units.

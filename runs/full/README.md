@@ -409,9 +409,55 @@ The upgrade image (66,357 TRELLIS_COMB, 79 %, and 120 of 156 multipliers on seed
 
 The rotator paths of run 18 are gone. Every worst path is now a multiplier without its own registers between two fabric registers (0.46 ns clock to output and 3.50 ns through the array), placed where a multiplier site was free rather than next to its registers: with 113 to 120 of 156 multipliers used, HeAP put a twiddle multiplier of the transmit IFFT, whose registers lie at the right edge, on the left side of the die. The worst path of shipping seed 2 lies in pass 3 and that of seed 4 in pass 2, so on those seeds the passes reach 66.47 and 71.75 MHz. Using the multipliers' own input and output registers in the transmit IFFT's twiddles, the monitor engine and the passes, as symbol_sync now does, gives each of these routes a whole cycle; that change was not made in this run.
 
+## 20. Both images with every product in its multiplier's own register
+
+`make full` and `make full-upgrade` side by side on commit fea96a7, whose RTL holds every product of the design in the output register of its MULT18X18D (`rtl/common/dsp_product.sv`), the cause found in run 19. Synthesis of both images gives 113 and 120 multipliers, all with REG_OUTPUT_CLK set (`make dsp-check`, against 89 of 113 and 96 of 120 without it in run 19), and 2,705 fewer fabric flip-flops in the shipping image (52,833 against 55,538 on seed 1 of run 19). Both images were placed freely with HeAP and routed with router1, eight seeds at once beside the coverage and RTL MER runs, with the two-hour SEED_LIMIT.
+
+| Image, seed | dp_clk | adc_a_sclk | adc_b_sclk | dac_sclk | spi_sclk |
+|---|---|---|---|---|---|
+| shipping 1 | 66.73, fail | 162.65 | 162.55 | 162.55 | 142.49 |
+| shipping 2 (committed) | 78.70 | 152.81 | 151.29 | 161.32 | 133.69 |
+| shipping 3 | 78.13 | 146.09 | 164.47 | 172.09 | 134.81 |
+| shipping 4 | not routed | | | | |
+| upgrade 1 | 76.09 | 156.45 | 152.30 | 160.82 | 110.55 |
+| upgrade 2 (committed) | 78.25 | 147.25 | 167.06 | 170.79 | 125.16 |
+| upgrade 3 | 73.17 | 166.11 | 153.92 | 161.08 | 124.16 |
+| upgrade 4 | 76.66 | 169.69 | 161.03 | 168.61 | 110.91 |
+
+No routed seed of either image has a hold violation. Every seed of the upgrade image meets every clock, where none did in run 19, and the shipping image meets every clock on seeds 2 and 3. Shipping seed 4 was stopped by the two-hour limit while router1 still had 155 overused wires, a count that had fallen from 879 over its last hour. Seed 1 of the shipping image, the committed seed until now, misses dp_clk by 4.7 % on a control path of symbol_sync A (below), so the Makefile now commits seed 2 (`SEEDS := 2 1 3 4`), the fastest seed of both images. `make full-upgrade` was run again with that order. Its seeds were up to date, and it gave:
+
+```
+committed seed PASS, 3 of 3 other seeds passed, 0 unreadable: PASS
+crossings: 4 runs passed, 0 failed
+clock_sites: PASS
+PASS image_check: 78 pins and 22 other I/O cells with the same sites and settings, 14 clock cells with the same parameters
+```
+
+The `make full` started with seed 1 first ended on `committed seed FAIL, 2 of 3 other seeds passed, 1 unreadable: FAIL` and stopped there. Its remaining steps were then run by hand with the Makefile's commands in the new order, because `make full` would have placed seed 1 again (a failed stage leaves no stamp):
+
+```
+committed seed PASS, 1 of 3 other seeds passed, 1 unreadable: FAIL
+crossings: 3 runs passed, 1 failed
+clock_sites: PASS
+```
+
+The shipping image therefore meets every clock with hold on the committed seed 2 and on seed 3, and the crossings pass on seeds 1 to 3, but its timing and crossing reports fail, because a seed that did not route counts as unreadable. ecppack packed the seed 2 bitstream (1,526,518 bytes).
+
+The upgrade seed 2 bitstream packs (1,609,971 bytes), with 66,383 TRELLIS_COMB (79 %), 55,310 TRELLIS_FF, 100 DP16KD and 120 MULT18X18D, and shipping seed 2 uses 62,741 TRELLIS_COMB (75 %), 52,833 TRELLIS_FF, 87 DP16KD and 113 MULT18X18D. The longest crossing of shipping seed 2 is 7.01 ns (dp_clk to adc_b_sclk, bound 8.93 ns) and of upgrade seed 2 5.33 ns on the same pair. `make pincheck` with seed 2 passed its timing, crossing and clock-site checks and packed, and `flow/dsp_registers.py` passed on both synthesized netlists. `runs/full/placement-run20.png` and `placement-run20-upgrade.png` show seed 2 of each image in the colours of run 17, the monitor (light orange) at the left middle between the receive units.
+
+| Image, seed | Worst dp path | Logic | Routing |
+|---|---|---|---|
+| shipping 1 | symbol_sync A's reset register at (65,4) through accept, hold, state and result_valid at x 16 to 44 into int_agree | 2.33 ns | 12.65 ns |
+| shipping 2 | payload FIFO EBR of stream 0 without its output register into a flip-flop | 6.92 ns | 5.79 ns |
+| shipping 3 | twiddle4 product of the transmit IFFT, held in its multiplier at (9,34), 6.53 ns to the adder at x 117 and on to out_word | 3.04 ns | 9.76 ns |
+| upgrade 1, 2, 3 | ADC A's activity flag at (4,18), 6.91 ns on seed 2 to the counter-event sum of the host counters at (88,77) | 2.83 ns | 9.95 to 10.84 ns |
+| upgrade 4 | payload FIFO EBR of stream 1 into a flip-flop | 6.71 ns | 6.33 ns |
+
+No worst path runs from a fabric register through a multiplier any more. The transmit IFFT's multiplier of shipping seed 3 still lies at the left edge, as in run 19, but its product is registered in the cell, so the long route takes a cycle of its own. The misses and the tight margins now come from long control and event paths and from EBR outputs without their registers (known issue of the payload FIFO).
+
 ## Not checked
 
-* Runs 1 to 13 carry no transmit chain and runs 1 to 11 no monitor region. The upgrade image with the transmit chains has placed and routed only freely (runs 18 and 19), and has not met the datapath clock.
+* Runs 1 to 13 carry no transmit chain and runs 1 to 11 no monitor region. The upgrade image with the transmit chains has placed and routed only freely (runs 18 to 20). It met every clock in run 20.
 * nextpnr reports no timing for the 224 MHz edge clocks inside the I/O cells and does not analyze the lane setup and hold at the pins. The lane timing budget is not checked by these runs.
 * The crossing check bounds routed net delay and the worst timed path of each clock pair. It does not prove that a crossing has a synchronizer, and a crossing through more than one look-up table is not found.
 * nextpnr prints hold violations only as a count in its log, so hold is judged from the log and the exit code, not from the report JSON.
