@@ -126,7 +126,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - ADC B's clock is lost while the channel changes. The estimator holds B's channel and, on rejoin, updates each bin once per pilot cycle with a weight of at least 1/64. Bringing the stale part of the estimate 44 dB below the signal takes about 320 pilot cycles (0.28 s), so the rejoined stream is not usable within 100 ms of the clock's return.
      - medium
      - On rejoin the sample counts of the returning receiver's bins restart, so each bin averages afresh with weight 1/n. Eight pilot cycles (6.9 ms) bring the estimate 9 dB below the noise of one pilot sample, which keeps the rejoin at 26.3 ms in the link chapter.
-     - units/two_end link/b_rejoin_time fails (known miss). In the two-end run with the ramp of the frequency corrections B carried data again 1.91 ms after its clock returned (16.9 ms with an assumed PLL lock of 15 ms), but over the last pilot cycle its MER after pass 3 was 29.91 dB against 34.37 dB on A, with the channel unchanged during the outage (runs/two-end/README.md). The restart of the averages is not built. A channel change during the outage is not run
+     - units/two_end link/b_rejoin_time fails (known miss). In the two-end run of commit 249083b B carried data again 2.77 ms after its clock returned (17.77 ms with an assumed PLL lock of 15 ms), but over the last pilot cycle its MER after pass 3 was 19.17 dB against 32.92 dB on A, with the channel unchanged during the outage (runs/two-end/README.md, against 29.91 and 34.37 dB before the survivors' weights were computed with every bin). The restart of the averages is not built. A channel change during the outage is not run
    * - 20
      - Three-tap kernels cannot meet the MER target with the assumed phase-noise profile
      - At 38 dB SNR with all four oscillators, pass 3 with three taps loses 1.66 to 1.79 dB against the same channel without phase noise at 15, 20 and 25 dB discrimination. Beyond three taps one oscillator leaves −43.4 dB of interference, and each stream carries the tails of at least two oscillators, which alone costs 1.43 to 1.66 dB.

@@ -34,7 +34,6 @@ KNOWN_MISSES = {
     "units/two_end/link/b_stop_order_cap": "survivor_cap of tx_service is tied to zero in xpic_modem_top because the estimator gives no single-polarization SINR, so the near end keeps 1024-QAM on A while the far end's B is lost",
     "units/two_end/link/b_rejoin_time": "after ADC B's rejoin the far end's B carries data again within 2 ms, but over the last pilot cycle its MER after pass 3 is 29.9 dB against 34.4 dB for A, because the estimator keeps B's held channel and averages it with a 1/64 floor (design review row 19)",
     "units/two_end/worst_offsets/tx_loop_settles": "the estimator measures the transmit difference only within 24.3 kHz and the coarse search is not built, so from 92 kHz the loop settles on an alias about 97 kHz out and tx_service raises the order on it",
-    "units/two_end/worst_offsets/link_up_1024": "the coarse search of the transmit frequency loop is not built, so from 92 kHz the link does not hold 1024-QAM",
 }
 
 # tb/mutation plants faults and calls the checks itself, so it is run on its own

@@ -86,6 +86,19 @@ The loop needs one step more than before. The first correction of about 4,600 st
 
 At 16.00 to 16.25 ms, where transmit_evm measures, the link now still sends 4-QAM. Inverting every coded byte negates every 4-QAM point, which the fitted gain of each symbol takes up, so the planted fault of transmit_evm passed. Its fault now inverts bit 0 of every coded byte, which gave −1.10 dB EVM and failed the check. The worst-offset case was not run with the ramp.
 
+## Run on the RTL of full run 20
+
+`make two-end` on commit 249083b, 22 December 2026, 36 minutes beside the end of full run 20, on the RTL that computes the survivors' weights with every 2×2 bin and holds every product in its multiplier's own register. The link case gave the figures of the ramp run above to the last digit up to the ADC B stop: lock at 608 and 675 µs, both differences within 1 kHz from 8.93 and 8.86 ms, 1024-QAM at both ends after 18.4 ms, 33.61 and 33.68 dB after pass 3, 445 and 306 wrong signs in 1,168,000 bits, the order change, and the survivor and blanking figures of the stop.
+
+| Figure | Ramp run (21 December) | This run |
+|---|---|---|
+| far B carries data again after its clock returned | 1.91 ms | 2.77 ms |
+| rejoined B against A after pass 3, last pilot cycle | 29.91 dB against 34.37 dB | 19.17 dB against 32.92 dB |
+| worst_offsets/tx_loop_settles | not run with the ramp | fails, residual 94,510 and −94,190 Hz |
+| worst_offsets/link_up_1024 | not run with the ramp | passes, 1024-QAM at both ends after 11.5 ms |
+
+link/b_rejoin_time fails further from its 3 dB than before (13.75 dB), and link/b_stop_order_cap fails as before. The rejoined stream's loss was not traced. The estimator still keeps B's channel through the outage and restarts no average at the rejoin (design review row 19), and since the ramp run the survivors' single-polarization weights are refreshed from the held channel as well. From 92 kHz the loop still settles on an alias, now about 94.5 kHz out, and the order still rises on it, but with the ramp the link carries 1024-QAM on both polarizations at both ends, so worst_offsets/link_up_1024 is no longer a known miss. The link case at the worst offsets checks no bits or MER.
+
 ## Not checked
 
 Stall of the soft-symbol bus, a dac reset, a change of the channel during the outage, spectral inversion, any second seed of the channel, the drift of each clock in the other direction, and Icarus. The rejoin time leaves out the PLL lock time, which is added as the 15 ms the link chapter assumes.
