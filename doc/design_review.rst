@@ -214,7 +214,7 @@ Each row is a fault of the architecture shown by a concrete case, with the fix n
      - A framing error on the coded-bit bus is invisible to the host
      - The companion device raises cb_first on a byte inside a pair. The interface chapter says the byte starts a new pair and a framing error is counted, and transmit_chain pulses framing_error, but the 32 counters of the registers chapter are all assigned, none of them to framing errors, and xpic_modem_top leaves framing_error and order_discard unconnected. In the top-level run one stray first byte gave two framing_error pulses that no register shows, so the host cannot tell a companion that breaks the pair framing from one that delivers late.
      - low
-     - Fixed for framing errors. The two DAC FIFOs share one pointer pair, so counter 9 holds the underflows of both and counter 10 (coded_framing) counts the cycles with framing_error. Pairs discarded at an order or blanking change (order_discard) are still not counted.
+     - Fixed for framing errors. The two DAC FIFOs share one pointer pair, so counter 9 holds the underflows of both and counter 10 (coded_framing) counts the cycles with framing_error. Pairs discarded at an order switch and blocks not sent at the start of a blanking (order_discard) are still not counted.
      - top/resets/coded_bits_framing_counted (failed while no counter held the pulses)
    * - 32
      - A whole correction of the transmit frequency loop breaks the far receiver's DQPSK steps

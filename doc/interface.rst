@@ -84,9 +84,9 @@ Coded-bit bus
 
 A byte is transferred at every rising edge of cb_clk at which cb_valid is high. The design takes a byte that the companion device launches at rising edge n of cb_clk, and that is captured at edge n + 1, when cb_ready was high at rising edge n − 1. The companion device may offer a byte only under that rule, and every byte it offers is taken. Each transmit chain keeps its own byte FIFO (budgets chapter), and cb_ready is high while the FIFO that the next byte goes to has at least 24 free entries.
 
-Each symbol takes a pair of blocks, one of bytes for polarization A followed by one for polarization B. A block holds 50 × order bytes at the transmit order in force for that polarization and symbol, and no bytes while the far end has asked for the polarization's data bins to be blanked. cb_first is high with the first byte of every pair, which is a B byte while A is blanked. A cb_first on any other byte is counted, the partial pair is dropped and the transmit chains take that byte as the start of a new pair. A byte without cb_first where a pair must start is dropped and counted, and the next byte with cb_first starts the pair. The chain tags each pair with the orders of the symbol it expects to fill, taking a switch of ORDER_SCHEDULE into account, and discards a pair that reaches a symbol of other orders or blanking (transmit_chain chapter, Byte input). The orders in force and the next scheduled orders with their pilot cycle can be read by the host (ORDER_IN_FORCE and ORDER_SCHEDULE), which passes them to the companion device.
+Each symbol takes a pair of blocks, one of bytes for polarization A followed by one for polarization B. A block holds 50 × order bytes at the transmit order in force for that polarization and symbol, and no bytes while the far end has asked for the polarization's data bins to be blanked. cb_first is high with the first byte of every pair, which is a B byte while A is blanked. A cb_first on any other byte is counted, the partial pair is dropped and the transmit chains take that byte as the start of a new pair. A byte without cb_first where a pair must start is dropped and counted, and the next byte with cb_first starts the pair. The chain tags each pair with the orders of the symbol it expects to fill, taking a switch of ORDER_SCHEDULE into account, and discards a pair that reaches a symbol of other orders (transmit_chain chapter, Byte input). The orders in force and the next scheduled orders with their pilot cycle can be read by the host (ORDER_IN_FORCE and ORDER_SCHEDULE), which passes them to the companion device.
 
-The companion device sizes its blocks by the blanking in force, tx_blank_a and tx_blank_b of ORDER_IN_FORCE. While next_blank_a or next_blank_b of ORDER_SCHEDULE differs from the same polarization's bit in ORDER_IN_FORCE, a change of blanking comes at the next pilot-cycle boundary, and the companion device offers no pair until ORDER_IN_FORCE shows the new blanking. A pair still waiting at that boundary was steered at the old blanking and is discarded. A B block offered while B is blanked is dropped and counted byte by byte, and the A blocks around it still go to A.
+The companion device sizes its blocks by the blanking in force, tx_blank_a and tx_blank_b of ORDER_IN_FORCE. While next_blank_a or next_blank_b of ORDER_SCHEDULE differs from the same polarization's bit in ORDER_IN_FORCE, a change of blanking comes at the next pilot-cycle boundary, and the companion device offers no pair until ORDER_IN_FORCE shows the new blanking. The pairs still waiting at that boundary were steered at the old blanking and are sent in the next symbols. When B's blanking starts, their A blocks are sent and their B blocks are not, because B's data bins are zero from that boundary, and when it ends, their A blocks are sent with B's data bins at zero. The A blocks that the chain has taken therefore all reach the far end across both changes (the same holds for B across a blanking of A). A B block offered while B is blanked is dropped and counted byte by byte, and the A blocks around it still go to A.
 
 A companion device that offers no pair from the time ORDER_SCHEDULE shows a pending switch until ORDER_IN_FORCE shows the new orders never has a pair discarded at the switch. The pairs already waiting are taken long before the switch lands, because a switch is scheduled two pilot cycles (84 symbols) ahead and the FIFOs hold at most 10 pairs. The chain sends filler symbols for the rest of those 84 symbols (1.73 ms).
 

@@ -244,7 +244,7 @@ n     Name                  Source           Counts
 
 A unit that makes two events of one kind in a cycle (for example saturation on both rails) raises its input once, so a saturation counter counts cycles, not samples.
 
-The two DAC FIFOs share one pointer pair, so one counter holds the underflows of both. Pairs that ``transmit_chain`` discards at an order or blanking change (order_discard) are not counted. A transmit saturation counter counts the symbols in which a datapath word saturated and, in the ``dac`` domain, the samples whose four DAC words include a saturated one. The events of the ``dac`` domain reach dp as toggles, and one that falls in the last few dac cycles before a reset of either domain may be lost.
+The two DAC FIFOs share one pointer pair, so one counter holds the underflows of both. Pairs that ``transmit_chain`` discards at an order switch and blocks that it does not send because their polarization's blanking has started (order_discard) are not counted. A transmit saturation counter counts the symbols in which a datapath word saturated and, in the ``dac`` domain, the samples whose four DAC words include a saturated one. The events of the ``dac`` domain reach dp as toggles, and one that falls in the last few dac cycles before a reset of either domain may be lost.
 
 Spectrum monitor
 ----------------

@@ -40,7 +40,8 @@ cb_valid, cb_first         in     dp      byte offered, first byte of a pair
 cb_ready                   out    dp      the FIFO that the next byte goes to has 24 free entries
 tx_enable                  in     dp      TX_CONTROL bit 0, symbols start only while set
 order_a[3:0], order_b      in     dp      order in force for the next symbol, changes at position 0
-blank_a, blank_b           in     dp      data bins of the polarization are sent as zero
+blank_a, blank_b           in     dp      blanking in force for the next symbol, whose data bins of the
+                                          polarization are sent as zero (Byte input)
 frame_a[41:0], frame_b     in     dp      service frame of the current pilot cycle, bit 0 first
 freq_load, freq_a[13:0],   in     dp      steps of the corrections returned by the far receiver,
 freq_b[13:0]                              added to the shift words at the next symbol start
@@ -56,7 +57,8 @@ symbol_count[15:0]         out    dp      shared symbol counter, position = coun
 filler                     out    dp      the current symbol is a filler symbol
 shift_a[17:0], shift_b     out    dp      applied shift words (TX_FREQ_SHIFT_A and _B)
 framing_error              out    dp      pulse for a byte out of place (Byte input)
-order_discard              out    dp      pulse for a head block discarded because its order is stale
+order_discard              out    dp      pulse for a head pair discarded because an order is stale, or
+                                          taken with a block of a blanked polarization (Byte input)
 coded_stall                out    dp      cb_ready is low this cycle
 saturation_a, _b           out    dp      pulse for a symbol with a saturated word, either domain
 underflow_a, underflow_b   out    dp      pulse when a DAC FIFO was read empty
@@ -68,9 +70,11 @@ Byte input
 
 ``tx_intake`` registers the bus on the rising dp edge and steers each byte into one of two byte FIFOs of 1,024 entries, each in one EBR. Bytes arrive in pairs of blocks, one pair per symbol. A pair is an A block of 50 × order_a bytes followed by a B block of 50 × order_b bytes, and a blanked polarization has no block in the pair. The bus protocol is given in the interface chapter.
 
-Every pair carries a tag, the orders and blanking it was steered at. The steering orders are those in force for the symbol that will take the pair if no filler symbol intervenes. That symbol lies as many symbols after the next symbol to start as there are complete pairs waiting. When a switch is pending in ORDER_SCHEDULE and that symbol lies past the next pilot-cycle boundary, at which the switch lands, the pending orders are used. Otherwise the orders in force are used. The blanking is always that in force, because the chain does not take the next blanking and the companion device offers no pair while a change of blanking is announced (interface chapter). At most 10 pairs fit in the FIFOs, so only the next boundary can matter.
+Every pair carries a tag, the orders and blanking it was steered at. The steering orders are those in force for the symbol that will take the pair if no filler symbol intervenes. That symbol lies as many symbols after the next symbol to start as there are complete pairs waiting. When a switch is pending in ORDER_SCHEDULE and that symbol lies past the next pilot-cycle boundary, at which the switch lands, the pending orders are used. Otherwise the orders in force are used. The blanking is always that in force, because the companion device sizes its blocks by the blanking in force and offers no pair while a change of blanking is announced (interface chapter). At most 10 pairs fit in the FIFOs, so only the next boundary can matter.
 
-A symbol start takes the head pair when the tag matches the symbol, meaning the same blanking and the same order on every polarization that is not blanked. A complete head pair that does not match has waited past a switch or a change of blanking. It is discarded, ``order_discard`` pulses and the symbol is a filler. One pair is discarded per symbol, so a change costs one filler symbol for each pair that was waiting. Without a complete head pair the symbol is also a filler and the pair stays. A symbol with both polarizations blanked carries no data and takes nothing. Pairs are taken and discarded whole, so the two FIFOs always hold the same symbols. With a tag per polarization the FIFOs would drift apart after a blanking change, and once the FIFO that the next pair starts in filled with blocks that the other could not match, every following symbol would be a filler.
+A symbol start takes the head pair unless both polarizations are blanked. Each block of the pair is sent where its polarization is not blanked for the symbol, and read and not sent where it is, and a polarization that has no block in the pair has its data bins at zero in that symbol. A change of blanking therefore loses no block of a polarization that is sent on both sides of it, and every pair taken is sent. When B's blanking starts, the pairs still waiting, steered with B blocks, send their A blocks in the next symbols with B's data bins at zero, and their B blocks, taken for a far-end receiver that is already lost, are read and not sent, because sending them after the boundary would lengthen the survivor's loss window (link chapter). When B's blanking ends, the pairs still waiting, steered without B blocks, send their A blocks in the next symbols, with B's data bins at zero until the first pair with a B block. A blanking of A is the same with the polarizations exchanged. A symbol with both polarizations blanked carries no data and takes nothing, so the pairs that wait then are sent whole when a polarization returns, and in part if only one does.
+
+The blocks sent must have the order in force on their polarization. A complete head pair with a block of another order has waited past a switch. It is discarded, and the symbol is a filler. One pair is discarded per symbol, so a switch that a pair waited past costs one filler symbol for that pair. ``order_discard`` pulses for every discarded pair and for every taken pair with a block that is read and not sent. Without a complete head pair the symbol is also a filler and the pair stays. Pairs are taken and discarded whole, so the two FIFOs always hold the same symbols. With a tag per polarization the FIFOs would drift apart after a blanking change, and once the FIFO that the next pair starts in filled with blocks that the other could not match, every following symbol would be a filler.
 
 A symbol start sees the bytes taken in earlier cycles and the byte taken in its own cycle. A byte taken in the cycle of a symbol start is steered by the state before that start. ``TransmitChain.take_byte`` in the model follows these rules.
 
@@ -81,7 +85,8 @@ cb_ready is registered. It is high while the dac domain runs and the FIFO that t
 =============================  =====  ==========================================================
 Signal (tx_intake, tx_symbol)  Dir    Meaning
 =============================  =====  ==========================================================
-pair_ready, pair_stale         out    head pair complete, with a matching or a different tag
+pair_ready, pair_stale         out    head pair complete, its blocks to send at the orders in force or not
+pair_blank[1:0]                out    blanking of the head pair's tag, the polarizations without a block
 pair_take, pair_drop           in     pulses with symbol_start, the head pair is taken or discarded
 byte_read[1:0]                 in     read one byte of A or B, data in byte_data the next cycle
 byte_data[1:0][7:0]            out    bytes of the taken pair, first byte first
@@ -100,7 +105,7 @@ Pilots are ±24,576 (1.5 exactly) with the signs of the waveform's PRBS11, which
 
 The mapper writes the 512 IFFT inputs in increasing k from −256 to +255, one beat every second cycle from the third cycle after symbol_start. map_busy is high from the cycle after symbol_start until the cycle after the last beat. Starting at −256 rather than 0 lets the mapper run in the order of the coded bits, and it multiplies every output sample n by (−1)^n, which the IFFT output stage undoes by negating odd samples.
 
-``tb/tx_front_smoke/run.py`` runs tx_service, tx_intake and tx_symbol in Verilator and Icarus against the service and chain models, with a companion that sends pairs at the orders the intake steers and pauses, out-of-place first bytes, an order switch, blanking of B, a stop of the dac domain and symbol starts in the cycle of a pair's last byte. For part of B's blanking the companion keeps offering B blocks, with cb_first on A's first byte only, and the bench checks that every byte of the A blocks is written to A's FIFO, that no byte of the B blocks is written to either FIFO and that framing_error pulses once for each of them. On 21 December 2026 ``python3 tb/tx_front_smoke/run.py --quick`` gave 142 symbols of 512 beats bit exact with the model in both simulators, 13 of them filler, 42 with B blanked, data at 4-QAM and at 1024-QAM and 256-QAM, 1,304 framing errors and 12 discards at the model's cycles, and at most 1,006 bytes in a FIFO. Of the framing errors 1,300 were the B bytes of 13 pairs offered while B was blanked, whose 1,300 A bytes all went to A. Each check failed on a copy of the RTL with one fault. A PRBS tap at x^17 and a phase step without the filler bit failed the map stream, a steering without the pending switch failed the map stream, the framing errors and the discards, and a partial pair that was not dropped failed the map stream. An intake that takes a byte without cb_first as the start of a pair failed the map stream, the framing errors and the check of the blanked B blocks, with 700 B bytes written to A. A head pair that is offered only in the cycle after the byte that completes it was not caught, because the bench makes no start with the byte that completes the only pair waiting.
+``tb/tx_front_smoke/run.py`` runs tx_service, tx_intake and tx_symbol in Verilator and Icarus against the service and chain models, with a companion that sends pairs at the orders the intake steers and pauses, out-of-place first bytes, an order switch, blanking of B, a stop of the dac domain and symbol starts in the cycle of a pair's last byte. For part of B's blanking the companion keeps offering B blocks, with cb_first on A's first byte only, and the bench checks that every byte of the A blocks is written to A's FIFO, that no byte of the B blocks is written to either FIFO and that framing_error pulses once for each of them. On 22 December 2026 ``python3 tb/tx_front_smoke/run.py --quick`` gave 142 symbols of 512 beats bit exact with the model in both simulators, 4 of them filler, 42 with B blanked, data at 4-QAM and at 1024-QAM and 256-QAM, 1,304 framing errors and 10 order_discard pulses at the model's cycles, and at most 1,006 bytes in a FIFO. The pulses are the 10 pairs waiting when B's blanking started, whose A blocks went out in symbols 84 to 93 with B's data bins at zero. B's blanking ended at the boundary of the switch, and the first pair after it, steered at the new orders without a B block, went out with B's data bins at zero. Of the framing errors 1,300 were the B bytes of 13 pairs offered while B was blanked, whose 1,300 A bytes all went to A. Each check failed on a copy of the RTL with one fault. A PRBS tap at x^17 and a phase step without the filler bit failed the map stream, a steering without the pending switch failed the map stream, the framing errors and the discards, and a partial pair that was not dropped failed the map stream. An intake that takes a byte without cb_first as the start of a pair failed the map stream, the framing errors and the check of the blanked B blocks, with 700 B bytes written to A. A head pair that is offered only in the cycle after the byte that completes it was not caught, because the bench makes no start with the byte that completes the only pair waiting.
 
 IFFT
 ----
@@ -510,7 +515,8 @@ Check           Passes when                                                     
 ==============  ===============================================================  ===============================================
 decisions       a start is a filler only if its head pair was not complete 16    a pair counted complete once its B block has
                 cycles before, is data only if the pair was complete by the      begun (late_b)
-                start, and a pair whose orders or blanking differ is discarded
+                start, and a pair with a block to send at other orders is
+                discarded
 fifo_samples    every FIFO write of both polarizations equals the model's        rotator rounding bit dropped (qam4_pauses),
                 samples                                                          ORDER_SCHEDULE ignored by the steering
                                                                                  (order_switch)
@@ -540,7 +546,7 @@ known_outputs   in Icarus, no control output or lane bit is unknown outside the 
 
 In the quick run of 21 December 2026 (``python3 tb/units/transmit_chain/run.py --quick``, 1 min 54 s with both builds) all 136 checks of the 19 cases passed, over 429 symbol starts (26 of them fillers), 212,330 FIFO samples and 840,111 DAC words per polarization. The full run of the same day (without ``--quick``, about four times as many symbols in the short cases and order_switch_up, 4 min 23 s) passed all 143 checks over 1,198 symbol starts, 653,586 FIFO samples and 2,605,048 DAC words per polarization.
 
-The runs show three behaviours that the chapter does not state. The companion model does not hold back its pairs while a change of blanking is announced, so the pairs already steered when B's blanking starts carry a B block and are discarded at the boundary, each costing a filler symbol on both polarizations (two in blank_change). When output_enable changes, A takes the change one word before B. When the DAC pin clock stops, one word leaves the pins cut by the clock loss before the lanes go idle (``c8040804`` in place of ``f8041a06`` in dac_reset), and it is not compared.
+The companion model does not hold back its pairs while a change of blanking is announced, so the two pairs already steered when B's blanking starts in blank_change carry a B block. Their A blocks are sent in the next two symbols and their B blocks are read and not sent, with an order_discard pulse for each. The runs show two behaviours that the chapter does not state. When output_enable changes, A takes the change one word before B. When the DAC pin clock stops, one word leaves the pins cut by the clock loss before the lanes go idle (``c8040804`` in place of ``f8041a06`` in dac_reset), and it is not compared.
 
 Not checked by this testbench: the number and timing of saturation pulses, only whether a polarization has any, a saturation of the IFFT, which no byte pattern reaches, the placement of symbol starts within a symbol (``tb/tx_prefix_smoke`` covers it), a dp reset during a DAC reset, and a blanking of A that starts in traffic. After an underflow the words are compared again only once 256 of them match the model, which skipped 7,447 words in the underflow case and 4,181 in tx_enable_gap.
 

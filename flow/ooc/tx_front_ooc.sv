@@ -31,7 +31,7 @@ module tx_front_ooc (
 );
 
   logic pair_ready, pair_stale, pair_take, pair_drop;
-  logic [1:0] byte_read;
+  logic [1:0] pair_blank, byte_read;
   logic [1:0][7:0] byte_data;
   logic signed [17:0] words_i [2];
   logic signed [17:0] words_q [2];

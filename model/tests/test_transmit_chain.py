@@ -249,18 +249,36 @@ def test_first_byte_out_of_place_drops_the_partial_pair():
     assert chain.pairs == [] and [len(block) for block in chain.partial] == [1, 0]
 
 
-def test_blanking_change_discards_the_pairs_steered_before_it():
+def test_blanking_change_sends_the_pairs_steered_before_it():
     rng = np.random.default_rng(23)
-    data = rng.integers(0, 256, 300, dtype=np.uint8)
+    data = rng.integers(0, 256, 600, dtype=np.uint8)
     chain = tc.TransmitChain()
     assert bus_bytes(chain, data[:100], (2, 2), 2 | 2 << 4, blank=(False, True)) == 0
     assert bus_bytes(chain, data[100:300], (2, 2), 2 | 2 << 4) == 0
     assert [pair[0][1] for pair in chain.pairs] == [(False, True), (False, False)]
 
-    # B is sent again, so the A-only pair is discarded and the next pair goes out whole
+    # B is sent again, so the A-only pair goes out with B's data bins at zero and the next pair whole
     records = [chain.send_symbol((2, 2))[1] for _ in range(2)]
-    assert [(record.filler, record.discarded) for record in records] == [(True, True), (False, False)]
+    assert [(record.filler, record.discarded, record.blanks) for record in records] == [
+        (False, False, (False, True)), (False, False, (False, False))]
+    np.testing.assert_array_equal(records[0].labels[0], tc.bytes_to_labels(data[:100], 2))
+    np.testing.assert_array_equal(records[0].labels[1], np.zeros(wf.DATA_BINS, np.int64))
+    np.testing.assert_array_equal(records[1].labels[0], tc.bytes_to_labels(data[100:200], 2))
     np.testing.assert_array_equal(records[1].labels[1], tc.bytes_to_labels(data[200:300], 2))
+
+    # B's blanking starts with a whole pair waiting, so its A block is sent and its B block read and not sent
+    assert bus_bytes(chain, data[300:500], (2, 2), 2 | 2 << 4) == 0
+    assert bus_bytes(chain, data[500:600], (2, 2), 2 | 2 << 4, blank=(False, True)) == 0
+    records = [chain.send_symbol((2, 2), blank=(False, True))[1] for _ in range(2)]
+    assert [(record.filler, record.discarded, record.blanks) for record in records] == [
+        (False, True, (False, True)), (False, False, (False, True))]
+    np.testing.assert_array_equal(records[0].labels[0], tc.bytes_to_labels(data[300:400], 2))
+    np.testing.assert_array_equal(records[1].labels[0], tc.bytes_to_labels(data[500:600], 2))
+
+    # a block sent at another order is stale, so the pair is discarded and the symbol is a filler
+    assert bus_bytes(chain, data[:200], (2, 2), 2 | 2 << 4) == 0
+    _, record = chain.send_symbol((4, 2))
+    assert record.filler and record.discarded and chain.pairs == []
 
     # with both polarizations blanked a symbol carries no data and a byte has no block
     _, record = chain.send_symbol((2, 2), blank=(True, True))

@@ -237,10 +237,26 @@ class SymbolRecord:
     steps: tuple
     phase_states: tuple
     discarded: bool = False
+    blanks: tuple = (False, False)
 
 
 def block_bytes(order):
     return 50 * order
+
+
+def pair_fate(tag_orders, tag_blanks, orders, blank):
+    """What a symbol of the orders and blanking in force does with a complete head pair. Returns None for a
+    stale pair, which is discarded, or the blanking the symbol is sent with and whether a block is skipped.
+    A block is sent where its polarization is not blanked in force and skipped where it is, and a
+    polarization without a block in the pair is sent blanked. Only the blocks sent must have the orders in
+    force."""
+    blank = tuple(bool(b) for b in blank)
+    tag_blanks = tuple(bool(b) for b in tag_blanks)
+    send = [not tag_blanks[pol] and not blank[pol] for pol in range(2)]
+    if any(send[pol] and tag_orders[pol] != orders[pol] for pol in range(2)):
+        return None
+    skipped = any(not tag_blanks[pol] and blank[pol] for pol in range(2))
+    return tuple(not send[pol] for pol in range(2)), skipped
 
 
 @dataclass
@@ -322,32 +338,35 @@ class TransmitChain:
         return error
 
     def _symbol_bytes(self, orders, blank):
-        """Blocks of the symbol, None for a filler symbol, and whether the head pair is discarded. A
-        head pair steered at other orders or blanking than the symbol's has waited past a change."""
+        """Blocks of the symbol, None for a filler symbol, whether the head pair is discarded or one of its
+        blocks skipped, and the blanking the symbol is sent with (pair_fate). A head pair whose blocks to
+        send were steered at other orders has waited past a switch."""
+        blank = tuple(bool(b) for b in blank)
         need = [0 if blank[pol] else block_bytes(orders[pol]) for pol in range(2)]
         if any(self.queues):
             if any(len(self.queues[pol]) < need[pol] for pol in range(2)):
-                return None, False
+                return None, False, blank
             blocks = [bytes(self.queues[pol][:need[pol]]) for pol in range(2)]
             for pol in range(2):
                 del self.queues[pol][:need[pol]]
-            return blocks, False
+            return blocks, False, blank
         if all(blank):
-            return [b"", b""], False
+            return [b"", b""], False, blank
         if not self.pairs:
-            return None, False
+            return None, False, blank
         (tag_orders, tag_blanks), block_a, block_b = self.pairs.pop(0)
-        if tag_blanks == tuple(bool(b) for b in blank) and all(
-                blank[pol] or tag_orders[pol] == orders[pol] for pol in range(2)):
-            return [bytes(block_a), bytes(block_b)], False
-        return None, True
+        fate = pair_fate(tag_orders, tag_blanks, orders, blank)
+        if fate is None:
+            return None, True, blank
+        sent_blanks, skipped = fate
+        return [bytes(block_a), bytes(block_b)], skipped, sent_blanks
 
     def send_symbol(self, orders, frame_bits=((0,) * wf.PILOT_CYCLE,) * 2, blank=(False, False),
                     freq_fields=(None, None)):
         """One symbol of both polarizations from the shared counter. Returns the 576 rotated
         samples (I, Q) of each and the record."""
         position = self.symbol_count % wf.PILOT_CYCLE
-        blocks, discarded = self._symbol_bytes(orders, blank)
+        blocks, discarded, blank = self._symbol_bytes(orders, blank)
         filler = blocks is None
         self.order_discards += discarded
 
@@ -381,7 +400,7 @@ class TransmitChain:
             samples.append((r_i, r_q))
 
         record = SymbolRecord(self.symbol_count, position, filler, tuple(orders), labels, tuple(steps),
-                              tuple(self.phase_states), discarded)
+                              tuple(self.phase_states), discarded, blank)
         self.symbol_count += 1
         return samples, record
 

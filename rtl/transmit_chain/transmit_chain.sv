@@ -45,7 +45,7 @@ module transmit_chain (
 
   // byte FIFOs
   logic pair_ready, pair_stale, pair_take, pair_drop;
-  logic [1:0] byte_read;
+  logic [1:0] pair_blank, byte_read;
   logic [1:0][7:0] byte_data;
 
   tx_intake intake (
@@ -67,6 +67,7 @@ module transmit_chain (
     .order_schedule (order_schedule),
     .pair_ready     (pair_ready),
     .pair_stale     (pair_stale),
+    .pair_blank     (pair_blank),
     .pair_take      (pair_take),
     .pair_drop      (pair_drop),
     .byte_read      (byte_read),
@@ -91,6 +92,7 @@ module transmit_chain (
     .frame_b       (frame_b),
     .pair_ready    (pair_ready),
     .pair_stale    (pair_stale),
+    .pair_blank    (pair_blank),
     .pair_take     (pair_take),
     .pair_drop     (pair_drop),
     .byte_read     (byte_read),

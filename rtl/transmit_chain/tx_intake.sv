@@ -20,6 +20,7 @@ module tx_intake (
 
   output logic             pair_ready,
   output logic             pair_stale,
+  output logic [1:0]       pair_blank,
   input  logic             pair_take,
   input  logic             pair_drop,
   input  logic [1:0]       byte_read,
@@ -157,7 +158,7 @@ module tx_intake (
 
   // byte fifos
   logic [1:0][10:0] fill;
-  logic [1:0][9:0] head_bytes;
+  logic [1:0][9:0] head_bytes, skip_bytes;
 
   for (genvar p = 0; p < 2; p++) begin : g_fifo
     logic [7:0] memory [1024];
@@ -177,7 +178,7 @@ module tx_intake (
       end else begin
         write_at <= base[p] + 11'(write[p]);
         if (finishing) commit_at <= base[p] + 11'(write[p]);
-        if (pair_drop) read_at <= read_at + 11'(head_bytes[p]);
+        if (pair_drop || pair_take) read_at <= read_at + 11'(skip_bytes[p]);
         else if (byte_read[p]) read_at <= read_at + 11'd1;
       end
     end
@@ -192,6 +193,7 @@ module tx_intake (
   logic [9:0] tags [16];
   logic [3:0] tag_write, tag_read;
   logic [9:0] head;
+  logic [1:0] head_send, head_skip;
   logic head_valid, head_match;
 
   always_ff @(posedge clk)
@@ -212,12 +214,21 @@ module tx_intake (
   // a pair finished by the byte of this cycle is already offered to the symbol start of this cycle
   assign head_valid = tag_count != '0 || finishing;
   assign head = tag_count != '0 ? tags[tag_read] : {steer_blank, steer_order};
-  assign head_match = head[9:8] == {blank_b, blank_a} && (blank_a || head[3:0] == order_a)
-                      && (blank_b || head[7:4] == order_b);
+  // a block is sent where its polarization is not blanked for the symbol and skipped where it is, so a
+  // change of blanking loses no block of a polarization that is sent on both sides of it. Only the orders
+  // of the blocks sent must match.
+  assign head_send = ~head[9:8] & ~{blank_b, blank_a};
+  assign head_skip = ~head[9:8] & {blank_b, blank_a};
+  assign head_match = (!head_send[0] || head[3:0] == order_a) && (!head_send[1] || head[7:4] == order_b);
   assign head_bytes[0] = head[8] ? 10'd0 : block_bytes(head[3:0]);
   assign head_bytes[1] = head[9] ? 10'd0 : block_bytes(head[7:4]);
   assign pair_ready = head_valid && head_match;
   assign pair_stale = head_valid && !head_match;
+  assign pair_blank = head[9:8];
+
+  for (genvar p = 0; p < 2; p++) begin : g_skip
+    assign skip_bytes[p] = pair_drop || head_skip[p] ? head_bytes[p] : 10'd0;
+  end
 
   // ready and events
   logic next_pol, next_none, ready;
@@ -234,7 +245,7 @@ module tx_intake (
     end else begin
       cb_ready <= ready;
       coded_stall <= !ready;
-      order_discard <= pair_drop;
+      order_discard <= pair_drop || pair_take && head_skip != 2'b00;
     end
   end
 

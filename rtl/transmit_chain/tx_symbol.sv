@@ -12,6 +12,7 @@ module tx_symbol (
 
   input  logic                pair_ready,
   input  logic                pair_stale,
+  input  logic [1:0]          pair_blank,
   output logic                pair_take,
   output logic                pair_drop,
   output logic [1:0]          byte_read,
@@ -75,14 +76,16 @@ module tx_symbol (
     endcase
   endfunction
 
-  // data or filler, both polarizations together
-  logic [1:0] blanks;
+  // data or filler, both polarizations together. A data symbol also leaves at zero the data bins of a
+  // polarization that its pair has no block for.
+  logic [1:0] blanks, sent_blanks;
   logic filler;
 
   assign blanks = {blank_b, blank_a};
   assign filler = blanks != 2'b11 && !pair_ready;
   assign pair_take = symbol_start && blanks != 2'b11 && pair_ready;
   assign pair_drop = symbol_start && blanks != 2'b11 && pair_stale;
+  assign sent_blanks = filler ? blanks : blanks | pair_blank;
 
   // counter and symbol state
   logic [15:0] next_count;
@@ -115,7 +118,7 @@ module tx_symbol (
       symbol_filler <= filler;
       for (int p = 0; p < 2; p++) phase[p] <= phase[p] + {message_bit[p], message_bit[p] ^ filler};
       orders <= {order_b, order_a};
-      blanked <= blanks;
+      blanked <= sent_blanks;
       comb_b <= next_position >= COMB_OFFSET_B ? next_position - COMB_OFFSET_B : next_position + COMB_OFFSET_B;
     end
   end
@@ -199,7 +202,7 @@ module tx_symbol (
         head <= '0;
         skip <= '0;
         reserved <= '0;
-        bytes_left <= filler || !blanks[p] ? block_bytes(p == 0 ? order_a : order_b) : 10'd0;
+        bytes_left <= filler || !sent_blanks[p] ? block_bytes(p == 0 ? order_a : order_b) : 10'd0;
         from_filler <= filler;
         arriving <= 1'b0;
       end else begin

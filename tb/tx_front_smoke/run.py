@@ -69,6 +69,8 @@ def build_stimulus(quick):
     # companion late, then late across the pilot-cycle boundary of the switch
     stimulus.level("hold", symbol_cycle(12), 1, symbol_cycle(12) + 9000)
     stimulus.level("hold", symbol_cycle(121) + 600, 1, symbol_cycle(125) + 300)
+    # companion away for longer than the pairs waiting last, so that symbols go out as fillers
+    stimulus.level("hold", symbol_cycle(128), 1, symbol_cycle(138))
     for n in (30, 95, 140):
         stimulus.lines[symbol_cycle(n) + 333, column("glitch")] = 1
 
@@ -140,7 +142,7 @@ def expected_words(record, started):
     words = []
     for pol in range(2):
         words.append(tc.map_symbol(pol, record.position, record.labels[pol], record.orders[pol],
-                                   record.phase_states[pol], started.blanks[pol]))
+                                   record.phase_states[pol], record.blanks[pol]))
     return words
 
 

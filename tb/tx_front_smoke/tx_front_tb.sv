@@ -55,7 +55,7 @@ module tx_front_tb;
   logic cb_valid = 1'b0, cb_first = 1'b0;
   logic cb_ready, coded_stall, framing_error, order_discard;
   logic pair_ready, pair_stale, pair_take, pair_drop;
-  logic [1:0] byte_read;
+  logic [1:0] pair_blank, byte_read;
   logic [1:0][7:0] byte_data;
   logic [5:0] position;
   logic map_busy, map_valid, map_first, symbol_filler;

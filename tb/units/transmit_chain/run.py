@@ -250,11 +250,18 @@ def rebuild(segment):
         decided = segment["decided"].get(start["cycle"])
         if decided is None:
             break
-        need = tuple(0 if start["blank"][p] else 50 * start["orders"][p] for p in range(2))
+        blank = tuple(bool(b) for b in start["blank"])
         head = pairs[waiting[0]] if waiting else None
         done = head["done"] if head is not None else None
         filler = bool(decided["filler"])
-        if head is not None and done is not None and head["sizes"] != need:
+        # a block is sent where its polarization is not blanked, skipped where it is, and a polarization
+        # without a block is sent blanked
+        sizes = head["sizes"] if head is not None else (0, 0)
+        sent_blank = tuple(blank[p] or sizes[p] == 0 for p in range(2))
+        stale = any(not sent_blank[p] and sizes[p] != 50 * start["orders"][p] for p in range(2))
+        if all(blank):
+            sent_blank = blank
+        elif head is not None and done is not None and stale:
             # a head block of another order is discarded, and the symbol is a filler
             discards += 1
             waiting.pop(0)
@@ -272,14 +279,18 @@ def rebuild(segment):
                           f"{start['cycle'] - done} cycles before the start")
 
         chain.queues = [bytearray(), bytearray()]
-        if not filler:
+        if filler:
+            sent_blank = blank
+        elif not all(blank):
             for p in range(2):
                 lo = 0 if p == 0 else head["sizes"][0]
-                chain.queues[p] = bytearray(head["bytes"][lo:lo + head["sizes"][p]])
+                if not sent_blank[p]:
+                    chain.queues[p] = bytearray(head["bytes"][lo:lo + head["sizes"][p]])
+            discards += any(sizes[p] and blank[p] for p in range(2))
             waiting.pop(0)
             free_from.append((start["cycle"], head))
         fields = tuple(start["fields"][p] if start["load"] else None for p in range(2))
-        samples, record = chain.send_symbol(start["orders"], start["frames"], start["blank"], fields)
+        samples, record = chain.send_symbol(start["orders"], start["frames"], sent_blank, fields)
         if record.filler != filler:
             errors.append(f"symbol {start['count']}: the model made {'a filler' if record.filler else 'data'}")
             break

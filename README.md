@@ -109,7 +109,7 @@ Weaknesses
 16. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F, MULT18X18D and PLL models are written from the Lattice documents and the cell declarations as read; their latencies, the MULT18X18D's register stages included, are assumptions that no device simulation library confirmed. The design ties every multiplier's clock enable high and its resets low, so the model's behaviour under those inputs is not relied on. The PLL model locks after 64 cycles, so the two-end rejoin time adds an assumed 15 ms of PLL lock.
 17. The crossing check bounds routed delay per clock pair and traces one look-up table between registers. It does not prove that every crossing has a synchronizer.
 18. The converter clocks of both ends are assumed to come from references of ±5 ppm (a board figure, marked in the specification), which keeps an ADC within 10 ppm of the far-end DAC. A larger offset needs a resampler ahead of the FFT, which is not built (review row 18).
-19. The steering of coded bytes follows a pending order switch but not a pending blanking change, so every start and end of a blanking discards the pairs already steered at the old blanking and sends filler symbols meanwhile. Discarded pairs (order_discard) are not counted in any register. A companion that puts cb_first on A's block while A is blanked has those bytes sent on B. The blanking itself is not announced to the receiver (review row 24), and the survivor's LLRs stay overconfident before the blanking (review row 25).
+19. When a polarization's blanking starts, its blocks in the pairs already taken (up to 10 at 4-QAM) are read and not sent, because its data bins are zero from the announced boundary and sending them later would lengthen the survivor's loss window. The other polarization's blocks of those pairs are sent. When a blanking ends, the pairs taken without the polarization's blocks still go out with its data bins at zero, for up to 10 symbols after ORDER_IN_FORCE shows the blanking ended, and the far end's receiver, which is not told of the blanking, decodes those symbols as data. Blocks not sent and pairs discarded at an order switch (order_discard) are not counted in any register. A companion that puts cb_first on A's block while A is blanked has those bytes sent on B. The blanking itself is not announced to the receiver (review row 24), and the survivor's LLRs stay overconfident before the blanking (review row 25).
 20. A receiver takes no service frame from the polarization whose receiver is lost, because such a frame would come from the cross path alone. During an outage this end therefore follows no frequency correction or request that the far end sends on that polarization, and one image looped back to itself cannot blank its own lost polarization.
 21. The transmit frequency loop applies each correction in steps of 4 field units a symbol, and the measurement kept after a large correction still sees the receiving NCOs catch up with the ramp, so the loop takes one step more. In the two-end link case the second correction overshot by about 1.4 kHz and 1024-QAM was in force after 18.4 ms, against 15.0 ms when corrections were applied whole (runs/two-end). The estimator itself has no protection against a frequency jump from another source.
 22. The payload FIFO reads its EBR without the output register (5 ns clock to output), the worst datapath path of two seeds in runs 10 and 13 and of shipping seed 2 and upgrade seed 4 in run 20. No EBR of the design uses its output register.
