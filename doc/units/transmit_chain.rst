@@ -107,6 +107,26 @@ The mapper writes the 512 IFFT inputs in increasing k from −256 to +255, one b
 
 ``tb/tx_front_smoke/run.py`` runs tx_service, tx_intake and tx_symbol in Verilator and Icarus against the service and chain models, with a companion that sends pairs at the orders the intake steers and pauses, out-of-place first bytes, an order switch, blanking of B, a stop of the dac domain and symbol starts in the cycle of a pair's last byte. For part of B's blanking the companion keeps offering B blocks, with cb_first on A's first byte only, and the bench checks that every byte of the A blocks is written to A's FIFO, that no byte of the B blocks is written to either FIFO and that framing_error pulses once for each of them. On 22 December 2026 ``python3 tb/tx_front_smoke/run.py --quick`` gave 142 symbols of 512 beats bit exact with the model in both simulators, 4 of them filler, 42 with B blanked, data at 4-QAM and at 1024-QAM and 256-QAM, 1,304 framing errors and 10 order_discard pulses at the model's cycles, and at most 1,006 bytes in a FIFO. The pulses are the 10 pairs waiting when B's blanking started, whose A blocks went out in symbols 84 to 93 with B's data bins at zero. B's blanking ended at the boundary of the switch, and the first pair after it, steered at the new orders without a B block, went out with B's data bins at zero. Of the framing errors 1,300 were the B bytes of 13 pairs offered while B was blanked, whose 1,300 A bytes all went to A. Each check failed on a copy of the RTL with one fault. A PRBS tap at x^17 and a phase step without the filler bit failed the map stream, a steering without the pending switch failed the map stream, the framing errors and the discards, and a partial pair that was not dropped failed the map stream. An intake that takes a byte without cb_first as the start of a pair failed the map stream, the framing errors and the check of the blanked B blocks, with 700 B bytes written to A. A head pair that is offered only in the cycle after the byte that completes it was not caught, because the bench makes no start with the byte that completes the only pair waiting.
 
+``tb/tx_blanking/run.py`` runs the same three units in Verilator and Icarus across changes of far-end blanking, without the chain model. Its companion sizes each pair from the blanking and orders in force alone, offers a byte in every cycle the ready rule allows, so that up to 10 pairs of 4-QAM blocks wait, and offers no new pair while blank_next differs from the blanking in force, as the interface chapter asks. far_blank changes so that each change is announced 0.4 to 25 symbols before its boundary. The bench decodes the data bins of every symbol from the map output into the blocks taken and checks the rules above.
+
+==========================  ===========================================================================
+Check                       Passes when
+==========================  ===========================================================================
+survivor_blocks             every block of a polarization not blanked for its symbol is sent in the order
+                            taken, exactly once, and each data symbol sends the next pair
+blanked_blocks              the only blocks not sent are those of a polarization blanked when their pair
+                            is taken, with an order_discard pulse for each such pair
+blanking_lands              each change lands at position 0 after its announcement, the data bins of a
+                            blanked polarization are zero and those of a polarization about to be blanked
+                            are in use until then
+no_filler_while_waiting     no filler symbol while a complete pair waits, and no coded byte in a filler
+coverage                    start and end of a blanking of A and of B, a blanking of A while B is blanked
+                            and the end of both, announcements 0 to 1, about 3, 5 to 7 and 20 or more
+                            symbols ahead, and at least 8 pairs waiting at a boundary
+==========================  ===========================================================================
+
+In the quick run of 22 December 2026 (``python3 tb/tx_blanking/run.py --quick``, 37 s for both simulators) every check passed in both simulators over 352 symbols and 304 pairs at 4-QAM, with 243 A blocks and 194 B blocks sent in order, 16 fillers and 42 symbols with both polarizations blanked. At the start of B's blanking, announced 2.8 symbols ahead, 7 pairs waited, and their 7 A blocks were sent and their 7 B blocks read and not sent. At the ends of the blankings of B and of A 9 pairs waited and all were sent. The run without ``--quick`` adds 7 more changes and a stretch at 1024-QAM and passed as well. On a copy of the RTL before the chain sent the pairs waiting at a change, survivor_blocks, blanked_blocks and no_filler_while_waiting failed in both simulators, with 36 blocks lost beyond the 11 due to be read and not sent and 36 fillers sent while pairs waited, from symbol 84 on. Each check also failed on one planted fault: cb_ready left out of the reset (known_outputs, in Icarus), one byte of an A block changed in the byte log (survivor_blocks), one order_discard pulse removed from the event log (blanked_blocks), a tx_symbol that never zeroes a blanked polarization's data bins and an announcement moved 4,000 cycles later (blanking_lands), the filler flag set on one data symbol (no_filler_while_waiting) and an extra framing error (coverage). A blanking of B while A is blanked and the 1024-QAM stretch are in the long run only.
+
 IFFT
 ----
 
