@@ -90,8 +90,9 @@ pack: $(NETLIST)
 	$(STAGE) $(BUILD)/pack -i $(NETLIST) $(LPF) -o $(BUILD)/pack/packed.json -- \
 	  $(NEXTPNR) -q --json $(NETLIST) --lpf $(LPF) --pack-only --write $(BUILD)/pack/packed.json -l $(BUILD)/pack/nextpnr.log
 
-# a seed that has not routed within SEED_LIMIT seconds is stopped, and the timing report counts it as unreadable
-SEED_LIMIT := 7200
+# a seed that has not routed within SEED_LIMIT seconds is stopped, and the timing report counts it as unreadable.
+# Three hours, because shipping seed 4 of run 20 still had 155 overused wires when two hours stopped it.
+SEED_LIMIT := 10800
 FLOORPLAN := flow/monitor_region.py
 
 # The upgrade image is placed freely with HeAP, like the shipping image. With the transmit chains no run placed
