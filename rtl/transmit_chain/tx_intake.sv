@@ -93,13 +93,25 @@ module tx_intake (
   logic [1:0][10:0] write_pointer, commit_pointer;
   logic [4:0] tag_count;
 
+  // room less the pairs waiting, kept as a register of its own to keep a comparator off the steering path.
+  // It is negative when the pair that starts now fills a symbol past the next boundary.
+  logic signed [6:0] slack;
+
   // orders of the symbol that the next pair fills if no filler intervenes
   logic landing;
   logic [1:0][3:0] live_order;
   logic live_none, live_pol;
 
-  assign landing = order_schedule[16] && order_schedule[15:8] == cycle_after && 6'(tag_count) > room;
+  assign landing = order_schedule[16] && order_schedule[15:8] == cycle_after && slack < 0;
   assign live_order = landing ? order_schedule[7:0] : {order_b, order_a};
+
+  // block sizes of both candidate orders, so that landing selects the count last
+  logic [1:0][9:0] rest_now, rest_next;
+
+  for (genvar p = 0; p < 2; p++) begin : g_rest
+    assign rest_now[p] = block_rest(p == 0 ? order_a : order_b);
+    assign rest_next[p] = block_rest(order_schedule[4 * p +: 4]);
+  end
   assign live_none = blank_a && blank_b;
   assign live_pol = blank_a;
 
@@ -139,7 +151,7 @@ module tx_intake (
         steer_pol <= live_pol;
         steer_order <= live_order;
         steer_blank <= {blank_b, blank_a};
-        left <= block_rest(live_order[live_pol]);
+        left <= landing ? rest_next[live_pol] : rest_now[live_pol];
       end else if (continues) begin
         left <= left - 10'd1;
         if (left == 10'd1) begin
@@ -204,10 +216,13 @@ module tx_intake (
       tag_write <= '0;
       tag_read <= '0;
       tag_count <= '0;
+      slack <= 7'(LAST_POSITION);
     end else begin
       if (finishing) tag_write <= tag_write + 4'd1;
       if (pair_take || pair_drop) tag_read <= tag_read + 4'd1;
       tag_count <= tag_count + 5'(finishing) - 5'(pair_take || pair_drop);
+      slack <= slack + (!symbol_start ? 7'sd0 : room == '0 ? 7'(LAST_POSITION) : -7'sd1) - 7'(finishing)
+               + 7'(pair_take || pair_drop);
     end
   end
 
