@@ -46,12 +46,12 @@ decision_pass 2, three-tap      6,000, 12, 10        4,839, 6, 18           runs
 decision_pass 3, three-tap      6,000, 12, 10        4,887, 5, 18           runs/ooc-decision_pass/README.md, run 59
 soft_demapper and payload_bus   2,800, 6, 4          2,164, 4, 3            runs/ooc-host/README.md
 host_interface                  1,200, 8, 0          1,129, 3, 0            runs/ooc-host/README.md, run 4
-transmit_chain, both copies     8,000, 20, 24        8,652, 21, 20          runs/ooc-transmit_chain/README.md, output registers
+transmit_chain, both copies     8,000, 20, 24        8,704, 21, 20          runs/ooc-transmit_chain/README.md, pairs sent
 tx_service                      with transmit_chain  677, 0, 0              doc/link.rst
 spectrum_monitor                6,500, 19, 14        3,509, 13, 7           runs/ooc-spectrum_monitor/README.md, output registers
 ==============================  ===================  =====================  =================================================
 
-The shipping units add up to 62,827 LUTs, 87 EBR and 113 multipliers, against 46,500 LUTs, 110 EBR and 102 multipliers in the budget, and the upgrade image to 66,336 LUTs, 100 EBR and 120 multipliers against 53,000, 129 and 116. The estimator is the largest excess, 16,518 LUTs, most of it in its weight engine, update and llr parts and in the stores and sequencing that the assembly adds (its chapter gives the breakdown, and design review row 30 the review of the plan to share its arithmetic). rx_front_end is 484 LUTs over its estimate per copy, because both decimators are built from adders with one adder per signed digit of the coefficients, and symbol_sync is 1,260 LUTs over, most of it in the single-path delay feedback transform, which is idle for most of each symbol. The decision passes are within their LUT and EBR budgets, but passes 2 and 3 take 18 multipliers each, because every correction term has its own MULT18X18D. One soft_demapper serves both streams, because the equalized bus carries at most one bin per cycle, so the pair is compared with the budget of two copies. The transmit chains are 652 LUTs and one EBR over, with tx_service 677 LUTs more, mostly in the IFFT (about 1,970 LUTs per polarization against 1,400 estimated) and in the prefix control. The monitor is well within its budget. The device has 83,640 LUTs, so the shipping image needs 75 % of them and the upgrade 79 %.
+The shipping units add up to 62,879 LUTs, 87 EBR and 113 multipliers, against 46,500 LUTs, 110 EBR and 102 multipliers in the budget, and the upgrade image to 66,388 LUTs, 100 EBR and 120 multipliers against 53,000, 129 and 116. The estimator is the largest excess, 16,518 LUTs, most of it in its weight engine, update and llr parts and in the stores and sequencing that the assembly adds (its chapter gives the breakdown, and design review row 30 the review of the plan to share its arithmetic). rx_front_end is 484 LUTs over its estimate per copy, because both decimators are built from adders with one adder per signed digit of the coefficients, and symbol_sync is 1,260 LUTs over, most of it in the single-path delay feedback transform, which is idle for most of each symbol. The decision passes are within their LUT and EBR budgets, but passes 2 and 3 take 18 multipliers each, because every correction term has its own MULT18X18D. One soft_demapper serves both streams, because the equalized bus carries at most one bin per cycle, so the pair is compared with the budget of two copies. The transmit chains are 704 LUTs and one EBR over, with tx_service 677 LUTs more, mostly in the IFFT (about 1,970 LUTs per polarization against 1,400 estimated) and in the prefix control. The monitor is well within its budget. The device has 83,640 LUTs, so the shipping image needs 75 % of them and the upgrade 79 %.
 
 Multipliers sit in three tile rows (10, 34 and 58) and EBR in four (22, 46, 70 and 82). The lower third of the die has no multipliers, so multiplier-heavy units cannot be placed next to bank 6 without long routes.
 

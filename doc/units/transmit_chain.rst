@@ -417,13 +417,14 @@ In ``tx_dac`` either reset, dp_rst or dac_rst_n, resets both sides of the DAC FI
 Resources
 ---------
 
-The whole chain, both polarizations, was timed out of context with ``flow/ooc/transmit_chain.sh transmit_chain <seed>`` (yosys ``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out-of-context --placer static``, dp_clk constrained to 93 MHz and dac_clk to 149 MHz), with the products in the multipliers' output registers, in the run of that name in ``runs/ooc-transmit_chain``. Both seeds meet both clocks. The run fails its budget check on LUTs and EBR.
+The whole chain, both polarizations, was timed out of context with ``flow/ooc/transmit_chain.sh transmit_chain <seed>`` (yosys ``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out-of-context --placer static``, dp_clk constrained to 93 MHz and dac_clk to 149 MHz), on commit caa2fe6, in the run "Pairs sent across a change of blanking" of ``runs/ooc-transmit_chain``. All three seeds meet both clocks. The run fails its budget check on LUTs and EBR.
 
 ==========  ==========  ==========  ==========  ==========  ===================
 Seed        dp_clk      dac_clk     LUT4 sites  EBR         MULT18X18D
 ==========  ==========  ==========  ==========  ==========  ===================
-1           113.0 MHz   156.8 MHz   8,652       21          20
-2           111.8 MHz   163.6 MHz   8,652       21          20
+1           106.6 MHz   167.2 MHz   8,704       21          20
+2           104.2 MHz   163.2 MHz   8,704       21          20
+3           104.6 MHz   164.2 MHz   8,704       21          20
 budget      93 MHz      149 MHz     8,000       20          24
 ==========  ==========  ==========  ==========  ==========  ===================
 

@@ -57,7 +57,7 @@ The figures below come from the run records named in each row, all made on 20 to
 | soft_demapper (one for both streams) | yes, bit exact | 129.8 MHz | 1,831 / 0 / 3 | with payload_bus, 1,400 / 3 / 2 per stream | runs/ooc-host |
 | payload_bus | yes, cycle exact with the model | 101.9 MHz | 333 / 4 / 0 | see above | runs/ooc-host |
 | host_interface | yes | dp 117.0 and 118.1 MHz, SPI 131.7 and 123.7 MHz (seeds 1, 2) | 1,129 / 3 / 0 | 1,200 / 8 / 0 | runs/ooc-host |
-| transmit_chain (both polarizations) | yes, bit exact with the model at the DAC FIFO and the lanes | dp 113.0 and 111.8 MHz, dac 156.8 and 163.6 MHz | 8,652 / 21 / 20 | 4,000 / 10 / 12 per copy | runs/ooc-transmit_chain |
+| transmit_chain (both polarizations) | yes, bit exact with the model at the DAC FIFO and the lanes | dp 106.6, 104.2 and 104.6 MHz, dac 167.2, 163.2 and 164.2 MHz (seeds 1 to 3) | 8,704 / 21 / 20 | 4,000 / 10 / 12 per copy | runs/ooc-transmit_chain, pairs sent |
 | tx_service | yes, bit exact with its model | 133.2 and 132.6 MHz | 677 / 0 / 0 | part of the transmit chain | doc/link.rst |
 | spectrum_monitor (upgrade) | yes, bit exact with the model | dp 104.2 and 101.7 MHz | 3,509 / 13 / 7 | 6,500 / 19 / 14 | runs/ooc-spectrum_monitor |
 | clock_reset and top level | yes, on the real pins | see the full runs | | | runs/full |
@@ -88,7 +88,7 @@ Missed targets, failing tests, parts not built and weaknesses found, in one list
 
 Missed targets
 1. MER after the last pass is not within 1 dB of the channel without phase noise. The chain as built loses 1.73 to 1.96 dB in the model and 1.94 dB in the RTL run (runs/model-mer, runs/rtl-mer). The phase noise beyond the kernel span alone costs 1.43 to 1.66 dB with three taps, five taps lose 1.22 to 1.29 dB and seven 1.02 to 1.07 dB. The profile is assumed and was not eased.
-2. Resources over budget: channel_estimator 21,018 LUTs, 20 EBR and 12 multipliers against 4,500, 16 and 8 (run 16), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,460 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,652 LUTs and 21 EBR against 8,000 and 20, with tx_service 677 LUTs more. The shipping units take 62,827 LUTs against the requirements' 46,500 and the upgrade 66,336 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built, and the plan's shared divider and llr sharing no longer fit the refresh since the survivors' weights are computed with every bin.
+2. Resources over budget: channel_estimator 21,018 LUTs, 20 EBR and 12 multipliers against 4,500, 16 and 8 (run 16), rx_front_end 2,284 LUTs against 1,800, symbol_sync 5,460 against 4,200, decision passes 2 and 3 18 multipliers each against 10, and the transmit chains 8,704 LUTs and 21 EBR against 8,000 and 20, with tx_service 677 LUTs more. The shipping units take 62,879 LUTs against the requirements' 46,500 and the upgrade 66,388 against 53,000 (doc/budgets.rst). The review of the estimator's shared-arithmetic plan (design review row 30) finds that sharing saves about 2,300 LUT equivalent and that the unit stays near 15,000 even with every cut found. Of those cuts only the update part's single accumulator is built, and the plan's shared divider and llr sharing no longer fit the refresh since the survivors' weights are computed with every bin.
 3. The five-tap widening costs 15.4 % of pass 2 and 15.1 % of pass 3 against three-tap passes with only their own four sign lanes (runs/ooc-decision_pass, runs 45 to 48), against the tenth the requirements allow (review row 22).
 4. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data: 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop). No hit occurs only at the orders that the discrimination alone supports, 16-QAM at 15 and 20 dB (doc/link.rst, review row 27). The single-polarization SINR that would ask for an order cap is not built, so `survivor_cap` of tx_service is tied to zero and no cap is sent (units/two_end/link/b_stop_order_cap).
 5. The transmit frequency loop does not settle from the specification's worst offset of 92 kHz, because the estimator measures the difference only within ±24.3 kHz and the coarse search is not built. In the run of commit 249083b the loop settled on an alias about 94.5 kHz out and tx_service raised the order on it, and the link carried 1024-QAM at both ends after 11.5 ms (units/two_end/worst_offsets/tx_loop_settles fails, link_up_1024 passes). That case checks no bits or MER.

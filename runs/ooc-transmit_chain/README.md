@@ -56,3 +56,24 @@ Info: Max frequency for clock  'dp_clk': 112.98 MHz (PASS at 93.01 MHz)
 The chain has 720 fewer fabric flip-flops, which are the 20 product registers of 36 bits now inside the cells (576 of them in tx_ifft). In the yosys netlist every one of the 20 MULT18X18D has REG_OUTPUT_CLK set to CLK0, against none before. No worst path passes through a multiplier. The dp path of seed 1 is the one seen before on seed 2, from `prefix.flight` through `active` and `issue` to the enable of the rotator's phase register (8.85 ns, 6.15 ns of it routing), and that of seed 2 starts at the IFFT's `count_at` into its `primed` flags. The dac path of seed 1 is the release of the dac reset synchronizer into the reset of the write-pointer synchronizer (6.38 ns, 5.35 ns of it routing across the die). The tx_ifft path of seed 1 runs from `count_at` into the saturation flag of stage 5. The changes of Fmax between the runs lie on these paths, which the change does not touch. Both scripts still exit 1 on the budget check, as before.
 
 No hold analysis was made out of context, and the whole image has not been placed with this change.
+
+## Pairs sent across a change of blanking
+
+The intake now takes the head pair at every symbol that is not blanked on both polarizations, sends each block whose polarization is not blanked and skips the others (doc/units/transmit_chain.rst, Byte input). The runs below were made on 22 December 2026 with the same tools, `flow/ooc/transmit_chain.sh transmit_chain <seed>` and `flow/ooc/tx_front.sh <seed>`, beside the full runs of both images.
+
+| Part | RTL | LUT | FF | EBR | MULT18X18D | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 | Target |
+|---|---|---|---|---|---|---|---|---|---|
+| transmit_chain | before the change (tree of commit 5879506) | 8,652 | 7,932 | 21 | 20 | dp 113.0, dac 156.8 MHz | | | 93 and 149 MHz |
+| transmit_chain | pairs sent across a change (commit 2224a12) | 8,641 | 7,932 | 21 | 20 | dp 86.05 (fail), dac 165.2 MHz | dp 107.5, dac 163.7 MHz | dp 108.7, dac 166.5 MHz | 93 and 149 MHz |
+| transmit_chain | steering path shortened (commit caa2fe6) | 8,704 | 7,932 | 21 | 20 | dp 106.6, dac 167.2 MHz | dp 104.2, dac 163.2 MHz | dp 104.6, dac 164.2 MHz | 93 and 149 MHz |
+| tx_intake and tx_symbol | commit 2224a12 | 1,039 | 538 | 4 | 0 | 109.7 MHz | 114.7 MHz | | 93 MHz |
+| tx_intake and tx_symbol | commit caa2fe6 | 1,058 | 538 | 4 | 0 | 117.9 MHz | 117.4 MHz | | 93 MHz |
+
+The change itself adds a path from the head tag through the skipped block size into the FIFO read pointer, which was the worst dp path of seed 2 (9.30 ns, 6.24 ns of it routing). Seed 1 of commit 2224a12 missed 93 MHz on a path the change does not touch, the steering of a pair that starts: from `room` through the comparison with the pairs waiting, `live_order` and the block-size table into `left`, 11.62 ns with 8.79 ns of routing, two routes of 2.28 and 2.18 ns among them.
+
+```
+Info: 2.83 ns logic, 8.79 ns routing
+ERROR: Max frequency for clock  'dp_clk': 86.05 MHz (FAIL at 93.01 MHz)
+```
+
+The fix keeps the room less the pairs waiting in a register of its own, so the landing test reads its sign, and looks up the block sizes of both candidate orders before landing selects one. The intake is bit and cycle exact as before (tx_front_smoke, tx_blanking and units/transmit_chain unchanged). With it every seed meets both clocks, and the worst dp path of all three seeds lies in tx_prefix (`flight` or `begin_symbol` to the enable of a rotator phase or shift register, 9.4 to 9.6 ns), the path of earlier runs. The 63 LUTs more are the second table and the register's adder. The budget check still fails on LUTs and EBR.
