@@ -78,7 +78,8 @@ def read_records(path):
 
 
 def read_tx(path):
-    keys = ("t", "count", "filler", "order_a", "order_b", "blank_a", "blank_b", "shift_a", "shift_b")
+    keys = ("t", "count", "filler", "order_a", "order_b", "blank_a", "blank_b", "shift_a", "shift_b", "waiting",
+            "dropped", "sent_blank_a", "sent_blank_b")
     return [dict(zip(keys, row)) for row in read_table(path, len(keys))]
 
 
@@ -145,53 +146,85 @@ def read_passes(path):
 
 class Sent:
     """What one end sent, symbol by symbol, from its symbol starts, its coded-byte pairs and the steering tags
-    of each pair. A data symbol takes the head pair when its tags match the symbol's orders and blanking, and
-    a stale head pair is discarded. Filler labels come from the model's PRBS, which runs only on filler
-    symbols."""
+    of each pair. The head pair is taken, discarded or kept as tc.pair_fate gives it, and the blanking each
+    symbol was sent with is kept beside the blanking in force. The queue advances as the intake logged it, so
+    a start that departs from the rule is listed in breaches and the symbols after it are still rebuilt.
+    Filler labels come from the model's PRBS, which runs only on filler symbols."""
 
     def __init__(self, starts, pairs, tags):
         self.starts = starts
         self.by_count = {}
         self.discarded = 0
+        self.skipped = [0, 0]
+        self.fates = {}
+        self.breaches = []
         self.problems = []
         if abs(len(pairs) - len(tags)) > 1:
             self.problems.append(f"{len(pairs)} byte pairs against {len(tags)} steering tags")
-        queue = []
+        self.queue = []
         for index, (data, tag) in enumerate(zip(pairs, tags)):
             orders = (tag["order_a"], tag["order_b"])
             blanks = (tag["blank_a"], tag["blank_b"])
             lengths = [0 if blanks[t] else 50 * orders[t] for t in range(2)]
             if len(data) != sum(lengths) and index < len(pairs) - 1:
                 self.problems.append(f"pair at {tag['t']} ns has {len(data)} bytes, its tags give {sum(lengths)}")
-            queue.append((orders, blanks, (bytes(data[:lengths[0]]), bytes(data[lengths[0]:sum(lengths)]))))
+            blocks = (bytes(data[:lengths[0]]), bytes(data[lengths[0]:sum(lengths)]))
+            self.queue.append({"index": index, "t": tag["t"], "orders": orders, "blanks": blanks, "blocks": blocks})
+
         head = 0
         prbs = list(tc.FILLER_SEEDS)
         for start in starts:
+            count = start["count"]
             orders = (start["order_a"], start["order_b"])
-            blanks = (start["blank_a"], start["blank_b"])
+            in_force = (start["blank_a"], start["blank_b"])
+            sent_blanks = in_force
             labels = [None, None]
+            pair = self.queue[head] if start["waiting"] and head < len(self.queue) else None
+            if start["waiting"] and pair is None:
+                self.problems.append(f"symbol {count} saw a complete pair that was never offered")
+            fate = tc.pair_fate(pair["orders"], pair["blanks"], orders, in_force) if pair else None
+
             if start["filler"]:
                 for t in range(2):
                     labels[t], prbs[t] = tc.filler_labels(orders[t], prbs[t])
-            elif blanks != (1, 1):
-                def matches(entry):
-                    return entry[1] == blanks and all(blanks[t] or entry[0][t] == orders[t] for t in range(2))
-                while head < len(queue) and not matches(queue[head]):
-                    head += 1
+                if pair and start["dropped"]:
                     self.discarded += 1
-                if head >= len(queue):
-                    self.problems.append(f"data symbol {start['count']} takes a pair that was never offered")
+                    self.fates[pair["index"]] = ("discarded", count)
+                    head += 1
+                    if fate is not None:
+                        self.breaches.append((count, f"symbol {count} discarded pair {pair['index']}, which it "
+                                                     f"should have sent"))
+                elif pair and in_force != (1, 1):
+                    self.breaches.append((count, f"symbol {count} was a filler while pair {pair['index']} waited"
+                                                 + ("" if fate is not None else ", stale and not discarded")))
+            elif in_force != (1, 1):
+                if pair is None:
+                    self.problems.append(f"data symbol {count} took no complete pair")
                 else:
+                    if fate is None:
+                        self.breaches.append((count, f"symbol {count} sent pair {pair['index']}, whose orders "
+                                                     f"are stale"))
+                        sent_blanks = tuple(int(in_force[t] or pair["blanks"][t]) for t in range(2))
+                    else:
+                        sent_blanks = tuple(int(b) for b in fate[0])
+                    skipped = [int(not pair["blanks"][t] and in_force[t]) for t in range(2)]
                     for t in range(2):
-                        block = queue[head][2][t]
-                        if blanks[t]:
+                        self.skipped[t] += skipped[t]
+                        block = pair["blocks"][t]
+                        if sent_blanks[t]:
                             continue
                         if len(block) != 50 * orders[t]:
-                            self.problems.append(f"data symbol {start['count']} takes a block of {len(block)} bytes")
+                            self.problems.append(f"data symbol {count} takes a block of {len(block)} bytes")
                             continue
                         labels[t] = tc.bytes_to_labels(np.frombuffer(block, dtype=np.uint8), orders[t])
+                    self.fates[pair["index"]] = ("sent", count, tuple(skipped))
                     head += 1
-            self.by_count[start["count"]] = dict(start, labels=labels)
+
+            logged = (start["sent_blank_a"], start["sent_blank_b"])
+            if logged != sent_blanks:
+                self.problems.append(f"symbol {count} was sent with blanking {logged}, rebuilt as {sent_blanks}")
+            self.by_count[count] = dict(start, labels=labels, blanks=sent_blanks,
+                                        pair=pair["index"] if pair and not start["filler"] else None)
 
 
 def match_records(records, sent):

@@ -127,6 +127,21 @@ def survivor_erased(folder):
         lines, lambda f: int(f[0]) > stop + 40 * SYMBOL_NS and int(f[0]) < stop + 42 * SYMBOL_NS, 7, lambda v: "1"))
 
 
+def waiting_pair_discarded(folder):
+    """The first symbol after the stop with B blanked and a pair waiting is logged as a filler that discarded it."""
+    stop = event_time(folder, "adc_b_stop")
+
+    def change(lines):
+        out = [line.split() for line in lines]
+        found = next((fields for fields in out if int(fields[0]) > stop and fields[6] == "1" and fields[9] != "0"),
+                     None)
+        if found is None:
+            raise ValueError("no symbol with B blanked found a pair waiting")
+        found[2] = found[10] = "1"
+        return [" ".join(fields) for fields in out]
+    rewrite(folder / "logs" / "near_tx.txt", change)
+
+
 def never_blanked(folder):
     rewrite(folder / "logs" / "near_tx.txt", lambda lines: change_field(lines, lambda f: True, 6, lambda v: "0"))
 
@@ -155,6 +170,9 @@ FAULTS = {
     "soft_headers": ("bit 31 of the third word of a far soft symbol inverted", header_bit),
     "order_change": ("the near end's switch of A one symbol after the boundary", switch_late),
     "b_stop_survivor": ("far stream A erased in two records of the outage", survivor_erased),
+    "b_stop_survivor_blocks": ("a pair waiting at the start of B's blanking discarded, its symbol a filler",
+                               waiting_pair_discarded),
+    "b_stop_survivor_llrs": ("every coded byte of the near end inverted", all_bytes_inverted),
     "b_stop_blanking": ("the near end never blanks B", never_blanked),
     "b_rejoin_time": ("far stream B erased after its clock returned", b_never_back),
     "link_up_1024": ("the link_up event without 1024-QAM", never_up),

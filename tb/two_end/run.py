@@ -56,6 +56,11 @@ REJOIN_LIMIT_MS = 100.0
 LOSS_WINDOW_SYMBOLS = (18.4, 104.9)
 REJOIN_MER_GAP_DB = 3.0
 
+# A stream symbol of other bytes than those sent has half its decided LLRs of the wrong sign, and A's symbols
+# sent before B's blanking reaches the far end, with B's data still on the air, have up to an eighth. A symbol
+# with more than half its LLRs at zero cannot be told apart and counts as undecided.
+SAME_BLOCK_LIMIT = 0.25
+
 # transmit error allocation of the transmit chapter
 TX_EVM_LIMIT_DB = -50.0
 
@@ -63,7 +68,7 @@ CHECKS_QUICK = ["channel_running", "transmit_words", "link_lock", "tx_loop_moves
                 "coded_bits", "mer_per_pass", "soft_headers"]
 CHECKS_FULL = ["channel_running", "transmit_words", "transmit_evm", "link_lock", "link_up_1024", "tx_loop_settles",
                "records_follow_transmit", "coded_bits", "mer_per_pass", "soft_headers", "order_change",
-               "b_stop_survivor", "b_stop_blanking", "b_stop_order_cap", "b_rejoin_time"]
+               "b_stop_survivor", "b_stop_survivor_blocks", "b_stop_survivor_llrs", "b_stop_blanking", "b_stop_order_cap", "b_rejoin_time"]
 CHECKS_WORST = ["link_lock", "tx_loop_settles", "link_up_1024"]
 CHECKS_EQUAL = ["link_lock", "link_up_1024", "coded_bits", "mer_per_pass"]
 
@@ -236,7 +241,7 @@ def check_transmit_words(report, link, results):
         detail.append(f"{ll.SIDES[side]}: {nonzero} of {words} DAC words not zero, {frame_errors} frame errors at "
                       f"the start, {unknown} unknown, {starts} symbols started of which {fillers} filler, "
                       f"{underflows} underflows, {offered} coded bytes in {pairs} pairs with {framing} framing "
-                      f"errors and {discards} pairs discarded")
+                      f"errors and {discards} order_discard pulses")
     report.result("transmit_words", ok, "; ".join(detail))
 
 
@@ -350,12 +355,16 @@ def check_records(report, link, results, windows):
                       and (end is None or record["t"] <= end))
         counts = sorted(matched)
         gaps = sum(1 for a, b in zip(counts, counts[1:]) if b - a > 1)
-        problems = link.sent[1 - side].problems
-        ok = ok and records and latencies and fillers == 0 and not problems
+        sent = link.sent[1 - side]
+        problems = sent.problems
+        ok = ok and records and latencies and fillers == 0 and not problems and not sent.breaches
         detail.append(f"{ll.SIDES[side]} end: {len(records)} records, {len(matched)} matched to a transmitted "
                       f"symbol, latency {min(latencies or [0]):.0f} to {max(latencies or [0]):.0f} us, "
                       f"{fillers} 2x2 records with the wrong filler flag, {gaps} gaps in the transmitted counts, "
-                      f"{link.sent[1 - side].discarded} blocks discarded by the far transmitter"
+                      f"{sent.discarded} pairs discarded by the far transmitter and {sent.skipped[0]} A and "
+                      f"{sent.skipped[1]} B blocks read and not sent"
+                      + (f", {len(sent.breaches)} starts against the take rule ({sent.breaches[0][1]})"
+                         if sent.breaches else "")
                       + (f", {len(problems)} reconstruction problems ({problems[0]})" if problems else ""))
     report.result("records_follow_transmit", ok, "; ".join(detail))
 
@@ -542,11 +551,110 @@ def check_survivor(report, link, results):
     report.result("b_stop_survivor", ok, detail)
 
 
+def check_survivor_blocks(report, link, results, name):
+    """Every A block that the near end took from the stop until it sends B again is sent once and in order
+    (b_stop_survivor_blocks), and the far stream-A soft symbols agree with it (b_stop_survivor_llrs)."""
+    stop, back = outage(link)
+    if stop is None or back is None:
+        report.fail(name, "the run has no ADC B stop")
+        return
+    sent = link.sent[0]
+    blanked = next((start for start in sent.starts if start["t"] > stop["t"] and start["blank_b"]), None)
+    released = next((start for start in sent.starts if start["t"] > back["t"] and not start["blank_b"]), None)
+    resumed = None if released is None else next(
+        (start for start in sent.starts if start["t"] >= released["t"] and not start["filler"]
+         and not sent.by_count[start["count"]]["blanks"][1]), None)
+    if blanked is None or resumed is None:
+        report.fail(name, "the near end never blanked B after the stop, or never sent B again")
+        return
+    window = [start["count"] for start in sent.starts if stop["t"] <= start["t"] <= resumed["t"]]
+    first, last = window[0], window[-1]
+
+    # fate of each A block taken in the window
+    taken = [pair for pair in sent.queue if stop["t"] <= pair["t"] <= resumed["t"] and not pair["blanks"][0]]
+    fates = [sent.fates.get(pair["index"]) for pair in taken]
+    lost = [pair["index"] for pair, fate in zip(taken, fates) if fate is None or fate[0] != "sent" or fate[2][0]]
+    counts = [fate[1] for fate in fates if fate is not None and fate[0] == "sent" and not fate[2][0]]
+    reordered = sum(1 for a, b in zip(counts, counts[1:]) if b <= a)
+    breaches = [text for count, text in sent.breaches if first <= count <= last]
+    fillers = [count for count in window if sent.by_count[count]["filler"]]
+    discards = sorted(fate[1] for fate in sent.fates.values() if fate[0] == "discarded" and first <= fate[1] <= last)
+
+    # B blocks read and not sent must be those of the pairs waiting when B's blanking started
+    skipped = sorted((fate[1], index) for index, fate in sent.fates.items()
+                     if fate[0] == "sent" and fate[2][1] and first <= fate[1] <= last)
+    late_skips = [count for count, index in skipped
+                  if count < blanked["count"] or sent.queue[index]["t"] >= blanked["t"]]
+
+    # far stream A of each symbol that sent one of the blocks
+    pairs, problems = link.soft_pairs(1)
+    by_record = {id(record): count for record, count in zip(link.records[1], link.matched[1])}
+    stream_a = {by_record.get(id(record)): stream for record, stream in pairs if stream["stream"] == 0}
+    unseen = []
+    disagree = []
+    undecided = []
+    wrong = zeros = bits_total = 0
+    worst = 0.0
+    for count in counts:
+        symbol = sent.by_count[count]
+        stream = stream_a.get(count)
+        if stream is None or stream["erased"] or stream["order"] != symbol["order_a"]:
+            unseen.append(count)
+            continue
+        bits = wf.labels_to_bits(symbol["labels"][0], symbol["order_a"])
+        errors, empty = ll.llr_errors(stream["words"], bits, symbol["order_a"])
+        wrong += errors
+        zeros += empty
+        bits_total += bits.size
+        decided = bits.size - empty
+        if 2 * decided < bits.size:
+            undecided.append(count)
+            continue
+        worst = max(worst, errors / decided)
+        if errors >= SAME_BLOCK_LIMIT * decided:
+            disagree.append(count)
+
+    sent_ok = bool(counts) and not lost and not reordered and not breaches and not discards and not unseen \
+        and not late_skips and not problems
+    decoded_ok = bool(counts) and not unseen and not disagree and not undecided
+    results["survivor_blocks"] = {"blocks": len(taken), "symbols": [counts[0], counts[-1]] if counts else None,
+                                  "not_sent": lost, "fillers": fillers, "discards": discards,
+                                  "b_skipped": [count for count, _ in skipped], "undecided": undecided,
+                                  "disagree": disagree, "wrong": wrong, "zeros": zeros,
+                                  "bits": bits_total, "worst": figure(worst, 4)}
+    received = (f"far stream A of {len(counts) - len(unseen)} of {len(counts)} symbols received"
+                + (f" (missing or erased {unseen[:6]})" if unseen else ""))
+    detail = (f"{len(taken)} A blocks taken from the stop to symbol {resumed['count']}, the first to send B after "
+              f"the release at symbol {released['count']}; sent in data symbols "
+              + (f"{counts[0]} to {counts[-1]}" if counts else "none")
+              + f", {len(lost)} not sent" + (f" (pairs {lost[:6]})" if lost else "")
+              + f", {reordered} out of order; symbols {first} to {last} hold {len(fillers)} fillers "
+              f"{fillers[:12]}, {len(discards)} pairs discarded {discards[:12]}, {len(breaches)} starts against the "
+              f"take rule" + (f" ({'; '.join(breaches[:3])})" if breaches else "")
+              + f"; {received}; B blocks read and not sent {len(skipped)} in symbols "
+              f"{[count for count, _ in skipped]}, B blanked from symbol {blanked['count']}"
+              + (f", {len(late_skips)} not waiting at its start" if late_skips else "")
+              + (f"; {problems[0]}" if problems else ""))
+    if name == "b_stop_survivor_blocks":
+        report.result(name, sent_ok, detail)
+        return
+
+    detail = (f"{received} (data symbols "
+              + (f"{counts[0]} to {counts[-1]}" if counts else "none")
+              + f"), {len(disagree)} with {SAME_BLOCK_LIMIT:.0%} or more of their decided LLRs of the wrong sign"
+              + (f" {disagree[:6]}" if disagree else "")
+              + f", {len(undecided)} undecided with more than half their LLRs zero"
+              + (f" (symbols {undecided[0]} to {undecided[-1]})" if undecided else "")
+              + f", worst of the others {worst:.1%} wrong, {wrong} wrong signs and {zeros} zero LLRs in "
+              f"{bits_total} bits")
+    report.result(name, decoded_ok, detail)
+
+
 def blanking_arrival(link, stop):
     """Time at which the first far record arrives whose transmitted symbol had B blanked after the stop."""
     for record, count in zip(link.records[1], link.matched[1]):
         sent = link.sent[0].by_count.get(count)
-        if record["t"] > stop["t"] and sent is not None and sent["blank_b"] and sent["t"] > stop["t"]:
+        if record["t"] > stop["t"] and sent is not None and sent["blanks"][1] and sent["t"] > stop["t"]:
             return record["t"]
     return None
 
@@ -601,7 +709,7 @@ def check_rejoin(report, link, results):
         if record["t"] <= back["t"]:
             continue
         sent = link.sent[0].by_count.get(count)
-        carried = sent is not None and record["mode_2x2"] and not record["erased_b"] and not sent["blank_b"] \
+        carried = sent is not None and record["mode_2x2"] and not record["erased_b"] and not sent["blanks"][1] \
             and not record["filler"]
         after.append((record, carried))
     broken = [index for index, (_, carried) in enumerate(after) if not carried]
@@ -709,6 +817,8 @@ def evaluate(report, folder, case, channel, seconds):
              "soft_headers": lambda: check_soft_headers(report, link, results),
              "order_change": lambda: check_order_change(report, link, results),
              "b_stop_survivor": lambda: check_survivor(report, link, results),
+             "b_stop_survivor_blocks": lambda: check_survivor_blocks(report, link, results, "b_stop_survivor_blocks"),
+             "b_stop_survivor_llrs": lambda: check_survivor_blocks(report, link, results, "b_stop_survivor_llrs"),
              "b_stop_blanking": lambda: check_blanking(report, link, results),
              "b_stop_order_cap": lambda: check_cap(report, link, results),
              "b_rejoin_time": lambda: check_rejoin(report, link, results)}

@@ -2,7 +2,9 @@
   tx_probe symbols (
     .clk(dut.dp_clk), .rst_n(dut.dp_rst_n), .symbol_start(dut.tx_symbol_start), .symbol_count(dut.tx_symbol_count),
     .filler(dut.tx_filler), .order_a(dut.tx_order_a), .order_b(dut.tx_order_b), .blank_a(dut.tx_blank_a),
-    .blank_b(dut.tx_blank_b), .shift_a(dut.tx_shift_a), .shift_b(dut.tx_shift_b));
+    .blank_b(dut.tx_blank_b), .shift_a(dut.tx_shift_a), .shift_b(dut.tx_shift_b),
+    .waiting(dut.transmit.intake.tag_count + 5'(dut.transmit.intake.finishing)),
+    .dropped(dut.transmit.intake.pair_drop), .sent_blank(dut.transmit.symbol.blanked));
 
   pair_probe pairs (
     .clk(dut.dp_clk), .rst(dut.transmit.intake.rst), .starts(dut.transmit.intake.starts),

@@ -62,11 +62,11 @@ The estimator's fine measurement of the transmit difference covers ±24.3 kHz, a
 
 The checks compare what one end received with what the other end sent, which is rebuilt from three logs of the sending end.
 
-* `tx_probe.sv` writes every symbol start: count, filler bit, the orders and blanking of `tx_service` taken with the start, and the shift words.
+* `tx_probe.sv` writes every symbol start: count, filler bit, the orders and blanking of `tx_service` taken with the start, the shift words, the number of complete pairs waiting in the intake at the start, whether the start discarded the head pair, and the blanking that `tx_symbol` sent the symbol with.
 * `pair_probe.sv` writes the steering tags (orders and blanking) of every pair of blocks, as the intake takes them with the pair's first byte.
 * The companion device writes every byte it offers, with its cb_first flag.
 
-A data symbol takes the oldest pair whose tags match its orders and blanking, and older pairs that do not match are counted as discarded, as the intake does. The labels come from the pair's bytes with `bytes_to_labels`, and those of a filler symbol from the model's PRBS, which advances on filler symbols only.
+A symbol start with a complete pair waiting takes the head pair unless both polarizations are blanked in force, as `pair_fate` of the model gives it. Each block of the pair is sent where its polarization is not blanked in force and read and not sent where it is, and a polarization that has no block in the pair is sent with its data bins at zero. The blanking a symbol is sent with can therefore differ from the blanking in force, and the rebuild keeps both. The blanking in force places the start and the release of a blanking, while the blanking sent decides which polarizations carry data. A head pair with a block to send at another order than the one in force is discarded, and the symbol is a filler. Discarded pairs and blocks read and not sent are counted apart. The rebuild advances its queue of pairs as the intake logged it and lists every start that departs from the rule, so the symbols after such a start are still rebuilt. The rebuilt blanking of every symbol must equal the blanking that `tx_symbol` logged. The labels come from the pair's bytes with `bytes_to_labels`, and those of a filler symbol from the model's PRBS, which advances on filler symbols only.
 
 A record of the receiving end (`record_probe.sv`, at rec_first) belongs to the latest symbol start of the other end with the record's pilot-cycle position that came before it. The latency of about 8 symbols is well below the 42 symbols at which this would be ambiguous. The soft-symbol words at the ss pins are cut into stream symbols at ss_first and given to the non-filler records in order. Pass outputs (`pass_probe.sv`) are captured in whole records while the scenario asks for them.
 
@@ -81,15 +81,17 @@ A record of the receiving end (`record_probe.sv`, at rec_first) belongs to the l
 | tx_loop_moves | the first fine shifts of each end's transmitters shrink the difference between them (quick case) |
 | tx_loop_settles | the difference left between each end's transmitters, (f_A + 1.669 Hz × shift_A) − (f_B + 1.669 Hz × shift_B), ends within 1 kHz, and no poll shows an order above 4-QAM in force at that end while it is outside |
 | link_up_1024 | both ends send and receive 1024-QAM on both polarizations within the start-up limit |
-| records_follow_transmit | every record belongs to a transmitted symbol, the filler flag of every 2×2 record matches it, the transmitted counts have no gap, and what was sent could be rebuilt |
+| records_follow_transmit | every record belongs to a transmitted symbol, the filler flag of every 2×2 record matches it, the transmitted counts have no gap, what was sent could be rebuilt, and no symbol start of the other end departs from the take rule |
 | coded_bits | the sign of every LLR of the non-erased stream symbols in the window is compared with the coded bytes that the other end took for that symbol. Every header order equals the sent order, and the LLRs of the wrong sign stay below 10^−2 of the bits at every order (LLRs of zero carry no decision and are counted apart) |
 | mer_per_pass | MER over the data bins of the captured 2×2 records after separation and each pass, against the sent constellation points. Pass 3 reaches 30 dB at 1024-QAM, or 12 dB at 4-QAM in the quick case |
 | soft_headers | the stream bit, erased bit, order and two count bits of every stream symbol's header equal those of its record, and every stream symbol has 400 words |
 | order_change | the change to 64-QAM and back is in force at both ends, the near end switches A only at pilot-cycle boundaries, every far stream-A header from the request on carries the order its symbol was sent with, and some carry 64-QAM |
 | b_stop_survivor | far stream A is never erased while B's clock is stopped and loses no transmitted symbol, and B is erased |
+| b_stop_survivor_blocks | every A block that the near end took from the stop until its first symbol that sends B again after the release is sent in a data symbol, in order and once, with no pair discarded and no filler symbol while a complete pair waited in that stretch, and the far stream-A soft symbol of each of those symbols is received and not erased. B blocks read and not sent are counted, and each must belong to a pair waiting when B's blanking started |
+| b_stop_survivor_llrs | for the same symbols, at least half of the far stream-A LLRs are not zero, and fewer than 25 % of those have the wrong sign. A symbol of other bytes has half of them wrong, and A's symbols sent before the blanking reaches the far end have up to an eighth |
 | b_stop_blanking | the near end blanks B from a pilot-cycle boundary, and the first blanked symbol reaches the far end within 104.9 + 2p symbols of the stop (link chapter, p the hop) |
 | b_stop_order_cap | the near end's A order drops below 1024-QAM while the far end's B is lost |
-| b_rejoin_time | from some record on, every far record to the end of the run (at least a pilot cycle of them) carries B's data in 2×2 with the near end no longer blanking it, that record comes within 100 ms of the clock's return, counting the 15 ms PLL lock that the cell model leaves out, and over the last pilot cycle B's MER after pass 3 is within 3 dB of A's |
+| b_rejoin_time | from some record on, every far record to the end of the run (at least a pilot cycle of them) carries B's data in 2×2 from a symbol that the near end sent with a B block, that record comes within 100 ms of the clock's return, counting the 15 ms PLL lock that the cell model leaves out, and over the last pilot cycle B's MER after pass 3 is within 3 dB of A's |
 
 The window of the quick case, for coded_bits, mer_per_pass and the filler flags of records_follow_transmit, starts a pilot cycle after the receiving end first shows 2×2 mode, so that every bin has had pilots. It ends three symbols before the first symbol that the other end sends with a fine shift would arrive, so the quick case measures 4-QAM before any step of the loop and the link case covers the steps. That of the link case is the 3 ms in which the passes are captured after the link is up, and its records_follow_transmit takes the whole run. The survivor and rejoin checks report the bit errors of the far end's streams around the outage.
 
@@ -110,6 +112,8 @@ After each case `planted.py` runs every check again on a copy of the case's logs
 | soft_headers | bit 31 of the third word of one far soft symbol inverted |
 | order_change | the near end's switch of A logged one symbol after the boundary |
 | b_stop_survivor | far stream A erased in two records of the outage |
+| b_stop_survivor_blocks | the first symbol with B blanked that found a pair waiting logged as a filler that discarded it |
+| b_stop_survivor_llrs | every coded byte of the near end inverted |
 | b_stop_blanking | the near end never blanks B |
 | b_rejoin_time | far stream B erased after its clock returned |
 | link_up_1024 | the link_up event without 1024-QAM |
@@ -130,4 +134,4 @@ Two tools look at the parts of the link apart. `dac_evm.py <case folder>` measur
 
 ## Known limits
 
-The order cap of a survivor cannot be shown, because `survivor_cap` of `tx_service` is tied to zero in `xpic_modem_top` (the estimator has no single-polarization SINR), so link/b_stop_order_cap fails. The worst_offsets case fails tx_loop_settles and link_up_1024 because the coarse frequency search is not built. In the link case b_rejoin_time fails on a finding that the run record describes. All four are known misses of `tb/run_tests.py`, and the quick case passes. The far end's blanked flag is set by its estimator only for an erased stream, so the blanking is read from the near end's symbol starts rather than from the records. The bench's companion device learns each pair's length from the intake instead of from ORDER_SCHEDULE, so a wrong length computed by a real companion would not be seen here.
+The order cap of a survivor cannot be shown, because `survivor_cap` of `tx_service` is tied to zero in `xpic_modem_top` (the estimator has no single-polarization SINR), so link/b_stop_order_cap fails. The worst_offsets case fails tx_loop_settles because the coarse frequency search is not built. In the link case b_rejoin_time and b_stop_survivor_llrs fail on findings that the run record describes. These four are known misses of `tb/run_tests.py`, and the quick case passes. For b_stop_survivor_llrs the near end sends every A block of the stretch once and in order, but after B's clock returns more than half of the far stream-A LLRs are zero in 119 of those symbols (near symbols 1566 to 1684 with seed 1), and in 27 of them, between 1598 and 1625, nearly every LLR is zero, while A is not erased and its MER after pass 3 is back near 30 dB from symbol 1627 on. coded_bits and b_stop_survivor count zero LLRs apart, so they do not show this. The far end's blanked flag is set by its estimator only for an erased stream, so the blanking is read from the near end's symbol starts rather than from the records. The bench's companion device learns each pair's length from the intake instead of from ORDER_SCHEDULE, so a wrong length computed by a real companion would not be seen here.
