@@ -119,8 +119,9 @@ def pair_up(symbols):
 
 def read_sent(tx_path, taken_path):
     """Transmitted symbols from the symbol starts and the bytes each polarization read from its FIFO, in order. A
-    data symbol takes 50 x order bytes of every polarization that is not blanked."""
-    starts = [[int(value) for value in row] for row in table(tx_path, 9)]
+    data symbol takes 50 x order bytes of every polarization that it is not sent blanked on, which besides the
+    blanking in force leaves out a polarization without a block in the pair taken."""
+    starts = [[int(value) for value in row] for row in table(tx_path, 13)]
     taken = [[], []]
     for row in table(taken_path, 3):
         taken[int(row[1])].append(int(row[2], 16))
@@ -128,8 +129,8 @@ def read_sent(tx_path, taken_path):
     used = [0, 0]
     sent = []
     problems = []
-    for t, count, filler, order_a, order_b, blank_a, blank_b, shift_a, shift_b in starts:
-        orders, blanks = (order_a, order_b), (blank_a, blank_b)
+    for t, count, filler, order_a, order_b, _, _, shift_a, shift_b, _, _, sent_a, sent_b in starts:
+        orders, blanks = (order_a, order_b), (sent_a, sent_b)
         bits = [None, None]
         if not filler:
             for p in range(2):
