@@ -70,7 +70,7 @@ Loopback (runs/loopback, tb/loopback): one image whose DAC lanes reach its own A
 
 Transmit chain (runs/ooc-transmit_chain, doc/units/transmit_chain.rst): each part has its smoke bench against the model, and tb/units/transmit_chain, written from the specification apart from the design, compares the assembled chain with the model at the DAC FIFO and at the lane bits over 19 quick cases (136 checks): traffic at the bus limit and with pauses, a late B block, order switches, blanking of each polarization, frequency loads, the DAC options, underflow, DAC and dp resets, framing errors and both clocks at their ppm limits. tb/tx_front_smoke offers A and B blocks while B is blanked and sees every A byte reach A and every B byte dropped and counted.
 
-Two-end link (runs/two-end, `make two-end` on commit 249083b): two modems from cold lock in 0.61 and 0.68 ms, the transmit frequency loop brings a 20 kHz difference within the 1 kHz residual by 8.9 ms, and both polarizations reach 1024-QAM at both ends after 18.4 ms, with 33.6 and 33.7 dB after pass 3. The transmitted signal measured at the DAC pins has an EVM of −64 dB. An order change of polarization A to 64-QAM and back is in force at both ends on the announced boundaries, and all far stream-A headers from the request on follow it. When ADC B stops at the far end, A is never erased and the near end blanks B within the link chapter's window, and B carries data again 2.77 ms after its clock returns. The rejoined stream's MER, the missing order cap and the loop from the worst offsets are known misses (below).
+Two-end link (runs/two-end, `make two-end` on commit fc0e68d): two modems from cold lock in 0.61 and 0.68 ms, the transmit frequency loop brings a 20 kHz difference within the 1 kHz residual by 8.9 ms, and both polarizations reach 1024-QAM at both ends after 18.4 ms, with 33.6 and 33.7 dB after pass 3. The transmitted signal measured at the DAC pins has an EVM of −64 dB. An order change of polarization A to 64-QAM and back is in force at both ends on the announced boundaries, and all far stream-A headers from the request on follow it. When ADC B stops at the far end, A is never erased, the near end blanks B within the link chapter's window, every A block it took from the stop until B is sent again goes out once and in order with no filler or discard, and B carries data again 2.77 ms after its clock returns. The rejoined stream's MER, the survivor's undecided LLRs after the rejoin, the missing order cap and the loop from the worst offsets are known misses (below).
 
 RTL MER (runs/rtl-mer, commits 1032b17 and 249083b): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols at +10 and −10 ppm, the worst converter-clock offset of the specification, is bit exact with the model in every record and word. After pass 3 it gives 34.96 dB with all four oscillators and 36.90 dB without phase noise, 1.94 dB apart, with 28,104 of 3,088,000 bits of the wrong sign at the soft-symbol pins (9.1 × 10⁻³) and 2,171 of 3,080,000 without phase noise. The same run on commit 249083b, the RTL of full run 20, gave exactly these figures.
 
@@ -92,7 +92,7 @@ Missed targets
 3. The five-tap widening costs 15.4 % of pass 2 and 15.1 % of pass 3 against three-tap passes with only their own four sign lanes (runs/ooc-decision_pass, runs 45 to 48), against the tenth the requirements allow (review row 22).
 4. The survivor of a lost polarization takes a hit at high orders until the far end blanks the lost polarization's data: 19.0 + 2p to 105.5 + 2p symbols (0.52 to 2.30 ms on a 20 km hop). No hit occurs only at the orders that the discrimination alone supports, 16-QAM at 15 and 20 dB (doc/link.rst, review row 27). The single-polarization SINR that would ask for an order cap is not built, so `survivor_cap` of tx_service is tied to zero and no cap is sent (units/two_end/link/b_stop_order_cap).
 5. The transmit frequency loop does not settle from the specification's worst offset of 92 kHz, because the estimator measures the difference only within ±24.3 kHz and the coarse search is not built. In the run of commit 249083b the loop settled on an alias about 94.5 kHz out and tx_service raised the order on it, and the link carried 1024-QAM at both ends after 11.5 ms (units/two_end/worst_offsets/tx_loop_settles fails, link_up_1024 passes). That case checks no bits or MER.
-6. The rejoined polarization carries data 2.77 ms after its clock returns in the two-end run of commit 249083b, but its MER after pass 3 over the last pilot cycle is 19.17 dB against 32.92 dB on A, far outside the 3 dB apart that the check allows (29.91 against 34.37 dB before the survivors' weights were computed with every bin). The estimator keeps B's channel through the outage, the restart of the averages (review row 19) is not built, and the cause of the larger loss was not traced (units/two_end/link/b_rejoin_time). The lost polarization's DQPSK pilot state keeps advancing from the cross path during the outage and can come back a quarter turn off.
+6. The rejoined polarization carries data 2.77 ms after its clock returns in the two-end run of commit fc0e68d, but its MER after pass 3 over the last pilot cycle is 30.51 dB against 34.50 dB on A, outside the 3 dB apart that the check allows (19.17 against 32.92 dB on the RTL that still discarded the pairs waiting at each change of blanking). The estimator keeps B's channel through the outage and the restart of the averages (review row 19) is not built (units/two_end/link/b_rejoin_time). The lost polarization's DQPSK pilot state keeps advancing from the cross path during the outage and can come back a quarter turn off.
 7. The ADC lane budget's centring is not done. Every converter PLL has one fixed output phase (CLKOP_CPHASE 1, CLKOP_FPHASE 0), no insertion delay of ECLKSYNCB, the edge-clock tree or ADC B's left ECLKBRIDGECS is derived, and the lanes have no input delay or training. The budget holds only while each ADC samples within 0.396 ns of the centre of its 2.232 ns bit, and no margin is established while that point is unknown. It must be settled before the shipping image is frozen, because the upgrade keeps the shipping image's clocks (doc/budgets.rst, ADC lanes).
 8. The soft-symbol bus is on the top edge in bank 1 (36 pins), not on the bottom as the board requires. The bottom edge of CABGA554 has bank 4 with 14 I/O, which takes the 12-pin coded-bit bus, and bank 8 with 13 I/O beside the configuration flash, against 48 pins for both companion buses (doc/pins.rst).
 9. Seed 1 of the shipping image misses the datapath clock in run 20 (66.73 MHz) on a control path of symbol_sync A, from its reset register through its next-state logic into int_agree, which HeAP spread over tiles x 16 to 65 (12.65 ns of routing in 14.99 ns), so the committed seed is now 2. Seed 4 of the shipping image was stopped by the two-hour limit with 155 wires still overused, so the shipping image's timing and crossing reports end on FAIL although the committed seed and seed 3 meet every clock with hold and their crossings pass. The seeds that pass have 4.5 to 12.4 % of margin on dp_clk (73.17 to 78.70 MHz in both images), and their worst paths are long control and event paths (the ADC activity flags into the host counters' event sum on three upgrade seeds) and the payload FIFO's EBR output (item 22).
@@ -102,7 +102,7 @@ Known misses in tb/run_tests.py (they run and are counted as skipped with their 
 11. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device.
 12. units/channel_estimator backlog/symbol_rate, front_busy/symbol_rate, unpaired/outcome, broken/outcome and crowded/held: after closes that come faster than the record spacing the unit stays one record behind and loses symbols to overruns, a symbol dropped for a position mismatch or without its bin 0 goes back without an event, and crowded is raised for a close forced at the hold limit rather than for a held record.
 13. units/channel_estimator_smoke/channel_estimator_smoke/mmse/throughput_2_banks: with two banks the weight engine takes 54.5 cycles a bin against the 45 that 32 bins in a record period allow. The unit is built with four banks (40.0 cycles).
-14. The three units/two_end entries of items 4 to 6.
+14. The four units/two_end entries of items 4 to 6 and 32.
 
 Weaknesses
 15. nextpnr does not time the 224 MHz edge clocks in the I/O cells or the pins, so the lane and bus budgets of doc/budgets.rst rest on assumed figures, the falling-edge capture of the companion inputs included.
@@ -122,3 +122,4 @@ Weaknesses
 29. The passes' own worst paths inside the full device are extracted only where a pass holds the worst path of its seed, because nextpnr reports the worst path of each clock only. No pass does in run 20, and in run 19 passes 3 and 2 did on shipping seeds 2 and 4 (66.47 and 71.75 MHz), before their products moved into the multipliers' registers.
 30. Release checks not run: the smoke test on the synthesized netlist, and full-length Verilator runs of the transmit chain at the stated rates beyond the two-end runs.
 31. The upgrade image is placed freely and not in the region that the floorplan reserved for the monitor, because with the transmit chains no placement with the region finished (runs 12 and 14 to 17). Placed freely it meets every clock (run 20), and the monitor lands at the left of the die between the receive units.
+32. After the far end's ADC B clock returns, more than half of the far stream-A LLRs are zero in 119 of the survivor's symbols and nearly all in 27, while A is not erased, and A's MER after pass 3 falls to 13.4 dB for about 30 symbols (two-end run of commit fc0e68d, units/two_end/link/b_stop_survivor_llrs). The survivor therefore takes a hit while B's receiver joins again. The cause on the receive side was not traced.

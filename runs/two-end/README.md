@@ -99,6 +99,26 @@ At 16.00 to 16.25 ms, where transmit_evm measures, the link now still sends 4-QA
 
 link/b_rejoin_time fails further from its 3 dB than before (13.75 dB), and link/b_stop_order_cap fails as before. The rejoined stream's loss was not traced. The estimator still keeps B's channel through the outage and restarts no average at the rejoin (design review row 19), and since the ramp run the survivors' single-polarization weights are refreshed from the held channel as well. From 92 kHz the loop still settles on an alias, now about 94.5 kHz out, and the order still rises on it, but with the ramp the link carries 1024-QAM on both polarizations at both ends, so worst_offsets/link_up_1024 is no longer a known miss. The link case at the worst offsets checks no bits or MER.
 
+## Pairs sent across the blanking
+
+`make two-end` on commit fc0e68d (RTL of commit caa2fe6), 22 December 2026, about 30 minutes beside full run 21, on the transmit chain that sends every pair taken across a change of blanking. The bench now rebuilds what each end sent with the new take rule and has two more checks, link/b_stop_survivor_blocks and link/b_stop_survivor_llrs. The link case repeats every figure of the run above up to the ADC B stop, and the stop itself (blanking from symbol 1470, position 0, 1,241 µs after the stop, arrival 68.5 symbols after it). The same bench on the RTL before the change (commit 5879506, with the new bench and model copied in) gave the left column. The link case on commit 2224a12, before the steering path of the intake was shortened, gave the right column to the last digit.
+
+| Figure | RTL before | This run |
+|---|---|---|
+| near fillers and discards at the start of B's blanking (symbol 1470) | 1 filler, 1 pair discarded | none, 1 B block read and not sent |
+| near fillers and discards at the release (symbols 1680, 1681) | 2 fillers, 2 pairs discarded | none, 1680 and 1681 send their A blocks with B blanked |
+| link/b_stop_survivor_blocks (273 A blocks from the stop until B is sent again) | fails, pairs 1469, 1679 and 1680 not sent | passes, all sent once and in order in symbols 1412 to 1684 |
+| far B carries data again after its clock returned | 2.77 ms (record 1665) | 2.77 ms (record 1665) |
+| rejoined B against A after pass 3, last pilot cycle | 19.17 dB against 32.92 dB | 30.51 dB against 34.50 dB |
+| survivor A's wrong signs from the blanking's arrival to the clock's return | 46 in 308,000 bits | 71 in 312,000 bits |
+
+```
+PASS link/b_stop_survivor_blocks: 273 A blocks taken from the stop to symbol 1682, the first to send B after the release at symbol 1680; sent in data symbols 1412 to 1684, 0 not sent, 0 out of order; symbols 1410 to 1682 hold 0 fillers [], 0 pairs discarded [] ...
+FAIL link/b_stop_survivor_llrs: far stream A of 273 of 273 symbols received (data symbols 1412 to 1684), 0 with 25% or more of their decided LLRs of the wrong sign, 119 undecided with more than half their LLRs zero (symbols 1566 to 1684) ...
+```
+
+The rejoined stream's MER came back from 19.17 to 30.51 dB, still 3.99 dB below A's, so link/b_rejoin_time still fails its 3 dB. Which of the three lost pairs caused the larger loss of the run above was not traced. link/b_stop_survivor_llrs fails on both RTLs and is a known miss. After B's clock returns, more than half of the far stream-A LLRs are zero in 119 of the survivor's symbols (near symbols 1566 to 1684) and nearly all of them in 27 (1598 to 1625), while A is not erased. A's MER after pass 3 was 13.4 dB over symbols 1566 to 1597, 17.4 dB over 1598 to 1626 and 29.9 dB from 1627 on. The zeros outlast the low MER, which points at the LLR scale of the far receiver while B's receiver joins again. The cause on the receive side was not traced. link/b_stop_order_cap and worst_offsets/tx_loop_settles fail as before, and worst_offsets/link_up_1024 passes.
+
 ## Not checked
 
 Stall of the soft-symbol bus, a dac reset, a change of the channel during the outage, spectral inversion, any second seed of the channel, the drift of each clock in the other direction, and Icarus. The rejoin time leaves out the PLL lock time, which is added as the 15 ms the link chapter assumes.
