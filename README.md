@@ -46,7 +46,7 @@ Stages of the flow are redone when the content of their inputs changes (flow/sta
 
 ## Status
 
-The figures below come from the run records named in each row, all made on 20 to 22 December 2026. The RTL is that of commit fea96a7, which full run 20 placed and routed in both images, and no later commit changes it. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
+The figures below come from the run records named in each row, all made on 20 to 22 December 2026. The RTL is that of commit caa2fe6, which full run 21 placed and routed in both images, and no later commit changes it. Out-of-context (OOC) runs use nextpnr-ecp5 --out-of-context --placer static at 93 MHz for 70 MHz logic and 149 MHz for 112 MHz logic, on the commits their records name.
 
 | Unit | Built | OOC Fmax | LUT4 / EBR / MULT18X18D | Budget | Record |
 |---|---|---|---|---|---|
@@ -62,7 +62,7 @@ The figures below come from the run records named in each row, all made on 20 to
 | spectrum_monitor (upgrade) | yes, bit exact with the model | dp 104.2 and 101.7 MHz | 3,509 / 13 / 7 | 6,500 / 19 / 14 | runs/ooc-spectrum_monitor |
 | clock_reset and top level | yes, on the real pins | see the full runs | | | runs/full |
 
-Full device (runs/full, run 20 on commit fea96a7, HeAP and router1, every product held in its multiplier's own register): both images meet every clock with hold on the committed seed 2, the upgrade image on all four seeds and the shipping image on seeds 2 and 3. The datapath clock reaches 78.70 MHz on shipping seed 2 and 78.25 MHz on upgrade seed 2 against 70 MHz (73.17 MHz on the slowest passing seed), the ADC domains 146.09 MHz at worst and the DAC domain 160.82 MHz at worst against 112 MHz. Shipping seed 1 misses the datapath clock (66.73 MHz) and shipping seed 4 did not route within two hours, so the shipping image's timing and crossing reports end on FAIL by their rule that every seed must be read (item 9). Shipping seed 2 uses 62,741 LUT4 (75 %), 87 EBR and 113 multipliers, and upgrade seed 2 66,383 LUT4 (79 %), 100 EBR and 120 multipliers. Every port has its pin and I/O standard (the soft-symbol bus on the top edge, item 8), the four PLLs take their clocks on their dedicated inputs, the edge-clock and CLKDIVF rules hold, every crossing of the routed seeds is within its bound, both bitstreams pack, and the image check finds the pins, I/O cells and clock cells of the committed seed of both images the same. The upgrade image is placed freely, not in the monitor's region (item 31).
+Full device (runs/full, run 21 on commit 177e44e, whose RTL is that of caa2fe6, HeAP and router1): both images meet every clock with hold on all four seeds, the committed seed 2 included, and the timing, crossing and clock-site reports of both images end on PASS. The datapath clock reaches 80.50 MHz on shipping seed 2 and 77.70 MHz on upgrade seed 2 against 70 MHz (74.73 MHz on the slowest seed, item 32), the ADC domains 143.64 MHz at worst and the DAC domain 158.03 MHz at worst against 112 MHz. Shipping seed 2 uses 62,808 LUT4 (75 %), 87 EBR and 113 multipliers, and upgrade seed 2 66,421 LUT4 (79 %), 100 EBR and 120 multipliers. Every port has its pin and I/O standard (the soft-symbol bus on the top edge, item 8), the four PLLs take their clocks on their dedicated inputs, the edge-clock and CLKDIVF rules hold, every crossing of the eight seeds is within its bound, both bitstreams pack, and the image check finds the pins, I/O cells and clock cells of the committed seed of both images the same. The upgrade image is placed freely, not in the monitor's region (item 30).
 
 Top level (runs/top-rx, tb/top, tb/top_resets): both ADCs are driven at their pins from the model's IF words with drifting clocks, the path is configured over SPI, and the fd records, the estimator's records, the output of every pass and every soft-symbol word at the pins match the model chain bit for bit, before and after an ADC B stop. Coded bytes offered at the cb_* pins at the bus's two-cycle ready latency leave as DAC words at the pins that equal the model's (top/coded_bits, top/dac_capture). tb/top_resets resets each clock domain alone in traffic (ADC A and B clock stop and PLL unlock, DAC clock stop, host reset, datapath PLL unlock, chip select inside frames) and uses every port in the first cycle after each release, with soft-symbol holds, the coded-bit bus at its limit and with pauses, a DAC underflow counted over SPI, and the reset values of ORDER_IN_FORCE and ORDER_SCHEDULE, in Verilator and in a four-state Icarus run.
 
@@ -76,9 +76,9 @@ RTL MER (runs/rtl-mer, commits 1032b17 and 249083b): a Verilator run of the whol
 
 Model (runs/model-mer): the receive chain as built, with the integer estimator, loses 1.77 to 1.92 dB at ±10 ppm and 1.73 to 1.96 dB at +10 and −8 ppm over three seeds, within 0.08 dB of the float estimator, against a 1 dB target. The tails of the phase noise beyond three taps alone cost 1.43 to 1.66 dB. In channel notches of −20 and −30 dB the integer estimator comes within 0.03 and 0.06 dB of the float one after pass 3 (runs/model-mer/weight_range.txt).
 
-Coverage (runs/coverage): `python3 flow/coverage.py --threshold 90 -j 3` on commit 249083b, whose RTL full run 20 placed, passed with 97.8 % of 12,120 RTL lines from the quick Verilator set, every file with procedural code measured.
+Coverage (runs/coverage): `python3 flow/coverage.py --threshold 90 -j 2` on commit 177e44e, whose RTL full run 21 placed, passed with 97.8 % of 12,126 RTL lines from the quick Verilator set, every file with procedural code measured.
 
-Planted faults (tb/mutation/table.tsv): 17 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the clean-clone CI run of commit b890eb2 (`mutation: 14 caught, 0 missed`), two are listed with their reasons (item 27), and one (m15) lost its line when the estimator's DQPSK product moved into its multiplier, so m17 was drawn in the estimator in its place.
+Planted faults (tb/mutation/table.tsv): 17 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the clean-clone CI run of commit b890eb2 (`mutation: 14 caught, 0 missed`), two are listed with their reasons (item 26), and one (m15) lost its line when the estimator's DQPSK product moved into its multiplier, so m17 was drawn in the estimator in its place.
 
 Tests: `bash .ci/run` on a clean clone of commit b890eb2 with an empty HOME took 26 minutes 34 seconds, over the twenty minutes aimed at, beside the end of a two-end run on the same machine, and ended on `1220 passed, 0 failed, 8 skipped`, the skips being the known misses listed below, with 14 of 14 active planted faults caught and every multiplier of both netlists registered (`make dsp-check`). The 210 checks of tb/dsp_product account for most of the growth in count. The commits after it change run records, documents and one known-miss entry of the two-end worst-offset case, which CI does not run.
 
@@ -95,31 +95,31 @@ Missed targets
 6. The rejoined polarization carries data 2.77 ms after its clock returns in the two-end run of commit fc0e68d, but its MER after pass 3 over the last pilot cycle is 30.51 dB against 34.50 dB on A, outside the 3 dB apart that the check allows (19.17 against 32.92 dB on the RTL that still discarded the pairs waiting at each change of blanking). The estimator keeps B's channel through the outage and the restart of the averages (review row 19) is not built (units/two_end/link/b_rejoin_time). The lost polarization's DQPSK pilot state keeps advancing from the cross path during the outage and can come back a quarter turn off.
 7. The ADC lane budget's centring is not done. Every converter PLL has one fixed output phase (CLKOP_CPHASE 1, CLKOP_FPHASE 0), no insertion delay of ECLKSYNCB, the edge-clock tree or ADC B's left ECLKBRIDGECS is derived, and the lanes have no input delay or training. The budget holds only while each ADC samples within 0.396 ns of the centre of its 2.232 ns bit, and no margin is established while that point is unknown. It must be settled before the shipping image is frozen, because the upgrade keeps the shipping image's clocks (doc/budgets.rst, ADC lanes).
 8. The soft-symbol bus is on the top edge in bank 1 (36 pins), not on the bottom as the board requires. The bottom edge of CABGA554 has bank 4 with 14 I/O, which takes the 12-pin coded-bit bus, and bank 8 with 13 I/O beside the configuration flash, against 48 pins for both companion buses (doc/pins.rst).
-9. Seed 1 of the shipping image misses the datapath clock in run 20 (66.73 MHz) on a control path of symbol_sync A, from its reset register through its next-state logic into int_agree, which HeAP spread over tiles x 16 to 65 (12.65 ns of routing in 14.99 ns), so the committed seed is now 2. Seed 4 of the shipping image was stopped by the two-hour limit with 155 wires still overused, so the shipping image's timing and crossing reports end on FAIL although the committed seed and seed 3 meet every clock with hold and their crossings pass. The seeds that pass have 4.5 to 12.4 % of margin on dp_clk (73.17 to 78.70 MHz in both images), and their worst paths are long control and event paths (the ADC activity flags into the host counters' event sum on three upgrade seeds) and the payload FIFO's EBR output (item 22).
-10. Out of context the channel estimator meets 93 MHz on seed 1 only (95.54 MHz) and reaches 89.02, 89.43 and 89.95 MHz on seeds 2 to 4, inside the weight engine (LUT RAM writes of the channel words and the output rounding), where the RTL before the products moved into the multipliers' registers met it on all four seeds (run 16 against run 15). The cause was not traced. No estimator path limits either image in run 20.
+9. Out of context the channel estimator meets 93 MHz on seed 1 only (95.54 MHz) and reaches 89.02, 89.43 and 89.95 MHz on seeds 2 to 4, inside the weight engine (LUT RAM writes of the channel words and the output rounding), where the RTL before the products moved into the multipliers' registers met it on all four seeds (run 16 against run 15). The cause was not traced. No estimator path limits either image in runs 20 and 21.
 
 Known misses in tb/run_tests.py (they run and are counted as skipped with their reason)
-11. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device.
-12. units/channel_estimator backlog/symbol_rate, front_busy/symbol_rate, unpaired/outcome, broken/outcome and crowded/held: after closes that come faster than the record spacing the unit stays one record behind and loses symbols to overruns, a symbol dropped for a position mismatch or without its bin 0 goes back without an event, and crowded is raised for a close forced at the hold limit rather than for a held record.
-13. units/channel_estimator_smoke/channel_estimator_smoke/mmse/throughput_2_banks: with two banks the weight engine takes 54.5 cycles a bin against the 45 that 32 bins in a record period allow. The unit is built with four banks (40.0 cycles).
-14. The four units/two_end entries of items 4 to 6 and 32.
+10. units/probes/rx_front_end/rx_align_frame_lane_late and rx_align_data_lane_late: the frame-lane aligner cannot see a lane that starts one edge-clock cycle late. The DDR start sequence keeps that from happening on the device.
+11. units/channel_estimator backlog/symbol_rate, front_busy/symbol_rate, unpaired/outcome, broken/outcome and crowded/held: after closes that come faster than the record spacing the unit stays one record behind and loses symbols to overruns, a symbol dropped for a position mismatch or without its bin 0 goes back without an event, and crowded is raised for a close forced at the hold limit rather than for a held record.
+12. units/channel_estimator_smoke/channel_estimator_smoke/mmse/throughput_2_banks: with two banks the weight engine takes 54.5 cycles a bin against the 45 that 32 bins in a record period allow. The unit is built with four banks (40.0 cycles).
+13. The four units/two_end entries of items 4 to 6 and 31.
 
 Weaknesses
-15. nextpnr does not time the 224 MHz edge clocks in the I/O cells or the pins, so the lane and bus budgets of doc/budgets.rst rest on assumed figures, the falling-edge capture of the companion inputs included.
-16. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F, MULT18X18D and PLL models are written from the Lattice documents and the cell declarations as read; their latencies, the MULT18X18D's register stages included, are assumptions that no device simulation library confirmed. The design ties every multiplier's clock enable high and its resets low, so the model's behaviour under those inputs is not relied on. The PLL model locks after 64 cycles, so the two-end rejoin time adds an assumed 15 ms of PLL lock.
-17. The crossing check bounds routed delay per clock pair and traces one look-up table between registers. It does not prove that every crossing has a synchronizer.
-18. The converter clocks of both ends are assumed to come from references of ±5 ppm (a board figure, marked in the specification), which keeps an ADC within 10 ppm of the far-end DAC. A larger offset needs a resampler ahead of the FFT, which is not built (review row 18).
-19. When a polarization's blanking starts, its blocks in the pairs already taken (up to 10 at 4-QAM) are read and not sent, because its data bins are zero from the announced boundary and sending them later would lengthen the survivor's loss window. The other polarization's blocks of those pairs are sent. When a blanking ends, the pairs taken without the polarization's blocks still go out with its data bins at zero, for up to 10 symbols after ORDER_IN_FORCE shows the blanking ended, and the far end's receiver, which is not told of the blanking, decodes those symbols as data. Blocks not sent and pairs discarded at an order switch (order_discard) are not counted in any register. A companion that puts cb_first on A's block while A is blanked has those bytes sent on B. The blanking itself is not announced to the receiver (review row 24), and the survivor's LLRs stay overconfident before the blanking (review row 25).
-20. A receiver takes no service frame from the polarization whose receiver is lost, because such a frame would come from the cross path alone. During an outage this end therefore follows no frequency correction or request that the far end sends on that polarization, and one image looped back to itself cannot blank its own lost polarization.
-21. The transmit frequency loop applies each correction in steps of 4 field units a symbol, and the measurement kept after a large correction still sees the receiving NCOs catch up with the ramp, so the loop takes one step more. In the two-end link case the second correction overshot by about 1.4 kHz and 1024-QAM was in force after 18.4 ms, against 15.0 ms when corrections were applied whole (runs/two-end). The estimator itself has no protection against a frequency jump from another source.
-22. The payload FIFO reads its EBR without the output register (5 ns clock to output), the worst datapath path of two seeds in runs 10 and 13 and of shipping seed 2 and upgrade seed 4 in run 20. No EBR of the design uses its output register.
-23. A start on one polarization (the RTL's first 9 records carry B alone) still costs 0.13 dB after pass 3 some 1,200 records later, in the RTL and the model alike. The cause is not found.
-24. The estimator's weights clip in notches deeper than −33 dB when the SNR is above about 39 dB, which costs up to 0.54 dB at 45 dB SNR with a −40 dB notch (runs/model-mer/weight_range.txt).
-25. The estimator's refresh takes 1,390 cycles of the 1,439-cycle record period, with store-order margins of 239 and 972 cycles over the unit bench's cases, so a slower weight engine would hold up the records. The path-phase part's worst job of 351 cycles comes from counting cycles and no test reaches it. The decision-pass solve counts one cycle more in Icarus than in Verilator, which was not looked into.
-26. Line coverage (commit 249083b) counts the entry of a function but not the branches inside it (Verilator 5.046); expression, toggle and branch coverage are not measured, and data from the Icarus runs is not collected.
-27. Two planted faults are not caught and are listed in tb/mutation/table.tsv with their reasons: the dp PLL's coarse phase, which no port depends on, and the reset value of the decimator's start flag, which lasts one ADC cycle before any word can arrive.
-28. The two-end quick case in CI measures at 4-QAM before the first loop step, and the two-end runs use one channel seed and one drift direction. Its companion model reads each pair's length from the intake rather than from ORDER_SCHEDULE. The loopback cases restart no stopped clock, add no noise and use a flat channel, and were not run in Icarus.
-29. The passes' own worst paths inside the full device are extracted only where a pass holds the worst path of its seed, because nextpnr reports the worst path of each clock only. No pass does in run 20, and in run 19 passes 3 and 2 did on shipping seeds 2 and 4 (66.47 and 71.75 MHz), before their products moved into the multipliers' registers.
-30. Release checks not run: the smoke test on the synthesized netlist, and full-length Verilator runs of the transmit chain at the stated rates beyond the two-end runs.
-31. The upgrade image is placed freely and not in the region that the floorplan reserved for the monitor, because with the transmit chains no placement with the region finished (runs 12 and 14 to 17). Placed freely it meets every clock (run 20), and the monitor lands at the left of the die between the receive units.
-32. After the far end's ADC B clock returns, more than half of the far stream-A LLRs are zero in 119 of the survivor's symbols and nearly all in 27, while A is not erased, and A's MER after pass 3 falls to 13.4 dB for about 30 symbols (two-end run of commit fc0e68d, units/two_end/link/b_stop_survivor_llrs). The survivor therefore takes a hit while B's receiver joins again. The cause on the receive side was not traced.
+14. nextpnr does not time the 224 MHz edge clocks in the I/O cells or the pins, so the lane and bus budgets of doc/budgets.rst rest on assumed figures, the falling-edge capture of the companion inputs included.
+15. The IDDRX2F, ECLKSYNCB, CLKDIVF, ODDRX2F, MULT18X18D and PLL models are written from the Lattice documents and the cell declarations as read; their latencies, the MULT18X18D's register stages included, are assumptions that no device simulation library confirmed. The design ties every multiplier's clock enable high and its resets low, so the model's behaviour under those inputs is not relied on. The PLL model locks after 64 cycles, so the two-end rejoin time adds an assumed 15 ms of PLL lock.
+16. The crossing check bounds routed delay per clock pair and traces one look-up table between registers. It does not prove that every crossing has a synchronizer.
+17. The converter clocks of both ends are assumed to come from references of ±5 ppm (a board figure, marked in the specification), which keeps an ADC within 10 ppm of the far-end DAC. A larger offset needs a resampler ahead of the FFT, which is not built (review row 18).
+18. When a polarization's blanking starts, its blocks in the pairs already taken (up to 10 at 4-QAM) are read and not sent, because its data bins are zero from the announced boundary and sending them later would lengthen the survivor's loss window. The other polarization's blocks of those pairs are sent. When a blanking ends, the pairs taken without the polarization's blocks still go out with its data bins at zero, for up to 10 symbols after ORDER_IN_FORCE shows the blanking ended, and the far end's receiver, which is not told of the blanking, decodes those symbols as data. Blocks not sent and pairs discarded at an order switch (order_discard) are not counted in any register. A companion that puts cb_first on A's block while A is blanked has those bytes sent on B. The blanking itself is not announced to the receiver (review row 24), and the survivor's LLRs stay overconfident before the blanking (review row 25).
+19. A receiver takes no service frame from the polarization whose receiver is lost, because such a frame would come from the cross path alone. During an outage this end therefore follows no frequency correction or request that the far end sends on that polarization, and one image looped back to itself cannot blank its own lost polarization.
+20. The transmit frequency loop applies each correction in steps of 4 field units a symbol, and the measurement kept after a large correction still sees the receiving NCOs catch up with the ramp, so the loop takes one step more. In the two-end link case the second correction overshot by about 1.4 kHz and 1024-QAM was in force after 18.4 ms, against 15.0 ms when corrections were applied whole (runs/two-end). The estimator itself has no protection against a frequency jump from another source.
+21. The payload FIFO reads its EBR without the output register (5 ns clock to output), the worst datapath path of two seeds in runs 10 and 13 of shipping seed 2 and upgrade seed 4 in run 20 and of all four upgrade seeds in run 21. No EBR of the design uses its output register.
+22. A start on one polarization (the RTL's first 9 records carry B alone) still costs 0.13 dB after pass 3 some 1,200 records later, in the RTL and the model alike. The cause is not found.
+23. The estimator's weights clip in notches deeper than −33 dB when the SNR is above about 39 dB, which costs up to 0.54 dB at 45 dB SNR with a −40 dB notch (runs/model-mer/weight_range.txt).
+24. The estimator's refresh takes 1,390 cycles of the 1,439-cycle record period, with store-order margins of 239 and 972 cycles over the unit bench's cases, so a slower weight engine would hold up the records. The path-phase part's worst job of 351 cycles comes from counting cycles and no test reaches it. The decision-pass solve counts one cycle more in Icarus than in Verilator, which was not looked into.
+25. Line coverage (commit 177e44e) counts the entry of a function but not the branches inside it (Verilator 5.046); expression, toggle and branch coverage are not measured, and data from the Icarus runs is not collected.
+26. Two planted faults are not caught and are listed in tb/mutation/table.tsv with their reasons: the dp PLL's coarse phase, which no port depends on, and the reset value of the decimator's start flag, which lasts one ADC cycle before any word can arrive.
+27. The two-end quick case in CI measures at 4-QAM before the first loop step, and the two-end runs use one channel seed and one drift direction. Its companion model reads each pair's length from the intake rather than from ORDER_SCHEDULE. The loopback cases restart no stopped clock, add no noise and use a flat channel, and were not run in Icarus.
+28. The passes' own worst paths inside the full device are extracted only where a pass holds the worst path of its seed, because nextpnr reports the worst path of each clock only. No pass does in runs 20 and 21, and in run 19 passes 3 and 2 did on shipping seeds 2 and 4 (66.47 and 71.75 MHz), before their products moved into the multipliers' registers.
+29. Release checks not run: the smoke test on the synthesized netlist, and full-length Verilator runs of the transmit chain at the stated rates beyond the two-end runs.
+30. The upgrade image is placed freely and not in the region that the floorplan reserved for the monitor, because with the transmit chains no placement with the region finished (runs 12 and 14 to 17). Placed freely it meets every clock (runs 20 and 21), and the monitor lands at the left of the die between the receive units.
+31. After the far end's ADC B clock returns, more than half of the far stream-A LLRs are zero in 119 of the survivor's symbols and nearly all in 27, while A is not erased, and A's MER after pass 3 falls to 13.4 dB for about 30 symbols (two-end run of commit fc0e68d, units/two_end/link/b_stop_survivor_llrs). The survivor therefore takes a hit while B's receiver joins again. The cause on the receive side was not traced.
+32. The datapath clock has 6.8 to 18.9 % of margin on the eight seeds of full run 21 (74.73 to 83.22 MHz), and shipping seed 1, which meets it in run 21 (76.17 MHz), missed it in run 20 (66.73 MHz) on a netlist that differed only in the transmit intake, so a seed's result moves with small changes elsewhere in the design. The worst paths are long control and event paths (symbol_sync A's CORDIC reset through its next-state logic into int_agree on shipping seeds 1 and 4, 10.49 to 10.80 ns of routing; ADC A's activity flag into the host counters' event sum on shipping seed 3), the transmit IFFT's twiddle multiplier placed at the left edge, 6.02 ns from its adder, on shipping seed 2, and the payload FIFO's EBR output on the four upgrade seeds (item 21).

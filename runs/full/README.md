@@ -1,6 +1,6 @@
 # Full-device runs
 
-All runs were made on 2026-12-20 with yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1 and the installed ecppack, for the LFE5U-85F at speed grade 7 in CABGA554, with the static placer and the pins of `constraints/xpic_modem.lpf`.
+Runs 1 to 10 were recorded on 2026-12-20, runs 11 to 19 on 2026-12-21 and runs 20 and 21 on 2026-12-22, with yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1 and the installed ecppack, for the LFE5U-85F at speed grade 7 in CABGA554, with the pins of `constraints/xpic_modem.lpf`, and with the static placer unless a run names HeAP.
 
 ## 1. Pin check, first placement (failed)
 
@@ -455,9 +455,53 @@ The upgrade seed 2 bitstream packs (1,609,971 bytes), with 66,383 TRELLIS_COMB (
 
 No worst path runs from a fabric register through a multiplier any more. The transmit IFFT's multiplier of shipping seed 3 still lies at the left edge, as in run 19, but its product is registered in the cell, so the long route takes a cycle of its own. The misses and the tight margins now come from long control and event paths and from EBR outputs without their registers (known issue of the payload FIFO).
 
+## 21. Both images with every pair sent across a change of blanking
+
+`make full` and `make full-upgrade` side by side on commit 177e44e, whose RTL is that of commit caa2fe6: the transmit intake sends every pair it has taken across a change of blanking (a block is sent where its polarization is not blanked in force and read and not sent where it is), with the comparator and the block-size table kept off its steering path. No other unit changed since run 20. Both images were placed freely with HeAP and routed with router1, eight seeds at once, beside a coverage run over the first 18 minutes, with the three-hour SEED_LIMIT. The eight seeds were routed after 33 to 57 minutes.
+
+| Image, seed | dp_clk | adc_a_sclk | adc_b_sclk | dac_sclk | spi_sclk |
+|---|---|---|---|---|---|
+| shipping 2 (committed) | 80.50 | 159.87 | 148.19 | 166.22 | 128.77 |
+| shipping 1 | 76.17 | 156.03 | 159.29 | 172.03 | 128.24 |
+| shipping 3 | 79.83 | 162.58 | 145.52 | 158.03 | 158.43 |
+| shipping 4 | 77.99 | 150.22 | 156.94 | 162.81 | 146.63 |
+| upgrade 2 (committed) | 77.70 | 155.69 | 148.90 | 169.61 | 104.78 |
+| upgrade 1 | 78.27 | 157.36 | 155.93 | 166.75 | 107.87 |
+| upgrade 3 | 74.73 | 153.70 | 148.24 | 164.91 | 127.10 |
+| upgrade 4 | 83.22 | 173.85 | 143.64 | 166.83 | 114.71 |
+
+Both make targets ran to the end and exited with status 0. Each printed:
+
+```
+committed seed PASS, 3 of 3 other seeds passed, 0 unreadable: PASS
+crossings: 4 runs passed, 0 failed
+clock_sites: PASS
+```
+
+and `make full-upgrade` then:
+
+```
+PASS image_check: 78 pins and 22 other I/O cells with the same sites and settings, 14 clock cells with the same parameters
+```
+
+Every seed of both images meets every clock, and no nextpnr log has a hold violation line. The datapath clock has 6.8 to 18.9 % of margin (74.73 to 83.22 MHz), the ADC domains reach 143.64 MHz at worst and the DAC domain 158.03 MHz at worst against 112 MHz. Shipping seed 1, which missed dp_clk in run 20 (66.73 MHz), and shipping seed 4, which was not routed within two hours in run 20, met every clock in this run; the netlist differs from run 20 only in the transmit intake, so the change comes from placement. Router1 took 955 to 1,580 s on the shipping seeds and 1,157 to 2,526 s on the upgrade seeds, the longest being upgrade seed 2, whose placer estimate was 60.86 MHz and which still had about 115 overused wires after 642,000 iterations.
+
+Shipping seed 2 uses 62,808 TRELLIS_COMB (75 %), 52,840 TRELLIS_FF, 87 DP16KD and 113 MULT18X18D, 67 TRELLIS_COMB and 7 TRELLIS_FF more than run 20, and upgrade seed 2 66,421 TRELLIS_COMB (79 %), 55,317 TRELLIS_FF, 100 DP16KD and 120 MULT18X18D. ecppack packed both seed 2 bitstreams (1,527,497 and 1,616,425 bytes). The longest crossing is 7.72 ns on shipping seed 2 and 7.36 ns on upgrade seed 2, both dp_clk to adc_b_sclk against a bound of 8.93 ns. `make pincheck` with seed 2 on the same commit passed its timing (dp_clk 131.93 MHz), crossing and clock-site checks and packed. `runs/full/placement-run21.png` and `placement-run21-upgrade.png` show seed 2 of each image in the colours of run 17, the transmit chain (white) at the right below the passes and the monitor (light orange) at the left middle between the receive units.
+
+| Image, seed | Worst dp path | Logic | Routing |
+|---|---|---|---|
+| shipping 2 | twiddle4 product of the transmit IFFT of polarization A, held in its multiplier at (18,34), 6.02 ns to the adder at x 117 and on to out_word | 3.01 ns | 9.41 ns |
+| shipping 1 | symbol_sync A's CORDIC reset register at (60,3) through accept at (20,41), hold and result_valid into int_agree | 2.33 ns | 10.80 ns |
+| shipping 3 | ADC A's activity flag at (3,18), 6.83 ns to (88,74), through symbol_sync A's slip event into the counter-event sum of the host counters | 2.62 ns | 9.91 ns |
+| shipping 4 | symbol_sync A's CORDIC reset register at (31,20) through accept at (15,36), hold and result_valid into int_agree | 2.33 ns | 10.49 ns |
+| upgrade 2 | payload FIFO EBR of stream 0 without its output register, through the ready and read-pointer logic into the register of its output word | 6.71 ns | 6.16 ns |
+| upgrade 1, 3, 4 | the same path in the payload FIFO of stream 1 | 6.71 to 6.92 ns | 5.10 to 6.46 ns |
+
+No worst path lies in the transmit intake. The paths are those of run 20: the transmit IFFT's multiplier at the left edge with its product registered in the cell, long control and event paths of symbol_sync A and of the host counters, and EBR outputs without their registers (known issue of the payload FIFO).
+
 ## Not checked
 
-* Runs 1 to 13 carry no transmit chain and runs 1 to 11 no monitor region. The upgrade image with the transmit chains has placed and routed only freely (runs 18 to 20). It met every clock in run 20.
+* Runs 1 to 13 carry no transmit chain and runs 1 to 11 no monitor region. The upgrade image with the transmit chains has placed and routed only freely (runs 18 to 21). It met every clock in runs 20 and 21.
 * nextpnr reports no timing for the 224 MHz edge clocks inside the I/O cells and does not analyze the lane setup and hold at the pins. The lane timing budget is not checked by these runs.
 * The crossing check bounds routed net delay and the worst timed path of each clock pair. It does not prove that a crossing has a synchronizer, and a crossing through more than one look-up table is not found.
 * nextpnr prints hold violations only as a count in its log, so hold is judged from the log and the exit code, not from the report JSON.
