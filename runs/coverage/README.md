@@ -157,3 +157,25 @@ PASS coverage/total 97.8% of 12120 lines, threshold 90%
 | total | 77 | 12,120 | 11,857 | 97.8 |
 
 The lowest files are still tx_intake (87.0 %) and tx_symbol (91.9 %).
+
+## Run on the RTL of full run 21
+
+`nice -n 15 python3 flow/coverage.py --threshold 90 -j 2` on commit 177e44e, 22 December 2026, beside the first 18 minutes of the eight seeds of full run 21, passed. Its RTL sends every pair taken across a change of blanking (commits 2224a12 and caa2fe6), and the quick set now holds tb/tx_blanking. 986 checks passed and the 8 listed known misses were skipped.
+
+```
+PASS coverage/total 97.8% of 12126 lines, threshold 90%
+```
+
+| Unit | Files | Lines | Hit | % |
+|---|---|---|---|---|
+| channel_estimator | 17 | 4,138 | 4,008 | 96.9 |
+| common | 5 | 70 | 70 | 100.0 |
+| decision_pass | 11 | 1,286 | 1,206 | 93.8 |
+| rx_front_end | 6 | 1,306 | 1,305 | 99.9 |
+| soft_demapper | 1 | 156 | 145 | 92.9 |
+| spectrum_monitor | 5 | 1,190 | 1,190 | 100.0 |
+| symbol_sync | 9 | 1,434 | 1,417 | 98.8 |
+| transmit_chain | 14 | 2,088 | 2,064 | 98.9 |
+| total | 77 | 12,126 | 11,863 | 97.8 |
+
+tx_intake reaches 87.6 % and tx_symbol 92.0 %. Their unreached lines are inside functions, the case items of the block-size tables and tx_symbol's sign seed, which Verilator does not count, and in tx_intake the framing error of a pair offered while both polarizations are blanked, which no test of the quick set offers.
