@@ -115,7 +115,7 @@ Weaknesses
 22. A start on one polarization (the RTL's first 9 records carry B alone) still costs 0.13 dB after pass 3 some 1,200 records later, in the RTL and the model alike. The cause is not found.
 23. The estimator's weights clip in notches deeper than −33 dB when the SNR is above about 39 dB, which costs up to 0.54 dB at 45 dB SNR with a −40 dB notch (runs/model-mer/weight_range.txt).
 24. The estimator's refresh takes 1,390 cycles of the 1,439-cycle record period, with store-order margins of 239 and 972 cycles over the unit bench's cases, so a slower weight engine would hold up the records. The path-phase part's worst job of 351 cycles comes from counting cycles and no test reaches it. The decision-pass solve counts one cycle more in Icarus than in Verilator, which was not looked into.
-25. Line coverage (commit 177e44e) counts the entry of a function but not the branches inside it (Verilator 5.046); expression, toggle and branch coverage are not measured, and data from the Icarus runs is not collected.
+25. Line coverage (commit 177e44e) counts the entry of a function but not the branches inside it (Verilator 5.046); expression, toggle and branch coverage are not measured, and data from the Icarus runs is not collected. No quick test offers a pair while both polarizations are blanked, so the intake's framing error for it is not reached.
 26. Two planted faults are not caught and are listed in tb/mutation/table.tsv with their reasons: the dp PLL's coarse phase, which no port depends on, and the reset value of the decimator's start flag, which lasts one ADC cycle before any word can arrive.
 27. The two-end quick case in CI measures at 4-QAM before the first loop step, and the two-end runs use one channel seed and one drift direction. Its companion model reads each pair's length from the intake rather than from ORDER_SCHEDULE. The loopback cases restart no stopped clock, add no noise and use a flat channel, and were not run in Icarus.
 28. The passes' own worst paths inside the full device are extracted only where a pass holds the worst path of its seed, because nextpnr reports the worst path of each clock only. No pass does in runs 20 and 21, and in run 19 passes 3 and 2 did on shipping seeds 2 and 4 (66.47 and 71.75 MHz), before their products moved into the multipliers' registers.
