@@ -72,7 +72,7 @@ Transmit chain (runs/ooc-transmit_chain, doc/units/transmit_chain.rst): each par
 
 Two-end link (runs/two-end, `make two-end` on commit fc0e68d): two modems from cold lock in 0.61 and 0.68 ms, the transmit frequency loop brings a 20 kHz difference within the 1 kHz residual by 8.9 ms, and both polarizations reach 1024-QAM at both ends after 18.4 ms, with 33.6 and 33.7 dB after pass 3. The transmitted signal measured at the DAC pins has an EVM of −64 dB. An order change of polarization A to 64-QAM and back is in force at both ends on the announced boundaries, and all far stream-A headers from the request on follow it. When ADC B stops at the far end, A is never erased, the near end blanks B within the link chapter's window, every A block it took from the stop until B is sent again goes out once and in order with no filler or discard, and B carries data again 2.77 ms after its clock returns. The rejoined stream's MER, the survivor's undecided LLRs after the rejoin, the missing order cap and the loop from the worst offsets are known misses (below).
 
-RTL MER (runs/rtl-mer, commits 1032b17 and 249083b): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols at +10 and −10 ppm, the worst converter-clock offset of the specification, is bit exact with the model in every record and word. After pass 3 it gives 34.96 dB with all four oscillators and 36.90 dB without phase noise, 1.94 dB apart, with 28,104 of 3,088,000 bits of the wrong sign at the soft-symbol pins (9.1 × 10⁻³) and 2,171 of 3,080,000 without phase noise. The same run on commit 249083b, the RTL of full run 20, gave exactly these figures.
+RTL MER (runs/rtl-mer, commits 1032b17, 249083b and 177e44e): a Verilator run of the whole receive path from the ADC pins over 2,400 symbols at +10 and −10 ppm, the worst converter-clock offset of the specification, is bit exact with the model in every record and word. After pass 3 it gives 34.96 dB with all four oscillators and 36.90 dB without phase noise, 1.94 dB apart, with 28,104 of 3,088,000 bits of the wrong sign at the soft-symbol pins (9.1 × 10⁻³) and 2,171 of 3,080,000 without phase noise. The same run on commits 249083b and 177e44e, the RTL of full runs 20 and 21, gave exactly these figures.
 
 Model (runs/model-mer): the receive chain as built, with the integer estimator, loses 1.77 to 1.92 dB at ±10 ppm and 1.73 to 1.96 dB at +10 and −8 ppm over three seeds, within 0.08 dB of the float estimator, against a 1 dB target. The tails of the phase noise beyond three taps alone cost 1.43 to 1.66 dB. In channel notches of −20 and −30 dB the integer estimator comes within 0.03 and 0.06 dB of the float one after pass 3 (runs/model-mer/weight_range.txt).
 

@@ -64,6 +64,10 @@ The four oscillators cost 1.94 dB after pass 3 at this offset, against 2.06 dB i
 
 The same command on commit 249083b (`--build build/top/mer_ppm10`, 1,962 s), whose RTL holds every product in its multiplier's own register and carries the repairs at the ports, gave exactly the figures of commit 1032b17: 33.06, 33.12, 34.70 and 34.96 dB with all four oscillators and 28,104 bit errors at the pins, 36.44, 36.49, 36.89 and 36.90 dB without phase noise and 2,171 bit errors, every record and word bit exact with the model. The default offsets (+10 and −8 ppm, `--build build/top/mer`, 1,930 s) gave 34.97 dB after pass 3 with the four oscillators (27,450 bit errors) and 36.93 dB without phase noise (2,135), 1.96 dB apart, also bit exact.
 
+## Run on the RTL of full run 21
+
+The same command on commit 177e44e (`--build build/top/mer_ppm10`, 779 s), whose RTL sends every pair taken across a change of blanking and changes only the transmit chain, gave exactly the figures of commit 1032b17: 33.06, 33.12, 34.70 and 34.96 dB with all four oscillators and 28,104 bit errors at the pins, 36.44, 36.49, 36.89 and 36.90 dB without phase noise and 2,171 bit errors, every record and word bit exact with the model. The default offsets were not run again.
+
 ## Weight-engine fault found by this run
 
 The run on commit 96f8efd (1,588 s) failed the case without phase noise. 42 records differed from the model, first in w_aa_i: in records 365 to 385 of bin 129 (−65,536 against 3,561) and in records 2,006 to 2,026 of bin 46 (65,535 against −30,006). Both came from the weight refresh of the bin after the record before.
