@@ -78,9 +78,9 @@ Model (runs/model-mer): the receive chain as built, with the integer estimator, 
 
 Coverage (runs/coverage): `python3 flow/coverage.py --threshold 90 -j 2` on commit 177e44e, whose RTL full run 21 placed, passed with 97.8 % of 12,126 RTL lines from the quick Verilator set, every file with procedural code measured.
 
-Planted faults (tb/mutation/table.tsv): 17 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the clean-clone CI run of commit b890eb2 (`mutation: 14 caught, 0 missed`), two are listed with their reasons (item 26), and one (m15) lost its line when the estimator's DQPSK product moved into its multiplier, so m17 was drawn in the estimator in its place.
+Planted faults (tb/mutation/table.tsv): 17 rows drawn by tb/mutation/draw.py, at least one in every unit, clock_reset, the common cells, the top level and the constraints. 14 are active and were caught in the clean-clone CI run of commit 9150ac2 (`mutation: 14 caught, 0 missed`), two are listed with their reasons (item 26), and one (m15) lost its line when the estimator's DQPSK product moved into its multiplier, so m17 was drawn in the estimator in its place.
 
-Tests: `bash .ci/run` on a clean clone of commit b890eb2 with an empty HOME took 26 minutes 34 seconds, over the twenty minutes aimed at, beside the end of a two-end run on the same machine, and ended on `1220 passed, 0 failed, 8 skipped`, the skips being the known misses listed below, with 14 of 14 active planted faults caught and every multiplier of both netlists registered (`make dsp-check`). The 210 checks of tb/dsp_product account for most of the growth in count. The commits after it change run records, documents and one known-miss entry of the two-end worst-offset case, which CI does not run.
+Tests: `bash .ci/run` on a clean clone of commit 9150ac2 with an empty HOME took 13 minutes 57 seconds and ended on `1232 passed, 0 failed, 8 skipped`, the skips being the known misses listed below, with 14 of 14 active planted faults caught (`mutation: 14 caught, 0 missed`) and every multiplier of both netlists registered (`make dsp-check`). The commits after it change only this paragraph.
 
 ## Known issues
 
